@@ -24,7 +24,7 @@ endian: bit 0 is the least significant.
      - in
      - 1
      -
-     - acquisition clock, 75 MHz (13.333 ns)
+     - acquisition clock, 75 MHz (13.333 ns), duty cycle 45% to 55% (the SRAM reads on the falling edge)
    * - ``acq_rst_n``
      - in
      - 1
@@ -341,7 +341,8 @@ the vector before the first bin at the new setting, so no vector is lost or
 counted twice. While the decimator is stopped (RUN = 0), the load happens at
 the next vector edge, and the first bin starts with the vector after it.
 
-From the COMMIT until the acquisition side has loaded the values,
+From the COMMIT until the acquisition side has loaded the values and the
+handshake has returned to idle (a few ``pclk`` cycles after the load),
 ``COMMIT_BUSY`` is 1 and writes to ``SHADOW_L`` and ``SHADOW_RS`` end with
 ``pslverr`` and leave the registers unchanged. A load with RUN = 0 stops the
 decimator after the current bin: that bin is still delivered, and no later bin
@@ -409,7 +410,11 @@ Read data is taken in the setup phase, and a write takes effect at the end of
 the access phase. Reserved bits read 0 and are ignored on
 write.
 
-``STATUS`` fields, each taken across from its own domain:
+``STATUS`` fields are taken across from the acquisition side. The ring state
+crosses as a 2-bit Gray code (IDLE, ARMED, TRIGGERED, STOPPED in that cycle)
+that moves one step per ``acq_clk`` cycle, so a read never shows a ring state
+that did not exist. When a waiting ARM takes effect, ARMED rises before
+ARM_WAIT falls. ``DROP_COUNT`` crosses in Gray code.
 
 .. list-table::
    :header-rows: 1
@@ -471,6 +476,8 @@ Where requests meet
      - the capture restarts: index 0 and the holdoff start again, a taken trigger is forgotten
    * - ARM while STOPPED
      - held, ARM_WAIT = 1; it takes effect once the read-out has ended, so an unread capture is never overwritten
+   * - ARM while ARM_WAIT
+     - merged with the waiting ARM; its P replaces the waiting one
    * - read-out while ARMED
      - never: read-out runs only in STOPPED
    * - trigger in the arming vector
@@ -525,11 +532,14 @@ outside this specification.
      -
 
 While ``acq_rst_n`` is low, ``drain_valid`` is 0 and COMMAND writes end with
-``pslverr``. ACQ_RUN rises within 3 ``acq_clk`` cycles plus 3 ``pclk`` cycles
-after ``acq_rst_n`` rises; a COMMAND write in the first ``pclk`` cycle after
-the reset ends with ``pslverr``. While ``presetn`` is low, a started transfer
-waits (``pready`` = 0) and completes normally once the APB side is out of
-reset.
+``pslverr``. ``acq_rst_n`` also resets a synchronizer in the ``pclk`` domain,
+so ACQ_RUN, COMMIT_BUSY and ARM_BUSY fall as soon as the reset is asserted.
+ACQ_RUN rises within 3 ``acq_clk`` cycles plus 3 ``pclk`` cycles after
+``acq_rst_n`` rises; a COMMAND write in the first ``pclk`` cycle after the
+reset ends with ``pslverr``. While ``presetn`` is low, a started transfer
+waits (``pready`` = 0). After the reset the APB side takes the first cycle
+with ``psel`` high as a setup phase, so such a transfer completes one cycle
+later than usual, with fresh read data.
 
 The commands cross by a four-phase handshake whose idle level is its reset
 level. After its own reset, the acquisition side takes a request only after it

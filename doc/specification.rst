@@ -1,0 +1,1032 @@
+Acquisition decimator: specification
+====================================
+
+The acquisition decimator takes four channels of 8-bit ADC samples, two per
+channel in every ``acq_clk`` cycle, and sends each vector down two paths. The
+full-rate path writes it into a capture ring of 512 vectors, which a trigger
+and a post-trigger count stop. The decimated path reduces each channel to min,
+max and a scaled boxcar mean over a bin of L vectors and packs the four
+channels into one 128-bit bin word. Both paths store into eight 256x32
+dual-port SRAMs (``sky130_sram_1kbyte_1rw1r_32x256_8``), which replace the
+four 512x32 banks of the withdrawn memory release at the same drain latency. A
+128-bit valid/ready drain reads the SRAMs through their second ports, and an
+APB slave on its own clock holds the configuration.
+
+Ports, registers and all behaviour seen at them are specified in
+Acquisition decimator: interface and are not repeated here.
+
+The block is one flat level on sky130hd, named ``acq_decimator`` (top module,
+sign-off level and build folder). At about 35,000 cells a hierarchy buys
+nothing, and the critical nets (arbiter to banks, read bus to the drain) cross
+the whole die, where only a flat placement can optimize them.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - logic
+   * - ``acq_clk``
+     - 13.333 ns (75 MHz)
+     - 40 ns
+     - input registers, ring, decimator, FIFO, arbiter, SRAMs, drain
+   * - ``pclk``
+     - 25 ns (40 MHz)
+     - 40 ns
+     - APB registers, shadow setting, command requests
+
+The two clocks are asynchronous. In the ``func`` mode ``scan_en`` and
+``scan_mode`` are 0, and in the ``shift`` mode both are 1 by case analysis.
+We time setup at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, with
+5% OCV on cells and nets, 0.4 ns setup uncertainty and 50 ps hold uncertainty
+in every mode. tt_025C_1v80 is used for power, IR drop and clock slew.
+
+The SRAM has a typical Liberty view only. It is timed with a 10% derate at
+every corner, and every figure that rests on it is marked as an estimate.
+
+``acq_clk`` must arrive with a duty cycle between 45% and 55%, because the
+SRAM read uses the falling edge (see Timing budgets).
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``acq_input``
+     - registers ``adc_data`` and ``adc_trig`` at the west edge, counts vectors
+   * - ``capture_ring``
+     - arm, trigger holdoff and detect, post-trigger count, stop, ring write and read-out pointers
+   * - ``channel_reducer`` (x4)
+     - min and max of the sample pair against the running values, pair sum into a 29-bit accumulator
+   * - ``rate_control``
+     - active L, R, S and RUN, bin counter and boundary, load from the shadow, bin index and ``vstart``
+   * - ``mean_scaler``
+     - one pipelined 29 x 18 bit multiplier, used by the four channels in turn
+   * - ``bin_packer``
+     - bin and marker words, overflow and marker admission rules
+   * - ``bin_fifo``
+     - holding FIFO of ``BIN_FIFO_DEPTH`` tagged words in flops, one clock gate per entry
+   * - ``write_arbiter``
+     - grant and bank decode for the first SRAM ports
+   * - ``bank_port`` (x8)
+     - first-port request registers and ``dout1`` capture registers beside one macro
+   * - ``drain``
+     - read scheduler with credits, row select, output buffer, valid/ready
+   * - ``apb_regs``
+     - APB slave, status, shadow registers with their inhibit, command requests
+   * - wrappers
+     - ``sram_256x32``, ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), ``sync_bit``, ``reset_sync``
+
+A bin is L consecutive vectors, with L from 4 to 2^20. At the finest setting
+(L = 4) a bin completes every four cycles, which is also the schedule of the
+scaler (one channel per cycle). The scaler takes each bin's sums together with
+the R and S that were active for that bin, so a rate change never scales a
+bin with the wrong reciprocal.
+
+``BIN_FIFO_DEPTH`` is the sizing parameter. It is planned at 12 and set
+within 8 to 15 at the first synthesis, to come nearest the planned 35,000
+cells. If no depth reaches that count, the planned size is corrected. Logic
+is never added or removed to reach it.
+
+Memory map and bank interleave
+------------------------------
+
+Banks 0 to 3 form the north row (group 0), banks 4 to 7 the south row
+(group 1). Address bit 7 splits each bank. Words 0 to 127 hold the ring and
+words 128 to 255 the decimated staging.
+
+- Ring vector v (0 to 511) goes to pair p = v mod 4, which is bank 2p for
+  ``adc_data[31:0]`` and bank 2p+1 for ``adc_data[63:32]``, at word v div 4.
+- Staging slot s (0 to 255) goes to group g = s mod 2, with its 32-bit
+  quarter q in bank 4g+q, at word 128 + s div 2. A slot is written in one
+  cycle, on four banks at once.
+
+While the ring is ARMED it writes one pair in every cycle, so its group
+alternates every two cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ring index mod 4
+     - ring writes
+     - group free for a staging slot
+   * - 0
+     - banks 0 and 1
+     - 1
+   * - 1
+     - banks 2 and 3
+     - 1
+   * - 2
+     - banks 4 and 5
+     - 0
+   * - 3
+     - banks 6 and 7
+     - 0
+
+The ring always wins. Consecutive slots alternate between the groups, and
+each group is free for two cycles out of four, so the FIFO head waits at most
+two cycles for its group and the bins get one slot every two cycles. That is
+twice the finest bin rate of one bin every four cycles. At L = 4 with the ring
+ARMED the grants fall alternately two and six cycles apart. While the ring is
+IDLE or STOPPED both groups are free and a slot can be written in every cycle.
+
+Reads use the second ports only. A read takes one word from the four banks of
+one group, either a staging slot or a ring word of two consecutive vectors
+(v even, since v and v+1 share group and word). The 256-to-128 select in the
+drain is therefore a choice between the north and the south row.
+
+The interleave follows the alternating-bank scheme of the Space Base Digital
+Command System study (section 4.4.2.3.5). There, when the longest code leaves
+too little time, the output memory is split into two, data is read from one
+and stored into the other in each cycle, and the roles are reversed in the
+next. We keep the idea of two memories whose roles swap on a fixed schedule,
+so that two streams never meet on one memory and need no arbitration beyond
+the schedule. In our block both streams write (the ring and the bins on the
+first ports), the swap period is two cycles rather than one, and the reads
+go to the second ports.
+
+Ordering rules that keep the two ports of one bank apart:
+
+- The ring is written only while ARMED and read only while STOPPED.
+- The drain reads a staging slot only after its write has reached the SRAM.
+- A slot is freed for writing only once its read data has been captured at
+  ``dout1``.
+
+No bank is therefore read and written at one address in one cycle, and
+``bank_port`` asserts this.
+
+Overflow follows Acquisition decimator: interface (section Overflow). A
+marker enters the FIFO only with two free entries, the second one reserved
+for its bin, and later drops merge into the waiting marker.
+
+Drain pipeline and credit loop
+------------------------------
+
+A read is accepted in cycle a when the scheduler holds a credit (a free word
+in the output buffer). Staging slots are served first, ring read-out takes the
+remaining cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register, loaded at edge
+     - place
+   * - 1
+     - read request (word, group, tag), a+1, drives ``addr1`` and ``csb1`` of the row's four banks
+     - drain, east
+   * - 2
+     - the macro's own input registers, a+2, with ``dout1`` after the falling edge
+     - SRAM
+   * - 3
+     - ``dout1`` capture, a+3
+     - each ``bank_port``, beside ``dout1``
+   * - 4
+     - row select after the cross-die read bus (the spare stage), a+4
+     - drain, east
+   * - 5
+     - output buffer head, a+5, drives ``drain_data``
+     - east edge
+
+A word taken in cycle t (``drain_valid`` and ``drain_ready`` high) returns
+its credit at edge t+1, so a new read can be accepted in cycle t+1. A read
+accepted in cycle a is shown in cycle a+5 at the earliest and taken at edge
+a+6, which lets the next read on that credit be accepted in cycle a+6. The
+credit loop is therefore six cycles long.
+
+- Throughput is credits divided by loop length. With six credits the drain
+  sustains one word per cycle.
+- The output buffer holds six words (the head and five behind it), so every
+  word in flight finds a place when ``drain_ready`` falls.
+- A read is accepted only against a free credit, so at most five words are
+  ahead of it. With ``drain_ready`` high they leave one per cycle, and the
+  new word reaches the port five cycles after its acceptance. After a stall
+  that filled the buffer, for example, the head is taken at edge 1, a read is
+  accepted in cycle 1, words 1 to 5 leave in cycles 1 to 5, and the new word
+  is shown in cycle 6.
+
+Loop and buffer are therefore fixed at six. A seven-cycle loop needs seven
+credits for full rate, and then six words can be ahead of a new read, which
+breaks the five-cycle latency after a short stall. The RTL asserts that a read
+accepted in cycle a with ``drain_ready`` high in cycles a to a+4 is shown in
+cycle a+5.
+
+The interface bounds the latency of a bin at 24 cycles from the sampling of
+its last vector, when nothing else waits. We allocate it as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - pair stage and running values in ``channel_reducer``
+     - 2
+   * - bin complete in ``rate_control``
+     - 1
+   * - scaler, four channels through four stages
+     - 7
+   * - packer into the FIFO
+     - 1
+   * - FIFO head register
+     - 1
+   * - wait for the free group
+     - 2
+   * - bank request register, SRAM write
+     - 2
+   * - slot visible to the scheduler
+     - 1
+   * - drain, acceptance to port
+     - 5
+   * - total (spare 2)
+     - 22
+
+The first ring word has a limit of 16 cycles from the sampling of the stop
+vector. Stop decision, state change and acceptance take three cycles and the
+drain five, which leaves eight spare.
+
+Scaler and timebases
+--------------------
+
+For each channel the scaler forms
+
+``mean = min(65535, floor((sum x R + 2^(S-1)) / 2^S))``
+
+with R = round(2^S x 128 / L), where S is chosen so that 2^17 <= R < 2^18.
+R therefore fits in 18 bits and S in 5. The sum of 2L samples is at most
+510 x 2^20, below 2^29, so the product needs 47 bits.
+
+The ideal value is 128 x sum / L, which is 256 times the average sample. The
+error comes from two roundings:
+
+- R = 2^S x 128 / L + d with abs(d) <= 1/2. Because R >= 2^17, 2^S is at
+  least about 1024 L. With sum <= 510 L the error term sum x d / 2^S is at
+  most 510 L / (2 x 1024 L) = 0.25 LSB.
+- The final rounding adds at most 0.5 LSB.
+
+The mean is therefore within 0.75 LSB of 128 x sum / L. Full scale (all
+samples 255) gives 65,280 plus at most 0.75, so saturation cannot be reached
+with settings from the table. It only guards against settings that software
+computes otherwise.
+
+Software sets L, R and S together from the 1-2-5 table. One vector lasts
+13.333 ns, so a bin lasts L x 13.333 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - S
+     - R
+     - bin time
+     - worst mean error (LSB)
+   * - 4
+     - 12
+     - 131072
+     - 53.3 ns
+     - 0.50
+   * - 5
+     - 13
+     - 209715
+     - 66.7 ns
+     - 0.56
+   * - 10
+     - 14
+     - 209715
+     - 133 ns
+     - 0.56
+   * - 20
+     - 15
+     - 209715
+     - 267 ns
+     - 0.56
+   * - 50
+     - 16
+     - 167772
+     - 667 ns
+     - 0.56
+   * - 100
+     - 17
+     - 167772
+     - 1.33 us
+     - 0.56
+   * - 200
+     - 18
+     - 167772
+     - 2.67 us
+     - 0.56
+   * - 500
+     - 19
+     - 134218
+     - 6.67 us
+     - 0.63
+   * - 1,000
+     - 20
+     - 134218
+     - 13.3 us
+     - 0.63
+   * - 2,000
+     - 21
+     - 134218
+     - 26.7 us
+     - 0.63
+   * - 5,000
+     - 23
+     - 214748
+     - 66.7 us
+     - 0.61
+   * - 10,000
+     - 24
+     - 214748
+     - 133 us
+     - 0.61
+   * - 20,000
+     - 25
+     - 214748
+     - 267 us
+     - 0.61
+   * - 50,000
+     - 26
+     - 171799
+     - 667 us
+     - 0.62
+   * - 100,000
+     - 27
+     - 171799
+     - 1.33 ms
+     - 0.62
+   * - 200,000
+     - 28
+     - 171799
+     - 2.67 ms
+     - 0.62
+   * - 500,000
+     - 29
+     - 137439
+     - 6.67 ms
+     - 0.52
+   * - 1,000,000
+     - 30
+     - 137439
+     - 13.3 ms
+     - 0.52
+
+The error column is 0.5 plus 510 L x abs(R - 2^S x 128 / L) / 2^S for the
+rounded R of each row.
+
+Rate change
+-----------
+
+Software writes ``SHADOW_L`` and ``SHADOW_RS`` in the pclk domain and then
+COMMIT. The commit raises a request line to the acquisition side and sets
+COMMIT_BUSY, which refuses further shadow writes. ``rate_control`` takes the
+request through a synchronizer and, at the next bin boundary, loads L, R, S
+and RUN from the shadow in one cycle. This is a qualified crossing, because
+the shadow cannot change while the request is up. The packer sends a marker
+with ``RATE`` ahead of the first bin at the new setting. The last bin at the
+old setting ends on the vector before, so no vector is lost or counted twice.
+
+The request and its acknowledge form a four-phase handshake. The acknowledge
+rises when the request is taken and stays up until the load. COMMIT_BUSY is 1
+from the COMMIT until the handshake is idle again (request low and
+acknowledge seen low). It therefore falls a few pclk cycles after the load,
+and by then every status bit changed by the load is visible.
+
+This is the double-buffered hand-off of A Datalink Interface for a Guidance
+System (chapter V, Downlink Routine). There, two identical buffers alternate.
+The producer loads one while the datalink sends the other, and the datalink
+inhibits loading just before the crossover into the next frame, so that fresh
+and old data never mix in one frame. A status word tells the producer when to
+stop loading and which buffer to load next. In our block the shadow registers
+are the buffer that software loads, the active setting in ``rate_control`` is
+the buffer in use, the bin boundary is the crossover and COMMIT_BUSY is the
+load inhibit. The acknowledge plays the part of the status word. One
+difference is that our inhibit starts with the commit and not just before the
+crossover, because bin boundaries come at any spacing from 53 ns to 14 ms and
+the APB side cannot see them coming.
+
+Capture ring
+------------
+
+The ring states and the trigger, stop and read-out rules are those of
+Acquisition decimator: interface (section Ring capture). The implementation
+adds these rules:
+
+- The holdoff counter starts at 511 - P for P < 512 and at 0 otherwise, and
+  counts down with each written vector, so a trigger is taken from vector
+  n = 512 - P onwards.
+- The trigger index, slot and stop index are written in the cycle of the
+  trigger and hold until the next trigger. STOPPED becomes visible at least
+  one cycle later, so that the APB side can copy them when it sees STOPPED
+  rise.
+- P is copied when the ARM request is taken. An ARM that waits in ARM_WAIT
+  keeps the P it arrived with. A second ARM that arrives while one waits
+  merges with it, and its P replaces the waiting one.
+- The ring returns to IDLE once the last read-out word has been captured at
+  ``dout1``.
+
+Crossings
+---------
+
+Every crossing is bounded by ``set_max_delay 13.3`` with
+``-ignore_clock_latency`` and cut for hold. Synchronizers have two stages and
+no reset, so that their output always follows the line they watch, also
+during and right after a reset of their own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - scheme
+     - rule
+   * - COMMIT and ARM requests
+     - pclk to acq
+     - synchronizer, four-phase handshake
+     - the idle level is the reset level. After its own reset the receiver takes a request only once it has seen the line idle
+   * - COMMIT and ARM acknowledges
+     - acq to pclk
+     - synchronizer
+     - busy bits fall only when the handshake is idle
+   * - L, R, S, RUN from the shadow
+     - pclk to acq
+     - qualified by the COMMIT request
+     - stable while COMMIT_BUSY
+   * - P from ``POST_COUNT``
+     - pclk to acq
+     - qualified by the ARM request
+     - stable while ARM_BUSY
+   * - ring state
+     - acq to pclk
+     - 2-bit Gray code, a synchronizer per bit
+     - IDLE 00, ARMED 01, TRIGGERED 11, STOPPED 10, at most one step per cycle
+   * - ARM_WAIT, RUNNING, acquisition running
+     - acq to pclk
+     - synchronizer
+     - ARM_WAIT falls one ``acq_clk`` cycle after the ring state shows ARMED
+   * - trigger index, slot, stop index
+     - acq to pclk
+     - qualified by the synchronized STOPPED
+     - stable from one cycle before STOPPED until the next trigger
+   * - ``DROP_COUNT``
+     - acq to pclk
+     - Gray code, a synchronizer per bit
+     - increments at least four ``acq_clk`` cycles (53 ns) apart, more than two pclk periods
+   * - ``acq_rst_n``
+     - into pclk
+     - reset synchronizer clocked by ``pclk``
+     - clears ACQ_RUN, COMMIT_BUSY, ARM_BUSY and both request lines at once
+
+The ring state never changes two bits at once. A stop in the trigger vector
+shows TRIGGERED for one cycle, and a waiting ARM leaves STOPPED through IDLE.
+A pclk sample can then miss a step but never shows a state that did not
+exist.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-stage ``reset_sync`` in that domain. What each reset clears and
+keeps is listed in Acquisition decimator: interface (section Resets).
+
+Acquisition reset alone:
+
+- On assertion every acquisition register with a reset clears at once.
+  ``drain_valid`` falls, both acknowledges fall, and ``bank_port`` deselects
+  both SRAM ports, which the macros take at their next edge. A write that was
+  under way at that edge may be lost, which is harmless because the ring and
+  staging restart empty.
+- The pclk copy of the reset clears ACQ_RUN, COMMIT_BUSY, ARM_BUSY and both
+  request lines at once, so from the first moment of the reset COMMAND
+  writes end with ``pslverr``. The shadow and P are kept.
+- After release the acquisition side takes a request only once its
+  synchronizer has shown the line idle. The running level then crosses back
+  and ACQ_RUN rises within 3 ``acq_clk`` plus 3 ``pclk`` cycles.
+
+APB reset alone:
+
+- The APB interface registers clear at once and ``pready`` stays 0.
+- The request lines, the shadow and P are kept while a command is on its way
+  (request high or acknowledge seen high). Otherwise they take their reset
+  values. COMMIT_BUSY and ARM_BUSY are rebuilt from the kept request and the
+  synchronized acknowledge, so a busy bit reads 1 again after the reset when
+  its command is still on its way.
+- A transfer caught by the reset waits. After the reset the APB side takes the
+  first cycle with ``psel`` high as a setup phase, so the transfer completes
+  one cycle later (one wait state) with read data taken after the reset.
+- The acquisition side runs on with its active setting.
+
+Minimum lengths follow from one rule. A level crosses in at most three edges
+of the receiving clock (two stages, and one more when the change falls inside
+the first stage's sampling window), and the logic that acts on it registers
+the result at the fourth. A reset must cover every such hop that it needs to
+return a handshake to idle, counted in the edges of the clock that does the
+work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what must settle inside it
+     - need
+     - specified
+   * - ``acq_rst_n`` alone
+     - the request lines, cleared at assertion, seen idle by the acquisition side's synchronizers (the SRAM deselect falls inside the same edges)
+     - 4 ``acq_clk``
+     - 8 ``acq_clk``
+   * -
+     - the acknowledges, cleared at assertion, seen idle by the APB side's synchronizers and registered
+     - 4 ``pclk``
+     - 4 ``pclk``
+   * - ``presetn`` alone
+     - the APB side's keep-or-clear decision for requests, shadow and P, and the rebuilt busy bits, resting on an acknowledge seen after the reset began
+     - 4 ``pclk``
+     - 4 ``pclk``
+   * - both (power-on)
+     - synchronizers and request flops start at random. The idle acknowledges are seen by the APB side (4 ``pclk``), then the cleared requests by the acquisition side (4 ``acq_clk``)
+     - 100 ns + 53 ns
+     - 8 ``acq_clk`` and 8 ``pclk`` (200 ns)
+
+The APB side's four pclk cycles last 100 ns, which is 7.5 ``acq_clk`` cycles.
+The acquisition figure of eight cycles (107 ns) therefore covers both sides
+on its own, so a reset source that counts only ``acq_clk`` meets the
+interface. At power-on the two hops run one after the other and take 153 ns,
+inside the 200 ns of eight pclk cycles. Both clocks must run during these
+resets, since the hops are counted in their edges.
+
+Floorplan
+---------
+
+Die size
+~~~~~~~~
+
+The core is sized so that standard cells, taps and macros fill 45% of it less
+the keep-out:
+
+``A_core = (N x a + A_tap + 8 x A_sram) / 0.45 + A_keepout``
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - first estimate
+     - measured (run)
+   * - N, cells with scan flops, without taps
+     - 35,000
+     - not yet measured
+   * - a, average cell area
+     - 9.8 um2
+     - not yet measured
+   * - N x a
+     - 343,000 um2
+     - not yet measured
+   * - A_tap, taps
+     - 34,500 x 1.25 um2 = 43,000 um2
+     - not yet measured
+   * - 8 x A_sram
+     - 8 x 479.78 x 397.5 um = 1,525,700 um2
+     -
+   * - A_keepout
+     - 150 x 150 um = 22,500 um2
+     -
+   * - A_core
+     - 4,271,000 um2 (2,531 x 1,687 um at 3:2)
+     - not yet measured
+   * - die
+     - 2,550 x 1,700 um
+     - not yet measured
+
+Measured values replace the estimates in the right-hand column, each with the
+name of the run that gave it. Each um2 of average cell area moves the core by
+78,000 um2, about 23 um in width and 15 um in height.
+
+The average cell area is estimated from the register count and a typical mix:
+
+- About 4,700 registers, of which the FIFO holds 1,560 (12 x 130 bits), the
+  drain 1,200 (staging tags, output buffer, spare stage), the bank ports 600
+  and the reducers, scaler, packer, rate control, ring and APB the rest.
+  After the scan swap they average 28 um2 (``sdfxtp_1`` 26.3 um2,
+  ``sdfrtp_1`` 31.3 um2).
+- About 30,300 other cells averaging 7.0 um2. The logic is mux- and
+  adder-heavy (``mux2_1`` 11.3 um2, ``fa_1`` 20.0 um2, ``xor2_1`` 8.8 um2)
+  beside small gates and buffers (``nand2_1`` 3.8 um2, ``buf_2`` 5.0 um2).
+  The 160 pin inverters (``inv_16``, 20.0 um2) and their buffers add little.
+
+That gives (4,700 x 28 + 30,300 x 7.0) / 35,000 = 9.8 um2. Taps are counted
+apart because the ``tapvpwrvgnd_1`` checkerboard at 14 um places one tap per
+27 um of row. On this core about 940,000 um of row remains beside the macros,
+which gives 34,500 taps. The placement report divides by the whole core,
+keep-out included, so its utilization reads 0.2 points below ours.
+
+The core is inset by 10.12 um (22 sites) at the sides and 10.88 um (4 rows)
+at the top and bottom. The estimate rounds to a die of 2,550 x 1,700 um with
+a core of 2,529.5 x 1,678.2 um (617 rows), which the estimated content fills
+to 45.3%.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros stand in two rows of four, oriented so that both rows turn their
+first-port data edge to the spine between them. On that edge lie ``din0``,
+``wmask0``, ``addr0[0]``, ``addr1[7:4]`` and ``clk0``. The other pins lie on
+the side edges (``addr0[7:1]``, ``csb0`` and ``web0`` on one, ``addr1[3:1]``
+and ``csb1`` on the other) and on the outer edge (``dout1``, ``addr1[0]``,
+``clk1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - banks, west to east
+     - orientations
+   * - north (group 0)
+     - 0, 1, 2, 3
+     - R0, MY, R0, MY
+   * - south (group 1)
+     - 4, 5, 6, 7
+     - MX, R180, MX, R180
+
+Neighbours therefore face each other with like side edges. The channels
+between banks 0 and 1 and between banks 2 and 3 carry the read address
+(``addr1[3:1]``, ``csb1``). The channel between banks 1 and 2 carries the
+write address (``addr0[7:1]``, ``csb0``, ``web0``) of both banks. The same
+holds in the south row.
+
+Horizontally (core coordinates):
+
+- a west channel of 50 um, because banks 0 and 4 turn their ``addr0`` side
+  edge to the west and their inverters need room beside the pins,
+- four macros of 479.78 um with three channels of 50 um between them, ending
+  at x = 2,119.1 um,
+- an east column of 410 um for the drain and the turn of the north read bus.
+
+The channels may be set between 40 and 60 um. Below 40 um the two facing
+columns of inverters, their buffers and the taps do not fit. Above 60 um the
+macro span grows into the east column, which needs its width for the drain
+and the 256 read bus wires that converge on it.
+
+Vertically (core coordinates, 1,678.2 um in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height
+     - from y
+   * - south channel
+     - 170 um
+     - 0
+   * - south row
+     - 397.5 um
+     - 170
+   * - spine
+     - 543.2 um
+     - 567.5
+   * - north row
+     - 397.5 um
+     - 1,110.7
+   * - north channel
+     - 170 um
+     - 1,508.2
+
+The outer channels are sized by the read bus. Each row's 128-bit bus runs east
+along its channel, and at the east end of the row it holds all 128 wires. On
+met3 at 0.68 um pitch they need 87 um. We use about half the met3 tracks for
+the bus, leaving the rest for vias to the rails, the clock and the ``addr1[0]``
+and ``clk1`` feeds, which gives 170 um. The capture registers take a few rows
+under the bus.
+
+The spine takes the rest, 543 um. About 270 wires run east-west along it (the
+128-bit FIFO head, the 64-bit ring data, the bank addresses and enables) and
+need about 370 um of met3 at the same occupancy. The spine holds about
+260,000 um2 of cells over 2,119 x 543 um, a density of about a quarter.
+
+The keep-out (die x 2,400 to 2,550, y 1,550 to 1,700) lies in the east column
+above the north row, clear of every macro. The north read bus turns south in
+the east column west of it and passes below it to the drain.
+
+Placement rules
+~~~~~~~~~~~~~~~
+
+- The spine holds, from west to east, the input registers, the reducers, the
+  scaler, the packer, the FIFO and the arbiter. The bank request registers
+  sit in the spine beside their macros.
+- The ``dout1`` capture registers sit in the outer channels within 100 um of
+  wire of their pins. The SRAM allows 27.6 fF on ``dout1``, which is the
+  capture register's pin and at most about 125 um of met3 or met4.
+- Every ``addr0``, ``addr1`` and ``wmask0`` pin has its own x16 inverter
+  within 20 um of wire, driven by an x8 or stronger buffer within 50 um of the
+  inverter (see Timing budgets). The wrapper instantiates the inverters and a
+  script places them.
+- The drain sits in the east column at the height of the spine, beside its
+  pins. The APB registers sit in the south-west corner, beside their pins.
+- The keep-out holds no cells and no metal 1 to metal 4. Signals use metal 1
+  to metal 4 only.
+
+No signal can cross a macro (metal 1 to 4 are obstructed over it and metal 5
+is the grid), so every bank's nets leave through the spine, the channels or
+the outer channels.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - span (die)
+   * - samples, ``acq_clk``, ``acq_rst_n``
+     - west
+     - y 580 to 1,120 um, at least 8 um pitch
+   * - drain
+     - east, below the keep-out
+     - y 580 to 1,120 um, 4 um pitch
+   * - APB, ``pclk``, ``presetn``, scan
+     - south
+     - x 60 to 540 um, 5 um pitch
+
+Timing budgets
+--------------
+
+All budgets are at ss_100C_1v60. A full-cycle path between registers has
+13.333 ns less 0.4 ns uncertainty, 0.3 ns skew, 0.15 ns for OCV on the
+uncommon part of the clock tree (about 1.5 ns of insertion) and 0.46 ns setup
+of a scan flop (``sdfxtp_1``). That leaves 12.0 ns, against which the data
+path is counted with its 5% late derate. A path into the SRAM uses the
+macro's setup (0.11 ns with its derate) in place of the scan flop's. Cell
+figures come from the kit's Liberty at ss with 0.2 fF per um of wire. A
+flop's clock-to-output is about 0.70 ns, and a buffered met3 or met4 wire
+costs about 0.88 ns per mm with an x8 buffer every 0.5 mm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - length
+     - content (ss)
+     - derated
+     - margin
+   * - FIFO head and ring data to bank request register
+     - up to 2.1 mm
+     - 0.70 clock-to-output, 2.0 grant and bank decode, 0.5 data select, 1.85 wire
+     - 5.3 ns
+     - 6.7 ns
+   * - read request register to ``addr1``, ``csb1``
+     - up to 2.5 mm
+     - 0.70 clock-to-output, 2.2 wire, 0.33 buffer and inverter
+     - 3.4 ns
+     - 9.0 ns (estimate)
+   * - ``dout1`` to capture register, half cycle
+     - 100 um
+     - launch at 6.67, 0.67 duty allowance, 0.53 clock-to-output, 0.05 wire
+     - 7.9 ns
+     - 4.1 ns (estimate)
+   * - capture register over the read bus to the spare stage
+     - up to 2.5 mm
+     - 0.70 clock-to-output, 2.2 wire, 0.5 row select, 0.2 load
+     - 3.8 ns
+     - 8.2 ns
+
+The SRAM read leaves half a cycle. ``dout1`` leaves the macro after the
+falling edge, 0.34 to 0.48 ns later at typical depending on load, which is
+0.53 ns with the 10% derate. With the duty-cycle allowance the data arrives
+at 7.9 ns and is captured at once. The 4.1 ns margin would still hold with a
+slow-corner clock-to-output of 4.6 ns, nine times the typical figure, so the
+typical-only model does not decide this path. The read bus and the row select
+then get a whole cycle of their own in the spare stage.
+
+Port budgets count from the mean clock arrival at the port registers, which
+must lie within 0.3 ns of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - available
+     - path (ss, derated)
+     - margin
+   * - ``adc_data``, ``adc_trig``
+     - input 5.3 ns
+     - 6.9 ns
+     - 0.4 ns, ``buf_2`` driving the pin wire, input buffer
+     - 6.5 ns
+   * - ``drain_data``, ``drain_tag``, ``drain_valid``
+     - output 6.7 ns, 25 fF
+     - 5.9 ns
+     - 1.0 ns, clock-to-output and ``buf_4`` into 25 fF
+     - 4.9 ns
+   * - ``drain_ready``
+     - input 6.7 ns
+     - 5.5 ns
+     - 2.4 ns, buffer tree to about 140 loads, load enable, D-input mux
+     - 3.1 ns
+   * - APB inputs
+     - input 11 ns
+     - 12.8 ns
+     - 2.9 ns, address decode and read mux into ``prdata``
+     - 9.9 ns
+   * - ``prdata``, ``pready``, ``pslverr``
+     - output 11 ns
+     - 13.3 ns
+     - 1.0 ns
+     - 12.3 ns
+   * - ``scan_in``, ``scan_out`` (shift)
+     - 20 ns in and out, against the chain's clock
+     - 18.8 ns
+     - under 1 ns
+     - over 17 ns
+
+Every output is driven from a register through one buffer. Every input but
+``drain_ready`` is registered before any wide fan-out. ``drain_ready`` acts in
+its own cycle on the output buffer's load enable, because valid and ready move
+the head together and a registered ready would show a taken word twice. Of
+its 6.7 ns input delay, 6.2 ns remain from the pin to the D pins of the head
+and queue-pointer registers (13.333 - 6.7 - 0.4). Its buffer tree sits in the
+drain, and the head registers lie within 200 um of the pin. ``scan_en`` and
+``scan_mode`` are static in each mode and carry no budget.
+
+The minimum input and output delays are 0 ns. At ff an input register
+clocked later than the mean arrival needs a minimum input path of that offset
+plus 50 ps and its hold time. Hold repair adds delay cells on the input paths
+where the tree leaves less.
+
+SRAM pin slew
+~~~~~~~~~~~~~
+
+The SRAM limits the slew on ``addr0``, ``addr1`` and ``wmask0`` to 40 ps, with
+6.9 fF per pin. At ss the x16 inverter meets it only with a sharp input edge
+and a short wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver of the inverter
+     - inverter input slew
+     - wire to pin
+     - pin slew, rise / fall
+   * - ``dfxtp_1``, directly
+     - 0.55 ns
+     - 20 um
+     - 78 / 86 ps
+   * - ``dfxtp_4``, directly
+     - 0.19 ns
+     - 20 um
+     - 44 / 41 ps
+   * - ``buf_8``, 50 um before it
+     - 0.13 ns
+     - 20 um
+     - 37 / 32 ps
+   * - ``buf_8``, 50 um before it
+     - 0.13 ns
+     - 35 um
+     - 41 / 34 ps
+
+Each limited pin therefore gets an x16 inverter within 20 um of wire,
+driven by an x8 or stronger buffer within 50 um, and the inverter's input net
+is held to 0.15 ns at ss. The 3 ps left at 20 um cover the higher
+capacitance of the slow extraction. A pin that still misses at ss after
+placement is listed under ``[[timing.macro_pin]]`` with its measured slew.
+
+Clock structure
+---------------
+
+``acq_clk`` enters on the west edge at the height of the spine and feeds one
+tree of about 4,450 register clock pins, twelve FIFO clock gates and the 16
+SRAM clock pins. The tree balances each macro with the registers that feed
+and capture it:
+
+- ``clk0`` with the bank request registers beside it. The request path
+  (register, buffer, inverter) is the shortest into the macro, so ``clk0``
+  must not arrive more than 150 ps after its request registers, which keeps
+  hold at ff against the SRAM's -56 ps hold and 50 ps uncertainty.
+- ``clk1`` with the ``dout1`` capture registers in the outer channel and the
+  read request register in the drain. The half-cycle read and the cross-die
+  address have margins of several ns, so skew here costs only margin.
+
+The global skew target is 300 ps at ss, and the port registers (west input
+registers, drain head and ``drain_ready`` loads) must lie within 300 ps of
+the mean arrival. The gated branches below the FIFO clock gates are balanced
+with the free ones. Clock-pin slew at typical stays under 150 ps. The tree
+uses clock buffers with matched edges, so that it adds little to the duty
+cycle that the half-cycle read depends on.
+
+``pclk`` enters on the south edge and has a separate tree for the APB
+registers in the south-west corner, about 250 sinks. It is not balanced
+against ``acq_clk``.
+
+In the shift mode both clocks run at 40 ns. ``scan_en`` reaches every scan
+flop and clock gate through its own buffer tree.
+
+Scan and clock gating
+---------------------
+
+- Four chains. Chains 0 to 2 hold the ``acq_clk`` registers, about 1,480
+  each, and chain 3 the ``pclk`` registers, about 250. No chain changes
+  clock, so no lockup latch is needed. A full load takes 1,480 shift cycles
+  (59 us at 25 MHz).
+- Synchronizer and reset synchronizer stages stay out of the chains, so no
+  chain ends on a synchronizer's first stage.
+- Clock gates are ``sky130_fd_sc_hd__sdlclkp`` with ``scan_en`` on their test
+  enable, so gated registers shift.
+- ``scan_mode`` bypasses the reset synchronizers, so the reset inputs reach
+  the registers directly in test.
+- The SRAMs are outside the chains. Their inputs and ``dout1`` are observed
+  through the ``bank_port`` registers.
+- Flops are swapped to scan flops after the floorplan and stitched by
+  location after global placement. The scan ports stand in the RTL with
+  ``scan_out`` tied low and are placed on the south edge.
+
+Power grid
+----------
+
+Metal 4 carries vertical straps and metal 5 horizontal straps. Metal 5 runs
+over the macros and joins each macro's metal 4 supply pins (a stripe along
+each side edge, 5 um inside the macro). The block's supply pins are on metal
+5. No metal 4 strap enters the keep-out.
+
+- Metal 5 straps 3.2 um wide, a VDD and a VSS strap every 50 um.
+- Metal 4 straps 1.6 um wide, a pair every 100 um in the spine and the outer
+  channels. Each channel between macros carries one pair at its centre,
+  since its rows have no other feed.
+- Metal 1 follow-pin rails on every row.
+
+The IR drop limit is 3% per rail at tt_025C_1v80, which is 54 mV on VDD and
+54 mV on VSS. This is the block's share of the chip's drop and does not
+include the chip grid outside it. The load is 5 mW per SRAM (40 mW) and about
+35 mW of standard cells, an estimate that the workload run replaces, which is
+about 42 mA per rail. Fed at the west and east ends of the metal 5 straps,
+each strap carries about 1.3 mA over 2,550 um (23 ohm) and drops at most
+4 mV at its middle. Metal 4 segments and the rails add well under 1 mV at
+these pitches. The estimate of about 5 mV (0.3%) leaves the limit to the
+macros' own grids and to hot spots. Current density is far below the kit's
+limits (10 mA per um on metal 5 against 0.4 mA per um used).
+
+Verification
+------------
+
+The self-checking testbench is written from the interface and the reference
+model. Its runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - workload
+     - L = 4 with ``drain_ready`` high, the ring armed and one capture read out. Sustained rate, throughput figures, activity for power
+   * - rate
+     - commits through the timebase table, 4 to 5 and back at L = 4, loads with RUN 0 and 1, a commit in every phase of a bin, ``vstart`` continuity
+   * - capture
+     - post-trigger counts N and N+1 before and after a wrap, an early trigger, ARM while ARMED and during read-out, both slots, STATUS polled every pclk cycle
+   * - ready
+     - ``drain_ready`` high, toggling every cycle and random. Latency at the ports, duplicated and missing words
+   * - overflow
+     - staging and FIFO full, release at each ring phase, a commit while full, a slow controller (one word every 8 cycles), ``DROP_COUNT`` read every pclk cycle
+   * - reset
+     - each reset alone in mid-traffic, at its minimum length and from a random start state, in every cycle of both handshakes, both together, an access in the first cycle after each reset
+   * - apb
+     - register map, ``pslverr`` cases, busy inhibits, ``presetn`` across a transfer
+
+The workload run prints two figures, and both must be 100:
+
+- ``FIGURE ring_rate_pct N``, the share of the capture window (the 512
+  vectors up to the stop) found correct at read-out, in percent.
+- ``FIGURE bin_rate_pct N``, equal to 100 x 4 x N / (t_N - t_0) rounded, where
+  t_k is the cycle in which bin k is taken at the drain. N is even and at
+  least 1,000, since the grants alternate between two- and six-cycle gaps.
+
+The SRAM simulation model drives ``dout1`` 3 ns after the falling edge and X
+from 1 ns after each rising edge, so ``bank_port`` captures only on a read.
+The model's warning for a read and a write of one address in one cycle is
+made fatal.
+
+Beside the testbench:
+
+- RTL assertions for the drain latency, the FIFO and the two ports of each
+  bank.
+- A scan shift simulation through every chain on the stitched netlist, and a
+  short four-state simulation in which no control output is unknown after
+  reset.
+- A floorplan check in CI on the placed design (utilization, keep-out, pin
+  edges, macro orientations, chains, routing layers).
+- The SRAM pin slew at ss from the sign-off timing, filtered to the macro
+  pins.
+
+Sign-off is the ``signoff`` command with ``signoff/acq_decimator.toml``,
+which includes the locked limits. CI runs its lock, design and bench checks
+and its early check on the placed design. ``make signoff`` rebuilds the block
+from a clean checkout and runs the whole command with the checks above. Each
+miss stands in ``signoff/pending`` with its figure until it is mended.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet.
