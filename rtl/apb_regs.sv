@@ -1,0 +1,222 @@
+// APB register file with the shadow setting and the command hand-offs to the acquisition side.
+module apb_regs (
+  input  logic        clk,
+  input  logic        rst_n,           // synchronized APB reset
+
+  input  logic [11:2] paddr,
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] pwdata,          // reserved bits are ignored
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+
+  input  logic        acq_run,         // acquisition-side levels, not yet synchronized
+  input  logic        commit_ack,
+  input  logic        arm_ack,
+  input  logic        status_armed,
+  input  logic        status_triggered,
+  input  logic        status_stopped,
+  input  logic        status_arm_wait,
+  input  logic        status_running,
+  input  logic [15:0] drop_gray,
+  input  logic [8:0]  trigger_index,   // held while STOPPED
+  input  logic        trigger_slot,
+  input  logic [8:0]  stop_index,
+
+  output logic        commit_req,
+  output logic        arm_req,
+  output logic [20:0] shadow_length,
+  output logic [17:0] shadow_recip,
+  output logic [4:0]  shadow_shift,
+  output logic        shadow_run,
+  output logic [15:0] post_count
+);
+
+  localparam logic [31:0] BLOCK_ID = 32'h4143_5144;
+
+  localparam logic [2:0] REG_ID         = 3'd0;
+  localparam logic [2:0] REG_COMMAND    = 3'd1;
+  localparam logic [2:0] REG_STATUS     = 3'd2;
+  localparam logic [2:0] REG_TRIGGER    = 3'd3;
+  localparam logic [2:0] REG_SHADOW_L   = 3'd4;
+  localparam logic [2:0] REG_SHADOW_RS  = 3'd5;
+  localparam logic [2:0] REG_POST_COUNT = 3'd6;
+  localparam logic [2:0] REG_DROP_COUNT = 3'd7;
+
+  // SYNCHRONIZED LEVELS
+  logic        acq_run_sync;
+  logic        commit_ack_sync;
+  logic        arm_ack_sync;
+  logic        armed_sync;
+  logic        triggered_sync;
+  logic        stopped_sync;
+  logic        arm_wait_sync;
+  logic        running_sync;
+  logic [15:0] drop_gray_sync;
+  logic [15:0] drop_binary;
+  logic        stopped_seen;
+  logic        reset_held;
+  logic [18:0] trigger_fields;
+
+  // ACCESS DECODE
+  logic        transfer_open;
+  logic        access_end;
+  logic        listed;
+  logic [2:0]  register_index;
+  logic        commit_busy;
+  logic        arm_busy;
+  logic        length_in_range;
+  logic        error;
+  logic [31:0] read_value;
+  logic        write_taken;
+
+  sync_bit u_acq_run_sync    (.clk(clk), .d(acq_run),          .q(acq_run_sync));
+  sync_bit u_commit_ack_sync (.clk(clk), .d(commit_ack),       .q(commit_ack_sync));
+  sync_bit u_arm_ack_sync    (.clk(clk), .d(arm_ack),          .q(arm_ack_sync));
+  sync_bit u_armed_sync      (.clk(clk), .d(status_armed),     .q(armed_sync));
+  sync_bit u_triggered_sync  (.clk(clk), .d(status_triggered), .q(triggered_sync));
+  sync_bit u_stopped_sync    (.clk(clk), .d(status_stopped),   .q(stopped_sync));
+  sync_bit u_arm_wait_sync   (.clk(clk), .d(status_arm_wait),  .q(arm_wait_sync));
+  sync_bit u_running_sync    (.clk(clk), .d(status_running),   .q(running_sync));
+
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_drop_sync
+    sync_bit u_sync (.clk(clk), .d(drop_gray[bit_index]), .q(drop_gray_sync[bit_index]));
+  end
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      drop_binary[bit_index] = ^(drop_gray_sync >> bit_index);
+    end
+  end
+
+  // TRIGGER CAPTURE
+  // The fields are held on the acquisition side while STOPPED, so they are
+  // stable when the synchronized STOPPED rises.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stopped_seen <= 1'b0;
+      trigger_fields <= '0;
+    end else begin
+      stopped_seen <= stopped_sync;
+      if (stopped_sync && !stopped_seen) begin
+        trigger_fields <= {stop_index, trigger_slot, trigger_index};
+      end
+    end
+  end
+
+  // DECODE AND ERRORS
+  assign commit_busy = commit_req || commit_ack_sync;
+  assign arm_busy = arm_req || arm_ack_sync;
+  assign transfer_open = psel && !pready;
+  assign access_end = psel && penable && pready;
+  assign listed = (paddr[11:5] == 7'd0);
+  assign register_index = paddr[4:2];
+  assign length_in_range = (pwdata[20:0] >= 21'd4) && (pwdata[20:0] <= 21'd1048576);
+
+  always_comb begin
+    error = !listed;
+    if (listed && pwrite) begin
+      case (register_index)
+        REG_COMMAND:    error = !acq_run_sync
+                             || (pwdata[0] && commit_busy)
+                             || (pwdata[1] && arm_busy);
+        REG_SHADOW_L:   error = commit_busy || !length_in_range;
+        REG_SHADOW_RS:  error = commit_busy;
+        REG_POST_COUNT: error = arm_busy;
+        default:        error = 1'b1;
+      endcase
+    end
+  end
+
+  always_comb begin
+    case (register_index)
+      REG_ID:         read_value = BLOCK_ID;
+      REG_STATUS:     read_value = {24'd0, running_sync, arm_wait_sync, stopped_sync, triggered_sync,
+                                    armed_sync, arm_busy, commit_busy, acq_run_sync};
+      REG_TRIGGER:    read_value = {7'd0, trigger_fields[18:10], 6'd0, trigger_fields[9:0]};
+      REG_SHADOW_L:   read_value = {11'd0, shadow_length};
+      REG_SHADOW_RS:  read_value = {shadow_run, 2'd0, shadow_shift, 6'd0, shadow_recip};
+      REG_POST_COUNT: read_value = {16'd0, post_count};
+      REG_DROP_COUNT: read_value = {16'd0, drop_binary};
+      default:        read_value = 32'd0;
+    endcase
+  end
+
+  // APB RESPONSE
+  // Read data and the error are registered in the setup phase. A transfer that
+  // was started during reset completes once the reset is released.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+      prdata <= '0;
+    end else begin
+      pready <= transfer_open;
+      pslverr <= transfer_open && error;
+      if (transfer_open) begin
+        prdata <= (listed && !pwrite) ? read_value : 32'd0;
+      end
+    end
+  end
+
+  assign write_taken = access_end && pwrite && !pslverr;
+
+  // COMMAND REQUESTS
+  // No asynchronous reset: an APB reset alone must not drop a command on its
+  // way. A request is cleared while the acquisition side is seen in reset.
+  always_ff @(posedge clk) begin
+    if (!acq_run_sync || commit_ack_sync) begin
+      commit_req <= 1'b0;
+    end else if (write_taken && (register_index == REG_COMMAND) && pwdata[0]) begin
+      commit_req <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!acq_run_sync || arm_ack_sync) begin
+      arm_req <= 1'b0;
+    end else if (write_taken && (register_index == REG_COMMAND) && pwdata[1]) begin
+      arm_req <= 1'b1;
+    end
+  end
+
+  // SHADOW SETTING AND POST COUNT
+  // Cleared by the APB reset only while no command that reads them is on its
+  // way. The reset is taken from a flop, so the clear never sees it change
+  // between edges.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_held <= 1'b1;
+    end else begin
+      reset_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_held && !commit_req && !commit_ack_sync) begin
+      shadow_length <= 21'd4;
+      shadow_recip <= 18'd131072;
+      shadow_shift <= 5'd12;
+      shadow_run <= 1'b0;
+    end else if (write_taken && (register_index == REG_SHADOW_L)) begin
+      shadow_length <= pwdata[20:0];
+    end else if (write_taken && (register_index == REG_SHADOW_RS)) begin
+      shadow_recip <= pwdata[17:0];
+      shadow_shift <= pwdata[28:24];
+      shadow_run <= pwdata[31];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_held && !arm_req && !arm_ack_sync) begin
+      post_count <= 16'd0;
+    end else if (write_taken && (register_index == REG_POST_COUNT)) begin
+      post_count <= pwdata[15:0];
+    end
+  end
+
+endmodule
