@@ -1,0 +1,46 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+# SPINE
+# The west pins face the spine between the macro rows.
+set spine_bottom 0.0
+set spine_top $die_height
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_MACRO)} continue
+    set box [$inst getBBox]
+    set bottom [expr {[$box yMin] / double($dbu)}]
+    set top [expr {[$box yMax] / double($dbu)}]
+    if {$bottom > $die_height / 2} {
+        set spine_top [expr {min($spine_top, $bottom)}]
+    } else {
+        set spine_bottom [expr {max($spine_bottom, $top)}]
+    }
+}
+
+set port_groups [dict create west {} east {} south {}]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[regexp {^(adc_data|adc_trig)\[|^acq_clk$|^acq_rst_n$} $name]} {
+        dict lappend port_groups west $name
+    } elseif {[regexp {^drain_} $name]} {
+        dict lappend port_groups east $name
+    } else {
+        dict lappend port_groups south $name
+    }
+}
+
+# SAMPLES ON THE WEST EDGE
+set_io_pin_constraint -pin_names [dict get $port_groups west] \
+    -region left:[expr {$spine_bottom + 20}]-[expr {$spine_top - 20}]
+
+# DRAIN ON THE EAST EDGE BELOW THE KEEP-OUT
+set_io_pin_constraint -pin_names [dict get $port_groups east] \
+    -region right:20-[expr {$die_height - $::env(KEEPOUT_SIZE) - 20}]
+
+# APB AND SCAN ON THE SOUTH EDGE, WEST PART
+set_io_pin_constraint -pin_names [dict get $port_groups south] \
+    -region bottom:20-[expr {$::env(MACRO_WEST_OFFSET) + 700}]
