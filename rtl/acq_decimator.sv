@@ -1,6 +1,6 @@
 // Four-channel acquisition decimator with capture ring, bin staging and drain.
 module acq_decimator #(
-  parameter int BIN_FIFO_DEPTH = 12
+  parameter int BIN_FIFO_DEPTH = 15
 ) (
   input  logic         acq_clk,
   input  logic         acq_rst_n,
@@ -36,6 +36,7 @@ module acq_decimator #(
   // RESETS
   logic acq_reset_n;
   logic apb_reset_n;
+  logic acq_reset_pclk_n;     // acquisition reset in the pclk domain
 
   // INPUT
   logic [63:0] vector_data;
@@ -52,9 +53,7 @@ module acq_decimator #(
   logic        ring_read_valid;
   logic [7:0]  ring_read_pair;
   logic        ring_read_accept;
-  logic        status_armed;
-  logic        status_triggered;
-  logic        status_stopped;
+  logic [1:0]  status_ring;
   logic        status_arm_wait;
   logic [8:0]  trigger_index;
   logic        trigger_slot;
@@ -127,6 +126,15 @@ module acq_decimator #(
     .rst_n_out (apb_reset_n)
   );
 
+  // The APB side sees an acquisition reset from its first moment, so that no
+  // command is accepted into a domain in reset.
+  reset_sync u_acq_reset_pclk_sync (
+    .clk       (pclk),
+    .rst_n     (acq_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (acq_reset_pclk_n)
+  );
+
   // FULL-RATE PATH
   acq_input u_acq_input (
     .clk          (acq_clk),
@@ -154,9 +162,7 @@ module acq_decimator #(
     .ring_read_valid   (ring_read_valid),
     .ring_read_pair    (ring_read_pair),
     .ring_read_accept  (ring_read_accept),
-    .status_armed      (status_armed),
-    .status_triggered  (status_triggered),
-    .status_stopped    (status_stopped),
+    .status_ring       (status_ring),
     .status_arm_wait   (status_arm_wait),
     .trigger_index     (trigger_index),
     .trigger_slot      (trigger_slot),
@@ -314,6 +320,7 @@ module acq_decimator #(
   apb_regs u_apb_regs (
     .clk              (pclk),
     .rst_n            (apb_reset_n),
+    .acq_reset_n      (acq_reset_pclk_n),
     .paddr            (paddr[11:2]),
     .psel             (psel),
     .penable          (penable),
@@ -325,9 +332,7 @@ module acq_decimator #(
     .acq_run          (acq_run),
     .commit_ack       (commit_ack),
     .arm_ack          (arm_ack),
-    .status_armed     (status_armed),
-    .status_triggered (status_triggered),
-    .status_stopped   (status_stopped),
+    .status_ring      (status_ring),
     .status_arm_wait  (status_arm_wait),
     .status_running   (active_run),
     .drop_gray        (drop_gray),

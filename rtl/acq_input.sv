@@ -10,9 +10,8 @@ module acq_input (
   output logic [47:0] vector_count
 );
 
-  logic [23:0] count_low;
-  logic [23:0] count_high;
-  logic        count_low_full;      // count_low is all ones
+  logic [47:0] count;
+  logic [3:1]  lower_full;          // every part below part k is all ones
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -30,21 +29,25 @@ module acq_input (
   end
 
   // VECTOR COUNT
-  // The carry into the upper half is registered to keep the increment short.
+  // Four 12-bit parts. A part steps when every part below it is all ones,
+  // which registered flags tell a cycle ahead, so no carry crosses a part.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_low <= '0;
-      count_high <= '0;
-      count_low_full <= 1'b0;
+      count <= '0;
+      lower_full <= '0;
     end else if (acq_run) begin
-      count_low <= count_low + 24'd1;
-      count_low_full <= (count_low == 24'hFF_FFFE);
-      if (count_low_full) begin
-        count_high <= count_high + 24'd1;
+      count[11:0] <= count[11:0] + 12'd1;
+      for (int part = 1; part < 4; part++) begin
+        if (lower_full[part]) begin
+          count[12 * part +: 12] <= count[12 * part +: 12] + 12'd1;
+        end
       end
+      lower_full[1] <= (count[11:0] == 12'hFFE);
+      lower_full[2] <= (count[11:0] == 12'hFFE) && (count[23:12] == 12'hFFF);
+      lower_full[3] <= (count[11:0] == 12'hFFE) && (count[35:12] == 24'hFF_FFFF);
     end
   end
 
-  assign vector_count = {count_high, count_low};
+  assign vector_count = count;
 
 endmodule

@@ -2,6 +2,7 @@
 module apb_regs (
   input  logic        clk,
   input  logic        rst_n,           // synchronized APB reset
+  input  logic        acq_reset_n,     // acquisition reset, synchronized to pclk
 
   input  logic [11:2] paddr,
   input  logic        psel,
@@ -17,9 +18,7 @@ module apb_regs (
   input  logic        acq_run,         // acquisition-side levels, not yet synchronized
   input  logic        commit_ack,
   input  logic        arm_ack,
-  input  logic        status_armed,
-  input  logic        status_triggered,
-  input  logic        status_stopped,
+  input  logic [1:0]  status_ring,     // Gray-coded ring state
   input  logic        status_arm_wait,
   input  logic        status_running,
   input  logic [15:0] drop_gray,
@@ -49,11 +48,13 @@ module apb_regs (
 
   // SYNCHRONIZED LEVELS
   logic        acq_run_sync;
+  logic        acq_running;
   logic        commit_ack_sync;
   logic        arm_ack_sync;
-  logic        armed_sync;
-  logic        triggered_sync;
-  logic        stopped_sync;
+  logic [1:0]  ring_sync;
+  logic        ring_armed;
+  logic        ring_triggered;
+  logic        ring_stopped;
   logic        arm_wait_sync;
   logic        running_sync;
   logic [15:0] drop_gray_sync;
@@ -77,11 +78,18 @@ module apb_regs (
   sync_bit u_acq_run_sync    (.clk(clk), .d(acq_run),          .q(acq_run_sync));
   sync_bit u_commit_ack_sync (.clk(clk), .d(commit_ack),       .q(commit_ack_sync));
   sync_bit u_arm_ack_sync    (.clk(clk), .d(arm_ack),          .q(arm_ack_sync));
-  sync_bit u_armed_sync      (.clk(clk), .d(status_armed),     .q(armed_sync));
-  sync_bit u_triggered_sync  (.clk(clk), .d(status_triggered), .q(triggered_sync));
-  sync_bit u_stopped_sync    (.clk(clk), .d(status_stopped),   .q(stopped_sync));
+  sync_bit u_ring0_sync      (.clk(clk), .d(status_ring[0]),   .q(ring_sync[0]));
+  sync_bit u_ring1_sync      (.clk(clk), .d(status_ring[1]),   .q(ring_sync[1]));
   sync_bit u_arm_wait_sync   (.clk(clk), .d(status_arm_wait),  .q(arm_wait_sync));
   sync_bit u_running_sync    (.clk(clk), .d(status_running),   .q(running_sync));
+
+  // ACQUISITION SIDE LEVELS
+  // An acquisition reset can move both bits of the ring code at once, so the
+  // decode reads IDLE while the pclk copy of that reset is asserted.
+  assign acq_running = acq_reset_n && acq_run_sync;
+  assign ring_armed = acq_reset_n && ring_sync[0];
+  assign ring_triggered = acq_reset_n && ring_sync[1] && ring_sync[0];
+  assign ring_stopped = acq_reset_n && ring_sync[1] && !ring_sync[0];
 
   for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_drop_sync
     sync_bit u_sync (.clk(clk), .d(drop_gray[bit_index]), .q(drop_gray_sync[bit_index]));
@@ -101,16 +109,18 @@ module apb_regs (
       stopped_seen <= 1'b0;
       trigger_fields <= '0;
     end else begin
-      stopped_seen <= stopped_sync;
-      if (stopped_sync && !stopped_seen) begin
+      stopped_seen <= ring_stopped;
+      if (ring_stopped && !stopped_seen) begin
         trigger_fields <= {stop_index, trigger_slot, trigger_index};
       end
     end
   end
 
   // DECODE AND ERRORS
-  assign commit_busy = commit_req || commit_ack_sync;
-  assign arm_busy = arm_req || arm_ack_sync;
+  // The acknowledges reach pclk up to three edges after an acquisition reset,
+  // so the busy bits are gated with its pclk copy.
+  assign commit_busy = acq_reset_n && (commit_req || commit_ack_sync);
+  assign arm_busy = acq_reset_n && (arm_req || arm_ack_sync);
   assign transfer_open = psel && !pready;
   assign access_end = psel && penable && pready;
   assign listed = (paddr[11:5] == 7'd0);
@@ -121,7 +131,7 @@ module apb_regs (
     error = !listed;
     if (listed && pwrite) begin
       case (register_index)
-        REG_COMMAND:    error = !acq_run_sync
+        REG_COMMAND:    error = !acq_running
                              || (pwdata[0] && commit_busy)
                              || (pwdata[1] && arm_busy);
         REG_SHADOW_L:   error = commit_busy || !length_in_range;
@@ -135,8 +145,8 @@ module apb_regs (
   always_comb begin
     case (register_index)
       REG_ID:         read_value = BLOCK_ID;
-      REG_STATUS:     read_value = {24'd0, running_sync, arm_wait_sync, stopped_sync, triggered_sync,
-                                    armed_sync, arm_busy, commit_busy, acq_run_sync};
+      REG_STATUS:     read_value = {24'd0, running_sync, arm_wait_sync, ring_stopped, ring_triggered,
+                                    ring_armed, arm_busy, commit_busy, acq_running};
       REG_TRIGGER:    read_value = {7'd0, trigger_fields[18:10], 6'd0, trigger_fields[9:0]};
       REG_SHADOW_L:   read_value = {11'd0, shadow_length};
       REG_SHADOW_RS:  read_value = {shadow_run, 2'd0, shadow_shift, 6'd0, shadow_recip};
@@ -166,18 +176,22 @@ module apb_regs (
   assign write_taken = access_end && pwrite && !pslverr;
 
   // COMMAND REQUESTS
-  // No asynchronous reset: an APB reset alone must not drop a command on its
-  // way. A request is cleared while the acquisition side is seen in reset.
-  always_ff @(posedge clk) begin
-    if (!acq_run_sync || commit_ack_sync) begin
+  // Cleared by the acquisition reset only. An APB reset alone must not drop a
+  // command on its way.
+  always_ff @(posedge clk or negedge acq_reset_n) begin
+    if (!acq_reset_n) begin
+      commit_req <= 1'b0;
+    end else if (commit_ack_sync) begin
       commit_req <= 1'b0;
     end else if (write_taken && (register_index == REG_COMMAND) && pwdata[0]) begin
       commit_req <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!acq_run_sync || arm_ack_sync) begin
+  always_ff @(posedge clk or negedge acq_reset_n) begin
+    if (!acq_reset_n) begin
+      arm_req <= 1'b0;
+    end else if (arm_ack_sync) begin
       arm_req <= 1'b0;
     end else if (write_taken && (register_index == REG_COMMAND) && pwdata[1]) begin
       arm_req <= 1'b1;

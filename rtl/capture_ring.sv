@@ -19,9 +19,7 @@ module capture_ring (
   output logic [7:0]  ring_read_pair,     // ring index divided by two
   input  logic        ring_read_accept,
 
-  output logic        status_armed,
-  output logic        status_triggered,
-  output logic        status_stopped,
+  output logic [1:0]  status_ring,        // Gray code: IDLE 00, ARMED 01, TRIGGERED 11, STOPPED 10
   output logic        status_arm_wait,
   output logic [8:0]  trigger_index,
   output logic        trigger_slot,
@@ -58,6 +56,9 @@ module capture_ring (
   logic        read_last;
   logic        read_last_issue;
   logic        read_last_macro;
+
+  logic [1:0]  ring_code;
+  logic [1:0]  ring_code_step;
 
   // ARM HANDSHAKE
   // A request is taken only after the line has been seen low since reset, so a
@@ -198,17 +199,31 @@ module capture_ring (
   end
 
   // STATUS
+  // The ring state crosses to pclk as a Gray code that takes one step per
+  // cycle. Where the state jumps two steps (a stop in the trigger vector), the
+  // code passes the state between, so a sample never shows a state that did
+  // not exist.
+  always_comb begin
+    if (state == STOPPED) begin
+      ring_code = 2'b10;
+    end else if (state == ARMED) begin
+      ring_code = {triggered, 1'b1};
+    end else begin
+      ring_code = 2'b00;
+    end
+  end
+
+  assign ring_code_step = ((status_ring ^ ring_code) == 2'b11) ? {status_ring[0], !status_ring[1]} : ring_code;
+
+  // ARM_WAIT is held until the code shows ARMED and falls one cycle later, so
+  // the APB side never sees the waiting ARM vanish before the ring is ARMED.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_armed <= 1'b0;
-      status_triggered <= 1'b0;
-      status_stopped <= 1'b0;
+      status_ring <= 2'b00;
       status_arm_wait <= 1'b0;
     end else begin
-      status_armed <= (state == ARMED);
-      status_triggered <= (state == ARMED) && triggered;
-      status_stopped <= (state == STOPPED);
-      status_arm_wait <= (state == STOPPED) && arm_pending;
+      status_ring <= ring_code_step;
+      status_arm_wait <= ((state == STOPPED) && arm_pending) || (status_arm_wait && !status_ring[0]);
     end
   end
 

@@ -19,6 +19,8 @@ module channel_reducer (
   logic [7:0]  next_min;
   logic [7:0]  next_max;
   logic [28:0] next_sum;
+  logic [10:0] low_sum;            // low ten bits of the sum and their carry
+  logic [18:0] run_high_more;      // upper bits of the sum plus one
 
   // PAIR STAGE
   always_ff @(posedge clk) begin
@@ -33,6 +35,16 @@ module channel_reducer (
   end
 
   // RUNNING VALUES
+  // The pair sum goes into the low ten bits, and a carry out of them selects
+  // the upper bits plus one, built a cycle ahead. A pair sum is at most 510,
+  // so after a carry the low bits hold less than 510 and the next vector
+  // cannot carry. The upper increment is therefore always up to date.
+  assign low_sum = {1'b0, run_sum[9:0]} + {2'b00, pair_sum};
+
+  always_ff @(posedge clk) begin
+    run_high_more <= run_sum[28:10] + 19'd1;
+  end
+
   always_comb begin
     if (bin_first) begin
       next_min = pair_min;
@@ -41,7 +53,7 @@ module channel_reducer (
     end else begin
       next_min = (pair_min < run_min) ? pair_min : run_min;
       next_max = (pair_max > run_max) ? pair_max : run_max;
-      next_sum = run_sum + {20'd0, pair_sum};
+      next_sum = {low_sum[10] ? run_high_more : run_sum[28:10], low_sum[9:0]};
     end
   end
 

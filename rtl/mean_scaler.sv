@@ -39,6 +39,14 @@ module mean_scaler (
   logic [7:0]  partial_min;
   logic [7:0]  partial_max;
 
+  logic        part_valid;
+  logic [1:0]  part_channel;
+  logic [3:0][11:0] part_sum;
+  logic [2:0]  part_carry;
+  logic [4:0]  part_shift;
+  logic [7:0]  part_min;
+  logic [7:0]  part_max;
+
   logic        product_valid;
   logic [1:0]  product_channel;
   logic [47:0] product_value;
@@ -56,6 +64,7 @@ module mean_scaler (
   logic [47:0] tree_sum;
   logic [47:0] tree_carry;
 
+  logic [3:1]  carry_in;
   logic [47:0] shifted;
 
   function automatic logic [95:0] compress(input logic [47:0] first, input logic [47:0] second,
@@ -87,12 +96,14 @@ module mean_scaler (
     if (!rst_n) begin
       operand_valid <= 1'b0;
       partial_valid <= 1'b0;
+      part_valid <= 1'b0;
       product_valid <= 1'b0;
       mean_valid <= 1'b0;
     end else begin
       operand_valid <= select_valid;
       partial_valid <= operand_valid;
-      product_valid <= partial_valid;
+      part_valid <= partial_valid;
+      product_valid <= part_valid;
       mean_valid <= product_valid;
     end
   end
@@ -151,17 +162,40 @@ module mean_scaler (
     partial_max <= operand_max;
   end
 
-  // STAGE 3: CARRY-PROPAGATE ADD
-  // The product with rounding is below 2^48, so the sum modulo 2^48 is exact.
+  // STAGE 3: CARRY-PROPAGATE ADD IN 12-BIT PARTS
+  // The 48-bit add is split into four parts that add here without carries
+  // between them. The next stage brings each carry in as an increment, so no
+  // carry ripples through more than one part in a cycle.
   always_ff @(posedge clk) begin
-    product_channel <= partial_channel;
-    product_value <= partial_sum + partial_carry;
-    product_shift <= partial_shift;
-    product_min <= partial_min;
-    product_max <= partial_max;
+    part_channel <= partial_channel;
+    for (int part = 0; part < 3; part++) begin
+      {part_carry[part], part_sum[part]} <= {1'b0, partial_sum[12 * part +: 12]} + {1'b0, partial_carry[12 * part +: 12]};
+    end
+    part_sum[3] <= partial_sum[47:36] + partial_carry[47:36];
+    part_shift <= partial_shift;
+    part_min <= partial_min;
+    part_max <= partial_max;
   end
 
-  // STAGE 4: SHIFT AND SATURATE
+  // STAGE 4: CARRIES BETWEEN THE PARTS
+  // The product with rounding is below 2^48, so the carry out of the top part
+  // is always 0.
+  assign carry_in[1] = part_carry[0];
+  assign carry_in[2] = part_carry[1] || (carry_in[1] && (part_sum[1] == 12'hFFF));
+  assign carry_in[3] = part_carry[2] || (carry_in[2] && (part_sum[2] == 12'hFFF));
+
+  always_ff @(posedge clk) begin
+    product_channel <= part_channel;
+    product_value[11:0] <= part_sum[0];
+    for (int part = 1; part < 4; part++) begin
+      product_value[12 * part +: 12] <= part_sum[part] + {11'd0, carry_in[part]};
+    end
+    product_shift <= part_shift;
+    product_min <= part_min;
+    product_max <= part_max;
+  end
+
+  // STAGE 5: SHIFT AND SATURATE
   assign shifted = product_value >> product_shift;
 
   always_ff @(posedge clk) begin

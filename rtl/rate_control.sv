@@ -37,17 +37,23 @@ module rate_control (
   logic        commit_take;
   logic        commit_pending;
 
-  logic [19:0] remaining;          // vectors of the current bin still to come
+  logic [20:0] remaining;          // vectors of the current bin still to come, plus one
+  logic [2:1]  lower_zero;         // every part below part k is zero
+  logic        count_down;
   logic        at_boundary;
   logic        load_now;
   logic        start_bin;
   logic [20:0] start_length;
 
   logic [31:0] bin_index;
+  logic [15:0] index_low_more;
+  logic [15:0] index_high_more;
+  logic        index_low_full;
   logic        index_started;
   logic [47:0] bin_vstart;
   logic        bin_rate;
   logic        load_seen;
+  logic        checks_on;
 
   // COMMIT HANDSHAKE
   // ack stays high until the setting is loaded, so COMMIT_BUSY covers the
@@ -80,7 +86,7 @@ module rate_control (
   // While running, a pending setting is loaded with the first vector of the
   // next bin and applies to that bin. While stopped, the load takes one vector
   // and the first bin starts with the vector after it.
-  assign at_boundary = vector_valid && (remaining == 20'd0);
+  assign at_boundary = vector_valid && (remaining == 21'd1);
   assign load_now = at_boundary && commit_pending;
   assign start_bin = at_boundary && active_run && (!commit_pending || shadow_run);
   assign start_length = commit_pending ? shadow_length : active_length;
@@ -108,9 +114,15 @@ module rate_control (
   end
 
   // VECTOR POSITION IN THE BIN
+  // The count starts at L, so that the load needs no subtraction. Three 7-bit
+  // parts, where a part steps down when every part below it is zero, which
+  // registered flags tell a cycle ahead.
+  assign count_down = vector_valid && (remaining != 21'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      remaining <= '0;
+      remaining <= 21'd1;
+      lower_zero <= '0;
       bin_valid <= 1'b0;
       bin_first <= 1'b0;
       bin_last <= 1'b0;
@@ -119,15 +131,34 @@ module rate_control (
       bin_first <= 1'b0;
       bin_last <= 1'b0;
       if (start_bin) begin
-        remaining <= 20'(start_length - 21'd1);
+        remaining <= start_length;
+        lower_zero[1] <= (start_length[6:0] == 7'd0);
+        lower_zero[2] <= (start_length[13:0] == 14'd0);
         bin_valid <= 1'b1;
         bin_first <= 1'b1;
-      end else if (vector_valid && (remaining != 20'd0)) begin
-        remaining <= remaining - 20'd1;
+      end else if (count_down) begin
+        remaining[6:0] <= remaining[6:0] - 7'd1;
+        if (lower_zero[1]) begin
+          remaining[13:7] <= remaining[13:7] - 7'd1;
+        end
+        if (lower_zero[2]) begin
+          remaining[20:14] <= remaining[20:14] - 7'd1;
+        end
+        lower_zero[1] <= (remaining[6:0] == 7'd1);
+        lower_zero[2] <= (remaining[6:0] == 7'd1) && (remaining[13:7] == 7'd0);
         bin_valid <= 1'b1;
-        bin_last <= (remaining == 20'd1);
+        bin_last <= (remaining == 21'd2);
       end
     end
+  end
+
+  // NEXT BIN INDEX
+  // Built a cycle ahead in two halves, so that a bin start only selects it.
+  // Bin starts are never in consecutive cycles, so it is always up to date.
+  always_ff @(posedge clk) begin
+    index_low_more <= bin_index[15:0] + 16'd1;
+    index_high_more <= bin_index[31:16] + 16'd1;
+    index_low_full <= (bin_index[15:0] == 16'hFFFF);
   end
 
   // BIN INDEX, START AND RATE FLAG
@@ -141,7 +172,7 @@ module rate_control (
     end else begin
       if (start_bin) begin
         if (index_started) begin
-          bin_index <= bin_index + 32'd1;
+          bin_index <= {index_low_full ? index_high_more : bin_index[31:16], index_low_more};
         end
         index_started <= 1'b1;
         bin_vstart <= vector_count;
@@ -174,5 +205,19 @@ module rate_control (
       done_rate <= bin_rate;
     end
   end
+
+  // CHECKS
+  // Assertions start with the first edge after reset, never on the power-up state.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // the next index is a cycle old at every start
+  assert property (@(posedge clk) disable iff (!checks_on)
+    start_bin |=> !start_bin);
 
 endmodule
