@@ -262,9 +262,18 @@ module drain (
     end
   end
 
+  // The tag is a control output, so it is known from reset on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_tag <= 2'd0;
+    end else if (head_free) begin
+      drain_tag <= head_next[129:128];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_free) begin
-      {drain_tag, drain_data} <= head_next;
+      drain_data <= head_next[127:0];
     end
   end
 
