@@ -20,37 +20,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "acq_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "acq_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "acq_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "acq_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "acq_decimator_tb",
-    "files": ["tb/acq_tb_pkg.sv", "tb/acq_decimator_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/acq_tb_pkg.sv",
+      "tb/acq_decimator_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload +phase=0",
-      "+test=workload +phase=1",
+      "+test=workload +phase=1 +pclk_phase_ns=11.3",
       "+test=rates",
+      "+test=long_bin",
       "+test=ring",
       "+test=drain",
       "+test=overflow",
       "+test=resets",
-      "+test=offsets",
-      "+test=random +seed=1",
+      "+test=offsets +cmd=commit",
+      "+test=offsets +cmd=arm",
+      "+test=random +seed=3",
       "+test=apb"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/acq_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/acq_decimator.sdc"]},
-  "goal": {"figure": "bench_bin_rate_pct", "claimed": 100},
-  "lineage": {"kind": "own", "documents": ["Space Base Digital Command System study", "A Datalink Interface for a Guidance System"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/acq_decimator.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bin_rate_pct",
+    "claimed": 100
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Space Base Digital Command System study",
+      "A Datalink Interface for a Guidance System"
+    ]
+  }
 }

@@ -1,0 +1,908 @@
+  function automatic longint watchdog_for(string name);
+    case (name)
+      "workload": return 400;
+      "rates":    return 1500;
+      "long_bin": return 20000;
+      "ring":     return 1500;
+      "drain":    return 1500;
+      "overflow": return 1500;
+      "resets":   return 1500;
+      "offsets":  return 3000;
+      "random":   return 3000;
+      default:    return 400;
+    endcase
+  endfunction
+
+  function automatic int table_length(int pick);
+    case (pick % 7)
+      0: return 4;
+      1: return 5;
+      2: return 10;
+      3: return 20;
+      4: return 50;
+      5: return 100;
+      default: return 4;
+    endcase
+  endfunction
+
+  // First bin boundary at or after a vector, on the grid of the last delivered bin
+  function automatic longint boundary_after(longint vector);
+    longint steps;
+    if (vector <= dec_next_vstart) return dec_next_vstart;
+    steps = (vector - dec_next_vstart + longint'(dec_length) - 1) / longint'(dec_length);
+    return dec_next_vstart + steps * longint'(dec_length);
+  endfunction
+
+  task automatic expect_status(logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] status;
+    read_status(status);
+    if ((status & mask) !== (value & mask))
+      fail($sformatf("STATUS reads 0x%02h, expected 0x%02h under mask 0x%02h: %s", status[7:0], value[7:0], mask[7:0], what));
+  endtask
+
+  // STATUS read back to back, so that the checks on its steps apply to every read
+  task automatic poll_status(int reads, int stop_bit, bit stop_value);
+    logic [31:0] status;
+    for (int i = 0; i < reads; i++) begin
+      read_status(status);
+      if (stop_bit >= 0 && status[stop_bit] === stop_value) return;
+    end
+  endtask
+
+  task automatic poll_drop_count(int reads);
+    logic [31:0] value;
+    repeat (reads) reg_read(ADDR_DROP_COUNT, value);
+  endtask
+
+  task automatic quiet_for(int cycles, string why);
+    expect_quiet = 1;
+    quiet_reason = why;
+    wait_acq(cycles);
+    expect_quiet = 0;
+  endtask
+
+  // WORKLOAD
+  // L = 4 with the ring armed all the time: each new ARM is sent during the read-out and waits for its end.
+  task automatic test_workload();
+    int post = 150 + 37 * phase;
+    int span = 1000;
+    longint rate_den, bin_rate, ring_rate;
+    ready_mode = READY_HIGH;
+    pattern_mode = PATTERN_RANDOM;
+    power_on();
+    set_rate(4, 1);
+    wait_loaded(300);
+    wait_acq(24);
+    while (((vector_now() - dec_next_vstart) & 3) != longint'(2 * phase)) @(negedge acq_clk);
+    trig_permille = 15;
+    arm_ring(post);
+    measure_from_index = dec_next_index + 4;
+    while (measure_edges.size() < span + 1) begin
+      real started = $realtime;
+      while (ring_words.size() == 0 && measure_edges.size() < span + 1) begin
+        @(negedge acq_clk);
+        if ($realtime - started > 3000.0 * acq_period_ns) begin
+          fail("workload: no capture within 3000 vectors");
+          break;
+        end
+      end
+      if (measure_edges.size() >= span + 1 || error_count > 0) break;
+      arm_ring(post);
+      wait_capture(2000, "workload");
+      check_capture(0, 0, "workload");
+    end
+
+    if (measure_edges.size() >= span + 1) begin
+      rate_den = measure_edges[span] - measure_edges[0];
+      bin_rate = (800 * longint'(span) + rate_den) / (2 * rate_den);
+    end else begin
+      bin_rate = 0;
+    end
+    ring_rate = ring_vectors_checked > 0 ? (200 * ring_vectors_correct + ring_vectors_checked) / (2 * ring_vectors_checked) : 0;
+    $display("workload: %0d bins in %0d cycles, %0d captures, ring start phases %0d %0d %0d %0d",
+             span, rate_den, captures_checked, ring_phase_seen[0], ring_phase_seen[1], ring_phase_seen[2], ring_phase_seen[3]);
+    $display("FIGURE ring_rate_pct %0d", ring_rate);
+    $display("FIGURE bin_rate_pct %0d", bin_rate);
+    if (bin_rate != 100) fail($sformatf("bin_rate_pct is %0d", bin_rate));
+    if (ring_rate != 100) fail($sformatf("ring_rate_pct is %0d", ring_rate));
+    if (captures_checked < 2) fail($sformatf("only %0d captures during the workload", captures_checked));
+    if (drops_seen != 0) fail($sformatf("%0d bins dropped at L = 4 with drain_ready high", drops_seen));
+    check_drop_count();
+  endtask
+
+  // RATE CHANGES
+  task automatic sweep_commits(int first_length, int second_length, int offsets, int step, string what);
+    set_rate(first_length, 1);
+    wait_loaded(20 * first_length + 400);
+    for (int k = 0; k < offsets; k++) begin
+      int next = (k % 2 == 0) ? second_length : first_length;
+      longint target;
+      wait_status(ST_COMMIT_BUSY, 0, 2000, what);
+      set_shadow(next, 1, -1, -1);
+      target = boundary_after(vector_now() + 24) - 12 + longint'(k * step);
+      wait_vector(target);
+      commit_now();
+      wait_loaded(4 * (first_length + second_length) + 400);
+    end
+  endtask
+
+  task automatic test_rates();
+    logic [31:0] value;
+    bit err;
+    ready_mode = READY_HIGH;
+    pattern_mode = PATTERN_RANDOM;
+    power_on();
+    set_rate(4, 1);
+    wait_loaded(300);
+    wait_acq(60);
+
+    // commits swept one vector at a time across two bins
+    sweep_commits(5, 10, 24, 1, "sweep of L 5 and 10");
+    sweep_commits(4, 5, 12, 1, "sweep of L 4 and 5");
+    // commits well before, at and well after a boundary of long bins
+    sweep_commits(100, 50, 6, 19, "sweep of L 100 and 50");
+
+    // back to back: each commit goes out as soon as the last one has loaded
+    set_rate(4, 1);
+    wait_loaded(300);
+    repeat (4) begin
+      wait_status(ST_COMMIT_BUSY, 0, 400, "back-to-back commits");
+      commit_now();
+    end
+    wait_loaded(400);
+    repeat (3) begin
+      wait_status(ST_COMMIT_BUSY, 0, 400, "back-to-back rate changes");
+      set_shadow(dec_length == 4 ? 5 : 4, 1, -1, -1);
+      commit_now();
+    end
+    wait_loaded(400);
+
+    // the shadow is inhibited while a commit waits for its boundary
+    set_rate(1000, 1);
+    wait_loaded(3000);
+    wait_status(ST_COMMIT_BUSY, 0, 400, "L 1000");
+    set_shadow(20, 1, -1, -1);
+    commit_now();
+    reg_write(ADDR_SHADOW_L, 50, EXPECT_ERR, err);
+    reg_write(ADDR_SHADOW_RS, 32'h8D02_0000, EXPECT_ERR, err);
+    reg_write(ADDR_COMMAND, CMD_COMMIT, EXPECT_ERR, err);
+    reg_write(ADDR_COMMAND, CMD_COMMIT | CMD_ARM, EXPECT_ERR, err);
+    reg_read(ADDR_SHADOW_L, value);
+    reg_read(ADDR_SHADOW_RS, value);
+    expect_status(32'h0000_00FE, 32'h0000_0082, "a commit waits for its boundary, and the rejected ARM was not taken");
+    wait_loaded(1400);
+    wait_status(ST_COMMIT_BUSY, 0, 400, "after L 20 loaded");
+    expect_status(32'h0000_00FE, 32'h0000_0080, "no ARM was taken from the rejected write");
+
+    // RUN = 0 stops after the current bin, and RUN = 1 starts again at the next vector
+    set_rate(20, 0);
+    wait_status(ST_COMMIT_BUSY, 0, 400, "stop");
+    wait_acq(120);
+    if (commits.size() != 1) fail($sformatf("%0d commits pending after the stop, expected 1", commits.size()));
+    else if (dec_next_vstart < commits[0].lo)
+      fail($sformatf("the bin in progress at the stop commit (vector %0d) was not delivered; last bin ended at vector %0d",
+                     commits[0].lo, dec_next_vstart - 1));
+    expect_status(32'h0000_0080, 32'h0000_0000, "RUNNING after a load with RUN = 0");
+    set_rate(20, 1);
+    wait_loaded(400);
+    expect_status(32'h0000_0080, 32'h0000_0080, "RUNNING after a load with RUN = 1");
+
+    // mean rounding and saturation
+    set_rate(4, 1, 262143, 12);
+    wait_loaded(300);
+    wait_acq(120);
+    pattern_mode = PATTERN_EXTREME;
+    wait_acq(120);
+    set_rate(4, 1, 262143, 0);
+    wait_loaded(300);
+    wait_acq(60);
+    pattern_mode = PATTERN_ZERO;
+    wait_acq(60);
+    pattern_mode = PATTERN_FULL;
+    set_rate(8, 1, 1, 31);
+    wait_loaded(300);
+    wait_acq(60);
+    set_rate(4, 1, 131071, 1);
+    wait_loaded(300);
+    pattern_mode = PATTERN_RAMP;
+    wait_acq(60);
+    // any L, R and S: the carries of the scaler reach the mean when S is small
+    pattern_mode = PATTERN_RANDOM;
+    for (int k = 0; k < 40; k++) begin
+      int length = 4 + rng_below(k < 20 ? 12 : 200);
+      int shift = rng_below(k % 4 == 0 ? 32 : 14);
+      int recip = 1 + rng_below(shift < 12 ? (1 << (shift + 5)) : 262143);
+      set_rate(length, 1, recip, shift);
+      wait_loaded(20 * length + 400);
+      wait_acq(4 * length);
+    end
+    set_rate(1000, 1);
+    wait_loaded(3000);
+    set_rate(4, 1);
+    wait_loaded(3000);
+    wait_acq(100);
+    check_drop_count();
+  endtask
+
+  // LONGEST BIN
+  task automatic test_long_bin();
+    ready_mode = READY_HIGH;
+    pattern_mode = PATTERN_FULL;
+    power_on();
+    set_rate(4, 1);
+    wait_loaded(300);
+    set_rate(MAX_LENGTH, 1);
+    wait_status(ST_COMMIT_BUSY, 0, 400, "L 1048576");
+    // The ring captures with the largest P while the long bin runs.
+    arm_ring(65535);
+    schedule_trigger(vector_now() + 700, 2'b10);
+    set_rate(4, 1);
+    wait_loaded(MAX_LENGTH + 2000);
+    if (ring_words.size() < RING_WORDS) wait_capture(2000, "P = 65535");
+    check_capture(0, 0, "P = 65535");
+    wait_acq(100);
+    check_drop_count();
+  endtask
+
+  // RING CAPTURE
+  task automatic ring_case(int post, longint first, longint second, logic [1:0] slots, string what);
+    longint base;
+    arm_ring(post);
+    base = apb_done_vector;
+    poll_status(6, -1, 0);
+    if (first >= 0) schedule_trigger(base + first, slots);
+    if (second >= 0) schedule_trigger(base + second, slots);
+    wait_capture(longint'(post) + 2000 + (second > first ? second : first), what);
+    check_capture(1, 1, what);
+    wait_status(ST_STOPPED, 0, 100, what);
+    expect_status(32'h0000_007C, 0, {what, ": ring idle after the read-out"});
+  endtask
+
+  // Triggers on every vector around the ARM, so the arming vector holds one.
+  task automatic ring_case_dense(int post, string what);
+    trig_permille = 1000;
+    arm_ring(post);
+    poll_status(6, -1, 0);
+    trig_permille = 0;
+    wait_capture(longint'(post) + 1500, what);
+    check_capture(1, 1, what);
+    wait_status(ST_STOPPED, 0, 100, what);
+  endtask
+
+  task automatic test_ring();
+    longint first_base;
+    ready_mode = READY_HIGH;
+    pattern_mode = PATTERN_RANDOM;
+    power_on();
+
+    // stop parity: the same trigger with P and P + 1, at two trigger positions
+    ring_case(100, 20, 460, 2'b01, "P 100, early trigger ignored");
+    ring_case(101, 20, 460, 2'b01, "P 101, early trigger ignored");
+    ring_case(100, -1, 461, 2'b10, "P 100, slot 1");
+    ring_case(101, -1, 461, 2'b11, "P 101, both slots");
+    // holdoff limits and the capture that does not wrap
+    ring_case_dense(511, "P 511, trigger in the arming vector");
+    ring_case_dense(510, "P 510, arming vector ignored");
+    ring_case_dense(512, "P 512, trigger in the arming vector");
+    ring_case(0, 300, 700, 2'b01, "P 0");
+    ring_case(1, -1, 701, 2'b01, "P 1");
+    // after several wraps
+    ring_case(10, -1, 990, 2'b01, "P 10 after wraps");
+    ring_case(11, -1, 990, 2'b01, "P 11 after wraps");
+
+    // status through a long post-trigger count
+    arm_ring(2000);
+    first_base = apb_done_vector;
+    wait_status(ST_ARMED, 1, 20, "ARMED after ARM");
+    wait_status(ST_ARM_BUSY, 0, 20, "ARM_BUSY after ARMED");
+    expect_status(32'h0000_00FE, 32'h0000_0008, "armed, not triggered");
+    schedule_trigger(first_base + 600, 2'b01);
+    wait_vector(first_base + 700);
+    expect_status(32'h0000_00FE, 32'h0000_0018, "armed and triggered");
+    wait_capture(3500, "P 2000");
+    check_capture(1, 1, "P 2000");
+    wait_status(ST_STOPPED, 0, 100, "P 2000");
+
+    // ARM while armed restarts the capture and its holdoff
+    arm_ring(100);
+    first_base = apb_done_vector;
+    wait_vector(first_base + 300);
+    arm_ring(100);
+    schedule_trigger(first_base + 500, 2'b01);
+    schedule_trigger(apb_done_vector + 470, 2'b01);
+    wait_capture(2000, "ARM while armed");
+    check_capture(1, 1, "ARM while armed");
+    wait_status(ST_STOPPED, 0, 100, "ARM while armed");
+
+    // status polled through a trigger, the stop and the read-out
+    arm_ring(100);
+    first_base = apb_done_vector;
+    schedule_trigger(first_base + 460, 2'b01);
+    wait_vector(first_base + 440);
+    poll_status(300, ST_STOPPED, 1);
+    poll_status(300, ST_STOPPED, 0);
+    wait_capture(2000, "STATUS polled through a capture");
+    check_capture(1, 0, "STATUS polled through a capture");
+
+    // ARM during a stalled read-out waits, and the unread capture stays intact
+    arm_ring(100);
+    schedule_trigger(apb_done_vector + 460, 2'b01);
+    wait_vector(apb_done_vector + 470);
+    ready_mode = READY_LOW;
+    wait_status(ST_STOPPED, 1, 100, "STOPPED with the read-out stalled");
+    arm_ring(300);
+    wait_status(ST_ARM_WAIT, 1, 40, "ARM_WAIT");
+    wait_status(ST_ARM_BUSY, 0, 40, "ARM_BUSY with ARM_WAIT");
+    expect_status(32'h0000_0078, 32'h0000_0060, "stopped with an ARM waiting");
+    // a second ARM merges with the waiting one, and its P replaces the first
+    arm_ring(120);
+    schedule_trigger(vector_now() + 40, 2'b01);
+    schedule_trigger(vector_now() + 200, 2'b01);
+    wait_acq(400);
+    expect_status(32'h0000_0078, 32'h0000_0060, "still stopped with an ARM waiting");
+    ready_mode = READY_HIGH;
+    poll_status(400, ST_ARMED, 1);
+    wait_capture(2000, "capture read after ARM_WAIT");
+    check_capture(0, 0, "capture read after ARM_WAIT");
+    expect_status(32'h0000_0078, 32'h0000_0008, "armed once the read-out ended");
+    first_base = vector_now();
+    schedule_trigger(first_base + 300, 2'b01);
+    schedule_trigger(first_base + 450, 2'b01);
+    wait_capture(2000, "capture armed at the end of a read-out");
+    check_capture(1, 1, "capture armed at the end of a read-out, with the P of the second ARM");
+    wait_status(ST_STOPPED, 0, 100, "end");
+  endtask
+
+  // DRAIN
+  task automatic test_drain();
+    int modes [6] = '{READY_HIGH, READY_TOGGLE, READY_RANDOM, READY_EVERY, READY_RANDOM, READY_HIGH};
+    int params [6] = '{0, 0, 60, 2, 45, 0};
+    pattern_mode = PATTERN_RANDOM;
+    ready_mode = READY_HIGH;
+    power_on();
+    set_rate(4, 1);
+    wait_loaded(300);
+    for (int m = 0; m < 6; m++) begin
+      ready_mode = modes[m];
+      ready_param = params[m];
+      trig_permille = 10;
+      arm_ring(40 + m);
+      wait_capture(8000, "capture under a drain_ready pattern");
+      check_capture(0, 0, $sformatf("capture with drain_ready mode %0d", m));
+      trig_permille = 0;
+      wait_acq(200);
+    end
+
+    // bin latency where each bin is alone
+    ready_mode = READY_HIGH;
+    set_rate(50, 1);
+    wait_loaded(600);
+    wait_acq(1200);
+    if (latency_checked < 10) fail($sformatf("bin latency checked on only %0d bins", latency_checked));
+
+    // ring read-out alone: first word within its bound, then one word per cycle
+    set_rate(50, 0);
+    wait_status(ST_COMMIT_BUSY, 0, 400, "stop");
+    wait_acq(100);
+    ring_case(30, -1, 500, 2'b01, "read-out with the decimator stopped");
+    ready_mode = READY_TOGGLE;
+    trig_permille = 10;
+    arm_ring(30);
+    wait_capture(3000, "read-out with drain_ready toggling");
+    check_capture(1, 0, "read-out with drain_ready toggling");
+    trig_permille = 0;
+    ready_mode = READY_HIGH;
+    set_rate(4, 1);
+    wait_loaded(300);
+    wait_acq(200);
+    check_drop_count();
+  endtask
+
+  // OVERFLOW
+  task automatic wait_for_drop(string what);
+    logic [31:0] value;
+    for (int i = 0; i < 400; i++) begin
+      wait_acq(16);
+      reg_read(ADDR_DROP_COUNT, value);
+      if (value[15:0] != 16'(drops_seen)) return;
+    end
+    fail($sformatf("no bin dropped: %s", what));
+  endtask
+
+  task automatic test_overflow();
+    longint bins_before;
+    longint marker_count;
+    pattern_mode = PATTERN_RANDOM;
+    ready_mode = READY_HIGH;
+    power_on();
+    set_rate(4, 1);
+    wait_loaded(300);
+    // The ring stays armed with no trigger, so it writes in every cycle.
+    arm_ring(0);
+
+    for (int ring_phase = 0; ring_phase < 4; ring_phase++) begin
+      ready_mode = READY_LOW;
+      wait_for_drop("drain stalled");
+      poll_drop_count(40);
+      wait_acq(40 + 8 * ring_phase);
+      while ((vector_now() & 3) != ring_phase) @(negedge acq_clk);
+      ready_mode = READY_HIGH;
+      wait_acq(800);
+      check_drop_count();
+    end
+
+    // a rate change while staging and the FIFO are full
+    ready_mode = READY_LOW;
+    wait_for_drop("before the rate change");
+    marker_count = rate_markers_seen;
+    set_rate(5, 1);
+    wait_status(ST_COMMIT_BUSY, 0, 400, "rate change while full");
+    wait_acq(60);
+    ready_mode = READY_HIGH;
+    wait_loaded(2000);
+    wait_acq(400);
+    if (rate_markers_seen != marker_count + 1) fail("the rate change while full gave no RATE marker");
+    check_drop_count();
+
+    // a slow controller takes one word in eight cycles, and must still receive bins
+    set_rate(4, 1);
+    wait_loaded(300);
+    ready_mode = READY_EVERY;
+    ready_param = 8;
+    wait_acq(3000);
+    bins_before = bins_seen;
+    wait_acq(2000);
+    $display("slow controller: %0d bins in 2000 cycles", bins_seen - bins_before);
+    if (bins_seen == bins_before) fail("a controller taking one word in eight cycles received no bins");
+    ready_mode = READY_HIGH;
+    wait_acq(800);
+    check_drop_count();
+  endtask
+
+  // RESETS IN TRAFFIC
+  task automatic test_resets();
+    logic [31:0] value;
+    bit err;
+    real since;
+    pattern_mode = PATTERN_RANDOM;
+    ready_mode = READY_RANDOM;
+    ready_param = 70;
+    power_on();
+    set_rate(4, 1);
+    wait_loaded(300);
+    trig_permille = 4;
+    arm_ring(300);
+    wait_acq(300);
+
+    // acq_rst_n alone, with a commit waiting for its boundary and an ARM on its way
+    set_rate(200, 1);
+    wait_loaded(1500);
+    set_rate(20, 1);
+    arm_ring(300);
+    wait_acq(3);
+    @(posedge acq_clk);
+    #1;
+    assert_acq_reset();
+    fork
+      begin
+        #(acq_reset_ns());
+        release_acq_reset();
+      end
+    join_none
+    reg_write(ADDR_COMMAND, CMD_COMMIT | CMD_ARM, EXPECT_ERR, err);
+    wait (acq_rst_n === 1'b1);
+    reg_write(ADDR_COMMAND, CMD_ARM, EXPECT_ERR, err);
+    since = $realtime - acq_release_time;
+    if (since < 3.0 * acq_period_ns + 3.0 * pclk_period_ns) #(3.0 * acq_period_ns + 3.0 * pclk_period_ns - since);
+    expect_status(32'h0000_00FF, 32'h0000_0001, "ACQ_RUN within 3 acq_clk and 3 pclk cycles, busy bits fallen");
+    reg_read(ADDR_SHADOW_L, value);
+    reg_read(ADDR_SHADOW_RS, value);
+    reg_read(ADDR_POST_COUNT, value);
+    reg_read(ADDR_DROP_COUNT, value);
+    if (value !== 0) fail($sformatf("DROP_COUNT reads %0d after the acquisition reset", value));
+    quiet_for(400, "after the acquisition reset, before any command");
+    expect_status(32'h0000_00FF, 32'h0000_0001, "no command taken after the acquisition reset");
+    set_rate(4, 1);
+    wait_loaded(300);
+    arm_ring(300);
+    wait_acq(200);
+
+    // presetn alone: a transfer started in the reset waits for its end
+    wait_status(ST_COMMIT_BUSY, 0, 400, "before presetn");
+    wait_status(ST_ARM_BUSY, 0, 400, "before presetn");
+    write_ok(ADDR_SHADOW_L, 50);
+    write_ok(ADDR_POST_COUNT, 77);
+    @(posedge pclk);
+    #1;
+    assert_apb_reset();
+    fork
+      begin
+        #(apb_reset_ns());
+        release_apb_reset();
+      end
+    join_none
+    #3;
+    reg_read(ADDR_ID, value);
+    if (apb_done_time < apb_release_time) fail("a transfer completed while presetn was low");
+    learn_after_apb_reset();
+    expect_status(32'h0000_0086, 32'h0000_0081, "the acquisition side runs on through presetn");
+    // a write in the first pclk cycle after presetn
+    @(posedge pclk);
+    #1;
+    assert_apb_reset();
+    #(apb_reset_ns());
+    release_apb_reset();
+    write_ok(ADDR_POST_COUNT, 55);
+    reg_read(ADDR_POST_COUNT, value);
+    reg_read(ADDR_SHADOW_L, value);
+    if (ring_words.size() < RING_WORDS) wait_capture(3000, "capture through presetn");
+    check_capture(0, 0, "capture through presetn");
+
+    // presetn between a commit and its load, at many points of the wait
+    ready_mode = READY_HIGH;
+    trig_permille = 0;
+    set_rate(100, 1);
+    wait_loaded(1000);
+    for (int k = 0; k < 16; k++) begin
+      int next = (k % 2 == 0) ? 60 : 100;
+      longint earliest;
+      logic [31:0] status;
+      wait_status(ST_COMMIT_BUSY, 0, 400, "DR-4 sweep");
+      set_shadow(next, 1, -1, -1);
+      commit_now();
+      earliest = boundary_after(commits[0].lo);
+      wait_acq(8 * k);
+      @(posedge pclk);
+      #1;
+      assert_apb_reset();
+      #(apb_reset_ns());
+      release_apb_reset();
+      read_status(status);
+      if (commits.size() > 0 && vector_now() + 2 < earliest && !status[ST_COMMIT_BUSY])
+        fail($sformatf("COMMIT_BUSY reads 0 after presetn while the commit waits for vector %0d", earliest));
+      learn_after_apb_reset();
+      if (status[ST_COMMIT_BUSY]) begin
+        reg_write(ADDR_SHADOW_L, 7, EXPECT_ANY, err);
+        if (!err) begin
+          read_status(status);
+          if (commits.size() > 0 && vector_now() + 2 < earliest) fail("shadow write taken after presetn while the commit waits");
+        end
+        reg_read(ADDR_SHADOW_L, value);
+      end
+      wait_loaded(400);
+    end
+    wait_status(ST_COMMIT_BUSY, 0, 400, "end of DR-4 sweep");
+    set_rate(4, 1);
+    wait_loaded(400);
+    wait_acq(100);
+    check_drop_count();
+  endtask
+
+  task automatic reset_kind_pulse(int kind);
+    case (kind)
+      RESET_ACQ: acq_reset_pulse();
+      RESET_APB: apb_reset_pulse();
+      default: both_reset_pulse();
+    endcase
+  endtask
+
+  task automatic after_reset(int kind, string what);
+    logic [31:0] value;
+    if (kind == RESET_APB) begin
+      learn_after_apb_reset();
+      return;
+    end
+    wait_acq_run();
+    // A write that waited through the reset may have sent its command afterwards.
+    if (commits.size() > 0 || arms.size() > 0) return;
+    expect_status(32'h0000_00FF, 32'h0000_0001, {what, ": state after the acquisition reset"});
+    if (kind == RESET_BOTH) read_all_registers(1);
+    else begin
+      reg_read(ADDR_SHADOW_L, value);
+      reg_read(ADDR_SHADOW_RS, value);
+      reg_read(ADDR_POST_COUNT, value);
+      reg_read(ADDR_DROP_COUNT, value);
+      if (value !== 0) fail($sformatf("%s: DROP_COUNT reads %0d after the acquisition reset", what, value));
+    end
+    quiet_for(150, {what, ": no command was sent since the reset"});
+    expect_status(32'h0000_00FE, 0, {what, ": no command appeared"});
+  endtask
+
+  // RESETS AT EACH OFFSET OF A COMMAND HANDSHAKE
+  task automatic test_offsets();
+    bit is_arm = command_name == "arm";
+    string names [3] = '{"acq_rst_n", "presetn", "both resets"};
+    pattern_mode = PATTERN_RANDOM;
+    ready_mode = READY_HIGH;
+    power_on();
+    random_traffic(1200);
+    ready_mode = READY_HIGH;
+    settle_traffic();
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = -5; k < 20; k++) begin
+        string what = $sformatf("%s %0d acq_clk cycles after %s", names[kind], k, is_arm ? "ARM" : "COMMIT");
+        if (!dec_known || commits.size() > 0) begin
+          set_rate(4, 1);
+          wait_loaded(400);
+        end
+        if (is_arm) begin
+          wait_status(ST_ARM_BUSY, 0, 400, what);
+          if (!m_post_known || m_post != 511) write_ok(ADDR_POST_COUNT, 511);
+          trig_permille = 1000;
+        end else begin
+          wait_status(ST_COMMIT_BUSY, 0, 400, what);
+          set_shadow(dec_length == 4 ? 5 : 4, 1, -1, -1);
+        end
+        // Negative offsets put the reset ahead of the write or inside it.
+        if (k < 0) begin
+          bit err;
+          side_task_done = 0;
+          fork
+            begin
+              repeat (k + 6) @(posedge acq_clk);
+              #(1.0 + 3.1 * ((k + 8) % 4));
+              reset_kind_pulse(kind);
+              side_task_done = 1;
+            end
+          join_none
+          reg_write(ADDR_COMMAND, is_arm ? CMD_ARM : CMD_COMMIT, EXPECT_ANY, err);
+          wait (side_task_done);
+        end else begin
+          write_ok(ADDR_COMMAND, is_arm ? CMD_ARM : CMD_COMMIT);
+          repeat (k) @(posedge acq_clk);
+          #(1.0 + 3.1 * (k % 4));
+          reset_kind_pulse(kind);
+        end
+        trig_permille = is_arm && kind == RESET_APB ? 1000 : 0;
+        after_reset(kind, what);
+        if (kind == RESET_APB) begin
+          if (is_arm) begin
+            wait_capture(2000, what);
+            trig_permille = 0;
+            check_capture(0, 0, what);
+            wait_status(ST_STOPPED, 0, 100, what);
+            expect_status(32'h0000_007C, 0, {what, ": ring idle after its one capture"});
+          end else if (commits.size() > 0 && !commits[commits.size() - 1].run) begin
+            // presetn cleared the shadow before the write completed, so the commit loads RUN = 0
+            wait_status(ST_COMMIT_BUSY, 0, 100, what);
+          end else begin
+            wait_loaded(400);
+            wait_status(ST_COMMIT_BUSY, 0, 100, what);
+          end
+        end
+      end
+    end
+    settle_traffic();
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic random_write();
+    bit err;
+    logic [11:0] addr;
+    logic [31:0] data = 32'(rng64());
+    int pick = rng_below(10);
+    case (pick)
+      0: addr = 12'(rng64());
+      1: addr = ADDR_SHADOW_L;
+      2: addr = ADDR_SHADOW_RS;
+      3: addr = ADDR_POST_COUNT;
+      4: addr = ADDR_ID;
+      5: addr = ADDR_STATUS;
+      6: addr = ADDR_DROP_COUNT;
+      7: addr = 12'h020 + 12'(4 * rng_below(16));
+      default: addr = ADDR_SHADOW_L;
+    endcase
+    if (pick == 8 || pick == 9) data = 32'(4 + rng_below(2000));
+    if (pick == 0 && {addr[11:2], 2'b00} == ADDR_COMMAND) data = data & 32'hFFFF_FFFC;
+    reg_write(addr, data, EXPECT_ANY, err);
+  endtask
+
+  task automatic random_command();
+    logic [31:0] status;
+    read_status(status);
+    if (rng_below(2) == 0) begin
+      if (!status[ST_COMMIT_BUSY] && commits.size() < 2 && status[ST_ACQ_RUN]) begin
+        set_shadow(table_length(rng_below(7)), rng_below(100) < 85, -1, -1);
+        commit_now();
+      end
+    end else if (!status[ST_ARM_BUSY] && status[ST_ACQ_RUN]) begin
+      int posts [9] = '{0, 1, 100, 101, 300, 510, 511, 512, 1000};
+      write_ok(ADDR_POST_COUNT, 32'(posts[rng_below(9)]));
+      write_ok(ADDR_COMMAND, CMD_ARM);
+    end
+  endtask
+
+  task automatic random_traffic(int vectors);
+    longint stop_at = vector_now() + longint'(vectors);
+    logic [31:0] value;
+    while (vector_now() < stop_at && acq_rst_n === 1'b1) begin
+      int pick = rng_below(100);
+      if (ring_words.size() >= RING_WORDS) check_capture(0, 0, "random traffic");
+      if (pick < 15) read_status(value);
+      else if (pick < 25) reg_read(12'(rng64()), value);
+      else if (pick < 40) random_command();
+      else if (pick < 50) random_write();
+      else if (pick < 60) begin
+        ready_mode = rng_below(5);
+        ready_param = ready_mode == READY_EVERY ? 1 + rng_below(4) : 30 + rng_below(70);
+      end else if (pick < 65) pattern_mode = rng_below(5);
+      else if (pick < 72) begin
+        int densities [4] = '{0, 2, 10, 50};
+        trig_permille = densities[rng_below(4)];
+      end else wait_acq(1 + rng_below(40));
+    end
+  endtask
+
+  // Ends the random phase: drain_ready high, ring captures read, and the decimator running.
+  task automatic settle_traffic();
+    ready_mode = READY_HIGH;
+    trig_permille = 0;
+    pattern_mode = PATTERN_RANDOM;
+    wait_status(ST_COMMIT_BUSY, 0, 4000, "settling");
+    wait_status(ST_ARM_BUSY, 0, 400, "settling");
+    if (ring_words.size() > 0 || arms.size() > 0) begin
+      acq_reset_pulse();
+      wait_acq_run();
+    end
+    if (!dec_known || commits.size() > 0) begin
+      set_rate(4, 1);
+      wait_loaded(600);
+    end
+    wait_acq(200);
+    check_drop_count();
+  endtask
+
+  task automatic test_random();
+    string names [3] = '{"acq_rst_n", "presetn", "both resets"};
+    ready_mode = READY_HIGH;
+    power_on();
+    set_rate(4, 1);
+    wait_loaded(300);
+    for (int round = 0; round < 8; round++) begin
+      int kind = rng_below(3);
+      random_traffic(800 + rng_below(1200));
+      wait_acq(rng_below(30));
+      #(real'(rng_below(13000)) / 1000.0);
+      reset_kind_pulse(kind);
+      after_reset(kind, $sformatf("random round %0d, %s", round, names[kind]));
+      if (!dec_known && commits.size() == 0) begin
+        set_rate(table_length(rng_below(7)), 1);
+      end
+    end
+    settle_traffic();
+  endtask
+
+  // REGISTERS
+  task automatic test_apb();
+    logic [31:0] value;
+    bit err;
+    logic [11:0] unmapped [11] = '{12'h020, 12'h024, 12'h03C, 12'h040, 12'h0FC, 12'h100, 12'h200, 12'h400, 12'h800, 12'hFE0, 12'hFFC};
+    ready_mode = READY_HIGH;
+    pattern_mode = PATTERN_RANDOM;
+    power_on();
+
+    // read-write registers and their fields
+    write_ok(ADDR_SHADOW_L, 5);
+    reg_read(ADDR_SHADOW_L, value);
+    write_ok(ADDR_SHADOW_L, 1000000);
+    reg_read(ADDR_SHADOW_L, value);
+    write_ok(ADDR_SHADOW_L, 1048576);
+    reg_read(ADDR_SHADOW_L, value);
+    write_ok(ADDR_SHADOW_L, 4);
+    reg_read(ADDR_SHADOW_L, value);
+    write_ok(ADDR_SHADOW_L, 32'hFFE0_0064);
+    reg_read(ADDR_SHADOW_L, value);
+    reg_write(ADDR_SHADOW_L, 0, EXPECT_ERR, err);
+    reg_write(ADDR_SHADOW_L, 3, EXPECT_ERR, err);
+    reg_write(ADDR_SHADOW_L, 1048577, EXPECT_ERR, err);
+    reg_write(ADDR_SHADOW_L, 32'h001F_FFFF, EXPECT_ERR, err);
+    reg_read(ADDR_SHADOW_L, value);
+    write_ok(ADDR_SHADOW_RS, 32'hFFFF_FFFF);
+    reg_read(ADDR_SHADOW_RS, value);
+    write_ok(ADDR_SHADOW_RS, 32'h0000_0000);
+    reg_read(ADDR_SHADOW_RS, value);
+    write_ok(ADDR_SHADOW_RS, SHADOW_RS_RESET);
+    reg_read(ADDR_SHADOW_RS, value);
+    write_ok(ADDR_POST_COUNT, 32'hFFFF_FFFF);
+    reg_read(ADDR_POST_COUNT, value);
+    write_ok(ADDR_POST_COUNT, 32'h1234_5678);
+    reg_read(ADDR_POST_COUNT, value);
+    write_ok(ADDR_POST_COUNT, 0);
+
+    // read-only registers refuse writes
+    reg_write(ADDR_ID, 32'hFFFF_FFFF, EXPECT_ERR, err);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF, EXPECT_ERR, err);
+    reg_write(ADDR_TRIGGER, 32'hFFFF_FFFF, EXPECT_ERR, err);
+    reg_write(ADDR_DROP_COUNT, 32'hFFFF_FFFF, EXPECT_ERR, err);
+    read_all_registers(1);
+
+    // COMMAND with no command bit does nothing
+    write_ok(ADDR_COMMAND, 0);
+    write_ok(ADDR_COMMAND, 32'hFFFF_FFFC);
+    wait_pclk(10);
+    expect_status(32'h0000_00FF, 32'h0000_0001, "COMMAND without a command bit");
+
+    // unmapped addresses, and the ignored low address bits
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], value);
+      reg_write(unmapped[i], 32'hFFFF_FFFF, EXPECT_ERR, err);
+    end
+    read_all_registers(1);
+    reg_read(12'h001, value);
+    reg_read(12'h002, value);
+    reg_read(12'h003, value);
+    write_ok(12'h013, 20);
+    reg_read(ADDR_SHADOW_L, value);
+    write_ok(12'h016, SHADOW_RS_RESET | 32'h8000_0000);
+    reg_read(12'h017, value);
+    write_ok(12'h01B, 9);
+    reg_read(12'h019, value);
+    reg_read(12'h00E, value);
+    reg_write(12'h00D, 1, EXPECT_ERR, err);
+
+    // presetn in the setup phase and in the access phase: the transfer completes after it, with fresh data
+    for (int cut = 0; cut < 4; cut++) begin
+      side_task_done = 0;
+      fork
+        begin
+          repeat (1 + cut / 2) @(negedge pclk);
+          #(3.0 + 5.0 * (cut % 2));
+          assert_apb_reset();
+          #(apb_reset_ns());
+          release_apb_reset();
+          side_task_done = 1;
+        end
+      join_none
+      if (cut < 2) reg_read(ADDR_ID, value);
+      else write_ok(ADDR_POST_COUNT, 32'(200 + cut));
+      wait (side_task_done);
+      if (apb_done_time < apb_release_time) fail("a transfer across presetn completed during the reset");
+      reg_read(ADDR_SHADOW_L, value);
+      reg_read(ADDR_POST_COUNT, value);
+    end
+
+    // a commit that waits for a long bin blocks the shadow and another commit
+    set_rate(1000, 1);
+    wait_loaded(3000);
+    wait_status(ST_COMMIT_BUSY, 0, 400, "L 1000");
+    set_shadow(20, 1, -1, -1);
+    commit_now();
+    reg_write(ADDR_SHADOW_L, 50, EXPECT_ERR, err);
+    reg_write(ADDR_SHADOW_RS, 32'h8D02_0000, EXPECT_ERR, err);
+    reg_write(ADDR_COMMAND, CMD_COMMIT, EXPECT_ERR, err);
+    reg_write(ADDR_COMMAND, CMD_COMMIT | CMD_ARM, EXPECT_ERR, err);
+    reg_read(ADDR_SHADOW_L, value);
+    reg_read(ADDR_SHADOW_RS, value);
+    expect_status(32'h0000_00FF, 32'h0000_0083, "commit waiting");
+    wait_loaded(1400);
+    wait_status(ST_COMMIT_BUSY, 0, 400, "commit loaded");
+    expect_status(32'h0000_00FF, 32'h0000_0081, "the ARM of the rejected write was not taken");
+
+    // an ARM on its way blocks POST_COUNT and another ARM
+    arm_ring(600);
+    reg_write(ADDR_POST_COUNT, 5, EXPECT_ERR, err);
+    reg_write(ADDR_COMMAND, CMD_ARM, EXPECT_ERR, err);
+    reg_write(ADDR_COMMAND, CMD_ARM | CMD_COMMIT, EXPECT_ERR, err);
+    reg_read(ADDR_POST_COUNT, value);
+    wait_status(ST_ARM_BUSY, 0, 40, "ARM taken");
+    expect_status(32'h0000_00FF, 32'h0000_0089, "armed, and no commit from the rejected write");
+    wait_acq(100);
+    if (commits.size() != 0) fail("a commit is pending");
+
+    // both command bits in one write: a new setting, and the capture restarts
+    set_shadow(10, 1, -1, -1);
+    write_ok(ADDR_COMMAND, CMD_COMMIT | CMD_ARM);
+    schedule_trigger(apb_done_vector + 300, 2'b01);
+    schedule_trigger(apb_done_vector + 520, 2'b10);
+    wait_loaded(400);
+    wait_capture(2000, "COMMIT and ARM together");
+    check_capture(0, 0, "COMMIT and ARM together");
+    wait_status(ST_STOPPED, 0, 100, "read-out");
+    reg_read(ADDR_TRIGGER, value);
+    expect_status(32'h0000_00FF, 32'h0000_0081, "idle ring");
+    set_rate(10, 0);
+    wait_status(ST_COMMIT_BUSY, 0, 400, "stop");
+    wait_acq(40);
+    expect_status(32'h0000_00FF, 32'h0000_0001, "decimator stopped");
+    check_drop_count();
+  endtask
