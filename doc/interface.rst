@@ -534,6 +534,8 @@ outside this specification.
 While ``acq_rst_n`` is low, ``drain_valid`` is 0 and COMMAND writes end with
 ``pslverr``. ``acq_rst_n`` also resets a synchronizer in the ``pclk`` domain,
 so ACQ_RUN, COMMIT_BUSY and ARM_BUSY fall as soon as the reset is asserted.
+A COMMAND write whose setup phase came before the reset was asserted
+completes without ``pslverr``, and the reset then drops the command.
 ACQ_RUN rises within 3 ``acq_clk`` cycles plus 3 ``pclk`` cycles after
 ``acq_rst_n`` rises; a COMMAND write in the first ``pclk`` cycle after the
 reset ends with ``pslverr``. While ``presetn`` is low, a started transfer
