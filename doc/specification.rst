@@ -219,7 +219,10 @@ accepted in cycle a with ``drain_ready`` high in cycles a to a+4 is shown in
 cycle a+5.
 
 The interface bounds the latency of a bin at 24 cycles from the sampling of
-its last vector, when nothing else waits. We allocate it as follows:
+its last vector, when nothing else waits. We allocate it as follows. The
+scaler's 48-bit add is split into 12-bit parts with the carries added in a
+further stage, so the scaler has five stages and one cycle of the budget is
+spare. The testbench's ``drain`` run checks the bound at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -230,8 +233,8 @@ its last vector, when nothing else waits. We allocate it as follows:
      - 2
    * - bin complete in ``rate_control``
      - 1
-   * - scaler, four channels through four stages
-     - 7
+   * - scaler, four channels through five stages
+     - 8
    * - packer into the FIFO
      - 1
    * - FIFO head register
@@ -244,8 +247,8 @@ its last vector, when nothing else waits. We allocate it as follows:
      - 1
    * - drain, acceptance to port
      - 5
-   * - total (spare 2)
-     - 22
+   * - total (spare 1)
+     - 23
 
 The first ring word has a limit of 16 cycles from the sampling of the stop
 vector. Stop decision, state change and acceptance take three cycles and the
