@@ -262,11 +262,12 @@ module drain (
     end
   end
 
-  // The tag is a control output, so it is known from reset on.
+  // The tag is a control output, so it is known from reset on and loads only
+  // with a word: the pipeline's tags are not reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_tag <= 2'd0;
-    end else if (head_free) begin
+    end else if (head_free && (!queue_empty || select_valid)) begin
       drain_tag <= head_next[129:128];
     end
   end
