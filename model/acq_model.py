@@ -369,6 +369,11 @@ class Model:
         ring = (data >> ST_ARMED) & 7
         if data >> 8 or ring not in (0b000, 0b001, 0b011, 0b100):
             self.fail(f"STATUS reads {data:08x}")
+        # A busy bit reads 1 only for a command accepted since it last read 0, and an acquisition reset drops that command.
+        if data >> ST_COMMIT_BUSY & 1 and not self.commit_possible:
+            self.fail(f"STATUS reads {data:08x}: COMMIT_BUSY with no commit on its way")
+        if data >> ST_ARM_BUSY & 1 and not self.arm_possible:
+            self.fail(f"STATUS reads {data:08x}: ARM_BUSY with no ARM on its way")
         if not data >> ST_COMMIT_BUSY & 1:
             self.commit_possible = False
         if not data >> ST_ARM_BUSY & 1:

@@ -122,7 +122,8 @@ module acq_decimator_tb;
   end
 
   // EDGE COUNTS
-  longint acq_edge;      // rising edges of acq_clk since acq_rst_n rose; vector n is sampled at edge n + 3
+  longint acq_edge;      // rising edges of acq_clk since acq_rst_n rose; vector n is sampled at edge n + vector_lag
+  int     vector_lag = 3; // 3, or 1 while scan_mode bypasses the reset synchronizers
   longint pclk_edge;
   longint presetn_rise_edge;
 
@@ -134,7 +135,7 @@ module acq_decimator_tb;
   always @(posedge pclk) pclk_edge = pclk_edge + 1;
 
   function automatic longint vector_now();
-    return acq_edge - 3;
+    return acq_edge - vector_lag;
   endfunction
 
   `include "acq_tb_state.svh"
@@ -147,6 +148,7 @@ module acq_decimator_tb;
   logic [63:0]  next_adc_data;
   logic [1:0]   next_adc_trig;
   logic         next_drain_ready;
+  logic         next_scan_mode;
   event         reset_pins;
 
   bit           apb_request;
@@ -172,6 +174,7 @@ module acq_decimator_tb;
   always @(reset_pins) begin
     acq_rst_n = next_acq_rst_n;
     presetn = next_presetn;
+    scan_mode = next_scan_mode;
   end
 
   // Vectors and ready are driven at the falling edge, half a cycle ahead of the edge that samples them.

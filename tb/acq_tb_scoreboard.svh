@@ -208,7 +208,7 @@
                        index, vstart, dec_length, dec_recip, dec_shift, data, expected));
       end
       // Latency bound, where no other bin or marker waits and ready has stayed high
-      last_edge = vstart + longint'(dec_length) - 1 + 3;
+      last_edge = vstart + longint'(dec_length) - 1 + vector_lag;
       if (!dec_marker_before && dec_last_take + 1 <= last_edge && ready_high_since <= last_edge) begin
         longint latency = shown_edge - last_edge;
         latency_checked++;
@@ -408,7 +408,7 @@
         if (start < 0) continue;
         if (!predict_capture(start, arms[e].post, trigger, slot, stop)) continue;
         for (int later = e + 1; later < arms.size(); later++) if (arms[later].hi < stop) restarted = 1;
-        if (restarted || stop + 3 >= first_edge) continue;
+        if (restarted || stop + vector_lag >= first_edge) continue;
         reg_expected = {7'd0, 9'((stop - start) % RING_VECTORS), 6'd0, slot, 9'((trigger - start) % RING_VECTORS)};
         for (int j = 0; j < RING_WORDS; j++) begin
           longint older = stop - 511 + 2 * j;
@@ -451,9 +451,9 @@
         end
       end
       ring_phase_seen[(best_start - (dec_known ? dec_next_vstart : 0)) & 3]++;
-      if (first_edge <= best_stop + 3) fail($sformatf("%s: read-out started before the stop vector was sampled", what));
-      if (latency_check && first_edge - (best_stop + 3) > RING_LATENCY_MAX)
-        fail($sformatf("%s: first ring word shown %0d cycles after the stop vector, bound %0d", what, first_edge - (best_stop + 3), RING_LATENCY_MAX));
+      if (first_edge <= best_stop + vector_lag) fail($sformatf("%s: read-out started before the stop vector was sampled", what));
+      if (latency_check && first_edge - (best_stop + vector_lag) > RING_LATENCY_MAX)
+        fail($sformatf("%s: first ring word shown %0d cycles after the stop vector, bound %0d", what, first_edge - (best_stop + vector_lag), RING_LATENCY_MAX));
       if (back_to_back && last_edge - first_edge != RING_WORDS - 1)
         fail($sformatf("%s: 256 ring words took %0d cycles with drain_ready high", what, last_edge - first_edge + 1));
       repeat (best_arm + 1) void'(arms.pop_front());
@@ -462,7 +462,7 @@
       void'(ring_words.pop_front());
       void'(ring_edges.pop_front());
     end
-    prev_capture_end = last_edge - 3;
+    prev_capture_end = last_edge - vector_lag;
   endtask
 
   task automatic final_checks();

@@ -21,6 +21,7 @@
     presetn_rise_edge = 0;
     next_acq_rst_n = 1'b0;
     next_presetn = 1'b0;
+    next_scan_mode = 1'b0;
     next_adc_data = '0;
     next_adc_trig = '0;
     next_drain_ready = 1'b0;
@@ -69,7 +70,7 @@
   endtask
 
   task automatic drive_vector();
-    longint n = acq_edge - 2;
+    longint n = acq_edge + 1 - vector_lag;
     logic [63:0] data;
     logic [1:0] trig;
     if (acq_rst_n !== 1'b1 || n < 0) begin
@@ -136,8 +137,21 @@
     acq_reset_state();
   endtask
 
+  // Edges between a reset input and its flops leaving reset: the two synchronizer stages, which scan_mode bypasses
+  function automatic int reset_stages();
+    return scan_mode === 1'b1 ? 0 : 2;
+  endfunction
+
+  // With the synchronizer bypassed, edge 1 samples vector 0, which is driven at the falling edge before it. The
+  // release is therefore moved 1 ns past a rising edge in scan mode.
   task automatic release_acq_reset();
-    clear_of_edge(acq_period_ns, acq_period_ns / 2.0);
+    if (scan_mode === 1'b1) begin
+      @(posedge acq_clk);
+      #1;
+    end else begin
+      clear_of_edge(acq_period_ns, acq_period_ns / 2.0);
+    end
+    vector_lag = reset_stages() + 1;
     next_acq_rst_n = 1'b1;
     -> reset_pins;
     acq_release_time = $realtime;
@@ -179,6 +193,19 @@
     #(both_reset_ns());
     release_acq_reset();
     release_apb_reset();
+  endtask
+
+  // scan_mode only changes while both resets are asserted, as a tester enters or leaves test mode.
+  task automatic set_scan_mode(bit on);
+    assert_acq_reset();
+    assert_apb_reset();
+    next_scan_mode = on;
+    -> reset_pins;
+    #(both_reset_ns());
+    release_acq_reset();
+    release_apb_reset();
+    wait_acq_run();
+    read_all_registers(1);
   endtask
 
   // Both resets at the power-on length, then wait for the acquisition side to take commands.

@@ -460,14 +460,22 @@
   endtask
 
   // RESETS IN TRAFFIC
+  // The cases run in functional mode and then in scan mode, where both reset inputs reach the flops directly.
   task automatic test_resets();
+    pattern_mode = PATTERN_RANDOM;
+    power_on();
+    reset_cases();
+    set_scan_mode(1);
+    reset_cases();
+  endtask
+
+  task automatic reset_cases();
     logic [31:0] value;
     bit err;
     real since;
-    pattern_mode = PATTERN_RANDOM;
+    real acq_run_ns = real'(reset_stages() + 1) * acq_period_ns + 3.0 * pclk_period_ns;
     ready_mode = READY_RANDOM;
     ready_param = 70;
-    power_on();
     set_rate(4, 1);
     wait_loaded(300);
     trig_permille = 4;
@@ -493,8 +501,9 @@
     wait (acq_rst_n === 1'b1);
     reg_write(ADDR_COMMAND, CMD_ARM, EXPECT_ERR, err);
     since = $realtime - acq_release_time;
-    if (since < 3.0 * acq_period_ns + 3.0 * pclk_period_ns) #(3.0 * acq_period_ns + 3.0 * pclk_period_ns - since);
-    expect_status(32'h0000_00FF, 32'h0000_0001, "ACQ_RUN within 3 acq_clk and 3 pclk cycles, busy bits fallen");
+    if (since < acq_run_ns) #(acq_run_ns - since);
+    expect_status(32'h0000_00FF, 32'h0000_0001,
+                  $sformatf("ACQ_RUN within %0d acq_clk and 3 pclk cycles, busy bits fallen", reset_stages() + 1));
     reg_read(ADDR_SHADOW_L, value);
     reg_read(ADDR_SHADOW_RS, value);
     reg_read(ADDR_POST_COUNT, value);
@@ -523,7 +532,12 @@
     join_none
     #3;
     reg_read(ADDR_ID, value);
+    // The first pclk edge after the synchronizer releases takes the setup phase, and the next one ends the transfer.
+    since = apb_done_time - apb_release_time;
     if (apb_done_time < apb_release_time) fail("a transfer completed while presetn was low");
+    else if (since < real'(reset_stages() + 1) * pclk_period_ns || since > real'(reset_stages() + 2) * pclk_period_ns)
+      fail($sformatf("a transfer held through presetn ended %0.2f ns after the release, not at pclk edge %0d",
+                     since, reset_stages() + 2));
     learn_after_apb_reset();
     expect_status(32'h0000_0086, 32'h0000_0081, "the acquisition side runs on through presetn");
     // a write in the first pclk cycle after presetn
@@ -672,7 +686,59 @@
         end
       end
     end
+    handshake_resets(is_arm);
     settle_traffic();
+  endtask
+
+  // RESETS THROUGH ONE HANDSHAKE
+  // acq_rst_n falls in each acq_clk cycle from the end of a command write until its busy bit has fallen. Each case
+  // runs twice, with STATUS read back to back from the first or the second pclk cycle after the release, so that
+  // the two passes together read every cycle. The command is sent again as soon as ACQ_RUN reads 1.
+  task automatic handshake_resets(bit is_arm);
+    string command = is_arm ? "ARM" : "COMMIT";
+    trig_permille = 0;
+    ready_mode = READY_HIGH;
+    if (is_arm) begin
+      wait_status(ST_ARM_BUSY, 0, 400, "before the handshake resets");
+      if (!m_post_known || m_post != 100) write_ok(ADDR_POST_COUNT, 100);
+    end
+    for (int k = 0; k < 20; k++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        string what = $sformatf("acq_rst_n %0d acq_clk cycles after %s, STATUS from pclk cycle %0d", k, command, parity + 1);
+        logic [31:0] status;
+        int reads = 0;
+        if (is_arm) begin
+          wait_status(ST_ARM_BUSY, 0, 400, what);
+        end else begin
+          wait_status(ST_COMMIT_BUSY, 0, 400, what);
+          set_shadow(dec_length == 4 ? 5 : 4, 1, -1, -1);
+        end
+        write_ok(ADDR_COMMAND, is_arm ? CMD_ARM : CMD_COMMIT);
+        repeat (k) @(posedge acq_clk);
+        #(1.0 + 3.1 * (k % 4));
+        acq_reset_pulse();
+        repeat (1 + parity) @(posedge pclk);
+        #1;
+        // The ring is idle, the decimator stopped and no command busy until software sends one.
+        do begin
+          read_status(status);
+          reads++;
+          if (status[7:1] !== 0) fail($sformatf("%s: STATUS reads 0x%02h after the reset, before any command", what, status[7:0]));
+        end while (status[ST_ACQ_RUN] !== 1'b1 && reads < 40);
+        if (status[ST_ACQ_RUN] !== 1'b1) fail($sformatf("%s: ACQ_RUN did not rise", what));
+        write_ok(ADDR_COMMAND, is_arm ? CMD_ARM : CMD_COMMIT);
+        if (is_arm) wait_status(ST_ARMED, 1, 40, {what, ": ARM sent at once after the reset"});
+        else wait_loaded(400);
+      end
+    end
+
+    // The last ARM, sent right after a reset, captures in full.
+    if (is_arm) begin
+      schedule_trigger(vector_now() + 600, 2'b01);
+      wait_capture(2000, "ARM sent at once after a reset");
+      check_capture(1, 1, "ARM sent at once after a reset");
+      wait_status(ST_STOPPED, 0, 100, "ARM sent at once after a reset");
+    end
   endtask
 
   // RANDOM TRAFFIC
