@@ -47,6 +47,14 @@ define run_equiv
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 endef
 
+# SIMULATION
+# run_sim LOG TOP FILES OPTIONS: compiles and runs at once, in four states,
+# and exits 1 on $error or a failed assertion.
+SIM_NETLIST_OPTIONS = -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify
+define run_sim
+$(SIM_EXE) sim --top $(2) --seed 1 $(4) $(3) > $(1) 2>&1
+endef
+
 # VERSIONS
 tool-versions:
 	@$(SYNTH_EXE) --version
