@@ -25,7 +25,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all kit synth synth-sweep floorplan place equiv early check-floorplan \
-        timing congestion images selftest clean-flow FORCE
+        timing congestion images selftest clean-flow FORCE cts global-route route eco gds \
+        scan-shift xcheck clock-report check-final signoff ci layout-image
 
 all: place check-floorplan
 
@@ -189,14 +190,210 @@ SIGNOFF_CONFIG ?= $(firstword $(wildcard signoff/$(DESIGN).toml) $(FLOW)/signoff
 early: $(DONE)/place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(RESULTS)/3_place.def --out $(FLOW)/early
 
+IMAGE_LEFS = $(KIT)/platform/sky130hd/lef/sky130_fd_sc_hd.tlef $(KIT)/platform/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
 images: $(DONE)/place
 	@mkdir -p $(FLOW)/images
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=$(PROJECT)/$(FLOW)/images/place.png \
-	  LEFS="$(KIT)/platform/sky130hd/lef/sky130_fd_sc_hd.tlef $(KIT)/platform/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)" \
-	  openroad -no_init -no_splash -exit scripts/save_image.tcl
+	  LEFS="$(IMAGE_LEFS)" openroad -no_init -no_splash -exit scripts/save_image.tcl
 
-# LATER STAGES
-# cts, route, gds and signoff follow the placement stamp in the same way.
+# The routed layout at a width that keeps the picture under 300 KB.
+layout-image: $(DONE)/gds
+	@mkdir -p $(FLOW)/images
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL)/$(DESIGN).def IMAGE=$(PROJECT)/$(FLOW)/images/layout.png IMAGE_WIDTH=640 \
+	  LEFS="$(IMAGE_LEFS)" openroad -no_init -no_splash -exit scripts/save_image.tcl > $(FLOW)/images/layout.log 2>&1
+	ls -l $(FLOW)/images/layout.png
+
+# CLOCK TREE
+CTS_INPUTS = $(STAMPS)/place.sha $(SDC) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+
+$(STAMPS)/cts.sha: FORCE $(DONE)/place
+	@python3 scripts/stamp.py $@ $(CTS_INPUTS)
+
+$(DONE)/cts: $(STAMPS)/cts.sha
+	@rm -f $@
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-cts
+	@mkdir -p $(DONE) && cp $< $@
+
+cts: $(DONE)/cts
+
+# ROUTING
+# Global routing is judged on its own before detailed routing starts: no
+# gcell edge short of tracks, and setup within the limit below on
+# global-route parasitics.
+GRT_WNS_LIMIT := -0.2
+GRT_INPUTS = $(STAMPS)/cts.sha flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl \
+  tools/judge_global_route.tcl
+ROUTE_INPUTS = $(STAMPS)/global_route.sha flow/route.mk scripts/odb_to_def.tcl
+
+$(STAMPS)/global_route.sha: FORCE $(DONE)/cts
+	@python3 scripts/stamp.py $@ $(GRT_INPUTS) --var wns_limit=$(GRT_WNS_LIMIT)
+
+$(DONE)/global_route: $(STAMPS)/global_route.sha
+	@rm -f $@
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-5_1_grt
+	$(ORFS) RUN_SCRIPT=$(PROJECT)/tools/judge_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_judge \
+	  WNS_LIMIT=$(GRT_WNS_LIMIT) run > $(FLOW)/global_route_judge.log 2>&1 \
+	  || { tail -20 $(FLOW)/global_route_judge.log; exit 1; }
+	grep "^global_route:" $(FLOW)/global_route_judge.log
+	@mkdir -p $(DONE) && cp $< $@
+
+$(STAMPS)/route.sha: FORCE $(DONE)/global_route
+	@python3 scripts/stamp.py $@ $(ROUTE_INPUTS)
+
+$(DONE)/route: $(STAMPS)/route.sha
+	@rm -f $@
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB=$(RESULTS)/5_route.odb DEF=$(RESULTS)/5_route.def $(PNR_SCRIPT) scripts/odb_to_def.tcl
+	@mkdir -p $(DONE) && cp $< $@
+
+global-route: $(DONE)/global_route
+route: $(DONE)/route
+
+# ECO
+# The last repairs on extracted wires, written as the database that the
+# final report and the GDS read. With nothing to repair it passes the routed
+# database on unchanged.
+ECO_INPUTS = $(STAMPS)/route.sha flow/eco.tcl scripts/odb_to_def.tcl
+
+$(STAMPS)/eco.sha: FORCE $(DONE)/route
+	@python3 scripts/stamp.py $@ $(ECO_INPUTS)
+
+$(DONE)/eco: $(STAMPS)/eco.sha
+	@rm -f $@
+	rm -f $(RESULTS)/6_*
+	$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run > $(FLOW)/eco.log 2>&1 \
+	  || { tail -20 $(FLOW)/eco.log; exit 1; }
+	grep "^eco:" $(FLOW)/eco.log
+	$(ORFS) do-6_final.sdc do-6_report
+	@mkdir -p $(DONE) && cp $< $@
+
+eco: $(DONE)/eco
+
+# GDS AND HAND-OFF VIEWS
+FINAL      := $(FLOW)/final
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+GDS_INPUTS = $(STAMPS)/eco.sha scripts/gds_pins.py flow/write_views.tcl scripts/check_withdrawn.py
+
+$(STAMPS)/gds.sha: FORCE $(DONE)/eco
+	@python3 scripts/stamp.py $@ $(GDS_INPUTS)
+
+$(DONE)/gds: $(STAMPS)/gds.sha
+	@rm -f $@
+	rm -rf $(FINAL) && mkdir -p $(FINAL)
+	$(ORFS) do-gds
+	python3 scripts/gds_pins.py --top $(DESIGN) $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
+	cp $(RESULTS)/6_final.v $(FINAL)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(FINAL)/$(DESIGN).spef
+	sed '/set_driving_cell/d' $(SDC) > $(FLOW)/views.sdc
+	VIEW=lef ODB=$(RESULTS)/6_final.odb VIEW_LIBS=$(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  OUT=$(FINAL)/$(DESIGN).lef $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_lef.log 2>&1
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW=lib VIEW_NAME=$(DESIGN)_$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	    VIEW_LIBS="$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" VIEW_SDC=$(FLOW)/views.sdc \
+	    DESIGN_NAME=$(DESIGN) OUT=$(FINAL)/$(DESIGN)_$$corner.lib \
+	    $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW)/views_$$corner.log; exit 1; }; \
+	done
+	VIEW=sdc ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$(SDC) \
+	  VIEW_LIBS="$(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)" \
+	  OUT=$(FINAL)/$(DESIGN).sdc $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_sdc.log 2>&1
+	python3 scripts/check_withdrawn.py $(FINAL)
+	@mkdir -p $(DONE) && cp $< $@
+
+gds: $(DONE)/gds
+
+# CHECKS OF THE FINAL LAYOUT
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL  := $(KIT)/sram/verilog/$(SRAM).v
+SCAN_DIR    := $(FLOW)/scan
+SCAN_FILES   = tests/scan/scan_shift_tb.sv $(CELL_MODELS) $(SRAM_MODEL)
+
+# Every chain of the final netlist shifts a random pattern, which must come
+# out after exactly the chain's length. A copy with chain 1 cut in the middle
+# must then fail on chain 1 alone.
+scan-shift: $(DONE)/gds
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	python3 tests/scan/scan_chains.py $(FINAL)/$(DESIGN).v > $(SCAN_DIR)/chains.txt
+	$(call run_sim,$(SCAN_DIR)/shift.log,scan_shift_tb,$(SCAN_FILES) $(FINAL)/$(DESIGN).v,$(SIM_NETLIST_OPTIONS) $$(cat $(SCAN_DIR)/chains.txt)) \
+	  || { grep "SCAN\|rror" $(SCAN_DIR)/shift.log | head -20; exit 1; }
+	grep "^SCAN" $(SCAN_DIR)/shift.log
+	grep -q "^SCAN PASS" $(SCAN_DIR)/shift.log
+	python3 tests/scan/scan_chains.py $(FINAL)/$(DESIGN).v --cut 1 --copy $(SCAN_DIR)/cut.v > /dev/null
+	! $(call run_sim,$(SCAN_DIR)/cut.log,scan_shift_tb,$(SCAN_FILES) $(SCAN_DIR)/cut.v,$(SIM_NETLIST_OPTIONS) $$(cat $(SCAN_DIR)/chains.txt))
+	grep -q "^SCAN chain 1: .* [1-9][0-9]* errors" $(SCAN_DIR)/cut.log
+	! grep -q "^SCAN chain [023]: .* [1-9][0-9]* errors" $(SCAN_DIR)/cut.log
+	@echo "scan-shift: every chain passes, and the cut chain fails"
+
+# Four-state simulation of the RTL from reset.
+XCHECK_TB  := tb/xcheck_tb.sv
+XCHECK_TOP ?= xcheck_tb
+xcheck:
+	@test -f $(XCHECK_TB) || { echo "xcheck: $(XCHECK_TB) is missing"; exit 1; }
+	mkdir -p $(FLOW)/xcheck
+	$(call run_sim,$(FLOW)/xcheck/xcheck.log,$(XCHECK_TOP),$(RTL_FILES) $(XCHECK_TB) $(CELL_MODELS) $(SRAM_MODEL),-I tb $(SIM_NETLIST_OPTIONS)) \
+	  || { tail -20 $(FLOW)/xcheck/xcheck.log; exit 1; }
+	tail -5 $(FLOW)/xcheck/xcheck.log
+
+# Utilization, clock latency and skew in each mode and corner, and each
+# SRAM clock pin against the registers that feed and capture its macro. The
+# pins are held to sign-off's bar for port registers beside macros, 3% of
+# the acquisition period.
+CLOCK_REPORT  := $(FLOW)/clock_report.txt
+BALANCE_LIMIT := 0.4
+clock-report: $(DONE)/gds
+	rm -f $(CLOCK_REPORT)
+	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+	  log=$(FLOW)/clock_report_$${mode}_$$corner.log; \
+	  ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	    REPORT_SDC=$(SDC) REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	    BALANCE_LIMIT=$(BALANCE_LIMIT) $(PNR_SCRIPT) scripts/clock_report.tcl > $$log 2>&1; status=$$?; \
+	  grep "^clock_report" $$log >> $(CLOCK_REPORT); \
+	  if [ $$status -ne 0 ] || ! grep -q "^clock_report $$mode $$corner done" $$log; then \
+	    grep "FAIL\|rror" $$log | head; exit 1; fi; \
+	done; done
+	grep "utilization\|registers" $(CLOCK_REPORT)
+
+# The floorplan and scan check, and the withdrawn macro, on the final views.
+check-final: $(DONE)/gds
+	python3 scripts/check_floorplan.py --def $(FINAL)/$(DESIGN).def \
+	  --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk \
+	  --lef $(KIT)/platform/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF)
+	python3 scripts/check_withdrawn.py $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds \
+	  $(KIT)/platform/sky130hd/lef $(KIT)/sram/lef
+
+
+# SIGN-OFF
+# Rebuilds the block from an empty build folder to GDS, runs the sign-off
+# command and then our own checks. Each check runs even when an earlier one
+# failed, and the target fails at the end if any did. The checks take the
+# layout as built (-o), so that a source edited during the run does not
+# rebuild it under them.
+SIGNOFF_OUT := build/signoff_make
+OWN_CHECKS  := scan-shift xcheck clock-report check-final selftest
+
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory gds
+	failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW)/signoff.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -o $(DONE)/gds -o $(DONE)/place $$check > $(FLOW)/$$check.log 2>&1 \
+	    || failed="$$failed $$check"; \
+	  tail -3 $(FLOW)/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	@echo "make signoff: every check passed"
+
+# The landing check: sources and bench, the flow through placement with its
+# checks, equivalence of the placed netlist and the early sign-off run.
+ci: place check-floorplan selftest equiv early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff_ci
 
 clean-flow:
-	rm -rf $(FLOW)/orfs $(STAMPS) $(DONE)
+	rm -rf $(FLOW)/orfs $(STAMPS) $(DONE) $(FINAL)

@@ -34,4 +34,5 @@ export IO_PLACER_V           = met2
 
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
 include $(FLOW_DIR)/route.mk

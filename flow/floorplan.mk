@@ -1,8 +1,8 @@
 # OUTLINE
-# Derived from the first synthesis in the floorplan run record. The core
+# Derived from the depth-15 synthesis in the floorplan size record. The core
 # keeps 12 sites and two rows from the die edge on each side.
-export DIE_AREA  = 0 0 2452.26 1634.72
-export CORE_AREA = 5.52 5.44 2446.74 1629.28
+export DIE_AREA  = 0 0 2476.64 1651.04
+export CORE_AREA = 5.52 5.44 2471.12 1645.60
 
 # North-east corner kept free for the chip's process monitor.
 export KEEPOUT_SIZE = 150

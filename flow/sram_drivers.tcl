@@ -97,7 +97,9 @@ foreach item $drivers {
     set input [$driver findITerm A]
     set source [$input getNet]
     set buffer [odb::dbInst_create $block $buffer_master "[$driver getName]_pre"]
-    set sharp [odb::dbNet_create $block "[$driver getName]_pre"]
+    # The net must not share the buffer's name: Yosys refuses a netlist in
+    # which an instance and a net have one name.
+    set sharp [odb::dbNet_create $block "[$driver getName]_sharp"]
     $input disconnect
     [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $sharp

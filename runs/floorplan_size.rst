@@ -9,7 +9,8 @@ synthesized netlist, and takes the density of taps from an earlier floorplan.
 Derivation
 ----------
 
-The die was set from the depth-8 synthesis of 14,638 cells:
+The die is set from the depth-15 synthesis of the settled RTL (16,160 cells),
+with the tap density of the first depth-15 floorplan:
 
 .. list-table::
    :header-rows: 1
@@ -18,54 +19,49 @@ The die was set from the depth-8 synthesis of 14,638 cells:
      - count
      - area (um2)
    * - synthesized standard cells
-     - 14,638
-     - 173,682
+     - 16,160
+     - 201,118
    * - scan twins, extra area
-     - 4,655
-     - 29,130
+     - 5,746
+     - 35,957
    * - SRAM pin pre-drivers (``buf_8``)
      - 160
      - 2,402
-   * - taps, 133.8 per 10,000 um2 of rows
-     - 31,970
-     - 40,001
+   * - taps, 133.0 per 10,000 um2 of rows
+     - 32,846
+     - 41,097
    * - SRAM macros, 479.78 x 397.5 um
      - 8
      - 1,525,700
    * - total
      -
-     - 1,770,916
+     - 1,806,275
 
 - The core keeps 12 sites (5.52 um) and two rows (5.44 um) from the die edge,
   so its sides stay on the site and row grid.
 - The keep-out is 150 x 150 um at the die corner, of which 144.48 x 144.56 um
   (20,886 um2) lies in the core.
-- The smallest core whose utilization does not exceed 45% has 597 rows:
-  1,623.84 um high and 2,441.22 um wide, 3,964,151 um2. The total above
-  fills 44.91% of it less the keep-out.
+- The smallest core whose utilization does not exceed 45% has 603 rows:
+  1,640.16 um high and 2,465.60 um wide, 4,043,979 um2. The total above
+  fills 44.90% of it less the keep-out.
 
-This gives ``DIE_AREA = 0 0 2452.26 1634.72`` and
-``CORE_AREA = 5.52 5.44 2446.74 1629.28``, a width to height of 1.5001.
-
-Since then the RTL has grown to 14,801 cells at depth 8, which would derive
-598 rows (2,455.94 x 1,637.44 um). We keep the first outline. The floorplan
-check reads 45.06% at the floorplan and 45.58% after placement, with repair
-buffers, on the last run.
+This gives ``DIE_AREA = 0 0 2476.64 1651.04`` and
+``CORE_AREA = 5.52 5.44 2471.12 1645.60``, a width to height of 1.5000.
+The depth-8 outline was 2,452.26 x 1,634.72 um (597 rows). The floorplan
+check reads 44.90% at the floorplan and 45.46% after placement.
 
 Macro rows
 ----------
 
 - Each row is four macros and three 58 um channels (58.4 um once each macro
   is put on the site grid): 4 x 479.78 + 3 x 58.4 = 2,094 um, starting
-  60 um from the core's west edge. This leaves a
-  west strip for the input registers and about 290 um in the east for the
-  drain, beside its pins and below the keep-out (the north row ends at
-  x = 2,158.8, the keep-out starts at 2,302.3).
+  60 um from the core's west edge. The north row ends at x = 2,158.8 and
+  the keep-out starts at 2,326.6, which leaves the drain about 310 um beside
+  its pins in the east.
 - The outer channels are at least 120 um high, enough for the 128 capture
   registers of a row beside ``dout1`` and the 128-bit read bus on met1 and
   met3. The rows are then moved towards the spine until each top edge lies
-  0.8 um above a multiple of 6.9 um: the north row's top edge is at 1,505.0 um
-  and the south row's at 525.2 um.
-- The spine between the rows is 582 um high. Most of the logic sits in its
-  west half, and the placed density there is the reason the outline has room
-  to spare.
+  0.8 um above a multiple of 6.9 um: the north row's top edge is at 1,518.8 um
+  and the south row's at 525.2 um, which leaves outer channels of 126.8 and
+  122.3 um.
+- The spine between the rows is 596.1 um high.

@@ -7,3 +7,11 @@ place-4,sram_pin_slew,12,detailed placement,func,2.399,0,,,,,pre-drivers: SRAM p
 place-5,flow_bringup,8,detailed placement,func,1.529,0,,,,,macro halo 40 um
 place-6,placement,8,detailed placement,func,2.000,0,0.062,0,,232216,all checks pass
 place-6,placement,8,detailed placement,shift,6.659,0,0.084,0,,232216,all checks pass
+place-7,floorplan_size,15,detailed placement,func,2.005,0,,,,,die re-derived for depth 15: 2476.64 x 1651.04 um
+route-1,first_pass,15,gds,func,2.959,0,0.127,0,0,275835,first full sign-off: netlist refused (instance and net share a name)
+route-1,first_pass,15,gds,shift,6.535,0,0.127,0,0,275835,first full sign-off: netlist refused (instance and net share a name)
+cts-2,clock_tree,15,gds,func,3.029,0,0.132,1,0,,SRAM clock pins on register leaves: pins up to 0.31 ns late (flow extraction)
+cts-3,clock_tree,15,gds,func,3.061,0,0.137,0,0,,copy of the leaf driver at each SRAM pin: pins -0.25 to +0.27 ns (flow extraction)
+grt-4,first_pass,15,global route,flow,2.976,0,0.150,2,,,met2 adjustment 0.30: overflow 2 over the adjusted capacity; taken back
+route-5,first_pass,15,gds,func,3.089,0,0.087,0,0,276972,settled RTL; all checks but mutants pass (partial run)
+route-5,first_pass,15,gds,shift,6.820,0,0.087,0,0,276972,settled RTL; all checks but mutants pass (partial run)

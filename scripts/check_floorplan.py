@@ -155,6 +155,23 @@ def read_def(path):
             elif "PLACEMENT" in part:
                 blockages["placement"].append((box, "SOFT" in part))
     design["blockages"] = blockages
+
+    # Points of routed signal wires, by layer; a via's point counts on its
+    # lower layer too.
+    wires = defaultdict(list)
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    if section:
+        for piece in re.split(r"\+\s*ROUTED|\bNEW\b", section.group(1))[1:]:
+            words = piece.split()
+            if not words:
+                continue
+            last = (None, None)
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", piece.split(";")[0]):
+                x = last[0] if x == "*" else int(x)
+                y = last[1] if y == "*" else int(y)
+                wires[words[0]].append((x, y))
+                last = (x, y)
+    design["wires"] = wires
     design["rows"] = [tuple(int(v) for v in row) for row in
                       re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)", text, re.M)]
     return design
@@ -203,10 +220,14 @@ def check_keepout(design, lef, keepout, failures):
             continue
         if shape["layer"] not in SIGNAL_LAYERS or not points:
             continue
+        # Special wires end flush with their points, so only their width
+        # widens the box.
         half = shape["width"] // 2
         xs = [x for x, _ in points]
         ys = [y for _, y in points]
-        box = (min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half)
+        across_x = half if min(xs) == max(xs) else 0
+        across_y = half if min(ys) == max(ys) else 0
+        box = (min(xs) - across_x, min(ys) - across_y, max(xs) + across_x, max(ys) + across_y)
         if overlaps(box, keepout):
             wires += 1
     if wires:
@@ -221,6 +242,15 @@ def check_keepout(design, lef, keepout, failures):
         if overlaps((x, y, x + count * step, y + 1), keepout):
             failures.add(f"a row reaches into the keep-out at {x / dbu} {y / dbu}")
             break
+    for layer in SIGNAL_LAYERS:
+        inside = [point for point in design["wires"][layer]
+                  if keepout[0] < point[0] < keepout[2] and keepout[1] < point[1] < keepout[3]]
+        if inside:
+            failures.add(f"{len(inside)} routed {layer} points lie in the keep-out")
+    # The flow takes the blockages out of the final DEF, so they are only
+    # asked of a layout that is not yet routed.
+    if design["wires"]:
+        return
     if not any(covers(box, keepout) and not soft for box, soft in design["blockages"]["placement"]):
         failures.add("no hard placement blockage covers the keep-out")
     for layer in SIGNAL_LAYERS:
@@ -320,7 +350,7 @@ def check_chains(design, lef, settings, failures):
             master = components[comp][0]
             if re.search(r"__s?dlclkp_", master):
                 net = net_of.get((comp, "CLK"))
-            elif re.search(r"__(clk)?(buf|inv)_|__clkdlybuf", master):
+            elif re.search(r"__(clk)?(bufinv|buf|inv)(lp)?_|__clkdlybuf", master):
                 net = net_of.get((comp, "A"))
             else:
                 return None
@@ -338,7 +368,7 @@ def check_chains(design, lef, settings, failures):
                 master = components[comp][0]
                 if pin == "SCD":
                     found.append(comp)
-                elif re.search(r"__(clk)?(buf|inv)_|__dly", master) and pin == "A":
+                elif re.search(r"__(clk)?(bufinv|buf|inv)(lp)?_|__(clk)?dly", master) and pin == "A":
                     pending.append(net_of.get((comp, "X"), net_of.get((comp, "Y"))))
             for comp, pin in design["nets"].get(net, []):
                 if comp == "PIN" and pin.startswith("scan_out"):

@@ -98,6 +98,21 @@ def main():
         expect("check_floorplan fails with bank 0 flipped",
                code == 1 and "bank 0 is FS, not N" in output, output[-2000:])
 
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    x = int(die.group(3)) - 50 * dbu
+    y = int(die.group(4)) - 50 * dbu
+    routed, count = re.subn(r"(^NETS\s+\d+\s*;\s*\n\s*-\s+\S+[^;]*?)(\s*;)",
+                            rf"\1 + ROUTED met2 ( {x} {y - 20 * dbu} ) ( * {y} )\2", text, count=1, flags=re.M | re.S)
+    if count != 1:
+        expect("a net found in the placed DEF", False, "no NETS section")
+    else:
+        bad = args.work / "wire_in_keepout.def"
+        bad.write_text(routed)
+        code, output = run(base + ["--def", str(bad)])
+        expect("check_floorplan fails with a met2 wire in the keep-out",
+               code == 1 and "routed met2 points lie in the keep-out" in output, output[-2000:])
+
     config = args.work / "config.mk"
     settings = Path(args.config).read_text().replace("MAX_ROUTING_LAYER     = met4", "MAX_ROUTING_LAYER     = met5")
     settings = settings.replace("$(FLOW_DIR)/", str(Path(args.config).parent.resolve()) + "/")

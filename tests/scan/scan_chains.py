@@ -10,7 +10,7 @@ from pathlib import Path
 CHAINS = 4
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__sdf")
 # Single-input cells that repair may put on a chain link, with their polarity.
-PASS_THROUGH = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|inv|clkinv)\w*$")
+PASS_THROUGH = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|bufinv|dlygate|dlymetal|clkdlybuf|inv|clkinv)\w*$")
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|[\w$\[\]\.]+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
 

@@ -1,0 +1,14 @@
+# CONSTRAINTS ON THE TREE
+# Port delays count from the mean arrival at the registers, which exists only
+# now, so the constraints are read again with the tree marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SETUP AND HOLD REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

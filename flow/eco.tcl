@@ -1,0 +1,73 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc measure {label} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    set figures [dict create]
+    foreach corner {slow fast} {
+        dict set figures setup_$corner [worst_slack -max -corner $corner]
+        dict set figures hold_$corner [worst_slack -min -corner $corner]
+    }
+    set text [sta::with_output_to_variable report {report_check_types -max_slew -max_capacitance -max_fanout -violators}]
+    dict set figures limits [regexp -all {\(VIOLATED\)} $report]
+    dict set figures antennas [check_antennas]
+    puts "eco: $label [join [dict map {key value} $figures {format %.3f $value}] { }]"
+    return $figures
+}
+
+# FAILURES ON THE ROUTED DATABASE
+set before [measure before]
+set clean [expr {[dict get $before limits] == 0 && [dict get $before antennas] == 0}]
+foreach corner {slow fast} {
+    if {[dict get $before setup_$corner] < 0 || [dict get $before hold_$corner] < 0} { set clean 0 }
+}
+
+if {$clean} {
+    puts "eco: nothing to repair"
+} else {
+    # ROUND
+    # Fillers come out so that repair has room; every cell's master and place
+    # is noted, so that only nets at new, resized or moved cells are rerouted.
+    remove_fillers
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    global_route -start_incremental
+    repair_design_helper
+    repair_timing_helper
+    detailed_placement
+    check_placement -verbose
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [dict size $touched] nets rerouted"
+    global_route -end_incremental
+
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+    if {[check_antennas]} {
+        repair_antennas -ratio_margin 30
+        detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    measure after
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

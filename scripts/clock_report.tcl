@@ -1,0 +1,88 @@
+foreach lib $::env(REPORT_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(ODB)
+set ::env(SIGNOFF_MODE) $::env(REPORT_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+set tag "clock_report $::env(REPORT_MODE) $::env(REPORT_CORNER)"
+set limit $::env(BALANCE_LIMIT)
+set failures 0
+
+proc stats {values} {
+    set sorted [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+# Latency of a rising-edge clock pin: midway between its early and late
+# arrival.
+proc latency {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    return [expr {($early + $late) / 2}]
+}
+
+# UTILIZATION
+# Cells, taps and macros over the core, as the floorplan was sized.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match "*__fill_*" [$master getName]] || [string match "*decap*" [$master getName]]} continue
+    set used [expr {$used + [$master getWidth] * [$master getHeight]}]
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+puts [format "%s utilization %.2f" $tag [expr {100.0 * $used / $core_area}]]
+
+# LATENCY AND SKEW
+foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set values {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        lappend values [latency $pin]
+    }
+    if {![llength $values]} {
+        puts "$tag FAIL $name reaches no register"
+        incr failures
+        continue
+    }
+    lassign [stats $values] low mean high
+    set text [sta::with_output_to_variable report {report_clock_skew -setup -clock $name -digits 4}]
+    set skew [expr {[regexp {([-\d.]+)\s+setup skew} $report -> value] ? $value : "none"}]
+    puts [format "%s %s registers %d latency min %.4f mean %.4f max %.4f spread %.4f setup_skew %s" \
+        $tag $name [llength $values] $low $mean $high [expr {$high - $low}] $skew]
+}
+
+# SRAM CLOCK PINS
+# Each macro's clock pins against the bank_port registers beside it and the
+# drain's read issue registers that drive its second port.
+set issue {}
+foreach pin [get_pins -hierarchical u_drain.group_read*/CLK] { lappend issue [latency $pin] }
+set issue_mean [lindex [stats $issue] 1]
+foreach macro [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] {
+    regexp {g_bank\\?\[(\d+)\\?\]} [get_full_name $macro] -> bank
+    set port {}
+    foreach pin [get_pins -hierarchical "g_bank\\\[$bank\\\].u_bank_port.*/CLK"] { lappend port [latency $pin] }
+    set port_mean [lindex [stats $port] 1]
+    foreach clock_pin {clk0 clk1} {
+        set at [latency [get_pins [get_full_name $macro]/$clock_pin]]
+        set offset_port [expr {$at - $port_mean}]
+        set offset_issue [expr {$at - $issue_mean}]
+        puts [format "%s bank %d %s %.4f bank_port %.4f (%d) drain_issue %.4f (%d) offset %.4f %.4f" \
+            $tag $bank $clock_pin $at $port_mean [llength $port] $issue_mean [llength $issue] $offset_port $offset_issue]
+        if {abs($offset_port) > $limit || abs($offset_issue) > $limit} {
+            puts "$tag FAIL bank $bank $clock_pin is more than $limit ns off its registers"
+            incr failures
+        }
+    }
+}
+if {$failures} {
+    exit 1
+}
+puts "$tag done"

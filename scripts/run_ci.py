@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+"""Run the landing checks in order, print each result and a closing count."""
+import subprocess
+import sys
+import time
+
+STEPS = [
+    ("function", "signoff run signoff/acq_decimator.toml --only lock,design,bench,mutants "
+                 "-j 8 --out build/ci/function"),
+    ("model", "make --no-print-directory model-check"),
+    ("xcheck", "make --no-print-directory xcheck"),
+    ("placement", "make --no-print-directory all"),
+    ("equivalence", "make --no-print-directory equiv"),
+    ("early", "make --no-print-directory early SIGNOFF_CONFIG=signoff/acq_decimator.toml"),
+    ("selftest", "make --no-print-directory selftest"),
+]
+
+
+def main():
+    passed = []
+    failed = []
+    for name, command in STEPS:
+        start = time.time()
+        print(f"=== {name}: {command}", flush=True)
+        result = subprocess.run(command, shell=True)
+        seconds = time.time() - start
+        verdict = "pass" if result.returncode == 0 else f"FAIL (exit {result.returncode})"
+        print(f"=== {name}: {verdict} in {seconds:.0f} s", flush=True)
+        (passed if result.returncode == 0 else failed).append(name)
+    if failed:
+        print("failed steps: " + " ".join(failed))
+    print(f"{len(passed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
