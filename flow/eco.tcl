@@ -4,7 +4,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 proc measure {label} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+    read_spef $::env(RESULTS_DIR)/6_0_eco.spef
     set figures [dict create]
     foreach corner {slow fast} {
         dict set figures setup_$corner [worst_slack -max -corner $corner]

@@ -64,5 +64,10 @@ and fails otherwise. The first draft of that check used 0.15 ns, the tree's
 own skew bound, and failed six pins of the stock tree; we did not find a
 tree that met it.
 
+On the layout of the settled RTL, which signed off, the stock tree clocks
+the pins 0.12 ns early to 0.04 ns late against their ``bank_port`` registers
+and 0.08 ns early to 0.09 ns late against the drain's issue registers at the
+slow corner, so the pins now also meet the first draft's 0.15 ns.
+
 Note that the tree is deep because of the single-pin leaves at the macros.
 A shallower tree would cut latency and clock power, and is left open.

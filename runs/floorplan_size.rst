@@ -48,7 +48,9 @@ with the tap density of the first depth-15 floorplan:
 This gives ``DIE_AREA = 0 0 2476.64 1651.04`` and
 ``CORE_AREA = 5.52 5.44 2471.12 1645.60``, a width to height of 1.5000.
 The depth-8 outline was 2,452.26 x 1,634.72 um (597 rows). The floorplan
-check reads 44.90% at the floorplan and 45.46% after placement.
+check reads 44.90% at the floorplan and 45.84% on the routed layout, with
+the clock tree and repair buffers but without fillers. Sign-off, which
+counts over the whole core, reads 45.60%.
 
 Macro rows
 ----------

@@ -15,3 +15,7 @@ cts-3,clock_tree,15,gds,func,3.061,0,0.137,0,0,,copy of the leaf driver at each 
 grt-4,first_pass,15,global route,flow,2.976,0,0.150,2,,,met2 adjustment 0.30: overflow 2 over the adjusted capacity; taken back
 route-5,first_pass,15,gds,func,3.089,0,0.087,0,0,276972,settled RTL; all checks but mutants pass (partial run)
 route-5,first_pass,15,gds,shift,6.820,0,0.087,0,0,276972,settled RTL; all checks but mutants pass (partial run)
+signoff-1,signoff,15,gds,,,,,,,,make signoff stopped: sign-off output folder held another run's files
+signoff-2,signoff,15,gds,func,3.089,0,0.087,0,0,276972,28 passed; mutants and record failed on stale pending and record rows
+signoff-3,signoff,15,gds,func,2.934,0,0.115,0,0,277623,SIGNOFF PASS and every own check passes
+signoff-3,signoff,15,gds,shift,6.896,0,0.115,0,0,277623,SIGNOFF PASS and every own check passes

@@ -197,6 +197,9 @@ def utilization(design, lef, core, keepout):
     dbu = design["dbu"]
     area = 0.0
     for master, *_ in design["components"].values():
+        # Fillers and decaps fill what is left, so they are no part of it.
+        if re.search(r"__(fill|decap)_", master):
+            continue
         width, height = lef[master]["size"]
         area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
@@ -458,7 +461,7 @@ def main():
     if abs(percent - UTILIZATION) > UTILIZATION_MARGIN:
         failures.add(f"floorplan utilization {percent:.2f}%, target {UTILIZATION}%")
     percent, area = utilization(design, lef, core, keepout)
-    print(f"utilization after placement {percent:.2f}%")
+    print(f"utilization of the layout {percent:.2f}%")
     unplaced = [name for name, comp in design["components"].items() if comp[1] is None]
     if unplaced:
         failures.add(f"{len(unplaced)} cells are not placed, such as {unplaced[0]}")
