@@ -16,9 +16,9 @@ Ports, registers and all behaviour seen at them are specified in
 Acquisition decimator: interface and are not repeated here.
 
 The block is one flat level on sky130hd, named ``acq_decimator`` (top module,
-sign-off level and build folder). At about 35,000 cells a hierarchy buys
-nothing, and the critical nets (arbiter to banks, read bus to the drain) cross
-the whole die, where only a flat placement can optimize them.
+sign-off level and build folder). At 16,160 synthesized cells a hierarchy
+buys nothing, and the critical nets (arbiter to banks, read bus to the drain)
+cross the whole die, where only a flat placement can optimize them.
 
 Clocks and modes
 ----------------
@@ -90,10 +90,11 @@ scaler (one channel per cycle). The scaler takes each bin's sums together with
 the R and S that were active for that bin, so a rate change never scales a
 bin with the wrong reciprocal.
 
-``BIN_FIFO_DEPTH`` is the sizing parameter. It is planned at 12 and set
-within 8 to 15 at the first synthesis, to come nearest the planned 35,000
-cells. If no depth reaches that count, the planned size is corrected. Logic
-is never added or removed to reach it.
+``BIN_FIFO_DEPTH`` is the sizing parameter, set within 8 to 15 to come
+nearest the planned 35,000 synthesized cells. No depth reaches that count
+(Synthesis counts and FIFO depth), so the depth is 15, which comes nearest,
+and the planned size is corrected to the measured one: 16,160 synthesized
+cells in route-5. Logic is never added or removed to reach a size.
 
 Memory map and bank interleave
 ------------------------------
@@ -111,24 +112,14 @@ words 128 to 255 the decimated staging.
 While the ring is ARMED it writes one pair in every cycle, so its group
 alternates every two cycles:
 
-.. list-table::
-   :header-rows: 1
-
-   * - ring index mod 4
-     - ring writes
-     - group free for a staging slot
-   * - 0
-     - banks 0 and 1
-     - 1
-   * - 1
-     - banks 2 and 3
-     - 1
-   * - 2
-     - banks 4 and 5
-     - 0
-   * - 3
-     - banks 6 and 7
-     - 0
+================  =============  =============================
+ring index mod 4  ring writes    group free for a staging slot
+================  =============  =============================
+0                 banks 0 and 1  1
+1                 banks 2 and 3  1
+2                 banks 4 and 5  0
+3                 banks 6 and 7  0
+================  =============  =============================
 
 The ring always wins. Consecutive slots alternate between the groups, and
 each group is free for two cycles out of four, so the FIFO head waits at most
@@ -143,14 +134,12 @@ one group, either a staging slot or a ring word of two consecutive vectors
 drain is therefore a choice between the north and the south row.
 
 The interleave follows the alternating-bank scheme of the Space Base Digital
-Command System study (section 4.4.2.3.5). There, when the longest code leaves
-too little time, the output memory is split into two, data is read from one
-and stored into the other in each cycle, and the roles are reversed in the
-next. We keep the idea of two memories whose roles swap on a fixed schedule,
-so that two streams never meet on one memory and need no arbitration beyond
-the schedule. In our block both streams write (the ring and the bins on the
-first ports), the swap period is two cycles rather than one, and the reads
-go to the second ports.
+Command System study (section 4.4.2.3.5), in which one memory is read while
+the other is written and the roles swap every cycle. We keep two memories
+whose roles swap on a fixed schedule, so that two streams never meet on one
+memory and need no arbitration beyond the schedule. Here both streams write
+(the ring and the bins, on the first ports), the swap period is two cycles,
+and the reads use the second ports.
 
 Ordering rules that keep the two ports of one bank apart:
 
@@ -162,9 +151,7 @@ Ordering rules that keep the two ports of one bank apart:
 No bank is therefore read and written at one address in one cycle, and
 ``bank_port`` asserts this.
 
-Overflow follows Acquisition decimator: interface (section Overflow). A
-marker enters the FIFO only with two free entries, the second one reserved
-for its bin, and later drops merge into the waiting marker.
+Overflow follows Acquisition decimator: interface (section Overflow).
 
 Drain pipeline and credit loop
 ------------------------------
@@ -214,9 +201,15 @@ credit loop is therefore six cycles long.
 
 Loop and buffer are therefore fixed at six. A seven-cycle loop needs seven
 credits for full rate, and then six words can be ahead of a new read, which
-breaks the five-cycle latency after a short stall. The RTL asserts that a read
-accepted in cycle a with ``drain_ready`` high in cycles a to a+4 is shown in
-cycle a+5.
+breaks the five-cycle latency after a short stall.
+
+Each row has its own read request register, which drives ``addr1`` and
+``csb1`` of its four banks. ``drain_ready`` drives only the head's load
+enable, the queue pointers and the credit count, so the head's data input
+never waits for it. The RTL asserts that a read accepted in cycle a with
+``drain_ready`` high in cycles a to a+4 is shown in cycle a+5. Each word
+carries a flag that ``drain_ready`` was high in every cycle since its
+acceptance, and such a word must go straight to the head.
 
 The interface bounds the latency of a bin at 24 cycles from the sampling of
 its last vector, when nothing else waits. We allocate it as follows. The
@@ -224,31 +217,20 @@ scaler's 48-bit add is split into 12-bit parts with the carries added in a
 further stage, so the scaler has five stages and one cycle of the budget is
 spare. The testbench's ``drain`` run checks the bound at the ports.
 
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - cycles
-   * - pair stage and running values in ``channel_reducer``
-     - 2
-   * - bin complete in ``rate_control``
-     - 1
-   * - scaler, four channels through five stages
-     - 8
-   * - packer into the FIFO
-     - 1
-   * - FIFO head register
-     - 1
-   * - wait for the free group
-     - 2
-   * - bank request register, SRAM write
-     - 2
-   * - slot visible to the scheduler
-     - 1
-   * - drain, acceptance to port
-     - 5
-   * - total (spare 1)
-     - 23
+====================================================  ======
+step                                                  cycles
+====================================================  ======
+pair stage and running values in ``channel_reducer``  2
+bin complete in ``rate_control``                      1
+scaler, four channels through five stages             8
+packer into the FIFO                                  1
+FIFO head register                                    1
+wait for the free group                               2
+bank request register, SRAM write                     2
+slot visible to the scheduler                         1
+drain, acceptance to port                             5
+total (spare 1)                                       23
+====================================================  ======
 
 The first ring word has a limit of 16 cycles from the sampling of the stop
 vector. Stop decision, state change and acceptance take three cycles and the
@@ -281,104 +263,28 @@ computes otherwise.
 Software sets L, R and S together from the 1-2-5 table. One vector lasts
 13.333 ns, so a bin lasts L x 13.333 ns.
 
-.. list-table::
-   :header-rows: 1
-
-   * - L
-     - S
-     - R
-     - bin time
-     - worst mean error (LSB)
-   * - 4
-     - 12
-     - 131072
-     - 53.3 ns
-     - 0.50
-   * - 5
-     - 13
-     - 209715
-     - 66.7 ns
-     - 0.56
-   * - 10
-     - 14
-     - 209715
-     - 133 ns
-     - 0.56
-   * - 20
-     - 15
-     - 209715
-     - 267 ns
-     - 0.56
-   * - 50
-     - 16
-     - 167772
-     - 667 ns
-     - 0.56
-   * - 100
-     - 17
-     - 167772
-     - 1.33 us
-     - 0.56
-   * - 200
-     - 18
-     - 167772
-     - 2.67 us
-     - 0.56
-   * - 500
-     - 19
-     - 134218
-     - 6.67 us
-     - 0.63
-   * - 1,000
-     - 20
-     - 134218
-     - 13.3 us
-     - 0.63
-   * - 2,000
-     - 21
-     - 134218
-     - 26.7 us
-     - 0.63
-   * - 5,000
-     - 23
-     - 214748
-     - 66.7 us
-     - 0.61
-   * - 10,000
-     - 24
-     - 214748
-     - 133 us
-     - 0.61
-   * - 20,000
-     - 25
-     - 214748
-     - 267 us
-     - 0.61
-   * - 50,000
-     - 26
-     - 171799
-     - 667 us
-     - 0.62
-   * - 100,000
-     - 27
-     - 171799
-     - 1.33 ms
-     - 0.62
-   * - 200,000
-     - 28
-     - 171799
-     - 2.67 ms
-     - 0.62
-   * - 500,000
-     - 29
-     - 137439
-     - 6.67 ms
-     - 0.52
-   * - 1,000,000
-     - 30
-     - 137439
-     - 13.3 ms
-     - 0.52
+=========  ==  ======  ========  ======================
+L          S   R       bin time  worst mean error (LSB)
+=========  ==  ======  ========  ======================
+4          12  131072  53.3 ns   0.50
+5          13  209715  66.7 ns   0.56
+10         14  209715  133 ns    0.56
+20         15  209715  267 ns    0.56
+50         16  167772  667 ns    0.56
+100        17  167772  1.33 us   0.56
+200        18  167772  2.67 us   0.56
+500        19  134218  6.67 us   0.63
+1,000      20  134218  13.3 us   0.63
+2,000      21  134218  26.7 us   0.63
+5,000      23  214748  66.7 us   0.61
+10,000     24  214748  133 us    0.61
+20,000     25  214748  267 us    0.61
+50,000     26  171799  667 us    0.62
+100,000    27  171799  1.33 ms   0.62
+200,000    28  171799  2.67 ms   0.62
+500,000    29  137439  6.67 ms   0.52
+1,000,000  30  137439  13.3 ms   0.52
+=========  ==  ======  ========  ======================
 
 The error column is 0.5 plus 510 L x abs(R - 2^S x 128 / L) / 2^S for the
 rounded R of each row.
@@ -402,37 +308,162 @@ acknowledge seen low). It therefore falls a few pclk cycles after the load,
 and by then every status bit changed by the load is visible.
 
 This is the double-buffered hand-off of A Datalink Interface for a Guidance
-System (chapter V, Downlink Routine). There, two identical buffers alternate.
-The producer loads one while the datalink sends the other, and the datalink
-inhibits loading just before the crossover into the next frame, so that fresh
-and old data never mix in one frame. A status word tells the producer when to
-stop loading and which buffer to load next. In our block the shadow registers
-are the buffer that software loads, the active setting in ``rate_control`` is
-the buffer in use, the bin boundary is the crossover and COMMIT_BUSY is the
-load inhibit. The acknowledge plays the part of the status word. One
-difference is that our inhibit starts with the commit and not just before the
+System (chapter V, Downlink Routine), where the producer loads one buffer
+while the datalink sends the other, and loading is inhibited just before the
+crossover so that old and new data never mix. Here the shadow registers are
+the buffer that software loads, the active setting in ``rate_control`` is the
+buffer in use, the bin boundary is the crossover and COMMIT_BUSY is the
+inhibit. Our inhibit starts with the commit rather than just before the
 crossover, because bin boundaries come at any spacing from 53 ns to 14 ms and
 the APB side cannot see them coming.
 
+Micro-architecture
+------------------
+
+This section gives the cycle-level choices of the RTL where the interface
+leaves them open. Cycle e is the cycle in which vector n sits in the input
+register.
+
+Vector timing
+~~~~~~~~~~~~~
+
+The acquisition reset synchronizer releases after edge 2, and ``acq_input``
+holds vector n from edge n + 3. Its flop ``acq_run`` rises at edge 3 and
+stays high. It qualifies every vector and is also the running level behind
+ACQ_RUN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - full-rate path
+     - decimated path
+   * - e+1
+     - ring write request in ``capture_ring``
+     - pair stage in ``channel_reducer``, bin flags in ``rate_control``
+   * - e+2
+     - ``bank_port`` request registers, after grant and bank decode in cycle e+1
+     - running values, and when n ends a bin, its snapshot and completed-bin metadata
+   * - e+3
+     - the macro samples the write
+     - scaler operand stage, channel 0
+
+Long carry chains are split so that every stage fits at the slow corner
+even in the smallest form that synthesis may choose. No adder is wider than
+12 bits and no increment wider than 19 bits in one cycle:
+
+- The 48-bit vector count has four 12-bit parts. A part steps when every
+  part below it is all ones, which registered flags tell a cycle ahead.
+- The bin counter is loaded with L at the first vector of a bin and counts
+  down to 1, so a load needs no subtraction. It has three 7-bit parts with
+  registered borrow flags.
+- The next bin index is built a cycle ahead in two 16-bit halves, and a bin
+  start only selects it. This relies on bin starts never falling in
+  consecutive cycles (L is at least 4), which ``rate_control`` asserts.
+- ``channel_reducer`` adds the pair sum into the low ten bits of the
+  accumulator, and a carry out of them selects the upper 19 bits plus one,
+  registered a cycle ahead. A pair sum is at most 510, so after a carry the
+  low bits hold less than 510 and the next vector cannot carry again.
+
+Rate load
+~~~~~~~~~
+
+- The shadow is read straight from the APB registers at the load, with no
+  copy on the acquisition side.
+- While the decimator runs, a pending setting is taken with the first vector
+  after the bin boundary. That vector starts the new bin and uses the new L,
+  R and S. A pending setting with RUN = 0 starts no bin.
+- While the decimator is stopped, the load takes the current vector, which
+  belongs to no bin, and the first bin starts with the next vector.
+- RATE is set in the marker ahead of the first bin that starts after a load,
+  so a load with RUN = 0 followed by one with RUN = 1 gives one marker.
+- The completed-bin metadata (index, ``vstart``, L, R, S, RATE) is taken one
+  cycle after the last vector, before the next bin start changes the index,
+  ``vstart`` and the active setting.
+
+Scaler and packer
+~~~~~~~~~~~~~~~~~
+
+``mean_scaler`` takes the four channels of a bin in the four cycles after the
+snapshot, through five stages:
+
+1. operand select with the rounding term,
+2. a carry-save tree of the 18 product rows and the rounding row (six levels
+   of 3:2 compressors),
+3. the carry-propagate add in four 12-bit parts, each without a carry in,
+4. the carries between the parts, each brought in as an increment,
+5. the shift by S with saturation.
+
+Channel c of a bin whose last vector was in the input register in cycle e
+leaves the scaler in cycle e+7+c.
+
+``bin_packer`` copies the metadata three cycles after the snapshot and decides
+admission when channel 2 leaves the scaler, in cycle e+9. A drop is counted at
+the decision. A marker enters the FIFO at edge e+10 and its bin at edge e+11.
+At L = 4 the next bin overwrites the copy four cycles after it is taken, so
+cycle e+9 is the last in which the decision can read it, and the bin word at
+e+10 does not read it. The FIFO count used for the decision includes the head,
+so the FIFO holds exactly ``BIN_FIFO_DEPTH`` words. An entry is 129 bits, the
+word and a marker bit that the drain turns into ``drain_tag`` 0 or 1.
+
+Staging and write ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- A slot granted in cycle t is readable from cycle t+2 and is freed in cycle
+  a+3, where a is the cycle in which its read was accepted. Acceptance in
+  cycle t+1 would also be safe, because the macro samples the read an edge
+  after the write, but t+2 keeps the ordering rule of Memory map and bank
+  interleave as it is written.
+- ``bank_port`` stores its write and read enables active high, so an all-zero
+  start state neither writes nor reads. ``csb0``, ``web0`` and ``wmask0`` all
+  follow the write enable, and a write always covers all four bytes.
+- The address and data registers of port 0 load only on a write. Addresses
+  are stored inverted, because every address pin is driven through an x16
+  inverter in ``sram_256x32``.
+
 Capture ring
-------------
+~~~~~~~~~~~~
 
 The ring states and the trigger, stop and read-out rules are those of
-Acquisition decimator: interface (section Ring capture). The implementation
-adds these rules:
+Acquisition decimator: interface (section Ring capture). The RTL adds these:
 
-- The holdoff counter starts at 511 - P for P < 512 and at 0 otherwise, and
-  counts down with each written vector, so a trigger is taken from vector
-  n = 512 - P onwards.
-- The trigger index, slot and stop index are written in the cycle of the
-  trigger and hold until the next trigger. STOPPED becomes visible at least
-  one cycle later, so that the APB side can copy them when it sees STOPPED
-  rise.
-- P is copied when the ARM request is taken. An ARM that waits in ARM_WAIT
-  keeps the P it arrived with. A second ARM that arrives while one waits
-  merges with it, and its P replaces the waiting one.
-- The ring returns to IDLE once the last read-out word has been captured at
-  ``dout1``.
+- The ARM request is taken in cycle c, and P is copied then. An ARM that
+  STOPPED does not hold back takes effect in cycle c+1, whose vector is not
+  written, and the next vector is ring index 0.
+- ARM_BUSY falls once the acquisition side has taken the ARM, not when the
+  ARM takes effect.
+- The holdoff counter is loaded with 511 - P (0 for P >= 511) and counts down
+  with each written vector, so a trigger is taken from vector n = 512 - P
+  onwards.
+- At the trigger the ring writes the trigger index, the slot and the stop
+  index ((t + P) mod 512) | 1, and holds them until the next trigger. The
+  post-trigger counter is loaded with P, or P + 1 where t + P is even.
+  STOPPED becomes visible at least one cycle after the fields, so the APB
+  side can copy them when it sees STOPPED rise.
+- The read-out starts at the index after the stop vector. The ring returns
+  to IDLE at the edge at which the last read-out word is captured at
+  ``dout1``, three cycles after its read was accepted.
+
+APB side
+~~~~~~~~
+
+- ``pready`` is set in every cycle in which ``psel`` is high and ``pready``
+  low. The same rule resumes a transfer caught by the APB reset (see
+  Resets).
+- ``pslverr`` is high only in the access cycle, and ``prdata`` is 0 for
+  writes and for errors.
+- The shadow and P are cleared from a flop copy of the synchronized APB
+  reset. The clear therefore lasts one cycle past the reset, when no write
+  can complete.
+- The COMMIT and ARM request flops have the ``pclk`` copy of ``acq_rst_n``
+  as their only reset. ACQ_RUN, COMMIT_BUSY and ARM_BUSY are gated with that
+  copy, because the running level and the acknowledges reach ``pclk`` up to
+  three edges after the reset.
+- ``TRIGGER`` also reloads when the APB side leaves reset while STOPPED is
+  still high, because its edge detector restarts from 0.
+
+The flops ``checks_on`` and the ``drain_ready`` history flags serve only the
+assertions, and synthesis removes them.
 
 Crossings
 ---------
@@ -486,10 +517,25 @@ during and right after a reset of their own domain.
      - reset synchronizer clocked by ``pclk``
      - clears ACQ_RUN, COMMIT_BUSY, ARM_BUSY and both request lines at once
 
-The ring state never changes two bits at once. A stop in the trigger vector
-shows TRIGGERED for one cycle, and a waiting ARM leaves STOPPED through IDLE.
-A pclk sample can then miss a step but never shows a state that did not
-exist.
+Status crosses under these rules:
+
+- The ring state register follows the ring state one cycle behind and moves
+  one Gray step per cycle. Where the ring state is two steps away (a stop in
+  the trigger vector), it takes the forward step first, so TRIGGERED shows
+  for one cycle before STOPPED. A re-arm from TRIGGERED goes to ARMED
+  directly, and a waiting ARM leaves STOPPED through IDLE, which the ring
+  state passes for one cycle. A pclk sample can miss a step but never shows
+  a state that did not exist.
+- ARM_WAIT is set while STOPPED with an ARM pending and is held until the
+  ring state register shows ARMED, so the APB side never sees the waiting ARM
+  vanish before ARMED. This holds while the two crossings differ by less than
+  one ``acq_clk`` cycle, the same bound that the Gray code needs.
+- The pclk decode reads IDLE while the pclk copy of the acquisition reset is
+  asserted. That reset can clear both bits in one step, and a sample of 10 on
+  the way from 11 would otherwise raise STOPPED and reload ``TRIGGER`` with
+  the reset values.
+- ``DROP_COUNT`` jumps to 0 at an acquisition reset, a change that the Gray
+  code does not cover.
 
 Resets
 ------
@@ -579,58 +625,52 @@ the keep-out:
 
    * - term
      - first estimate
-     - measured (run)
+     - measured (place-7)
    * - N, cells with scan flops, without taps
      - 35,000
-     - not yet measured
+     - 16,320 (16,160 synthesized, 160 SRAM pin pre-drivers)
    * - a, average cell area
      - 9.8 um2
-     - not yet measured
+     - 14.7 um2
    * - N x a
      - 343,000 um2
-     - not yet measured
+     - 239,477 um2 (201,118 synthesized, 35,957 added by the scan swap, 2,402 pre-drivers)
    * - A_tap, taps
      - 34,500 x 1.25 um2 = 43,000 um2
-     - not yet measured
+     - 32,846 taps, 41,097 um2
    * - 8 x A_sram
      - 8 x 479.78 x 397.5 um = 1,525,700 um2
-     -
-   * - A_keepout
+     - the same
+   * - A_keepout, in the core
      - 150 x 150 um = 22,500 um2
-     -
+     - 144.48 x 144.56 um = 20,886 um2
    * - A_core
      - 4,271,000 um2 (2,531 x 1,687 um at 3:2)
-     - not yet measured
+     - 4,043,979 um2 (2,465.60 x 1,640.16 um, 603 rows)
    * - die
      - 2,550 x 1,700 um
-     - not yet measured
+     - 2,476.64 x 1,651.04 um
 
-Measured values replace the estimates in the right-hand column, each with the
-name of the run that gave it. Each um2 of average cell area moves the core by
-78,000 um2, about 23 um in width and 15 um in height.
+The measured column is the depth-15 synthesis of 16,160 cells, the netlist
+that route-5 took to GDS. The first estimate took about 4,700 registers at
+28 um2 after the scan swap (``sdfxtp_1`` 26.3 um2, ``sdfrtp_1`` 31.3 um2)
+and 30,300 other cells at 7.0 um2. Synthesis gave fewer and larger cells, with
+5,802 registers in route-5 and wide complex gates for the muxes and adders,
+so the average cell is larger and the total area smaller than estimated.
 
-The average cell area is estimated from the register count and a typical mix:
+Taps are counted apart, because the ``tapvpwrvgnd_1`` checkerboard places one
+tap per 27 um of row. The derivation takes the tap density of the first
+depth-15 floorplan, 133.0 taps per 10,000 um2 of rows.
 
-- About 4,700 registers, of which the FIFO holds 1,560 (12 x 130 bits), the
-  drain 1,200 (staging tags, output buffer, spare stage), the bank ports 600
-  and the reducers, scaler, packer, rate control, ring and APB the rest.
-  After the scan swap they average 28 um2 (``sdfxtp_1`` 26.3 um2,
-  ``sdfrtp_1`` 31.3 um2).
-- About 30,300 other cells averaging 7.0 um2. The logic is mux- and
-  adder-heavy (``mux2_1`` 11.3 um2, ``fa_1`` 20.0 um2, ``xor2_1`` 8.8 um2)
-  beside small gates and buffers (``nand2_1`` 3.8 um2, ``buf_2`` 5.0 um2).
-  The 160 pin inverters (``inv_16``, 20.0 um2) and their buffers add little.
-
-That gives (4,700 x 28 + 30,300 x 7.0) / 35,000 = 9.8 um2. Taps are counted
-apart because the ``tapvpwrvgnd_1`` checkerboard at 14 um places one tap per
-27 um of row. On this core about 940,000 um of row remains beside the macros,
-which gives 34,500 taps. The placement report divides by the whole core,
-keep-out included, so its utilization reads 0.2 points below ours.
-
-The core is inset by 10.12 um (22 sites) at the sides and 10.88 um (4 rows)
-at the top and bottom. The estimate rounds to a die of 2,550 x 1,700 um with
-a core of 2,529.5 x 1,678.2 um (617 rows), which the estimated content fills
-to 45.3%.
+The core keeps 12 sites (5.52 um) at the sides and two rows (5.44 um) at the
+top and bottom from the die edge, so that its edges stay on the site and row
+grid. On a 3:2 die with these margins, the smallest core that the content
+does not fill beyond 45% has 603 rows, and the content fills 44.90% of it
+less the keep-out. That gives ``DIE_AREA = 0 0 2476.64 1651.04`` (width to
+height 1.5000) and ``CORE_AREA = 5.52 5.44 2471.12 1645.60``. In place-7 the
+floorplan check read 44.90% at the floorplan and 45.46% after placement. The
+placement report divides by the whole core, keep-out included, so its
+utilization reads 0.2 points below ours.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -661,58 +701,52 @@ between banks 0 and 1 and between banks 2 and 3 carry the read address
 write address (``addr0[7:1]``, ``csb0``, ``web0``) of both banks. The same
 holds in the south row.
 
-Horizontally (core coordinates):
+Horizontally (die coordinates):
 
-- a west channel of 50 um, because banks 0 and 4 turn their ``addr0`` side
-  edge to the west and their inverters need room beside the pins,
-- four macros of 479.78 um with three channels of 50 um between them, ending
-  at x = 2,119.1 um,
-- an east column of 410 um for the drain and the turn of the north read bus.
+- a west channel of 60 um from the core edge, because banks 0 and 4 turn
+  their ``addr0`` side edge to the west and their inverters need room beside
+  the pins,
+- four macros of 479.78 um with three channels of about 58 um between them
+  (58.0 to 58.4 um on the site grid), from x = 65.32 to 2,158.78 um,
+- an east column of 312 um to the core edge for the drain and the turn of
+  the north read bus.
 
 The channels may be set between 40 and 60 um. Below 40 um the two facing
 columns of inverters, their buffers and the taps do not fit. Above 60 um the
 macro span grows into the east column, which needs its width for the drain
 and the 256 read bus wires that converge on it.
 
-Vertically (core coordinates, 1,678.2 um in all):
+Vertically (die coordinates, core from 5.44 to 1,645.60 um):
 
-.. list-table::
-   :header-rows: 1
+=============  ========  =======
+band           height    from y
+=============  ========  =======
+south channel  122.3 um  5.44
+south row      397.5 um  127.7
+spine          596.1 um  525.2
+north row      397.5 um  1,121.3
+north channel  126.8 um  1,518.8
+=============  ========  =======
 
-   * - band
-     - height
-     - from y
-   * - south channel
-     - 170 um
-     - 0
-   * - south row
-     - 397.5 um
-     - 170
-   * - spine
-     - 543.2 um
-     - 567.5
-   * - north row
-     - 397.5 um
-     - 1,110.7
-   * - north channel
-     - 170 um
-     - 1,508.2
+The outer channels are sized by the read bus and the capture registers. Each
+row's 128-bit bus runs east along its channel, and at the east end of the row
+it holds all 128 wires. On met3 at 0.68 um pitch they need 87 um. The bus
+also uses met1, and a channel of at least 120 um leaves tracks for the vias
+to the rails, the clock and the ``addr1[0]`` and ``clk1`` feeds, with the 128
+capture registers of the row in the rows under the bus. The rows are then
+moved towards the spine until each top edge lies 0.8 um above a multiple of
+6.9 um, where the router reaches the SRAM pins cleanly. That gives outer
+channels of 122.3 and 126.8 um.
 
-The outer channels are sized by the read bus. Each row's 128-bit bus runs east
-along its channel, and at the east end of the row it holds all 128 wires. On
-met3 at 0.68 um pitch they need 87 um. We use about half the met3 tracks for
-the bus, leaving the rest for vias to the rails, the clock and the ``addr1[0]``
-and ``clk1`` feeds, which gives 170 um. The capture registers take a few rows
-under the bus.
+The spine takes the rest, 596.1 um. About 270 wires run east-west along it
+(the 128-bit FIFO head, the 64-bit ring data, the bank addresses and enables)
+and need about 370 um of met3 at the same occupancy. Route-5 has
+277,000 um2 of standard cells in all, which over the spine's
+2,159 x 596 um is a density below a quarter.
 
-The spine takes the rest, 543 um. About 270 wires run east-west along it (the
-128-bit FIFO head, the 64-bit ring data, the bank addresses and enables) and
-need about 370 um of met3 at the same occupancy. The spine holds about
-260,000 um2 of cells over 2,119 x 543 um, a density of about a quarter.
-
-The keep-out (die x 2,400 to 2,550, y 1,550 to 1,700) lies in the east column
-above the north row, clear of every macro. The north read bus turns south in
-the east column west of it and passes below it to the drain.
+The keep-out (die x 2,326.64 to 2,476.64, y 1,501.04 to 1,651.04) lies in
+the east column, clear of every macro. The north read bus turns south in the
+east column west of it and passes below it to the drain.
 
 Placement rules
 ~~~~~~~~~~~~~~~
@@ -744,16 +778,23 @@ Pins
 
    * - interface
      - edge
-     - span (die)
+     - layer
+     - region (die)
    * - samples, ``acq_clk``, ``acq_rst_n``
-     - west
-     - y 580 to 1,120 um, at least 8 um pitch
+     - west, facing the spine
+     - met3
+     - y 545.2 to 1,101.3 um, the spine less 20 um at each end
    * - drain
      - east, below the keep-out
-     - y 580 to 1,120 um, 4 um pitch
+     - met3
+     - y 20 to 1,481.04 um
    * - APB, ``pclk``, ``presetn``, scan
      - south
-     - x 60 to 540 um, 5 um pitch
+     - met2
+     - x 20 to 760 um
+
+The pin placer sets each pin inside its region. The supply pins are the ends
+of the metal 5 straps (see Power grid).
 
 Timing budgets
 --------------
@@ -868,42 +909,32 @@ The SRAM limits the slew on ``addr0``, ``addr1`` and ``wmask0`` to 40 ps, with
 6.9 fF per pin. At ss the x16 inverter meets it only with a sharp input edge
 and a short wire:
 
-.. list-table::
-   :header-rows: 1
+==========================  ==============  ===========  ===========
+driver of the inverter      its input slew  wire to pin  pin slew
+==========================  ==============  ===========  ===========
+``dfxtp_1``, directly       0.55 ns         20 um        78 / 86 ps
+``dfxtp_4``, directly       0.19 ns         20 um        44 / 41 ps
+``buf_8``, 50 um before it  0.13 ns         20 um        37 / 32 ps
+``buf_8``, 50 um before it  0.13 ns         35 um        41 / 34 ps
+==========================  ==============  ===========  ===========
 
-   * - driver of the inverter
-     - inverter input slew
-     - wire to pin
-     - pin slew, rise / fall
-   * - ``dfxtp_1``, directly
-     - 0.55 ns
-     - 20 um
-     - 78 / 86 ps
-   * - ``dfxtp_4``, directly
-     - 0.19 ns
-     - 20 um
-     - 44 / 41 ps
-   * - ``buf_8``, 50 um before it
-     - 0.13 ns
-     - 20 um
-     - 37 / 32 ps
-   * - ``buf_8``, 50 um before it
-     - 0.13 ns
-     - 35 um
-     - 41 / 34 ps
+Pin slews are given as rise / fall.
 
 Each limited pin therefore gets an x16 inverter within 20 um of wire,
 driven by an x8 or stronger buffer within 50 um, and the inverter's input net
 is held to 0.15 ns at ss. The 3 ps left at 20 um cover the higher
 capacitance of the slow extraction. A pin that still misses at ss after
 placement is listed under ``[[timing.macro_pin]]`` with its measured slew.
+After routing every one of the 160 pins still misses by a few ps, up to
+46.5 ps in route-5, so all of them are listed. At tt_025C_1v80, the corner at
+which the macro is characterized, they read 30.7 ps at most.
 
 Clock structure
 ---------------
 
 ``acq_clk`` enters on the west edge at the height of the spine and feeds one
-tree of about 4,450 register clock pins, twelve FIFO clock gates and the 16
-SRAM clock pins. The tree balances each macro with the registers that feed
+tree of 5,634 registers, 15 FIFO clock gates and the 16 SRAM clock pins
+(route-5). The tree balances each macro with the registers that feed
 and capture it:
 
 - ``clk0`` with the bank request registers beside it. The request path
@@ -921,9 +952,13 @@ with the free ones. Clock-pin slew at typical stays under 150 ps. The tree
 uses clock buffers with matched edges, so that it adds little to the duty
 cycle that the half-cycle read depends on.
 
-``pclk`` enters on the south edge and has a separate tree for the APB
-registers in the south-west corner, about 250 sinks. It is not balanced
-against ``acq_clk``.
+The tree is the stock one, built with a 150 ps skew bound (Clock tree and the
+SRAM clock pins). At ss route-5 has a mean insertion of 3.35 ns at the port
+registers, 0.22 ns of skew and every port register within 0.13 ns of the mean,
+and its clock-pin slew at typical is 98.6 ps at most.
+
+``pclk`` enters on the south edge and has a separate tree for the 168 APB
+registers in the south-west corner. It is not balanced against ``acq_clk``.
 
 In the shift mode both clocks run at 40 ns. ``scan_en`` reaches every scan
 flop and clock gate through its own buffer tree.
@@ -931,10 +966,10 @@ flop and clock gate through its own buffer tree.
 Scan and clock gating
 ---------------------
 
-- Four chains. Chains 0 to 2 hold the ``acq_clk`` registers, about 1,480
-  each, and chain 3 the ``pclk`` registers, about 250. No chain changes
-  clock, so no lockup latch is needed. A full load takes 1,480 shift cycles
-  (59 us at 25 MHz).
+- Four chains. Chains 0 to 2 hold the ``acq_clk`` scan flops, 1,876 each in
+  route-5, and chain 3 the 118 ``pclk`` scan flops. No chain changes clock,
+  so no lockup latch is needed. A full load takes 1,876 shift cycles (75 us
+  at 25 MHz).
 - Synchronizer and reset synchronizer stages stay out of the chains, so no
   chain ends on a synchronizer's first stage.
 - Clock gates are ``sky130_fd_sc_hd__sdlclkp`` with ``scan_en`` on their test
@@ -950,53 +985,35 @@ Scan and clock gating
 Power grid
 ----------
 
-Metal 4 carries vertical straps and metal 5 horizontal straps. Metal 5 runs
-over the macros and joins each macro's metal 4 supply pins (a stripe along
-each side edge, 5 um inside the macro). The block's supply pins are on metal
-5. No metal 4 strap enters the keep-out.
+Metal 4 carries straps running north-south and metal 5 straps running
+east-west, both 1.6 um wide, with metal 1 follow-pin rails on every row.
 
-- Metal 5 straps 3.2 um wide, a VDD and a VSS strap every 50 um.
-- Metal 4 straps 1.6 um wide, a pair every 100 um in the spine and the outer
-  channels. Each channel between macros carries one pair at its centre,
-  since its rows have no other feed.
-- Metal 1 follow-pin rails on every row.
+- Metal 5 has a VDD and a VSS strap every 27.2 um, 13.6 um apart. Each runs
+  the whole width of the die, and its two ends are the block's supply pins.
+- Metal 4 has a VDD and a VSS strap every 27.14 um.
+- Metal 5 runs over the macros and joins each macro's metal 4 supply pins (a
+  stripe along each side edge, 5 um inside the macro).
+- The keep-out's obstructions stop the metal 1 rails and the metal 4 straps
+  at its edge, so only metal 5 crosses it.
 
-The IR drop limit is 3% per rail at tt_025C_1v80, which is 54 mV on VDD and
-54 mV on VSS. This is the block's share of the chip's drop and does not
-include the chip grid outside it. The load is 5 mW per SRAM (40 mW) and about
-35 mW of standard cells, an estimate that the workload run replaces, which is
-about 42 mA per rail. Fed at the west and east ends of the metal 5 straps,
-each strap carries about 1.3 mA over 2,550 um (23 ohm) and drops at most
-4 mV at its middle. Metal 4 segments and the rails add well under 1 mV at
-these pitches. The estimate of about 5 mV (0.3%) leaves the limit to the
-macros' own grids and to hot spots. Current density is far below the kit's
-limits (10 mA per um on metal 5 against 0.4 mA per um used).
+The IR drop limit is 3% per rail at tt_025C_1v80, which is 54 mV on VDD and on
+VSS. The block and the chip's grid divide it between them, because the drops
+of the two levels add. Route-5 draws 92.6 mW on the workload run with 5 mW per
+SRAM, about 51 mA per rail. Fed at both ends of its 60 metal 5 straps, each
+strap carries about 0.86 mA over 2,477 um (44 ohm at 0.0285 ohm per square)
+and drops at most I x R / 8 = 4.7 mV at its middle. Metal 4 and the rails add
+under 1 mV at these pitches, so we expect about 5 mV (0.3%). Sign-off measured
+0.29% (5.23 mV) on VDD and 0.28% (5.13 mV) on VSS in route-5, both at a macro,
+which leaves 2.71% for the chip (Acquisition decimator: integration notes,
+section Power). These figures are estimates, because the SRAM power rests on
+its typical view.
 
 Verification
 ------------
 
 The self-checking testbench is written from the interface and the reference
-model. Its runs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - covers
-   * - workload
-     - L = 4 with ``drain_ready`` high, the ring armed and one capture read out. Sustained rate, throughput figures, activity for power
-   * - rate
-     - commits through the timebase table, 4 to 5 and back at L = 4, loads with RUN 0 and 1, a commit in every phase of a bin, ``vstart`` continuity
-   * - capture
-     - post-trigger counts N and N+1 before and after a wrap, an early trigger, ARM while ARMED and during read-out, both slots, STATUS polled every pclk cycle
-   * - ready
-     - ``drain_ready`` high, toggling every cycle and random. Latency at the ports, duplicated and missing words
-   * - overflow
-     - staging and FIFO full, release at each ring phase, a commit while full, a slow controller (one word every 8 cycles), ``DROP_COUNT`` read every pclk cycle
-   * - reset
-     - each reset alone in mid-traffic, at its minimum length and from a random start state, in every cycle of both handshakes, both together, an access in the first cycle after each reset
-   * - apb
-     - register map, ``pslverr`` cases, busy inhibits, ``presetn`` across a transfer
+model. Its runs and what each covers are listed in Acquisition decimator:
+testbench.
 
 The workload run prints two figures, and both must be 100:
 
@@ -1009,7 +1026,9 @@ The workload run prints two figures, and both must be 100:
 The SRAM simulation model drives ``dout1`` 3 ns after the falling edge and X
 from 1 ns after each rising edge, so ``bank_port`` captures only on a read.
 The model's warning for a read and a write of one address in one cycle is
-made fatal.
+made fatal. The SRAM instance leaves the model's ``VERBOSE`` parameter at its
+default, because synthesis takes the macro from its Liberty view, so the
+model prints every access in simulation.
 
 Beside the testbench:
 

@@ -1,0 +1,405 @@
+Acquisition decimator: integration notes
+========================================
+
+``acq_decimator`` is a flat, routed sky130hd block with eight
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. It takes the ADC
+receiver's samples on its west edge, sends bins, markers and ring words to the
+deep-memory controller on its east edge, and is configured over APB on its
+south edge. Its behaviour at the ports is given in Acquisition decimator:
+interface, and its design in Acquisition decimator: specification. These
+notes give what the chip needs to place, connect, time and power it.
+
+Figures below come from run route-5, the last routed layout with a run record
+(First pass to GDS and sign-off), unless another run is named. Every
+``make gds`` rebuilds the views from the current RTL, so a later layout can
+differ in detail, and its own sign-off report then gives its figures.
+
+Hand-off views
+--------------
+
+All views are written to ``build/flow/final/`` by ``make gds``, which first
+builds the kit copy, synthesis, the floorplan, placement, the clock trees,
+routing and the ECO stage when their inputs have changed. From an empty build
+folder this takes a few minutes on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is made
+   * - layout
+     - ``acq_decimator.gds``
+     - the flow's GDS merge with the SRAM layout, then ``scripts/gds_pins.py`` copies the top cell's pin shapes from datatype 16 to the drawn metal (datatype 20)
+   * - abstract
+     - ``acq_decimator.lef``
+     - ``write_abstract_lef`` on the final database (``flow/write_views.tcl``)
+   * - timing models
+     - ``acq_decimator_ss_100C_1v60.lib``, ``acq_decimator_tt_025C_1v80.lib``, ``acq_decimator_ff_n40C_1v95.lib``
+     - ``write_timing_model``, one session per corner, from the final SPEF and the constraints without their ``set_driving_cell`` lines
+   * - netlist
+     - ``acq_decimator.v``
+     - the final database, scan chains stitched
+   * - parasitics
+     - ``acq_decimator.spef``
+     - the flow's extraction of the final layout
+   * - constraints
+     - ``acq_decimator.sdc``
+     - the functional mode of ``constraints/acq_decimator.sdc``, written out by the timing engine
+   * - routed DEF
+     - ``acq_decimator.def``
+     - the final database
+   * - kit set-up
+     - ``scripts/kit_setup.py``
+     - ``make kit`` runs it into ``build/kit``
+
+The kit set-up script copies the sky130hd platform, the standard-cell Liberty
+of the three corners and the SRAM views out of the installed PDK, and leaves
+out every view of the withdrawn ``sky130_sram_2kbyte_1rw1r_32x512_8``. It
+also adds ``ANTENNAGATEAREA 0.06`` to each input pin of the SRAM LEF, because
+the kit's LEF states none and the router would otherwise not protect the nets
+into the macro. It writes a second SRAM Liberty without the 40 ps pin limit,
+which serves timing repair only. The chip should build its own kit copy with
+the same script, so that the SRAM LEF matches the one the block was routed
+with. ``scripts/check_withdrawn.py`` fails on any withdrawn name in a netlist,
+DEF, LEF set or GDS, and ``make check-final`` runs it on the final views.
+
+The hand-off SDC holds the functional mode only. Its port delays name a
+register clock pin as ``-reference_pin``, so it reads only with the block's
+own netlist. The source constraints set the shift mode when ``SIGNOFF_MODE``
+is ``shift``, and they need the sign-off command's ``at_mean_arrival``
+procedure.
+
+Outline and pins
+----------------
+
+The die is 2,476.64 x 1,651.04 um (4.089 mm2) with its origin at the
+south-west corner, derived in Acquisition decimator: specification, section
+Floorplan (run place-7). The 150 x 150 um keep-out for the chip's process
+monitor is the north-east corner, x 2,326.64 to 2,476.64 um and y 1,501.04 to
+1,651.04 um. It holds no cells, no rows and no metal 1 to metal 4, which
+``make check-final`` checks on the final DEF. Only the block's metal 5 supply
+straps cross it, so the chip may place its monitor there and route to it on
+metal 1 to metal 4.
+
+Signals are routed on metal 1 to metal 4 only (route-5 has no signal wire on
+metal 5). Pins lie on the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - layer
+     - region (die coordinates)
+   * - samples
+     - ``adc_data``, ``adc_trig``, ``acq_clk``, ``acq_rst_n``
+     - west
+     - met3
+     - y 545.2 to 1,101.3 um, facing the spine between the macro rows
+   * - drain
+     - ``drain_data``, ``drain_tag``, ``drain_valid``, ``drain_ready``
+     - east
+     - met3
+     - y 20 to 1,481.04 um, below the keep-out
+   * - APB and scan
+     - ``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - south
+     - met2
+     - x 20 to 760 um
+   * - supplies
+     - ``VDD``, ``VSS``
+     - west and east
+     - met5
+     - every strap, see Power
+
+The pin placer sets each pin within its region, and the LEF and DEF give the
+exact positions.
+
+Note these points about the views:
+
+- The abstract obstructs the whole outline on every layer from li1 to metal
+  5, the keep-out included, because it is written with
+  ``-bloat_occupied_layers``. The GDS and DEF leave the keep-out free. Until
+  the abstract cuts the corner out, the chip's placement and routing must
+  take a copy of the LEF whose obstructions leave out the keep-out on li1 to
+  metal 4.
+- The GDS carries the floorplan's placement blockages (the six channels
+  between macros and the keep-out) on layer 14/0, which no mask uses. The
+  chip's stream-out can drop that layer.
+- No metal fill is drawn in the block. The chip's fill step must cover its
+  area, and metal density was not checked at block level.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+     - drives
+   * - ``acq_clk``
+     - 13.333 ns (75 MHz), duty cycle 45% to 55%
+     - 40 ns
+     - 5,634 registers, 15 FIFO clock gates and the 16 SRAM clock pins
+   * - ``pclk``
+     - 25 ns (40 MHz)
+     - 40 ns
+     - 168 registers
+
+The two clocks are asynchronous to each other. Every crossing between them is
+inside the block, through two-stage synchronizers or fields held by a
+synchronized handshake, and is bounded by a 13.3 ns maximum delay with hold
+cut. The chip needs no relation between the two clocks. The duty cycle of
+``acq_clk`` matters because each SRAM drives its read data after the falling
+edge and the block captures it half a cycle later.
+
+Both resets are active low and asynchronous, and the block synchronizes them
+itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - input
+     - clock
+     - clears
+   * - ``u_acq_reset_sync``
+     - ``acq_rst_n``
+     - ``acq_clk``
+     - the acquisition side
+   * - ``u_apb_reset_sync``
+     - ``presetn``
+     - ``pclk``
+     - the APB interface
+   * - ``u_acq_reset_pclk_sync``
+     - ``acq_rst_n``
+     - ``pclk``
+     - ACQ_RUN, COMMIT_BUSY, ARM_BUSY and the command requests, from the first moment of an acquisition reset
+
+Each is asserted at once and released after two edges of its clock. With
+``scan_mode`` high the raw reset bypasses all three. The constraints give each
+reset port only a 13.3 ns maximum delay and no hold check, so the chip's
+reset tree has no timing relation to either clock. The minimum low times, and
+the rule that both clocks run during a reset, are in Acquisition decimator:
+interface, section Resets. The chip's reset source must meet them for each
+reset alone and for both together.
+
+Port timing and the chip's clock tree
+-------------------------------------
+
+The block was closed to these budgets, in the functional mode at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget (max)
+     - min
+     - load or driver
+   * - ``adc_data``, ``adc_trig``
+     - ``acq_clk``
+     - input 5.3 ns
+     - 0 ns
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``drain_data``, ``drain_tag``, ``drain_valid``
+     - ``acq_clk``
+     - output 6.7 ns
+     - 0 ns
+     - 25 fF
+   * - ``drain_ready``
+     - ``acq_clk``
+     - input 6.7 ns
+     - 0 ns
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - ``pclk``
+     - input 11 ns
+     - 0 ns
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     - output 11 ns
+     - 0 ns
+     - 10 fF
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - ``acq_clk``
+     - 0.2 of the period (8 ns in shift)
+     - 0 ns
+     - ``buf_2`` in, 10 fF out
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``pclk``
+     - 0.2 of the period (8 ns in shift)
+     - 0 ns
+     - ``buf_2`` in, 10 fF out
+
+Every output comes straight from a register through one buffer, and every
+input except ``drain_ready`` goes into a register first. ``drain_ready``
+drives the load enable of the drain's output head in its own cycle, so it
+has its own buffer tree inside the block and a longer internal path than the
+other inputs. In route-5 the worst output setup slack was 4.14 ns
+(``drain_data`` at ss_100C_1v60). The worst hold slacks of the whole block lay
+on port paths, 0.087 ns into the ``adc_data`` registers and 0.28 ns out to
+``prdata``, both at ff_n40C_1v95.
+
+Every budget counts from the mean clock arrival at the block's own port
+registers, not from the clock pin. The constraints express this with
+``at_mean_arrival``, which turns into a ``-reference_pin`` on a port
+register once the tree is built. The chip's tree must therefore clock the ADC
+receiver, the drain controller and the APB master at the same time as the
+block's port registers. In other words, the block's ``acq_clk`` and ``pclk``
+pins must be reached earlier than the neighbouring registers by the block's
+insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``acq_clk`` mean arrival
+     - ``pclk`` mean arrival
+     - ``acq_clk`` port registers from the mean
+   * - ss_100C_1v60
+     - 3.35 ns
+     - 0.90 ns
+     - 0.13 ns
+   * - tt_025C_1v80
+     - 1.86 ns
+     - 0.52 ns
+     - 0.08 ns
+   * - ff_n40C_1v95
+     - 1.24 ns
+     - 0.36 ns
+     - 0.06 ns
+
+These are the sign-off figures of route-5, on its own extraction with the
+slow corner's maximum RC. The timing models carry the insertion delay of each
+clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which
+the chip's tree builder and timer can read. The models are written from the
+flow's own extraction, so their figures differ a little from the sign-off
+run's.
+
+Any offset that the chip leaves between the block's port registers and its
+own registers counts against the budgets. If the block's registers are
+clocked d late, each input gains d of setup and loses d of hold, and each
+output reaches the controller d later.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' ``vccd1`` and
+``vssd1`` are tied to them inside. The grid is metal 4 straps running
+north-south and metal 5 straps running east-west, 1.6 um wide, with metal 1
+rails on every row. The metal 5 straps are the supply pins. Each runs the
+whole width of the die and ends on both the west and the east edge. There are
+60 of each net, ``VSS`` centred at y = 19.04 + 27.2k um and ``VDD`` at
+y = 32.64 + 27.2k um (k = 0 to 59). The chip's grid joins them at both ends.
+
+Route-5 drew 92.6 mW at tt_025C_1v80 on the testbench's workload run, with
+5 mW per SRAM as the requirements set for the analysis. Its static IR drop,
+with every strap end held at the ideal supply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block drop
+     - at
+     - left for the chip (3% = 54 mV)
+   * - ``VDD``
+     - 0.29% (5.23 mV)
+     - bank 2
+     - 2.71% (48.8 mV)
+   * - ``VSS``
+     - 0.28% (5.13 mV)
+     - bank 6
+     - 2.72% (48.9 mV)
+
+The 3% limit applies to the whole path from the chip's supply to each cell.
+The chip's and the block's drops add, so the chip's grid may drop at most the
+right-hand column at the strap ends. The block's figure assumes both ends of
+every strap are fed. A chip grid that feeds one edge only makes the block's
+own drop larger, and it must then be analysed again with those sources
+(``[power]`` in ``signoff/acq_decimator.toml``). The figure is also an
+estimate, because the SRAM power rests on the typical-only view and the 5 mW
+allowance.
+
+Scan
+----
+
+Flops are swapped to scan flops after the floorplan and stitched by location
+after global placement. Synchronizer stages stay plain flops and are in no
+chain, and the SRAMs are outside the chains. Their inputs and read data are
+observed through the ``bank_port`` registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 0
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - ``acq_clk``
+     - 1,876
+   * - 1
+     - ``scan_in[1]`` to ``scan_out[1]``
+     - ``acq_clk``
+     - 1,876
+   * - 2
+     - ``scan_in[2]`` to ``scan_out[2]``
+     - ``acq_clk``
+     - 1,876
+   * - 3
+     - ``scan_in[3]`` to ``scan_out[3]``
+     - ``pclk``
+     - 118
+
+In shift, ``scan_en`` and ``scan_mode`` are both 1 and both clocks run at
+40 ns, so a full load takes 1,876 cycles (75 us). No chain changes clock and
+the block has no lockup latches. A chip that joins chains across the two
+clocks must add its own lockup latch. ``scan_en`` also drives the test enable
+of every clock gate, and it reaches the block through one port load with a
+buffer tree behind it. In functional use both test inputs must be held at 0.
+``make scan-shift`` shifts a pattern through every chain of the final
+netlist in the simulator.
+
+SRAM timing view and pin slew
+-----------------------------
+
+The kit gives the SRAM a typical Liberty view only. The block times it with a
+10% derate each way at every corner (``set_timing_derate`` on the macro's
+cells). Slacks on SRAM paths inside the block, the SRAM power, the total
+power and the IR drop therefore rest on that view and are estimates. No port
+arc passes through an SRAM, so the timing models' port arcs do not depend on
+it.
+
+The SRAM's Liberty limits the slew on ``addr0``, ``addr1`` and ``wmask0`` to
+40 ps. Each of these 160 pins (20 per macro) is driven by its own x16 inverter
+beside the pin, with a ``buf_8`` before it, and still reads a few ps over the
+limit at the slow corner. The sign-off configuration lists every one of them
+under ``[[timing.macro_pin]]`` with its slew after routing, 43.0 to 46.4 ps
+at ss_100C_1v60, and holds them to the design's 1.0 ns limit instead. Route-5
+read 46.5 ps at worst (bank 5, ``addr1[7]``) at ss_100C_1v60 and 30.7 ps at
+tt_025C_1v80, the only corner at which the macro is characterized. A chip
+sign-off that times the block flat must carry the same list.
+
+Status
+------
+
+Route-5's sign-off run passed every check it ran: timing, clocks and
+constraints at all three corners in both modes, the electrical limits, power,
+IR drop, the grid, placement, routing, antennas, the macros, equivalence and
+gate-level simulation. It left out DRC, LVS, the testbench, coverage, mutants,
+structure and crossings, and DRC and LVS were last run on route-1, where they
+passed.
+
+A later ``make signoff`` from a clean checkout, on the RTL with the drain tag
+register change (16,167 synthesized cells), gave SIGNOFF PASS with DRC and
+LVS clean, and every check of the project's own passed. The views in
+``build/flow/final/`` come from that rebuild, and ``runs/signoff.csv`` holds
+its main figures.
