@@ -26,7 +26,7 @@ SHELL := /bin/bash
 .SECONDARY:
 .PHONY: all kit synth synth-sweep floorplan place equiv early check-floorplan \
         timing congestion images selftest clean-flow FORCE cts global-route route eco gds \
-        scan-shift xcheck clock-report check-final signoff ci layout-image
+        scan-shift xcheck clock-report check-final signoff ci model-check layout-image
 
 all: place check-floorplan
 
@@ -392,8 +392,15 @@ signoff:
 
 # The landing check: sources and bench, the flow through placement with its
 # checks, equivalence of the placed netlist and the early sign-off run.
-ci: place check-floorplan selftest equiv early
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff_ci
+# Landing check, as the README gives it: function, model, four-state
+# simulation, the flow through placement with its checks, equivalence, early
+# sign-off and the checks' own failure tests.
+ci:
+	python3 scripts/run_ci.py
+
+# The reference model refuses its bad cases and agrees with one logged run.
+model-check:
+	BENCH_OUT=build/model tests/check_model.sh
 
 clean-flow:
 	rm -rf $(FLOW)/orfs $(STAMPS) $(DONE) $(FINAL)

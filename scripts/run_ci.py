@@ -5,7 +5,7 @@ import sys
 import time
 
 STEPS = [
-    ("function", "signoff run signoff/acq_decimator.toml --only lock,design,bench,mutants "
+    ("function", "signoff run signoff/acq_decimator.toml --only lock,design,bench,coverage,mutants "
                  "-j 8 --out build/ci/function"),
     ("model", "make --no-print-directory model-check"),
     ("xcheck", "make --no-print-directory xcheck"),
