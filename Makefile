@@ -10,6 +10,7 @@ STAMPS  := $(FLOW)/stamps
 DONE    := $(FLOW)/done
 
 SRAM            := sky130_sram_1kbyte_1rw1r_32x256_8
+KEEPOUT_SIZE    := $(shell awk '/KEEPOUT_SIZE *=/ { print $$NF }' flow/floorplan.mk)
 SRAM_LEF        := $(KIT)/sram/lef/$(SRAM).lef
 SRAM_LIB        := $(KIT)/sram/lib/$(SRAM)_TT_1p8V_25C.lib
 RTL_FILES       := $(sort $(wildcard $(PROJECT)/rtl/*.sv))
@@ -275,7 +276,7 @@ eco: $(DONE)/eco
 # GDS AND HAND-OFF VIEWS
 FINAL      := $(FLOW)/final
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-GDS_INPUTS = $(STAMPS)/eco.sha scripts/gds_pins.py flow/write_views.tcl scripts/check_withdrawn.py
+GDS_INPUTS = $(STAMPS)/eco.sha scripts/gds_pins.py flow/write_views.tcl scripts/lef_keepout.py scripts/check_withdrawn.py
 
 $(STAMPS)/gds.sha: FORCE $(DONE)/eco
 	@python3 scripts/stamp.py $@ $(GDS_INPUTS)
@@ -291,6 +292,7 @@ $(DONE)/gds: $(STAMPS)/gds.sha
 	sed '/set_driving_cell/d' $(SDC) > $(FLOW)/views.sdc
 	VIEW=lef ODB=$(RESULTS)/6_final.odb VIEW_LIBS=$(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	  OUT=$(FINAL)/$(DESIGN).lef $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_lef.log 2>&1
+	python3 scripts/lef_keepout.py $(FINAL)/$(DESIGN).lef --size $(KEEPOUT_SIZE)
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW=lib VIEW_NAME=$(DESIGN)_$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
 	    VIEW_LIBS="$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" VIEW_SDC=$(FLOW)/views.sdc \
@@ -332,7 +334,7 @@ scan-shift: $(DONE)/gds
 # Four-state simulation of the RTL from reset.
 XCHECK_TB  := tb/xcheck_tb.sv
 XCHECK_TOP ?= xcheck_tb
-xcheck:
+xcheck: $(DONE)/kit
 	@test -f $(XCHECK_TB) || { echo "xcheck: $(XCHECK_TB) is missing"; exit 1; }
 	mkdir -p $(FLOW)/xcheck
 	$(call run_sim,$(FLOW)/xcheck/xcheck.log,$(XCHECK_TOP),$(RTL_FILES) $(XCHECK_TB) $(CELL_MODELS) $(SRAM_MODEL),-I tb $(SIM_NETLIST_OPTIONS)) \

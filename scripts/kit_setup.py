@@ -99,6 +99,15 @@ def main():
             path.unlink()
             print(f"kit: removed {path.relative_to(out)}")
 
+    # Placement blockages are floorplan intent, not mask data: without this
+    # the GDS carries them on an unassigned layer (14/0).
+    layer_file = platform / "sky130hd.lyt"
+    text = layer_file.read_text()
+    flag = "<produce-placement-blockages>true</produce-placement-blockages>"
+    if flag not in text:
+        sys.exit(f"kit: {layer_file.name} has no placement-blockage setting")
+    layer_file.write_text(text.replace(flag, flag.replace("true", "false")))
+
     # STANDARD CELL LIBERTY
     for corner in STD_CELL_CORNERS:
         source = cell_lib / f"sky130_fd_sc_hd__{corner}.lib"
