@@ -56,12 +56,12 @@ those of the testbench as committed, and every one passes on the RTL.
      - A die of 2,400 x 1,600 um at 45% of the core less the keep-out leaves 192,000 um2 beside 1.53 mm2 of macros. About 35,000 cells with scan flops and taps need 250,000 to 370,000 um2.
      - minor
      - The die is derived from the synthesized count with scan flops and taps. The first estimate is 2,550 x 1,700 um.
-     - floorplan check at placement (runs/floorplan_size.rst)
+     - floorplan check at placement (run record "Floorplan size")
    * - DR-9
      - The SRAM limits ``addr0``, ``addr1`` and ``wmask0`` to 40 ps. At ss a ``dfxtp_4`` gives 72 ps into the bare pin and a ``buf_16`` 46 ps. Several address pins lie on the side edges, 128 to 171 um from the spine, and ``addr1`` is spread over three edges, which the plan had put on the spine edge.
      - minor
      - Each pin's edge is named. Each limited pin has its own x16 inverter in the wrapper, placed by script. Only pins measured to miss at ss go under ``[[timing.macro_pin]]``.
-     - max-slew report at ss after placement (runs/sram_pin_slew.rst); the pins still read 43 to 47 ps and stand under ``[[timing.macro_pin]]``
+     - max-slew report at ss after placement (run record "SRAM pin slew"); the pins still read 43 to 47 ps and stand under ``[[timing.macro_pin]]``
    * - SR-1
      - After an overflow with a slow controller (one word every 8 cycles), drop markers could take every free FIFO entry, so no bin got through.
      - serious
@@ -125,5 +125,5 @@ those of the testbench as committed, and every one passes on the RTL.
    * - SP-7
      - With banks 0 and 4 flush against the west core edge, their ``addr0[7:1]``, ``csb0`` and ``web0`` pins (side edge, met3) face the core boundary, and their inverters cannot be placed within 20 um.
      - minor
-     - A 50 um west channel, like the channels between banks.
+     - A west channel like the channels between banks (about 60 um in the layout).
      - floorplan check at placement, macro positions

@@ -1051,4 +1051,8 @@ miss stands in ``signoff/pending`` with its figure until it is mended.
 RTL freeze
 ----------
 
-The RTL is not frozen yet.
+The RTL is frozen at commit da8fc0f ("RTL: drain tag loads only with a
+word"), the RTL of the first complete layout that passed sign-off. Every later
+change to rtl/ names its reason in its commit message: a sign-off report, a
+review finding or a failing test. Coverage (lines and branches, 90% each) is
+part of the landing check from this commit on.

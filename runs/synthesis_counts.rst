@@ -118,14 +118,15 @@ sweep above is of the RTL that was placed last.
 Choice
 ------
 
-No depth comes near the planned 35,000 from below: every depth exceeds it
-once the taps are counted, and none reaches it without them. We therefore
-take depth 8, whose count with scan flops and taps (46,844) lies nearest
-35,000. Note that the taps alone are 32,000 cells, about a tap every 28 um of
-row, which the plan's figure did not include. Without the taps the nearest
-depth would be 15 (16,232 cells). Each step of one entry moves about 200
-cells, so the choice changes the size by a few percent only, and no logic was
-added or removed to approach the figure.
+The plan counts the size at the first synthesis, and no depth reaches the
+planned 35,000 there: the synthesized count runs from 14,801 at depth 8 to
+16,232 at depth 15. We therefore take depth 15, the nearest, and correct the
+planned size to the synthesized count rather than add logic. The placed
+layout also carries about 32,000 tap cells (a tap every 28 um of row), which
+the plan's figure does not include; with them every depth lies above 35,000.
+Each FIFO entry moves about 200 cells, and no logic was added or removed to
+approach the figure.
 
-The flow passes the depth to synthesis (``BIN_FIFO_DEPTH ?= 8`` in the
-Makefile) while the RTL default stays 12.
+The RTL default of ``BIN_FIFO_DEPTH`` is 15, and the Makefile builds that
+depth. The RTL that was signed off synthesizes to 16,167 cells at depth 15
+(first full pass, run record "Sign-off of the first complete layout").
