@@ -119,15 +119,13 @@ exact positions.
 
 Note these points about the views:
 
-- The abstract obstructs the whole outline on every layer from li1 to metal
-  5, the keep-out included, because it is written with
-  ``-bloat_occupied_layers``. The GDS and DEF leave the keep-out free. Until
-  the abstract cuts the corner out, the chip's placement and routing must
-  take a copy of the LEF whose obstructions leave out the keep-out on li1 to
-  metal 4.
-- The GDS carries the floorplan's placement blockages (the six channels
-  between macros and the keep-out) on layer 14/0, which no mask uses. The
-  chip's stream-out can drop that layer.
+- The abstract obstructs the whole outline on metal 5 and, outside the
+  keep-out, on nwell, pwell, li1 and metal 1 to metal 4. The layout tool
+  writes it with ``-bloat_occupied_layers``, and ``scripts/lef_keepout.py``
+  then cuts the keep-out corner out of the lower layers, so the chip can place
+  and route its process monitor there.
+- The GDS holds no placement blockages: the kit copy's layer file does not
+  stream them.
 - No metal fill is drawn in the block. The chip's fill step must cover its
   area, and metal density was not checked at block level.
 
