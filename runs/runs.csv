@@ -19,3 +19,5 @@ signoff-1,signoff,15,gds,,,,,,,,make signoff stopped: sign-off output folder hel
 signoff-2,signoff,15,gds,func,3.089,0,0.087,0,0,276972,28 passed; mutants and record failed on stale pending and record rows
 signoff-3,signoff,15,gds,func,2.934,0,0.115,0,0,277623,SIGNOFF PASS and every own check passes
 signoff-3,signoff,15,gds,shift,6.896,0,0.115,0,0,277623,SIGNOFF PASS and every own check passes
+signoff-4,signoff,15,gds,func,2.934,0,0.115,0,0,277623,release run in a fresh clone of b7273ff: SIGNOFF PASS and every own check passes
+signoff-4,signoff,15,gds,shift,6.896,0,0.115,0,0,277623,release run in a fresh clone of b7273ff: SIGNOFF PASS and every own check passes

@@ -122,3 +122,48 @@ Not checked
 - Metal density was not checked (no metal fill is drawn).
 - The hand-off SPEF is the flow's own extraction at one corner; sign-off
   extracts its own at each corner.
+
+Release run
+-----------
+
+Run signoff-4 repeated ``make signoff`` in a fresh clone of commit b7273ff
+(RTL frozen at da8fc0f), with the lock compared against the locked limits.
+It gave the same verdict and figures as signoff-3, and the final DEF and
+netlist are byte for byte those of signoff-3::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1314 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS acq_decimator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    scan-shift: every chain passes, and the cut chain fails
+    XCHECK PASS
+    make signoff: every check passed
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 24:32.85
+    Maximum resident set size (kbytes): 8550672
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-4
+   * - die
+     - 2476.64 x 1651.04 um (core 2465.6 x 1640.16 um)
+   * - utilization (cells, taps and macros over the core)
+     - 45.60%
+   * - placed cells (no fill, decap or tap)
+     - 21,747
+   * - acq_clk latency and skew at ss
+     - 3.01 ns, 0.18 ns; port-register skew 0.087 ns
+   * - clock-pin slew at tt
+     - 103 ps
+   * - router violations, antenna violations
+     - 0, 0
+   * - static IR drop
+     - 0.288% (5.18 mV) on VDD, 0.283% (5.09 mV) on VSS (estimate)
+   * - power on the workload at tt
+     - 92.4 mW, 63.2 mW of it in the SRAMs (estimate)
+
+The abstract LEF of this run leaves the keep-out open below met5, and the GDS
+has no placement-blockage layer; both changed after signoff-3 and neither is
+read by the sign-off checks.
+
