@@ -10,10 +10,8 @@ channels into one 128-bit bin word. Both paths store into eight 256x32
 dual-port SRAMs (``sky130_sram_1kbyte_1rw1r_32x256_8``), which replace the
 four 512x32 banks of the withdrawn memory release at the same drain latency. A
 128-bit valid/ready drain reads the SRAMs through their second ports, and an
-APB slave on its own clock holds the configuration.
-
-Ports, registers and all behaviour seen at them are specified in
-Acquisition decimator: interface and are not repeated here.
+APB slave on its own clock holds the configuration. Ports, registers and all
+behaviour seen at them are given in Acquisition decimator: interface.
 
 The block is one flat level on sky130hd, named ``acq_decimator`` (top module,
 sign-off level and build folder). At 16,160 synthesized cells a hierarchy
@@ -23,78 +21,51 @@ cross the whole die, where only a flat placement can optimize them.
 Clocks and modes
 ----------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - func
-     - shift
-     - logic
-   * - ``acq_clk``
-     - 13.333 ns (75 MHz)
-     - 40 ns
-     - input registers, ring, decimator, FIFO, arbiter, SRAMs, drain
-   * - ``pclk``
-     - 25 ns (40 MHz)
-     - 40 ns
-     - APB registers, shadow setting, command requests
+===========  ==================  ======  ==============================================================
+clock        func                shift   logic
+===========  ==================  ======  ==============================================================
+``acq_clk``  13.333 ns (75 MHz)  40 ns   input registers, ring, decimator, FIFO, arbiter, SRAMs, drain
+``pclk``     25 ns (40 MHz)      40 ns   APB registers, shadow setting, command requests
+===========  ==================  ======  ==============================================================
 
 The two clocks are asynchronous. In the ``func`` mode ``scan_en`` and
 ``scan_mode`` are 0, and in the ``shift`` mode both are 1 by case analysis.
 We time setup at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, with
 5% OCV on cells and nets, 0.4 ns setup uncertainty and 50 ps hold uncertainty
-in every mode. tt_025C_1v80 is used for power, IR drop and clock slew.
-
-The SRAM has a typical Liberty view only. It is timed with a 10% derate at
-every corner, and every figure that rests on it is marked as an estimate.
-
-``acq_clk`` must arrive with a duty cycle between 45% and 55%, because the
-SRAM read uses the falling edge (see Timing budgets).
+in every mode. tt_025C_1v80 is used for power, IR drop and clock slew. The
+SRAM has a typical Liberty view only. It is timed with a 10% derate at every
+corner, and every figure that rests on it is marked as an estimate.
 
 Units and data flow
 -------------------
 
-.. list-table::
-   :header-rows: 1
+=======================  ==========================================================================================
+unit                     function
+=======================  ==========================================================================================
+``acq_input``            registers ``adc_data`` and ``adc_trig`` at the west edge, counts vectors
+``capture_ring``         arm, trigger holdoff and detect, post-trigger count, stop, ring write and read-out pointers
+``channel_reducer`` x4   min and max of the sample pair against the running values, pair sum into a 29-bit accumulator
+``rate_control``         active L, R, S and RUN, bin counter and boundary, load from the shadow, bin index and ``vstart``
+``mean_scaler``          one pipelined 29 x 18 bit multiplier, used by the four channels in turn
+``bin_packer``           bin and marker words, overflow and marker admission rules
+``bin_fifo``             holding FIFO of ``BIN_FIFO_DEPTH`` tagged words in flops, one clock gate per entry
+``write_arbiter``        grant and bank decode for the first SRAM ports
+``bank_port`` x8         first-port request registers and ``dout1`` capture registers beside one macro
+``drain``                read scheduler with credits, row select, output buffer, valid/ready
+``apb_regs``             APB slave, status, shadow registers with their inhibit, command requests
+wrappers                 ``sram_256x32``, ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), ``sync_bit``, ``reset_sync``
+=======================  ==========================================================================================
 
-   * - unit
-     - function
-   * - ``acq_input``
-     - registers ``adc_data`` and ``adc_trig`` at the west edge, counts vectors
-   * - ``capture_ring``
-     - arm, trigger holdoff and detect, post-trigger count, stop, ring write and read-out pointers
-   * - ``channel_reducer`` (x4)
-     - min and max of the sample pair against the running values, pair sum into a 29-bit accumulator
-   * - ``rate_control``
-     - active L, R, S and RUN, bin counter and boundary, load from the shadow, bin index and ``vstart``
-   * - ``mean_scaler``
-     - one pipelined 29 x 18 bit multiplier, used by the four channels in turn
-   * - ``bin_packer``
-     - bin and marker words, overflow and marker admission rules
-   * - ``bin_fifo``
-     - holding FIFO of ``BIN_FIFO_DEPTH`` tagged words in flops, one clock gate per entry
-   * - ``write_arbiter``
-     - grant and bank decode for the first SRAM ports
-   * - ``bank_port`` (x8)
-     - first-port request registers and ``dout1`` capture registers beside one macro
-   * - ``drain``
-     - read scheduler with credits, row select, output buffer, valid/ready
-   * - ``apb_regs``
-     - APB slave, status, shadow registers with their inhibit, command requests
-   * - wrappers
-     - ``sram_256x32``, ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), ``sync_bit``, ``reset_sync``
-
-A bin is L consecutive vectors, with L from 4 to 2^20. At the finest setting
-(L = 4) a bin completes every four cycles, which is also the schedule of the
-scaler (one channel per cycle). The scaler takes each bin's sums together with
-the R and S that were active for that bin, so a rate change never scales a
-bin with the wrong reciprocal.
+At the finest setting (L = 4) a bin completes every four cycles, which is
+also the schedule of the scaler (one channel per cycle). The scaler takes
+each bin's sums with the R and S that were active for that bin, so a rate
+change never scales a bin with the wrong reciprocal.
 
 ``BIN_FIFO_DEPTH`` is the sizing parameter, set within 8 to 15 to come
 nearest the planned 35,000 synthesized cells. No depth reaches that count
-(Synthesis counts and FIFO depth), so the depth is 15, which comes nearest,
-and the planned size is corrected to the measured one: 16,160 synthesized
-cells in route-5. Logic is never added or removed to reach a size.
+(Synthesis counts and FIFO depth), so the depth is 15 and the planned size is
+corrected to the measured 16,160 synthesized cells of route-5. Logic is never
+added or removed to reach a size.
 
 Memory map and bank interleave
 ------------------------------
@@ -121,101 +92,63 @@ ring index mod 4  ring writes    group free for a staging slot
 3                 banks 6 and 7  0
 ================  =============  =============================
 
-The ring always wins. Consecutive slots alternate between the groups, and
-each group is free for two cycles out of four, so the FIFO head waits at most
-two cycles for its group and the bins get one slot every two cycles. That is
-twice the finest bin rate of one bin every four cycles. At L = 4 with the ring
-ARMED the grants fall alternately two and six cycles apart. While the ring is
-IDLE or STOPPED both groups are free and a slot can be written in every cycle.
+The ring always wins. Consecutive slots alternate between the groups, so
+the FIFO head waits at most two cycles for its group and the bins get one slot
+every two cycles, twice the finest bin rate. At L = 4 with the ring ARMED the
+grants fall alternately two and six cycles apart. While the ring is IDLE or
+STOPPED a slot can be written in every cycle.
 
 Reads use the second ports only. A read takes one word from the four banks of
 one group, either a staging slot or a ring word of two consecutive vectors
-(v even, since v and v+1 share group and word). The 256-to-128 select in the
-drain is therefore a choice between the north and the south row.
+(v even, since v and v+1 share group and word), so the 256-to-128 select in
+the drain chooses between the north and the south row.
 
 The interleave follows the alternating-bank scheme of the Space Base Digital
 Command System study (section 4.4.2.3.5), in which one memory is read while
-the other is written and the roles swap every cycle. We keep two memories
-whose roles swap on a fixed schedule, so that two streams never meet on one
-memory and need no arbitration beyond the schedule. Here both streams write
-(the ring and the bins, on the first ports), the swap period is two cycles,
-and the reads use the second ports.
-
-Ordering rules that keep the two ports of one bank apart:
+the other is written and the roles swap every cycle. Here both streams write
+on the first ports, the roles swap every two cycles on a fixed schedule, and
+the reads use the second ports. The two ports of one bank are kept apart by
+three ordering rules, which ``bank_port`` asserts:
 
 - The ring is written only while ARMED and read only while STOPPED.
 - The drain reads a staging slot only after its write has reached the SRAM.
 - A slot is freed for writing only once its read data has been captured at
   ``dout1``.
 
-No bank is therefore read and written at one address in one cycle, and
-``bank_port`` asserts this.
-
-Overflow follows Acquisition decimator: interface (section Overflow).
-
-Drain pipeline and credit loop
-------------------------------
+Drain pipeline and latency
+--------------------------
 
 A read is accepted in cycle a when the scheduler holds a credit (a free word
-in the output buffer). Staging slots are served first, ring read-out takes the
-remaining cycles.
+in the output buffer). Staging slots are served first, and ring read-out
+takes the remaining cycles.
 
-.. list-table::
-   :header-rows: 1
+=====  ======================================================================================  ====  ====================================
+stage  register                                                                                edge  place
+=====  ======================================================================================  ====  ====================================
+1      read request (word, group, tag), drives ``addr1`` and ``csb1`` of the row's four banks  a+1   drain, east
+2      the macro's own input registers, with ``dout1`` after the falling edge                  a+2   SRAM
+3      ``dout1`` capture                                                                       a+3   each ``bank_port``, beside ``dout1``
+4      row select after the cross-die read bus (the spare stage)                               a+4   drain, east
+5      output buffer head, drives ``drain_data``                                               a+5   east edge
+=====  ======================================================================================  ====  ====================================
 
-   * - stage
-     - register, loaded at edge
-     - place
-   * - 1
-     - read request (word, group, tag), a+1, drives ``addr1`` and ``csb1`` of the row's four banks
-     - drain, east
-   * - 2
-     - the macro's own input registers, a+2, with ``dout1`` after the falling edge
-     - SRAM
-   * - 3
-     - ``dout1`` capture, a+3
-     - each ``bank_port``, beside ``dout1``
-   * - 4
-     - row select after the cross-die read bus (the spare stage), a+4
-     - drain, east
-   * - 5
-     - output buffer head, a+5, drives ``drain_data``
-     - east edge
+A word taken in cycle t returns its credit at edge t+1. A read accepted in
+cycle a is shown in cycle a+5 at the earliest and taken at edge a+6, so the
+credit loop is six cycles and six credits sustain one word per cycle. The
+output buffer holds six words (the head and five behind it), so every word in
+flight finds a place when ``drain_ready`` falls, and at most five words are
+ahead of a new read. A seven-cycle loop would need seven credits, and six
+words ahead would break the five-cycle latency after a short stall.
 
-A word taken in cycle t (``drain_valid`` and ``drain_ready`` high) returns
-its credit at edge t+1, so a new read can be accepted in cycle t+1. A read
-accepted in cycle a is shown in cycle a+5 at the earliest and taken at edge
-a+6, which lets the next read on that credit be accepted in cycle a+6. The
-credit loop is therefore six cycles long.
-
-- Throughput is credits divided by loop length. With six credits the drain
-  sustains one word per cycle.
-- The output buffer holds six words (the head and five behind it), so every
-  word in flight finds a place when ``drain_ready`` falls.
-- A read is accepted only against a free credit, so at most five words are
-  ahead of it. With ``drain_ready`` high they leave one per cycle, and the
-  new word reaches the port five cycles after its acceptance. After a stall
-  that filled the buffer, for example, the head is taken at edge 1, a read is
-  accepted in cycle 1, words 1 to 5 leave in cycles 1 to 5, and the new word
-  is shown in cycle 6.
-
-Loop and buffer are therefore fixed at six. A seven-cycle loop needs seven
-credits for full rate, and then six words can be ahead of a new read, which
-breaks the five-cycle latency after a short stall.
-
-Each row has its own read request register, which drives ``addr1`` and
-``csb1`` of its four banks. ``drain_ready`` drives only the head's load
-enable, the queue pointers and the credit count, so the head's data input
-never waits for it. The RTL asserts that a read accepted in cycle a with
-``drain_ready`` high in cycles a to a+4 is shown in cycle a+5. Each word
+``drain_ready`` drives only the head's load enable, the queue pointers and
+the credit count, so the head's data input never waits for it. Each word
 carries a flag that ``drain_ready`` was high in every cycle since its
-acceptance, and such a word must go straight to the head.
+acceptance, and such a word must go straight to the head. The RTL asserts
+that a read accepted in cycle a with ``drain_ready`` high in cycles a to a+4
+is shown in cycle a+5.
 
-The interface bounds the latency of a bin at 24 cycles from the sampling of
-its last vector, when nothing else waits. We allocate it as follows. The
-scaler's 48-bit add is split into 12-bit parts with the carries added in a
-further stage, so the scaler has five stages and one cycle of the budget is
-spare. The testbench's ``drain`` run checks the bound at the ports.
+The 24-cycle bin latency of the interface is allocated below, with one
+cycle spare. The testbench's ``drain`` run checks the bound at the ports.
 
 ====================================================  ======
 step                                                  cycles
@@ -232,36 +165,30 @@ drain, acceptance to port                             5
 total (spare 1)                                       23
 ====================================================  ======
 
-The first ring word has a limit of 16 cycles from the sampling of the stop
-vector. Stop decision, state change and acceptance take three cycles and the
-drain five, which leaves eight spare.
+For the first ring word (16 cycles from the sampling of the stop vector),
+stop decision, state change and acceptance take three cycles and the drain
+five, which leaves eight spare.
 
 Scaler and timebases
 --------------------
 
-For each channel the scaler forms
-
-``mean = min(65535, floor((sum x R + 2^(S-1)) / 2^S))``
-
-with R = round(2^S x 128 / L), where S is chosen so that 2^17 <= R < 2^18.
-R therefore fits in 18 bits and S in 5. The sum of 2L samples is at most
-510 x 2^20, below 2^29, so the product needs 47 bits.
-
-The ideal value is 128 x sum / L, which is 256 times the average sample. The
-error comes from two roundings:
+The scaler computes the mean of Acquisition decimator: interface (section
+Decimated stream). With 2^17 <= R < 2^18, R fits in 18 bits and S in 5. The
+sum of 2L samples is at most 510 x 2^20, below 2^29, so the product needs 47
+bits. The error against the ideal 128 x sum / L comes from two roundings:
 
 - R = 2^S x 128 / L + d with abs(d) <= 1/2. Because R >= 2^17, 2^S is at
   least about 1024 L. With sum <= 510 L the error term sum x d / 2^S is at
   most 510 L / (2 x 1024 L) = 0.25 LSB.
 - The final rounding adds at most 0.5 LSB.
 
-The mean is therefore within 0.75 LSB of 128 x sum / L. Full scale (all
-samples 255) gives 65,280 plus at most 0.75, so saturation cannot be reached
-with settings from the table. It only guards against settings that software
-computes otherwise.
+The mean is therefore within 0.75 LSB. Full scale gives 65,280 plus at most
+0.75, so the table settings never saturate, and saturation only guards
+against settings that software computes otherwise.
 
-Software sets L, R and S together from the 1-2-5 table. One vector lasts
-13.333 ns, so a bin lasts L x 13.333 ns.
+Software sets L, R and S together from the 1-2-5 table. A bin lasts
+L x 13.333 ns. The error column is 0.5 plus
+510 L x abs(R - 2^S x 128 / L) / 2^S for the rounded R of each row.
 
 =========  ==  ======  ========  ======================
 L          S   R       bin time  worst mean error (LSB)
@@ -286,43 +213,11 @@ L          S   R       bin time  worst mean error (LSB)
 1,000,000  30  137439  13.3 ms   0.52
 =========  ==  ======  ========  ======================
 
-The error column is 0.5 plus 510 L x abs(R - 2^S x 128 / L) / 2^S for the
-rounded R of each row.
-
-Rate change
------------
-
-Software writes ``SHADOW_L`` and ``SHADOW_RS`` in the pclk domain and then
-COMMIT. The commit raises a request line to the acquisition side and sets
-COMMIT_BUSY, which refuses further shadow writes. ``rate_control`` takes the
-request through a synchronizer and, at the next bin boundary, loads L, R, S
-and RUN from the shadow in one cycle. This is a qualified crossing, because
-the shadow cannot change while the request is up. The packer sends a marker
-with ``RATE`` ahead of the first bin at the new setting. The last bin at the
-old setting ends on the vector before, so no vector is lost or counted twice.
-
-The request and its acknowledge form a four-phase handshake. The acknowledge
-rises when the request is taken and stays up until the load. COMMIT_BUSY is 1
-from the COMMIT until the handshake is idle again (request low and
-acknowledge seen low). It therefore falls a few pclk cycles after the load,
-and by then every status bit changed by the load is visible.
-
-This is the double-buffered hand-off of A Datalink Interface for a Guidance
-System (chapter V, Downlink Routine), where the producer loads one buffer
-while the datalink sends the other, and loading is inhibited just before the
-crossover so that old and new data never mix. Here the shadow registers are
-the buffer that software loads, the active setting in ``rate_control`` is the
-buffer in use, the bin boundary is the crossover and COMMIT_BUSY is the
-inhibit. Our inhibit starts with the commit rather than just before the
-crossover, because bin boundaries come at any spacing from 53 ns to 14 ms and
-the APB side cannot see them coming.
-
 Micro-architecture
 ------------------
 
-This section gives the cycle-level choices of the RTL where the interface
-leaves them open. Cycle e is the cycle in which vector n sits in the input
-register.
+These are the cycle-level choices of the RTL where the interface leaves them
+open. Cycle e is the cycle in which vector n sits in the input register.
 
 Vector timing
 ~~~~~~~~~~~~~
@@ -332,91 +227,90 @@ holds vector n from edge n + 3. Its flop ``acq_run`` rises at edge 3 and
 stays high. It qualifies every vector and is also the running level behind
 ACQ_RUN.
 
-.. list-table::
-   :header-rows: 1
+====  =========================================================================  ===========================================================================================
+edge  full-rate path                                                             decimated path
+====  =========================================================================  ===========================================================================================
+e+1   ring write request in ``capture_ring``                                     pair stage in ``channel_reducer``, bin flags in ``rate_control``
+e+2   ``bank_port`` request registers, after grant and bank decode in cycle e+1  running values, and when n ends a bin, its snapshot and completed-bin metadata
+e+3   the macro samples the write                                                scaler operand stage, channel 0
+====  =========================================================================  ===========================================================================================
 
-   * - edge
-     - full-rate path
-     - decimated path
-   * - e+1
-     - ring write request in ``capture_ring``
-     - pair stage in ``channel_reducer``, bin flags in ``rate_control``
-   * - e+2
-     - ``bank_port`` request registers, after grant and bank decode in cycle e+1
-     - running values, and when n ends a bin, its snapshot and completed-bin metadata
-   * - e+3
-     - the macro samples the write
-     - scaler operand stage, channel 0
+Long carry chains are split so that every stage fits at the slow corner even
+in the smallest form that synthesis may choose. No adder is wider than 12 bits
+and no increment wider than 19 bits in one cycle:
 
-Long carry chains are split so that every stage fits at the slow corner
-even in the smallest form that synthesis may choose. No adder is wider than
-12 bits and no increment wider than 19 bits in one cycle:
-
-- The 48-bit vector count has four 12-bit parts. A part steps when every
-  part below it is all ones, which registered flags tell a cycle ahead.
+- The 48-bit vector count has four 12-bit parts. A part steps when every part
+  below it is all ones, which registered flags tell a cycle ahead.
 - The bin counter is loaded with L at the first vector of a bin and counts
-  down to 1, so a load needs no subtraction. It has three 7-bit parts with
-  registered borrow flags.
+  down to 1. It has three 7-bit parts with registered borrow flags.
 - The next bin index is built a cycle ahead in two 16-bit halves, and a bin
-  start only selects it. This relies on bin starts never falling in
-  consecutive cycles (L is at least 4), which ``rate_control`` asserts.
+  start only selects it. ``rate_control`` asserts that bin starts never fall
+  in consecutive cycles.
 - ``channel_reducer`` adds the pair sum into the low ten bits of the
   accumulator, and a carry out of them selects the upper 19 bits plus one,
   registered a cycle ahead. A pair sum is at most 510, so after a carry the
   low bits hold less than 510 and the next vector cannot carry again.
 
-Rate load
-~~~~~~~~~
+Rate change
+~~~~~~~~~~~
 
-- The shadow is read straight from the APB registers at the load, with no
-  copy on the acquisition side.
+COMMIT raises a request line to the acquisition side. ``rate_control``
+takes it through a synchronizer and, at the bin boundary, loads L, R, S and
+RUN in one cycle straight from the APB shadow registers, which cannot change
+while the request is up. The four-phase acknowledge rises when the request is
+taken and stays up until the load. COMMIT_BUSY falls only when the handshake
+is idle again (request low and acknowledge seen low), so every status bit
+changed by the load is visible by then.
+
 - While the decimator runs, a pending setting is taken with the first vector
-  after the bin boundary. That vector starts the new bin and uses the new L,
-  R and S. A pending setting with RUN = 0 starts no bin.
-- While the decimator is stopped, the load takes the current vector, which
-  belongs to no bin, and the first bin starts with the next vector.
+  after the bin boundary, which starts the new bin with the new L, R and S
+  (no bin if RUN = 0). While it is stopped, the load takes the current
+  vector, which belongs to no bin.
 - RATE is set in the marker ahead of the first bin that starts after a load,
   so a load with RUN = 0 followed by one with RUN = 1 gives one marker.
 - The completed-bin metadata (index, ``vstart``, L, R, S, RATE) is taken one
   cycle after the last vector, before the next bin start changes the index,
   ``vstart`` and the active setting.
 
+This is the double-buffered hand-off of A Datalink Interface for a Guidance
+System (chapter V, Downlink Routine), with loading inhibited before the
+crossover so that old and new data never mix. The shadow is the buffer that
+software loads, the active setting the buffer in use, the bin boundary the
+crossover and COMMIT_BUSY the inhibit. Our inhibit starts with the commit,
+because bin boundaries come at any spacing from 53 ns to 14 ms and the APB
+side cannot see them coming.
+
 Scaler and packer
 ~~~~~~~~~~~~~~~~~
 
 ``mean_scaler`` takes the four channels of a bin in the four cycles after the
-snapshot, through five stages:
-
-1. operand select with the rounding term,
-2. a carry-save tree of the 18 product rows and the rounding row (six levels
-   of 3:2 compressors),
-3. the carry-propagate add in four 12-bit parts, each without a carry in,
-4. the carries between the parts, each brought in as an increment,
-5. the shift by S with saturation.
-
-Channel c of a bin whose last vector was in the input register in cycle e
-leaves the scaler in cycle e+7+c.
+snapshot, through five stages: operand select with the rounding term, a
+carry-save tree of the 18 product rows and the rounding row (six levels of
+3:2 compressors), the carry-propagate add in four 12-bit parts without carry
+in, the carries between the parts as increments, and the shift by S with
+saturation. Channel c of a bin whose last vector was in the input register in
+cycle e leaves the scaler in cycle e+7+c.
 
 ``bin_packer`` copies the metadata three cycles after the snapshot and decides
-admission when channel 2 leaves the scaler, in cycle e+9. A drop is counted at
-the decision. A marker enters the FIFO at edge e+10 and its bin at edge e+11.
-At L = 4 the next bin overwrites the copy four cycles after it is taken, so
-cycle e+9 is the last in which the decision can read it, and the bin word at
-e+10 does not read it. The FIFO count used for the decision includes the head,
-so the FIFO holds exactly ``BIN_FIFO_DEPTH`` words. An entry is 129 bits, the
-word and a marker bit that the drain turns into ``drain_tag`` 0 or 1.
+admission (Acquisition decimator: interface, section Overflow) when channel 2
+leaves the scaler, in cycle e+9. A drop is counted at the decision. A marker
+enters the FIFO at edge e+10 and its bin at edge e+11. At L = 4 the next bin
+overwrites the copy four cycles after it is taken, so cycle e+9 is the last in
+which the decision can read it, and the bin word at e+10 does not read it. The
+FIFO count used for the decision includes the head, so the FIFO holds exactly
+``BIN_FIFO_DEPTH`` words. An entry is 129 bits, the word and a marker bit that
+the drain turns into ``drain_tag`` 0 or 1.
 
 Staging and write ports
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - A slot granted in cycle t is readable from cycle t+2 and is freed in cycle
-  a+3, where a is the cycle in which its read was accepted. Acceptance in
-  cycle t+1 would also be safe, because the macro samples the read an edge
-  after the write, but t+2 keeps the ordering rule of Memory map and bank
-  interleave as it is written.
+  a+3, where a is the cycle in which its read was accepted. Reading at t+1
+  would also be safe, because the macro samples the read an edge after the
+  write, but t+2 keeps the ordering rule as written.
 - ``bank_port`` stores its write and read enables active high, so an all-zero
-  start state neither writes nor reads. ``csb0``, ``web0`` and ``wmask0`` all
-  follow the write enable, and a write always covers all four bytes.
+  start state neither writes nor reads. ``csb0``, ``web0`` and ``wmask0``
+  follow the write enable, and a write covers all four bytes.
 - The address and data registers of port 0 load only on a write. Addresses
   are stored inverted, because every address pin is driven through an x16
   inverter in ``sram_256x32``.
@@ -424,34 +318,28 @@ Staging and write ports
 Capture ring
 ~~~~~~~~~~~~
 
-The ring states and the trigger, stop and read-out rules are those of
-Acquisition decimator: interface (section Ring capture). The RTL adds these:
-
 - The ARM request is taken in cycle c, and P is copied then. An ARM that
   STOPPED does not hold back takes effect in cycle c+1, whose vector is not
-  written, and the next vector is ring index 0.
-- ARM_BUSY falls once the acquisition side has taken the ARM, not when the
-  ARM takes effect.
+  written, and the next vector is ring index 0. ARM_BUSY falls once the ARM
+  is taken, not when it takes effect.
 - The holdoff counter is loaded with 511 - P (0 for P >= 511) and counts down
-  with each written vector, so a trigger is taken from vector n = 512 - P
-  onwards.
+  with each written vector.
 - At the trigger the ring writes the trigger index, the slot and the stop
   index ((t + P) mod 512) | 1, and holds them until the next trigger. The
   post-trigger counter is loaded with P, or P + 1 where t + P is even.
   STOPPED becomes visible at least one cycle after the fields, so the APB
   side can copy them when it sees STOPPED rise.
-- The read-out starts at the index after the stop vector. The ring returns
-  to IDLE at the edge at which the last read-out word is captured at
-  ``dout1``, three cycles after its read was accepted.
+- The ring returns to IDLE at the edge at which the last read-out word is
+  captured at ``dout1``, three cycles after its read was accepted.
 
 APB side
 ~~~~~~~~
 
 - ``pready`` is set in every cycle in which ``psel`` is high and ``pready``
-  low. The same rule resumes a transfer caught by the APB reset (see
-  Resets).
-- ``pslverr`` is high only in the access cycle, and ``prdata`` is 0 for
-  writes and for errors.
+  low. The same rule resumes a transfer caught by the APB reset.
+- ``pslverr`` and ``prdata`` are registered in the setup phase. ``pslverr``
+  is high only in the access cycle, and ``prdata`` is 0 for writes and for
+  errors.
 - The shadow and P are cleared from a flop copy of the synchronized APB
   reset. The clear therefore lasts one cycle past the reset, when no write
   can complete.
@@ -473,63 +361,30 @@ Every crossing is bounded by ``set_max_delay 13.3`` with
 no reset, so that their output always follows the line they watch, also
 during and right after a reset of their own domain.
 
-.. list-table::
-   :header-rows: 1
-
-   * - signal
-     - direction
-     - scheme
-     - rule
-   * - COMMIT and ARM requests
-     - pclk to acq
-     - synchronizer, four-phase handshake
-     - the idle level is the reset level. After its own reset the receiver takes a request only once it has seen the line idle
-   * - COMMIT and ARM acknowledges
-     - acq to pclk
-     - synchronizer
-     - busy bits fall only when the handshake is idle
-   * - L, R, S, RUN from the shadow
-     - pclk to acq
-     - qualified by the COMMIT request
-     - stable while COMMIT_BUSY
-   * - P from ``POST_COUNT``
-     - pclk to acq
-     - qualified by the ARM request
-     - stable while ARM_BUSY
-   * - ring state
-     - acq to pclk
-     - 2-bit Gray code, a synchronizer per bit
-     - IDLE 00, ARMED 01, TRIGGERED 11, STOPPED 10, at most one step per cycle
-   * - ARM_WAIT, RUNNING, acquisition running
-     - acq to pclk
-     - synchronizer
-     - ARM_WAIT falls one ``acq_clk`` cycle after the ring state shows ARMED
-   * - trigger index, slot, stop index
-     - acq to pclk
-     - qualified by the synchronized STOPPED
-     - stable from one cycle before STOPPED until the next trigger
-   * - ``DROP_COUNT``
-     - acq to pclk
-     - Gray code, a synchronizer per bit
-     - increments at least four ``acq_clk`` cycles (53 ns) apart, more than two pclk periods
-   * - ``acq_rst_n``
-     - into pclk
-     - reset synchronizer clocked by ``pclk``
-     - clears ACQ_RUN, COMMIT_BUSY, ARM_BUSY and both request lines at once
+=================================  ===========  ======================================  ==============================================================================
+signal                             direction    scheme                                  rule
+=================================  ===========  ======================================  ==============================================================================
+COMMIT and ARM requests            pclk to acq  synchronizer, four-phase handshake      idle level is the reset level, taken only once the line was seen idle after reset
+COMMIT and ARM acknowledges        acq to pclk  synchronizer                            busy bits fall only when the handshake is idle
+L, R, S, RUN from the shadow       pclk to acq  qualified by the COMMIT request         stable while COMMIT_BUSY
+P from ``POST_COUNT``              pclk to acq  qualified by the ARM request            stable while ARM_BUSY
+ring state                         acq to pclk  2-bit Gray code, synchronizer per bit   IDLE 00, ARMED 01, TRIGGERED 11, STOPPED 10, at most one step per cycle
+ARM_WAIT, RUNNING, acq running     acq to pclk  synchronizer                            ARM_WAIT falls one ``acq_clk`` cycle after the ring state shows ARMED
+trigger index, slot, stop index    acq to pclk  qualified by the synchronized STOPPED   stable from one cycle before STOPPED until the next trigger
+``DROP_COUNT``                     acq to pclk  Gray code, synchronizer per bit         increments at least four ``acq_clk`` cycles (53 ns) apart, over two pclk periods
+``acq_rst_n``                      into pclk    reset synchronizer clocked by ``pclk``  clears ACQ_RUN, COMMIT_BUSY, ARM_BUSY and both request lines at once
+=================================  ===========  ======================================  ==============================================================================
 
 Status crosses under these rules:
 
-- The ring state register follows the ring state one cycle behind and moves
-  one Gray step per cycle. Where the ring state is two steps away (a stop in
-  the trigger vector), it takes the forward step first, so TRIGGERED shows
-  for one cycle before STOPPED. A re-arm from TRIGGERED goes to ARMED
-  directly, and a waiting ARM leaves STOPPED through IDLE, which the ring
-  state passes for one cycle. A pclk sample can miss a step but never shows
-  a state that did not exist.
+- The ring state register follows the ring state one cycle behind, one Gray
+  step per cycle. A stop in the trigger vector is two steps away, so the
+  forward step is taken first and TRIGGERED shows for one cycle before
+  STOPPED. A re-arm from TRIGGERED goes to ARMED directly, and a waiting ARM
+  leaves STOPPED through IDLE for one cycle.
 - ARM_WAIT is set while STOPPED with an ARM pending and is held until the
-  ring state register shows ARMED, so the APB side never sees the waiting ARM
-  vanish before ARMED. This holds while the two crossings differ by less than
-  one ``acq_clk`` cycle, the same bound that the Gray code needs.
+  ring state register shows ARMED. This holds while the two crossings differ
+  by less than one ``acq_clk`` cycle, the same bound that the Gray code needs.
 - The pclk decode reads IDLE while the pclk copy of the acquisition reset is
   asserted. That reset can clear both bits in one step, and a sample of 10 on
   the way from 11 would otherwise raise STOPPED and reload ``TRIGGER`` with
@@ -541,73 +396,46 @@ Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and released
-through a two-stage ``reset_sync`` in that domain. What each reset clears and
-keeps is listed in Acquisition decimator: interface (section Resets).
+through a two-stage ``reset_sync``. What each reset clears and keeps is given
+in Acquisition decimator: interface (section Resets).
 
-Acquisition reset alone:
+At an acquisition reset every acquisition register with a reset clears at
+once, and ``bank_port`` deselects both SRAM ports, which the macros take at
+their next edge. A write under way at that edge may be lost, which is harmless
+because the ring and staging restart empty. The pclk copy of the reset clears
+ACQ_RUN, COMMIT_BUSY, ARM_BUSY and both request lines at once, so a COMMAND
+write whose setup phase falls inside the reset ends with ``pslverr``.
 
-- On assertion every acquisition register with a reset clears at once.
-  ``drain_valid`` falls, both acknowledges fall, and ``bank_port`` deselects
-  both SRAM ports, which the macros take at their next edge. A write that was
-  under way at that edge may be lost, which is harmless because the ring and
-  staging restart empty.
-- The pclk copy of the reset clears ACQ_RUN, COMMIT_BUSY, ARM_BUSY and both
-  request lines at once, so from the first moment of the reset COMMAND
-  writes end with ``pslverr``. The shadow and P are kept.
-- After release the acquisition side takes a request only once its
-  synchronizer has shown the line idle. The running level then crosses back
-  and ACQ_RUN rises within 3 ``acq_clk`` plus 3 ``pclk`` cycles.
+At an APB reset the request lines, the shadow and P are kept while a command
+is on its way (request high or acknowledge seen high), and otherwise take
+their reset values. COMMIT_BUSY and ARM_BUSY are rebuilt from the kept request
+and the synchronized acknowledge.
 
-APB reset alone:
+A level crosses in at most three edges of the receiving clock (two stages,
+and one more when the change falls inside the first stage's sampling window),
+and the logic that acts on it registers the result at the fourth. A reset must
+cover every hop that returns a handshake to idle, counted in the edges of the
+clock that does the work. The acquisition reset clears requests and
+acknowledges at assertion, and the SRAM deselect falls inside the same edges.
+The APB reset's keep-or-clear decision and rebuilt busy bits rest on an
+acknowledge seen after the reset began. At power-on the synchronizers and
+request flops start at random, and the two hops run one after the other.
 
-- The APB interface registers clear at once and ``pready`` stays 0.
-- The request lines, the shadow and P are kept while a command is on its way
-  (request high or acknowledge seen high). Otherwise they take their reset
-  values. COMMIT_BUSY and ARM_BUSY are rebuilt from the kept request and the
-  synchronized acknowledge, so a busy bit reads 1 again after the reset when
-  its command is still on its way.
-- A transfer caught by the reset waits. After the reset the APB side takes the
-  first cycle with ``psel`` high as a setup phase, so the transfer completes
-  one cycle later (one wait state) with read data taken after the reset.
-- The acquisition side runs on with its active setting.
+==================  ======================================  ==============  =====================================
+reset               hop                                     need            specified
+==================  ======================================  ==============  =====================================
+``acq_rst_n`` only  requests seen idle by the acq side      4 ``acq_clk``   8 ``acq_clk``
+``acq_rst_n`` only  acknowledges seen idle by the APB side  4 ``pclk``      4 ``pclk``
+``presetn`` only    keep-or-clear, rebuilt busy bits        4 ``pclk``      4 ``pclk``
+both (power-on)     acknowledges, then requests             100 ns + 53 ns  8 ``acq_clk`` and 8 ``pclk`` (200 ns)
+==================  ======================================  ==============  =====================================
 
-Minimum lengths follow from one rule. A level crosses in at most three edges
-of the receiving clock (two stages, and one more when the change falls inside
-the first stage's sampling window), and the logic that acts on it registers
-the result at the fourth. A reset must cover every such hop that it needs to
-return a handshake to idle, counted in the edges of the clock that does the
-work.
+Four pclk cycles last 100 ns (7.5 ``acq_clk`` cycles), so the eight
+``acq_clk`` cycles (107 ns) cover both sides on their own and a reset source
+that counts only ``acq_clk`` meets the interface. At power-on the hops take
+153 ns, inside the 200 ns of eight pclk cycles. Both clocks must run during
+these resets.
 
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - what must settle inside it
-     - need
-     - specified
-   * - ``acq_rst_n`` alone
-     - the request lines, cleared at assertion, seen idle by the acquisition side's synchronizers (the SRAM deselect falls inside the same edges)
-     - 4 ``acq_clk``
-     - 8 ``acq_clk``
-   * -
-     - the acknowledges, cleared at assertion, seen idle by the APB side's synchronizers and registered
-     - 4 ``pclk``
-     - 4 ``pclk``
-   * - ``presetn`` alone
-     - the APB side's keep-or-clear decision for requests, shadow and P, and the rebuilt busy bits, resting on an acknowledge seen after the reset began
-     - 4 ``pclk``
-     - 4 ``pclk``
-   * - both (power-on)
-     - synchronizers and request flops start at random. The idle acknowledges are seen by the APB side (4 ``pclk``), then the cleared requests by the acquisition side (4 ``acq_clk``)
-     - 100 ns + 53 ns
-     - 8 ``acq_clk`` and 8 ``pclk`` (200 ns)
-
-The APB side's four pclk cycles last 100 ns, which is 7.5 ``acq_clk`` cycles.
-The acquisition figure of eight cycles (107 ns) therefore covers both sides
-on its own, so a reset source that counts only ``acq_clk`` meets the
-interface. At power-on the two hops run one after the other and take 153 ns,
-inside the 200 ns of eight pclk cycles. Both clocks must run during these
-resets, since the hops are counted in their edges.
 
 Floorplan
 ---------
@@ -620,96 +448,63 @@ the keep-out:
 
 ``A_core = (N x a + A_tap + 8 x A_sram) / 0.45 + A_keepout``
 
-.. list-table::
-   :header-rows: 1
-
-   * - term
-     - first estimate
-     - measured (place-7)
-   * - N, cells with scan flops, without taps
-     - 35,000
-     - 16,320 (16,160 synthesized, 160 SRAM pin pre-drivers)
-   * - a, average cell area
-     - 9.8 um2
-     - 14.7 um2
-   * - N x a
-     - 343,000 um2
-     - 239,477 um2 (201,118 synthesized, 35,957 added by the scan swap, 2,402 pre-drivers)
-   * - A_tap, taps
-     - 34,500 x 1.25 um2 = 43,000 um2
-     - 32,846 taps, 41,097 um2
-   * - 8 x A_sram
-     - 8 x 479.78 x 397.5 um = 1,525,700 um2
-     - the same
-   * - A_keepout, in the core
-     - 150 x 150 um = 22,500 um2
-     - 144.48 x 144.56 um = 20,886 um2
-   * - A_core
-     - 4,271,000 um2 (2,531 x 1,687 um at 3:2)
-     - 4,043,979 um2 (2,465.60 x 1,640.16 um, 603 rows)
-   * - die
-     - 2,550 x 1,700 um
-     - 2,476.64 x 1,651.04 um
+======================================  =======================================  ===================================================================================
+term                                    first estimate                           measured (place-7)
+======================================  =======================================  ===================================================================================
+N, cells with scan flops, without taps  35,000                                   16,320 (16,160 synthesized, 160 SRAM pin pre-drivers)
+a, average cell area                    9.8 um2                                  14.7 um2
+N x a                                   343,000 um2                              239,477 um2 (201,118 synthesized, 35,957 added by the scan swap, 2,402 pre-drivers)
+A_tap, taps                             34,500 x 1.25 um2 = 43,000 um2           32,846 taps, 41,097 um2
+8 x A_sram                              8 x 479.78 x 397.5 um = 1,525,700 um2    the same
+A_keepout, in the core                  150 x 150 um = 22,500 um2                144.48 x 144.56 um = 20,886 um2
+A_core                                  4,271,000 um2 (2,531 x 1,687 um at 3:2)  4,043,979 um2 (2,465.60 x 1,640.16 um, 603 rows)
+die                                     2,550 x 1,700 um                         2,476.64 x 1,651.04 um
+======================================  =======================================  ===================================================================================
 
 The measured column is the depth-15 synthesis of 16,160 cells, the netlist
 that route-5 took to GDS. The first estimate took about 4,700 registers at
-28 um2 after the scan swap (``sdfxtp_1`` 26.3 um2, ``sdfrtp_1`` 31.3 um2)
-and 30,300 other cells at 7.0 um2. Synthesis gave fewer and larger cells, with
-5,802 registers in route-5 and wide complex gates for the muxes and adders,
-so the average cell is larger and the total area smaller than estimated.
-
-Taps are counted apart, because the ``tapvpwrvgnd_1`` checkerboard places one
-tap per 27 um of row. The derivation takes the tap density of the first
-depth-15 floorplan, 133.0 taps per 10,000 um2 of rows.
+28 um2 after the scan swap (``sdfxtp_1`` 26.3 um2, ``sdfrtp_1`` 31.3 um2) and
+30,300 other cells at 7.0 um2. Synthesis gave fewer and larger cells (5,802
+registers in route-5, wide complex gates for the muxes and adders). Taps are
+counted apart, because the ``tapvpwrvgnd_1`` checkerboard places one tap per
+27 um of row, at the density of the first depth-15 floorplan (133.0 taps per
+10,000 um2 of rows).
 
 The core keeps 12 sites (5.52 um) at the sides and two rows (5.44 um) at the
-top and bottom from the die edge, so that its edges stay on the site and row
-grid. On a 3:2 die with these margins, the smallest core that the content
-does not fill beyond 45% has 603 rows, and the content fills 44.90% of it
-less the keep-out. That gives ``DIE_AREA = 0 0 2476.64 1651.04`` (width to
-height 1.5000) and ``CORE_AREA = 5.52 5.44 2471.12 1645.60``. In place-7 the
-floorplan check read 44.90% at the floorplan and 45.46% after placement. The
-placement report divides by the whole core, keep-out included, so its
-utilization reads 0.2 points below ours.
+top and bottom, so its edges stay on the site and row grid. On a 3:2 die the
+smallest core that the content does not fill beyond 45% has 603 rows and is
+filled to 44.90% less the keep-out. That gives
+``DIE_AREA = 0 0 2476.64 1651.04`` (width to height 1.5000) and
+``CORE_AREA = 5.52 5.44 2471.12 1645.60``. In place-7 the floorplan check
+read 44.90% at the floorplan and 45.46% after placement. The placement report
+divides by the whole core, keep-out included, and reads 0.2 points lower.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-The macros stand in two rows of four, oriented so that both rows turn their
-first-port data edge to the spine between them. On that edge lie ``din0``,
-``wmask0``, ``addr0[0]``, ``addr1[7:4]`` and ``clk0``. The other pins lie on
-the side edges (``addr0[7:1]``, ``csb0`` and ``web0`` on one, ``addr1[3:1]``
-and ``csb1`` on the other) and on the outer edge (``dout1``, ``addr1[0]``,
-``clk1``).
+The macros stand in two rows of four, both turning their first-port data
+edge (``din0``, ``wmask0``, ``addr0[0]``, ``addr1[7:4]``, ``clk0``) to the
+spine between them. The side edges carry ``addr0[7:1]``, ``csb0`` and
+``web0`` on one side and ``addr1[3:1]`` and ``csb1`` on the other, and the
+outer edge carries ``dout1``, ``addr1[0]`` and ``clk1``.
 
-.. list-table::
-   :header-rows: 1
+===============  ===================  ==================
+row              banks, west to east  orientations
+===============  ===================  ==================
+north (group 0)  0, 1, 2, 3           R0, MY, R0, MY
+south (group 1)  4, 5, 6, 7           MX, R180, MX, R180
+===============  ===================  ==================
 
-   * - row
-     - banks, west to east
-     - orientations
-   * - north (group 0)
-     - 0, 1, 2, 3
-     - R0, MY, R0, MY
-   * - south (group 1)
-     - 4, 5, 6, 7
-     - MX, R180, MX, R180
+Neighbours face each other with like side edges. The channels between banks
+0 and 1 and between banks 2 and 3 (4 and 5, 6 and 7) carry the read address,
+and the channel between banks 1 and 2 (5 and 6) the write address of both
+banks. Horizontally (die coordinates) the core holds:
 
-Neighbours therefore face each other with like side edges. The channels
-between banks 0 and 1 and between banks 2 and 3 carry the read address
-(``addr1[3:1]``, ``csb1``). The channel between banks 1 and 2 carries the
-write address (``addr0[7:1]``, ``csb0``, ``web0``) of both banks. The same
-holds in the south row.
-
-Horizontally (die coordinates):
-
-- a west channel of 60 um from the core edge, because banks 0 and 4 turn
-  their ``addr0`` side edge to the west and their inverters need room beside
-  the pins,
-- four macros of 479.78 um with three channels of about 58 um between them
-  (58.0 to 58.4 um on the site grid), from x = 65.32 to 2,158.78 um,
-- an east column of 312 um to the core edge for the drain and the turn of
-  the north read bus.
+- a west channel of 60 um, because banks 0 and 4 turn their ``addr0`` side
+  edge to the west and their inverters need room,
+- four macros of 479.78 um with three channels of about 58 um (58.0 to
+  58.4 um on the site grid), from x = 65.32 to 2,158.78 um,
+- an east column of 312 um for the drain and the turn of the north read bus.
 
 The channels may be set between 40 and 60 um. Below 40 um the two facing
 columns of inverters, their buffers and the taps do not fit. Above 60 um the
@@ -728,25 +523,21 @@ north row      397.5 um  1,121.3
 north channel  126.8 um  1,518.8
 =============  ========  =======
 
-The outer channels are sized by the read bus and the capture registers. Each
-row's 128-bit bus runs east along its channel, and at the east end of the row
-it holds all 128 wires. On met3 at 0.68 um pitch they need 87 um. The bus
-also uses met1, and a channel of at least 120 um leaves tracks for the vias
-to the rails, the clock and the ``addr1[0]`` and ``clk1`` feeds, with the 128
-capture registers of the row in the rows under the bus. The rows are then
-moved towards the spine until each top edge lies 0.8 um above a multiple of
-6.9 um, where the router reaches the SRAM pins cleanly. That gives outer
-channels of 122.3 and 126.8 um.
-
-The spine takes the rest, 596.1 um. About 270 wires run east-west along it
-(the 128-bit FIFO head, the 64-bit ring data, the bank addresses and enables)
-and need about 370 um of met3 at the same occupancy. Route-5 has
-277,000 um2 of standard cells in all, which over the spine's
-2,159 x 596 um is a density below a quarter.
+Each row's 128-bit read bus runs east along its outer channel and holds all
+128 wires at the east end, which on met3 at 0.68 um pitch need 87 um. The bus
+also uses met1, and 120 um leaves tracks for the vias to the rails, the clock
+and the ``addr1[0]`` and ``clk1`` feeds, with the 128 capture registers in the
+rows under the bus. The rows are then moved towards the spine until each top
+edge lies 0.8 um above a multiple of 6.9 um, where the router reaches the SRAM
+pins cleanly. The spine takes the rest. About 270 wires run along it (the
+128-bit FIFO head, the 64-bit ring data, the bank addresses and enables) and
+need about 370 um of met3 at the same occupancy. Route-5 has 277,000 um2 of
+standard cells in all, which over the spine's 2,159 x 596 um is a density
+below a quarter.
 
 The keep-out (die x 2,326.64 to 2,476.64, y 1,501.04 to 1,651.04) lies in
-the east column, clear of every macro. The north read bus turns south in the
-east column west of it and passes below it to the drain.
+the east column, clear of every macro. The north read bus turns south west of
+it and passes below it to the drain.
 
 Placement rules
 ~~~~~~~~~~~~~~~
@@ -757,44 +548,23 @@ Placement rules
 - The ``dout1`` capture registers sit in the outer channels within 100 um of
   wire of their pins. The SRAM allows 27.6 fF on ``dout1``, which is the
   capture register's pin and at most about 125 um of met3 or met4.
-- Every ``addr0``, ``addr1`` and ``wmask0`` pin has its own x16 inverter
-  within 20 um of wire, driven by an x8 or stronger buffer within 50 um of the
-  inverter (see Timing budgets). The wrapper instantiates the inverters and a
-  script places them.
-- The drain sits in the east column at the height of the spine, beside its
-  pins. The APB registers sit in the south-west corner, beside their pins.
+- The SRAM pin inverters (see SRAM pin slew) are instantiated in the wrapper
+  and placed by a script.
+- The drain sits in the east column at the height of the spine and the APB
+  registers in the south-west corner, each beside its pins.
 - The keep-out holds no cells and no metal 1 to metal 4. Signals use metal 1
-  to metal 4 only.
+  to metal 4 only, so no signal can cross a macro (metal 5 is the grid) and
+  every bank's nets leave through the spine or the channels.
 
-No signal can cross a macro (metal 1 to 4 are obstructed over it and metal 5
-is the grid), so every bank's nets leave through the spine, the channels or
-the outer channels.
+===================================  ========================  =====  =======================================================
+pins                                 edge                      layer  region (die)
+===================================  ========================  =====  =======================================================
+samples, ``acq_clk``, ``acq_rst_n``  west, facing the spine    met3   y 545.2 to 1,101.3 um, the spine less 20 um at each end
+drain                                east, below the keep-out  met3   y 20 to 1,481.04 um
+APB, ``pclk``, ``presetn``, scan     south                     met2   x 20 to 760 um
+===================================  ========================  =====  =======================================================
 
-Pins
-~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - interface
-     - edge
-     - layer
-     - region (die)
-   * - samples, ``acq_clk``, ``acq_rst_n``
-     - west, facing the spine
-     - met3
-     - y 545.2 to 1,101.3 um, the spine less 20 um at each end
-   * - drain
-     - east, below the keep-out
-     - met3
-     - y 20 to 1,481.04 um
-   * - APB, ``pclk``, ``presetn``, scan
-     - south
-     - met2
-     - x 20 to 760 um
-
-The pin placer sets each pin inside its region. The supply pins are the ends
-of the metal 5 straps (see Power grid).
+The supply pins are the ends of the metal 5 straps (see Power grid).
 
 Timing budgets
 --------------
@@ -804,110 +574,57 @@ All budgets are at ss_100C_1v60. A full-cycle path between registers has
 uncommon part of the clock tree (about 1.5 ns of insertion) and 0.46 ns setup
 of a scan flop (``sdfxtp_1``). That leaves 12.0 ns, against which the data
 path is counted with its 5% late derate. A path into the SRAM uses the
-macro's setup (0.11 ns with its derate) in place of the scan flop's. Cell
-figures come from the kit's Liberty at ss with 0.2 fF per um of wire. A
-flop's clock-to-output is about 0.70 ns, and a buffered met3 or met4 wire
-costs about 0.88 ns per mm with an x8 buffer every 0.5 mm.
+macro's setup (0.11 ns with its derate) instead. Cell figures come from the
+Liberty at ss with 0.2 fF per um of wire. A buffered met3 or met4 wire costs
+about 0.88 ns per mm with an x8 buffer every 0.5 mm.
 
-.. list-table::
-   :header-rows: 1
+=====================================================  ============  ===========================================================================  =======  =================
+path                                                   length        content (ss, ns)                                                             derated  margin
+=====================================================  ============  ===========================================================================  =======  =================
+FIFO head and ring data to bank request register       up to 2.1 mm  0.70 clock-to-output, 2.0 grant and bank decode, 0.5 data select, 1.85 wire  5.3 ns   6.7 ns
+read request register to ``addr1``, ``csb1``           up to 2.5 mm  0.70 clock-to-output, 2.2 wire, 0.33 buffer and inverter                     3.4 ns   9.0 ns (estimate)
+``dout1`` to capture register, half cycle              100 um        launch at 6.67, 0.67 duty allowance, 0.53 clock-to-output, 0.05 wire         7.9 ns   4.1 ns (estimate)
+capture register over the read bus to the spare stage  up to 2.5 mm  0.70 clock-to-output, 2.2 wire, 0.5 row select, 0.2 load                     3.8 ns   8.2 ns
+=====================================================  ============  ===========================================================================  =======  =================
 
-   * - path
-     - length
-     - content (ss)
-     - derated
-     - margin
-   * - FIFO head and ring data to bank request register
-     - up to 2.1 mm
-     - 0.70 clock-to-output, 2.0 grant and bank decode, 0.5 data select, 1.85 wire
-     - 5.3 ns
-     - 6.7 ns
-   * - read request register to ``addr1``, ``csb1``
-     - up to 2.5 mm
-     - 0.70 clock-to-output, 2.2 wire, 0.33 buffer and inverter
-     - 3.4 ns
-     - 9.0 ns (estimate)
-   * - ``dout1`` to capture register, half cycle
-     - 100 um
-     - launch at 6.67, 0.67 duty allowance, 0.53 clock-to-output, 0.05 wire
-     - 7.9 ns
-     - 4.1 ns (estimate)
-   * - capture register over the read bus to the spare stage
-     - up to 2.5 mm
-     - 0.70 clock-to-output, 2.2 wire, 0.5 row select, 0.2 load
-     - 3.8 ns
-     - 8.2 ns
-
-The SRAM read leaves half a cycle. ``dout1`` leaves the macro after the
-falling edge, 0.34 to 0.48 ns later at typical depending on load, which is
-0.53 ns with the 10% derate. With the duty-cycle allowance the data arrives
-at 7.9 ns and is captured at once. The 4.1 ns margin would still hold with a
-slow-corner clock-to-output of 4.6 ns, nine times the typical figure, so the
-typical-only model does not decide this path. The read bus and the row select
-then get a whole cycle of their own in the spare stage.
+``dout1`` leaves the macro 0.34 to 0.48 ns after the falling edge at typical
+depending on load (0.53 ns derated). The 4.1 ns margin would still hold with
+a slow-corner clock-to-output of 4.6 ns, nine times the typical figure, so the
+typical-only model does not decide this path.
 
 Port budgets count from the mean clock arrival at the port registers, which
 must lie within 0.3 ns of it.
 
-.. list-table::
-   :header-rows: 1
+==============================================  ===========================================  =========  ================================================================  ==========
+ports                                           budget                                       available  path (ss, derated)                                                margin
+==============================================  ===========================================  =========  ================================================================  ==========
+``adc_data``, ``adc_trig``                      input 5.3 ns                                 6.9 ns     0.4 ns, ``buf_2`` driving the pin wire, input buffer              6.5 ns
+``drain_data``, ``drain_tag``, ``drain_valid``  output 6.7 ns, 25 fF                         5.9 ns     1.0 ns, clock-to-output and ``buf_4`` into 25 fF                  4.9 ns
+``drain_ready``                                 input 6.7 ns                                 5.5 ns     2.4 ns, buffer tree to about 140 loads, load enable, D-input mux  3.1 ns
+APB inputs                                      input 11 ns                                  12.8 ns    2.9 ns, address decode and read mux into ``prdata``               9.9 ns
+``prdata``, ``pready``, ``pslverr``             output 11 ns                                 13.3 ns    1.0 ns                                                            12.3 ns
+``scan_in``, ``scan_out`` (shift)               20 ns in and out, against the chain's clock  18.8 ns    under 1 ns                                                        over 17 ns
+==============================================  ===========================================  =========  ================================================================  ==========
 
-   * - ports
-     - budget
-     - available
-     - path (ss, derated)
-     - margin
-   * - ``adc_data``, ``adc_trig``
-     - input 5.3 ns
-     - 6.9 ns
-     - 0.4 ns, ``buf_2`` driving the pin wire, input buffer
-     - 6.5 ns
-   * - ``drain_data``, ``drain_tag``, ``drain_valid``
-     - output 6.7 ns, 25 fF
-     - 5.9 ns
-     - 1.0 ns, clock-to-output and ``buf_4`` into 25 fF
-     - 4.9 ns
-   * - ``drain_ready``
-     - input 6.7 ns
-     - 5.5 ns
-     - 2.4 ns, buffer tree to about 140 loads, load enable, D-input mux
-     - 3.1 ns
-   * - APB inputs
-     - input 11 ns
-     - 12.8 ns
-     - 2.9 ns, address decode and read mux into ``prdata``
-     - 9.9 ns
-   * - ``prdata``, ``pready``, ``pslverr``
-     - output 11 ns
-     - 13.3 ns
-     - 1.0 ns
-     - 12.3 ns
-   * - ``scan_in``, ``scan_out`` (shift)
-     - 20 ns in and out, against the chain's clock
-     - 18.8 ns
-     - under 1 ns
-     - over 17 ns
+Every output is driven from a register through one buffer, and every input
+but ``drain_ready`` is registered before any wide fan-out. ``drain_ready``
+acts in its own cycle on the output buffer's load enable, because a
+registered ready would show a taken word twice. After its 6.7 ns input delay,
+6.2 ns remain to the D pins of the head and queue-pointer registers
+(13.333 - 6.7 - 0.4), and the head registers lie within 200 um of the pin.
+``scan_en`` and ``scan_mode`` are static in each mode and carry no budget.
 
-Every output is driven from a register through one buffer. Every input but
-``drain_ready`` is registered before any wide fan-out. ``drain_ready`` acts in
-its own cycle on the output buffer's load enable, because valid and ready move
-the head together and a registered ready would show a taken word twice. Of
-its 6.7 ns input delay, 6.2 ns remain from the pin to the D pins of the head
-and queue-pointer registers (13.333 - 6.7 - 0.4). Its buffer tree sits in the
-drain, and the head registers lie within 200 um of the pin. ``scan_en`` and
-``scan_mode`` are static in each mode and carry no budget.
-
-The minimum input and output delays are 0 ns. At ff an input register
-clocked later than the mean arrival needs a minimum input path of that offset
-plus 50 ps and its hold time. Hold repair adds delay cells on the input paths
-where the tree leaves less.
+The minimum input and output delays are 0 ns. At ff an input register clocked
+later than the mean arrival needs a minimum input path of that offset plus
+50 ps and its hold time, and hold repair adds delay cells where the tree
+leaves less.
 
 SRAM pin slew
 ~~~~~~~~~~~~~
 
 The SRAM limits the slew on ``addr0``, ``addr1`` and ``wmask0`` to 40 ps, with
-6.9 fF per pin. At ss the x16 inverter meets it only with a sharp input edge
-and a short wire:
+6.9 fF per pin. At ss an x16 inverter meets it only with a sharp input edge
+and a short wire (pin slew as rise / fall):
 
 ==========================  ==============  ===========  ===========
 driver of the inverter      its input slew  wire to pin  pin slew
@@ -918,49 +635,41 @@ driver of the inverter      its input slew  wire to pin  pin slew
 ``buf_8``, 50 um before it  0.13 ns         35 um        41 / 34 ps
 ==========================  ==============  ===========  ===========
 
-Pin slews are given as rise / fall.
-
-Each limited pin therefore gets an x16 inverter within 20 um of wire,
-driven by an x8 or stronger buffer within 50 um, and the inverter's input net
-is held to 0.15 ns at ss. The 3 ps left at 20 um cover the higher
-capacitance of the slow extraction. A pin that still misses at ss after
-placement is listed under ``[[timing.macro_pin]]`` with its measured slew.
-After routing every one of the 160 pins still misses by a few ps, up to
-46.5 ps in route-5, so all of them are listed. At tt_025C_1v80, the corner at
-which the macro is characterized, they read 30.7 ps at most.
+Each limited pin therefore gets its own x16 inverter within 20 um of wire,
+driven by an x8 or stronger buffer within 50 um of the inverter, and the
+inverter's input net is held to 0.15 ns at ss. The 3 ps left at 20 um cover
+the slow extraction. A pin that still misses at ss after placement is listed
+under ``[[timing.macro_pin]]`` with its measured slew. After routing all 160
+pins miss by a few ps (up to 46.5 ps in route-5) and are listed. At
+tt_025C_1v80, where the macro is characterized, they read 30.7 ps at most.
 
 Clock structure
 ---------------
 
 ``acq_clk`` enters on the west edge at the height of the spine and feeds one
 tree of 5,634 registers, 15 FIFO clock gates and the 16 SRAM clock pins
-(route-5). The tree balances each macro with the registers that feed
-and capture it:
+(route-5). The tree balances each macro with the registers that feed and
+capture it:
 
 - ``clk0`` with the bank request registers beside it. The request path
   (register, buffer, inverter) is the shortest into the macro, so ``clk0``
   must not arrive more than 150 ps after its request registers, which keeps
   hold at ff against the SRAM's -56 ps hold and 50 ps uncertainty.
-- ``clk1`` with the ``dout1`` capture registers in the outer channel and the
-  read request register in the drain. The half-cycle read and the cross-die
-  address have margins of several ns, so skew here costs only margin.
+- ``clk1`` with the ``dout1`` capture registers and the read request
+  register. Those paths have several ns of margin, so skew costs only margin.
 
 The global skew target is 300 ps at ss, and the port registers (west input
 registers, drain head and ``drain_ready`` loads) must lie within 300 ps of
-the mean arrival. The gated branches below the FIFO clock gates are balanced
-with the free ones. Clock-pin slew at typical stays under 150 ps. The tree
-uses clock buffers with matched edges, so that it adds little to the duty
-cycle that the half-cycle read depends on.
-
-The tree is the stock one, built with a 150 ps skew bound (Clock tree and the
-SRAM clock pins). At ss route-5 has a mean insertion of 3.35 ns at the port
-registers, 0.22 ns of skew and every port register within 0.13 ns of the mean,
-and its clock-pin slew at typical is 98.6 ps at most.
+the mean arrival. The gated branches are balanced with the free ones.
+Clock-pin slew at typical stays under 150 ps, and clock buffers with matched
+edges keep the duty cycle for the half-cycle read. The tree is the stock one,
+built with a 150 ps skew bound (Clock tree and the SRAM clock pins). At ss
+route-5 has a mean insertion of 3.35 ns at the port registers, 0.22 ns of
+skew and every port register within 0.13 ns of the mean, and its clock-pin
+slew at typical is 98.6 ps at most.
 
 ``pclk`` enters on the south edge and has a separate tree for the 168 APB
-registers in the south-west corner. It is not balanced against ``acq_clk``.
-
-In the shift mode both clocks run at 40 ns. ``scan_en`` reaches every scan
+registers, not balanced against ``acq_clk``. ``scan_en`` reaches every scan
 flop and clock gate through its own buffer tree.
 
 Scan and clock gating
@@ -970,14 +679,11 @@ Scan and clock gating
   route-5, and chain 3 the 118 ``pclk`` scan flops. No chain changes clock,
   so no lockup latch is needed. A full load takes 1,876 shift cycles (75 us
   at 25 MHz).
-- Synchronizer and reset synchronizer stages stay out of the chains, so no
-  chain ends on a synchronizer's first stage.
+- Synchronizer and reset synchronizer stages stay out of the chains.
 - Clock gates are ``sky130_fd_sc_hd__sdlclkp`` with ``scan_en`` on their test
   enable, so gated registers shift.
-- ``scan_mode`` bypasses the reset synchronizers, so the reset inputs reach
-  the registers directly in test.
-- The SRAMs are outside the chains. Their inputs and ``dout1`` are observed
-  through the ``bank_port`` registers.
+- The SRAMs are outside the chains and are observed through the
+  ``bank_port`` registers.
 - Flops are swapped to scan flops after the floorplan and stitched by
   location after global placement. The scan ports stand in the RTL with
   ``scan_out`` tied low and are placed on the south edge.
@@ -1011,11 +717,8 @@ its typical view.
 Verification
 ------------
 
-The self-checking testbench is written from the interface and the reference
-model. Its runs and what each covers are listed in Acquisition decimator:
-testbench.
-
-The workload run prints two figures, and both must be 100:
+The testbench runs are listed in Acquisition decimator: testbench. The
+workload run prints two figures, and both must be 100:
 
 - ``FIGURE ring_rate_pct N``, the share of the capture window (the 512
   vectors up to the stop) found correct at read-out, in percent.
@@ -1025,28 +728,25 @@ The workload run prints two figures, and both must be 100:
 
 The SRAM simulation model drives ``dout1`` 3 ns after the falling edge and X
 from 1 ns after each rising edge, so ``bank_port`` captures only on a read.
-The model's warning for a read and a write of one address in one cycle is
-made fatal. The SRAM instance leaves the model's ``VERBOSE`` parameter at its
-default, because synthesis takes the macro from its Liberty view, so the
-model prints every access in simulation.
-
-Beside the testbench:
+Its warning for a read and a write of one address in one cycle is made fatal.
+The instance leaves the model's ``VERBOSE`` parameter at its default, because
+synthesis takes the macro from its Liberty view, so the model prints every
+access in simulation. Beside the testbench we run:
 
 - RTL assertions for the drain latency, the FIFO and the two ports of each
-  bank.
-- A scan shift simulation through every chain on the stitched netlist, and a
+  bank,
+- a scan shift simulation through every chain on the stitched netlist, and a
   short four-state simulation in which no control output is unknown after
-  reset.
-- A floorplan check in CI on the placed design (utilization, keep-out, pin
-  edges, macro orientations, chains, routing layers).
-- The SRAM pin slew at ss from the sign-off timing, filtered to the macro
-  pins.
+  reset,
+- a floorplan check in CI on the placed design (utilization, keep-out, pin
+  edges, macro orientations, chains, routing layers),
+- the SRAM pin slew at ss from the sign-off timing.
 
 Sign-off is the ``signoff`` command with ``signoff/acq_decimator.toml``,
 which includes the locked limits. CI runs its lock, design and bench checks
 and its early check on the placed design. ``make signoff`` rebuilds the block
-from a clean checkout and runs the whole command with the checks above. Each
-miss stands in ``signoff/pending`` with its figure until it is mended.
+from a clean checkout and runs the whole command. Each miss stands in
+``signoff/pending`` with its figure until it is mended.
 
 RTL freeze
 ----------
