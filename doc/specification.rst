@@ -14,7 +14,7 @@ APB slave on its own clock holds the configuration. Ports, registers and all
 behaviour seen at them are given in Acquisition decimator: interface.
 
 The block is one flat level on sky130hd, named ``acq_decimator`` (top module,
-sign-off level and build folder). At 16,160 synthesized cells a hierarchy
+sign-off level and build folder). At about 16,000 synthesized cells a hierarchy
 buys nothing, and the critical nets (arbiter to banks, read bus to the drain)
 cross the whole die, where only a flat placement can optimize them.
 
