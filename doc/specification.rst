@@ -64,8 +64,11 @@ change never scales a bin with the wrong reciprocal.
 ``BIN_FIFO_DEPTH`` is the sizing parameter, set within 8 to 15 to come
 nearest the planned 35,000 synthesized cells. No depth reaches that count
 (Synthesis counts and FIFO depth), so the depth is 15 and the planned size is
-corrected to the measured 16,160 synthesized cells of route-5. Logic is never
-added or removed to reach a size.
+corrected to about 16,200 synthesized cells, from the 16,167 that run
+signoff-4 measured. The sign-off limit on cells is twice the corrected size
+(32,400), and synthesis is held to 1.5 times it (24,300 cells, a size ratio
+of 0.75 in the sign-off configuration). Logic is never added or removed to
+reach a size.
 
 Memory map and bank interleave
 ------------------------------

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 70000
+cells = 32400
 
 [limits]
 ir_drop_pct = 3
@@ -68,3 +68,7 @@ min = 100
 [[goal]]
 figure = "bench_bin_rate_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+max = 4089100
