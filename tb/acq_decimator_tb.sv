@@ -219,7 +219,9 @@ module acq_decimator_tb;
         // pready is seen at the falling edge, and the transfer ends at the next rising edge unless presetn fell between.
         forever begin
           if (pready === 1'b1) begin
-            int resets_seen = apb_resets;
+            int resets_seen;
+            // Assigned apart from its declaration: an initial value in this static block would be set only once.
+            resets_seen = apb_resets;
             apb_result_data = prdata;
             apb_result_err = pslverr === 1'b1;
             if (pslverr !== 1'b0 && pslverr !== 1'b1) fail($sformatf("pslverr is unknown at 0x%03h", apb_req_addr));

@@ -8,6 +8,9 @@
     quiet_reason = "";
     bins_seen = 0;
     markers_seen = 0;
+    last_marker_index = -1;
+    last_marker_vstart = -1;
+    last_marker_length = 0;
     rate_markers_seen = 0;
     latency_checked = 0;
     latency_max = 0;
@@ -309,6 +312,9 @@
     bit drop = data[125];
     int loaded;
     markers_seen++;
+    last_marker_index = index;
+    last_marker_vstart = vstart;
+    last_marker_length = length;
     if (rate) rate_markers_seen++;
     if (data[127:126] != 0) fail($sformatf("marker bits 127:126 read %0d", data[127:126]));
     if (dec_marker_open) fail($sformatf("marker for bin %0d right after another marker", index));

@@ -83,6 +83,9 @@
   bit     dec_marker_before;    // the bin now checked came right after its marker
   longint bins_seen;
   longint markers_seen;
+  longint last_marker_index;    // fields of the last marker taken
+  longint last_marker_vstart;
+  int     last_marker_length;
   longint drops_seen;
   longint rate_markers_seen;
   longint latency_checked;

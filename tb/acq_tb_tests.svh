@@ -2,7 +2,7 @@
     case (name)
       "workload": return 400;
       "rates":    return 1500;
-      "long_bin": return 20000;
+      "long_bin": return 24000;
       "ring":     return 1500;
       "drain":    return 1500;
       "overflow": return 1500;
@@ -225,19 +225,60 @@
   endtask
 
   // LONGEST BIN
+  // Bins of L = 4 from index 0 take the upper half of the bin index past its first step, at bin 65,536, before the
+  // longest bin. Its marker and the next one carry indices above the step.
   task automatic test_long_bin();
+    longint upper_first = 64'd1 << 16;
+    longint first_vstart, markers_before, long_index, long_vstart;
+    real started;
     ready_mode = READY_HIGH;
-    pattern_mode = PATTERN_FULL;
+    pattern_mode = PATTERN_RANDOM;
     power_on();
     set_rate(4, 1);
     wait_loaded(300);
+    first_vstart = last_marker_vstart;
+
+    // bins 65,535 and 65,536 in sequence, each checked against the vectors of its place
+    markers_before = markers_seen;
+    while (dec_next_index < upper_first + 4) begin
+      @(negedge acq_clk);
+      if (vector_now() > first_vstart + 4 * (upper_first + 4) + 200) begin
+        fail($sformatf("bin %0d not delivered by vector %0d", upper_first + 3, vector_now()));
+        break;
+      end
+    end
+    if (markers_seen != markers_before || drops_seen != 0)
+      fail($sformatf("%0d markers and %0d dropped bins before bin %0d at L = 4", markers_seen - markers_before,
+                     drops_seen, dec_next_index));
+
+    pattern_mode = PATTERN_FULL;
+    markers_before = markers_seen;
     set_rate(MAX_LENGTH, 1);
     wait_status(ST_COMMIT_BUSY, 0, 400, "L 1048576");
     // The ring captures with the largest P while the long bin runs.
     arm_ring(65535);
     schedule_trigger(vector_now() + 700, 2'b10);
     set_rate(4, 1);
-    wait_loaded(MAX_LENGTH + 2000);
+
+    // Every bin since the first marker has L = 4, so a bin's index is its distance from that marker in bins.
+    started = $realtime;
+    while (markers_seen == markers_before) begin
+      @(negedge acq_clk);
+      if ($realtime - started > real'(MAX_LENGTH + 4000) * acq_period_ns) begin
+        fail("no marker for the bin of L 1048576");
+        break;
+      end
+    end
+    long_index = last_marker_index;
+    long_vstart = last_marker_vstart;
+    if (markers_seen != markers_before && (last_marker_length != MAX_LENGTH || long_index < upper_first
+        || long_index * 4 != long_vstart - first_vstart))
+      fail($sformatf("marker of the long bin reads index %0d, vstart %0d, L %0d; bin 0 started at vector %0d",
+                     long_index, long_vstart, last_marker_length, first_vstart));
+    wait_loaded(2000);
+    if (last_marker_index != long_index + 1 || last_marker_vstart != long_vstart + MAX_LENGTH)
+      fail($sformatf("marker after the long bin reads index %0d, vstart %0d, expected %0d and %0d",
+                     last_marker_index, last_marker_vstart, long_index + 1, long_vstart + MAX_LENGTH));
     if (ring_words.size() < RING_WORDS) wait_capture(2000, "P = 65535");
     check_capture(0, 0, "P = 65535");
     wait_acq(100);
