@@ -55,6 +55,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.025 [get_ports {drain_data[*] drain_tag[*] drain_valid}]
 set_max_transition 1.0 [current_design]
+# The SRAM view limits addr0, addr1 and wmask0 to 40 ps, and sign-off holds
+# these pins to it. The timer takes set_max_transition on clocks, ports and
+# the design only, so no tighter pin limit can be set here.
 
 # SAMPLE INTERFACE
 set acq_outside [at_mean_arrival acq_clk]

@@ -1,7 +1,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set driver_master sky130_fd_sc_hd__inv_16
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set pin_driver_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set first_master [[ord::get_db] findMaster sky130_fd_sc_hd__inv_4]
+set second_master [[ord::get_db] findMaster sky130_fd_sc_hd__inv_16]
 set limited_pins {^(addr0|addr1|wmask0)\[\d+\]$}
 
 # FREE SITES
@@ -61,8 +63,13 @@ proc place_near {inst point_x point_y reach} {
 
 # DRIVER PLACEMENT
 # Each slew-limited SRAM pin is driven by its own x16 inverter, found as the
-# driver of the pin's net, and fixed on the free site nearest the pin. All
-# inverters are placed before any buffer, so that they get the nearest sites.
+# driver of the pin's net and fixed on the free site nearest the pin. The
+# SRAM's view measures slew from 10% to 90% and the cells' from 20% to 80%,
+# so the timer scales a cell's edge by 4/3 at the pin, and the 40 ps limit
+# asks for 30 ps from the cell. The clock inverter's balanced rising edge
+# comes nearest, so it replaces the plain inverter, whose rising edge is the
+# slower one. All pin drivers are placed before any pre-driver, so that they
+# get the nearest sites.
 set drivers {}
 set farthest 0.0
 foreach macro [$block getInsts] {
@@ -79,6 +86,9 @@ foreach macro [$block getInsts] {
         if {$driver eq ""} {
             utl::error FLW 921 "No $driver_master drives [$macro getName]/[[$pin getMTerm] getName]."
         }
+        # Kept as written since the floorplan's repair; released to resize and rewire.
+        $driver setDoNotTouch 0
+        $driver swapMaster $pin_driver_master
         set pin_box [$pin getBBox]
         set distance [place_near $driver [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
             [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] [expr {25 * $dbu}]]
@@ -88,28 +98,40 @@ foreach macro [$block getInsts] {
 }
 
 # PRE-DRIVERS
-# A buffer fixed beside each inverter gives it a sharp input edge, without
-# which the inverter's output misses the limit however close it stands.
+# The pin driver's output edge follows its input edge, and its input is
+# 38 fF. A pair of inverters beside it (x4, then x16) gives that input a
+# sharp edge, which a single buffer of any size does not.
+proc insert_stage {block master name sink} {
+    set source [$sink getNet]
+    set stage [odb::dbInst_create $block $master $name]
+    # The net must not share the cell's name: synthesis refuses a netlist in
+    # which an instance and a net have one name.
+    set net [odb::dbNet_create $block "${name}_out"]
+    $sink disconnect
+    [$stage findITerm A] connect $source
+    [$stage findITerm Y] connect $net
+    $sink connect $net
+    return [list $stage $net]
+}
+
+set stages {}
 foreach item $drivers {
     lassign $item driver net
-    # Kept as written since the floorplan's repair; released only to rewire.
-    $driver setDoNotTouch 0
-    set input [$driver findITerm A]
-    set source [$input getNet]
-    set buffer [odb::dbInst_create $block $buffer_master "[$driver getName]_pre"]
-    # The net must not share the buffer's name: Yosys refuses a netlist in
-    # which an instance and a net have one name.
-    set sharp [odb::dbNet_create $block "[$driver getName]_sharp"]
-    $input disconnect
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $sharp
-    $input connect $sharp
+    lassign [insert_stage $block $second_master "[$driver getName]_pre2" [$driver findITerm A]] second second_net
+    lassign [insert_stage $block $first_master "[$driver getName]_pre1" [$second findITerm A]] first first_net
     set box [$driver getBBox]
-    place_near $buffer [expr {([$box xMin] + [$box xMax]) / 2}] \
+    place_near $second [expr {([$box xMin] + [$box xMax]) / 2}] \
         [expr {([$box yMin] + [$box yMax]) / 2}] [expr {25 * $dbu}]
-    foreach object [list $driver $net $buffer $sharp] {
+    lappend stages [list $second $first]
+    foreach object [list $driver $net $second $second_net $first $first_net] {
         $object setDoNotTouch 1
     }
+}
+foreach item $stages {
+    lassign $item second first
+    set box [$second getBBox]
+    place_near $first [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] [expr {25 * $dbu}]
 }
 global_connect
 utl::info FLW 923 [format "%d SRAM pin drivers placed, the farthest %.1f um from its pin." [llength $drivers] $farthest]

@@ -353,7 +353,7 @@ def check_chains(design, lef, settings, failures):
             master = components[comp][0]
             if re.search(r"__s?dlclkp_", master):
                 net = net_of.get((comp, "CLK"))
-            elif re.search(r"__(clk)?(bufinv|buf|inv)(lp)?_|__clkdlybuf", master):
+            elif re.search(r"__(clk)?(bufinv|bufbuf|buf|inv)(lp)?_|__clkdlybuf", master):
                 net = net_of.get((comp, "A"))
             else:
                 return None
@@ -371,7 +371,7 @@ def check_chains(design, lef, settings, failures):
                 master = components[comp][0]
                 if pin == "SCD":
                     found.append(comp)
-                elif re.search(r"__(clk)?(bufinv|buf|inv)(lp)?_|__(clk)?dly", master) and pin == "A":
+                elif re.search(r"__(clk)?(bufinv|bufbuf|buf|inv)(lp)?_|__(clk)?dly", master) and pin == "A":
                     pending.append(net_of.get((comp, "X"), net_of.get((comp, "Y"))))
             for comp, pin in design["nets"].get(net, []):
                 if comp == "PIN" and pin.startswith("scan_out"):
