@@ -20,7 +20,8 @@ Hand-off views
 All views are written to ``build/flow/final/`` by ``make gds``, which first
 builds the kit copy, synthesis, the floorplan, placement, the clock trees,
 routing and the ECO stage when their inputs have changed. From an empty build
-folder this takes a few minutes on 8 threads.
+folder this takes a few minutes on 8 threads. The abstract and the three
+timing models are also committed in ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -33,19 +34,19 @@ folder this takes a few minutes on 8 threads.
      - the flow's GDS merge with the SRAM layout, then ``scripts/gds_pins.py`` copies the top cell's pin shapes from datatype 16 to the drawn metal (datatype 20)
    * - abstract
      - ``acq_decimator.lef``
-     - ``write_abstract_lef`` on the final database (``flow/write_views.tcl``)
+     - ``write_abstract_lef`` on the final database (``flow/write_views.tcl``), then ``scripts/lef_keepout.py`` cuts the keep-out out of the lower layers
+   * - parasitics
+     - ``acq_decimator_ss_100C_1v60.spef``, ``acq_decimator_tt_025C_1v80.spef``, ``acq_decimator_ff_n40C_1v95.spef``
+     - ``extract_parasitics`` on the final DEF with the corner's RC rules, one OpenROAD session per corner (``flow/write_views.tcl``)
    * - timing models
      - ``acq_decimator_ss_100C_1v60.lib``, ``acq_decimator_tt_025C_1v80.lib``, ``acq_decimator_ff_n40C_1v95.lib``
-     - ``write_timing_model``, one session per corner, from the final SPEF and the constraints without their ``set_driving_cell`` lines
+     - ``write_timing_model`` in the functional mode, one session per corner with only that corner's libraries, from the corner's own SPEF and the constraints without their ``set_driving_cell`` lines
    * - netlist
      - ``acq_decimator.v``
      - the final database, scan chains stitched
-   * - parasitics
-     - ``acq_decimator.spef``
-     - the flow's extraction of the final layout
    * - constraints
-     - ``acq_decimator.sdc``
-     - the functional mode of ``constraints/acq_decimator.sdc``, written out by the timing engine
+     - ``acq_decimator_func.sdc``, ``acq_decimator_shift.sdc``
+     - each mode of ``constraints/acq_decimator.sdc`` as the timer reads it at tt_025C_1v80 with that corner's SPEF
    * - routed DEF
      - ``acq_decimator.def``
      - the final database
@@ -64,11 +65,153 @@ the same script, so that the SRAM LEF matches the one the block was routed
 with. ``scripts/check_withdrawn.py`` fails on any withdrawn name in a netlist,
 DEF, LEF set or GDS, and ``make check-final`` runs it on the final views.
 
-The hand-off SDC holds the functional mode only. Its port delays name a
-register clock pin as ``-reference_pin``, so it reads only with the block's
-own netlist. The source constraints set the shift mode when ``SIGNOFF_MODE``
-is ``shift``, and they need the sign-off command's ``at_mean_arrival``
-procedure.
+Each hand-off SDC holds one mode. Its port delays name a register clock pin
+as ``-reference_pin``, so it reads only with the block's own netlist. The
+source constraints select the mode from ``SIGNOFF_MODE`` (``func`` or
+``shift``), and they need the sign-off command's ``at_mean_arrival``
+procedure. The timing models describe the functional mode only.
+
+Note that the SPEFs name the antenna diodes (``ANTENNA_*``), which the
+netlist leaves out as physical-only cells. A timer that reads the netlist
+with a SPEF warns about their pins and leaves out their load. In the gds
+build of commit 7436d81 this made ``prdata[4]`` up to 9.7 ps faster at
+ss_100C_1v60 than on the final database.
+
+Parasitics per corner
+~~~~~~~~~~~~~~~~~~~~~
+
+Each corner is extracted with its own rules from
+``$PDK_ROOT/sky130A/libs.tech/openlane``, the same files that sign-off times
+the corner with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - RC rules
+   * - ss_100C_1v60
+     - ``rules.openrcx.sky130A.max.calibre``
+   * - tt_025C_1v80
+     - ``rules.openrcx.sky130A.nom.calibre``
+   * - ff_n40C_1v95
+     - ``rules.openrcx.sky130A.min.calibre``
+
+The rules hold no via models, and the kit copy's technology LEF gives no cut
+resistance. The extraction therefore sets the cut resistances of the kit's
+nominal technology LEF (``sky130_fd_sc_hd__nom.tlef``) at every corner,
+9.3 ohm for mcon, 4.5 ohm for via, 3.41 ohm for via2 and via3 and 0.38 ohm
+for via4.
+
+OpenROAD extracts the block from the final DEF, with the same rules and cut
+resistances as sign-off, so the hand-off SPEFs equal sign-off's own
+extraction line for line below their headers (compared on route-6). We first
+extracted with the router. Its extraction of the same layout with the same
+rules read 2.5 to 6.5% more capacitance than sign-off's, moved port figures
+by up to 118 ps at ss_100C_1v60, and gave up to 47 ps less input hold at
+ff_n40C_1v95 (``drain_ready``), which would have let a chip pass on the
+views where sign-off of the block does not.
+
+Committed views
+~~~~~~~~~~~~~~~
+
+``views/`` holds the abstract and the three timing models as generated files.
+Each begins with a line that names the make target and the scripts that
+wrote it. The ``gds`` rule writes that line into the built file, so the
+committed and the built files are equal, and sign-off compares them with
+every fresh build (``[[rebuilt]]`` in ``signoff/acq_decimator.toml``). The
+views hold no date and no path. Two builds of commit 7436d81 gave
+byte-identical views, the second after the layout had been rebuilt from
+synthesis.
+
+After any change of the layout the views are refreshed and committed with
+the change::
+
+    make gds
+    make views-refresh
+
+Timing model check
+~~~~~~~~~~~~~~~~~~
+
+``make check-models`` compares each corner's model with the block it stands
+for (``scripts/check_models.tcl``). The final netlist is timed with the
+corner's SPEF, and the model is timed as the only instance of a wrapper
+whose ports carry the same names. Both read the same functional constraints
+without ``set_driving_cell``. Port delays count from the clock edge at the
+block's clock pin, as the model's arcs do. For every port and edge we take
+the setup and hold constraint of each input and the late and early
+clock-to-output delay of each output, and report the worst difference per
+port group and corner (model minus netlist).
+
+An arc fails when it differs by more than 5 ps or 0.5% of the netlist's
+figure, whichever is larger. We chose this bound for these reasons:
+
+- The input constraints agree within 2.3 ps at every corner.
+- The clock-to-output arcs differ by up to 10.6 ps (0.39%, ``prdata[4]`` at
+  ss_100C_1v60). Part of this is the antenna diodes above, because the model
+  is written from the database. Timed from the database, the worst output
+  differs by 7.4 ps (``drain_valid``), which is the model's own error.
+- At ff_n40C_1v95, which decides hold at the ports, the bound is 5 ps for
+  every figure up to 1 ns and 12 ps for the longest (``scan_out[2]``,
+  2.36 ns). That is small against the port hold slacks in Port timing.
+- At ss_100C_1v60, 0.5% of the longest clock-to-output (6.8 ns) is 34 ps,
+  against output setup slacks of several nanoseconds.
+- The relative part is half of the 1% that sign-off allows between a
+  committed and a rebuilt Liberty view.
+
+The worst differences in ps, from the gds build of commit 7436d81:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``adc_data``, ``adc_trig``
+     - setup, hold
+     - 0.0, 0.0
+     - 0.0, 0.0
+     - 0.0, 0.0
+   * - ``drain_ready``
+     - setup, hold
+     - 0.0, 0.0
+     - 0.0, 0.0
+     - 0.0, 0.0
+   * - APB inputs
+     - setup, hold
+     - 2.3, -0.1
+     - 1.7, 0.1
+     - 1.4, -0.1
+   * - ``scan_in``
+     - setup, hold
+     - 0.0, 0.0
+     - 0.0, 0.0
+     - 0.0, 0.0
+   * - ``drain_data``, ``drain_tag``, ``drain_valid``
+     - clock-to-output
+     - 7.4
+     - -4.4
+     - -2.1
+   * - APB outputs
+     - clock-to-output
+     - 10.6
+     - 4.9
+     - 2.7
+   * - ``scan_out``
+     - clock-to-output
+     - 9.6
+     - -2.5
+     - -1.8
+
+``scan_en``, ``scan_mode``, ``paddr[1:0]`` and the reserved ``pwdata`` bits
+have no arc in the functional mode, on either side. ``make check-models``
+then runs ``make check-models-selftest``, which compares the fast corner's
+model at the slow corner and must fail. In the same build every arc failed,
+for example::
+
+    model_check ss_100C_1v60 drain_outputs clock_to_output model 1745.8 netlist 4984.3 difference -3238.5 ps
+    model_check ss_100C_1v60 drain_outputs clock_to_output FAIL 524 of 524 arcs beyond the bound
 
 Outline and pins
 ----------------
@@ -277,8 +420,7 @@ These are the sign-off figures of route-5, on its own extraction with the
 slow corner's maximum RC. The timing models carry the insertion delay of each
 clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which
 the chip's tree builder and timer can read. The models are written from the
-flow's own extraction, so their figures differ a little from the sign-off
-run's.
+hand-off SPEFs, which equal sign-off's extraction.
 
 Any offset that the chip leaves between the block's port registers and its
 own registers counts against the budgets. If the block's registers are

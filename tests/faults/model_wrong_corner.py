@@ -1,0 +1,11 @@
+import shutil
+from pathlib import Path
+
+FINAL = Path("build/flow/final")
+SLOW = FINAL / "acq_decimator_ss_100C_1v60.lib"
+TYPICAL = FINAL / "acq_decimator_tt_025C_1v80.lib"
+
+# The typical model stands in for the slow one, as a model written from the
+# wrong corner's parasitics and libraries would.
+shutil.copyfile(TYPICAL, SLOW)
+print(f"model_wrong_corner: {SLOW} replaced by the typical model")
