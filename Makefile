@@ -451,13 +451,15 @@ check-models-selftest: $(DONE)/gds
 # layout as built (-o), so that a source edited during the run does not
 # rebuild it under them.
 SIGNOFF_OUT := build/signoff_make
+# --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
 OWN_CHECKS  := scan-shift xcheck clock-report check-final selftest check-models
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory gds
 	failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW)/signoff.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(FLOW)/signoff.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -o $(DONE)/gds -o $(DONE)/place $$check > $(FLOW)/$$check.log 2>&1 \
