@@ -61,7 +61,7 @@ those of the testbench as committed, and every one passes on the RTL.
      - The SRAM limits ``addr0``, ``addr1`` and ``wmask0`` to 40 ps. At ss a ``dfxtp_4`` gives 72 ps into the bare pin and a ``buf_16`` 46 ps. Several address pins lie on the side edges, 128 to 171 um from the spine, and ``addr1`` is spread over three edges, which the plan had put on the spine edge.
      - minor
      - Each pin's edge is named. Each limited pin has its own x16 inverter in the wrapper, placed by script. Only pins measured to miss at ss go under ``[[timing.macro_pin]]``.
-     - max-slew report at ss after placement (run record "SRAM pin slew"); the pins still read 43 to 47 ps and stand under ``[[timing.macro_pin]]``
+     - slew at every limited pin at ss after placement and after routing (run record "SRAM pin slew"): 35.5 to 38.9 ps on route-6 with ``clkinv_16`` pin drivers, so no pin is listed and sign-off's electrical check holds all 160 to 40 ps
    * - SR-1
      - After an overflow with a slow controller (one word every 8 cycles), drop markers could take every free FIFO entry, so no bin got through.
      - serious
@@ -95,8 +95,8 @@ those of the testbench as committed, and every one passes on the RTL.
    * - SP-1
      - A request register driving the pin inverter directly gives it a 0.55 ns input edge (``dfxtp_1``) and 78 ps at the SRAM pin at ss. Even a ``dfxtp_4`` gives 44 ps, and with 35 um of wire to the pin a sharp edge still gives 41 ps.
      - serious
-     - Each inverter lies within 20 um of wire of its pin and is driven by an x8 or stronger buffer within 50 um. Its input net is held to 0.15 ns at ss, which gives 37 to 39 ps.
-     - max-slew report at ss after placement: a ``buf_8`` pre-driver beside each inverter, pins at 43.5 to 45.9 ps, listed under ``[[timing.macro_pin]]``
+     - Each pin driver (``clkinv_16``) stands on the free site nearest its pin, within 15 um, and an ``inv_16`` and an ``inv_4`` beside it give its input a sharp edge.
+     - slew at every limited pin at ss (run record "SRAM pin slew"): a ``buf_8`` pre-driver gave 43.0 to 46.5 ps after routing, because the SRAM view measures slew from 10% to 90%; an ``inv_4`` and ``inv_16`` before a ``clkinv_16`` give 35.5 to 38.9 ps on route-6
    * - SP-2
      - ``acq_rst_n`` falls just after a pclk edge while software writes ARM. With ACQ_RUN taken through a two-stage synchronizer it still reads 1 for up to three pclk edges, so the ARM is accepted into a domain in reset and later cleared without ``pslverr``. A pulse shorter than a pclk period may not be seen at all.
      - serious

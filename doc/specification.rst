@@ -626,25 +626,29 @@ SRAM pin slew
 ~~~~~~~~~~~~~
 
 The SRAM limits the slew on ``addr0``, ``addr1`` and ``wmask0`` to 40 ps, with
-6.9 fF per pin. At ss an x16 inverter meets it only with a sharp input edge
-and a short wire (pin slew as rise / fall):
+6.89 fF per pin. Its view measures slew from 10% to 90% of the swing, while
+the cell library measures from 20% to 80%, so the timer scales a cell's edge
+by 4/3 at the pin. The limit therefore asks for 30 ps from the cell tables,
+and the slower of the two edges counts. At ss into 9.2 fF (the pin and about
+15 um of wire), with the pin slew taken as 4/3 of the driver's worse edge:
 
-==========================  ==============  ===========  ===========
-driver of the inverter      its input slew  wire to pin  pin slew
-==========================  ==============  ===========  ===========
-``dfxtp_1``, directly       0.55 ns         20 um        78 / 86 ps
-``dfxtp_4``, directly       0.19 ns         20 um        44 / 41 ps
-``buf_8``, 50 um before it  0.13 ns         20 um        37 / 32 ps
-``buf_8``, 50 um before it  0.13 ns         35 um        41 / 34 ps
-==========================  ==============  ===========  ===========
+=======================================  ================
+chain into the pin                       pin slew at ss
+=======================================  ================
+``buf_8``, ``inv_16``                    46.4 ps
+``buf_16``, ``clkinv_16``                41.0 ps
+``inv_4``, ``inv_16``, ``clkinv_16``     37.8 ps
+=======================================  ================
 
-Each limited pin therefore gets its own x16 inverter within 20 um of wire,
-driven by an x8 or stronger buffer within 50 um of the inverter, and the
-inverter's input net is held to 0.15 ns at ss. The 3 ps left at 20 um cover
-the slow extraction. A pin that still misses at ss after placement is listed
-under ``[[timing.macro_pin]]`` with its measured slew. After routing all 160
-pins miss by a few ps (up to 46.5 ps in route-5) and are listed. At
-tt_025C_1v80, where the macro is characterized, they read 30.7 ps at most.
+The RTL wrapper drives each limited pin through its own ``inv_16``. The
+floorplan hook swaps it for ``clkinv_16``, whose rising edge is the faster,
+fixes it on the free site nearest the pin, and puts an ``inv_16`` and an
+``inv_4`` beside it, so that its 38 fF input sees a sharp edge. The three
+cells keep the RTL's polarity. The load must stay below about 10.5 fF, which
+the nearest sites give (14.3 um at most in route-6). Route-6 reads 35.5 to
+38.9 ps on all 160 pins at ss after routing, and 23.9 to 26.3 ps at
+tt_025C_1v80, where the macro is characterized. Sign-off holds the pins to
+the view's own 40 ps.
 
 Clock structure
 ---------------
