@@ -9,10 +9,9 @@ south edge. Its behaviour at the ports is given in Acquisition decimator:
 interface, and its design in Acquisition decimator: specification. These
 notes give what the chip needs to place, connect, time and power it.
 
-Figures below come from run route-5, the last routed layout with a run record
-(First pass to GDS and sign-off), unless another run is named. Every
-``make gds`` rebuilds the views from the current RTL, so a later layout can
-differ in detail, and its own sign-off report then gives its figures.
+Figures below come from run signoff-5, ``make signoff`` in a fresh clone of
+commit 76ac7bb, unless another run is named. The layout and the views of
+that run are those of release 1.0 (Release 1.0 run record).
 
 Hand-off views
 --------------
@@ -56,7 +55,16 @@ timing models are also committed in ``views/``.
 
 The kit set-up script copies the sky130hd platform, the standard-cell Liberty
 of the three corners and the SRAM views out of the installed PDK, and leaves
-out every view of the withdrawn ``sky130_sram_2kbyte_1rw1r_32x512_8``. It
+out every view of the withdrawn ``sky130_sram_2kbyte_1rw1r_32x512_8``. The
+chip's technology set-up runs it on its own, with ``PDK_ROOT`` and
+``FLOW_HOME`` set, and checks the result::
+
+    python3 scripts/kit_setup.py --out KIT_DIR --macro sky130_sram_1kbyte_1rw1r_32x256_8
+    python3 scripts/check_withdrawn.py KIT_DIR
+
+The first command builds the copy from the installed kit without changing
+it, and the second fails if any LEF, Liberty, GDS, SPICE or Verilog view in
+the copy still names the withdrawn macro. It
 also adds ``ANTENNAGATEAREA 0.06`` to each input pin of the SRAM LEF, because
 the kit's LEF states none and the router would otherwise not protect the nets
 into the macro. It writes a second SRAM Liberty without the 40 ps pin limit,
@@ -73,9 +81,11 @@ procedure. The timing models describe the functional mode only.
 
 Note that the SPEFs name the antenna diodes (``ANTENNA_*``), which the
 netlist leaves out as physical-only cells. A timer that reads the netlist
-with a SPEF warns about their pins and leaves out their load. In the gds
-build of commit 7436d81 this made ``prdata[4]`` up to 9.7 ps faster at
-ss_100C_1v60 than on the final database.
+with a SPEF warns about their pins and leaves out their load. With the
+router's extraction of the signoff-4 layout this made ``prdata[4]`` up to
+9.7 ps faster at ss_100C_1v60 than on the final database. Signoff-5 has 29
+diodes on 17 nets, three of them port nets (``adc_data[13]``, ``scan_in[0]``
+and ``scan_in[2]``).
 
 Parasitics per corner
 ~~~~~~~~~~~~~~~~~~~~~
@@ -119,9 +129,8 @@ Each begins with a line that names the make target and the scripts that
 wrote it. The ``gds`` rule writes that line into the built file, so the
 committed and the built files are equal, and sign-off compares them with
 every fresh build (``[[rebuilt]]`` in ``signoff/acq_decimator.toml``). The
-views hold no date and no path. Two builds of commit 7436d81 gave
-byte-identical views, the second after the layout had been rebuilt from
-synthesis.
+views hold no date and no path. The fresh build of signoff-5 gave views
+equal to the committed ones.
 
 After any change of the layout the views are refreshed and committed with
 the change::
@@ -146,19 +155,16 @@ An arc fails when it differs by more than 5 ps or 0.5% of the netlist's
 figure, whichever is larger. We chose this bound for these reasons:
 
 - The input constraints agree within 2.3 ps at every corner.
-- The clock-to-output arcs differ by up to 10.6 ps (0.39%, ``prdata[4]`` at
-  ss_100C_1v60). Part of this is the antenna diodes above, because the model
-  is written from the database. Timed from the database, the worst output
-  differs by 7.4 ps (``drain_valid``), which is the model's own error.
-- At ff_n40C_1v95, which decides hold at the ports, the bound is 5 ps for
-  every figure up to 1 ns and 12 ps for the longest (``scan_out[2]``,
-  2.36 ns). That is small against the port hold slacks in Port timing.
-- At ss_100C_1v60, 0.5% of the longest clock-to-output (6.8 ns) is 34 ps,
-  against output setup slacks of several nanoseconds.
+- The clock-to-output arcs differ by up to 7.7 ps (``drain_data`` at
+  ss_100C_1v60, 0.17% of 4.45 ns).
+- Below 1 ns the bound is 5 ps, which covers the hold side of the ports at
+  ff_n40C_1v95. Above 1 ns it grows with the figure. At ss_100C_1v60 a 5 ns
+  clock-to-output may differ by 25 ps, against output setup slacks of
+  several nanoseconds.
 - The relative part is half of the 1% that sign-off allows between a
   committed and a rebuilt Liberty view.
 
-The worst differences in ps, from the gds build of commit 7436d81:
+The worst differences in ps, on route-6 (the layout of signoff-5):
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +176,9 @@ The worst differences in ps, from the gds build of commit 7436d81:
      - ff_n40C_1v95
    * - ``adc_data``, ``adc_trig``
      - setup, hold
-     - 0.0, 0.0
-     - 0.0, 0.0
-     - 0.0, 0.0
+     - 0.2, -0.2
+     - 0.1, -0.1
+     - 0.1, -0.1
    * - ``drain_ready``
      - setup, hold
      - 0.0, 0.0
@@ -180,9 +186,9 @@ The worst differences in ps, from the gds build of commit 7436d81:
      - 0.0, 0.0
    * - APB inputs
      - setup, hold
-     - 2.3, -0.1
-     - 1.7, 0.1
-     - 1.4, -0.1
+     - 0.8, 0.0
+     - 2.3, 0.0
+     - 1.9, 0.0
    * - ``scan_in``
      - setup, hold
      - 0.0, 0.0
@@ -190,27 +196,26 @@ The worst differences in ps, from the gds build of commit 7436d81:
      - 0.0, 0.0
    * - ``drain_data``, ``drain_tag``, ``drain_valid``
      - clock-to-output
-     - 7.4
-     - -4.4
-     - -2.1
+     - -7.7
+     - -5.8
+     - -4.7
    * - APB outputs
      - clock-to-output
-     - 10.6
-     - 4.9
-     - 2.7
+     - -2.9
+     - -1.4
+     - -1.4
    * - ``scan_out``
      - clock-to-output
-     - 9.6
-     - -2.5
-     - -1.8
+     - -5.3
+     - 2.0
+     - -2.1
 
 ``scan_en``, ``scan_mode``, ``paddr[1:0]`` and the reserved ``pwdata`` bits
 have no arc in the functional mode, on either side. ``make check-models``
 then runs ``make check-models-selftest``, which compares the fast corner's
-model at the slow corner and must fail. In the same build every arc failed,
-for example::
+model at the slow corner and must fail. On route-6 every arc failed, for
+example::
 
-    model_check ss_100C_1v60 drain_outputs clock_to_output model 1745.8 netlist 4984.3 difference -3238.5 ps
     model_check ss_100C_1v60 drain_outputs clock_to_output FAIL 524 of 524 arcs beyond the bound
 
 Outline and pins
@@ -225,8 +230,10 @@ monitor is the north-east corner, x 2,326.64 to 2,476.64 um and y 1,501.04 to
 straps cross it, so the chip may place its monitor there and route to it on
 metal 1 to metal 4.
 
-Signals are routed on metal 1 to metal 4 only (route-5 has no signal wire on
-metal 5). Pins lie on the die edge.
+Signals are routed on metal 1 to metal 4 only (signoff-5 has no signal wire
+on metal 5), and metal 5 carries the block's grid over the whole outline. The
+chip can therefore route nothing across the block, and its wires must go
+around it. Pins lie on the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -324,10 +331,25 @@ itself.
 Each is asserted at once and released after two edges of its clock. With
 ``scan_mode`` high the raw reset bypasses all three. The constraints give each
 reset port only a 13.3 ns maximum delay and no hold check, so the chip's
-reset tree has no timing relation to either clock. The minimum low times, and
-the rule that both clocks run during a reset, are in Acquisition decimator:
-interface, section Resets. The chip's reset source must meet them for each
-reset alone and for both together.
+reset tree has no timing relation to either clock. The chip's reset source
+must hold each reset low at least this long, with both clocks running
+(Acquisition decimator: interface, section Resets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``acq_rst_n`` alone
+     - 8 ``acq_clk`` cycles and 4 ``pclk`` cycles (107 ns at the functional periods)
+   * - ``presetn`` alone
+     - 4 ``pclk`` cycles (100 ns)
+   * - both, at power-on
+     - 8 ``acq_clk`` cycles and 8 ``pclk`` cycles (200 ns)
+
+The two resets need no order. Either may be released first, and each domain
+leaves reset on its own. After power-on, software must wait until STATUS
+shows ACQ_RUN before it sends a command.
 
 Port timing and the chip's clock tree
 -------------------------------------
@@ -382,10 +404,23 @@ Every output comes straight from a register through one buffer, and every
 input except ``drain_ready`` goes into a register first. ``drain_ready``
 drives the load enable of the drain's output head in its own cycle, so it
 has its own buffer tree inside the block and a longer internal path than the
-other inputs. In route-5 the worst output setup slack was 4.14 ns
-(``drain_data`` at ss_100C_1v60). The worst hold slacks of the whole block lay
-on port paths, 0.087 ns into the ``adc_data`` registers and 0.28 ns out to
-``prdata``, both at ff_n40C_1v95.
+other inputs. Worst port slacks of signoff-5, timed on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup at ss_100C_1v60
+     - hold at ff_n40C_1v95
+   * - into the block
+     - 3.084 ns (``drain_ready``)
+     - 0.128 ns (``adc_data[40]``)
+   * - out of the block
+     - 4.205 ns (``drain_data[48]``)
+     - 0.264 ns (``prdata[31]``)
+
+The input hold slack of 0.128 ns at ff_n40C_1v95 is also the block's worst
+hold slack.
 
 Every budget counts from the mean clock arrival at the block's own port
 registers, not from the clock pin. The constraints express this with
@@ -404,20 +439,20 @@ insertion delay.
      - ``pclk`` mean arrival
      - ``acq_clk`` port registers from the mean
    * - ss_100C_1v60
-     - 3.35 ns
-     - 0.90 ns
-     - 0.13 ns
+     - 3.32 ns
+     - 1.05 ns
+     - 0.10 ns
    * - tt_025C_1v80
-     - 1.86 ns
-     - 0.52 ns
-     - 0.08 ns
+     - 1.84 ns
+     - 0.59 ns
+     - 0.04 ns
    * - ff_n40C_1v95
      - 1.24 ns
-     - 0.36 ns
-     - 0.06 ns
+     - 0.40 ns
+     - 0.03 ns
 
-These are the sign-off figures of route-5, on its own extraction with the
-slow corner's maximum RC. The timing models carry the insertion delay of each
+These are the sign-off figures of signoff-5 (the mean arrival at the port
+registers, and the farthest port register from it). The timing models carry the insertion delay of each
 clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which
 the chip's tree builder and timer can read. The models are written from the
 hand-off SPEFs, which equal sign-off's extraction.
@@ -432,14 +467,18 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' ``vccd1`` and
 ``vssd1`` are tied to them inside. The grid is metal 4 straps running
-north-south and metal 5 straps running east-west, 1.6 um wide, with metal 1
-rails on every row. The metal 5 straps are the supply pins. Each runs the
+north-south and metal 5 straps running east-west, 1.6 um wide, with a
+``VDD`` and ``VSS`` pair every 27.14 um on metal 4 and every 27.2 um on
+metal 5, and metal 1 rails on every row. Over the SRAMs the metal 5 straps
+drop onto the macros' metal 4 ``vccd1`` and ``vssd1`` pins. No metal 4 strap
+enters the keep-out. The metal 5 straps are the supply pins. Each runs the
 whole width of the die and ends on both the west and the east edge. There are
 60 of each net, ``VSS`` centred at y = 19.04 + 27.2k um and ``VDD`` at
 y = 32.64 + 27.2k um (k = 0 to 59). The chip's grid joins them at both ends.
 
-Route-5 drew 92.6 mW at tt_025C_1v80 on the testbench's workload run, with
-5 mW per SRAM as the requirements set for the analysis. Its static IR drop,
+Signoff-5 drew 92.8 mW at tt_025C_1v80 on the testbench's workload run,
+63.2 mW of it in the SRAMs, with 5 mW per SRAM as the requirements set for
+the analysis. Its static IR drop,
 with every strap end held at the ideal supply:
 
 .. list-table::
@@ -450,18 +489,20 @@ with every strap end held at the ideal supply:
      - at
      - left for the chip (3% = 54 mV)
    * - ``VDD``
-     - 0.29% (5.23 mV)
+     - 0.29% (5.20 mV)
      - bank 2
      - 2.71% (48.8 mV)
    * - ``VSS``
-     - 0.28% (5.13 mV)
+     - 0.28% (5.09 mV)
      - bank 6
      - 2.72% (48.9 mV)
 
 The 3% limit applies to the whole path from the chip's supply to each cell.
 The chip's and the block's drops add, so the chip's grid may drop at most the
 right-hand column at the strap ends. The block's figure assumes both ends of
-every strap are fed. A chip grid that feeds one edge only makes the block's
+every strap are fed: the analysis holds all 120 strap ends of each net at the
+ideal supply (``power.sources`` in ``signoff/acq_decimator.toml``, written by
+``scripts/supply_sources.py`` from the final DEF). A chip grid that feeds one edge only makes the block's
 own drop larger, and it must then be analysed again with those sources
 (``[power]`` in ``signoff/acq_decimator.toml``). The figure is also an
 estimate, because the SRAM power rests on the typical-only view and the 5 mW
@@ -519,27 +560,25 @@ arc passes through an SRAM, so the timing models' port arcs do not depend on
 it.
 
 The SRAM's Liberty limits the slew on ``addr0``, ``addr1`` and ``wmask0`` to
-40 ps. Each of these 160 pins (20 per macro) is driven by its own x16 inverter
-beside the pin, with a ``buf_8`` before it, and still reads a few ps over the
-limit at the slow corner. The sign-off configuration lists every one of them
-under ``[[timing.macro_pin]]`` with its slew after routing, 43.0 to 46.4 ps
-at ss_100C_1v60, and holds them to the design's 1.0 ns limit instead. Route-5
-read 46.5 ps at worst (bank 5, ``addr1[7]``) at ss_100C_1v60 and 30.7 ps at
-tt_025C_1v80, the only corner at which the macro is characterized. A chip
-sign-off that times the block flat must carry the same list.
+40 ps, measured from 10% to 90% of the swing. Each of these 160 pins (20 per
+macro) is driven by its own ``clkinv_16`` on the site nearest the pin, with
+an ``inv_16`` and an ``inv_4`` before it. All 160 meet the limit at every
+corner after routing, 35.5 to 38.9 ps at ss_100C_1v60 in route-6, and
+sign-off holds them to it, so a chip sign-off that times the block flat
+needs no exception for them. The worst pin keeps 1.1 ps of margin, so an
+ECO that moves or resizes a pin driver must be timed again.
 
 Status
 ------
 
-Route-5's sign-off run passed every check it ran: timing, clocks and
-constraints at all three corners in both modes, the electrical limits, power,
-IR drop, the grid, placement, routing, antennas, the macros, equivalence and
-gate-level simulation. It left out DRC, LVS, the testbench, coverage, mutants,
-structure and crossings, and DRC and LVS were last run on route-1, where they
-passed.
+``make signoff`` in a fresh clone of commit 76ac7bb (run signoff-5) gave
+SIGNOFF PASS, with DRC and LVS clean, the views compared with the committed
+ones and the planted faults caught, and every check of the project's own
+passed. Release 1.0 rebuilds the same layout, and its run record gives the
+verdicts of the release run. What rests on estimates or was not checked:
 
-A later ``make signoff`` from a clean checkout, on the RTL with the drain tag
-register change (16,167 synthesized cells), gave SIGNOFF PASS with DRC and
-LVS clean, and every check of the project's own passed. The views in
-``build/flow/final/`` come from that rebuild, and ``runs/signoff.csv`` holds
-its main figures.
+- every SRAM path, the SRAM power and the IR drop rest on the typical-only
+  SRAM view and the 5 mW allowance;
+- metal density, since the block draws no fill;
+- scan is tested by shift simulation through every chain, without test
+  patterns for stuck-at faults.
