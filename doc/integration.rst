@@ -10,8 +10,9 @@ interface, and its design in Acquisition decimator: specification. These
 notes give what the chip needs to place, connect, time and power it.
 
 Figures below come from run signoff-5, ``make signoff`` in a fresh clone of
-commit 76ac7bb, unless another run is named. The layout and the views of
-that run are those of release 1.0 (Release 1.0 run record).
+commit 76ac7bb, unless another run is named. The release run signoff-6, on
+commit 6fcee13, rebuilt the same layout and gave every sign-off figure
+unchanged (run record "Closure and release 1.0").
 
 Hand-off views
 --------------
@@ -571,11 +572,12 @@ ECO that moves or resizes a pin driver must be timed again.
 Status
 ------
 
-``make signoff`` in a fresh clone of commit 76ac7bb (run signoff-5) gave
-SIGNOFF PASS, with DRC and LVS clean, the views compared with the committed
-ones and the planted faults caught, and every check of the project's own
-passed. Release 1.0 rebuilds the same layout, and its run record gives the
-verdicts of the release run. What rests on estimates or was not checked:
+Release 1.0 is commit 6fcee13. ``make signoff`` in a fresh clone of it (run
+signoff-6) gave SIGNOFF PASS, with DRC and LVS clean, the lock compared, the
+views compared with the committed ones and the planted faults caught, and
+every check of the project's own passed. The sign-off command with its
+release bars then passed on the same build with nothing open. What rests on estimates
+or was not checked:
 
 - every SRAM path, the SRAM power and the IR drop rest on the typical-only
   SRAM view and the 5 mW allowance;

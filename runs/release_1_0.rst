@@ -110,3 +110,35 @@ trace the cause; skew and port register skew stay inside sign-off's bars.
 
 Not checked: metal density (no fill is drawn), scan beyond shift, and every
 figure that rests on the typical-only SRAM view.
+
+Release run
+-----------
+
+Release 1.0 is commit 6fcee13, which adds to 76ac7bb only documents, the
+layout picture and the figures of signoff-5. In a fresh clone of it beside the locked limits,
+signoff-6 ran ``make signoff THREADS=8`` (33 min 43 s, 8.6 GB at most) and
+then ``signoff run signoff/acq_decimator.toml --release -j 8`` on the same
+build::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 4 s
+    PASS  faults       6 of 6 items passed, 66 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS acq_decimator: 32 passed; not applicable: frozen, levels
+    make signoff: every check passed
+
+The release bars, on that build (24 min 44 s, 8.6 GB at most)::
+
+    PASS  drc          3 of 3 items passed, 1419 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 59 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS acq_decimator: 32 passed; not applicable: frozen, levels
+
+No fault of ours is marked for release runs only, so the release judged the
+same six as every run.
+
+Of its 89 figures only the bench's CPU time differed from signoff-5's
+(19.1 s against 17.1 s), so every table above also holds for signoff-6.
+``frozen`` has nothing to judge because no ECO has been asked of the frozen
+design, and ``levels`` because the block is one flat level.

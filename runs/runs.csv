@@ -26,3 +26,5 @@ place-8,sram_pin_slew,15,detailed placement,shift,6.145,0,0.076,,,,"clkinv_16 pi
 route-6,sram_pin_slew,15,gds,func,3.038,0,0.124,7,,,"routed: SRAM pins 35.5 to 38.9 ps, no macro_pin row left; floorplan check failed on a bufbuf_16 in chain 1 (check fixed)"
 signoff-5,release_1_0,15,gds,func,3.038,0,0.124,0,0,282153,"make signoff in a fresh clone of 76ac7bb: SIGNOFF PASS (30 checks), every own check passes; lock not judged from that folder"
 signoff-5,release_1_0,15,gds,shift,6.702,0,0.124,0,0,282153,"make signoff in a fresh clone of 76ac7bb: SIGNOFF PASS (30 checks), every own check passes; lock not judged from that folder"
+signoff-6,release_1_0,15,gds,func,3.038,0,0.124,0,0,282153,"release 1.0: make signoff in a fresh clone of 6fcee13, SIGNOFF PASS (32 checks), every own check passes; --release on the same build passes"
+signoff-6,release_1_0,15,gds,shift,6.702,0,0.124,0,0,282153,"release 1.0: make signoff in a fresh clone of 6fcee13, SIGNOFF PASS (32 checks), every own check passes; --release on the same build passes"
