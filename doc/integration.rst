@@ -576,8 +576,8 @@ Release 1.0 is commit 6fcee13. ``make signoff`` in a fresh clone of it (run
 signoff-6) gave SIGNOFF PASS, with DRC and LVS clean, the lock compared, the
 views compared with the committed ones and the planted faults caught, and
 every check of the project's own passed. The sign-off command with its
-release bars then passed on the same build with nothing open. What rests on estimates
-or was not checked:
+release bars then passed on the same build with nothing open. What rests on
+estimates or was not checked:
 
 - every SRAM path, the SRAM power and the IR drop rest on the typical-only
   SRAM view and the 5 mW allowance;
