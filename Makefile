@@ -142,9 +142,9 @@ $(DONE)/place: $(STAMPS)/place.sha
 
 place: $(DONE)/place
 
-# Placed timing at the slow corner in both sign-off modes. The limit is 5% of
-# the acquisition period.
-WNS_LIMIT := -0.67
+# Placed timing at the slow corner in both sign-off modes, at the faster
+# grade's period. The limit is 5% of that period.
+WNS_LIMIT := -0.5
 timing:
 	@mkdir -p $(FLOW)/timing
 	for mode in func shift; do \
@@ -191,9 +191,12 @@ EQUIV_WALL ?= 1800
 equiv: $(DONE)/place
 	$(call run_equiv,$(realpath $(FLOW))/equivalence,$(RESULTS)/3_place.v,$(SYN_DIR),$(BIN_FIFO_DEPTH))
 
-SIGNOFF_CONFIG ?= $(firstword $(wildcard signoff/$(DESIGN).toml) $(FLOW)/signoff_draft.toml)
+# The 75 MHz grade by default; SIGNOFF_CONFIG=signoff/$(DESIGN)-100.toml
+# for the 100 MHz grade.
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(DONE)/place
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(RESULTS)/3_place.def --out $(FLOW)/early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(RESULTS)/3_place.def \
+	  --out $(FLOW)/early/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 IMAGE_LEFS = $(KIT)/platform/sky130hd/lef/sky130_fd_sc_hd.tlef $(KIT)/platform/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
 images: $(DONE)/place
@@ -503,11 +506,13 @@ check-models-selftest: $(DONE)/gds
 
 # SIGN-OFF
 # Rebuilds the block from an empty build folder to GDS, runs the sign-off
-# command and then our own checks. Each check runs even when an earlier one
-# failed, and the target fails at the end if any did. The checks take the
-# layout as built (-o), so that a source edited during the run does not
-# rebuild it under them.
-SIGNOFF_OUT := build/signoff_make
+# command on both grades and then our own checks. Each check runs even when an
+# earlier one failed, and the target fails at the end if any did. The checks
+# take the layout as built (-o), so that a source edited during the run does
+# not rebuild it under them. The two grades are signed off side by side,
+# except with --record, where both write runs/signoff.csv.
+SIGNOFF_OUT     := build/signoff_make
+SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)-100.toml
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 OWN_CHECKS  := scan-shift xcheck clock-report check-final selftest check-models
@@ -515,9 +520,22 @@ OWN_CHECKS  := scan-shift xcheck clock-report check-final selftest check-models
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory gds
-	failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(FLOW)/signoff.log; \
-	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed signoff"; \
+	failed=""; pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config -j $(THREADS) --out $(SIGNOFF_OUT)/$$name $(SIGNOFF_FLAGS) > $(FLOW)/signoff_$$name.log 2>&1 & \
+	  pid=$$!; \
+	  case "$(SIGNOFF_FLAGS)" in \
+	    *--record*) wait $$pid || failed="$$failed signoff:$$name";; \
+	    *) pids="$$pids $$pid:$$name";; \
+	  esac; \
+	done; \
+	for entry in $$pids; do \
+	  wait $${entry%%:*} || failed="$$failed signoff:$${entry#*:}"; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  grep "^PASS\|^FAIL\|^N/A\|^OPEN\|^figures\|^SIGNOFF" $(FLOW)/signoff_$$(basename $$config .toml).log; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -o $(DONE)/gds -o $(DONE)/place $$check > $(FLOW)/$$check.log 2>&1 \
 	    || failed="$$failed $$check"; \

@@ -12,11 +12,29 @@ if {$mode ni {flow func shift}} {
     error "acq_decimator.sdc: unknown mode $mode"
 }
 
+# GRADE
+# The acquisition period of the speed grade: 13.333 ns for the 75 MHz grade
+# and 10 ns for the 100 MHz grade. Sign-off sets ACQ_PERIOD_NS for each grade.
+# The flow leaves it unset and closes at the faster grade.
+set acq_grade_period 10.0
+if {[info exists ::ACQ_PERIOD_NS]} {
+    set acq_grade_period $::ACQ_PERIOD_NS
+} elseif {[info exists ::env(ACQ_PERIOD_NS)]} {
+    set acq_grade_period $::env(ACQ_PERIOD_NS)
+}
+if {abs($acq_grade_period - 10.0) > 1e-6 && abs($acq_grade_period - 13.333) > 1e-6} {
+    error "acq_decimator.sdc: no grade has an acquisition period of $acq_grade_period ns"
+}
+
+# Crossings and asynchronous inputs are bounded to the grade's period,
+# rounded down to 0.1 ns.
+set crossing_bound [expr {floor($acq_grade_period * 10.0) / 10.0}]
+
 if {$mode eq "shift"} {
     set acq_period 40.0
     set apb_period 40.0
 } else {
-    set acq_period 13.333
+    set acq_period $acq_grade_period
     set apb_period 25.0
 }
 
@@ -94,7 +112,7 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[3]}]
 # ASYNCHRONOUS INPUTS
 # Each reset is asserted asynchronously and released through a two-stage
 # synchronizer, so only its delay to the synchronizers is bounded.
-set_max_delay 13.3 -ignore_clock_latency -from [get_ports {acq_rst_n presetn}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {acq_rst_n presetn}]
 # The reset release is resynchronized, so the raw reset input has no hold relation.
 set_false_path -hold -from [get_ports {acq_rst_n presetn}]
 
@@ -105,7 +123,7 @@ if {$mode eq "flow"} {
     set_input_delay {*}$apb_outside -max 0.0 -add_delay [get_ports scan_en]
     # The test inputs are static in functional use and settle before a
     # shift starts, so their delay is bounded but not tied to either clock.
-    set_max_delay 13.3 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
     # Static test inputs have no hold relation to either clock.
     set_false_path -hold -from [get_ports {scan_en scan_mode}]
 }
@@ -113,11 +131,11 @@ if {$mode eq "flow"} {
 # CLOCK DOMAIN CROSSINGS
 # acq_clk and pclk are asynchronous. Every crossing goes through a
 # synchronizer or is held stable by a synchronized handshake, so its delay is
-# bounded to one acquisition period.
-set_max_delay 13.3 -ignore_clock_latency -from [get_clocks acq_clk] -to [get_clocks pclk]
+# bounded to one acquisition period of the grade.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks acq_clk] -to [get_clocks pclk]
 # Asynchronous crossing from acq_clk: the synchronizer gives no hold relation.
 set_false_path -hold -from [get_clocks acq_clk] -to [get_clocks pclk]
 # Bounded like the crossing above, in the other direction.
-set_max_delay 13.3 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks acq_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks acq_clk]
 # Asynchronous crossing from pclk: the synchronizer gives no hold relation.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks acq_clk]

@@ -32,3 +32,32 @@ foreach item [lsort -real -decreasing -index 0 $slews] {
     puts $report [format "sram_pin_slew %.4f %s" {*}$item]
 }
 close $report
+
+# WORST SETUP SLACK BY UNIT
+# Register data pins of each unit, at the slow corner, so that an RTL change
+# can be judged by the units it touches.
+set units {u_acq_input u_capture_ring u_rate_control g_channel u_mean_scaler u_bin_packer u_bin_fifo
+           u_write_arbiter g_bank u_drain u_apb_regs}
+foreach unit $units {
+    set unit_worst($unit) ""
+}
+foreach pin [all_registers -data_pins] {
+    set name [get_full_name $pin]
+    set unit [lindex [split $name "."] 0]
+    regsub {\[[0-9]+\]$} $unit "" unit
+    if {![info exists unit_worst($unit)]} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} continue
+    if {$unit_worst($unit) eq "" || $slack < [lindex $unit_worst($unit) 0]} {
+        set unit_worst($unit) [list $slack $name]
+    }
+}
+set report [open $::env(TIMING_REPORT) a]
+foreach unit $units {
+    if {$unit_worst($unit) eq ""} {
+        puts $report [format "unit_slack %-16s none" $unit]
+    } else {
+        puts $report [format "unit_slack %-16s %.3f %s" $unit {*}$unit_worst($unit)]
+    }
+}
+close $report

@@ -7,11 +7,14 @@ import time
 STEPS = [
     ("function", "signoff run signoff/acq_decimator.toml --only lock,design,bench,coverage,mutants "
                  "-j 8 --out build/ci/function"),
+    ("function-100", "signoff run signoff/acq_decimator-100.toml --only lock,design,bench "
+                     "-j 8 --out build/ci/function-100"),
     ("model", "make --no-print-directory model-check"),
     ("xcheck", "make --no-print-directory xcheck"),
     ("placement", "make --no-print-directory all"),
     ("equivalence", "make --no-print-directory equiv"),
     ("early", "make --no-print-directory early SIGNOFF_CONFIG=signoff/acq_decimator.toml"),
+    ("early-100", "make --no-print-directory early SIGNOFF_CONFIG=signoff/acq_decimator-100.toml"),
     ("selftest", "make --no-print-directory selftest"),
 ]
 
