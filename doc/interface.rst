@@ -24,7 +24,7 @@ endian: bit 0 is the least significant.
      - in
      - 1
      -
-     - acquisition clock, 75 MHz (13.333 ns), duty cycle 45% to 55% (the SRAM reads on the falling edge)
+     - acquisition clock, 75 MHz (13.333 ns), or 100 MHz (10 ns) in the 100 MHz grade, duty cycle 45% to 55% (the SRAM reads on the falling edge)
    * - ``acq_rst_n``
      - in
      - 1
@@ -514,7 +514,7 @@ outside this specification.
      - what it clears
      - what it leaves
    * - ``acq_rst_n`` alone
-     - 8 ``acq_clk`` cycles and 4 ``pclk`` cycles
+     - 8 ``acq_clk`` cycles and 4 ``pclk`` cycles (107 ns at 75 MHz, 100 ns at 100 MHz)
      - the ring (to IDLE), the decimator (stopped, bin index and vector count
        to 0), the FIFO, staging, drain (``drain_valid`` low), ``DROP_COUNT``,
        a commit or ARM on its way or pending (COMMIT_BUSY and ARM_BUSY fall)
@@ -531,8 +531,8 @@ outside this specification.
      - everything
      -
 
-While ``acq_rst_n`` is low, ``drain_valid`` is 0 and COMMAND writes end with
-``pslverr``. ``acq_rst_n`` also resets a synchronizer in the ``pclk`` domain,
+While ``acq_rst_n`` is low, ``drain_valid`` is 0, ``DROP_COUNT`` reads 0 and
+COMMAND writes end with ``pslverr``. ``acq_rst_n`` also resets a synchronizer in the ``pclk`` domain,
 so ACQ_RUN, COMMIT_BUSY and ARM_BUSY fall as soon as the reset is asserted.
 A COMMAND write whose setup phase came before the reset was asserted
 completes without ``pslverr``, and the reset then drops the command.

@@ -21,12 +21,12 @@ cross the whole die, where only a flat placement can optimize them.
 Clocks and modes
 ----------------
 
-===========  ==================  ======  ==============================================================
-clock        func                shift   logic
-===========  ==================  ======  ==============================================================
-``acq_clk``  13.333 ns (75 MHz)  40 ns   input registers, ring, decimator, FIFO, arbiter, SRAMs, drain
-``pclk``     25 ns (40 MHz)      40 ns   APB registers, shadow setting, command requests
-===========  ==================  ======  ==============================================================
+===========  ===========================================  ======  ==============================================================
+clock        func                                         shift   logic
+===========  ===========================================  ======  ==============================================================
+``acq_clk``  13.333 ns (75 MHz) or 10 ns (100 MHz grade)  40 ns   input registers, ring, decimator, FIFO, arbiter, SRAMs, drain
+``pclk``     25 ns (40 MHz)                               40 ns   APB registers, shadow setting, command requests
+===========  ===========================================  ======  ==============================================================
 
 The two clocks are asynchronous. In the ``func`` mode ``scan_en`` and
 ``scan_mode`` are 0, and in the ``shift`` mode both are 1 by case analysis.
@@ -35,6 +35,29 @@ We time setup at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, with
 in every mode. tt_025C_1v80 is used for power, IR drop and clock slew. The
 SRAM has a typical Liberty view only. It is timed with a 10% derate at every
 corner, and every figure that rests on it is marked as an estimate.
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two grades, which differ only in the ``acq_clk`` period.
+The 75 MHz grade is the block of the requirements. The 100 MHz grade gives
+200 MS/s per channel and keeps every other figure, including the port
+budgets in ns, ``pclk``, scan shift, uncertainty, OCV and IR drop. Hold and
+the port budgets do not depend on the period, so where the grades differ the
+100 MHz grade binds, and the flow closes at 10 ns.
+
+=========  ===========================  ===========  ==================================  =============================
+grade      sign-off configuration       ``acq_clk``  crossings and asynchronous inputs   scan ports 0 to 2 in ``func``
+=========  ===========================  ===========  ==================================  =============================
+75 MHz     ``acq_decimator``            13.333 ns    bounded to 13.3 ns                  2.666 ns in and out
+100 MHz    ``acq_decimator-100``        10 ns        bounded to 10 ns                    2.0 ns in and out
+=========  ===========================  ===========  ==================================  =============================
+
+The constraints take the grade's period from the variable ``ACQ_PERIOD_NS``
+and derive every figure that follows it from there. Everything given below
+in ``acq_clk`` cycles holds in both grades. Where a cycle count meets a
+figure in ns or in ``pclk`` cycles (resets, the drop count's Gray code), both
+grades are given.
 
 Units and data flow
 -------------------
@@ -189,9 +212,12 @@ The mean is therefore within 0.75 LSB. Full scale gives 65,280 plus at most
 0.75, so the table settings never saturate, and saturation only guards
 against settings that software computes otherwise.
 
-Software sets L, R and S together from the 1-2-5 table. A bin lasts
-L x 13.333 ns. The error column is 0.5 plus
-510 L x abs(R - 2^S x 128 / L) / 2^S for the rounded R of each row.
+Software sets L, R and S together from the 1-2-5 table. A bin lasts L
+acquisition periods, and the bin time below is that of the 75 MHz grade. In
+the 100 MHz grade each bin time is three quarters of it (40 ns at L = 4), so
+the same table gives the 1-2-5 steps of a faster timebase. The error column
+is 0.5 plus 510 L x abs(R - 2^S x 128 / L) / 2^S for the rounded R of each
+row.
 
 =========  ==  ======  ========  ======================
 L          S   R       bin time  worst mean error (LSB)
@@ -238,9 +264,15 @@ e+2   ``bank_port`` request registers, after grant and bank decode in cycle e+1 
 e+3   the macro samples the write                                                scaler operand stage, channel 0
 ====  =========================================================================  ===========================================================================================
 
-Long carry chains are split so that every stage fits at the slow corner even
-in the smallest form that synthesis may choose. No adder is wider than 12 bits
-and no increment wider than 19 bits in one cycle:
+Long carry chains are split so that every add fits at the slow corner in
+the 100 MHz grade even in the smallest form that synthesis may choose, a
+ripple of ``fa_1`` carries at about 0.9 ns a bit. No adder of two words is
+wider than 8 bits (the pair sum), and no adder after compressor levels is
+wider than 4 bits. Increments are not held to that form. A ripple of
+``ha_1`` carries (about 0.57 ns a bit at ss) fits 10 ns up to about 12 bits,
+and the wider ones (the reducer's upper 19 bits, the halves of the bin index,
+the drop count) rely on synthesis choosing a lookahead form. The placed
+timing at 10 ns is read for them after every change of the RTL:
 
 - The 48-bit vector count has four 12-bit parts. A part steps when every part
   below it is all ones, which registered flags tell a cycle ahead.
@@ -252,7 +284,14 @@ and no increment wider than 19 bits in one cycle:
 - ``channel_reducer`` adds the pair sum into the low ten bits of the
   accumulator, and a carry out of them selects the upper 19 bits plus one,
   registered a cycle ahead. A pair sum is at most 510, so after a carry the
-  low bits hold less than 510 and the next vector cannot carry again.
+  low bits hold less than 510 and the next vector cannot carry again. The
+  ten-bit add is a carry select of two 5-bit halves: the upper half is
+  formed for both carries in, and the carry out of the lower half picks one.
+  In release 1.1 the ten-bit ripple was the path that missed 10 ns
+  (``bin_sum[25]``, -0.438 ns on that placement).
+- The write arbiter keeps its used-slot count with registered copies of the
+  count plus one and minus one, which step from their own values. The grant
+  then only selects among three registers, and no carry follows it.
 
 Rate change
 ~~~~~~~~~~~
@@ -280,23 +319,54 @@ System (chapter V, Downlink Routine), with loading inhibited before the
 crossover so that old and new data never mix. The shadow is the buffer that
 software loads, the active setting the buffer in use, the bin boundary the
 crossover and COMMIT_BUSY the inhibit. Our inhibit starts with the commit,
-because bin boundaries come at any spacing from 53 ns to 14 ms and the APB
+because bin boundaries come at any spacing from 53 ns to 14 ms (40 ns to
+10.5 ms in the 100 MHz grade) and the APB
 side cannot see them coming.
 
 Scaler and packer
 ~~~~~~~~~~~~~~~~~
 
 ``mean_scaler`` takes the four channels of a bin in the four cycles after the
-snapshot, through five stages: operand select with the rounding term, a
-carry-save tree of the 18 product rows and the rounding row (six levels of
-3:2 compressors), the carry-propagate add in four 12-bit parts without carry
-in, the carries between the parts as increments, and the shift by S with
-saturation. Channel c of a bin whose last vector was in the input register in
-cycle e leaves the scaler in cycle e+7+c.
+snapshot, through five stages. The 18 product rows and the rounding row need
+six levels of 3:2 compressors (a ``fa_1`` sum costs about 1.1 ns at ss), so
+the tree is split over two stages:
+
+=====  ============================================================================  ====================
+stage  logic                                                                         registered
+=====  ============================================================================  ====================
+1      channel select, rounding term 2^(S-1)                                         sum, R, round, S
+2      product rows and the first four compressor levels, 19 rows to 4               four 48-bit rows
+3      the last two levels, 4 rows to 2, and the add in twelve 4-bit parts           parts and carries
+4      the carries between the parts, each taken in as an increment                  48-bit product
+5      shift by S and saturation to 16 bits                                          mean
+=====  ============================================================================  ====================
+
+The five stages and the latency are those of release 1.1: channel c of a
+bin whose last vector was in the input register in cycle e leaves the
+scaler in cycle e+7+c. The longest stages, at ss in the 100 MHz grade, in
+the smallest forms (a ``fa_1`` sum about 1.1 ns, an ``a21o`` about 0.45 ns,
+derated 5%):
+
+=====  ==============================================================================  =======  =================
+stage  path                                                                            derated  margin at 10 ns
+=====  ==============================================================================  =======  =================
+2      0.95 clock-to-output, 0.8 operand fan-out, 0.26 product bit, 4 levels of 1.1    6.7 ns   2.0 ns
+3      0.7 clock-to-output, 2 levels of 1.1, a 4-bit ripple add of 3.2                 6.4 ns   2.3 ns
+4      0.7 clock-to-output, 10 carries between parts of 0.45, 4-bit increment of 2.5   8.1 ns   0.6 ns
+=====  ==============================================================================  =======  =================
+
+With six levels in stage 2, as in release 1.1, the same figures give 9.0 ns,
+and that placement took 10.3 ns (-1.622 ns at 10 ns). Stage 4 is now the
+longest by these figures, and also in the placed timing at 10 ns, which
+reads 1.27 to 1.41 ns of slack on it against 1.86 to 2.27 ns on stage 2
+(runs place-p1 to place-p3, ideal clocks). Each channel carries the index of its bin down the
+pipeline for the checks only, and synthesis removes those flops. A sixth
+stage is ruled out by the packer's metadata copy (below).
 
 ``bin_packer`` copies the metadata three cycles after the snapshot and decides
 admission (Acquisition decimator: interface, section Overflow) when channel 2
-leaves the scaler, in cycle e+9. A drop is counted at the decision. A marker
+leaves the scaler, in cycle e+9. The RTL asserts at the decision that the
+copy's bin index equals the index that channel 2 carries out of the scaler. A drop is counted at the decision. A marker
 enters the FIFO at edge e+10 and its bin at edge e+11. At L = 4 the next bin
 overwrites the copy four cycles after it is taken, so cycle e+9 is the last in
 which the decision can read it, and the bin word at e+10 does not read it. The
@@ -359,8 +429,9 @@ assertions, and synthesis removes them.
 Crossings
 ---------
 
-Every crossing is bounded by ``set_max_delay 13.3`` with
-``-ignore_clock_latency`` and cut for hold. Synchronizers have two stages and
+Every crossing is bounded by ``set_max_delay`` of the grade's period rounded
+down to 0.1 ns (13.3 or 10 ns) with ``-ignore_clock_latency`` and cut for
+hold. Synchronizers have two stages and
 no reset, so that their output always follows the line they watch, also
 during and right after a reset of their own domain.
 
@@ -374,7 +445,7 @@ P from ``POST_COUNT``              pclk to acq  qualified by the ARM request    
 ring state                         acq to pclk  2-bit Gray code, synchronizer per bit   IDLE 00, ARMED 01, TRIGGERED 11, STOPPED 10, at most one step per cycle
 ARM_WAIT, RUNNING, acq running     acq to pclk  synchronizer                            ARM_WAIT falls one ``acq_clk`` cycle after the ring state shows ARMED
 trigger index, slot, stop index    acq to pclk  qualified by the synchronized STOPPED   stable from one cycle before STOPPED until the next trigger
-``DROP_COUNT``                     acq to pclk  Gray code, synchronizer per bit         increments at least four ``acq_clk`` cycles (53 ns) apart, over two pclk periods
+``DROP_COUNT``                     acq to pclk  Gray code, synchronizer per bit         increments at least four ``acq_clk`` cycles apart, reads 0 in an acquisition reset
 ``acq_rst_n``                      into pclk    reset synchronizer clocked by ``pclk``  clears ACQ_RUN, COMMIT_BUSY, ARM_BUSY and both request lines at once
 =================================  ===========  ======================================  ==============================================================================
 
@@ -387,13 +458,21 @@ Status crosses under these rules:
   leaves STOPPED through IDLE for one cycle.
 - ARM_WAIT is set while STOPPED with an ARM pending and is held until the
   ring state register shows ARMED. This holds while the two crossings differ
-  by less than one ``acq_clk`` cycle, the same bound that the Gray code needs.
+  by less than one ``acq_clk`` cycle.
 - The pclk decode reads IDLE while the pclk copy of the acquisition reset is
   asserted. That reset can clear both bits in one step, and a sample of 10 on
   the way from 11 would otherwise raise STOPPED and reload ``TRIGGER`` with
   the reset values.
+- A Gray-coded value (the ring state, ``DROP_COUNT``) is read safely when
+  consecutive changes lie further apart than the skew between its bits'
+  paths, which the crossing bound limits (13.3 ns or 10 ns). The ring state
+  steps once a cycle, 13.3 or 10 ns apart, and holds because each path also
+  holds a flop's clock-to-output. ``DROP_COUNT`` changes at most once a bin,
+  at least four cycles apart (53.3 ns or 40 ns), with 30 ns to spare in
+  both grades.
 - ``DROP_COUNT`` jumps to 0 at an acquisition reset, a change that the Gray
-  code does not cover.
+  code does not cover, so it reads 0 while the ``pclk`` copy of that reset
+  is asserted. The reset outlasts the synchronizers in both grades.
 
 Resets
 ------
@@ -424,20 +503,22 @@ The APB reset's keep-or-clear decision and rebuilt busy bits rest on an
 acknowledge seen after the reset began. At power-on the synchronizers and
 request flops start at random, and the two hops run one after the other.
 
-==================  ======================================  ==============  =====================================
-reset               hop                                     need            specified
-==================  ======================================  ==============  =====================================
-``acq_rst_n`` only  requests seen idle by the acq side      4 ``acq_clk``   8 ``acq_clk``
-``acq_rst_n`` only  acknowledges seen idle by the APB side  4 ``pclk``      4 ``pclk``
-``presetn`` only    keep-or-clear, rebuilt busy bits        4 ``pclk``      4 ``pclk``
-both (power-on)     acknowledges, then requests             100 ns + 53 ns  8 ``acq_clk`` and 8 ``pclk`` (200 ns)
-==================  ======================================  ==============  =====================================
+==================  ======================================  =============================  =====================================
+reset               hop                                     need (75 MHz, 100 MHz)         specified
+==================  ======================================  =============================  =====================================
+``acq_rst_n`` only  requests seen idle by the acq side      4 ``acq_clk``                  8 ``acq_clk`` and 4 ``pclk``
+``acq_rst_n`` only  acknowledges seen idle by the APB side  4 ``pclk``                     8 ``acq_clk`` and 4 ``pclk``
+``presetn`` only    keep-or-clear, rebuilt busy bits        4 ``pclk``                     4 ``pclk``
+both (power-on)     acknowledges, then requests             100 ns + 53 ns, 100 + 40 ns    8 ``acq_clk`` and 8 ``pclk`` (200 ns)
+==================  ======================================  =============================  =====================================
 
-Four pclk cycles last 100 ns (7.5 ``acq_clk`` cycles), so the eight
-``acq_clk`` cycles (107 ns) cover both sides on their own and a reset source
-that counts only ``acq_clk`` meets the interface. At power-on the hops take
-153 ns, inside the 200 ns of eight pclk cycles. Both clocks must run during
-these resets.
+The acquisition reset lasts the longer of 8 ``acq_clk`` and 4 ``pclk``
+cycles. In the 75 MHz grade that is 107 ns (eight ``acq_clk`` cycles), which
+also covers the four ``pclk`` cycles (100 ns), so a reset source that counts
+only ``acq_clk`` meets the interface. In the 100 MHz grade eight ``acq_clk``
+cycles last only 80 ns, so the ``pclk`` side sets the minimum at 100 ns. At
+power-on the hops take 153 ns and 140 ns, inside the 200 ns of eight pclk
+cycles. Both clocks must run during these resets.
 
 
 Floorplan
@@ -576,22 +657,30 @@ Timing budgets
 --------------
 
 All budgets are at ss_100C_1v60. A full-cycle path between registers has
-13.333 ns less 0.4 ns uncertainty, 0.3 ns skew, 0.15 ns for OCV on the
+the period less 0.4 ns uncertainty, 0.3 ns skew, 0.15 ns for OCV on the
 uncommon part of the clock tree (about 1.5 ns of insertion) and 0.46 ns setup
-of a scan flop (``sdfxtp_1``). That leaves 12.0 ns, against which the data
-path is counted with its 5% late derate. A path into the SRAM uses the
+of a scan flop (``sdfxtp_1``). That leaves 12.0 ns in the 75 MHz grade and
+8.67 ns in the 100 MHz grade, against which the data path is counted with
+its 5% late derate. The margins at 10 ns are 3.333 ns smaller, except for
+the half-cycle read, whose half cycle is 5 ns. A path into the SRAM uses the
 macro's setup (0.11 ns with its derate) instead. Cell figures come from the
 Liberty at ss with 0.2 fF per um of wire. A buffered met3 or met4 wire costs
 about 0.88 ns per mm with an x8 buffer every 0.5 mm.
 
-=====================================================  ============  ===========================================================================  =======  =================
-path                                                   length        content (ss, ns)                                                             derated  margin
-=====================================================  ============  ===========================================================================  =======  =================
-FIFO head and ring data to bank request register       up to 2.1 mm  0.70 clock-to-output, 2.0 grant and bank decode, 0.5 data select, 1.85 wire  5.3 ns   6.7 ns
-read request register to ``addr1``, ``csb1``           up to 2.5 mm  0.70 clock-to-output, 2.2 wire, 0.33 buffer and inverter                     3.4 ns   9.0 ns (estimate)
-``dout1`` to capture register, half cycle              100 um        launch at 6.67, 0.67 duty allowance, 0.53 clock-to-output, 0.05 wire         7.9 ns   4.1 ns (estimate)
-capture register over the read bus to the spare stage  up to 2.5 mm  0.70 clock-to-output, 2.2 wire, 0.5 row select, 0.2 load                     3.8 ns   8.2 ns
-=====================================================  ============  ===========================================================================  =======  =================
+=====================================================  ============  ===========================================================================  =======  =================  =================
+path                                                   length        content (ss, ns, at 75 MHz)                                                  derated  margin at 75 MHz   margin at 100 MHz
+=====================================================  ============  ===========================================================================  =======  =================  =================
+FIFO head and ring data to bank request register       up to 2.1 mm  0.70 clock-to-output, 2.0 grant and bank decode, 0.5 data select, 1.85 wire  5.3 ns   6.7 ns             3.4 ns
+read request register to ``addr1``, ``csb1``           up to 2.5 mm  0.70 clock-to-output, 2.2 wire, 0.33 buffer and inverter                     3.4 ns   9.0 ns (estimate)  5.6 ns (estimate)
+``dout1`` to capture register, half cycle              100 um        launch at 6.67, 0.67 duty allowance, 0.53 clock-to-output, 0.05 wire         7.9 ns   4.1 ns (estimate)  2.6 ns (estimate)
+capture register over the read bus to the spare stage  up to 2.5 mm  0.70 clock-to-output, 2.2 wire, 0.5 row select, 0.2 load                     3.8 ns   8.2 ns             4.9 ns
+scaler stage 4, carries between the parts             spine         0.7 clock-to-output, 10 carries of 0.45, 4-bit increment of 2.5              8.1 ns   3.9 ns             0.6 ns
+=====================================================  ============  ===========================================================================  =======  =================  =================
+
+In the 100 MHz grade the half-cycle path launches at 5.0 ns and the duty
+allowance is 0.5 ns, which leaves 2.6 ns, and the margin would hold with a
+slow-corner clock-to-output of about 3.1 ns. The scaler row stands for the
+longest stage of the decimated path (section Scaler and packer).
 
 ``dout1`` leaves the macro 0.34 to 0.48 ns after the falling edge at typical
 depending on load (0.53 ns derated). The 4.1 ns margin would still hold with
@@ -601,23 +690,33 @@ typical-only model does not decide this path.
 Port budgets count from the mean clock arrival at the port registers, which
 must lie within 0.3 ns of it.
 
-==============================================  ===========================================  =========  ================================================================  ==========
-ports                                           budget                                       available  path (ss, derated)                                                margin
-==============================================  ===========================================  =========  ================================================================  ==========
-``adc_data``, ``adc_trig``                      input 5.3 ns                                 6.9 ns     0.4 ns, ``buf_2`` driving the pin wire, input buffer              6.5 ns
-``drain_data``, ``drain_tag``, ``drain_valid``  output 6.7 ns, 25 fF                         5.9 ns     1.0 ns, clock-to-output and ``buf_4`` into 25 fF                  4.9 ns
-``drain_ready``                                 input 6.7 ns                                 5.5 ns     2.4 ns, buffer tree to about 140 loads, load enable, D-input mux  3.1 ns
-APB inputs                                      input 11 ns                                  12.8 ns    2.9 ns, address decode and read mux into ``prdata``               9.9 ns
-``prdata``, ``pready``, ``pslverr``             output 11 ns                                 13.3 ns    1.0 ns                                                            12.3 ns
-``scan_in``, ``scan_out`` (shift)               20 ns in and out, against the chain's clock  18.8 ns    under 1 ns                                                        over 17 ns
-==============================================  ===========================================  =========  ================================================================  ==========
+==============================================  ===========================================  ===================  ================================================================  ===================
+ports                                           budget                                       available (75, 100)  path (ss, derated)                                                margin (75, 100)
+==============================================  ===========================================  ===================  ================================================================  ===================
+``adc_data``, ``adc_trig``                      input 5.3 ns                                 6.9 ns, 3.5 ns       0.4 ns, ``buf_2`` driving the pin wire, input buffer              6.5 ns, 3.1 ns
+``drain_data``, ``drain_tag``, ``drain_valid``  output 6.7 ns, 25 fF                         5.9 ns, 2.6 ns       1.0 ns, clock-to-output and ``buf_4`` into 25 fF                  4.9 ns, 1.6 ns
+``drain_ready``                                 input 6.7 ns                                 5.5 ns, 2.14 ns      2.0 ns, pin wire, buffer tree, up to three gates of logic         3.5 ns, 0.1 ns
+APB inputs                                      input 11 ns                                  12.8 ns              2.9 ns, address decode and read mux into ``prdata``               9.9 ns
+``prdata``, ``pready``, ``pslverr``             output 11 ns                                 13.3 ns              1.0 ns                                                            12.3 ns
+``scan_in``, ``scan_out`` (shift)               20 ns in and out, against the chain's clock  18.8 ns              under 1 ns                                                        over 17 ns
+==============================================  ===========================================  ===================  ================================================================  ===================
 
 Every output is driven from a register through one buffer, and every input
 but ``drain_ready`` is registered before any wide fan-out. ``drain_ready``
 acts in its own cycle on the output buffer's load enable, because a
-registered ready would show a taken word twice. After its 6.7 ns input delay,
-6.2 ns remain to the D pins of the head and queue-pointer registers
-(13.333 - 6.7 - 0.4), and the head registers lie within 200 um of the pin.
+registered ready would show a taken word twice. After its 6.7 ns input delay
+and the 0.4 ns uncertainty, 0.3 ns offset of the port registers and 0.46 ns
+scan-flop setup, 5.5 ns remain to the D pins of the head, queue-pointer and
+credit registers in the 75 MHz grade and 2.14 ns in the 100 MHz grade
+(10 - 6.7 - 0.4 - 0.3 - 0.46). After its buffer tree ``drain_ready`` passes
+up to three gates of pointer, count and credit logic (the head's load enable
+is an OR and the enable select). In release 1.1 its pin could land anywhere
+on the drain's 1.46 mm of edge, 250 to 700 um from these registers, and the
+pin wire alone took up to 0.5 ns. The pin is now placed at the top of the
+spine, where the output buffer's registers settle, and the other drain pins
+within 300 um of it, so the path is about 2.0 ns. Forming the next states
+for both values of ``drain_ready`` in the RTL was tried and gave nothing,
+because synthesis merges the logic again (run place-p4).
 ``scan_en`` and ``scan_mode`` are static in each mode and carry no budget.
 
 The minimum input and output delays are 0 ns. At ff an input register clocked
