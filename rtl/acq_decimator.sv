@@ -86,6 +86,7 @@ module acq_decimator #(
   logic [15:0] mean_value;
   logic [7:0]  mean_min;
   logic [7:0]  mean_max;
+  logic [31:0] mean_index;      // checks only
   logic [15:0] drop_gray;
 
   // FIFO AND STAGING
@@ -216,11 +217,13 @@ module acq_decimator #(
     .bin_max      (bin_max),
     .bin_recip    (done_recip),
     .bin_shift    (done_shift),
+    .bin_index    (done_index),
     .mean_valid   (mean_valid),
     .mean_channel (mean_channel),
     .mean_value   (mean_value),
     .mean_min     (mean_min),
-    .mean_max     (mean_max)
+    .mean_max     (mean_max),
+    .mean_index   (mean_index)
   );
 
   bin_packer #(
@@ -240,6 +243,7 @@ module acq_decimator #(
     .mean_value   (mean_value),
     .mean_min     (mean_min),
     .mean_max     (mean_max),
+    .mean_index   (mean_index),
     .fifo_count   (fifo_count),
     .push_valid   (push_valid),
     .push_marker  (push_marker),

@@ -18,6 +18,7 @@ module bin_packer #(
   input  logic [15:0]  mean_value,
   input  logic [7:0]   mean_min,
   input  logic [7:0]   mean_max,
+  input  logic [31:0]  mean_index,     // checks only
 
   input  logic [3:0]   fifo_count,
   output logic         push_valid,
@@ -125,5 +126,11 @@ module bin_packer #(
   assign push_valid = (decide && has_room && need_marker) || (finish && bin_taken);
   assign push_marker = decide;
   assign push_word = decide ? marker_word : bin_word;
+
+  // CHECKS
+  // The decision reads the metadata copy of the bin whose channel 2 leaves the
+  // scaler. A longer scaler would read the next bin's copy at L = 4.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !decide || (meta_index == mean_index));
 
 endmodule

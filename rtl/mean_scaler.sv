@@ -8,11 +8,13 @@ module mean_scaler (
   input  logic [3:0][7:0]  bin_max,
   input  logic [17:0]     bin_recip,
   input  logic [4:0]      bin_shift,
+  input  logic [31:0]     bin_index,      // checks only
   output logic            mean_valid,
   output logic [1:0]      mean_channel,
   output logic [15:0]     mean_value,
   output logic [7:0]      mean_min,
-  output logic [7:0]      mean_max
+  output logic [7:0]      mean_max,
+  output logic [31:0]     mean_index      // checks only
 );
 
   // CHANNEL SELECT
@@ -33,16 +35,15 @@ module mean_scaler (
 
   logic        partial_valid;
   logic [1:0]  partial_channel;
-  logic [47:0] partial_sum;
-  logic [47:0] partial_carry;
+  logic [3:0][47:0] partial_rows;
   logic [4:0]  partial_shift;
   logic [7:0]  partial_min;
   logic [7:0]  partial_max;
 
   logic        part_valid;
   logic [1:0]  part_channel;
-  logic [3:0][11:0] part_sum;
-  logic [2:0]  part_carry;
+  logic [11:0][3:0] part_sum;
+  logic [10:0] part_carry;
   logic [4:0]  part_shift;
   logic [7:0]  part_min;
   logic [7:0]  part_max;
@@ -64,8 +65,14 @@ module mean_scaler (
   logic [47:0] tree_sum;
   logic [47:0] tree_carry;
 
-  logic [3:1]  carry_in;
+  logic [11:1] carry_in;
   logic [47:0] shifted;
+
+  // BIN INDEX FOR THE CHECKS
+  logic [31:0] operand_index;
+  logic [31:0] partial_index;
+  logic [31:0] part_index;
+  logic [31:0] product_index;
 
   function automatic logic [95:0] compress(input logic [47:0] first, input logic [47:0] second,
                                            input logic [47:0] third);
@@ -117,12 +124,14 @@ module mean_scaler (
       operand_shift <= bin_shift;
       operand_min <= bin_min[select_channel];
       operand_max <= bin_max[select_channel];
+      operand_index <= bin_index;
     end
   end
 
-  // STAGE 2: PARTIAL PRODUCTS IN CARRY-SAVE FORM
-  // Eighteen product rows and the rounding term are reduced to two words by
-  // six levels of 3:2 compressors, so that no carry ripples in this stage.
+  // STAGE 2: PRODUCT ROWS AND FOUR COMPRESSOR LEVELS
+  // Eighteen product rows and the rounding row need six levels of 3:2
+  // compressors. Four of them fit here and the last two go to stage 3, so
+  // that neither stage holds more than four compressor sums in series.
   always_comb begin
     for (int row = 0; row < 18; row++) begin
       rows[row] = operand_recip[row] ? ({19'd0, operand_sum} << row) : 48'd0;
@@ -146,53 +155,59 @@ module mean_scaler (
     for (int group = 0; group < 2; group++) begin
       {level4[2 * group], level4[2 * group + 1]} = compress(level3[3 * group], level3[3 * group + 1], level3[3 * group + 2]);
     end
-
-    {level5[0], level5[1]} = compress(level4[0], level4[1], level4[2]);
-    level5[2] = level4[3];
-
-    {tree_sum, tree_carry} = compress(level5[0], level5[1], level5[2]);
   end
 
   always_ff @(posedge clk) begin
     partial_channel <= operand_channel;
-    partial_sum <= tree_sum;
-    partial_carry <= tree_carry;
+    for (int row = 0; row < 4; row++) begin
+      partial_rows[row] <= level4[row];
+    end
     partial_shift <= operand_shift;
     partial_min <= operand_min;
     partial_max <= operand_max;
+    partial_index <= operand_index;
   end
 
-  // STAGE 3: CARRY-PROPAGATE ADD IN 12-BIT PARTS
-  // The 48-bit add is split into four parts that add here without carries
+  // STAGE 3: LAST TWO LEVELS AND THE ADD IN 4-BIT PARTS
+  // The 48-bit add is split into twelve parts that add here without carries
   // between them. The next stage brings each carry in as an increment, so no
   // carry ripples through more than one part in a cycle.
+  always_comb begin
+    {level5[0], level5[1]} = compress(partial_rows[0], partial_rows[1], partial_rows[2]);
+    level5[2] = partial_rows[3];
+    {tree_sum, tree_carry} = compress(level5[0], level5[1], level5[2]);
+  end
+
   always_ff @(posedge clk) begin
     part_channel <= partial_channel;
-    for (int part = 0; part < 3; part++) begin
-      {part_carry[part], part_sum[part]} <= {1'b0, partial_sum[12 * part +: 12]} + {1'b0, partial_carry[12 * part +: 12]};
+    for (int part = 0; part < 11; part++) begin
+      {part_carry[part], part_sum[part]} <= {1'b0, tree_sum[4 * part +: 4]} + {1'b0, tree_carry[4 * part +: 4]};
     end
-    part_sum[3] <= partial_sum[47:36] + partial_carry[47:36];
+    part_sum[11] <= tree_sum[47:44] + tree_carry[47:44];
     part_shift <= partial_shift;
     part_min <= partial_min;
     part_max <= partial_max;
+    part_index <= partial_index;
   end
 
   // STAGE 4: CARRIES BETWEEN THE PARTS
   // The product with rounding is below 2^48, so the carry out of the top part
   // is always 0.
   assign carry_in[1] = part_carry[0];
-  assign carry_in[2] = part_carry[1] || (carry_in[1] && (part_sum[1] == 12'hFFF));
-  assign carry_in[3] = part_carry[2] || (carry_in[2] && (part_sum[2] == 12'hFFF));
+  for (genvar part = 2; part < 12; part++) begin : g_carry
+    assign carry_in[part] = part_carry[part - 1] || (carry_in[part - 1] && (part_sum[part - 1] == 4'hF));
+  end
 
   always_ff @(posedge clk) begin
     product_channel <= part_channel;
-    product_value[11:0] <= part_sum[0];
-    for (int part = 1; part < 4; part++) begin
-      product_value[12 * part +: 12] <= part_sum[part] + {11'd0, carry_in[part]};
+    product_value[3:0] <= part_sum[0];
+    for (int part = 1; part < 12; part++) begin
+      product_value[4 * part +: 4] <= part_sum[part] + {3'd0, carry_in[part]};
     end
     product_shift <= part_shift;
     product_min <= part_min;
     product_max <= part_max;
+    product_index <= part_index;
   end
 
   // STAGE 5: SHIFT AND SATURATE
@@ -203,6 +218,7 @@ module mean_scaler (
     mean_value <= (shifted[47:16] != 32'd0) ? 16'hFFFF : shifted[15:0];
     mean_min <= product_min;
     mean_max <= product_max;
+    mean_index <= product_index;
   end
 
 endmodule
