@@ -25,6 +25,10 @@ module write_arbiter (
 
   logic [7:0] write_slot;
   logic [8:0] used_slots;
+  logic [8:0] used_more;          // used_slots + 1
+  logic [8:0] used_less;          // used_slots - 1
+  logic       slot_taken;
+  logic       slot_returned;
   logic       staging_full;
   logic       ring_group;
   logic       slot_group;
@@ -56,24 +60,40 @@ module write_arbiter (
   end
 
   // STAGING OCCUPANCY
+  // The count is kept with registered copies of itself plus and minus one,
+  // so that the grant only selects among three registers and no carry
+  // follows it. The copies step from their own values.
+  assign slot_taken = grant && !slot_free;
+  assign slot_returned = !grant && slot_free;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= '0;
       used_slots <= '0;
+      used_more <= 9'd1;
+      used_less <= 9'h1FF;
       staging_full <= 1'b0;
     end else begin
       if (grant) begin
         write_slot <= write_slot + 8'd1;
       end
-      if (grant && !slot_free) begin
-        used_slots <= used_slots + 9'd1;
-      end else if (!grant && slot_free) begin
-        used_slots <= used_slots - 9'd1;
+      if (slot_taken) begin
+        used_slots <= used_more;
+        used_more <= used_more + 9'd1;
+        used_less <= used_slots;
+      end else if (slot_returned) begin
+        used_slots <= used_less;
+        used_more <= used_slots;
+        used_less <= used_less - 9'd1;
       end
       staging_full <= ((used_slots == 9'd256) && !slot_free)
                    || ((used_slots == 9'd255) && grant && !slot_free);
     end
   end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (used_more == used_slots + 9'd1) && (used_less == used_slots - 9'd1));
 
   // WRITTEN SLOT TO THE DRAIN
   always_ff @(posedge clk or negedge rst_n) begin
