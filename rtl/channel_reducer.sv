@@ -20,6 +20,9 @@ module channel_reducer (
   logic [7:0]  next_max;
   logic [28:0] next_sum;
   logic [10:0] low_sum;            // low ten bits of the sum and their carry
+  logic [5:0]  low_lower;          // bits 4:0 and their carry
+  logic [5:0]  low_upper_plain;    // bits 9:5 and their carry, without a carry in
+  logic [5:0]  low_upper_carry;    // the same with a carry in
   logic [18:0] run_high_more;      // upper bits of the sum plus one
 
   // PAIR STAGE
@@ -39,7 +42,12 @@ module channel_reducer (
   // the upper bits plus one, built a cycle ahead. A pair sum is at most 510,
   // so after a carry the low bits hold less than 510 and the next vector
   // cannot carry. The upper increment is therefore always up to date.
-  assign low_sum = {1'b0, run_sum[9:0]} + {2'b00, pair_sum};
+  // The low add is a carry select of two 5-bit halves, so that no carry
+  // ripples through more than five bits in this cycle.
+  assign low_lower = {1'b0, run_sum[4:0]} + {1'b0, pair_sum[4:0]};
+  assign low_upper_plain = {1'b0, run_sum[9:5]} + {2'b00, pair_sum[8:5]};
+  assign low_upper_carry = {1'b0, run_sum[9:5]} + {2'b00, pair_sum[8:5]} + 6'd1;
+  assign low_sum = low_lower[5] ? {low_upper_carry, low_lower[4:0]} : {low_upper_plain, low_lower[4:0]};
 
   always_ff @(posedge clk) begin
     run_high_more <= run_sum[28:10] + 19'd1;
