@@ -59,6 +59,7 @@ module apb_regs (
   logic        running_sync;
   logic [15:0] drop_gray_sync;
   logic [15:0] drop_binary;
+  logic [15:0] drop_count_read;
   logic        stopped_seen;
   logic        reset_held;
   logic [18:0] trigger_fields;
@@ -100,6 +101,11 @@ module apb_regs (
       drop_binary[bit_index] = ^(drop_gray_sync >> bit_index);
     end
   end
+
+  // An acquisition reset clears every Gray bit at once, which the code does
+  // not cover, so the count reads 0 while the pclk copy of that reset is
+  // asserted. The reset outlasts the synchronizers.
+  assign drop_count_read = acq_reset_n ? drop_binary : 16'd0;
 
   // TRIGGER CAPTURE
   // The fields are held on the acquisition side while STOPPED, so they are
@@ -151,7 +157,7 @@ module apb_regs (
       REG_SHADOW_L:   read_value = {11'd0, shadow_length};
       REG_SHADOW_RS:  read_value = {shadow_run, 2'd0, shadow_shift, 6'd0, shadow_recip};
       REG_POST_COUNT: read_value = {16'd0, post_count};
-      REG_DROP_COUNT: read_value = {16'd0, drop_binary};
+      REG_DROP_COUNT: read_value = {16'd0, drop_count_read};
       default:        read_value = 32'd0;
     endcase
   end
