@@ -27,7 +27,7 @@ SHELL := /bin/bash
 .SECONDARY:
 .PHONY: all kit synth synth-sweep floorplan place equiv early check-floorplan \
         timing congestion images selftest clean-flow FORCE cts global-route route eco gds \
-        scan-shift xcheck clock-report clock-report-cts clock-report-grt check-final signoff ci model-check layout-image clock-image \
+        scan-shift xcheck unit-tests clock-report clock-report-cts clock-report-grt check-final signoff ci model-check layout-image clock-image \
         check-models check-models-selftest check-netlists-selftest views-refresh
 
 all: place check-floorplan
@@ -394,6 +394,32 @@ xcheck: $(DONE)/kit
 	  || { tail -20 $(FLOW)/xcheck/xcheck.log; exit 1; }
 	tail -5 $(FLOW)/xcheck/xcheck.log
 
+# Unit tests of the scaler (exact rounding, every carry between its parts,
+# latency) and the reducer (min, max and the 29-bit sum over bins up to 2^20
+# vectors). A copy of each with one carry cut must fail.
+UNIT_DIR := $(FLOW)/units
+
+# unit_test NAME RTL_FILE
+define unit_test
+	$(call run_sim,$(UNIT_DIR)/$(1).log,$(1)_tb,tests/units/$(1)_tb.sv $(2),) \
+	  || { tail -5 $(UNIT_DIR)/$(1).log; exit 1; }
+	grep "^UNIT PASS" $(UNIT_DIR)/$(1).log
+endef
+
+unit-tests:
+	rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)
+	$(call unit_test,mean_scaler,rtl/mean_scaler.sv)
+	$(call unit_test,channel_reducer,rtl/channel_reducer.sv)
+	sed 's/assign carry_in\[part\] = /assign carry_in[part] = (part == 7) ? 1'"'"'b0 : /' rtl/mean_scaler.sv \
+	  > $(UNIT_DIR)/mean_scaler_cut.sv
+	! $(call run_sim,$(UNIT_DIR)/mean_scaler_cut.log,mean_scaler_tb,tests/units/mean_scaler_tb.sv $(UNIT_DIR)/mean_scaler_cut.sv,)
+	grep -q "^UNIT FAIL" $(UNIT_DIR)/mean_scaler_cut.log
+	sed 's/assign low_sum = low_lower\[5\] ? {low_upper_carry, low_lower\[4:0\]} : /assign low_sum = /' \
+	  rtl/channel_reducer.sv > $(UNIT_DIR)/channel_reducer_cut.sv
+	! $(call run_sim,$(UNIT_DIR)/channel_reducer_cut.log,channel_reducer_tb,tests/units/channel_reducer_tb.sv $(UNIT_DIR)/channel_reducer_cut.sv,)
+	grep -q "^UNIT FAIL" $(UNIT_DIR)/channel_reducer_cut.log
+	@echo "unit-tests: both units pass, and a copy of each with a carry cut fails"
+
 # Utilization, clock latency, skew and tree size in each mode and corner,
 # and each SRAM clock pin against the registers that feed and capture its
 # macro. The tree is judged after it is built (placement estimate), after
@@ -515,7 +541,7 @@ SIGNOFF_OUT     := build/signoff_make
 SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)-100.toml
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
-OWN_CHECKS  := scan-shift xcheck clock-report check-final selftest check-models
+OWN_CHECKS  := scan-shift xcheck unit-tests clock-report check-final selftest check-models
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow

@@ -6,8 +6,11 @@ specification and Acquisition decimator: interface now state it. DR rows come
 from the first review of the plan and SR rows from the second. SP rows were
 found while the specification was written. CR rows come from the review of
 the clock plan (Acquisition decimator: specification, Clock structure) before
-the first run of the designed tree. The last column names the testbench run
-or the flow report that covers the case. The runs are those of the testbench
+the first run of the designed tree. SG rows come from the review of the
+plan for the 100 MHz grade, and RV rows from the review of the changed
+specification (10 ns budgets, scaler stages, arbiter count, ``drain_ready``)
+before the RTL changed. The last column names the testbench run or the flow
+report that covers the case. The runs are those of the testbench
 as committed, and every one passes on the RTL.
 
 .. list-table::
@@ -184,3 +187,53 @@ as committed, and every one passes on the RTL.
      - low
      - The table in the specification is taken from the tree script's own log.
      - tree stage log, ``clock_tree`` lines
+   * - SG-1
+     - ``design.json`` gives ``acq_clk`` 13.333 ns, so the 100 MHz grade ran its bench and its power workload at 75 MHz, and a 10 ns SDC failed the power check. No run saw the 100:40 clock ratio. The scan budgets (2.666 ns) and the 13.3 ns bounds were written for 75 MHz.
+     - serious
+     - The 100 MHz grade has its own design file with ``acq_clk`` at 10 ns. The SDC derives the period, the crossing and reset bounds and the scan budgets from ``ACQ_PERIOD_NS``, which each grade's modes set.
+     - early sign-off of both grades in CI; the bench runs (``+period_ns=10.0``) and the power workload of ``acq_decimator-100`` in the whole runs
+   * - SG-2
+     - At L = 4 the packer's metadata copy of bin k is valid from edge e+6 to e+9, and channel 2 leaves the scaler in cycle e+9. A sixth scaler stage would decide bin k-1 on bin k's copy and misplace the marker.
+     - serious
+     - The scaler keeps five stages. Stage 2 holds four compressor levels and stage 3 the last two with a 4-bit part add. Each channel carries its bin index down the pipeline, and the packer asserts at the decision that it equals the copy's index.
+     - ``rates`` run at L = 4 with the assertion in every run; ``make unit-tests`` checks that channel c leaves 5 + c cycles after the snapshot
+   * - SG-3
+     - ``drain_ready`` has 2.14 ns to the D pins of its loads at 10 ns (10 - 6.7 - 0.4 - 0.3 - 0.46), against about 2.4 ns for its path. Placed at 10 ns, its slack moved between -0.591 and +0.204 ns over five placements, with the pin 250 to 700 um from its registers.
+     - serious
+     - The pin is placed at the top of the spine, where the head, queue and credit registers settle, and the other drain pins within 300 um of it. Next states formed for both values of ``drain_ready`` in the RTL gave nothing, because synthesis merges the logic again (place-p4), and were not kept.
+     - sign-off setup of ``acq_decimator-100`` in func at ss, with the ``drain_ready`` path in the run record
+   * - SG-4
+     - At 10 ns the reset minimum of eight ``acq_clk`` cycles is 80 ns, less than four ``pclk`` cycles, and four acquisition cycles between ``DROP_COUNT`` changes give 40 ns against the 50 ns they were written to exceed.
+     - minor
+     - The reset minimum is the longer of 8 ``acq_clk`` and 4 ``pclk`` cycles (100 ns at 100 MHz). The Gray rule is stated once, as the skew between the bits' paths against the spacing of changes, with both grades' figures (RV-5).
+     - ``resets`` and ``overflow`` runs in the 100 MHz grade's design file
+   * - RV-1
+     - The planned next-state expansion for ``drain_ready`` left out the head word and ``drain_tag``, 130 of about 143 loads, whose enable still passes an OR (up to 0.6 ns falling at ss). The path came to 1.9 to 2.2 ns against 2.14 ns.
+     - medium
+     - The expansion was dropped after placement showed no gain (SG-3). The head keeps its load enable, and the budget counts the OR and up to three gates (about 2.0 ns, 0.1 ns margin).
+     - sign-off setup of ``acq_decimator-100``; ``drain`` run with ``drain_ready`` toggling every cycle; the four-state check on ``drain_tag``
+   * - RV-2
+     - With ``DROP_COUNT`` at 6 (Gray 101), an acquisition reset clears both set bits at once. They reach the ``pclk`` synchronizers up to the crossing bound apart, so a read could return 1 or 7, a count that never existed.
+     - medium
+     - ``DROP_COUNT`` reads 0 while the ``pclk`` copy of the acquisition reset is asserted, which the interface now states. The reset outlasts the synchronizers in both grades.
+     - extra bench ``tests/review/review_tb.sv``, run ``drop_reset`` at both periods, seen failing on the release 1.1 RTL
+   * - RV-3
+     - With twelve 4-bit parts, stage 4 of the scaler carries through ten ``a21o`` gates and a 4-bit increment, 8.1 ns derated in the smallest form, longer than the stage 2 that the budget named. The six-level figure of 7.8 ns left out the operand fan-out and the derate.
+     - medium
+     - The budget gives stages 2 to 4, and the six-level figure reads 9.0 ns beside the 10.3 ns of the release 1.1 placement. The RTL is not changed, because the placed timing at 10 ns leaves 1.27 to 1.41 ns on stage 4.
+     - placed timing per scaler stage in the run record; ``make unit-tests``, the scaler against exact rounding with random operands and products near 2^44 and 2^47
+   * - RV-4
+     - The carry rule allowed 19-bit increments, which do not fit 10 ns as a ripple of ``ha_1`` carries (12.4 ns derated). The reducer's upper 19 bits, the bin index halves and the drop count exceed 12 bits. The trial's failing reducer endpoint was not named.
+     - low
+     - The rule now says that increments wider than 12 bits rely on synthesis choosing a lookahead form, and names ``bin_sum[25]`` as the trial's endpoint (the ten-bit ripple, now a carry select).
+     - placed timing at 10 ns into ``run_high_more``, ``bin_index`` and ``drop_gray``, in the run record
+   * - RV-5
+     - The ``DROP_COUNT`` rule (changes more than a ``pclk`` period plus the bound apart) and the ARM_WAIT rule stated different conditions for a Gray code, and the ring state, which steps every cycle, fails the first in both grades although it is correct.
+     - low
+     - The condition is stated once: consecutive changes further apart than the skew between the bits' paths, which the crossing bound limits.
+     - sign-off ``crossings`` of both grades
+   * - RV-6
+     - Figures that did not recompute: the ``adc_data`` margin at 10 ns (3.1, not 3.2 ns), the half-cycle read at 10 ns (2.6, not 2.4 ns), the ``addr1`` margin (5.6, not 5.7 ns), the bin spacing of the faster grade and the interface's clock table.
+     - low
+     - Corrected in the specification and the interface.
+     - sign-off port timing of ``acq_decimator-100``

@@ -531,8 +531,9 @@ outside this specification.
      - everything
      -
 
-While ``acq_rst_n`` is low, ``drain_valid`` is 0, ``DROP_COUNT`` reads 0 and
-COMMAND writes end with ``pslverr``. ``acq_rst_n`` also resets a synchronizer in the ``pclk`` domain,
+While ``acq_rst_n`` is low, ``drain_valid`` is 0, a ``DROP_COUNT`` read whose
+setup phase falls inside the reset reads 0, and COMMAND writes end with
+``pslverr``. ``acq_rst_n`` also resets a synchronizer in the ``pclk`` domain,
 so ACQ_RUN, COMMIT_BUSY and ARM_BUSY fall as soon as the reset is asserted.
 A COMMAND write whose setup phase came before the reset was asserted
 completes without ``pslverr``, and the reset then drops the command.
