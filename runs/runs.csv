@@ -47,3 +47,15 @@ signoff-7,release_1_1,15,gds,func,3.524,0,0.085,0,0,278460,"make signoff --recor
 signoff-7,release_1_1,15,gds,shift,6.031,0,0.085,0,0,278460,"make signoff --record in a fresh clone of 00faa2d: SIGNOFF PASS (31 checks), every own check passes"
 signoff-8,release_1_1,15,gds,func,3.524,0,0.085,0,0,278460,"release 1.1: make signoff in a fresh clone of 51339db, SIGNOFF PASS (32 checks), every own check passes; --release on the same build passes"
 signoff-8,release_1_1,15,gds,shift,6.031,0,0.085,0,0,278460,"release 1.1: make signoff in a fresh clone of 51339db, SIGNOFF PASS (32 checks), every own check passes; --release on the same build passes"
+release-1.1-at-10,grade_100,15,global placement,func,-1.622,-34.919,0.059,,,,"release 1.1 placement (51339db) timed at 10 ns: scaler part_sum -1.622, arbiter used_slots -0.725, reducer bin_sum -0.438, drain -0.348"
+place-p0,grade_100,15,global placement,func,0.181,0,0.064,,,,"release 1.1 RTL synthesized and placed at 10 ns: scaler 0.520, arbiter 0.741, drain 0.181; 16,396 cells"
+place-p1,grade_100,15,global placement,func,-0.069,-0.164,,,,,"scaler tree split over stages 2 and 3: scaler 1.409, drain -0.069; 16,610 cells"
+place-p2,grade_100,15,global placement,func,0.204,0,,,,,"arbiter count copies: arbiter 3.969; 16,675 cells"
+place-p3,grade_100,15,global placement,func,-0.517,-1.813,,,,,"reducer carry select: sums 2.023, drain -0.517; 16,780 cells"
+place-p4,grade_100,15,global placement,func,-0.591,-2.131,,,,,"drain_ready next states for both values, merged again by synthesis; not kept"
+place-q1,grade_100,15,global placement,func,-0.280,-0.939,,,,,"drain_ready pin at the skip-io mean of its registers"
+place-q2,grade_100,15,global placement,func,-0.064,-0.142,,,,,"as q1, drain pins within 300 um"
+place-q3,grade_100,15,global placement,func,-0.567,-19.032,,,,,"as q2, pin moved again before detailed placement; repair buffers left at the old pin"
+place-q4,grade_100,15,global placement,func,-0.086,-0.125,,,,,"drain_ready pin at the spine top"
+place-q5,grade_100,15,global placement,func,0.050,0,,,,,"drain_ready pin at the spine top, drain pins within 300 um (kept)"
+flow-1,grade_100,15,gds,func,0.751,0,0.050,19,,289320,"final RTL at 8 threads: placed -0.153; routed 100 MHz setup +0.751 at ss, 75 MHz +4.084; 2.113 ns at ss, spread 0.193 ns, 391 buffers"
