@@ -938,8 +938,14 @@ The instance leaves the model's ``VERBOSE`` parameter at its default, because
 synthesis takes the macro from its Liberty view, so the model prints every
 access in simulation. Beside the testbench we run:
 
-- RTL assertions for the drain latency, the FIFO and the two ports of each
-  bank,
+- RTL assertions for the drain latency, the FIFO, the two ports of each
+  bank, the arbiter's count copies and the bin index at the packer's
+  admission decision,
+- an extra testbench of the block for review findings
+  (``tests/review/review_tb.sv``), which sign-off's coverage and mutant
+  checks run beside the main one,
+- unit tests of the scaler against exact rounding and of the reducer against
+  a model (``make unit-tests``),
 - a scan shift simulation through every chain on the stitched netlist, and a
   short four-state simulation in which no control output is unknown after
   reset,
@@ -947,17 +953,21 @@ access in simulation. Beside the testbench we run:
   edges, macro orientations, chains, routing layers),
 - the SRAM pin slew at ss from the sign-off timing.
 
-Sign-off is the ``signoff`` command with ``signoff/acq_decimator.toml``,
-which includes the locked limits. CI runs its lock, design and bench checks
-and its early check on the placed design. ``make signoff`` rebuilds the block
-from a clean checkout and runs the whole command. Each miss stands in
-``signoff/pending`` with its figure until it is mended.
+Sign-off is the ``signoff`` command with ``signoff/acq_decimator.toml`` for
+the 75 MHz grade and ``signoff/acq_decimator-100.toml`` for the 100 MHz
+grade, each including its locked limits. CI runs the lock, design and bench
+checks and the early check on the placed design for both grades. ``make
+signoff`` rebuilds the block from a clean checkout and runs the whole command
+on both grades. Each miss stands in ``signoff/pending`` with its figure until
+it is mended.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit da8fc0f ("RTL: drain tag loads only with a
-word"), the RTL of the first complete layout that passed sign-off. Every later
-change to rtl/ names its reason in its commit message: a sign-off report, a
-review finding or a failing test. Coverage (lines and branches, 90% each) is
-part of the landing check from this commit on.
+The RTL of release 1.2 is frozen at commit f987329 ("RTL: DROP_COUNT reads 0
+while the acquisition reset is asserted"). Release 1.1 was frozen at da8fc0f,
+and the freeze was lifted for the 100 MHz grade's changes, each justified by
+the placed timing at 10 ns or a review finding (run record "The 100 MHz
+grade"). Every later change to rtl/ names its reason in its commit message:
+a sign-off report, a review finding or a failing test. Coverage (lines and
+branches, 90% each) is part of the landing check.
