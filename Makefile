@@ -27,7 +27,7 @@ SHELL := /bin/bash
 .SECONDARY:
 .PHONY: all kit synth synth-sweep floorplan place equiv early check-floorplan \
         timing congestion images selftest clean-flow FORCE cts global-route route eco gds \
-        scan-shift xcheck unit-tests clock-report clock-report-cts clock-report-grt check-final signoff ci model-check layout-image clock-image \
+        scan-shift xcheck unit-tests port-report clock-report clock-report-cts clock-report-grt check-final signoff ci model-check layout-image clock-image \
         check-models check-models-selftest check-netlists-selftest views-refresh
 
 all: place check-floorplan
@@ -460,6 +460,21 @@ clock-report-cts: $(DONE)/cts
 
 clock-report-grt: $(DONE)/global_route
 	$(call clock_report,grt,$(RESULTS)/5_1_grt.odb,global_routing)
+
+# Worst setup and hold slack of each port group in func, for each grade and
+# corner, on the final netlist with the corner's SPEF.
+port-report: $(DONE)/gds
+	rm -f $(FLOW)/port_report.txt
+	for grade in $(VIEW_GRADES); do for corner in $(VIEW_CORNERS); do \
+	  log=$(FLOW)/port_report_$${grade%:*}_$$corner.log; \
+	  ACQ_PERIOD_NS=$${grade#*:} REPORT_GRADE=$${grade%:*} REPORT_CORNER=$$corner REPORT_DESIGN=$(DESIGN) \
+	    REPORT_NETLIST=$(FINAL)/$(DESIGN).v REPORT_SPEF=$(FINAL)/$(DESIGN)_$$corner.spef REPORT_SDC=$(SDC) \
+	    REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	    $(PNR_SCRIPT) scripts/port_report.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  grep -q "^port_report .* done" $$log || { tail -5 $$log; exit 1; }; \
+	  grep "^port_report" $$log | grep -v done >> $(FLOW)/port_report.txt; \
+	done; done
+	cat $(FLOW)/port_report.txt
 
 # The floorplan and scan check, the withdrawn macro and the instances of both
 # netlists, on the final views.
