@@ -16,14 +16,15 @@ foreach lib $::env(REPORT_LIBS) {
 read_verilog $::env(REPORT_NETLIST)
 link_design $::env(REPORT_DESIGN)
 
-# CONSTRAINTS AND PARASITICS
+# PARASITICS AND CONSTRAINTS
 # The tree is built, so the port delays count from the mean arrival at the
-# port registers, as in sign-off.
+# port registers, as in sign-off. The parasitics come first, because the
+# constraints pick the reference register from the timed arrivals.
+read_spef $::env(REPORT_SPEF)
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(REPORT_SPEF)
 
 # WORST SLACK OF EACH GROUP
 set grade $::env(REPORT_GRADE)
