@@ -19,7 +19,16 @@ module reset_sync (
     end
   end
 
-  // In scan mode the raw reset drives the flops so that it is controllable
-  assign rst_n_out = scan_mode ? rst_n : second_stage;
+  // SCAN BYPASS
+  // In scan mode the raw reset drives the flops so that it is controllable.
+  // The select is a kit cell of its own, because synthesis mapped it with a
+  // consensus term (rst_n and second_stage) that lets the raw reset reach the
+  // reset pins past the synchronizer in functional mode.
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0 (second_stage),
+    .A1 (rst_n),
+    .S  (scan_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
