@@ -964,10 +964,10 @@ it is mended.
 RTL freeze
 ----------
 
-The RTL of release 1.2 is frozen at commit f987329 ("RTL: DROP_COUNT reads 0
-while the acquisition reset is asserted"). Release 1.1 was frozen at da8fc0f,
+The RTL of release 1.2 is frozen at commit a4b5eaf ("RTL: the reset
+synchronizers' scan bypass is a kit mux of its own"). Release 1.1 was frozen at da8fc0f,
 and the freeze was lifted for the 100 MHz grade's changes, each justified by
-the placed timing at 10 ns or a review finding (run record "The 100 MHz
-grade"). Every later change to rtl/ names its reason in its commit message:
+the placed timing at 10 ns, a review finding or a sign-off report (run record
+"The 100 MHz grade"). Every later change to rtl/ names its reason in its commit message:
 a sign-off report, a review finding or a failing test. Coverage (lines and
 branches, 90% each) is part of the landing check.
