@@ -109,20 +109,33 @@ dict for {branch driver} $::clock_branch_drivers {
 set means [measure_branches]
 puts [format "clock_balance: before %s" [join [lmap {b m} $means {format "%s %.3f" $b $m}] ", "]]
 
-# Branches that share a trunk net move each other through its load, so each
-# setting is judged on all branches together: the squared distances of the
-# branch means from their average, with a small weight on the average so that
-# of two equal balances the earlier one wins. The search goes round the
-# branches until the branch means lie within 40 ps or four rounds have
-# passed.
-proc balance_cost {} {
-    set means [dict values [measure_branches]]
-    set average [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
-    set cost [expr {0.001 * $average + [pin_cost]}]
-    foreach mean $means {
-        set cost [expr {$cost + ($mean - $average) ** 2}]
+# The branches are brought to a common target: the latest branch at its
+# fastest setting (its largest driver and no delay buffer), since no setting
+# can bring that branch earlier. Each branch then takes the setting whose
+# mean lies nearest the target. Branches that share a trunk net move each
+# other through its load, so the target is measured again in every round,
+# and the search goes round the branches until the branch means lie within
+# 40 ps or four rounds have passed. A balance about the branches' average
+# would keep a single late branch late, and one about the latest mean drifts
+# later round by round.
+proc branch_mean {branch} {
+    return [dict get [measure_branches] $branch]
+}
+
+proc balance_target {} {
+    set target 0.0
+    dict for {branch driver} $::clock_branch_drivers {
+        set_branch $branch $driver 16 none
+        estimate_parasitics -placement
+        set target [expr {max($target, [branch_mean $branch])}]
+        set_branch $branch $driver {*}[dict get $::clock_branch_setting $branch]
+        estimate_parasitics -placement
     }
-    return $cost
+    return $target
+}
+
+proc balance_cost {branch target} {
+    return [expr {([branch_mean $branch] - $target) ** 2 + [pin_cost]}]
 }
 
 # SRAM clock pins must also stay within reach of the registers on both sides
@@ -163,14 +176,15 @@ proc branch_spread {} {
 
 proc balance_branches {label} {
     for {set round 1} {$round <= 4} {incr round} {
+        set target [balance_target]
         dict for {branch driver} $::clock_branch_drivers {
             set best [dict get $::clock_branch_setting $branch]
-            set best_cost [balance_cost]
+            set best_cost [balance_cost $branch $target]
             foreach size {16 8 4 2 1} {
                 foreach pad {none buf_16 buf_8 buf_4 buf_2 clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1} {
                     set_branch $branch $driver $size $pad
                     estimate_parasitics -placement
-                    set cost [balance_cost]
+                    set cost [balance_cost $branch $target]
                     if {$cost < $best_cost} {
                         set best [list $size $pad]
                         set best_cost $cost
@@ -181,7 +195,7 @@ proc balance_branches {label} {
             dict set ::clock_branch_setting $branch $best
             estimate_parasitics -placement
         }
-        puts [format "clock_balance: %s round %d, pin cost %.4f, %s" $label $round [pin_cost] \
+        puts [format "clock_balance: %s round %d, target %.3f, pin cost %.4f, %s" $label $round $target [pin_cost] \
             [join [lmap {b m} [measure_branches] {format "%s %.3f" $b $m}] ", "]]
         if {[branch_spread] < 0.04} break
     }
