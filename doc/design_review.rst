@@ -220,7 +220,7 @@ as committed, and every one passes on the RTL.
    * - RV-3
      - With twelve 4-bit parts, stage 4 of the scaler carries through ten ``a21o`` gates and a 4-bit increment, 8.1 ns derated in the smallest form, longer than the stage 2 that the budget named. The six-level figure of 7.8 ns left out the operand fan-out and the derate.
      - medium
-     - The budget gives stages 2 to 4, and the six-level figure reads 9.0 ns beside the 10.3 ns of the release 1.1 placement. The RTL is not changed, because the placed timing at 10 ns leaves 1.10 to 1.41 ns on stage 4.
+     - The budget gives stages 2 to 4, and the six-level figure reads 9.0 ns beside the 10.3 ns of the release 1.1 placement. The RTL is not changed, because the placed timing at 10 ns leaves 1.10 to 1.51 ns on stage 4.
      - placed timing per scaler stage in the run record; ``make unit-tests``, the scaler against exact rounding with random operands and products near 2^44 and 2^47
    * - RV-4
      - The carry rule allowed 19-bit increments, which do not fit 10 ns as a ripple of ``ha_1`` carries (12.4 ns derated). The reducer's upper 19 bits, the bin index halves and the drop count exceed 12 bits. The trial's failing reducer endpoint was not named.

@@ -358,8 +358,8 @@ stage  path                                                                     
 With six levels in stage 2, as in release 1.1, the same figures give 9.0 ns,
 and that placement took 10.3 ns (-1.622 ns at 10 ns). Stage 4 is now the
 longest by these figures, and also in the placed timing at 10 ns, which
-reads 1.10 to 1.41 ns of slack on it against 1.86 to 2.27 ns on stage 2
-(runs place-p1 to place-p3 and flow-1, ideal clocks). Each channel carries the index of its bin down the
+reads 1.10 to 1.51 ns of slack on it against 1.86 to 2.27 ns on stage 2
+(runs place-p1 to place-p3, flow-1 and flow-2, ideal clocks). Each channel carries the index of its bin down the
 pipeline for the checks only, and synthesis removes those flops. A sixth
 stage is ruled out by the packer's metadata copy (below).
 

@@ -208,3 +208,76 @@ this build reads a mean register insertion of 2.113 ns at ss, a spread of
 
 Not checked here: DRC, LVS, equivalence, crossings and the faults, which the
 whole runs of release 1.2 cover.
+
+The reset bypass and the clock balance
+--------------------------------------
+
+The first whole run (signoff-9, ``make signoff --record`` in a fresh clone of
+9decc26, the layout of flow-1) passed every check of both grades but one::
+
+    FAIL  crossings    8 of 9 items passed, 54 s
+        fail reset/acq_rst_n: acq_rst_n to u_apb_regs.arm_req: stage 1 of 2
+        (u_apb_regs.arm_req) must feed one flip-flop of its own clock and nothing
+        else, ...
+    SIGNOFF FAIL acq_decimator (not signed off): 30 passed; failed: crossings;
+    not applicable: frozen, levels, record
+
+Synthesis at 10 ns had mapped the scan bypass of ``u_acq_reset_pclk_sync``
+into an ``a222oi`` with a consensus term (``acq_rst_n`` and
+``second_stage``), so the raw reset reached the reset pins and the read data
+past the synchronizer in functional mode. At 13.333 ns it had chosen a
+``mux2i``. The bypass is now an instantiated ``mux2_1`` in ``reset_sync``
+(commit a4b5eaf), and the crossing check passes on the layouts below. DRC,
+LVS, the faults and every other check passed in signoff-9.
+
+The new netlist placed differently (flow-2, -0.019 ns at 10 ns), and the
+balance step then made no move in eight rounds. The gates branch stood
+0.23 ns after the others in the placement estimate, and the cost, the
+spread about the branches' average, rose when any one early branch moved up
+to it. Two changes of the cost were tried on that placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - balance toward
+     - mean at ss (ns)
+     - spread at ss (ns)
+     - SRAM pins (ns)
+     - buffers
+   * - flow-2
+     - the branches' average
+     - 2.061
+     - 0.338
+     - -0.10 to +0.05
+     - 429
+   * - flow-3
+     - the latest branch's mean
+     - 2.229
+     - 0.176
+     - -0.11 to +0.06
+     - 434
+   * - flow-4
+     - the latest branch at its fastest setting
+     - 2.164
+     - 0.170
+     - -0.10 to +0.07
+     - 435
+
+Flow-3 balanced, but each round moved the branches up to the latest mean
+and the latest mean up with them, past the 2.2 ns target. Flow-4 measures
+the target once per round as the latest branch with its largest driver and
+no delay buffer, which no setting can bring earlier, and gives each branch
+the setting nearest it. Its routed estimate put the branches within 18 ps
+(2.374 to 2.392 ns).
+
+Flow-4 is the layout of release 1.2. Routed at 8 threads::
+
+    global_route: overflow 27 over the adjusted capacity, 0 edges short of tracks
+    eco: before setup_slow 0.747 hold_slow 0.222 setup_fast 2.142 hold_fast 0.047 limits 0.000 antennas 0.000
+    eco: nothing to repair
+
+Sign-off's timing, crossings and layout groups on it (runs t4-75 and
+t4-100) pass for both grades, with setup at ss +4.089 ns and +0.756 ns
+(``drain_ready`` into ``queue_count[1]``), hold +0.029 ns at ff
+(``adc_data[45]``), ``clock_skew_ns`` 0.157 and ``port_skew_ns`` 0.075.

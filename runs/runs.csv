@@ -59,3 +59,7 @@ place-q3,grade_100,15,global placement,func,-0.567,-19.032,,,,,"as q2, pin moved
 place-q4,grade_100,15,global placement,func,-0.086,-0.125,,,,,"drain_ready pin at the spine top"
 place-q5,grade_100,15,global placement,func,0.050,0,,,,,"drain_ready pin at the spine top, drain pins within 300 um (kept)"
 flow-1,grade_100,15,gds,func,0.751,0,0.050,19,,289320,"final RTL at 8 threads: placed -0.153; routed 100 MHz setup +0.751 at ss, 75 MHz +4.084; 2.113 ns at ss, spread 0.193 ns, 391 buffers"
+signoff-9,release_1_2,15,gds,func,4.084,0,0.050,0,0,289320,"make signoff --record in a fresh clone of 9decc26 (flow-1 layout): FAIL crossings (raw acq_rst_n past the pclk reset synchronizer's mapped bypass), 30 other checks pass"
+flow-2,grade_100,15,gds,func,0.704,0,0.066,29,,,"reset bypass as a kit mux: placed -0.019; balance made no move, spread 0.338 ns at ss, mean 2.061 ns"
+flow-3,grade_100,15,gds,func,0.681,0,0.070,33,,,"balance toward the latest mean: spread 0.176 ns, mean 2.229 ns"
+flow-4,grade_100,15,gds,func,0.756,0,0.029,27,,290038,"balance toward the latest branch at its fastest setting: mean 2.164 ns, spread 0.170 ns, 435 buffers; 75 MHz setup +4.089 ns"
