@@ -9,9 +9,104 @@ south edge. Its behaviour at the ports is given in Acquisition decimator:
 interface, and its design in Acquisition decimator: specification. These
 notes give what the chip needs to place, connect, time and power it.
 
-Figures below come from run signoff-7, ``make signoff`` in a fresh clone of
-commit 00faa2d (release 1.1's design), unless another run is named
-(run record "Release 1.1").
+The block comes in two speed grades from one layout: the 75 MHz grade of the
+requirements (``acq_clk`` at 13.333 ns) and a 100 MHz grade (10 ns). Figures
+below come from run signoff-10, ``make signoff`` in a fresh clone of commit
+0028718 (release 1.2's design), unless another run is named (run records
+"The 100 MHz grade" and "Release 1.2"). Where a figure depends on the grade,
+both are given.
+
+Speed grades
+------------
+
+The grades share the netlist, the layout, the abstract, the timing models
+and the SPEFs. They differ in the constraints only, which take the
+acquisition period from ``ACQ_PERIOD_NS`` and derive from it the functional
+period, the bound on crossings and reset inputs, and the scan ports' budgets
+in func. The port budgets in ns, ``pclk``, scan shift, uncertainty and OCV
+are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 75 MHz grade
+     - 100 MHz grade
+   * - sign-off configuration
+     - ``signoff/acq_decimator.toml``
+     - ``signoff/acq_decimator-100.toml``
+   * - hand-off constraints
+     - ``acq_decimator_func.sdc``, ``acq_decimator_shift.sdc``
+     - ``acq_decimator-100_func.sdc``, ``acq_decimator-100_shift.sdc``
+   * - ``acq_clk`` in func
+     - 13.333 ns
+     - 10 ns
+   * - crossings and reset inputs bounded to
+     - 13.3 ns
+     - 10 ns
+   * - ``scan_in[2:0]``, ``scan_out[2:0]`` budget in func
+     - 2.666 ns
+     - 2.0 ns
+   * - setup WNS func at ss, tt, ff
+     - +4.089, +5.036, +5.358 ns
+     - +0.756, +1.825, +2.220 ns
+   * - setup WNS shift at ss, tt, ff
+     - +7.738, +10.361, +11.351 ns
+     - +4.438, +7.061, +8.051 ns
+   * - hold WNS at ss, tt, ff (both modes)
+     - +0.242, +0.089, +0.029 ns
+     - +0.242, +0.089, +0.029 ns
+   * - worst input setup at ss
+     - +4.089 ns (``drain_ready``)
+     - +0.756 ns (``drain_ready``)
+   * - worst output setup at ss
+     - +4.741 ns (drain outputs)
+     - +1.408 ns (drain outputs)
+   * - worst port hold at ff
+     - +0.029 ns (``adc_data``)
+     - +0.029 ns (``adc_data``)
+   * - power at tt on the workload (estimate)
+     - 92.8 mW
+     - 110.2 mW
+   * - static IR drop, 5 mW per SRAM (estimate)
+     - 0.291% (``VDD``), 0.283% (``VSS``)
+     - 0.334% (``VDD``), 0.325% (``VSS``)
+   * - ``acq_clk`` mean arrival at ss, tt, ff
+     - 2.164, 1.237, 0.846 ns
+     - 2.164, 1.237, 0.846 ns
+   * - ``acq_rst_n`` alone, minimum low time
+     - 107 ns (8 ``acq_clk`` cycles)
+     - 100 ns (4 ``pclk`` cycles)
+
+Setup and hold WNS are sign-off's, and the port slacks come from ``make
+port-report`` on the hand-off views, which agree with sign-off. Hold does not
+depend on the period, and the port budgets are in ns, so the margins of the
+75 MHz grade are those of the 100 MHz grade plus 3.333 ns wherever the path
+ends in the acquisition domain.
+
+A chip that runs the block at 100 MHz must give it:
+
+- ``acq_clk`` at 10 ns or longer with a duty cycle of 45% to 55%, since the
+  SRAM read has the half cycle (5 ns),
+- the same port budgets as the 75 MHz grade (5.3 ns in for the samples,
+  6.7 ns out for the drain and 6.7 ns in for ``drain_ready``), which leave
+  the block 0.76 ns on ``drain_ready`` and 1.4 ns on the drain outputs at ss,
+  so the controller's registers must be clocked with the block's port
+  registers (section Port timing and the chip's clock tree),
+- ``acq_rst_n`` low for at least 100 ns, since eight ``acq_clk`` cycles are
+  shorter than the four ``pclk`` cycles that the reset must cover,
+- about 17 mW more supply than the 75 MHz grade. Sign-off's IR drop holds the
+  SRAMs at the analysis figure of 5 mW each. At 100 MHz that figure scales to
+  6.7 mW, and the drop is then at most 0.45% (0.334% x 6.7 / 5, an upper
+  bound because the drop is linear in the currents and no current grows by
+  more than that ratio). This is an estimate, not a sign-off figure.
+
+The timing models do not depend on the period. They hold the block's arcs
+(setup and hold of each input against its clock pin, clock-to-output of each
+output, the clock pins' insertion delays), and none of these contains the
+period. The tt model written with the constraints at 13.333 ns and at 10 ns
+is the same byte for byte, so one set serves both grades, and the chip's own
+constraints set the period.
 
 Hand-off views
 --------------
@@ -47,8 +142,8 @@ timing models are also committed in ``views/``.
      - ``acq_decimator_lvs.v``
      - ``write_verilog -include_pwr_gnd`` on the final database, every cell that holds a device (``flow/write_views.tcl``)
    * - constraints
-     - ``acq_decimator_func.sdc``, ``acq_decimator_shift.sdc``
-     - each mode of ``constraints/acq_decimator.sdc`` as the timer reads it at tt_025C_1v80 with that corner's SPEF
+     - ``acq_decimator_func.sdc``, ``acq_decimator_shift.sdc`` (75 MHz), ``acq_decimator-100_func.sdc``, ``acq_decimator-100_shift.sdc`` (100 MHz)
+     - each mode of ``constraints/acq_decimator.sdc`` with the grade's ``ACQ_PERIOD_NS``, as the timer reads it at tt_025C_1v80 with that corner's SPEF
    * - routed DEF
      - ``acq_decimator.def``
      - the final database
@@ -90,9 +185,8 @@ Both netlists are written from the final database. The flow's own
 physical-only cells while the DEF and the SPEFs contain them.
 
 The netlist for timing and simulation holds every cell that connects to a
-signal net, with no supply pins. In signoff-7 this includes 48 antenna
-diodes (``sky130_fd_sc_hd__diode_2``, named ``ANTENNA_*``) on 30 nets, three
-of them port nets (``adc_data[13]``, ``scan_in[0]`` and ``scan_in[2]``). A timer that
+signal net, with no supply pins. In signoff-10 this includes 35 antenna
+diodes (``sky130_fd_sc_hd__diode_2``, named ``ANTENNA_*``). A timer that
 reads it with a SPEF therefore finds every pin that the SPEF names and
 includes the diodes' load. The kit's Verilog models hold an empty
 ``diode_2`` module, and ``make scan-shift`` passes on this netlist.
@@ -120,26 +214,26 @@ instances and differ only in the supply connections:
      - tap cells
      - total
    * - ``acq_decimator.v``
-     - 21,312
-     - 48
+     - 21,866
+     - 35
      - 8
      - 0
      - 0
-     - 21,368
+     - 21,909
    * - ``acq_decimator_lvs.v``
-     - 21,312
-     - 48
+     - 21,866
+     - 35
      - 8
      - 0
      - 0
-     - 21,368
+     - 21,909
    * - ``acq_decimator.def``
-     - 21,312
-     - 48
+     - 21,866
+     - 35
      - 8
-     - 273,597
+     - 272,175
      - 32,690
-     - 327,655
+     - 326,774
 
 ``make check-final`` compares each netlist with the final DEF, master by
 master (``scripts/check_netlists.py``). The netlist must hold exactly the
@@ -148,7 +242,7 @@ holds a device, each with every supply pin of its LEF connected. A copy of
 the netlist without one diode and a copy of the LVS netlist with one SRAM's
 ``vccd1`` open must both fail, for example::
 
-    check_netlists: FAIL hand-off sky130_fd_sc_hd__diode_2 47, DEF 48, missing ANTENNA_1
+    check_netlists: FAIL hand-off sky130_fd_sc_hd__diode_2 34, DEF 35, missing ANTENNA_1
 
 Parasitics per corner
 ~~~~~~~~~~~~~~~~~~~~~
@@ -192,9 +286,9 @@ Committed views
 Each begins with a line that names the make target and the scripts that
 wrote it. The ``gds`` rule writes that line into the built file, so the
 committed and the built files are equal, and sign-off compares them with
-every fresh build (``[[rebuilt]]`` in ``signoff/acq_decimator.toml``). The
-views hold no date and no path. The fresh build of signoff-7 gave views
-equal to the committed ones.
+every fresh build (``[[rebuilt]]`` in ``signoff/acq_decimator.common.toml``,
+for both grades). The views hold no date and no path. The fresh build of
+signoff-10 gave views equal to the committed ones.
 
 After any change of the layout the views are refreshed and committed with
 the change::
@@ -218,9 +312,9 @@ per port group and corner (model minus netlist).
 An arc fails when it differs by more than 5 ps or 0.5% of the netlist's
 figure, whichever is larger. We chose this bound for these reasons:
 
-- The input constraints agree within 2.3 ps at every corner.
-- The clock-to-output arcs differ by up to 7.7 ps (``drain_data`` at
-  ss_100C_1v60, 0.17% of 4.45 ns).
+- The input constraints agree within 1.9 ps at every corner.
+- The clock-to-output arcs differ by up to 7.4 ps (``drain_data`` at
+  ss_100C_1v60, about 0.2% of the figure).
 - Below 1 ns the bound is 5 ps, which covers the hold side of the ports at
   ff_n40C_1v95. Above 1 ns it grows with the figure. At ss_100C_1v60 a 5 ns
   clock-to-output may differ by 25 ps, against output setup slacks of
@@ -228,7 +322,8 @@ figure, whichever is larger. We chose this bound for these reasons:
 - The relative part is half of the 1% that sign-off allows between a
   committed and a rebuilt Liberty view.
 
-The worst differences in ps, on the layout of signoff-7:
+The worst differences in ps, on the layout of signoff-10 (the models are
+checked with the constraints at 10 ns, which they do not depend on):
 
 .. list-table::
    :header-rows: 1
@@ -250,9 +345,9 @@ The worst differences in ps, on the layout of signoff-7:
      - 0.0, 0.0
    * - APB inputs
      - setup, hold
-     - 1.2, 0.0
-     - 0.9, 0.0
-     - 1.2, 0.0
+     - 0.6, 0.0
+     - 1.0, 0.0
+     - 1.9, 0.0
    * - ``scan_in``
      - setup, hold
      - 0.0, 0.0
@@ -260,24 +355,24 @@ The worst differences in ps, on the layout of signoff-7:
      - 0.0, 0.0
    * - ``drain_data``, ``drain_tag``, ``drain_valid``
      - clock-to-output
-     - -3.6
+     - -7.4
      - -4.8
-     - 1.7
+     - -3.2
    * - APB outputs
      - clock-to-output
-     - 3.3
-     - -1.3
-     - -1.3
+     - -2.9
+     - -3.5
+     - 1.5
    * - ``scan_out``
      - clock-to-output
-     - 4.9
-     - -1.1
-     - -1.1
+     - 5.4
+     - -2.4
+     - -1.6
 
 ``scan_en``, ``scan_mode``, ``paddr[1:0]`` and the reserved ``pwdata`` bits
 have no arc in the functional mode, on either side. ``make check-models``
 then runs ``make check-models-selftest``, which compares the fast corner's
-model at the slow corner and must fail. On the layout of signoff-7 every
+model at the slow corner and must fail. On the layout of signoff-10 every
 arc failed, for example::
 
     model_check ss_100C_1v60 drain_outputs clock_to_output FAIL 524 of 524 arcs beyond the bound
@@ -294,7 +389,7 @@ monitor is the north-east corner, x 2,326.64 to 2,476.64 um and y 1,501.04 to
 straps cross it, so the chip may place its monitor there and route to it on
 metal 1 to metal 4.
 
-Signals are routed on metal 1 to metal 4 only (signoff-7 has no signal wire
+Signals are routed on metal 1 to metal 4 only (signoff-10 has no signal wire
 on metal 5), and metal 5 carries the block's grid over the whole outline. The
 chip can therefore route nothing across the block, and its wires must go
 around it. Pins lie on the die edge.
@@ -311,12 +406,17 @@ around it. Pins lie on the die edge.
      - ``adc_data``, ``adc_trig``, ``acq_clk``, ``acq_rst_n``
      - west
      - met3
-     - y 545.2 to 1,101.3 um, facing the spine between the macro rows
+     - y 545.2 to 1,101.3 um, facing the spine between the macro rows (809.5 to 1,100.6 um in signoff-10)
    * - drain
-     - ``drain_data``, ``drain_tag``, ``drain_valid``, ``drain_ready``
+     - ``drain_data``, ``drain_tag``, ``drain_valid``
      - east
      - met3
-     - y 20 to 1,481.04 um, below the keep-out
+     - within 300 um of ``drain_ready``, below the keep-out (821.8 to 998.6 um in signoff-10)
+   * - drain
+     - ``drain_ready``
+     - east
+     - met3
+     - fixed at y 1,120.98 um, the top of the spine, beside the output buffer's registers
    * - APB and scan
      - ``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - south
@@ -329,7 +429,10 @@ around it. Pins lie on the die edge.
      - every strap, see Power
 
 The pin placer sets each pin within its region, and the LEF and DEF give the
-exact positions.
+exact positions. Release 1.1 spread the drain pins over y 20 to 1,481 um.
+They moved for the 100 MHz grade, because ``drain_ready`` has 2.14 ns to its
+registers at 10 ns and its pin wire alone took up to 0.5 ns (run record "The
+100 MHz grade").
 
 Note these points about the views:
 
@@ -354,9 +457,9 @@ Clocks and resets
      - scan shift
      - drives
    * - ``acq_clk``
-     - 13.333 ns (75 MHz), duty cycle 45% to 55%
+     - 13.333 ns (75 MHz) or 10 ns (100 MHz), duty cycle 45% to 55%
      - 40 ns
-     - 5,634 registers, 15 FIFO clock gates and the 16 SRAM clock pins
+     - 5,772 registers, 15 FIFO clock gates and the 16 SRAM clock pins
    * - ``pclk``
      - 25 ns (40 MHz)
      - 40 ns
@@ -364,8 +467,8 @@ Clocks and resets
 
 The two clocks are asynchronous to each other. Every crossing between them is
 inside the block, through two-stage synchronizers or fields held by a
-synchronized handshake, and is bounded by a 13.3 ns maximum delay with hold
-cut. The chip needs no relation between the two clocks. The duty cycle of
+synchronized handshake, and is bounded by a maximum delay of 13.3 ns
+(10 ns in the 100 MHz grade) with hold cut. The chip needs no relation between the two clocks. The duty cycle of
 ``acq_clk`` matters because each SRAM drives its read data after the falling
 edge and the block captures it half a cycle later.
 
@@ -394,7 +497,7 @@ itself.
 
 Each is asserted at once and released after two edges of its clock. With
 ``scan_mode`` high the raw reset bypasses all three. The constraints give each
-reset port only a 13.3 ns maximum delay and no hold check, so the chip's
+reset port only a maximum delay (13.3 or 10 ns) and no hold check, so the chip's
 reset tree has no timing relation to either clock. The chip's reset source
 must hold each reset low at least this long, with both clocks running
 (Acquisition decimator: interface, section Resets):
@@ -405,7 +508,7 @@ must hold each reset low at least this long, with both clocks running
    * - reset
      - minimum low time
    * - ``acq_rst_n`` alone
-     - 8 ``acq_clk`` cycles and 4 ``pclk`` cycles (107 ns at the functional periods)
+     - 8 ``acq_clk`` cycles and 4 ``pclk`` cycles (107 ns at 75 MHz, 100 ns at 100 MHz)
    * - ``presetn`` alone
      - 4 ``pclk`` cycles (100 ns)
    * - both, at power-on
@@ -468,9 +571,9 @@ Every output comes straight from a register through one buffer, and every
 input except ``drain_ready`` goes into a register first. ``drain_ready``
 drives the load enable of the drain's output head in its own cycle, so it
 has its own buffer tree inside the block and a longer internal path than the
-other inputs. Worst port slacks of signoff-7, on sign-off's extraction (the
-inputs timed by the project's timer session on the hand-off SPEFs, which
-equal it):
+other inputs. Worst port slacks of the 75 MHz grade from ``make
+port-report`` on the hand-off views of signoff-10, which agree with sign-off
+(the 100 MHz grade's are in section Speed grades):
 
 .. list-table::
    :header-rows: 1
@@ -479,14 +582,15 @@ equal it):
      - setup at ss_100C_1v60
      - hold at ff_n40C_1v95
    * - into the block
-     - 3.846 ns (``drain_ready``)
-     - 0.140 ns (``pwdata[31]``)
+     - 4.089 ns (``drain_ready``)
+     - 0.029 ns (``adc_data``)
    * - out of the block
-     - 4.112 ns (``drain_data[0]``)
-     - 0.261 ns (``prdata[31]``)
+     - 4.741 ns (drain outputs)
+     - 0.248 ns (drain outputs)
 
-The block's worst hold slack is 0.085 ns at ff_n40C_1v95, on a scan-data
-path into a bank port register.
+The block's worst hold slack is 0.029 ns at ff_n40C_1v95, from
+``adc_data[45]`` into its input register, so the chip's tree must not clock
+the ADC receiver earlier than the block's port registers.
 
 Every budget counts from the mean clock arrival at the block's own port
 registers, not from the clock pin. The constraints express this with
@@ -505,24 +609,22 @@ insertion delay.
      - ``pclk`` mean arrival
      - ``acq_clk`` port registers from the mean
    * - ss_100C_1v60
-     - 2.14 ns
-     - 0.93 ns
-     - 0.08 ns
+     - 2.16 ns
+     - 1.12 ns
+     - 0.07 ns
    * - tt_025C_1v80
-     - 1.22 ns
-     - 0.53 ns
-     - 0.10 ns
+     - 1.24 ns
+     - 0.65 ns
+     - 0.07 ns
    * - ff_n40C_1v95
-     - 0.83 ns
-     - 0.36 ns
-     - 0.09 ns
+     - 0.85 ns
+     - 0.44 ns
+     - 0.07 ns
 
-These are the sign-off figures of signoff-7 (the mean arrival at the port
-registers, and the farthest port register from it). Release 1.0 gave
-3.32, 1.84 and 1.24 ns for ``acq_clk``, so a chip that was balanced to it
-must move the block's clock pin 1.18 ns later at ss, 0.62 ns at tt and
-0.41 ns at ff. The spread between ss and ff that the chip's tree has to
-follow falls from 2.09 to 1.31 ns. The timing models carry the insertion delay of each
+These are the sign-off figures of signoff-10 (the mean arrival at the port
+registers, and the farthest port register from it), the same in both
+grades. Release 1.1 gave 2.14, 1.22 and 0.83 ns for ``acq_clk``, and release
+1.0 gave 3.32, 1.84 and 1.24 ns. The timing models carry the insertion delay of each
 clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which
 the chip's tree builder and timer can read. The models are written from the
 hand-off SPEFs, which equal sign-off's extraction.
@@ -546,26 +648,32 @@ whole width of the die and ends on both the west and the east edge. There are
 60 of each net, ``VSS`` centred at y = 19.04 + 27.2k um and ``VDD`` at
 y = 32.64 + 27.2k um (k = 0 to 59). The chip's grid joins them at both ends.
 
-Signoff-7 drew 91.5 mW at tt_025C_1v80 on the testbench's workload run,
-63.2 mW of it in the SRAMs, with 5 mW per SRAM as the requirements set for
-the analysis, and 6.6 mW in the clock network (7.9 mW in release 1.0). Its
-static IR drop, with every strap end held at the ideal supply:
+Signoff-10 drew 92.8 mW at tt_025C_1v80 on the testbench's workload run in
+the 75 MHz grade, 63.1 mW of it in the SRAMs, with 5 mW per SRAM as the
+requirements set for the analysis, and 7.0 mW in the clock network. The
+100 MHz grade drew 110.2 mW, 70.8 mW in the SRAMs and 9.3 mW in the clock
+network. The standard cells' dynamic power grew from 29.6 to 39.3 mW, 1.33
+times, as the clock. Static IR drop, with every strap end held at the ideal
+supply:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block drop
+     - block drop, 75 MHz
+     - block drop, 100 MHz
      - at
-     - left for the chip (3% = 54 mV)
+     - left for the chip at 100 MHz (3% = 54 mV)
    * - ``VDD``
-     - 0.29% (5.16 mV)
+     - 0.29% (5.24 mV)
+     - 0.33% (6.01 mV)
      - bank 2
-     - 2.71% (48.8 mV)
+     - 2.67% (48.0 mV)
    * - ``VSS``
-     - 0.28% (5.07 mV)
+     - 0.28% (5.10 mV)
+     - 0.32% (5.85 mV)
      - bank 6
-     - 2.72% (48.9 mV)
+     - 2.68% (48.2 mV)
 
 The 3% limit applies to the whole path from the chip's supply to each cell.
 The chip's and the block's drops add, so the chip's grid may drop at most the
@@ -596,22 +704,22 @@ observed through the ``bank_port`` registers.
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
      - ``acq_clk``
-     - 1,876
+     - 1,917
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
      - ``acq_clk``
-     - 1,876
+     - 1,917
    * - 2
      - ``scan_in[2]`` to ``scan_out[2]``
      - ``acq_clk``
-     - 1,876
+     - 1,916
    * - 3
      - ``scan_in[3]`` to ``scan_out[3]``
      - ``pclk``
      - 118
 
 In shift, ``scan_en`` and ``scan_mode`` are both 1 and both clocks run at
-40 ns, so a full load takes 1,876 cycles (75 us). No chain changes clock and
+40 ns, so a full load takes 1,917 cycles (77 us). No chain changes clock and
 the block has no lockup latches. A chip that joins chains across the two
 clocks must add its own lockup latch. ``scan_en`` also drives the test enable
 of every clock gate, and it reaches the block through one port load with a
@@ -633,24 +741,27 @@ The SRAM's Liberty limits the slew on ``addr0``, ``addr1`` and ``wmask0`` to
 40 ps, measured from 10% to 90% of the swing. Each of these 160 pins (20 per
 macro) is driven by its own ``clkinv_16`` on the site nearest the pin, with
 an ``inv_16`` and an ``inv_4`` before it. All 160 meet the limit at every
-corner after routing, 35.5 to 38.9 ps at ss_100C_1v60 on the layout of
-signoff-7 (the same drivers as route-6), and
-sign-off holds them to it, so a chip sign-off that times the block flat
-needs no exception for them. The worst pin keeps 1.1 ps of margin, so an
-ECO that moves or resizes a pin driver must be timed again.
+corner after routing, at most 38.54 ps at ss_100C_1v60 on the layout of
+signoff-10 (``addr1[7]`` of bank 4), and sign-off holds them to it, so a chip
+sign-off that times the block flat needs no exception for them. The worst
+pin keeps 1.5 ps of margin, so an ECO that moves or resizes a pin driver
+must be timed again.
 
 Status
 ------
 
-Release 1.1 changes the acquisition clock tree and the netlist views
-against release 1.0 (commit 6fcee13), and not the RTL. ``make signoff`` in a
-fresh clone of its design (run signoff-7) gave SIGNOFF PASS, with DRC and LVS
-clean, the lock compared, the views compared with the committed ones and the
+Release 1.2 adds the 100 MHz grade against release 1.1 (commit 51339db). The
+RTL changed in five places without moving a latency, the ``drain_ready`` pin
+and the drain pins moved, and the clock tree's balance step changed (run
+record "The 100 MHz grade"). ``make signoff`` in a fresh clone of its design
+(run signoff-10) gave SIGNOFF PASS for both grades, with DRC and LVS clean,
+the lock compared, the views compared with the committed ones and the
 planted faults caught, and every check of the project's own passed. What
 rests on estimates or was not checked:
 
 - every SRAM path, the SRAM power, the IR drop and the balance of the SRAM
-  clock pins rest on the typical-only SRAM view and the 5 mW allowance;
+  clock pins rest on the typical-only SRAM view and the 5 mW allowance, and
+  the IR drop at 6.7 mW per SRAM is an estimate of our own;
 - metal density, since the block draws no fill;
 - scan is tested by shift simulation through every chain, without test
   patterns for stuck-at faults;
