@@ -756,8 +756,9 @@ Clock structure
 ---------------
 
 ``acq_clk`` enters on the west edge at the height of the spine and clocks
-5,634 flip-flops, 1,935 of them behind the 15 FIFO clock gates, and the 16
-SRAM clock pins. Every flip-flop lies in the spine or in the drain column
+5,772 flip-flops in release 1.2 (5,634 in release 1.1, whose figures the
+sink table below gives), 1,935 of them behind the 15 FIFO clock gates, and
+the 16 SRAM clock pins. Every flip-flop lies in the spine or in the drain column
 east of the macros. ``clk0`` of each macro lies on its spine edge and
 ``clk1`` on its outer edge, reached through the channel beside it. The
 registers of one bank port do not all stand beside their macro. Banks 3 and
@@ -825,10 +826,15 @@ Balance
 The trunk reaches the columns one after another and the builder gives them
 different depths, so the branches arrive apart. After the builder, the
 balance step chooses for each branch a driver size (``clkinv_16`` down to
-``clkinv_1``) and at most one delay buffer before it, out of 13. It judges
-every choice on all branches together, by the spread of the branch means at
-ss, and charges every SRAM clock pin that lies more than 120 ps from its
-bank port registers or from the read issue registers. The placement estimate
+``clkinv_1``) and at most one delay buffer before it, out of 13. Its target
+is the latest branch at its fastest setting (``clkinv_16``, no delay
+buffer), which no choice can bring earlier, and each branch takes the choice
+whose mean at ss lies nearest the target. The target is measured again in
+every round, because branches on one trunk net move each other through its
+load. Every SRAM clock pin that lies more than 120 ps from its bank port
+registers or from the read issue registers is charged. Until release 1.2 the
+step balanced about the branches' average, which kept a single late branch
+late (flow-2, 0.338 ns of spread). The placement estimate
 misjudges the routed wires unevenly (the drain column by 0.22 ns and the
 west column by 0.09 ns), so the step runs again with each branch corrected
 by a trial global route. The taps stay fixed, because a branch moved to
@@ -860,7 +866,8 @@ drain registers          2.12            2.12            leaf buffers
 The plan aimed at a mean register insertion of 2.1 ns at ss, allowing
 2.2 ns, against 3.32 ns for the stock tree of release 1.0 on the same
 extraction. Signoff-7 reads 2.14 ns at ss, 1.22 ns at tt and 0.83 ns at ff,
-with 0.22 ns of register spread at ss. The bounds that the tree holds:
+with 0.22 ns of register spread at ss, and release 1.2 (signoff-10) reads
+2.16, 1.24 and 0.85 ns with 0.17 ns. The bounds that the tree holds:
 
 - Each SRAM clock pin within 0.15 ns of its bank port registers and of the
   read issue registers, at every corner and mode. ``clk0`` must not arrive
