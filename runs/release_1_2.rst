@@ -114,4 +114,23 @@ most (0.334% x 6.7 / 5).
 Release run
 -----------
 
-The release run is made on the commit that adds these records.
+Signoff-11 cloned commit ad01182, which adds the records of signoff-10, into
+a fresh folder beside the locked limits with an empty build folder, and ran
+``make signoff THREADS=8``, the two grades side by side. It took
+25 min 4 s::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS acq_decimator: 32 passed; not applicable: frozen, levels
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS acq_decimator-100: 32 passed; not applicable: frozen, levels
+    make signoff: every check passed
+
+Then ``signoff run signoff/NAME.toml --release -j 7`` of both grades on the
+same build, side by side, took 18 min 30 s::
+
+    SIGNOFF PASS acq_decimator: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS acq_decimator-100: 32 passed; not applicable: frozen, levels
+
+Every figure equals signoff-10's (setup +4.089 and +0.756 ns, hold
++0.029 ns, 92.849 and 110.224 mW, 16,691 cells), and the clock report lines
+are the same line for line.

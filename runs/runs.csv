@@ -63,3 +63,7 @@ signoff-9,release_1_2,15,gds,func,4.084,0,0.050,0,0,289320,"make signoff --recor
 flow-2,grade_100,15,gds,func,0.704,0,0.066,29,,,"reset bypass as a kit mux: placed -0.019; balance made no move, spread 0.338 ns at ss, mean 2.061 ns"
 flow-3,grade_100,15,gds,func,0.681,0,0.070,33,,,"balance toward the latest mean: spread 0.176 ns, mean 2.229 ns"
 flow-4,grade_100,15,gds,func,0.756,0,0.029,27,,290038,"balance toward the latest branch at its fastest setting: mean 2.164 ns, spread 0.170 ns, 435 buffers; 75 MHz setup +4.089 ns"
+signoff-10,release_1_2,15,gds,func,4.089,0,0.029,0,0,290038,"make signoff --record in a fresh clone of 0028718: acq_decimator SIGNOFF PASS (31 checks), every own check passes; 2.164 ns at ss, spread 0.170 ns"
+signoff-10,release_1_2,15,gds,func-100,0.756,0,0.029,0,0,290038,"the same run, acq_decimator-100 SIGNOFF PASS (31 checks); drain_ready into queue_count[1]"
+signoff-11,release_1_2,15,gds,func,4.089,0,0.029,0,0,290038,"release 1.2: make signoff in a fresh clone of ad01182, SIGNOFF PASS (32 checks), every own check passes; --release on the same build passes"
+signoff-11,release_1_2,15,gds,func-100,0.756,0,0.029,0,0,290038,"release 1.2: acq_decimator-100 SIGNOFF PASS (32 checks) in make signoff and with --release"
