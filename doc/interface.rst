@@ -403,6 +403,11 @@ effect, and such a read returns 0.
      - RO
      - 0
      - 15:0 bins dropped since the acquisition reset, wraps
+   * - 0x020
+     - ``REVISION``
+     - RO
+     - 0x0000_0100
+     - 7:0 metal revision, 15:8 base revision
 
 ``pready`` is a register that rises in the first access-phase cycle, so a
 transfer takes the two cycles of the APB protocol and has no wait state.
@@ -415,6 +420,16 @@ crosses as a 2-bit Gray code (IDLE, ARMED, TRIGGERED, STOPPED in that cycle)
 that moves one step per ``acq_clk`` cycle, so a read never shows a ring state
 that did not exist. When a waiting ARM takes effect, ARMED rises before
 ARM_WAIT falls. ``DROP_COUNT`` crosses in Gray code.
+
+``REVISION`` gives the revision of the layout. Bits 15:8 hold the base
+revision, which every later full-layer release steps, and bits 7:0 the metal
+revision, which a release that changes metal only steps. Bits 31:16 read 0.
+Release 1.3, the first with the register, reads 0x0000_0100 (base 1, metal
+0). The value is wired, not stored, so no reset touches it. It reads
+the same during an acquisition reset, after each reset ends and in the first
+transfer after it. During an APB reset no transfer completes, and one started
+in it completes after the release with the same value. A write ends with
+``pslverr`` and has no effect.
 
 .. list-table::
    :header-rows: 1

@@ -6,12 +6,14 @@ from dataclasses import dataclass, field
 # REGISTER MAP
 ID, COMMAND, STATUS, TRIGGER = 0x000, 0x004, 0x008, 0x00C
 SHADOW_L, SHADOW_RS, POST_COUNT, DROP_COUNT = 0x010, 0x014, 0x018, 0x01C
+REVISION = 0x020
 ID_VALUE = 0x4143_5144
+REVISION_VALUE = 0x0000_0100
 SHADOW_L_RESET = 4
 SHADOW_RS_RESET = 0x0C02_0000
 SHADOW_RS_MASK = 0x9F03_FFFF
-READ_ONLY = {ID, STATUS, TRIGGER, DROP_COUNT}
-MAPPED = {ID, COMMAND, STATUS, TRIGGER, SHADOW_L, SHADOW_RS, POST_COUNT, DROP_COUNT}
+READ_ONLY = {ID, STATUS, TRIGGER, DROP_COUNT, REVISION}
+MAPPED = {ID, COMMAND, STATUS, TRIGGER, SHADOW_L, SHADOW_RS, POST_COUNT, DROP_COUNT, REVISION}
 ST_ACQ_RUN, ST_COMMIT_BUSY, ST_ARM_BUSY, ST_ARMED, ST_TRIGGERED, ST_STOPPED, ST_ARM_WAIT, ST_RUNNING = range(8)
 
 RING_VECTORS = 512
@@ -348,6 +350,8 @@ class Model:
             self.fail(f"ID reads {data:08x}")
         if address == COMMAND and data != 0:
             self.fail(f"COMMAND reads {data:08x}")
+        if address == REVISION and data != REVISION_VALUE:
+            self.fail(f"REVISION reads {data:08x}, expected {REVISION_VALUE:08x}")
         if address in self.shadow:
             if data not in self.shadow[address]:
                 self.fail(f"{address:03x} reads {data:08x}, expected one of {sorted(self.shadow[address])}")
