@@ -15,6 +15,7 @@
     "rtl/write_arbiter.sv",
     "rtl/bank_port.sv",
     "rtl/drain.sv",
+    "rtl/revision_ties.sv",
     "rtl/apb_regs.sv",
     "rtl/acq_decimator.sv"
   ],

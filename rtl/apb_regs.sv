@@ -37,14 +37,15 @@ module apb_regs (
 
   localparam logic [31:0] BLOCK_ID = 32'h4143_5144;
 
-  localparam logic [2:0] REG_ID         = 3'd0;
-  localparam logic [2:0] REG_COMMAND    = 3'd1;
-  localparam logic [2:0] REG_STATUS     = 3'd2;
-  localparam logic [2:0] REG_TRIGGER    = 3'd3;
-  localparam logic [2:0] REG_SHADOW_L   = 3'd4;
-  localparam logic [2:0] REG_SHADOW_RS  = 3'd5;
-  localparam logic [2:0] REG_POST_COUNT = 3'd6;
-  localparam logic [2:0] REG_DROP_COUNT = 3'd7;
+  localparam logic [3:0] REG_ID         = 4'd0;
+  localparam logic [3:0] REG_COMMAND    = 4'd1;
+  localparam logic [3:0] REG_STATUS     = 4'd2;
+  localparam logic [3:0] REG_TRIGGER    = 4'd3;
+  localparam logic [3:0] REG_SHADOW_L   = 4'd4;
+  localparam logic [3:0] REG_SHADOW_RS  = 4'd5;
+  localparam logic [3:0] REG_POST_COUNT = 4'd6;
+  localparam logic [3:0] REG_DROP_COUNT = 4'd7;
+  localparam logic [3:0] REG_REVISION   = 4'd8;
 
   // SYNCHRONIZED LEVELS
   logic        acq_run_sync;
@@ -68,13 +69,14 @@ module apb_regs (
   logic        transfer_open;
   logic        access_end;
   logic        listed;
-  logic [2:0]  register_index;
+  logic [3:0]  register_index;
   logic        commit_busy;
   logic        arm_busy;
   logic        length_in_range;
   logic        error;
   logic [31:0] read_value;
   logic        write_taken;
+  logic [15:0] revision;
 
   sync_bit u_acq_run_sync    (.clk(clk), .d(acq_run),          .q(acq_run_sync));
   sync_bit u_commit_ack_sync (.clk(clk), .d(commit_ack),       .q(commit_ack_sync));
@@ -122,6 +124,9 @@ module apb_regs (
     end
   end
 
+  // REVISION
+  revision_ties u_revision (.value(revision));
+
   // DECODE AND ERRORS
   // The acknowledges reach pclk up to three edges after an acquisition reset,
   // so the busy bits are gated with its pclk copy.
@@ -129,8 +134,8 @@ module apb_regs (
   assign arm_busy = acq_reset_n && (arm_req || arm_ack_sync);
   assign transfer_open = psel && !pready;
   assign access_end = psel && penable && pready;
-  assign listed = (paddr[11:5] == 7'd0);
-  assign register_index = paddr[4:2];
+  assign listed = (paddr[11:5] == 7'd0) || (paddr[11:2] == 10'h008);
+  assign register_index = paddr[5:2];
   assign length_in_range = (pwdata[20:0] >= 21'd4) && (pwdata[20:0] <= 21'd1048576);
 
   always_comb begin
@@ -158,6 +163,7 @@ module apb_regs (
       REG_SHADOW_RS:  read_value = {shadow_run, 2'd0, shadow_shift, 6'd0, shadow_recip};
       REG_POST_COUNT: read_value = {16'd0, post_count};
       REG_DROP_COUNT: read_value = {16'd0, drop_count_read};
+      REG_REVISION:   read_value = {16'd0, revision};
       default:        read_value = 32'd0;
     endcase
   end
