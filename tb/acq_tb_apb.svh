@@ -32,6 +32,7 @@
   function automatic int static_error(logic [11:0] addr, logic [31:0] data, bit write);
     case ({addr[11:2], 2'b00})
       ADDR_ID, ADDR_STATUS, ADDR_TRIGGER, ADDR_DROP_COUNT: return write ? EXPECT_ERR : EXPECT_OK;
+      ADDR_REVISION: return write ? EXPECT_ERR : EXPECT_OK;
       ADDR_COMMAND, ADDR_SHADOW_RS, ADDR_POST_COUNT: return EXPECT_OK;
       ADDR_SHADOW_L: return write && (data[20:0] < 21'd4 || data[20:0] > 21'd1048576) ? EXPECT_ERR : EXPECT_OK;
       default: return EXPECT_ERR;
@@ -107,6 +108,7 @@
         if (!data[ST_ARM_BUSY]) arm_sent = 0;
       end
       ADDR_TRIGGER: if (data[31:25] !== 0 || data[15:10] !== 0) fail($sformatf("TRIGGER reserved bits read 0x%08h", data));
+      ADDR_REVISION: if (data !== REVISION_VALUE) fail($sformatf("REVISION reads 0x%08h, expected 0x%08h", data, REVISION_VALUE));
       ADDR_DROP_COUNT: begin
         if (data[31:16] !== 0) fail($sformatf("DROP_COUNT reserved bits read 0x%08h", data));
         if (last_drop_resets == acq_resets && 16'(data[15:0] - last_drop_count) > 16'd32768)
@@ -170,6 +172,7 @@
   task automatic read_all_registers(bit after_power_on);
     logic [31:0] value;
     reg_read(ADDR_ID, value);
+    reg_read(ADDR_REVISION, value);
     reg_read(ADDR_COMMAND, value);
     reg_read(ADDR_SHADOW_L, value);
     reg_read(ADDR_SHADOW_RS, value);

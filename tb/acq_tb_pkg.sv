@@ -11,11 +11,13 @@ package acq_tb_pkg;
   localparam logic [11:0] ADDR_SHADOW_RS  = 12'h014;
   localparam logic [11:0] ADDR_POST_COUNT = 12'h018;
   localparam logic [11:0] ADDR_DROP_COUNT = 12'h01C;
+  localparam logic [11:0] ADDR_REVISION   = 12'h020;
 
   localparam logic [31:0] ID_VALUE        = 32'h4143_5144;
   localparam logic [31:0] SHADOW_L_RESET  = 32'd4;
   localparam logic [31:0] SHADOW_RS_RESET = 32'h0C02_0000;
   localparam logic [31:0] SHADOW_RS_MASK  = 32'h9F03_FFFF;
+  localparam logic [31:0] REVISION_VALUE  = 32'h0000_0100;  // base 1, metal 0
 
   localparam logic [31:0] CMD_COMMIT = 32'd1;
   localparam logic [31:0] CMD_ARM    = 32'd2;

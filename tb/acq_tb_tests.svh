@@ -631,6 +631,77 @@
     wait_loaded(400);
     wait_acq(100);
     check_drop_count();
+    revision_resets();
+  endtask
+
+  // REVISION THROUGH EACH RESET
+  // Passes 0 and 1 read back to back from the first or the second pclk cycle after the release, so that together
+  // they read every cycle. Pass 2 starts a read and pass 3 a write while the reset is asserted. An acquisition reset
+  // alone also has reads completed inside it.
+  task automatic revision_resets();
+    string names [3] = '{"acq_rst_n", "presetn", "both resets"};
+    logic [31:0] value;
+    bit err;
+    ready_mode = READY_HIGH;
+    trig_permille = 0;
+    wait_status(ST_COMMIT_BUSY, 0, 400, "before the REVISION resets");
+    wait_status(ST_ARM_BUSY, 0, 400, "before the REVISION resets");
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int pass = 0; pass < 4; pass++) begin
+        string what = $sformatf("REVISION with %s, pass %0d", names[kind], pass);
+        real length_ns;
+        real asserted_at;
+        int in_reset;
+        length_ns = kind == RESET_ACQ ? acq_reset_ns() : kind == RESET_APB ? apb_reset_ns() : both_reset_ns();
+        in_reset = 0;
+        @(posedge pclk);
+        #1;
+        asserted_at = $realtime;
+        side_task_done = 0;
+        if (kind != RESET_APB) assert_acq_reset();
+        if (kind != RESET_ACQ) assert_apb_reset();
+        fork
+          begin
+            #(length_ns);
+            if (kind != RESET_APB) release_acq_reset();
+            if (kind != RESET_ACQ) release_apb_reset();
+            side_task_done = 1;
+          end
+        join_none
+
+        // in the reset
+        if (kind == RESET_ACQ && pass < 2) begin
+          while ($realtime - asserted_at + 3.0 * pclk_period_ns < length_ns) begin
+            reg_read(ADDR_REVISION, value);
+            if (acq_rst_n !== 1'b1) in_reset++;
+          end
+        end else if (pass == 2) begin
+          reg_read(ADDR_REVISION, value);
+          if (acq_rst_n !== 1'b1) in_reset++;
+        end else if (pass == 3) begin
+          reg_write(ADDR_REVISION, ~REVISION_VALUE, EXPECT_ERR, err);
+          if (acq_rst_n !== 1'b1) in_reset++;
+        end
+        if (kind == RESET_ACQ && in_reset == 0) fail($sformatf("%s: no transfer completed inside the reset", what));
+        if (kind != RESET_ACQ && pass >= 2 && (!side_task_done || apb_done_time < apb_release_time))
+          fail($sformatf("%s: a transfer started in presetn completed before the release", what));
+
+        // after the release
+        wait (side_task_done);
+        if (pass == 1) begin
+          @(negedge pclk);
+          #1;
+        end
+        repeat (pass < 2 ? 6 : 1) reg_read(ADDR_REVISION, value);
+        if (kind != RESET_ACQ) learn_after_apb_reset();
+        if (kind != RESET_APB) wait_acq_run();
+        expect_status(32'h0000_0006, 0, {what, ": no command from the REVISION transfers"});
+      end
+    end
+    set_rate(4, 1);
+    wait_loaded(400);
+    wait_acq(100);
+    check_drop_count();
   endtask
 
   task automatic reset_kind_pulse(int kind);
@@ -643,6 +714,8 @@
 
   task automatic after_reset(int kind, string what);
     logic [31:0] value;
+    // REVISION in the first transfer after every reset
+    reg_read(ADDR_REVISION, value);
     if (kind == RESET_APB) begin
       learn_after_apb_reset();
       return;
@@ -787,7 +860,7 @@
     bit err;
     logic [11:0] addr;
     logic [31:0] data = 32'(rng64());
-    int pick = rng_below(10);
+    int pick = rng_below(11);
     case (pick)
       0: addr = 12'(rng64());
       1: addr = ADDR_SHADOW_L;
@@ -796,7 +869,8 @@
       4: addr = ADDR_ID;
       5: addr = ADDR_STATUS;
       6: addr = ADDR_DROP_COUNT;
-      7: addr = 12'h020 + 12'(4 * rng_below(16));
+      7: addr = 12'h024 + 12'(4 * rng_below(15));
+      10: addr = ADDR_REVISION;
       default: addr = ADDR_SHADOW_L;
     endcase
     if (pick == 8 || pick == 9) data = 32'(4 + rng_below(2000));
@@ -826,7 +900,10 @@
       int pick = rng_below(100);
       if (ring_words.size() >= RING_WORDS) check_capture(0, 0, "random traffic");
       if (pick < 15) read_status(value);
-      else if (pick < 25) reg_read(12'(rng64()), value);
+      else if (pick < 25) begin
+        reg_read(12'(rng64()), value);
+        if (pick == 24) reg_read(ADDR_REVISION, value);
+      end
       else if (pick < 40) random_command();
       else if (pick < 50) random_write();
       else if (pick < 60) begin
@@ -883,9 +960,23 @@
   task automatic test_apb();
     logic [31:0] value;
     bit err;
-    logic [11:0] unmapped [11] = '{12'h020, 12'h024, 12'h03C, 12'h040, 12'h0FC, 12'h100, 12'h200, 12'h400, 12'h800, 12'hFE0, 12'hFFC};
+    logic [11:0] unmapped [10] = '{12'h024, 12'h03C, 12'h040, 12'h0FC, 12'h100, 12'h200, 12'h400, 12'h800, 12'hFE0, 12'hFFC};
+    logic [31:0] revision_writes [5] = '{32'hFFFF_FFFF, 32'h0000_0000, ~REVISION_VALUE, REVISION_VALUE + 1, CMD_COMMIT | CMD_ARM};
     ready_mode = READY_HIGH;
     pattern_mode = PATTERN_RANDOM;
+
+    // REVISION in the first transfer of the run, started while both resets are asserted
+    side_task_done = 0;
+    fork
+      begin
+        @(posedge acq_clk);
+        #1;
+        both_reset_pulse();
+        side_task_done = 1;
+      end
+    join_none
+    reg_read(ADDR_REVISION, value);
+    if (!side_task_done || apb_done_time < apb_release_time) fail("the first REVISION read completed before presetn rose");
     power_on();
 
     // read-write registers and their fields
@@ -923,6 +1014,17 @@
     reg_write(ADDR_DROP_COUNT, 32'hFFFF_FFFF, EXPECT_ERR, err);
     read_all_registers(1);
 
+    // REVISION refuses every write, and no other register takes one
+    write_ok(ADDR_SHADOW_L, 1000);
+    write_ok(ADDR_SHADOW_RS, 32'h8A03_1234);
+    write_ok(ADDR_POST_COUNT, 321);
+    foreach (revision_writes[i]) begin
+      reg_write(ADDR_REVISION, revision_writes[i], EXPECT_ERR, err);
+      reg_read(ADDR_REVISION, value);
+    end
+    wait_pclk(10);
+    read_all_registers(1);
+
     // COMMAND with no command bit does nothing
     write_ok(ADDR_COMMAND, 0);
     write_ok(ADDR_COMMAND, 32'hFFFF_FFFC);
@@ -946,6 +1048,16 @@
     reg_read(12'h019, value);
     reg_read(12'h00E, value);
     reg_write(12'h00D, 1, EXPECT_ERR, err);
+    reg_read(12'h021, value);
+    reg_read(12'h023, value);
+    reg_write(12'h022, 32'hFFFF_FFFF, EXPECT_ERR, err);
+
+    // addresses one bit away from REVISION, except ID
+    for (int b = 2; b < 12; b++) begin
+      if (b == 5) continue;
+      reg_read(ADDR_REVISION ^ 12'(1 << b), value);
+      reg_write(ADDR_REVISION ^ 12'(1 << b), REVISION_VALUE, EXPECT_ERR, err);
+    end
 
     // presetn in the setup phase and in the access phase: the transfer completes after it, with fresh data
     for (int cut = 0; cut < 4; cut++) begin

@@ -131,6 +131,7 @@ module xcheck_tb;
     apb_read(12'h008);
     apb_read(12'h01C);
     apb_read(12'h00C);
+    apb_read(12'h020);
     repeat (200) @(posedge acq_clk);
     if (errors > 0) begin
       $error("XCHECK FAIL: %0d unknown outputs after reset", errors);
