@@ -62,10 +62,15 @@ endef
 export CLOCK_TREE_ARGS = -max_slew 0.18 -sink_clustering_size 30 -max_skew 0.15
 
 # VERSIONS
+# The tools that build the base layers, by role, for the base-layer digest.
+tool-roles:
+	@echo "synthesis $$($(SYNTH_EXE) --version | sed 's/^gatesyn //')"
+	@echo "layout $$($(PNR_EXE) -version | sed 's/ laypnr / /')"
+
 tool-versions:
 	@$(SYNTH_EXE) --version
 	@$(PNR_EXE) -version
 	@$(SIM_EXE) --version
 	@$(EQUIV_EXE) --version
 
-.PHONY: tool-versions
+.PHONY: tool-versions tool-roles
