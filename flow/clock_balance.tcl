@@ -96,6 +96,108 @@ proc measure_branches {} {
     return $means
 }
 
+# TREE ROOTS
+# The tree builder sizes the root cell of each net it builds on its own,
+# and took clkinv_16 where an inv_12 or inv_16 brings the registers 0.2 ns
+# earlier (flow-13d, FIFO entry 2). The root below each branch driver takes
+# its fastest size. The trees below the 16 clock gates are built apart and
+# are not balanced against each other (0.145 to 0.52 ns apart in flow-13d),
+# so each gate and its root take the sizes whose mean lies nearest the
+# latest gate at its fastest sizes.
+proc tree_root {net} {
+    set root ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set lib_cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+        if {$root ne "" || $lib_cell eq "" || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+            return ""
+        }
+        set root [$iterm getInst]
+    }
+    return $root
+}
+
+proc root_sizes {root} {
+    if {[get_property [lindex [get_lib_cells */[[$root getMaster] getName]] 0] is_inverter]} {
+        return {inv_2 inv_4 inv_8 inv_12 inv_16 clkinv_2 clkinv_4 clkinv_8 clkinv_16}
+    }
+    return {buf_2 buf_4 buf_8 buf_12 buf_16 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
+}
+
+proc root_means {root pins} {
+    set means [dict create]
+    set original [[$root getMaster] getName]
+    foreach size [root_sizes $root] {
+        $root swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+        estimate_parasitics -placement
+        dict set means $size [mean_arrival $pins]
+    }
+    $root swapMaster [[ord::get_db] findMaster $original]
+    return $means
+}
+
+proc set_root {root size} {
+    $root swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+    set_dont_touch [$root getName]
+}
+
+set block [ord::get_db_block]
+dict for {branch driver} $::clock_branch_drivers {
+    set output [lindex [lmap i [$driver getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0]
+    set root [tree_root [$output getNet]]
+    if {$root eq ""} continue
+    set means [root_means $root [register_pins_below [$output getNet]]]
+    set fastest [lindex [lsort -stride 2 -index 1 -real $means] 0]
+    set_root $root $fastest
+    puts [format "clock_balance: %s root %s %s, %.3f" $branch [$root getName] $fastest [dict get $means $fastest]]
+}
+estimate_parasitics -placement
+
+# The gate cell's own size counts as well, so every gate tries each
+# sdlclkp size with each root size.
+proc gate_means {gate root pins} {
+    set means [dict create]
+    set original [[$gate getMaster] getName]
+    foreach gate_size {1 2 4} {
+        $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_$gate_size]
+        dict for {size mean} [root_means $root $pins] {
+            dict set means "$gate_size $size" $mean
+        }
+    }
+    $gate swapMaster [[ord::get_db] findMaster $original]
+    return $means
+}
+
+set gate_trees {}
+foreach gate [$block getInsts] {
+    if {![string match "*dlclkp*" [[$gate getMaster] getName]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    set root [tree_root $net]
+    if {$root eq ""} continue
+    lappend gate_trees [list $gate $root [gate_means $gate $root [register_pins_below $net]]]
+}
+set gate_target 0.0
+foreach tree $gate_trees {
+    set gate_target [expr {max($gate_target, [tcl::mathfunc::min {*}[dict values [lindex $tree 2]]])}]
+}
+set chosen_means {}
+foreach tree $gate_trees {
+    lassign $tree gate root means
+    set best ""
+    dict for {setting mean} $means {
+        if {$best eq "" || abs($mean - $gate_target) < abs([dict get $means $best] - $gate_target)} { set best $setting }
+    }
+    lassign $best gate_size root_size
+    $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_$gate_size]
+    set_root $root $root_size
+    lappend chosen_means [dict get $means $best]
+}
+estimate_parasitics -placement
+if {[llength $chosen_means]} {
+    puts [format "clock_balance: %d gate roots, target %.3f, gate means %.3f to %.3f" [llength $gate_trees] $gate_target \
+        [tcl::mathfunc::min {*}$chosen_means] [tcl::mathfunc::max {*}$chosen_means]]
+}
+
 set ::clock_branch_pins [dict create]
 set ::clock_route_offset [dict create]
 set branch_setting [dict create]
@@ -111,7 +213,11 @@ puts [format "clock_balance: before %s" [join [lmap {b m} $means {format "%s %.3
 
 # The branches are brought to a common target: the latest branch at its
 # fastest setting (its largest driver and no delay buffer), since no setting
-# can bring that branch earlier. Each branch then takes the setting whose
+# can bring that branch earlier. The gates branch sets it only less 50 ps,
+# because its latest gate tree stands after the others and would hold every
+# branch late (mean insertion 2.213 ns in flow-13f, 2.095 ns with a spread of
+# 0.220 ns without it at the tree stage in flow-13g). It takes its fastest
+# setting and may stand up to 50 ps after the rest. Each branch then takes the setting whose
 # mean lies nearest the target. Branches that share a trunk net move each
 # other through its load, so the target is measured again in every round,
 # and the search goes round the branches until the branch means lie within
@@ -124,14 +230,19 @@ proc branch_mean {branch} {
 
 proc balance_target {} {
     set target 0.0
+    set gated 0.0
     dict for {branch driver} $::clock_branch_drivers {
         set_branch $branch $driver 16 none
         estimate_parasitics -placement
-        set target [expr {max($target, [branch_mean $branch])}]
+        if {$branch eq "gates"} {
+            set gated [branch_mean $branch]
+        } else {
+            set target [expr {max($target, [branch_mean $branch])}]
+        }
         set_branch $branch $driver {*}[dict get $::clock_branch_setting $branch]
         estimate_parasitics -placement
     }
-    return $target
+    return [expr {max($target, $gated - 0.05)}]
 }
 
 proc balance_cost {branch target} {

@@ -255,8 +255,11 @@ global_connect
 detailed_placement
 
 # NON-DEFAULT RULE
-# Trunk and branch wires get double width and spacing, which halves their
-# resistance and their coupling to the buses along the spine.
+# Trunk and branch wires get double width and spacing on met3 and met4
+# (0.6 um), which halves their resistance and their coupling to the buses
+# along the spine. The tree is routed from met3 up, so met1 and met2 carry
+# only the pin connections and keep their default 0.14 um, where a wider
+# wire would block the neighbouring pins.
 create_ndr -name clock_trunk -spacing {met1 0.14 met2 0.14 met3 0.6 met4 0.6} -width {met1 0.14 met2 0.14 met3 0.6 met4 0.6}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]

@@ -1,3 +1,10 @@
+# SPARE FLIP-FLOPS
+# They stay free through the tree builder, which stops on a dont_touch
+# register, and take dont_touch now, so that repair keeps their x2 size.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_c*_dfrtp_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # CONSTRAINTS ON THE TREE
 # Port delays count from the mean arrival at the registers, which exists only
 # now, so the constraints are read again with the tree marked as built.

@@ -25,6 +25,13 @@ set clean [expr {[dict get $before limits] == 0 && [dict get $before antennas] =
 foreach corner {slow fast} {
     if {[dict get $before setup_$corner] < 0 || [dict get $before hold_$corner] < 0} { set clean 0 }
 }
+# Hold at the fast corner is repaired on the tree's placement estimate, and
+# routing takes up to 0.12 ns of that margin from the sample input registers.
+# Below ECO_HOLD_MARGIN the round runs and repairs hold to that margin on the
+# extracted wires, not to the tree stage's larger one, which took over 1,200
+# delay buffers.
+if {[dict get $before hold_fast] < $::env(ECO_HOLD_MARGIN)} { set clean 0 }
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 
 if {$clean} {
     puts "eco: nothing to repair"

@@ -22,3 +22,25 @@ foreach macro [$block getInsts] {
     }
 }
 utl::info FLW 906 "$kept SRAM pin drivers kept as written."
+
+# REVISION TIE CELLS
+# Tie repair would replace each tie cell at its load and could share one
+# between bits, so the 16 cells of the revision field are kept as written.
+set revision_ties {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_apb_regs\.u_revision\.g_bit\\?\[(\d+)\\?\]\.u_tie$} [$inst getName] -> bit]} {
+        lappend revision_ties $bit
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+}
+set expected {}
+for {set bit 0} {$bit < 16} {incr bit} { lappend expected $bit }
+if {[lsort -integer $revision_ties] ne $expected} {
+    utl::error FLW 907 "Revision tie cells found for bits [lsort -integer $revision_ties], expected 0 to 15."
+}
+utl::info FLW 908 "16 revision tie cells kept as written."
