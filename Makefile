@@ -28,7 +28,8 @@ SHELL := /bin/bash
 .PHONY: all kit synth synth-sweep floorplan place equiv early check-floorplan \
         timing congestion images selftest clean-flow FORCE cts global-route route eco gds \
         scan-shift xcheck unit-tests port-report clock-report clock-report-cts clock-report-grt check-final signoff ci model-check layout-image clock-image \
-        check-models check-models-selftest check-netlists-selftest views-refresh
+        check-models check-models-selftest check-netlists-selftest views-refresh \
+        base-versions base-digest check-base check-revision spare-report spare-list
 
 all: place check-floorplan
 
@@ -95,7 +96,7 @@ PNR_SCRIPT = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 FLOORPLAN_INPUTS = $(STAMPS)/synth_d$(BIN_FIFO_DEPTH).sha flow/config.mk flow/floorplan.mk flow/place.mk flow/cts.mk flow/route.mk \
   flow/floorplan_pre.tcl flow/floorplan_post.tcl flow/keepout.tcl flow/scan_swap.tcl flow/macro_place.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/sram_drivers.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/place.mk flow/pins.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl \
   flow/detail_place_pre.tcl scripts/odb_to_def.tcl
 PLACE_CHECK_INPUTS = $(STAMPS)/placement.sha $(SDC) flow/check_flow.tcl flow/report_timing.tcl \
   scripts/check_withdrawn.py
@@ -552,6 +553,109 @@ check-models-selftest: $(DONE)/gds
 	@echo "check-models-selftest: the fast corner's model fails at the slow corner"
 
 
+# REVISION FIELD
+# The hand-off netlist has exactly one tie cell of the revision wrapper for
+# each bit, reaching only its own read register, and the field reads its
+# release value. A copy with the ties of bits 0 and 1 merged must fail. The
+# netlist then reads the value in simulation, and a copy with bit 0 moved to
+# the other output of its tie cell reads the next metal revision and fails
+# against the release value.
+REVISION_VALUE := 00000100
+REVISION_DIR   := $(FLOW)/revision
+REVISION_CHECK  = python3 scripts/check_revision.py --lib $(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  --lib $(SRAM_LIB) --expect 0x$(shell printf '%04x' $$((0x$(REVISION_VALUE))))
+REVISION_FILES  = tests/revision/revision_tb.sv $(CELL_MODELS) $(SRAM_MODEL)
+
+check-revision: $(DONE)/gds
+	rm -rf $(REVISION_DIR) && mkdir -p $(REVISION_DIR)
+	$(REVISION_CHECK) --netlist $(FINAL)/$(DESIGN).v
+	python3 tests/revision/merge_ties.py $(FINAL)/$(DESIGN).v $(REVISION_DIR)/merged.v
+	! $(REVISION_CHECK) --netlist $(REVISION_DIR)/merged.v > $(REVISION_DIR)/merged.log
+	grep "^check_revision: FAIL bit 1 has no tie cell" $(REVISION_DIR)/merged.log
+	grep "^check_revision: FAIL bit 0 reaches 2 registers" $(REVISION_DIR)/merged.log
+	$(call run_sim,$(REVISION_DIR)/release.log,revision_tb,$(REVISION_FILES) $(FINAL)/$(DESIGN).v,$(SIM_NETLIST_OPTIONS) +expect=$(REVISION_VALUE)) \
+	  || { grep "REVISION\|rror" $(REVISION_DIR)/release.log | head -20; exit 1; }
+	grep -x "REVISION PASS 0x$(REVISION_VALUE)" $(REVISION_DIR)/release.log
+	python3 tests/revision/move_tie.py $(FINAL)/$(DESIGN).v --bit 0 --out $(REVISION_DIR)/moved.v > $(REVISION_DIR)/moved.txt
+	test "$$(cat $(REVISION_DIR)/moved.txt)" = "$$(printf '%08x' $$((0x$(REVISION_VALUE) ^ 1)))"
+	$(call run_sim,$(REVISION_DIR)/moved.log,revision_tb,$(REVISION_FILES) $(REVISION_DIR)/moved.v,$(SIM_NETLIST_OPTIONS) +expect=$$(cat $(REVISION_DIR)/moved.txt)) \
+	  || { grep "REVISION\|rror" $(REVISION_DIR)/moved.log | head -20; exit 1; }
+	grep -x "REVISION PASS 0x$$(cat $(REVISION_DIR)/moved.txt)" $(REVISION_DIR)/moved.log
+	! $(call run_sim,$(REVISION_DIR)/moved_old.log,revision_tb,$(REVISION_FILES) $(REVISION_DIR)/moved.v,$(SIM_NETLIST_OPTIONS) +expect=$(REVISION_VALUE))
+	grep "^REVISION FAIL" $(REVISION_DIR)/moved_old.log
+	@echo "check-revision: 16 ties read 0x$(REVISION_VALUE), merged ties fail, and bit 0 moved reads 0x$$(cat $(REVISION_DIR)/moved.txt)"
+
+# SPARE CELLS
+# The clusters of the final layout: mix, ties, reach from the registers and
+# the register inputs at 10 ns with less slack than one spare gate of the
+# worst type at their nearest cluster (scripts/spare_reach.py). The list of
+# spares must equal the committed hand-off list, and a copy of the layout
+# with one cluster short of a cell and one spare on a logic net must fail.
+SPARE_LIMITS = SPARE_REACH_UM=$(shell awk '/SPARE_REACH *=/ { print $$NF }' flow/place.mk) \
+  SPARE_DRAIN_READY_UM=$(shell awk '/SPARE_DRAIN_READY *=/ { print $$NF }' flow/place.mk) \
+  SPARE_STAGE4_UM=$(shell awk '/SPARE_STAGE4 *=/ { print $$NF }' flow/place.mk)
+SPARE_COST   = SPARE_COST_NS=0.768 SPARE_COST_NS_PER_UM=0.00262
+SPARE_LIST  := views/$(DESIGN)_spares.txt
+SPARE_DIR   := $(FLOW)/spares
+SPARE_REPORT = REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" $(SPARE_LIMITS) \
+  $(PNR_SCRIPT) scripts/spare_report.tcl
+
+spare-report: $(DONE)/gds
+	rm -rf $(SPARE_DIR) && mkdir -p $(SPARE_DIR)
+	ODB=$(RESULTS)/6_final.odb SPARE_LIST=$(SPARE_DIR)/spares.txt SPARE_TIMING=1 ACQ_PERIOD_NS=10.0 \
+	  REPORT_SPEF=$(FINAL)/$(DESIGN)_ss_100C_1v60.spef REPORT_SDC=$(SDC) $(SPARE_COST) \
+	  $(SPARE_REPORT) > $(SPARE_DIR)/report.log 2>&1; status=$$?; \
+	  grep "^spare_report" $(SPARE_DIR)/report.log | grep -v "^spare_report cluster "; \
+	  [ $$status -eq 0 ] && grep -q "^spare_report pass" $(SPARE_DIR)/report.log
+	cmp $(SPARE_DIR)/spares.txt $(SPARE_LIST)
+	ODB=$(RESULTS)/6_final.odb BAD_ODB=$(SPARE_DIR)/broken.odb $(PNR_SCRIPT) scripts/break_spares.tcl > $(SPARE_DIR)/break.log 2>&1
+	! ODB=$(SPARE_DIR)/broken.odb $(SPARE_REPORT) > $(SPARE_DIR)/broken.log 2>&1
+	grep "^spare_report FAIL cluster 01 has no nand2" $(SPARE_DIR)/broken.log
+	grep "^spare_report FAIL spare_c02_inv_0/A is on " $(SPARE_DIR)/broken.log
+	@echo "spare-report: the clusters pass, and a broken copy fails"
+
+# The committed hand-off list, taken from the last build.
+spare-list: $(DONE)/gds
+	mkdir -p $(SPARE_DIR)
+	ODB=$(RESULTS)/6_final.odb SPARE_LIST=$(SPARE_LIST) $(SPARE_REPORT) > $(SPARE_DIR)/list.log 2>&1 \
+	  || { grep "^spare_report" $(SPARE_DIR)/list.log | tail -5; exit 1; }
+
+# BASE-LAYER DIGEST
+# Every instance of the final layout, with the versions of the tools, the
+# flow scripts and the kit views that built it. base-digest renews the
+# committed digest. check-base compares the build with it, and a copy of the
+# final DEF with one cell moved by one site must fail in its class.
+BASE_DIGEST := views/$(DESIGN)_base.digest
+BASE_DIR    := $(FLOW)/base
+KIT_VIEWS    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib) \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(SRAM_LEF) $(SRAM_LIB) $(KIT)/sram/gds/$(SRAM).gds
+
+base-versions: $(DONE)/gds
+	mkdir -p $(BASE_DIR)
+	$(MAKE) -s --no-print-directory tool-roles > $(BASE_DIR)/versions.txt
+	echo "flow scripts sha256 $$(cat $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/variables.yaml $(FLOW_HOME)/scripts/*.tcl \
+	  $(KIT)/platform/sky130hd/*.mk $(KIT)/platform/sky130hd/*.tcl | sha256sum | cut -c1-16)" >> $(BASE_DIR)/versions.txt
+	echo "kit views sha256 $$(cat $(KIT_VIEWS) | sha256sum | cut -c1-16)" >> $(BASE_DIR)/versions.txt
+	cat $(BASE_DIR)/versions.txt
+
+base-digest: base-versions
+	python3 scripts/base_digest.py write --def $(FINAL)/$(DESIGN).def --versions $(BASE_DIR)/versions.txt \
+	  --out $(BASE_DIGEST)
+
+check-base: base-versions
+	python3 scripts/base_digest.py compare --def $(FINAL)/$(DESIGN).def --versions $(BASE_DIR)/versions.txt \
+	  --digest $(BASE_DIGEST)
+	awk '/^COMPONENTS/ { inside = 1 } inside && !moved && / PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF - 4) += 460; moved = 1 } \
+	  /^END COMPONENTS/ { inside = 0 } 1' $(FINAL)/$(DESIGN).def > $(BASE_DIR)/moved.def
+	! python3 scripts/base_digest.py compare --def $(BASE_DIR)/moved.def --versions $(BASE_DIR)/versions.txt \
+	  --digest $(BASE_DIGEST) > $(BASE_DIR)/moved.log
+	grep "^base_digest: FAIL" $(BASE_DIR)/moved.log
+	grep "^base_digest: build  *class " $(BASE_DIR)/moved.log
+	@echo "check-base: the build equals the committed digest, and a moved cell fails"
+
 # SIGN-OFF
 # Rebuilds the block from an empty build folder to GDS, runs the sign-off
 # command on both grades and then our own checks. Each check runs even when an
@@ -563,7 +667,8 @@ SIGNOFF_OUT     := build/signoff_make
 SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)-100.toml
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
-OWN_CHECKS  := scan-shift xcheck unit-tests clock-report check-final selftest check-models
+OWN_CHECKS  := scan-shift xcheck unit-tests clock-report check-final selftest check-models \
+               check-revision spare-report check-base
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
