@@ -9,7 +9,11 @@ the clock plan (Acquisition decimator: specification, Clock structure) before
 the first run of the designed tree. SG rows come from the review of the
 plan for the 100 MHz grade, and RV rows from the review of the changed
 specification (10 ns budgets, scaler stages, arbiter count, ``drain_ready``)
-before the RTL changed. The last column names the testbench run or the flow
+before the RTL changed. SC rows come from the review of the plan for spare
+cells and the metal revision. The specification's spare plan departs from
+that plan (more clusters, clusters outside the band), so a reviewer who had
+no part in it read the requirements and the changed sections, and SC-R rows
+are its findings. The last column names the testbench run or the flow
 report that covers the case. The runs are those of the testbench
 as committed, and every one passes on the RTL.
 
@@ -237,3 +241,88 @@ as committed, and every one passes on the RTL.
      - low
      - Corrected in the specification and the interface.
      - sign-off port timing of ``acq_decimator-100``
+   * - SC-1
+     - 20 to 25 clusters cannot give every register a cluster within 150 um. The band between the macro rows is about 2,466 x 596 um, and a 150 um reach covers at most 45,000 um2 with wires in x and y, so at least 33 clusters are needed. Clusters in the outer ``dout1`` channels serve nothing within 400 um.
+     - serious
+     - The specification derives the lattice from the band and the reach (section Spare plan): 50 clusters on a diagonal lattice whose worst distance is 10 um inside the reach, clusters only where registers stand outside the band, none in the outer channels otherwise.
+     - ``make spare-report`` on the final layout: largest distance from any logic register to its nearest cluster, limit 150 um
+   * - SC-2
+     - At ss an inserted gate costs a wire out and back as well as its own delay. A gate on ``queue_count``'s enable beside the worst path at 100 MHz (+0.756 ns in signoff-10) costs 0.62 to 0.95 ns at 150 um, so the path fails.
+     - serious
+     - x2 spares, the reach stated as a delay for each spare type and grade from the Liberty tables (``scripts/spare_reach.py``), clusters within 50 um of the ``drain_ready`` control registers and within 120 um of scaler stage 4, and the paths that no spare can reach at 100 MHz listed in the specification.
+     - ``make spare-report``: distances of both groups against their limits, and its list of register inputs at 10 ns with less slack than one spare gate at their nearest cluster
+   * - SC-3
+     - ``[frozen]`` compares a metal-only release with the rebuild of release 1.3, not with the released base, so a changed tool or default would pass unseen.
+     - serious
+     - A digest of the base layers (every instance's name, master, origin and orientation, taps and fill included) with the versions of the tools, flow scripts and kit views is committed in ``views/``, and ``make signoff`` compares its build with it.
+     - ``make check-base`` in ``make signoff`` of the release run in a fresh clone; seen to fail on a copy with one cell moved by one site
+   * - SC-4
+     - A 150 to 300 um metal-only connection can break the antenna rule, and ``repair_antennas`` would insert a diode cell, which changes the base.
+     - medium
+     - Two ``diode_2`` in every cluster. The metal-only script routes, checks antennas and never inserts cells (specification, Metal-only changes).
+     - cluster mix in ``make spare-report``
+   * - SC-5
+     - The floorplan's tie repair replaces each unprotected tie cell at its load and can share one between loads, so the 16 revision cells would be gone after the floorplan.
+     - medium
+     - The floorplan hook sets ``dont_touch`` on the 16 cells and their nets before the repair and stops unless it finds one cell for each bit. The spare hook places each beside its read gate.
+     - ``make check-revision``: 16 cells, one per bit, each reaching its own ``prdata`` register; seen to fail on a copy with the ties of bits 0 and 1 merged
+   * - SC-R1
+     - The reach delay covered a NAND2 spare only. At 150 um the other types cost more, up to 1.56 ns for an OR2 (15.6% of 10 ns), against the 1.02 ns stated.
+     - serious
+     - ``scripts/spare_reach.py`` gives every type of the mix, and the reach is stated as 0.97 to 1.56 ns at 150 um. The spare report costs a gate at the worst type.
+     - the reach table in the specification; ``make spare-report`` timing list
+   * - SC-R2
+     - ``dont_touch`` on the spares and the revision tie nets refuses the disconnects and connects that a metal-only change makes (ODB-0370, ODB-0372, ODB-0373 on a copy of the placement).
+     - serious
+     - The metal-only script takes ``dont_touch`` off exactly the instances and nets that it edits and sets it again after the edit (specification, Metal-only changes).
+     - the metal-only release's own script and checks; not run in this release
+   * - SC-R3
+     - One cluster at the centroid of all 143 ``drain_ready`` loads landed among the 128 head data registers. Only 51 loads were within 50 um of a cluster, the credit registers 131 to 137 um away, and 70 of the 107 stage 4 registers were over 50 um from one.
+     - medium
+     - The hook covers the ``drain_ready`` control registers (queue count and pointers, credits) within 50 um and scaler stage 4 within 120 um, adding clusters where the lattice does not reach. The head data registers only take the load enable and keep the lattice's reach.
+     - ``make spare-report`` distances for both groups, with their limits
+   * - SC-R4
+     - Grouping the registers outside the band marked a whole group covered, also a member left beyond the reach of the group's centroid, and coverage was not checked after the last cluster.
+     - medium
+     - One covering procedure serves every group: a register counts as covered only within the radius of a centre, and the loop runs until none is left.
+     - ``make spare-report``, largest distance of every logic register
+   * - SC-R5
+     - The unreachable paths, the revision check, the spare limits and the digest comparison were not yet in the specification or in ``make signoff``.
+     - medium
+     - The specification lists the paths. ``make signoff`` runs ``check-revision``, ``spare-report`` and ``check-base``. The metal-only build compares its rebuilt start with the digest before its change.
+     - ``make signoff`` log of the release runs
+   * - SC-R6
+     - The kit part of the digest hashed LEF and Liberty but not the cell and SRAM GDS, which hold the base layers.
+     - medium
+     - The versions line hashes the cell and SRAM GDS too.
+     - ``make check-base``
+   * - SC-R7
+     - The count's explanation did not add up (45 x 15 is already 675) and gave the share against synthesized cells only.
+     - low
+     - The specification gives the count from the lattice and the added clusters, and the share against both the synthesized and the placed logic cells.
+     - ``make spare-report`` totals
+   * - SC-R8
+     - Reach is measured to a cluster's centre, while its cells spread up to 42 x 16 um, so the nearest cell of one type can lie a few um beyond the reach.
+     - low
+     - Not changed. The lattice aims 10 um inside the reach, and the specification says that the reach is measured to the centre.
+     - ``make spare-report``
+   * - SC-R9
+     - A cluster for registers outside the band could fall into the keep-out or onto a macro, where legalization scatters its cells.
+     - low
+     - The hook stops with an error when a cluster centre lies on a macro or in a placement blockage.
+     - spare hook log (FLW-0947, FLW-0948)
+   * - SC-R10
+     - The spare flip-flop is left without ``dont_touch``, although its clock pin is tied and no tree reaches it, so repair could resize or remove it.
+     - low
+     - Kept free, because the flow's notes record that the tree builder stops on a ``dont_touch`` register. A resized or removed flip-flop fails the cluster mix of the spare report.
+     - ``make spare-report`` cluster mix
+   * - SC-R11
+     - A diode in the cluster protects only wire near the cluster, while the far end of a 150 um return wire needs protection near its gate.
+     - low
+     - The metal-only script first jumps layers near the gate, and uses a spare diode where that is not enough.
+     - the metal-only release's antenna check; not run in this release
+   * - SC-R12
+     - A metal-only change of a ``REVISION`` bit also changes the function that equivalence and the revision check compare.
+     - low
+     - The metal-only release patches ``METAL_REVISION`` in a copy of the RTL under ``eco/`` and sets the revision check's expected value.
+     - equivalence and ``make check-revision`` of the metal-only release; not run in this release

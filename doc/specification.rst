@@ -62,9 +62,9 @@ grades are given.
 Units and data flow
 -------------------
 
-=======================  ==========================================================================================
+=======================  ===============================================================================================================
 unit                     function
-=======================  ==========================================================================================
+=======================  ===============================================================================================================
 ``acq_input``            registers ``adc_data`` and ``adc_trig`` at the west edge, counts vectors
 ``capture_ring``         arm, trigger holdoff and detect, post-trigger count, stop, ring write and read-out pointers
 ``channel_reducer`` x4   min and max of the sample pair against the running values, pair sum into a 29-bit accumulator
@@ -75,9 +75,9 @@ unit                     function
 ``write_arbiter``        grant and bank decode for the first SRAM ports
 ``bank_port`` x8         first-port request registers and ``dout1`` capture registers of one macro
 ``drain``                read scheduler with credits, row select, output buffer, valid/ready
-``apb_regs``             APB slave, status, shadow registers with their inhibit, command requests
-wrappers                 ``sram_256x32``, ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), ``sync_bit``, ``reset_sync``
-=======================  ==========================================================================================
+``apb_regs``             APB slave, status, shadow registers with their inhibit, command requests, revision
+wrappers                 ``sram_256x32``, ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), ``sync_bit``, ``reset_sync``, ``revision_ties``
+=======================  ===============================================================================================================
 
 At the finest setting (L = 4) a bin completes every four cycles, which is
 also the schedule of the scaler (one channel per cycle). The scaler takes
@@ -674,7 +674,7 @@ FIFO head and ring data to bank request register       up to 2.1 mm  0.70 clock-
 read request register to ``addr1``, ``csb1``           up to 2.5 mm  0.70 clock-to-output, 2.2 wire, 0.33 buffer and inverter                     3.4 ns   9.0 ns (estimate)  5.6 ns (estimate)
 ``dout1`` to capture register, half cycle              100 um        launch at 6.67, 0.67 duty allowance, 0.53 clock-to-output, 0.05 wire         7.9 ns   4.1 ns (estimate)  2.6 ns (estimate)
 capture register over the read bus to the spare stage  up to 2.5 mm  0.70 clock-to-output, 2.2 wire, 0.5 row select, 0.2 load                     3.8 ns   8.2 ns             4.9 ns
-scaler stage 4, carries between the parts             spine         0.7 clock-to-output, 10 carries of 0.45, 4-bit increment of 2.5              8.1 ns   3.9 ns             0.6 ns
+scaler stage 4, carries between the parts              spine         0.7 clock-to-output, 10 carries of 0.45, 4-bit increment of 2.5              8.1 ns   3.9 ns             0.6 ns
 =====================================================  ============  ===========================================================================  =======  =================  =================
 
 In the 100 MHz grade the half-cycle path launches at 5.0 ns and the duty
@@ -840,6 +840,19 @@ west column by 0.09 ns), so the step runs again with each branch corrected
 by a trial global route. The taps stay fixed, because a branch moved to
 another trunk net would change that net's delay for the others.
 
+Before the branch balance the step sizes the root cells that the builder
+chose. The builder sizes each tree's root on its own and took ``clkinv_16``
+where an ``inv_12`` or ``inv_16`` brought the registers up to 0.2 ns
+earlier. The root below each branch driver takes its fastest size. The
+trees below the 15 FIFO clock gates are built one by one and are not
+balanced against each other, which spread the gated registers over 0.375 ns
+in flow-13d. Each gate and its root take the sizes (``sdlclkp_1`` to
+``_4``, ``inv`` or ``clkinv`` 2 to 16) whose mean lies nearest the latest
+gate tree at its fastest sizes. That latest gate tree still stands after the
+other branches, and as their target it held the whole tree late (mean
+insertion 2.213 ns in flow-13f). So the gates branch sets the target less
+50 ps, and takes its fastest setting.
+
 ``pclk`` keeps the stock tree, since its 168 registers are within 0.01 ns at
 ss and it has no macro.
 
@@ -866,8 +879,9 @@ drain registers          2.12            2.12            leaf buffers
 The plan aimed at a mean register insertion of 2.1 ns at ss, allowing
 2.2 ns, against 3.32 ns for the stock tree of release 1.0 on the same
 extraction. Signoff-7 reads 2.14 ns at ss, 1.22 ns at tt and 0.83 ns at ff,
-with 0.22 ns of register spread at ss, and release 1.2 (signoff-10) reads
-2.16, 1.24 and 0.85 ns with 0.17 ns. The bounds that the tree holds:
+with 0.22 ns of register spread at ss, release 1.2 (signoff-10) reads
+2.16, 1.24 and 0.85 ns with 0.17 ns, and release 1.3 (flow-13i) 2.17, 1.24
+and 0.85 ns with 0.16 ns. The bounds that the tree holds:
 
 - Each SRAM clock pin within 0.15 ns of its bank port registers and of the
   read issue registers, at every corner and mode. ``clk0`` must not arrive
@@ -926,6 +940,203 @@ which leaves 2.71% for the chip (Acquisition decimator: integration notes,
 section Power). These figures are estimates, because the SRAM power rests on
 its typical view.
 
+Spare cells and metal revision
+------------------------------
+
+From release 1.3 the base layers (every cell and its place) are kept for
+later releases that change metal only. Release 1.3 adds the ``REVISION``
+register and a field of spare cells to the base, and nothing else changes in
+function.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``REVISION`` (Acquisition decimator: interface, Register map) reads
+0x0000_0100 in release 1.3, base revision 1 and metal revision 0. A
+full-layer release steps bits 15:8 and a metal-only release bits 7:0.
+
+- ``revision_ties`` in ``apb_regs`` holds one ``sky130_fd_sc_hd__conb_1``
+  for each bit (``u_apb_regs.u_revision.g_bit[N].u_tie``). The bit takes the
+  cell's HI or LO output, and the other output stays open.
+- Synthesis keeps instantiated cells and does not look through them, so the
+  read path keeps a gate for every bit and never folds the value.
+- The floorplan's tie repair would put a new tie cell at every load and can
+  share one between loads. The floorplan hook sets ``dont_touch`` on the 16
+  cells and their nets before it, and stops unless it finds exactly one
+  cell for each of bits 0 to 15.
+- The spare hook places each cell beside the read gate that it drives, so
+  that a metal change of that bit is a short wire.
+
+``make check-revision`` checks the hand-off netlist: exactly 16 ``conb_1``
+cells of the wrapper, one per bit, each reaching the ``prdata`` register of
+its own bit and nothing else, and the value 0x0100. A gate-level simulation
+of the same netlist then reads the register, and a copy with bit 0 moved to
+the other output of its cell must read 0x0000_0101.
+
+Spare plan
+~~~~~~~~~~
+
+All logic registers but a few stand in the band between the two macro
+rows, which runs from the west core edge to the drain column at the east
+edge, 2,466 x 596 um (1.47 mm2). The exceptions are the APB registers at
+their pins on the south edge and, depending on placement, a few drain
+registers above the band east of the macros. The outer ``dout1`` channels
+reach the band only through the 58 um gaps between macros, so no cluster
+goes there unless registers stand there.
+
+We state the reach as 150 um of Manhattan distance from a register to the
+centre of its nearest cluster. With wires in x and y a cluster then covers a
+diamond of 2 x 150^2 = 45,000 um2, so the band needs at least 33 clusters.
+Diamonds tile the plane on a diagonal lattice, which the hook fits to the
+band:
+
+- the band's height is split into 2k pitches, k = ceil(596 / 300) = 2, so
+  the pitch p is 149 um;
+- even columns hold a cluster on both band edges and in the middle (three),
+  odd columns one at each quarter (two);
+- a register is at most (s + p) / 2 from a centre, where s is the column
+  step. The hook keeps that 10 um inside the reach for legalization and the
+  later stages, which gives 20 columns 129.8 um apart and 50 clusters.
+
+The hook then adds clusters until every register of a group lies within
+the group's radius of one, each at the centroid of the uncovered registers
+near the one that has the most of them:
+
+- the ``drain_ready`` control registers (queue count and pointers, credits)
+  within 50 um, and scaler stage 4 (``part_sum``, ``part_carry``,
+  ``product_value``) within 120 um, the two tightest paths at 10 ns. The
+  head word's data registers only take its load enable and keep the
+  lattice's reach;
+- every other register within the reach, which adds clusters for the APB
+  registers at the south edge and for the drain registers above the band.
+
+In the release layout that gives two clusters at the ``drain_ready``
+control registers (one at the queue, one at the credits), one at stage 4
+and two outside the band, 55 clusters in all. Each holds 15 cells, x2 where
+the kit has the size: two ``inv_2``, one each of ``nand2_2``, ``nor2_2``,
+``and2_2``, ``or2_2``, ``xor2_2``, ``xnor2_2``, ``mux2_2``, ``a21oi_2``,
+``o21ai_2`` and ``dfrtp_2``, two ``diode_2`` and one ``conb_1`` whose LO
+output ties every input of the cluster. The count is 825 cells, 4.9% of the
+16,732 synthesized cells. The block plan expected 400 to 600. Our lattice
+holds 50 clusters rather than 40 to 45, because it aims 10 um inside the
+reach, five clusters serve where the lattice does not reach, and the mix
+has two inverters.
+Spares count against the logic cells, taps and fill excluded.
+
+Spares are no function of the block:
+
+- inputs on the cluster's tie net and outputs open;
+- gates and tie cells carry ``dont_touch``, so repair never resizes or
+  removes them;
+- the flip-flop carries no ``dont_touch``, because the tree builder stops on
+  such a register. Its clock, data and reset pins are tied low, so no tree
+  and no scan chain reaches it and its output is held at 0. A resized or
+  removed flip-flop would fail the cluster mix of the spare report.
+
+``make spare-report`` checks the final layout. It fails when a cluster's
+mix differs, a spare pin reaches anything but its cluster's tie net, or a
+distance exceeds its limit, and it writes the hand-off list of spares
+(``views/acq_decimator_spares.txt``), which must equal the committed one.
+
+Reach as a delay
+~~~~~~~~~~~~~~~~
+
+A gate put into a path adds a wire out from the path's driver to the
+cluster, the spare gate and a wire back to the load. ``scripts/spare_reach.py``
+computes this at ss from the kit's Liberty tables, with an x1 NAND2 as the
+path's driver, met3 capacitance and met1 resistance per um of wire, the
+slowest arc of each spare and the 5% late derate of sign-off. The delay is
+the same in both grades, and only its share of the period differs:
+
+=================  ========  ========  ========  ========  ========
+spare (ns at ss)   0 um      50 um     100 um    150 um    200 um
+=================  ========  ========  ========  ========  ========
+``inv_2``          0.162     0.430     0.705     0.971     1.232
+``nand2_2``        0.201     0.476     0.758     1.034     1.307
+``nor2_2``         0.262     0.603     0.943     1.284     1.622
+``and2_2``         0.456     0.743     1.015     1.279     1.539
+``or2_2``          0.727     1.030     1.300     1.558     1.815
+``xor2_2``         0.495     0.762     1.108     1.453     1.797
+``xnor2_2``        0.419     0.761     1.113     1.464     1.815
+``mux2_2``         0.768     1.050     1.295     1.526     1.741
+``a21oi_2``        0.323     0.674     1.022     1.369     1.725
+``o21ai_2``        0.318     0.666     1.011     1.357     1.700
+worst, at 75 MHz   5.8%      7.9%      9.8%      11.7%     13.6%
+worst, at 100 MHz  7.7%      10.5%     13.0%     15.6%     18.2%
+=================  ========  ========  ========  ========  ========
+
+So the reach of 150 um costs 0.97 ns (an inverter) to 1.56 ns (an OR2) at
+ss in both grades, up to 11.7% of the 75 MHz period and 15.6% of the
+100 MHz period. A weaker driver than an x1 NAND2, or a route that is not the
+shortest, costs more, and the slower edge at the load adds up to about
+0.2 ns at the next gate. The spare report costs a gate at the worst type,
+0.768 ns plus 5.24 ps per um of distance, a straight line through the
+table's worst row.
+
+Paths out of reach at 100 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare report lists the register inputs whose setup slack at ss at 10 ns
+is less than one spare gate at their nearest cluster. In the release layout
+these are:
+
+=============================  ================  ====================  ================
+registers                      inputs below      worst slack at ss     largest distance
+=============================  ================  ====================  ================
+``u_drain.drain_data``         91                0.924 ns              117.5 um
+``u_drain.queue_count``        3                 0.824 ns              31.3 um
+``u_drain.queue_write_ptr``    2                 0.855 ns              38.0 um
+``u_drain.queue_read_ptr``     1                 0.860 ns              31.6 um
+``u_drain.drain_valid``        1                 0.870 ns              22.4 um
+=============================  ================  ====================  ================
+
+All 98 lie on the ``drain_ready`` paths. Their slack of 0.82 to 0.92 ns
+still takes an inverter or a NAND2 from the clusters within 50 um (0.43 to
+0.48 ns), but no OR2 or MUX2 (1.03 and 1.05 ns at 50 um). Every other
+register input at 10 ns has room for a spare of any type at its nearest
+cluster.
+
+At 75 MHz every path has at least 3.9 ns of slack, which covers any spare
+at twice the reach.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only release starts from release 1.3's database rebuilt from its
+commit. Its build compares that rebuilt start with the committed digest
+before the change, and only wires change:
+
+- a spare's input is cut from the tie net and joined to the new net, and
+  its output is routed to the loads. The script takes ``dont_touch`` off
+  exactly the instances and nets that it edits and sets it again after,
+  because the database refuses such edits otherwise;
+- a spare flip-flop's clock pin is joined to a leaf net of the ``acq_clk``
+  tree nearby and its reset to the synchronized reset. That moves the
+  tree's balance and must be timed again;
+- an antenna violation is mended by a layer jump near the gate first, and
+  otherwise by a spare ``diode_2`` of the nearest cluster. A new diode cell
+  would change the base, so the script routes, checks antennas and never
+  inserts cells;
+- a change of ``REVISION`` moves one bit's net to the other output of its
+  tie cell. The release patches ``METAL_REVISION`` in a copy of the RTL
+  under ``eco/``, so that equivalence compares like with like, and sets the
+  value that ``make check-revision`` expects.
+
+Base-layer digest
+~~~~~~~~~~~~~~~~~
+
+The base of a metal-only release must be exactly release 1.3's. A rebuild
+with another tool version or default would place cells differently, and a
+frozen-placement check against that rebuild would still pass. So
+``scripts/base_digest.py`` writes a digest of the final DEF (every
+instance's name, master, origin and orientation, macros, taps and fill
+included, by class and by 100 um band) with the versions of the synthesis
+and layout tools and a hash of the flow scripts and of the kit's views
+(LEF, Liberty and GDS of the cells and the SRAM), as
+``views/acq_decimator_base.digest``. ``make check-base`` builds the same
+digest from its own layout and fails on any difference, and ``make signoff``
+runs it.
+
 Verification
 ------------
 
@@ -958,7 +1169,11 @@ access in simulation. Beside the testbench we run:
   reset,
 - a floorplan check in CI on the placed design (utilization, keep-out, pin
   edges, macro orientations, chains, routing layers),
-- the SRAM pin slew at ss from the sign-off timing.
+- the SRAM pin slew at ss from the sign-off timing,
+- the revision field of the hand-off netlist, with a gate-level read of
+  ``REVISION`` (``make check-revision``), the spare clusters of the final
+  layout (``make spare-report``) and the base-layer digest against the
+  committed one (``make check-base``).
 
 Sign-off is the ``signoff`` command with ``signoff/acq_decimator.toml`` for
 the 75 MHz grade and ``signoff/acq_decimator-100.toml`` for the 100 MHz
@@ -971,8 +1186,10 @@ it is mended.
 RTL freeze
 ----------
 
-The RTL of release 1.2 is frozen at commit a4b5eaf ("RTL: the reset
-synchronizers' scan bypass is a kit mux of its own"). Release 1.1 was frozen at da8fc0f,
+The RTL of release 1.3 is frozen at commit 6108f4d ("RTL: REVISION register
+from one kit tie cell per bit"), whose reason is the new register. Release
+1.2 was frozen at a4b5eaf ("RTL: the reset synchronizers' scan bypass is a
+kit mux of its own"). Release 1.1 was frozen at da8fc0f,
 and the freeze was lifted for the 100 MHz grade's changes, each justified by
 the placed timing at 10 ns, a review finding or a sign-off report (run record
 "The 100 MHz grade"). Every later change to rtl/ names its reason in its commit message:
