@@ -392,6 +392,31 @@
     wait_capture(2000, "capture armed at the end of a read-out");
     check_capture(1, 1, "capture armed at the end of a read-out, with the P of the second ARM");
     wait_status(ST_STOPPED, 0, 100, "end");
+    arm_from_idle();
+  endtask
+
+  // ARM FROM IDLE
+  // A false ARM_WAIT here would reach the APB side for about one pclk cycle, and reads come every second cycle. Each
+  // round therefore sends the ARM one pclk cycle later than the last, which over 16 rounds meets every phase of
+  // acq_clk, and the second 16 rounds start reading one cycle later.
+  task automatic arm_from_idle();
+    logic [31:0] status;
+    for (int round = 0; round < 32; round++) begin
+      string what = $sformatf("ARM sent in IDLE, round %0d", round);
+      int armed_reads = 0;
+      acq_reset_pulse();
+      wait_acq_run();
+      repeat (round % 16) @(posedge pclk);
+      arm_ring(100);
+      if (round >= 16) @(posedge pclk);
+
+      for (int i = 0; i < 40 && armed_reads < 3; i++) begin
+        read_status(status);
+        if (status[ST_ARM_WAIT]) fail($sformatf("%s: STATUS reads 0x%02h, ARM_WAIT with no stop", what, status[7:0]));
+        if (status[ST_ARMED]) armed_reads++;
+      end
+      if (armed_reads == 0) fail($sformatf("%s: ARMED did not read 1", what));
+    end
   endtask
 
   // DRAIN
