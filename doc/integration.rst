@@ -11,10 +11,10 @@ notes give what the chip needs to place, connect, time and power it.
 
 The block comes in two speed grades from one layout: the 75 MHz grade of the
 requirements (``acq_clk`` at 13.333 ns) and a 100 MHz grade (10 ns). Figures
-below come from run signoff-10, ``make signoff`` in a fresh clone of commit
-0028718 (release 1.2's design), unless another run is named (run records
-"The 100 MHz grade" and "Release 1.2"). Where a figure depends on the grade,
-both are given.
+below come from run signoff-12, ``make signoff`` in a fresh clone of commit
+b4a050e (release 1.3's design), unless another run is named (run records
+"Spare cells and metal revision" and "Release 1.3"). Where a figure depends
+on the grade, both are given.
 
 Speed grades
 ------------
@@ -48,32 +48,32 @@ are the same in both.
      - 2.666 ns
      - 2.0 ns
    * - setup WNS func at ss, tt, ff
-     - +4.089, +5.036, +5.358 ns
-     - +0.756, +1.825, +2.220 ns
+     - +3.959, +4.835, +5.202 ns
+     - +0.823, +1.867, +2.249 ns
    * - setup WNS shift at ss, tt, ff
-     - +7.738, +10.361, +11.351 ns
-     - +4.438, +7.061, +8.051 ns
+     - +7.474, +10.398, +11.497 ns
+     - +4.174, +7.098, +8.197 ns
    * - hold WNS at ss, tt, ff (both modes)
-     - +0.242, +0.089, +0.029 ns
-     - +0.242, +0.089, +0.029 ns
+     - +0.602, +0.272, +0.149 ns
+     - +0.602, +0.272, +0.149 ns
    * - worst input setup at ss
-     - +4.089 ns (``drain_ready``)
-     - +0.756 ns (``drain_ready``)
+     - +4.157 ns (``drain_ready``)
+     - +0.824 ns (``drain_ready``)
    * - worst output setup at ss
-     - +4.741 ns (drain outputs)
-     - +1.408 ns (drain outputs)
+     - +4.637 ns (drain outputs)
+     - +1.304 ns (drain outputs)
    * - worst port hold at ff
-     - +0.029 ns (``adc_data``)
-     - +0.029 ns (``adc_data``)
+     - +0.172 ns (APB inputs)
+     - +0.172 ns (APB inputs)
    * - power at tt on the workload (estimate)
-     - 92.8 mW
-     - 110.2 mW
+     - 93.1 mW
+     - 110.5 mW
    * - static IR drop, 5 mW per SRAM (estimate)
-     - 0.291% (``VDD``), 0.283% (``VSS``)
-     - 0.334% (``VDD``), 0.325% (``VSS``)
+     - 0.289% (``VDD``), 0.284% (``VSS``)
+     - 0.332% (``VDD``), 0.326% (``VSS``)
    * - ``acq_clk`` mean arrival at ss, tt, ff
-     - 2.164, 1.237, 0.846 ns
-     - 2.164, 1.237, 0.846 ns
+     - 2.169, 1.239, 0.847 ns
+     - 2.169, 1.239, 0.847 ns
    * - ``acq_rst_n`` alone, minimum low time
      - 107 ns (8 ``acq_clk`` cycles)
      - 100 ns (4 ``pclk`` cycles)
@@ -90,14 +90,14 @@ A chip that runs the block at 100 MHz must give it:
   SRAM read has the half cycle (5 ns),
 - the same port budgets as the 75 MHz grade (5.3 ns in for the samples,
   6.7 ns out for the drain and 6.7 ns in for ``drain_ready``), which leave
-  the block 0.76 ns on ``drain_ready`` and 1.4 ns on the drain outputs at ss,
+  the block 0.82 ns on ``drain_ready`` and 1.3 ns on the drain outputs at ss,
   so the controller's registers must be clocked with the block's port
   registers (section Port timing and the chip's clock tree),
 - ``acq_rst_n`` low for at least 100 ns, since eight ``acq_clk`` cycles are
   shorter than the four ``pclk`` cycles that the reset must cover,
 - about 17 mW more supply than the 75 MHz grade. Sign-off's IR drop holds the
   SRAMs at the analysis figure of 5 mW each. At 100 MHz that figure scales to
-  6.7 mW, and the drop is then at most 0.45% (0.334% x 6.7 / 5, an upper
+  6.7 mW, and the drop is then at most 0.45% (0.332% x 6.7 / 5, an upper
   bound because the drop is linear in the currents and no current grows by
   more than that ratio). This is an estimate, not a sign-off figure.
 
@@ -185,7 +185,7 @@ Both netlists are written from the final database. The flow's own
 physical-only cells while the DEF and the SPEFs contain them.
 
 The netlist for timing and simulation holds every cell that connects to a
-signal net, with no supply pins. In signoff-10 this includes 35 antenna
+signal net, with no supply pins. In signoff-12 this includes 53 antenna
 diodes (``sky130_fd_sc_hd__diode_2``, named ``ANTENNA_*``). A timer that
 reads it with a SPEF therefore finds every pin that the SPEF names and
 includes the diodes' load. The kit's Verilog models hold an empty
@@ -288,7 +288,7 @@ wrote it. The ``gds`` rule writes that line into the built file, so the
 committed and the built files are equal, and sign-off compares them with
 every fresh build (``[[rebuilt]]`` in ``signoff/acq_decimator.common.toml``,
 for both grades). The views hold no date and no path. The fresh build of
-signoff-10 gave views equal to the committed ones.
+signoff-12 gave views equal to the committed ones.
 
 After any change of the layout the views are refreshed and committed with
 the change::
@@ -322,7 +322,7 @@ figure, whichever is larger. We chose this bound for these reasons:
 - The relative part is half of the 1% that sign-off allows between a
   committed and a rebuilt Liberty view.
 
-The worst differences in ps, on the layout of signoff-10 (the models are
+The worst differences in ps, on the layout of signoff-12 (the models are
 checked with the constraints at 10 ns, which they do not depend on):
 
 .. list-table::
@@ -345,9 +345,9 @@ checked with the constraints at 10 ns, which they do not depend on):
      - 0.0, 0.0
    * - APB inputs
      - setup, hold
-     - 0.6, 0.0
-     - 1.0, 0.0
-     - 1.9, 0.0
+     - 0.5, 0.0
+     - 0.5, 0.0
+     - 1.2, 0.0
    * - ``scan_in``
      - setup, hold
      - 0.0, 0.0
@@ -355,24 +355,24 @@ checked with the constraints at 10 ns, which they do not depend on):
      - 0.0, 0.0
    * - ``drain_data``, ``drain_tag``, ``drain_valid``
      - clock-to-output
-     - -7.4
-     - -4.8
-     - -3.2
+     - -4.9
+     - -4.2
+     - -3.0
    * - APB outputs
      - clock-to-output
-     - -2.9
-     - -3.5
-     - 1.5
+     - 4.4
+     - -3.4
+     - -3.4
    * - ``scan_out``
      - clock-to-output
-     - 5.4
-     - -2.4
-     - -1.6
+     - 4.1
+     - -1.4
+     - -1.3
 
 ``scan_en``, ``scan_mode``, ``paddr[1:0]`` and the reserved ``pwdata`` bits
 have no arc in the functional mode, on either side. ``make check-models``
 then runs ``make check-models-selftest``, which compares the fast corner's
-model at the slow corner and must fail. On the layout of signoff-10 every
+model at the slow corner and must fail. On the layout of signoff-12 every
 arc failed, for example::
 
     model_check ss_100C_1v60 drain_outputs clock_to_output FAIL 524 of 524 arcs beyond the bound
@@ -389,7 +389,7 @@ monitor is the north-east corner, x 2,326.64 to 2,476.64 um and y 1,501.04 to
 straps cross it, so the chip may place its monitor there and route to it on
 metal 1 to metal 4.
 
-Signals are routed on metal 1 to metal 4 only (signoff-10 has no signal wire
+Signals are routed on metal 1 to metal 4 only (signoff-12 has no signal wire
 on metal 5), and metal 5 carries the block's grid over the whole outline. The
 chip can therefore route nothing across the block, and its wires must go
 around it. Pins lie on the die edge.
@@ -406,12 +406,12 @@ around it. Pins lie on the die edge.
      - ``adc_data``, ``adc_trig``, ``acq_clk``, ``acq_rst_n``
      - west
      - met3
-     - y 545.2 to 1,101.3 um, facing the spine between the macro rows (809.5 to 1,100.6 um in signoff-10)
+     - y 545.2 to 1,101.3 um, facing the spine between the macro rows (545.7 to 840.8 um in signoff-12)
    * - drain
      - ``drain_data``, ``drain_tag``, ``drain_valid``
      - east
      - met3
-     - within 300 um of ``drain_ready``, below the keep-out (821.8 to 998.6 um in signoff-10)
+     - within 300 um of ``drain_ready``, below the keep-out (1,012.2 to 1,190.3 um in signoff-12)
    * - drain
      - ``drain_ready``
      - east
@@ -572,7 +572,7 @@ input except ``drain_ready`` goes into a register first. ``drain_ready``
 drives the load enable of the drain's output head in its own cycle, so it
 has its own buffer tree inside the block and a longer internal path than the
 other inputs. Worst port slacks of the 75 MHz grade from ``make
-port-report`` on the hand-off views of signoff-10, which agree with sign-off
+port-report`` on the hand-off views of signoff-12, which agree with sign-off
 (the 100 MHz grade's are in section Speed grades):
 
 .. list-table::
@@ -582,15 +582,17 @@ port-report`` on the hand-off views of signoff-10, which agree with sign-off
      - setup at ss_100C_1v60
      - hold at ff_n40C_1v95
    * - into the block
-     - 4.089 ns (``drain_ready``)
-     - 0.029 ns (``adc_data``)
+     - 4.157 ns (``drain_ready``)
+     - 0.172 ns (APB inputs), 0.192 ns (``adc_data``)
    * - out of the block
-     - 4.741 ns (drain outputs)
-     - 0.248 ns (drain outputs)
+     - 4.637 ns (drain outputs)
+     - 0.230 ns (APB outputs)
 
-The block's worst hold slack is 0.029 ns at ff_n40C_1v95, from
-``adc_data[45]`` into its input register, so the chip's tree must not clock
-the ADC receiver earlier than the block's port registers.
+The block's worst hold slack is 0.149 ns at ff_n40C_1v95, inside the
+block, and 0.192 ns on the samples, up from 0.029 ns in release 1.2 after
+the ECO's hold round (run record "Spare cells and metal revision"). The
+chip's tree must still not clock the ADC receiver earlier than the block's
+port registers.
 
 Every budget counts from the mean clock arrival at the block's own port
 registers, not from the clock pin. The constraints express this with
@@ -609,22 +611,23 @@ insertion delay.
      - ``pclk`` mean arrival
      - ``acq_clk`` port registers from the mean
    * - ss_100C_1v60
-     - 2.16 ns
-     - 1.12 ns
-     - 0.07 ns
+     - 2.17 ns
+     - 0.82 ns
+     - 0.08 ns
    * - tt_025C_1v80
      - 1.24 ns
-     - 0.65 ns
-     - 0.07 ns
+     - 0.47 ns
+     - 0.08 ns at most
    * - ff_n40C_1v95
      - 0.85 ns
-     - 0.44 ns
-     - 0.07 ns
+     - 0.33 ns
+     - 0.08 ns at most
 
-These are the sign-off figures of signoff-10 (the mean arrival at the port
-registers, and the farthest port register from it), the same in both
-grades. Release 1.1 gave 2.14, 1.22 and 0.83 ns for ``acq_clk``, and release
-1.0 gave 3.32, 1.84 and 1.24 ns. The timing models carry the insertion delay of each
+The means are those of ``make clock-report`` in signoff-12, and the last
+column is sign-off's ``port_skew_ns`` (0.080 ns), the farthest port register
+from the mean over the corners, the same in both grades. Release 1.2 gave
+2.16, 1.24 and 0.85 ns for ``acq_clk``, release 1.1 2.14, 1.22 and 0.83 ns,
+and release 1.0 3.32, 1.84 and 1.24 ns. The timing models carry the insertion delay of each
 clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which
 the chip's tree builder and timer can read. The models are written from the
 hand-off SPEFs, which equal sign-off's extraction.
@@ -741,10 +744,10 @@ The SRAM's Liberty limits the slew on ``addr0``, ``addr1`` and ``wmask0`` to
 40 ps, measured from 10% to 90% of the swing. Each of these 160 pins (20 per
 macro) is driven by its own ``clkinv_16`` on the site nearest the pin, with
 an ``inv_16`` and an ``inv_4`` before it. All 160 meet the limit at every
-corner after routing, at most 38.54 ps at ss_100C_1v60 on the layout of
-signoff-10 (``addr1[7]`` of bank 4), and sign-off holds them to it, so a chip
+corner after routing, at most 37.79 ps at ss_100C_1v60 on the layout of
+signoff-12 (``addr1[7]`` of bank 4), and sign-off holds them to it, so a chip
 sign-off that times the block flat needs no exception for them. The worst
-pin keeps 1.5 ps of margin, so an ECO that moves or resizes a pin driver
+pin keeps 2.2 ps of margin, so an ECO that moves or resizes a pin driver
 must be timed again.
 
 Revision register and spare cells
@@ -801,14 +804,15 @@ change is made.
 Status
 ------
 
-Release 1.2 adds the 100 MHz grade against release 1.1 (commit 51339db). The
-RTL changed in five places without moving a latency, the ``drain_ready`` pin
-and the drain pins moved, and the clock tree's balance step changed (run
-record "The 100 MHz grade"). ``make signoff`` in a fresh clone of its design
-(run signoff-10) gave SIGNOFF PASS for both grades, with DRC and LVS clean,
-the lock compared, the views compared with the committed ones and the
-planted faults caught, and every check of the project's own passed. What
-rests on estimates or was not checked:
+Release 1.3 adds the ``REVISION`` register and the spare cells against
+release 1.2 (commit ad01182), with no other change in function. The flow
+repairs hold on the routed database and balances the FIFO clock gates'
+trees (run record "Spare cells and metal revision"). ``make signoff`` in a
+fresh clone of its design (run signoff-12) gave SIGNOFF PASS for both
+grades, with DRC and LVS clean, the lock compared, the views compared with
+the committed ones and the planted faults caught, and every check of the
+project's own passed, the revision check, the spare report and the
+base-layer digest among them. What rests on estimates or was not checked:
 
 - every SRAM path, the SRAM power, the IR drop and the balance of the SRAM
   clock pins rest on the typical-only SRAM view and the 5 mW allowance, and
@@ -817,4 +821,7 @@ rests on estimates or was not checked:
 - scan is tested by shift simulation through every chain, without test
   patterns for stuck-at faults;
 - the LVS netlist is held to the final DEF by instance counts and supply
-  pins, and no LVS run has compared it with the GDS.
+  pins, and no LVS run has compared it with the GDS;
+- no metal-only change has been made on the base yet, so the use of the
+  spares, the spare diodes and the rebuild check against the digest in such
+  a release are untried.

@@ -880,8 +880,8 @@ The plan aimed at a mean register insertion of 2.1 ns at ss, allowing
 2.2 ns, against 3.32 ns for the stock tree of release 1.0 on the same
 extraction. Signoff-7 reads 2.14 ns at ss, 1.22 ns at tt and 0.83 ns at ff,
 with 0.22 ns of register spread at ss, release 1.2 (signoff-10) reads
-2.16, 1.24 and 0.85 ns with 0.17 ns, and release 1.3 (flow-13i) 2.17, 1.24
-and 0.85 ns with 0.16 ns. The bounds that the tree holds:
+2.16, 1.24 and 0.85 ns with 0.17 ns, and release 1.3 (signoff-12) 2.17,
+1.24 and 0.85 ns with 0.17 ns. The bounds that the tree holds:
 
 - Each SRAM clock pin within 0.15 ns of its bank port registers and of the
   read issue registers, at every corner and mode. ``clk0`` must not arrive

@@ -67,3 +67,14 @@ signoff-10,release_1_2,15,gds,func,4.089,0,0.029,0,0,290038,"make signoff --reco
 signoff-10,release_1_2,15,gds,func-100,0.756,0,0.029,0,0,290038,"the same run, acq_decimator-100 SIGNOFF PASS (31 checks); drain_ready into queue_count[1]"
 signoff-11,release_1_2,15,gds,func,4.089,0,0.029,0,0,290038,"release 1.2: make signoff in a fresh clone of ad01182, SIGNOFF PASS (32 checks), every own check passes; --release on the same build passes"
 signoff-11,release_1_2,15,gds,func-100,0.756,0,0.029,0,0,290038,"release 1.2: acq_decimator-100 SIGNOFF PASS (32 checks) in make signoff and with --release"
+flow-13a,spares_1_3,15,gds,func,0.778,0,0.161,22,,,"first spare hook (45 lattice clusters, 49 in all, 735 cells); ECO hold round to 0.15 ns took 1270 hold buffers for 109 endpoints; placed WNS -0.228 at 10 ns"
+flow-13b,spares_1_3,15,gds,func,0.778,0,0.152,22,,,"ECO hold round to its own 0.12 ns margin: 490 buffers for 61 endpoints"
+flow-13c,spares_1_3,15,cts,,,,,,,,"lattice 10 um inside the reach, covering from the first uncovered register: 60 clusters, 900 cells; stopped at the tree stage"
+flow-13d,spares_1_3,15,gds,func,0.765,0,0.145,29,,,"55 clusters, 825 cells; clock mean 2.313 ns, spread 0.375 ns (FIFO gate trees 2.145 to 2.520 ns), clock_skew 0.375, port_skew 0.145 (sign-off timing)"
+flow-13e,spares_1_3,15,gds,func,,,,,,,"branch roots at their fastest size, gate roots nearest the latest gate: mean 2.217 ns, spread 0.159 ns"
+flow-13f,spares_1_3,15,gds,func,,,,,,,"and the gate cell size: mean 2.213 ns, spread 0.141 ns"
+flow-13g,spares_1_3,15,cts,,,,,,,,"gates branch out of the branch target: tree stage mean 2.095 ns, spread 0.220 ns; not routed"
+flow-13h,spares_1_3,15,gds,func,0.867,0,0.148,,,,"gates branch sets the target less 50 ps: mean 2.170 ns, spread 0.157 ns, clock_skew 0.125, port_skew 0.073; spare flip-flops resized to dfrtp_1 (spare report FAIL)"
+flow-13i,spares_1_3,15,gds,func,0.823,0,0.149,,0,304727,"spare flip-flops dont_touch after the tree: spare report pass; acq_decimator-100 sign-off 31 of 32 (record held release 1.2's figures); mutants 26 of 30 before the ARM-in-IDLE rounds"
+signoff-12,release_1_3,15,gds,func,3.959,0,0.149,0,0,304727,"make signoff --record in a fresh clone of b4a050e: acq_decimator SIGNOFF PASS (31 checks), every own check passes, base digest equal; 2.169 ns at ss, spread 0.167 ns"
+signoff-12,release_1_3,15,gds,func-100,0.823,0,0.149,0,0,304727,"the same run, acq_decimator-100 SIGNOFF PASS (31 checks); drain_ready into the drain queue"
