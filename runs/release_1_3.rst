@@ -80,3 +80,33 @@ Other figures of signoff-12, the same in both grades unless two are given:
   19 of 20 in both grades;
 - ``make port-report``: ``drain_ready`` +4.157 and +0.824 ns, drain outputs
   +4.637 and +1.304 ns at ss; worst port hold +0.172 ns at ff (APB inputs).
+
+Release run
+-----------
+
+Signoff-13 cloned the release commit 5e392db into a fresh folder with no
+build folder and ran ``make signoff THREADS=8``, the grades side by side,
+then ``signoff run --release`` of both grades on the same build::
+
+    SIGNOFF PASS acq_decimator: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS acq_decimator-100: 32 passed; not applicable: frozen, levels
+    check-base: the build equals the committed digest, and a moved cell fails
+    make signoff: every check passed
+    make signoff rc 0 1306 s
+
+    SIGNOFF PASS acq_decimator: 32 passed; not applicable: frozen, levels       (--release)
+    SIGNOFF PASS acq_decimator-100: 32 passed; not applicable: frozen, levels   (--release)
+    release done 989 s
+
+The record check compared every figure of both grades with
+``runs/signoff.csv`` from signoff-12 and passed, and the clock report lines
+equal signoff-12's (mean 2.1691 ns, spread 0.1674 ns at ss). The base of a
+second fresh build therefore equals the committed digest.
+
+Not checked
+-----------
+
+- No metal-only change was made on the base, so the spares, the spare
+  diodes and the metal-only release's rebuild check are untried.
+- The placement seeds were read at the tree stage only (run record "Spare
+  cells and metal revision").

@@ -78,3 +78,5 @@ flow-13h,spares_1_3,15,gds,func,0.867,0,0.148,,,,"gates branch sets the target l
 flow-13i,spares_1_3,15,gds,func,0.823,0,0.149,,0,304727,"spare flip-flops dont_touch after the tree: spare report pass; acq_decimator-100 sign-off 31 of 32 (record held release 1.2's figures); mutants 26 of 30 before the ARM-in-IDLE rounds"
 signoff-12,release_1_3,15,gds,func,3.959,0,0.149,0,0,304727,"make signoff --record in a fresh clone of b4a050e: acq_decimator SIGNOFF PASS (31 checks), every own check passes, base digest equal; 2.169 ns at ss, spread 0.167 ns"
 signoff-12,release_1_3,15,gds,func-100,0.823,0,0.149,0,0,304727,"the same run, acq_decimator-100 SIGNOFF PASS (31 checks); drain_ready into the drain queue"
+signoff-13,release_1_3,15,gds,func,3.959,0,0.149,0,0,304727,"release 1.3: make signoff in a fresh clone of 5e392db with no build folder, SIGNOFF PASS (32 checks), every own check passes, base digest equal; --release on the same build passes"
+signoff-13,release_1_3,15,gds,func-100,0.823,0,0.149,0,0,304727,"release 1.3: acq_decimator-100 SIGNOFF PASS (32 checks) in make signoff and with --release"
