@@ -317,7 +317,10 @@ Overflow
 Bins and markers wait in a holding FIFO of ``BIN_FIFO_DEPTH`` words and then
 in 256 staging slots of SRAM. When a bin is complete and the FIFO cannot take
 it, the bin is dropped whole, ``DROP_COUNT`` is incremented, and a marker
-becomes pending with ``DROP`` set.
+becomes pending with ``DROP`` set. ``DROP_COUNT`` saturates: once it reaches
+0xFFFF it stays there, under any number of further drops, until an
+acquisition reset clears it. Markers still carry ``DROP`` for every dropped
+bin, so software that needs the exact count takes it from the markers.
 
 - A pending marker is never dropped. It waits until the FIFO has two free
   entries and the next bin is complete, then enters the FIFO directly ahead of
@@ -402,11 +405,11 @@ effect, and such a read returns 0.
      - ``DROP_COUNT``
      - RO
      - 0
-     - 15:0 bins dropped since the acquisition reset, wraps
+     - 15:0 bins dropped since the acquisition reset, held at 0xFFFF
    * - 0x020
      - ``REVISION``
      - RO
-     - 0x0000_0100
+     - 0x0000_0101
      - 7:0 metal revision, 15:8 base revision
 
 ``pready`` is a register that rises in the first access-phase cycle, so a
@@ -419,17 +422,21 @@ write.
 crosses as a 2-bit Gray code (IDLE, ARMED, TRIGGERED, STOPPED in that cycle)
 that moves one step per ``acq_clk`` cycle, so a read never shows a ring state
 that did not exist. When a waiting ARM takes effect, ARMED rises before
-ARM_WAIT falls. ``DROP_COUNT`` crosses in Gray code.
+ARM_WAIT falls. ``DROP_COUNT`` crosses in Gray code, so a read taken while
+the count steps returns the old or the new value. At the step to 0xFFFF a read
+returns 0xFFFE or 0xFFFF, and every later read returns 0xFFFF until an
+acquisition reset.
 
 ``REVISION`` gives the revision of the layout. Bits 15:8 hold the base
 revision, which every later full-layer release steps, and bits 7:0 the metal
 revision, which a release that changes metal only steps. Bits 31:16 read 0.
-Release 1.3, the first with the register, reads 0x0000_0100 (base 1, metal
-0). The value is wired, not stored, so no reset touches it. It reads
-the same during an acquisition reset, after each reset ends and in the first
-transfer after it. During an APB reset no transfer completes, and one started
-in it completes after the release with the same value. A write ends with
-``pslverr`` and has no effect.
+Release 1.3, the first with the register, reads 0x0000_0100 (base 1, metal 0).
+Release 1.3.1, a metal-only change of release 1.3 that makes ``DROP_COUNT``
+saturate, reads 0x0000_0101 (base 1, metal 1). The value is wired, not stored,
+so no reset touches it. It reads the same during an acquisition reset, after
+each reset ends and in the first transfer after it. During an APB reset no
+transfer completes, and one started in it completes after the release with the
+same value. A write ends with ``pslverr`` and has no effect.
 
 .. list-table::
    :header-rows: 1

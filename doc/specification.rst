@@ -445,7 +445,7 @@ P from ``POST_COUNT``              pclk to acq  qualified by the ARM request    
 ring state                         acq to pclk  2-bit Gray code, synchronizer per bit   IDLE 00, ARMED 01, TRIGGERED 11, STOPPED 10, at most one step per cycle
 ARM_WAIT, RUNNING, acq running     acq to pclk  synchronizer                            ARM_WAIT falls one ``acq_clk`` cycle after the ring state shows ARMED
 trigger index, slot, stop index    acq to pclk  qualified by the synchronized STOPPED   stable from one cycle before STOPPED until the next trigger
-``DROP_COUNT``                     acq to pclk  Gray code, synchronizer per bit         increments at least four ``acq_clk`` cycles apart, reads 0 in an acquisition reset
+``DROP_COUNT``                     acq to pclk  Gray code, synchronizer per bit         increments at least four ``acq_clk`` cycles apart, holds at 0xFFFF, 0 in reset
 ``acq_rst_n``                      into pclk    reset synchronizer clocked by ``pclk``  clears ACQ_RUN, COMMIT_BUSY, ARM_BUSY and both request lines at once
 =================================  ===========  ======================================  ==============================================================================
 
@@ -470,6 +470,11 @@ Status crosses under these rules:
   holds a flop's clock-to-output. ``DROP_COUNT`` changes at most once a bin,
   at least four cycles apart (53.3 ns or 40 ns), with 30 ns to spare in
   both grades.
+- From release 1.3.1 the binary count and its Gray copy load only while the
+  count is below 0xFFFF. The Gray copy stops at 0x8000, so its last change
+  is the one-bit step from 0x8001, and a read taken at that step returns
+  0xFFFE or 0xFFFF. The crossing sees one change fewer than before, never
+  more, so the rule above is unchanged.
 - ``DROP_COUNT`` jumps to 0 at an acquisition reset, a change that the Gray
   code does not cover, so it reads 0 while the ``pclk`` copy of that reset
   is asserted. The reset outlasts the synchronizers in both grades.

@@ -8,7 +8,7 @@ ID, COMMAND, STATUS, TRIGGER = 0x000, 0x004, 0x008, 0x00C
 SHADOW_L, SHADOW_RS, POST_COUNT, DROP_COUNT = 0x010, 0x014, 0x018, 0x01C
 REVISION = 0x020
 ID_VALUE = 0x4143_5144
-REVISION_VALUE = 0x0000_0100
+REVISION_VALUE = 0x0000_0101
 SHADOW_L_RESET = 4
 SHADOW_RS_RESET = 0x0C02_0000
 SHADOW_RS_MASK = 0x9F03_FFFF
@@ -142,6 +142,7 @@ class Model:
         self.setting = (4, 131072, 12)
         self.drops = 0
         self.last_drop_count = None
+        self.drop_read_may_be_old = True
         self.commit_possible = False
         self.arm_possible = False
         self.previous_capture_end = -1000
@@ -363,9 +364,15 @@ class Model:
         if address == DROP_COUNT:
             if data >> 16:
                 self.fail(f"DROP_COUNT reads {data:08x}")
-            if self.last_drop_count is not None and (data - self.last_drop_count) % 65536 > 32768:
+            # The first read after an acquisition reset may have been set up
+            # before it and return the old count, so it starts no history.
+            if self.drop_read_may_be_old:
+                self.drop_read_may_be_old = False
+                return
+            # The count saturates at 0xFFFF, so it never goes down until an acquisition reset.
+            if self.last_drop_count is not None and data < self.last_drop_count:
                 self.fail(f"DROP_COUNT went from {self.last_drop_count} down to {data}")
-            if (data - self.drops) % 65536 > 32768:
+            if data < min(self.drops, 0xFFFF):
                 self.fail(f"DROP_COUNT reads {data}, but markers have already reported {self.drops} dropped bins")
             self.last_drop_count = data
 
