@@ -51,6 +51,7 @@ module bin_packer #(
   logic        marker_drop;
   logic [15:0] drop_count;
   logic [15:0] drop_count_next;
+  logic        drop_full;     // count held at 0xFFFF
   logic [127:0] marker_word;
   logic [127:0] bin_word;
 
@@ -110,13 +111,16 @@ module bin_packer #(
         marker_pending <= 1'b1;
         marker_rate <= marker_rate || meta_rate;
         marker_drop <= 1'b1;
-        drop_count <= drop_count_next;
-        drop_gray <= drop_count_next ^ (drop_count_next >> 1);
+        if (!drop_full) begin
+          drop_count <= drop_count_next;
+          drop_gray <= drop_count_next ^ (drop_count_next >> 1);
+        end
       end
     end
   end
 
   assign drop_count_next = drop_count + 16'd1;
+  assign drop_full = &drop_count;
 
   // WORDS
   assign marker_word = {2'b00, marker_drop, marker_rate || meta_rate, meta_shift, meta_recip,
