@@ -62,7 +62,7 @@
       "+test=long_bin",
       "+test=ring",
       "+test=drain",
-      "+test=overflow",
+      "+test=overflow +then=saturation",
       "+test=resets",
       "+test=offsets +cmd=commit",
       "+test=offsets +cmd=arm",

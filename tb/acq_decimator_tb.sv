@@ -54,6 +54,7 @@ module acq_decimator_tb;
 
   // RUN SETTINGS
   string  test_name;
+  string  next_test;         // +then: a second test in the same run, after a new power-on
   int     seed;
   int     phase;
   string  command_name;
@@ -88,6 +89,23 @@ module acq_decimator_tb;
     logic [63:0] value = rng64();
     return limit <= 1 ? 0 : int'(value[31:0] % 32'(limit));
   endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":   bench.test_workload();
+      "rates":      bench.test_rates();
+      "long_bin":   bench.test_long_bin();
+      "ring":       bench.test_ring();
+      "drain":      bench.test_drain();
+      "overflow":   bench.test_overflow();
+      "saturation": bench.test_saturation();
+      "resets":     bench.test_resets();
+      "offsets":    bench.test_offsets();
+      "random":     bench.test_random();
+      "apb":        bench.test_apb();
+      default:      fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   task automatic finish_bench();
     if (log_on) $display("@E");
@@ -160,6 +178,9 @@ module acq_decimator_tb;
   int           apb_result_waits;
   bit           apb_result_settled;
   longint       apb_done_count;
+  real          apb_setup_time;         // setup edge of the last transfer
+  longint       apb_setup_vector;       // last vector sampled at that edge
+  int           apb_setup_acq_resets;   // acquisition resets asserted before that edge
 
   // Tasks live in a class, so that Verilator keeps each one as a function of its own instead of inlining every call.
   class acq_bench;
@@ -188,6 +209,15 @@ module acq_decimator_tb;
     adc_trig = next_adc_trig;
   end
 
+  // Read data is taken at the setup edge, so DROP_COUNT reads are judged by the state at that edge.
+  always @(posedge pclk) begin
+    if (psel === 1'b1 && penable === 1'b0) begin
+      apb_setup_time = $realtime;
+      apb_setup_vector = vector_now();
+      apb_setup_acq_resets = acq_resets;
+    end
+  end
+
   // APB MASTER
   // Transfers are driven at falling edges of pclk. A transfer waits for pready, so one started in reset completes after it.
   initial begin
@@ -198,6 +228,9 @@ module acq_decimator_tb;
     pwdata = '0;
     apb_request = 0;
     apb_done_count = 0;
+    apb_setup_time = 0.0;
+    apb_setup_vector = 0;
+    apb_setup_acq_resets = 0;
     forever begin
       @(negedge pclk);
       if (monitor_on && presetn === 1'b0 && pready !== 1'b0) fail("pready is not 0 while presetn is low");
@@ -271,35 +304,31 @@ module acq_decimator_tb;
     phase = 0;
     log_on = 0;
     test_name = "apb";
+    next_test = "";
     command_name = "commit";
     monitor_on = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "apb";
+    if (!$value$plusargs("then=%s", next_test)) next_test = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("phase=%d", phase)) phase = 0;
     if (!$value$plusargs("cmd=%s", command_name)) command_name = "commit";
     log_on = $test$plusargs("log");
     rng_state = mix64(64'(seed) ^ 64'h5EED_0000_0000_0000);
-    watchdog_us = bench.watchdog_for(test_name);
-    if (!$value$plusargs("watchdog_us=%d", watchdog_us)) watchdog_us = bench.watchdog_for(test_name);
+    watchdog_us = bench.watchdog_for(test_name) + (next_test == "" ? 0 : bench.watchdog_for(next_test));
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us))
+      watchdog_us = bench.watchdog_for(test_name) + (next_test == "" ? 0 : bench.watchdog_for(next_test));
     bench.init_stimulus();
     bench.init_apb();
     bench.init_scoreboard();
     $display("test %s seed %0d phase %0d acq_clk %0.3f ns pclk %0.1f ns from %0.2f ns",
              test_name, seed, phase, acq_period_ns, pclk_period_ns, pclk_phase_ns);
 
-    case (test_name)
-      "workload": bench.test_workload();
-      "rates":    bench.test_rates();
-      "long_bin": bench.test_long_bin();
-      "ring":     bench.test_ring();
-      "drain":    bench.test_drain();
-      "overflow": bench.test_overflow();
-      "resets":   bench.test_resets();
-      "offsets":  bench.test_offsets();
-      "random":   bench.test_random();
-      "apb":      bench.test_apb();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if (next_test != "") begin
+      bench.final_checks();
+      $display("then test %s", next_test);
+      run_test(next_test);
+    end
 
     bench.final_checks();
     finish_bench();

@@ -111,10 +111,10 @@
       ADDR_REVISION: if (data !== REVISION_VALUE) fail($sformatf("REVISION reads 0x%08h, expected 0x%08h", data, REVISION_VALUE));
       ADDR_DROP_COUNT: begin
         if (data[31:16] !== 0) fail($sformatf("DROP_COUNT reserved bits read 0x%08h", data));
-        if (last_drop_resets == acq_resets && 16'(data[15:0] - last_drop_count) > 16'd32768)
+        if (last_drop_resets == apb_setup_acq_resets && data[15:0] < last_drop_count)
           fail($sformatf("DROP_COUNT went from %0d down to %0d", last_drop_count, data[15:0]));
         last_drop_count = data[15:0];
-        last_drop_resets = acq_resets;
+        last_drop_resets = apb_setup_acq_resets;
       end
       default: if (data !== 0) fail($sformatf("unmapped address 0x%03h reads 0x%08h", addr, data));
     endcase

@@ -17,7 +17,7 @@ package acq_tb_pkg;
   localparam logic [31:0] SHADOW_L_RESET  = 32'd4;
   localparam logic [31:0] SHADOW_RS_RESET = 32'h0C02_0000;
   localparam logic [31:0] SHADOW_RS_MASK  = 32'h9F03_FFFF;
-  localparam logic [31:0] REVISION_VALUE  = 32'h0000_0100;  // base 1, metal 0
+  localparam logic [31:0] REVISION_VALUE  = 32'h0000_0101;  // base 1, metal 1
 
   localparam logic [31:0] CMD_COMMIT = 32'd1;
   localparam logic [31:0] CMD_ARM    = 32'd2;
@@ -40,6 +40,8 @@ package acq_tb_pkg;
   localparam int RING_VECTORS = 512;
   localparam int RING_WORDS   = 256;
   localparam int MAX_LENGTH   = 1 << 20;
+
+  localparam longint DROP_COUNT_MAX = 65535;  // DROP_COUNT holds here until an acquisition reset
 
   // Latency bounds of the interface, in acq_clk cycles
   localparam int BIN_LATENCY_MAX  = 24;
@@ -66,6 +68,10 @@ package acq_tb_pkg;
     if (shift == 0) value = product;
     else value = (product + (64'd1 << (shift - 1))) >> shift;
     return value > 64'd65535 ? 16'hFFFF : value[15:0];
+  endfunction
+
+  function automatic logic [15:0] saturated_drops(longint drops);
+    return drops >= DROP_COUNT_MAX ? 16'hFFFF : 16'(drops);
   endfunction
 
   function automatic logic [63:0] mix64(logic [63:0] x);

@@ -11,6 +11,15 @@
     last_marker_index = -1;
     last_marker_vstart = -1;
     last_marker_length = 0;
+    last_marker_drop = 0;
+    last_drop_first = 0;
+    last_drop_bins = 0;
+    stall_index = 0;
+    stall_vstart = 0;
+    stall_bins = 0;
+    stall_drops = 0;
+    drop_read_vector.delete();
+    drop_read_value.delete();
     rate_markers_seen = 0;
     latency_checked = 0;
     latency_max = 0;
@@ -322,7 +331,12 @@
     if (index < dec_next_index) fail($sformatf("marker index %0d, but bin %0d was expected next", index, dec_next_index));
     if (drop != (index != dec_next_index))
       fail($sformatf("marker for bin %0d has DROP %0d, but the bin after the last delivered one is %0d", index, drop, dec_next_index));
-    if (index > dec_next_index) drops_seen += index - dec_next_index;
+    last_marker_drop = drop;
+    if (index > dec_next_index) begin
+      last_drop_first = dec_next_index;
+      last_drop_bins = index - dec_next_index;
+      drops_seen += last_drop_bins;
+    end
     loaded = resolve_marker(index, vstart, length, recip, shift, rate);
     if (loaded < 0) begin
       string pending = "";
@@ -349,7 +363,7 @@
   task automatic check_drop_count();
     logic [31:0] value;
     reg_read(ADDR_DROP_COUNT, value);
-    if (value[15:0] !== 16'(drops_seen))
+    if (value[15:0] !== saturated_drops(drops_seen))
       fail($sformatf("DROP_COUNT reads %0d, the markers report %0d dropped bins", value[15:0], drops_seen));
   endtask
 

@@ -106,7 +106,18 @@
   logic [31:0] last_status;
   real         last_status_time;
   logic [15:0] last_drop_count;
-  int          last_drop_resets;
+  int          last_drop_resets;   // acquisition resets before the setup edge of that read
+
+  // DROPS OF A STALL
+  longint      stall_index;        // next bin expected when drain_ready went low
+  longint      stall_vstart;
+  longint      stall_bins;         // bins_seen and drops_seen at that time
+  longint      stall_drops;
+  longint      drop_read_vector[$]; // DROP_COUNT reads since then: last vector sampled at the setup edge, and value
+  logic [15:0] drop_read_value[$];
+  bit          last_marker_drop;
+  longint      last_drop_first;    // first bin of the last run of dropped bins
+  longint      last_drop_bins;
 
   // APB RESET
   bit          side_task_done;     // a forked reset pulse has ended

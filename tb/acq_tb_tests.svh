@@ -1,15 +1,16 @@
   function automatic longint watchdog_for(string name);
     case (name)
-      "workload": return 400;
-      "rates":    return 1500;
-      "long_bin": return 24000;
-      "ring":     return 1500;
-      "drain":    return 1500;
-      "overflow": return 1500;
-      "resets":   return 1500;
-      "offsets":  return 3000;
-      "random":   return 3000;
-      default:    return 400;
+      "workload":   return 400;
+      "rates":      return 1500;
+      "long_bin":   return 24000;
+      "ring":       return 1500;
+      "drain":      return 1500;
+      "overflow":   return 1500;
+      "saturation": return 8000;
+      "resets":     return 1500;
+      "offsets":    return 3000;
+      "random":     return 3000;
+      default:      return 400;
     endcase
   endfunction
 
@@ -470,7 +471,7 @@
     for (int i = 0; i < 400; i++) begin
       wait_acq(16);
       reg_read(ADDR_DROP_COUNT, value);
-      if (value[15:0] != 16'(drops_seen)) return;
+      if (value[15:0] != saturated_drops(drops_seen)) return;
     end
     fail($sformatf("no bin dropped: %s", what));
   endtask
@@ -522,6 +523,267 @@
     if (bins_seen == bins_before) fail("a controller taking one word in eight cycles received no bins");
     ready_mode = READY_HIGH;
     wait_acq(800);
+    check_drop_count();
+  endtask
+
+  // SATURATION
+  // Bench allowances, not figures of the interface: the block holds at most STORE_MAX words while the drain is
+  // stalled, and a drop shows in DROP_COUNT within the bin latency bound plus 3 pclk cycles after its bin ends.
+  localparam longint STORE_MAX = 320;
+  localparam longint RELEASE_BINS = 16;   // bins that may still be dropped after drain_ready rises
+  localparam longint HOLD_BINS = 16384;   // drops after the count is full
+
+  function automatic longint drop_lag();
+    return longint'(BIN_LATENCY_MAX) + longint'($ceil(3.0 * pclk_period_ns / acq_period_ns));
+  endfunction
+
+  // Bins of L = 4 on the grid of the stall whose last vector had been sampled by a vector
+  function automatic longint bins_ended_by(longint vector);
+    return vector < stall_vstart + 3 ? 0 : (vector - stall_vstart - 3) / 4 + 1;
+  endfunction
+
+  function automatic longint bins_ended();
+    return bins_ended_by(vector_now());
+  endfunction
+
+  task automatic stall_drain();
+    ready_mode = READY_LOW;
+    wait_acq(2);
+    stall_index = dec_next_index;
+    stall_vstart = dec_next_vstart;
+    stall_bins = bins_seen;
+    stall_drops = drops_seen;
+    drop_read_vector.delete();
+    drop_read_value.delete();
+  endtask
+
+  task automatic read_drops(output logic [15:0] count);
+    logic [31:0] value;
+    reg_read(ADDR_DROP_COUNT, value);
+    count = value[15:0];
+    drop_read_vector.push_back(apb_setup_vector);
+    drop_read_value.push_back(count);
+  endtask
+
+  // Drops the markers report up to a vector: the bins from last_drop_first on were dropped in sequence.
+  function automatic longint drops_by(longint vector);
+    longint ended = bins_ended_by(vector) - (last_drop_first - stall_index);
+    if (ended < 0) return 0;
+    return ended > last_drop_bins ? last_drop_bins : ended;
+  endfunction
+
+  // Releases the drain and takes the stored bins and the marker after them.
+  task automatic release_drain(string what);
+    longint markers_before = markers_seen;
+    longint drops_before = drops_seen;
+    longint released_at;
+    real started;
+    ready_mode = READY_HIGH;
+    released_at = vector_now();
+    started = $realtime;
+    while (markers_seen == markers_before) begin
+      @(negedge acq_clk);
+      if ($realtime - started > 4000.0 * acq_period_ns) begin
+        fail($sformatf("%s: no marker within 4000 cycles of the release", what));
+        return;
+      end
+    end
+    $display("%s: %0d bins stored, then a marker for bin %0d, %0d bins dropped", what, bins_seen - stall_bins,
+             last_marker_index, drops_seen - drops_before);
+    if (!last_marker_drop || drops_seen == drops_before) begin
+      fail($sformatf("%s: the first marker after the release, for bin %0d, carries no DROP", what, last_marker_index));
+      return;
+    end
+    if (last_drop_first != stall_index + (bins_seen - stall_bins))
+      fail($sformatf("%s: the drops start at bin %0d, but %0d bins were delivered from bin %0d", what,
+                     last_drop_first, bins_seen - stall_bins, stall_index));
+    if (last_marker_index < stall_index + bins_ended_by(released_at - drop_lag())
+        || last_marker_index > stall_index + bins_ended_by(released_at) + RELEASE_BINS)
+      fail($sformatf("%s: the marker after the drops is for bin %0d, but bin %0d was the last to end before the release",
+                     what, last_marker_index, stall_index + bins_ended_by(released_at) - 1));
+  endtask
+
+  // Every DROP_COUNT read of the stall against the drops that the markers report. A read may not count a bin that
+  // had not ended at its setup edge, and must count every bin that ended one lag earlier, both held at 0xFFFF.
+  task automatic check_drop_reads(string what);
+    int wrong = 0;
+    foreach (drop_read_value[k]) begin
+      longint vector = drop_read_vector[k];
+      logic [15:0] low = saturated_drops(stall_drops + drops_by(vector - drop_lag()));
+      logic [15:0] high = saturated_drops(stall_drops + drops_by(vector));
+      if (drop_read_value[k] < low || drop_read_value[k] > high) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("%s: DROP_COUNT read %0d at vector %0d, but the markers give %0d to %0d by then", what,
+                         drop_read_value[k], vector, low, high));
+      end
+    end
+    if (wrong > 3) fail($sformatf("%s: %0d of %0d DROP_COUNT reads disagree with the markers", what, wrong, drop_read_value.size()));
+    $display("%s: %0d DROP_COUNT reads checked against the markers", what, drop_read_value.size());
+  endtask
+
+  // Start of a reset of the minimum length that ends 2 to 24 ns ahead of a pclk edge. The start is kept 0.5 to 3 ns
+  // after a falling edge of acq_clk and 3 to 17 ns after a rising edge of pclk, so that the reset tree of a netlist
+  // with unit delays has settled when the bench samples drain_valid or a read is set up.
+  function automatic real reset_start_before(real target_edge);
+    real fallback = -1.0;
+    for (int step = 20; step <= 240; step++) begin
+      real start = target_edge - 0.1 * real'(step) - acq_reset_ns();
+      real acq_phase = start - acq_period_ns * $floor(start / acq_period_ns);
+      real pclk_phase = start - pclk_phase_ns - pclk_period_ns * $floor((start - pclk_phase_ns) / pclk_period_ns);
+      if (acq_phase >= 0.5 && acq_phase <= 3.0) begin
+        if (pclk_phase >= 3.0 && pclk_phase <= pclk_period_ns - 8.0) return start;
+        if (fallback < 0.0) fallback = start;
+      end
+    end
+    note("no reset start clear of the pclk edges was found");
+    return fallback;
+  endfunction
+
+  // DROP_COUNT read back to back through an acquisition reset of the minimum length. The release is placed ahead of
+  // the setup edge of a read (cycle 1) or of the pclk edge before it (cycle 2), so that one of the reads is set up in
+  // that pclk cycle after the release.
+  task automatic drop_count_reset(logic [15:0] count_before, int cycle, string what);
+    logic [31:0] value;
+    real asserted_at = 1.0e12;
+    real released_at = 1.0e12;
+    int in_reset = 0, after_reads = 0, in_cycle = 0;
+    side_task_done = 0;
+    reg_read(ADDR_DROP_COUNT, value);
+    fork
+      begin
+        #(reset_start_before(apb_setup_time + real'(9 - cycle) * pclk_period_ns) - $realtime);
+        asserted_at = $realtime;
+        assert_acq_reset();
+        #(acq_reset_ns());
+        release_acq_reset();
+        released_at = $realtime;
+        side_task_done = 1;
+      end
+    join_none
+
+    while (!side_task_done || $realtime - released_at < 3.0 * acq_period_ns + 8.0 * pclk_period_ns) begin
+      real setup;
+      reg_read(ADDR_DROP_COUNT, value);
+      setup = apb_setup_time;
+      if (setup < asserted_at) begin
+        if (value[15:0] !== count_before)
+          fail($sformatf("%s: DROP_COUNT reads %0d before the acquisition reset, expected %0d", what, value[15:0], count_before));
+      end else begin
+        if (value[15:0] !== 0)
+          fail($sformatf("%s: DROP_COUNT reads %0d, set up %0.3f ns after acq_rst_n %s", what, value[15:0],
+                         setup < released_at ? setup - asserted_at : setup - released_at,
+                         setup < released_at ? "fell" : "rose"));
+        if (setup < released_at) in_reset++;
+        else after_reads++;
+        if (setup > released_at && setup < released_at + real'(cycle) * pclk_period_ns
+            && setup > released_at + real'(cycle - 1) * pclk_period_ns) in_cycle++;
+      end
+    end
+    $display("%s: acq_rst_n low from %0.3f to %0.3f ns, %0d DROP_COUNT reads set up in the reset, %0d after it, %0d in pclk cycle %0d after the release",
+             what, asserted_at, released_at, in_reset, after_reads, in_cycle, cycle);
+    if (in_reset == 0) fail($sformatf("%s: no DROP_COUNT read was set up inside the acquisition reset", what));
+    if (in_cycle == 0) fail($sformatf("%s: no DROP_COUNT read was set up in pclk cycle %0d after the release", what, cycle));
+    wait_acq_run();
+    reg_read(ADDR_DROP_COUNT, value);
+    if (value !== 0) fail($sformatf("%s: DROP_COUNT reads %0d once ACQ_RUN is 1", what, value));
+  endtask
+
+  task automatic test_saturation();
+    logic [15:0] count;
+    longint full_from;
+    longint hold_until;
+    int top_reads = 0, full_reads = 0, wrong = 0;
+    ready_mode = READY_HIGH;
+    pattern_mode = PATTERN_RANDOM;
+    power_on();
+    set_rate(4, 1);
+    wait_loaded(300);
+    wait_acq(100);
+
+    // up to the step, a read every 1024 cycles
+    stall_drain();
+    while (bins_ended() < DROP_COUNT_MAX - 64) begin
+      wait_acq(1024);
+      read_drops(count);
+    end
+
+    // across the step, back to back: from 0xFFFE on only 0xFFFE or 0xFFFF, and from 0xFFFF on only 0xFFFF
+    full_from = DROP_COUNT_MAX + STORE_MAX + drop_lag() / 4 + 1;
+    while (bins_ended() < full_from) begin
+      read_drops(count);
+      if (full_reads > 0 && count != 16'hFFFF || top_reads > 0 && count < 16'hFFFE) begin
+        wrong++;
+        if (wrong == 1) fail($sformatf("DROP_COUNT reads %0d after it read %0d", count, full_reads > 0 ? 65535 : 65534));
+      end
+      if (count >= 16'hFFFE) top_reads++;
+      if (count == 16'hFFFF) full_reads++;
+    end
+    $display("step: %0d reads of 65534 or 65535, of which %0d read 65535, up to bin %0d after the stall",
+             top_reads, full_reads, bins_ended());
+    if (wrong > 1) fail($sformatf("%0d more DROP_COUNT reads below 65534 or after 65535 across the step", wrong - 1));
+    if (count != 16'hFFFF)
+      fail($sformatf("DROP_COUNT reads %0d once more than 65535 bins have been dropped", count));
+
+    // further drops, with the count held
+    wrong = 0;
+    hold_until = bins_ended() + HOLD_BINS;
+    while (bins_ended() < hold_until) begin
+      wait_acq(64);
+      read_drops(count);
+      if (count != 16'hFFFF) begin
+        wrong++;
+        if (wrong == 1) fail($sformatf("DROP_COUNT reads %0d while full, %0d bins after the stall", count, bins_ended()));
+      end
+    end
+    if (wrong > 1) fail($sformatf("DROP_COUNT read other than 65535 in %0d reads while full", wrong));
+
+    // every drop reported by the marker after the stored bins
+    release_drain("stall of 65,535 drops and more");
+    if (drops_seen <= DROP_COUNT_MAX) fail($sformatf("only %0d bins dropped", drops_seen));
+    check_drop_reads("stall of 65,535 drops and more");
+    wait_acq(200);
+    check_drop_count();
+
+    // a second stall while full, whose marker must still carry DROP
+    stall_drain();
+    while (bins_ended() < STORE_MAX + 64) begin
+      wait_acq(64);
+      read_drops(count);
+    end
+    release_drain("stall while full");
+    check_drop_reads("stall while full");
+    wait_acq(200);
+    check_drop_count();
+
+    // acquisition reset while the count is held and bins are dropped
+    stall_drain();
+    wait_acq(2000);
+    drop_count_reset(16'hFFFF, 1, "reset while full");
+
+    // the count rises again from 0
+    ready_mode = READY_HIGH;
+    set_rate(4, 1);
+    wait_loaded(300);
+    wait_acq(100);
+    stall_drain();
+    count = 0;
+    for (int i = 0; i < 400 && count < 16'd12; i++) begin
+      wait_acq(16);
+      read_drops(count);
+    end
+    repeat (8) begin
+      wait_acq(16);
+      read_drops(count);
+    end
+    if (count == 0 || count > 16'd100) fail($sformatf("DROP_COUNT reads %0d after a short stall", count));
+    release_drain("short stall after the reset");
+    check_drop_reads("short stall after the reset");
+    wait_acq(200);
+    check_drop_count();
+
+    // the same reset with a small count, read from the second pclk cycle after the release
+    drop_count_reset(saturated_drops(drops_seen), 2, "reset with a small count");
     check_drop_count();
   endtask
 
