@@ -61,6 +61,10 @@ endef
 # (Acquisition decimator: specification, Clock structure).
 export CLOCK_TREE_ARGS = -max_slew 0.18 -sink_clustering_size 30 -max_skew 0.15
 
+# METAL-ONLY PATCH
+# The router steps that use the layout tool's own commands.
+METAL_ROUTE_STEPS := $(TOOLS_DIR)/metal_route.tcl
+
 # VERSIONS
 # The tools that build the base layers, by role, for the base-layer digest.
 tool-roles:
