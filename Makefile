@@ -29,7 +29,7 @@ SHELL := /bin/bash
         timing congestion images selftest clean-flow FORCE cts global-route route eco gds \
         scan-shift xcheck unit-tests port-report clock-report clock-report-cts clock-report-grt check-final signoff ci model-check layout-image clock-image \
         check-models check-models-selftest check-netlists-selftest views-refresh \
-        base-versions base-digest check-base check-revision spare-report spare-list
+        base-versions base-digest check-base check-revision spare-report spare-list base metal check-masks
 
 all: place check-floorplan
 
@@ -290,6 +290,109 @@ $(DONE)/eco: $(STAMPS)/eco.sha
 
 eco: $(DONE)/eco
 
+# BASE OF THE METAL-ONLY RELEASE
+# Release 1.3's routed database, rebuilt from the files of its own commit in
+# a folder of its own with its own make, and compared with the committed
+# base digest (instances and the wires of every layer) before any edit. A
+# difference stops the build.
+BASE_COMMIT  := 5e392db
+BASE_SOURCE  := build/base/source
+BASE_FLOW    := $(BASE_SOURCE)/build/flow
+BASE_RESULTS := $(BASE_FLOW)/orfs/results/sky130hd/$(DESIGN)/base
+BASE_KIT     := $(BASE_SOURCE)/build/kit
+BASE_DIGEST  := views/$(DESIGN)_base.digest
+BASE_DIR     := $(FLOW)/base
+TECH_LEF     := $(KIT)/platform/sky130hd/lef/sky130_fd_sc_hd.tlef
+KIT_VIEWS     = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib) \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(1)/sram/lef/$(SRAM).lef $(1)/sram/lib/$(SRAM)_TT_1p8V_25C.lib $(1)/sram/gds/$(SRAM).gds
+
+# write_versions OUT KIT: the tools that built a layout, by role, and the
+# hashes of the flow scripts and kit views that it read
+define write_versions
+	mkdir -p $(dir $(1))
+	$(MAKE) -s --no-print-directory tool-roles > $(1)
+	echo "flow scripts sha256 $$(cat $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/variables.yaml $(FLOW_HOME)/scripts/*.tcl \
+	  $(2)/platform/sky130hd/*.mk $(2)/platform/sky130hd/*.tcl | sha256sum | cut -c1-16)" >> $(1)
+	echo "kit views sha256 $$(cat $(call KIT_VIEWS,$(2)) | sha256sum | cut -c1-16)" >> $(1)
+endef
+
+$(STAMPS)/base.sha: FORCE $(DONE)/kit
+	@python3 scripts/stamp.py $@ scripts/base_digest.py scripts/metal_nets.py $(BASE_DIGEST) \
+	  --var commit=$(BASE_COMMIT) --var threads=$(THREADS)
+
+# The release's own make runs without this make's flags and variables.
+$(DONE)/base: $(STAMPS)/base.sha
+	@rm -f $@
+	rm -rf build/base && mkdir -p $(BASE_SOURCE) $(BASE_DIR)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
+	cd $(BASE_SOURCE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
+	  make --no-print-directory gds THREADS=$(THREADS) > $(PROJECT)/$(BASE_DIR)/build.log 2>&1 \
+	  || { tail -20 $(PROJECT)/$(BASE_DIR)/build.log; exit 1; }
+	$(call write_versions,$(BASE_DIR)/versions.txt,$(BASE_KIT))
+	python3 scripts/base_digest.py compare --def $(BASE_FLOW)/final/$(DESIGN).def --versions $(BASE_DIR)/versions.txt \
+	  --digest $(BASE_DIGEST) --lef $(TECH_LEF) | tee $(BASE_DIR)/compare.log
+	@mkdir -p $(DONE) && cp $< $@
+
+base: $(DONE)/base
+
+# METAL-ONLY PATCH
+# The patch of release 1.3.1 on the rebuilt base: it joins spare cells to
+# the drop counter's enable and moves REVISION bit 0 to the high output of
+# its tie cell (flow/metal_patch.tcl). The wire that served only a pin that
+# left its net is cut, and the changed nets are routed with every other net
+# held (flow/metal_route.tcl): once as a trial that finds the nets that need
+# a spare diode, then with those diodes. The routed nets are spliced into
+# the patched DEF, which becomes the release's database, and the stock
+# flow's final report and GDS merge run on it as a variant of their own.
+METAL_VARIANT   := metal1
+RELEASE_RESULTS := $(ORFS_WORK)/results/sky130hd/$(DESIGN)/$(METAL_VARIANT)
+METAL_DIR       := $(FLOW)/metal
+HELD_LAYERS     := li1,via3,met4,via4,met5
+ROUTE_LEFS       = $(TECH_LEF) $(KIT)/platform/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+METAL_INPUTS     = $(STAMPS)/base.sha $(SDC) flow/metal_patch.tcl flow/metal_route.tcl flow/metal_finish.tcl \
+  scripts/metal_nets.py $(METAL_ROUTE_STEPS)
+
+$(STAMPS)/metal.sha: FORCE $(DONE)/base
+	@python3 scripts/stamp.py $@ $(METAL_INPUTS) --var held=$(HELD_LAYERS)
+
+$(DONE)/metal: $(STAMPS)/metal.sha
+	@rm -f $@ $(DONE)/gds
+	rm -rf $(METAL_DIR) $(RELEASE_RESULTS) && mkdir -p $(METAL_DIR) $(RELEASE_RESULTS)
+	PATCH_BASE_ODB=$(PROJECT)/$(BASE_RESULTS)/6_final.odb PATCH_RC=$(KIT)/platform/sky130hd/setRC.tcl \
+	  PATCH_LIBS="$(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" PATCH_SDC=$(SDC) ACQ_PERIOD_NS=10.0 \
+	  PATCH_TABLE=$(METAL_DIR)/nets.tsv PATCH_NETS=$(METAL_DIR)/nets.txt PATCH_PINS=$(METAL_DIR)/pins.tsv \
+	  PATCH_DONT_TOUCH=$(METAL_DIR)/dont_touch.txt PATCH_ODB=$(METAL_DIR)/patched.odb PATCH_DEF=$(METAL_DIR)/patched.def \
+	  $(PNR_SCRIPT) flow/metal_patch.tcl > $(METAL_DIR)/patch.log 2>&1 || { grep "metal_patch\|rror" $(METAL_DIR)/patch.log; exit 1; }
+	grep "^metal_patch" $(METAL_DIR)/patch.log
+	python3 scripts/metal_nets.py prune --def $(METAL_DIR)/patched.def --lef $(TECH_LEF) --nets $(METAL_DIR)/nets.txt \
+	  --pins $(METAL_DIR)/pins.tsv --held $(HELD_LAYERS) --out $(METAL_DIR)/pruned.def | tee $(METAL_DIR)/prune.log
+	echo -n > $(METAL_DIR)/diodes_none.txt
+	for pass in trial final; do \
+	  diodes=$(METAL_DIR)/diodes_$$( [ $$pass = trial ] && echo none || echo trial ).txt; \
+	  ROUTE_LEFS="$(ROUTE_LEFS)" ROUTE_STEPS=$(METAL_ROUTE_STEPS) ROUTE_DEF=$(METAL_DIR)/pruned.def PATCH_NETS=$(METAL_DIR)/nets.txt \
+	    ROUTE_DIODES=$$diodes ROUTE_DIODES_OUT=$(METAL_DIR)/diodes_$$pass.txt ROUTE_ANTENNAS=$(METAL_DIR)/antennas_$$pass.rpt \
+	    ROUTE_DRC=$(METAL_DIR)/drc_$$pass.rpt ROUTE_OUT=$(METAL_DIR)/routed_$$pass.def \
+	    $(PNR_SCRIPT) flow/metal_route.tcl > $(METAL_DIR)/route_$$pass.log 2>&1 \
+	    || { grep "metal_route\|rror" $(METAL_DIR)/route_$$pass.log; exit 1; }; \
+	  grep "^metal_route" $(METAL_DIR)/route_$$pass.log | sed "s/^/$$pass: /"; \
+	done
+	grep -q "^metal_route: 0 wiring faults, 0 antenna violations, 0 changed nets" $(METAL_DIR)/route_final.log
+	test ! -s $(METAL_DIR)/drc_final.rpt
+	python3 scripts/metal_nets.py splice --def $(METAL_DIR)/pruned.def --routed $(METAL_DIR)/routed_final.def \
+	  --nets $(METAL_DIR)/nets.txt --out $(METAL_DIR)/spliced.def | tee $(METAL_DIR)/splice.log
+	ROUTE_LEFS="$(ROUTE_LEFS)" ROUTE_STEPS=$(METAL_ROUTE_STEPS) FINISH_DEF=$(METAL_DIR)/spliced.def PATCH_DONT_TOUCH=$(METAL_DIR)/dont_touch.txt \
+	  FINISH_ODB=$(RELEASE_RESULTS)/6_1_fill.odb $(PNR_SCRIPT) flow/metal_finish.tcl > $(METAL_DIR)/finish.log 2>&1 \
+	  || { grep "metal_finish\|rror" $(METAL_DIR)/finish.log; exit 1; }
+	grep "^metal_finish" $(METAL_DIR)/finish.log
+	cp $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/5_route.sdc $(RELEASE_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) do-6_final.sdc do-6_report
+	@mkdir -p $(DONE) && cp $< $@
+
+metal: $(DONE)/metal
+
 # GDS AND HAND-OFF VIEWS
 # The block is extracted once for each corner with that corner's RC rules,
 # and each corner's timing model is written from its own SPEF. OpenROAD
@@ -312,38 +415,38 @@ RC_RULES     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 CELL_SPICE   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice $(KIT)/sram/spice/$(SRAM).spice
 VIA_LEF      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 EXTRACT_SCRIPT = openroad -no_init -no_splash -threads $(THREADS) -exit
-GDS_INPUTS = $(STAMPS)/eco.sha scripts/gds_pins.py flow/write_views.tcl scripts/lef_keepout.py scripts/check_withdrawn.py
+GDS_INPUTS = $(STAMPS)/metal.sha scripts/gds_pins.py flow/write_views.tcl scripts/lef_keepout.py scripts/check_withdrawn.py
 
-$(STAMPS)/gds.sha: FORCE $(DONE)/eco
+$(STAMPS)/gds.sha: FORCE $(DONE)/metal
 	@python3 scripts/stamp.py $@ $(GDS_INPUTS) --var rc="$(VIEW_RC)" --var modes="$(VIEW_MODES)" \
 	  --var grades="$(VIEW_GRADES)"
 
 $(DONE)/gds: $(STAMPS)/gds.sha
 	@rm -f $@
 	rm -rf $(FINAL) && mkdir -p $(FINAL)
-	$(ORFS) do-gds
-	python3 scripts/gds_pins.py --top $(DESIGN) $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
-	VIEW=netlist VIEW_LIBS= ODB=$(RESULTS)/6_final.odb CELL_SPICE="$(CELL_SPICE)" \
+	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) do-gds
+	python3 scripts/gds_pins.py --top $(DESIGN) $(RELEASE_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
+	cp $(RELEASE_RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
+	VIEW=netlist VIEW_LIBS= ODB=$(RELEASE_RESULTS)/6_final.odb CELL_SPICE="$(CELL_SPICE)" \
 	  OUT=$(FINAL)/$(DESIGN).v LVS_OUT=$(FINAL)/$(DESIGN)_lvs.v $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_netlist.log 2>&1 \
 	  || { tail -20 $(FLOW)/views_netlist.log; exit 1; }
 	sed -i -e '1i // Generated by make gds (flow/write_views.tcl) from the routed block; do not edit' \
 	  -e '1{/^\/\//d}' $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN)_lvs.v
-	VIEW=lef ODB=$(RESULTS)/6_final.odb VIEW_LIBS=$(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	VIEW=lef ODB=$(RELEASE_RESULTS)/6_final.odb VIEW_LIBS=$(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	  OUT=$(FINAL)/$(DESIGN).lef $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_lef.log 2>&1
 	python3 scripts/lef_keepout.py $(FINAL)/$(DESIGN).lef --size $(KEEPOUT_SIZE)
 	sed -i -e '1i # Generated by make gds (flow/write_views.tcl, scripts/lef_keepout.py) from the routed block; do not edit' \
 	  -e '1{/^#/d}' $(FINAL)/$(DESIGN).lef
 	for pair in $(VIEW_RC); do \
 	  corner=$${pair%:*}; \
-	  VIEW=spef VIEW_LIBS= DEF=$(RESULTS)/6_final.def VIEW_LEFS="$(IMAGE_LEFS)" \
+	  VIEW=spef VIEW_LIBS= DEF=$(RELEASE_RESULTS)/6_final.def VIEW_LEFS="$(IMAGE_LEFS)" \
 	    RC_RULES=$(RC_RULES).$${pair#*:}.calibre VIA_LEF=$(VIA_LEF) OUT=$(FINAL)/$(DESIGN)_$$corner.spef \
 	    $(EXTRACT_SCRIPT) flow/write_views.tcl > $(FLOW)/views_spef_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW)/views_spef_$$corner.log; exit 1; }; \
 	done
 	sed '/set_driving_cell/d' $(SDC) > $(FLOW)/views.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW=lib VIEW_MODE=func VIEW_NAME=$(DESIGN)_$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(FINAL)/$(DESIGN)_$$corner.spef \
+	  VIEW=lib VIEW_MODE=func VIEW_NAME=$(DESIGN)_$$corner ODB=$(RELEASE_RESULTS)/6_final.odb SPEF=$(FINAL)/$(DESIGN)_$$corner.spef \
 	    VIEW_LIBS="$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" VIEW_SDC=$(FLOW)/views.sdc \
 	    DESIGN_NAME=$(DESIGN) OUT=$(FINAL)/$(DESIGN)_$$corner.lib \
 	    $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_$$corner.log 2>&1 \
@@ -353,7 +456,7 @@ $(DONE)/gds: $(STAMPS)/gds.sha
 	done
 	for grade in $(VIEW_GRADES); do for mode in $(VIEW_MODES); do \
 	  name=$${grade%:*}; \
-	  ACQ_PERIOD_NS=$${grade#*:} VIEW=sdc VIEW_MODE=$$mode ODB=$(RESULTS)/6_final.odb \
+	  ACQ_PERIOD_NS=$${grade#*:} VIEW=sdc VIEW_MODE=$$mode ODB=$(RELEASE_RESULTS)/6_final.odb \
 	    SPEF=$(FINAL)/$(DESIGN)_tt_025C_1v80.spef VIEW_SDC=$(SDC) \
 	    VIEW_LIBS="$(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)" \
 	    OUT=$(FINAL)/$${name}_$$mode.sdc $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_sdc_$${name}_$$mode.log 2>&1 \
@@ -485,7 +588,7 @@ CHECK_NETLISTS = python3 scripts/check_netlists.py --def $(FINAL)/$(DESIGN).def 
 
 check-final: $(DONE)/gds
 	python3 scripts/check_floorplan.py --def $(FINAL)/$(DESIGN).def \
-	  --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk \
+	  --floorplan-def $(BASE_RESULTS)/2_floorplan.def --config flow/config.mk \
 	  --lef $(KIT)/platform/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF)
 	python3 scripts/check_withdrawn.py $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds \
 	  $(KIT)/platform/sky130hd/lef $(KIT)/sram/lef
@@ -556,23 +659,26 @@ check-models-selftest: $(DONE)/gds
 # REVISION FIELD
 # The hand-off netlist has exactly one tie cell of the revision wrapper for
 # each bit, reaching only its own read register, and the field reads its
-# release value. A copy with the ties of bits 0 and 1 merged must fail. The
-# netlist then reads the value in simulation, and a copy with bit 0 moved to
-# the other output of its tie cell reads the next metal revision and fails
-# against the release value.
-REVISION_VALUE := 00000100
+# release value. A copy with the ties of bits 0 and 1 merged must fail, and
+# so must the unpatched netlist of the rebuilt base. The netlist then reads
+# the value in simulation, and a copy with bit 0 moved to the other output of
+# its tie cell reads the other metal revision and fails against the release
+# value, as does the base's netlist.
+REVISION_VALUE := 00000101
 REVISION_DIR   := $(FLOW)/revision
 REVISION_CHECK  = python3 scripts/check_revision.py --lib $(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   --lib $(SRAM_LIB) --expect 0x$(shell printf '%04x' $$((0x$(REVISION_VALUE))))
 REVISION_FILES  = tests/revision/revision_tb.sv $(CELL_MODELS) $(SRAM_MODEL)
 
-check-revision: $(DONE)/gds
+check-revision: $(DONE)/gds $(DONE)/base
 	rm -rf $(REVISION_DIR) && mkdir -p $(REVISION_DIR)
 	$(REVISION_CHECK) --netlist $(FINAL)/$(DESIGN).v
 	python3 tests/revision/merge_ties.py $(FINAL)/$(DESIGN).v $(REVISION_DIR)/merged.v
 	! $(REVISION_CHECK) --netlist $(REVISION_DIR)/merged.v > $(REVISION_DIR)/merged.log
 	grep "^check_revision: FAIL bit 1 has no tie cell" $(REVISION_DIR)/merged.log
 	grep "^check_revision: FAIL bit 0 reaches 2 registers" $(REVISION_DIR)/merged.log
+	! $(REVISION_CHECK) --netlist $(BASE_FLOW)/final/$(DESIGN).v > $(REVISION_DIR)/base.log
+	grep "^check_revision: FAIL value 0x0100 differs from the expected 0x0101" $(REVISION_DIR)/base.log
 	$(call run_sim,$(REVISION_DIR)/release.log,revision_tb,$(REVISION_FILES) $(FINAL)/$(DESIGN).v,$(SIM_NETLIST_OPTIONS) +expect=$(REVISION_VALUE)) \
 	  || { grep "REVISION\|rror" $(REVISION_DIR)/release.log | head -20; exit 1; }
 	grep -x "REVISION PASS 0x$(REVISION_VALUE)" $(REVISION_DIR)/release.log
@@ -583,7 +689,9 @@ check-revision: $(DONE)/gds
 	grep -x "REVISION PASS 0x$$(cat $(REVISION_DIR)/moved.txt)" $(REVISION_DIR)/moved.log
 	! $(call run_sim,$(REVISION_DIR)/moved_old.log,revision_tb,$(REVISION_FILES) $(REVISION_DIR)/moved.v,$(SIM_NETLIST_OPTIONS) +expect=$(REVISION_VALUE))
 	grep "^REVISION FAIL" $(REVISION_DIR)/moved_old.log
-	@echo "check-revision: 16 ties read 0x$(REVISION_VALUE), merged ties fail, and bit 0 moved reads 0x$$(cat $(REVISION_DIR)/moved.txt)"
+	! $(call run_sim,$(REVISION_DIR)/base_sim.log,revision_tb,$(REVISION_FILES) $(BASE_FLOW)/final/$(DESIGN).v,$(SIM_NETLIST_OPTIONS) +expect=$(REVISION_VALUE))
+	grep "^REVISION FAIL" $(REVISION_DIR)/base_sim.log
+	@echo "check-revision: 16 ties read 0x$(REVISION_VALUE), merged ties and the base fail, and bit 0 moved reads 0x$$(cat $(REVISION_DIR)/moved.txt)"
 
 # SPARE CELLS
 # The clusters of the final layout: mix, ties, reach from the registers and
@@ -602,13 +710,13 @@ SPARE_REPORT = REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_
 
 spare-report: $(DONE)/gds
 	rm -rf $(SPARE_DIR) && mkdir -p $(SPARE_DIR)
-	ODB=$(RESULTS)/6_final.odb SPARE_LIST=$(SPARE_DIR)/spares.txt SPARE_TIMING=1 ACQ_PERIOD_NS=10.0 \
+	ODB=$(RELEASE_RESULTS)/6_final.odb SPARE_LIST=$(SPARE_DIR)/spares.txt SPARE_TIMING=1 ACQ_PERIOD_NS=10.0 \
 	  REPORT_SPEF=$(FINAL)/$(DESIGN)_ss_100C_1v60.spef REPORT_SDC=$(SDC) $(SPARE_COST) \
 	  $(SPARE_REPORT) > $(SPARE_DIR)/report.log 2>&1; status=$$?; \
 	  grep "^spare_report" $(SPARE_DIR)/report.log | grep -v "^spare_report cluster "; \
 	  [ $$status -eq 0 ] && grep -q "^spare_report pass" $(SPARE_DIR)/report.log
 	cmp $(SPARE_DIR)/spares.txt $(SPARE_LIST)
-	ODB=$(RESULTS)/6_final.odb BAD_ODB=$(SPARE_DIR)/broken.odb $(PNR_SCRIPT) scripts/break_spares.tcl > $(SPARE_DIR)/break.log 2>&1
+	ODB=$(RELEASE_RESULTS)/6_final.odb BAD_ODB=$(SPARE_DIR)/broken.odb $(PNR_SCRIPT) scripts/break_spares.tcl > $(SPARE_DIR)/break.log 2>&1
 	! ODB=$(SPARE_DIR)/broken.odb $(SPARE_REPORT) > $(SPARE_DIR)/broken.log 2>&1
 	grep "^spare_report FAIL cluster 01 has no nand2" $(SPARE_DIR)/broken.log
 	grep "^spare_report FAIL spare_c02_inv_0/A is on " $(SPARE_DIR)/broken.log
@@ -617,47 +725,66 @@ spare-report: $(DONE)/gds
 # The committed hand-off list, taken from the last build.
 spare-list: $(DONE)/gds
 	mkdir -p $(SPARE_DIR)
-	ODB=$(RESULTS)/6_final.odb SPARE_LIST=$(SPARE_LIST) $(SPARE_REPORT) > $(SPARE_DIR)/list.log 2>&1 \
+	ODB=$(RELEASE_RESULTS)/6_final.odb SPARE_LIST=$(SPARE_LIST) $(SPARE_REPORT) > $(SPARE_DIR)/list.log 2>&1 \
 	  || { grep "^spare_report" $(SPARE_DIR)/list.log | tail -5; exit 1; }
 
 # BASE-LAYER DIGEST
-# Every instance of the final layout, with the versions of the tools, the
-# flow scripts and the kit views that built it. base-digest renews the
-# committed digest. check-base compares the build with it, and a copy of the
-# final DEF with one cell moved by one site must fail in its class.
-BASE_DIGEST := views/$(DESIGN)_base.digest
-BASE_DIR    := $(FLOW)/base
-KIT_VIEWS    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
-  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
-  $(foreach corner,$(VIEW_CORNERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib) \
-  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
-  $(SRAM_LEF) $(SRAM_LIB) $(KIT)/sram/gds/$(SRAM).gds
-
-base-versions: $(DONE)/gds
-	mkdir -p $(BASE_DIR)
-	$(MAKE) -s --no-print-directory tool-roles > $(BASE_DIR)/versions.txt
-	echo "flow scripts sha256 $$(cat $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/variables.yaml $(FLOW_HOME)/scripts/*.tcl \
-	  $(KIT)/platform/sky130hd/*.mk $(KIT)/platform/sky130hd/*.tcl | sha256sum | cut -c1-16)" >> $(BASE_DIR)/versions.txt
-	echo "kit views sha256 $$(cat $(KIT_VIEWS) | sha256sum | cut -c1-16)" >> $(BASE_DIR)/versions.txt
+# Every instance of release 1.3's layout and the wires of every layer, with
+# the versions of the tools, flow scripts and kit views that built it.
+# base-digest renews the committed digest from the rebuilt base. check-base
+# compares the rebuilt base with it in full, and the release layout on its
+# instances and on the held layers. A copy of the base DEF with one cell
+# moved by one site, and one with one wire of a net moved by one track, must
+# each fail.
+base-versions: $(DONE)/base
+	$(call write_versions,$(BASE_DIR)/versions.txt,$(BASE_KIT))
 	cat $(BASE_DIR)/versions.txt
 
 base-digest: base-versions
-	python3 scripts/base_digest.py write --def $(FINAL)/$(DESIGN).def --versions $(BASE_DIR)/versions.txt \
-	  --out $(BASE_DIGEST)
+	python3 scripts/base_digest.py write --def $(BASE_FLOW)/final/$(DESIGN).def --versions $(BASE_DIR)/versions.txt \
+	  --lef $(TECH_LEF) --out $(BASE_DIGEST)
 
-check-base: base-versions
-	python3 scripts/base_digest.py compare --def $(FINAL)/$(DESIGN).def --versions $(BASE_DIR)/versions.txt \
-	  --digest $(BASE_DIGEST)
+BASE_COMPARE = python3 scripts/base_digest.py compare --versions $(BASE_DIR)/versions.txt --digest $(BASE_DIGEST) \
+  --lef $(TECH_LEF)
+
+check-base: base-versions $(DONE)/gds
+	$(BASE_COMPARE) --def $(BASE_FLOW)/final/$(DESIGN).def
+	$(BASE_COMPARE) --def $(FINAL)/$(DESIGN).def --layers $(HELD_LAYERS)
 	awk '/^COMPONENTS/ { inside = 1 } inside && !moved && / PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF - 4) += 460; moved = 1 } \
-	  /^END COMPONENTS/ { inside = 0 } 1' $(FINAL)/$(DESIGN).def > $(BASE_DIR)/moved.def
-	! python3 scripts/base_digest.py compare --def $(BASE_DIR)/moved.def --versions $(BASE_DIR)/versions.txt \
-	  --digest $(BASE_DIGEST) > $(BASE_DIR)/moved.log
+	  /^END COMPONENTS/ { inside = 0 } 1' $(BASE_FLOW)/final/$(DESIGN).def > $(BASE_DIR)/moved.def
+	! $(BASE_COMPARE) --def $(BASE_DIR)/moved.def > $(BASE_DIR)/moved.log
 	grep "^base_digest: FAIL" $(BASE_DIR)/moved.log
 	grep "^base_digest: build  *class " $(BASE_DIR)/moved.log
-	@echo "check-base: the build equals the committed digest, and a moved cell fails"
+	awk '/^NETS/ { inside = 1 } inside && !moved && /^ *NEW met2 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)$$/ { $$4 += 460; moved = 1 } \
+	  /^END NETS/ { inside = 0 } 1' $(BASE_FLOW)/final/$(DESIGN).def > $(BASE_DIR)/rerouted.def
+	! $(BASE_COMPARE) --def $(BASE_DIR)/rerouted.def > $(BASE_DIR)/rerouted.log
+	grep "^base_digest: build  *layer met2 " $(BASE_DIR)/rerouted.log
+	@echo "check-base: the rebuilt base equals the digest, the release keeps its instances and held layers, and a moved cell and a moved wire fail"
+
+# MASKS
+# The release's GDS against the rebuilt base's, layer by layer after merging:
+# every held layer must be equal, and the layers that differ are the masks
+# that a foundry would remake. A copy of the release with one met4 rectangle
+# added must fail.
+MASK_DIR     := $(FLOW)/masks
+KLAYOUT_PY   ?= $(or $(PYTHON_EXE),python3)
+MASK_COMPARE  = $(KLAYOUT_PY) scripts/compare_masks.py --base $(BASE_FLOW)/final/$(DESIGN).gds --top $(DESIGN) \
+  --held $(HELD_LAYERS) --threads $(THREADS)
+
+check-masks: $(DONE)/gds $(DONE)/base
+	rm -rf $(MASK_DIR) && mkdir -p $(MASK_DIR)
+	$(MASK_COMPARE) --release $(FINAL)/$(DESIGN).gds | tee $(MASK_DIR)/release.log
+	grep -q "^compare_masks: every held layer is unchanged" $(MASK_DIR)/release.log
+	$(KLAYOUT_PY) tests/masks/add_shape.py $(FINAL)/$(DESIGN).gds $(MASK_DIR)/extra_met4.gds --top $(DESIGN) \
+	  --layer 71/20 --box 1200,800,1201,830
+	! $(MASK_COMPARE) --release $(MASK_DIR)/extra_met4.gds > $(MASK_DIR)/extra_met4.log
+	grep "^compare_masks: met4 differs, 1 shapes" $(MASK_DIR)/extra_met4.log
+	@echo "check-masks: the held layers equal release 1.3's, and a copy with one met4 rectangle added fails"
 
 # SIGN-OFF
-# Rebuilds the block from an empty build folder to GDS, runs the sign-off
+# Rebuilds the release from an empty build folder (release 1.3's base from
+# its own commit, then the metal-only patch) to GDS, synthesizes and places
+# the RTL apart (equivalence and the flow's own self-test), runs the sign-off
 # command on both grades and then our own checks. Each check runs even when an
 # earlier one failed, and the target fails at the end if any did. The checks
 # take the layout as built (-o), so that a source edited during the run does
@@ -668,11 +795,11 @@ SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)-100.toml
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 OWN_CHECKS  := scan-shift xcheck unit-tests clock-report check-final selftest check-models \
-               check-revision spare-report check-base
+               check-revision spare-report check-base check-masks
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory gds synth place
 	failed=""; pids=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
@@ -710,4 +837,4 @@ model-check:
 	BENCH_OUT=build/model tests/check_model.sh
 
 clean-flow:
-	rm -rf $(FLOW)/orfs $(STAMPS) $(DONE) $(FINAL)
+	rm -rf $(FLOW)/orfs $(STAMPS) $(DONE) $(FINAL) build/base
