@@ -75,6 +75,56 @@ def read_def(path):
     return int(units.group(1)), corners, components
 
 
+# WIRES
+# Every wire and via of the signal and supply nets, one line each, hashed by
+# layer: a wire under its metal and a via under its cut layer.
+def wire_lines(text, path, lef_paths):
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    from metal_nets import NetError, net_entries, split_entry, statement_shapes, via_layers
+    try:
+        vias = via_layers(text, lef_paths)
+        by_layer = defaultdict(list)
+        for name, (begin, end, entry) in net_entries(text).items():
+            header, statements = split_entry(entry)
+            for statement in statements:
+                segments, nodes, patches = statement_shapes(statement, vias)
+                for layer, x1, y1, x2, y2 in segments:
+                    (x1, y1), (x2, y2) = sorted([(x1, y1), (x2, y2)])
+                    by_layer[layer].append(f"{name} wire {x1} {y1} {x2} {y2}")
+                for word in statement:
+                    if word in vias:
+                        cut = vias[word][1]
+                        point = [node for node in nodes if node[0] == vias[word][0]]
+                        by_layer[cut].append(f"{name} via {word} {' '.join(str(value) for value in point[0][1:])}")
+                for layer, x, y in patches:
+                    rect = statement[statement.index("RECT"):statement.index(")", statement.index("RECT")) + 1]
+                    by_layer[layer].append(f"{name} patch {x} {y} {' '.join(rect[2:-1])}")
+        special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.M | re.S)
+        if special:
+            for entry in special.group(1).split(";"):
+                words = entry.split()
+                if len(words) < 2 or words[0] != "-":
+                    continue
+                layer = None
+                for index, word in enumerate(words):
+                    if word in ("ROUTED", "FIXED", "COVER", "SHIELD", "NEW") and index + 2 < len(words):
+                        layer, width = words[index + 1], words[index + 2]
+                        last = None
+                    elif word == "(" and layer:
+                        close = words.index(")", index)
+                        values = words[index + 1:close]
+                        point = (last[0] if values[0] == "*" else int(values[0]), last[1] if values[1] == "*" else int(values[1]))
+                        if last is not None and len(values) >= 2:
+                            (x1, y1), (x2, y2) = sorted([last, point])
+                            by_layer[layer].append(f"{words[1]} swire {width} {x1} {y1} {x2} {y2}")
+                        last = point
+                    elif layer and word in vias and last is not None:
+                        by_layer[vias[word][1]].append(f"{words[1]} svia {word} {last[0]} {last[1]}")
+        return by_layer
+    except (NetError, ValueError, IndexError) as error:
+        raise DigestError(f"can't read the wires of {path}: {error}")
+
+
 def sha(lines):
     digest = hashlib.sha256()
     for line in lines:
@@ -84,11 +134,14 @@ def sha(lines):
 
 
 # DIGEST
-def digest_lines(def_path, versions_path):
+def digest_lines(def_path, versions_path, lef_paths):
     versions = read_text(versions_path, "versions file").splitlines()
     if not any(line.strip() for line in versions):
         raise DigestError(f"versions file {versions_path} is empty")
     units, corners, components = read_def(def_path)
+    wires = wire_lines(read_text(def_path, "DEF"), def_path, lef_paths)
+    if not wires:
+        raise DigestError(f"{def_path} has no wires")
 
     canonical = sorted(f"{name} {master} {x} {y} {orientation}" for name, master, x, y, orientation in components)
     by_class = defaultdict(list)
@@ -112,11 +165,22 @@ def digest_lines(def_path, versions_path):
         members = sorted(by_band[band])
         lines.append(f"band {band * BAND_UM}-{(band + 1) * BAND_UM}um {len(members)} {sha(members)}")
     lines.append(f"all {len(canonical)} {sha(canonical)}")
+    layers = []
+    for path in lef_paths:
+        for name, body in re.findall(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", read_text(path, "LEF"), re.M | re.S):
+            if re.search(r"^\s*TYPE\s+(ROUTING|CUT)\s*;", body, re.M) and name not in layers:
+                layers.append(name)
+    unknown = set(wires) - set(layers)
+    if unknown:
+        raise DigestError(f"wires on layers that the LEF does not define: {', '.join(sorted(unknown))}")
+    for layer in layers:
+        members = sorted(wires[layer])
+        lines.append(f"layer {layer} {len(members)} {sha(members)}")
     return lines
 
 
 def write(args):
-    lines = digest_lines(args.def_path, args.versions)
+    lines = digest_lines(args.def_path, args.versions, args.lef)
     try:
         Path(args.out).write_text("\n".join(lines) + "\n")
     except OSError as error:
@@ -126,7 +190,16 @@ def write(args):
 
 def compare(args):
     committed = read_text(args.digest, "digest").splitlines()
-    built = digest_lines(args.def_path, args.versions)
+    built = digest_lines(args.def_path, args.versions, args.lef)
+    if args.layers:
+        # A metal-only release is held to the digest on its instances and on
+        # the layers that it keeps.
+        held = set(args.layers.split(","))
+        missing = held - {line.split()[1] for line in committed if line.startswith("layer ")}
+        if missing:
+            raise DigestError(f"the digest has no layer {', '.join(sorted(missing))}")
+        committed = [line for line in committed if not line.startswith("layer ") or line.split()[1] in held]
+        built = [line for line in built if not line.startswith("layer ") or line.split()[1] in held]
     matcher = difflib.SequenceMatcher(None, committed, built, autojunk=False)
     differences = []
     for tag, first, last, start, end in matcher.get_opcodes():
@@ -149,10 +222,13 @@ def main():
     writer.add_argument("--def", dest="def_path", required=True)
     writer.add_argument("--versions", required=True)
     writer.add_argument("--out", required=True)
+    writer.add_argument("--lef", action="append", required=True)
     comparer = commands.add_parser("compare")
     comparer.add_argument("--def", dest="def_path", required=True)
     comparer.add_argument("--versions", required=True)
     comparer.add_argument("--digest", required=True)
+    comparer.add_argument("--lef", action="append", required=True)
+    comparer.add_argument("--layers", help="compare the wires of these layers only, comma-separated")
     args = parser.parse_args()
 
     try:
