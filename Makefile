@@ -29,7 +29,8 @@ SHELL := /bin/bash
         timing congestion images selftest clean-flow FORCE cts global-route route eco gds \
         scan-shift xcheck unit-tests port-report clock-report clock-report-cts clock-report-grt check-final signoff ci model-check layout-image clock-image \
         check-models check-models-selftest check-netlists-selftest views-refresh \
-        base-versions base-digest check-base check-revision spare-report spare-list base metal check-masks
+        base-versions base-digest check-base check-revision spare-report spare-list base metal check-masks \
+        metal-report check-saturation
 
 all: place check-floorplan
 
@@ -761,6 +762,54 @@ check-base: base-versions $(DONE)/gds
 	grep "^base_digest: build  *layer met2 " $(BASE_DIR)/rerouted.log
 	@echo "check-base: the rebuilt base equals the digest, the release keeps its instances and held layers, and a moved cell and a moved wire fail"
 
+# DROP COUNT AT GATE LEVEL
+# The testbench's saturation run and its REVISION reads on the hand-off
+# netlist at both periods. The rebuilt release 1.3 netlist, whose count
+# wraps, must fail. The simulator exits 0 on a failed bench, so the log is
+# read for the verdict.
+SATURATION_DIR   := $(FLOW)/saturation
+SATURATION_FILES  = tb/acq_tb_pkg.sv tb/acq_decimator_tb.sv $(CELL_MODELS) $(SRAM_MODEL)
+
+# saturation_run LOG NETLIST PERIOD
+define saturation_run
+$(call run_sim,$(SATURATION_DIR)/$(1),acq_decimator_tb,$(SATURATION_FILES) $(2),-I tb $(SIM_NETLIST_OPTIONS) +test=saturation +period_ns=$(3))
+endef
+
+check-saturation: $(DONE)/gds $(DONE)/base
+	rm -rf $(SATURATION_DIR) && mkdir -p $(SATURATION_DIR)
+	for period in 13.333 10; do \
+	  $(call saturation_run,release_$$period.log,$(FINAL)/$(DESIGN).v,$$period) \
+	    || { grep "^ERROR\|^BENCH" $(SATURATION_DIR)/release_$$period.log | head -20; exit 1; }; \
+	  grep -qx "BENCH PASS" $(SATURATION_DIR)/release_$$period.log \
+	    || { grep "^ERROR\|^BENCH" $(SATURATION_DIR)/release_$$period.log | head -20; exit 1; }; \
+	  echo "check-saturation: release netlist at $$period ns: BENCH PASS"; \
+	done
+	$(call saturation_run,base_10.log,$(BASE_FLOW)/final/$(DESIGN).v,10) || true
+	! grep -qx "BENCH PASS" $(SATURATION_DIR)/base_10.log
+	grep -m1 "DROP_COUNT went from 65535 down to 0" $(SATURATION_DIR)/base_10.log
+	grep -m1 "REVISION reads 0x00000100, expected 0x00000101" $(SATURATION_DIR)/base_10.log
+	@echo "check-saturation: the hand-off netlist passes at both periods, and release 1.3's fails"
+
+# METAL-ONLY REPORT
+# Worst setup slack into the 32 drop registers at 10 ns at the slow corner,
+# and through the enable that the admission decision drives, on the rebuilt
+# base and on the release; then, for each net that the patch changed, its
+# driver, loads, wire by layer, load, worst slew and worst antenna ratio.
+METAL_REPORT = REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" REPORT_SDC=$(SDC) \
+  ACQ_PERIOD_NS=10.0 REPORT_ENABLE=$$(grep -m1 "^metal_patch: load enable:" $(METAL_DIR)/patch.log | cut -d" " -f4 | tr -d ,) \
+  $(PNR_SCRIPT) scripts/metal_report.tcl
+
+metal-report: $(DONE)/gds $(DONE)/base
+	rm -f $(METAL_DIR)/report_*.log
+	REPORT_LABEL=base REPORT_ODB=$(BASE_RESULTS)/6_final.odb REPORT_SPEF=$(BASE_FLOW)/final/$(DESIGN)_ss_100C_1v60.spef \
+	  REPORT_TABLE=$(METAL_DIR)/report_base.tsv $(METAL_REPORT) > $(METAL_DIR)/report_base.log 2>&1 \
+	  || { tail -5 $(METAL_DIR)/report_base.log; exit 1; }
+	REPORT_LABEL=release REPORT_ODB=$(RELEASE_RESULTS)/6_final.odb REPORT_SPEF=$(FINAL)/$(DESIGN)_ss_100C_1v60.spef \
+	  METAL_NETS=$(METAL_DIR)/nets.txt REPORT_TABLE=$(METAL_DIR)/report_nets.tsv $(METAL_REPORT) > $(METAL_DIR)/report_release.log 2>&1 \
+	  || { tail -5 $(METAL_DIR)/report_release.log; exit 1; }
+	grep -h "^metal_report" $(METAL_DIR)/report_base.log $(METAL_DIR)/report_release.log
+	grep -q "^metal_report release done" $(METAL_DIR)/report_release.log
+
 # MASKS
 # The release's GDS against the rebuilt base's, layer by layer after merging:
 # every held layer must be equal, and the layers that differ are the masks
@@ -795,7 +844,7 @@ SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)-100.toml
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 OWN_CHECKS  := scan-shift xcheck unit-tests clock-report check-final selftest check-models \
-               check-revision spare-report check-base check-masks
+               check-revision spare-report check-base check-masks check-saturation metal-report
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
