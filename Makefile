@@ -30,7 +30,7 @@ SHELL := /bin/bash
         scan-shift xcheck unit-tests port-report clock-report clock-report-cts clock-report-grt check-final signoff ci model-check layout-image clock-image \
         check-models check-models-selftest check-netlists-selftest views-refresh \
         base-versions base-digest check-base check-revision spare-report spare-list base metal check-masks \
-        metal-report check-saturation
+        metal-report check-saturation patch-image
 
 all: place check-floorplan
 
@@ -212,6 +212,15 @@ layout-image: $(DONE)/gds
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL)/$(DESIGN).def IMAGE=$(PROJECT)/$(FLOW)/images/layout.png IMAGE_WIDTH=640 \
 	  LEFS="$(IMAGE_LEFS)" openroad -no_init -no_splash -exit scripts/save_image.tcl > $(FLOW)/images/layout.log 2>&1
 	ls -l $(FLOW)/images/layout.png
+
+# The nets that the metal-only patch changed, over the cells around them.
+patch-image: $(DONE)/gds
+	@mkdir -p $(FLOW)/images
+	python3 scripts/metal_nets.py only --def $(FINAL)/$(DESIGN).def --nets $(METAL_DIR)/nets.txt --out $(FLOW)/images/patch.def
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW)/images/patch.def IMAGE=$(PROJECT)/$(FLOW)/images/patch.png IMAGE_WIDTH=640 \
+	  IMAGE_AREA="480 500 920 780" LEFS="$(IMAGE_LEFS)" openroad -no_init -no_splash -exit scripts/patch_image.tcl \
+	  > $(FLOW)/images/patch.log 2>&1
+	ls -l $(FLOW)/images/patch.png
 
 # The clock nets alone over the macro outlines.
 clock-image: $(DONE)/gds

@@ -265,6 +265,20 @@ def splice_command(args):
     Path(args.out).write_text(text)
 
 
+def only_command(args):
+    """A copy of the DEF whose NETS section holds the listed nets alone, for a picture."""
+    text = read_text(args.def_path)
+    names = read_nets(args.nets)
+    entries = net_entries(text)
+    missing = [name for name in names if name not in entries]
+    if missing:
+        raise NetError(f"nets {', '.join(missing)} are not in {args.def_path}")
+    section = NET_SECTION.search(text)
+    body = "".join(entries[name][2] + "\n" for name in names)
+    text = text[:section.start()] + f"NETS {len(names)} ;\n" + body + "END NETS\n" + text[section.end():]
+    Path(args.out).write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser(prog="metal_nets")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -280,12 +294,18 @@ def main():
     splicer.add_argument("--routed", required=True)
     splicer.add_argument("--nets", required=True)
     splicer.add_argument("--out", required=True)
+    picture = commands.add_parser("only")
+    picture.add_argument("--def", dest="def_path", required=True)
+    picture.add_argument("--nets", required=True)
+    picture.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
         if args.command == "prune":
             prune_command(args)
-        else:
+        elif args.command == "splice":
             splice_command(args)
+        else:
+            only_command(args)
     except (NetError, ValueError, IndexError) as error:
         print(f"metal_nets: FAIL {error}")
         sys.exit(1)
