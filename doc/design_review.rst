@@ -13,7 +13,9 @@ before the RTL changed. SC rows come from the review of the plan for spare
 cells and the metal revision. The specification's spare plan departs from
 that plan (more clusters, clusters outside the band), so a reviewer who had
 no part in it read the requirements and the changed sections, and SC-R rows
-are its findings. The last column names the testbench run or the flow
+are its findings. DC-1 is the review finding behind release 1.3.1's RTL
+change, and EC rows come from the review of the plan for that metal-only
+change. The last column names the testbench run or the flow
 report that covers the case. The runs are those of the testbench
 as committed, and every one passes on the RTL.
 
@@ -326,3 +328,28 @@ as committed, and every one passes on the RTL.
      - low
      - The metal-only release patches ``METAL_REVISION`` in a copy of the RTL under ``eco/`` and sets the revision check's expected value.
      - equivalence and ``make check-revision`` of the metal-only release; not run in this release
+   * - DC-1
+     - ``DROP_COUNT`` wraps. At L = 4 with the drain stalled one bin is dropped every four cycles, so the count wraps after 262,144 cycles (3.50 ms at 75 MHz, 2.62 ms at 100 MHz), and software that polls more slowly reads a small count after a heavy loss.
+     - medium
+     - The count and its Gray copy load only below 0xFFFF and hold there until an acquisition reset (release 1.3.1, a metal-only change). Markers still carry ``DROP`` for every dropped bin.
+     - ``+test=overflow +then=saturation`` in both grades, on RTL and in sign-off's gate-level runs; ``make check-saturation`` on the hand-off netlist
+   * - EC-1
+     - Met4 and via3 were called held, but a changed net may carry met4 wire that a reroute on met1 to met3 drops, and the digest tied no wire to release 1.3, so a rebuild that routes one net differently passed both the digest and ``[frozen]``.
+     - serious
+     - The digest holds a hash of the wires and vias of every layer, equal on two fresh rebuilds. The patch cuts only the wire that served a departed pin (never on a held layer) and keeps the rest, so the enable keeps its met4 trunk. The layers of every changed net are printed before the edit.
+     - ``make check-base`` (fails on a copy with one wire moved), ``[frozen]`` with via3, met4, via4 and met5 held, ``make check-masks``
+   * - EC-2
+     - Neighbouring lattice clusters are 258 to 280 um apart, beyond a NOR-type spare's slew reach at ss, and a met3 hop of that length to a small input breaks the antenna rule.
+     - medium
+     - The patch uses two spares of one cluster, so nothing hops between clusters. Load, slew and a worst-case antenna ratio of each changed net are printed before routing, a cluster whose trial slew exceeds 0.9 ns is passed over (cluster 13, 1.087 ns), and an antenna violation takes a spare diode before the kept route.
+     - sign-off ``electrical`` and ``antenna``; the net table of the run record
+   * - EC-3
+     - Reusing an incrementer carry that includes the load enable as the lower bits' AND closes a loop through the new gate (at 0xFFFF with a drop, the gated enable equals its own inverse).
+     - medium
+     - A base net is reused only if its fan-in cone reaches the ``drop_count`` outputs and nothing else and it is their AND on every value. The reused net covers bits 0 to 14 and holds no enable.
+     - sign-off ``structure`` (no loop) and ``equiv`` against the new RTL synthesized apart
+   * - EC-4
+     - ``REVISION`` bit 0's tie cell and its nets keep ``dont_touch``, which refuses the edit, so bit 0 would stay on the low output.
+     - low
+     - The patch takes ``dont_touch`` off the spares it uses, the tie cell and their nets for the edit and sets it again.
+     - ``make check-revision``: 0x0000_0101 on the patched netlist, and the rebuilt release 1.3 netlist fails

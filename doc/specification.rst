@@ -1093,13 +1093,16 @@ registers                      inputs below      worst slack at ss     largest d
 ``u_drain.queue_write_ptr``    2                 0.855 ns              38.0 um
 ``u_drain.queue_read_ptr``     1                 0.860 ns              31.6 um
 ``u_drain.drain_valid``        1                 0.870 ns              22.4 um
+``u_bin_packer.drop_count``    6                 0.955 ns              132.5 um
+``u_bin_packer.drop_gray``     4                 1.320 ns              131.4 um
 =============================  ================  ====================  ================
 
-All 98 lie on the ``drain_ready`` paths. Their slack of 0.82 to 0.92 ns
-still takes an inverter or a NAND2 from the clusters within 50 um (0.43 to
-0.48 ns), but no OR2 or MUX2 (1.03 and 1.05 ns at 50 um). Every other
-register input at 10 ns has room for a spare of any type at its nearest
-cluster.
+The 98 drain registers lie on the ``drain_ready`` paths. Their slack of 0.82
+to 0.92 ns still takes an inverter or a NAND2 from the clusters within 50 um
+(0.43 to 0.48 ns), but no OR2 or MUX2 (1.03 and 1.05 ns at 50 um). The drop
+counter's ten joined the list with release 1.3.1, whose detect path through
+two spares of cluster 10 leaves them 0.955 to 1.32 ns. Every other register
+input at 10 ns has room for a spare of any type at its nearest cluster.
 
 At 75 MHz every path has at least 3.9 ns of slack, which covers any spare
 at twice the reach.
@@ -1123,9 +1126,10 @@ before the change, and only wires change:
   would change the base, so the script routes, checks antennas and never
   inserts cells;
 - a change of ``REVISION`` moves one bit's net to the other output of its
-  tie cell. The release patches ``METAL_REVISION`` in a copy of the RTL
-  under ``eco/``, so that equivalence compares like with like, and sets the
-  value that ``make check-revision`` expects.
+  tie cell. The RTL steps ``METAL_REVISION`` with the change of function,
+  so that equivalence compares the patched netlist with the new RTL, and
+  release 1.3 is rebuilt from the files of its own commit, whose RTL is
+  unchanged.
 
 Base-layer digest
 ~~~~~~~~~~~~~~~~~
@@ -1138,9 +1142,115 @@ instance's name, master, origin and orientation, macros, taps and fill
 included, by class and by 100 um band) with the versions of the synthesis
 and layout tools and a hash of the flow scripts and of the kit's views
 (LEF, Liberty and GDS of the cells and the SRAM), as
-``views/acq_decimator_base.digest``. ``make check-base`` builds the same
-digest from its own layout and fails on any difference, and ``make signoff``
-runs it.
+``views/acq_decimator_base.digest``. From release 1.3.1 the digest also
+holds a hash of the wires and vias of every layer (li1 to met5, a via under
+its cut layer, supply straps included), so that a rebuild that places alike
+but routes one net differently differs too. Two fresh rebuilds of release
+1.3 gave the same hashes. ``make check-base`` builds the same digest from
+the rebuilt base and fails on any difference, and ``make signoff`` runs it.
+
+Metal-only change of release 1.3.1
+----------------------------------
+
+Release 1.3.1 makes ``DROP_COUNT`` saturate (Acquisition decimator:
+interface, section Overflow) and reads ``REVISION`` 0x0000_0101. It keeps
+release 1.3's base layers, and both grades are signed off on the one
+patched layout. In the RTL the count and its Gray copy load only while the
+count is below 0xFFFF, and ``METAL_REVISION`` is 1. The layout is not
+built from that RTL. It is release 1.3's routed database with metal
+changed, and equivalence proves it equal to the new RTL synthesized apart.
+
+Start
+~~~~~
+
+``make base`` exports commit 5e392db, runs that commit's own ``make gds``
+in a folder of its own and compares the result with the committed digest,
+instances and wires, before any edit. A difference stops the build.
+
+Patch
+~~~~~
+
+``flow/metal_patch.tcl`` works on that database and finds everything by
+query:
+
+- the 16 count and 16 Gray registers, by the nets that their outputs drive;
+- the load enable, as the net of their next-state cone that holds every
+  register while it is 0 and loads a value that follows from the register
+  outputs alone while it is 1, checked on random values of every leaf, and
+  nearest the registers. That is the admission decision's ``and2_4``
+  output. Of its three loads, two buffers reach the 32 registers alone and
+  take the gated enable; the third feeds the marker logic and stays;
+- an all-ones detect. A base net is reused only if its fan-in cone reaches
+  the ``drop_count`` outputs and nothing else and it is the AND of them on
+  every value. The incrementer's carry chain has such a net for bits 0 to
+  14 (19 cells, all 32,768 values checked), so one NAND2 with bit 15 gives
+  "below 0xFFFF". A carry that included the enable would close a loop
+  through the new gate, which the cone query rules out;
+- ``REVISION`` bit 0's tie cell, as the one protected tie cell in the cone
+  of the register that drives ``prdata[0]``.
+
+The gated enable is the AND of the enable and "below 0xFFFF". Two spares do
+it, a ``nand2_2`` and an ``and2_2`` of one cluster, so no wire hops between
+clusters. The clusters are tried nearest first with the NAND2 joined for a
+trial estimate. The detect's driver is a ``nor2_1`` that reaches 1.087 ns
+of slew at ss on the 163 um to cluster 13, over the 1.0 ns limit, so
+cluster 10 (0.864 ns on 117 um) serves. ``dont_touch`` comes off the two
+spares, the tie cell and their nets for the edit and goes back on after it.
+Each changed net's load, slew at ss and a worst-case antenna ratio are
+printed before routing.
+
+Route
+~~~~~
+
+A net that lost a pin keeps the wire that still joins its other pins, and
+the rest is cut (``scripts/metal_nets.py``). The cut wire must lie below
+the held layers. The enable keeps its met4 trunk this way. Every other net
+becomes special wire, which the router keeps and routes round, and the
+changed nets are routed on met1 to met3 with met4 kept as the top layer
+(``flow/metal_route.tcl``). The router's own antenna cure is left out,
+because its bridges climb to met4. A trial route finds the nets that break
+the antenna rule, and each takes a free spare diode of the patch's cluster,
+joined before the route that is kept. In this release the enable's new
+branch needed one (``spare_c10_diode_0``). The routed nets are spliced into
+the patched DEF, which becomes the release's database, and the stock final
+report and GDS merge run on it.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+No cell is added, removed, moved or resized, and the fill stays. The
+changed wires lie on met1 to met3 with their vias and the contacts at the
+pins. ``make check-masks`` compares the merged layers of the release's GDS
+with the rebuilt release 1.3's:
+
+==========  =====================  =========================================
+layer       release 1.3.1          reason
+==========  =====================  =========================================
+li1         held                   new contacts land inside the pins' li1
+mcon        remade                 contacts at the new and moved pins
+met1        remade                 changed nets
+via, via2   remade                 changed nets
+met2, met3  remade                 changed nets
+via3, met4  held                   the enable's met4 trunk is kept
+via4, met5  held                   supply grid only
+==========  =====================  =========================================
+
+Six masks would be remade (mcon, met1, via, met2, via2, met3), and every
+base layer below them with li1 is kept. The frozen check of sign-off holds
+via3, met4, via4 and met5 and every instance. It counts the li1 pad of each
+new contact as a change of li1, so its li1 item stays open, and the merged
+comparison stands in for it.
+
+Timing
+~~~~~~
+
+At 10 ns at ss the enable path into the drop registers reads +3.903 ns on
+release 1.3 and +3.083 ns after the patch. The new worst path into them
+runs from ``drop_count[1]`` along the carry chain through the two spares:
++0.955 ns, against +3.530 ns for the worst path into them before. The
+block's worst setup path is still ``drain_ready`` (+0.823 ns), and the
+timing models' ``acq_clk`` minimum period moves from 8.053 to 9.045 ns at
+ss (``make metal-report``).
 
 Verification
 ------------
@@ -1191,8 +1301,11 @@ it is mended.
 RTL freeze
 ----------
 
-The RTL of release 1.3 is frozen at commit 6108f4d ("RTL: REVISION register
-from one kit tie cell per bit"), whose reason is the new register. Release
+The RTL of release 1.3.1 is frozen at commit 1137735 ("RTL: saturating drop
+count and metal revision 1"), whose reason is the review finding that the
+count wraps (design review DC-1). The RTL of release 1.3 was frozen at commit
+6108f4d ("RTL: REVISION register from one kit tie cell per bit"), whose
+reason is the new register. Release
 1.2 was frozen at a4b5eaf ("RTL: the reset synchronizers' scan bypass is a
 kit mux of its own"). Release 1.1 was frozen at da8fc0f,
 and the freeze was lifted for the 100 MHz grade's changes, each justified by
