@@ -1,0 +1,80 @@
+Release 1.3.1
+=============
+
+Release 1.3.1 is a metal-only change of release 1.3 for both grades, on one
+patched layout (run record "Release 1.3.1: metal-only change"). Each whole
+run is a fresh clone beside the locked limits with an empty build folder, at
+8 threads.
+
+Record run
+----------
+
+Signoff-14 ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clone
+of commit cad6055, one grade after the other, and renewed
+``runs/signoff.csv`` for both. It took 50 min 42 s. The rebuilt base equalled
+the committed digest, wires included (the fourth fresh rebuild to do so)::
+
+    base_digest: equal
+    SIGNOFF FAIL acq_decimator (not signed off): 30 passed; failed: faults; open: frozen; not applicable: levels, record
+    SIGNOFF FAIL acq_decimator-100 (not signed off): 30 passed; failed: faults; open: frozen; not applicable: levels, record
+    check-revision: 16 ties read 0x00000101, merged ties and the base fail, and bit 0 moved reads 0x00000100
+    spare-report: the clusters pass, and a broken copy fails
+    check-base: the rebuilt base equals the digest, the release keeps its instances and held layers, and a moved cell and a moved wire fail
+    check-masks: the held layers equal release 1.3's, and a copy with one met4 rectangle added fails
+
+Every own check of that commit passed; ``check-saturation`` and
+``metal-report`` joined ``make signoff`` after it and were run on the same
+layout in the working tree. Two planted faults failed before they were
+planted::
+
+    error macro_turned: the command fails without the fault: make[1]: *** [Makefile:590: check-final] Error 1
+
+Their copies lacked the floorplan DEF that ``check-final`` now reads from the
+rebuilt base. The faults' needs name that file since e54036e, and both are
+then caught (``--only faults``: 7 of 7). The frozen check's li1 item is
+open as the pending list gives it (run record "Release 1.3.1: metal-only
+change").
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS 75 MHz (ns)
+     - setup WNS 100 MHz (ns)
+     - hold WNS (ns)
+   * - func
+     - ss_100C_1v60
+     - 3.959
+     - 0.823
+     - 0.602
+   * - func
+     - tt_025C_1v80
+     - 4.834
+     - 1.867
+     - 0.272
+   * - func
+     - ff_n40C_1v95
+     - 5.202
+     - 2.249
+     - 0.149
+   * - shift
+     - ss_100C_1v60
+     - 7.469
+     - 4.169
+     - 0.602
+   * - shift
+     - tt_025C_1v80
+     - 10.396
+     - 7.096
+     - 0.272
+   * - shift
+     - ff_n40C_1v95
+     - 11.497
+     - 8.197
+     - 0.149
+
+Against release 1.3 (signoff-12) the setup figures move by at most 5 ps,
+hold not at all, power from 93.06 to 93.07 mW and 110.50 to 110.50 mW, and
+the IR drop not in its third digit. The recorded synthesized cell count is
+the new RTL's, 16,688 (16,732).
