@@ -78,3 +78,28 @@ Against release 1.3 (signoff-12) the setup figures move by at most 5 ps,
 hold not at all, power from 93.06 to 93.07 mW and 110.50 to 110.50 mW, and
 the IR drop not in its third digit. The recorded synthesized cell count is
 the new RTL's, 16,688 (16,732).
+
+Verdict run
+-----------
+
+Signoff-15 ran ``make signoff THREADS=8`` in a clone of commit 987c02b
+(release 1.3.1, the records of signoff-14) with an empty build folder, both
+grades side by side, in 31 min 3 s::
+
+    base_digest: equal
+    SIGNOFF OPEN acq_decimator (not signed off): 32 passed; open: frozen; not applicable: levels
+    SIGNOFF OPEN acq_decimator-100 (not signed off): 32 passed; open: frozen; not applicable: levels
+    check-saturation: the hand-off netlist passes at both periods, and release 1.3's fails
+    make signoff: every check passed
+
+The record compared every figure with signoff-14's (17 of 17), and the seven
+planted faults were caught. ``signoff run --release`` of both grades on the
+same build took 18 min 11 s and fails the open item, as the release bars
+allow nothing open::
+
+    SIGNOFF FAIL acq_decimator (not signed off): 32 passed; failed: frozen; not applicable: levels
+    SIGNOFF FAIL acq_decimator-100 (not signed off): 32 passed; failed: frozen; not applicable: levels
+
+Neither grade is signed off. The one item that stands between both and
+SIGNOFF PASS is the frozen check's li1 item, for which ``make check-masks``
+stands in (run record "Release 1.3.1: metal-only change").

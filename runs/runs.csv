@@ -83,3 +83,5 @@ signoff-13,release_1_3,15,gds,func-100,0.823,0,0.149,0,0,304727,"release 1.3: ac
 gds-131a,metal_1_3_1,15,gds,func-100,0.823,0,0.149,0,0,304727,"make gds of release 1.3.1: release 1.3 rebuilt from 5e392db equal to the digest with wire hashes; patch with cluster 10's NAND2, AND2 and diode; 0 wiring faults, 0 antenna violations; so-a/so-b on it: structure, antenna, routing, slack, clocks, equiv, rtl pass; frozen li1 item fails on contact pads"
 signoff-14,release_1_3_1,15,gds,func,3.959,0,0.149,0,0,304727,"make signoff --record in a fresh clone of cad6055: 30 passed, frozen li1 open (pending, tool:), faults failed: two faults' copies lacked the base floorplan DEF (fixed in e54036e); every own check passes"
 signoff-14,release_1_3_1,15,gds,func-100,0.823,0,0.149,0,0,304727,"the same run, acq_decimator-100: 30 passed, the same open item and fault failure"
+signoff-15,release_1_3_1,15,gds,func,3.959,0,0.149,0,0,304727,"release 1.3.1: make signoff in a fresh clone of 987c02b with no build folder, SIGNOFF OPEN (32 passed; open: frozen li1), every own check passes, base digest equal; --release fails on the open item alone"
+signoff-15,release_1_3_1,15,gds,func-100,0.823,0,0.149,0,0,304727,"release 1.3.1: acq_decimator-100 SIGNOFF OPEN (32 passed; open: frozen li1) in make signoff, SIGNOFF FAIL on that item with --release"
