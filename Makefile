@@ -775,25 +775,31 @@ check-base: base-versions $(DONE)/gds
 # The testbench's saturation run and its REVISION reads on the hand-off
 # netlist at both periods. The rebuilt release 1.3 netlist, whose count
 # wraps, must fail. The simulator exits 0 on a failed bench, so the log is
-# read for the verdict.
+# read for the verdict. The bench takes the expected REVISION from the bench
+# defines of each grade's design file (ACQ_REVISION), as sign-off's runs do,
+# so this check has no value of its own.
 SATURATION_DIR   := $(FLOW)/saturation
 SATURATION_FILES  = tb/acq_tb_pkg.sv tb/acq_decimator_tb.sv $(CELL_MODELS) $(SRAM_MODEL)
+SATURATION_GRADES = design.json:13.333 designs/$(DESIGN)-100.json:10
+bench_defines = $$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  print(" ".join("-D%s=%s" % item for item in d["bench"].get("defines", {}).items()))' $(1))
 
-# saturation_run LOG NETLIST PERIOD
+# saturation_run LOG NETLIST PERIOD DESIGN_FILE
 define saturation_run
-$(call run_sim,$(SATURATION_DIR)/$(1),acq_decimator_tb,$(SATURATION_FILES) $(2),-I tb $(SIM_NETLIST_OPTIONS) +test=saturation +period_ns=$(3))
+$(call run_sim,$(SATURATION_DIR)/$(1),acq_decimator_tb,$(SATURATION_FILES) $(2),-I tb $(SIM_NETLIST_OPTIONS) $(call bench_defines,$(4)) +test=saturation +period_ns=$(3))
 endef
 
 check-saturation: $(DONE)/gds $(DONE)/base
 	rm -rf $(SATURATION_DIR) && mkdir -p $(SATURATION_DIR)
-	for period in 13.333 10; do \
-	  $(call saturation_run,release_$$period.log,$(FINAL)/$(DESIGN).v,$$period) \
+	for grade in $(SATURATION_GRADES); do \
+	  file=$${grade%:*}; period=$${grade#*:}; \
+	  $(call saturation_run,release_$$period.log,$(FINAL)/$(DESIGN).v,$$period,$$file) \
 	    || { grep "^ERROR\|^BENCH" $(SATURATION_DIR)/release_$$period.log | head -20; exit 1; }; \
 	  grep -qx "BENCH PASS" $(SATURATION_DIR)/release_$$period.log \
 	    || { grep "^ERROR\|^BENCH" $(SATURATION_DIR)/release_$$period.log | head -20; exit 1; }; \
 	  echo "check-saturation: release netlist at $$period ns: BENCH PASS"; \
 	done
-	$(call saturation_run,base_10.log,$(BASE_FLOW)/final/$(DESIGN).v,10) || true
+	$(call saturation_run,base_10.log,$(BASE_FLOW)/final/$(DESIGN).v,10,designs/$(DESIGN)-100.json) || true
 	! grep -qx "BENCH PASS" $(SATURATION_DIR)/base_10.log
 	grep -m1 "DROP_COUNT went from 65535 down to 0" $(SATURATION_DIR)/base_10.log
 	grep -m1 "REVISION reads 0x00000100, expected 0x00000101" $(SATURATION_DIR)/base_10.log

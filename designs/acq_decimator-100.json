@@ -53,6 +53,9 @@
     "inc": [
       "tb"
     ],
+    "defines": {
+      "ACQ_REVISION": "0x0000_0101"
+    },
     "data": [],
     "seconds": 40,
     "plusargs": [

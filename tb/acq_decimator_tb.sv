@@ -1,5 +1,8 @@
 `timescale 1ns/1ps
 
+// The text of a define, for a bench setting that is read as a string.
+`define ACQ_TB_TEXT(x) `"x`"
+
 module acq_decimator_tb;
   import acq_tb_pkg::*;
 
@@ -58,6 +61,7 @@ module acq_decimator_tb;
   int     seed;
   int     phase;
   string  command_name;
+  string  revision_setting;
   bit     log_on;
   real    acq_period_ns;
   real    acq_half_ns;       // half period rounded to the 1 ps resolution, so edge times can be computed
@@ -307,6 +311,25 @@ module acq_decimator_tb;
     next_test = "";
     command_name = "commit";
     monitor_on = 0;
+    // Every run reads REVISION: the expected value comes from the bench setting ACQ_REVISION
+    // (the design file's bench defines) and a run without it, or with one that is no 32-bit
+    // value, fails here.
+`ifdef ACQ_REVISION
+    revision_setting = `ACQ_TB_TEXT(`ACQ_REVISION);
+`else
+    revision_setting = "";
+`endif
+    if (revision_setting == "") begin
+      fail("bench setting ACQ_REVISION is missing: the design file's bench defines give the expected REVISION");
+      finish_bench();
+      wait (1'b0);
+    end
+    if (!parse_revision(revision_setting, REVISION_VALUE)) begin
+      fail($sformatf("bench setting ACQ_REVISION is \"%s\", not a 32-bit value (0x and 1 to 8 hex digits)",
+                     revision_setting));
+      finish_bench();
+      wait (1'b0);
+    end
     if (!$value$plusargs("test=%s", test_name)) test_name = "apb";
     if (!$value$plusargs("then=%s", next_test)) next_test = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;

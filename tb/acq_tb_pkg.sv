@@ -17,7 +17,9 @@ package acq_tb_pkg;
   localparam logic [31:0] SHADOW_L_RESET  = 32'd4;
   localparam logic [31:0] SHADOW_RS_RESET = 32'h0C02_0000;
   localparam logic [31:0] SHADOW_RS_MASK  = 32'h9F03_FFFF;
-  localparam logic [31:0] REVISION_VALUE  = 32'h0000_0101;  // base 1, metal 1
+  // The REVISION value of the release under test. It is not held here: each run sets it at its start
+  // from the bench setting ACQ_REVISION of the design file (set_revision), and fails without it.
+  logic [31:0] REVISION_VALUE;
 
   localparam logic [31:0] CMD_COMMIT = 32'd1;
   localparam logic [31:0] CMD_ARM    = 32'd2;
@@ -92,6 +94,27 @@ package acq_tb_pkg;
     word[124]     = rate;
     word[125]     = drop;
     return word;
+  endfunction
+
+  // Reads a bench setting as a 32-bit value: 0x and 1 to 8 hexadecimal digits, with underscores
+  // allowed between digits. Returns 0 for anything else.
+  function automatic bit parse_revision(string text, output logic [31:0] value);
+    int digits = 0;
+    value = '0;
+    if (text.len() < 3 || text.substr(0, 1) != "0x") return 0;
+    for (int i = 2; i < text.len(); i++) begin
+      byte c = text[i];
+      logic [3:0] nibble;
+      if (c == "_" && digits > 0 && i < text.len() - 1) continue;
+      if (c >= "0" && c <= "9") nibble = 4'(c - "0");
+      else if (c >= "a" && c <= "f") nibble = 4'(c - "a" + 10);
+      else if (c >= "A" && c <= "F") nibble = 4'(c - "A" + 10);
+      else return 0;
+      digits++;
+      if (digits > 8) return 0;
+      value = {value[27:0], nibble};
+    end
+    return digits > 0;
   endfunction
 
 endpackage

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Usage: tests/run_bench.sh [-j JOBS] [PLUSARGS ...]
 # Without PLUSARGS every run listed in design.json is made. BENCH_OUT sets the output folder (build/tb/rtl)
-# and DESIGN_FILES replaces the design's file list.
+# and DESIGN_FILES replaces the design's file list; BENCH_DEFINES (-DNAME=VALUE ...) replaces the bench's defines.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -22,6 +22,10 @@ mapfile -t design_files < <(if [ -n "${DESIGN_FILES:-}" ]; then printf '%s\n' $D
 mapfile -t bench_files < <(read_design 'd["bench"]["files"]')
 mapfile -t runs < <(read_design 'd["bench"]["plusargs"]')
 period=$(read_design '[str(d["clocks"][0]["period_ns"])]')
+# The bench's defines (the release's settings, such as ACQ_REVISION), as the sign-off command passes them.
+# BENCH_DEFINES replaces them, to see the bench fail on a wrong or missing setting.
+mapfile -t defines < <(if [ -n "${BENCH_DEFINES+set}" ]; then printf '%s\n' $BENCH_DEFINES; \
+  else read_design '["-D%s=%s" % item for item in d["bench"].get("defines", {}).items()]'; fi | sed '/^$/d')
 
 # Run-time copy of the kit's SRAM model, with its print of every access turned off
 sram=$out/sky130_sram_1kbyte_1rw1r_32x256_8.v
@@ -29,7 +33,7 @@ sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$kit/sky130_sram_macros/ve
 
 verilator --binary --timing --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique ${defines[@]+"${defines[@]}"} \
   -Itb -Irtl --top-module acq_decimator_tb --Mdir "$out/obj" -o bench -j "$jobs" \
   "$kit/sky130_fd_sc_hd/verilog/primitives.v" "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
   "$sram" \
