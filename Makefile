@@ -827,23 +827,40 @@ metal-report: $(DONE)/gds $(DONE)/base
 
 # MASKS
 # The release's GDS against the rebuilt base's, layer by layer after merging:
-# every held layer must be equal, and the layers that differ are the masks
-# that a foundry would remake. A copy of the release with one met4 rectangle
-# added must fail.
+# every held layer (li1, via3, met4, via4, met5) must be equal, every layer
+# of the stack must be in both, and the layers that differ are the masks that
+# a foundry would remake. This is the check that holds li1, which sign-off's
+# frozen comparison leaves out, since it counts each new contact's li1 pad.
+# Copies of the release with one met4 rectangle added, with one li1
+# rectangle added that touches no li1 shape, and with met2 taken out must
+# each fail. The three copies are compared side by side on 4 threads each.
 MASK_DIR     := $(FLOW)/masks
 KLAYOUT_PY   ?= $(or $(PYTHON_EXE),python3)
 MASK_COMPARE  = $(KLAYOUT_PY) scripts/compare_masks.py --base $(BASE_FLOW)/final/$(DESIGN).gds --top $(DESIGN) \
-  --held $(HELD_LAYERS) --threads $(THREADS)
+  --held $(HELD_LAYERS)
+MASK_COPY     = $(KLAYOUT_PY) tests/masks/add_shape.py $(FINAL)/$(DESIGN).gds --top $(DESIGN)
 
 check-masks: $(DONE)/gds $(DONE)/base
 	rm -rf $(MASK_DIR) && mkdir -p $(MASK_DIR)
-	$(MASK_COMPARE) --release $(FINAL)/$(DESIGN).gds | tee $(MASK_DIR)/release.log
+	$(MASK_COMPARE) --threads $(THREADS) --release $(FINAL)/$(DESIGN).gds | tee $(MASK_DIR)/release.log
 	grep -q "^compare_masks: every held layer is unchanged" $(MASK_DIR)/release.log
-	$(KLAYOUT_PY) tests/masks/add_shape.py $(FINAL)/$(DESIGN).gds $(MASK_DIR)/extra_met4.gds --top $(DESIGN) \
-	  --layer 71/20 --box 1200,800,1201,830
-	! $(MASK_COMPARE) --release $(MASK_DIR)/extra_met4.gds > $(MASK_DIR)/extra_met4.log
+	$(MASK_COPY) $(MASK_DIR)/extra_met4.gds --layer 71/20 --box 1200,800,1201,830
+	$(MASK_COPY) $(MASK_DIR)/extra_li1.gds --layer 67/20 --box 0.5,0.5,1.5,1.5 --untouched
+	$(MASK_COPY) $(MASK_DIR)/no_met2.gds --layer 69/20 --remove
+	for copy in extra_met4 extra_li1 no_met2; do \
+	  $(MASK_COMPARE) --threads 4 --release $(MASK_DIR)/$$copy.gds > $(MASK_DIR)/$$copy.log 2>&1 & \
+	  echo $$! > $(MASK_DIR)/$$copy.pid; \
+	done; \
+	status=0; \
+	for copy in extra_met4 extra_li1 no_met2; do \
+	  if wait $$(cat $(MASK_DIR)/$$copy.pid); then echo "check-masks: $$copy passed"; status=1; fi; \
+	done; \
+	exit $$status
 	grep "^compare_masks: met4 differs, 1 shapes" $(MASK_DIR)/extra_met4.log
-	@echo "check-masks: the held layers equal release 1.3's, and a copy with one met4 rectangle added fails"
+	grep "^compare_masks: li1 differs, 1 shapes" $(MASK_DIR)/extra_li1.log
+	grep "^compare_masks: FAIL 1 held layers differ" $(MASK_DIR)/extra_li1.log
+	grep "^compare_masks: FAIL layer met2 (69/20) is missing from $(MASK_DIR)/no_met2.gds" $(MASK_DIR)/no_met2.log
+	@echo "check-masks: the held layers equal release 1.3's; copies with a met4 or a li1 rectangle added, or met2 missing, fail"
 
 # SIGN-OFF
 # Rebuilds the release from an empty build folder (release 1.3's base from

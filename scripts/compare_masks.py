@@ -12,9 +12,10 @@ MASKS = {
 
 
 def region(layout, top, layer, store):
+    """The layer's shapes under the top cell, or None where the GDS has none."""
     index = layout.find_layer(*MASKS[layer])
-    if index is None:
-        return db.Region()
+    if index is None or top.begin_shapes_rec(index).at_end():
+        return None
     return db.Region(top.begin_shapes_rec(index), store)
 
 
@@ -53,10 +54,18 @@ def main():
     store.threads = args.threads
     failures = 0
     changed = []
+    missing = 0
     for layer in MASKS:
         base = region(*layouts[0], layer, store)
         release = region(*layouts[1], layer, store)
-        difference = (base ^ release).merged()
+        # Every layer of the stack has shapes in both layouts (cells, wires or
+        # supply straps), so an empty layer means a GDS that lost it.
+        for path, shapes in ((args.base, base), (args.release, release)):
+            if shapes is None:
+                number, datatype = MASKS[layer]
+                print(f"compare_masks: FAIL layer {layer} ({number}/{datatype}) is missing from {path}")
+                missing += 1
+        difference = ((base or db.Region()) ^ (release or db.Region())).merged()
         area = difference.area() / 1e6
         state = "same" if difference.is_empty() else "differs"
         print(f"compare_masks: {layer} {state}, {difference.count()} shapes, {area:.4f} um2 of difference")
@@ -67,6 +76,9 @@ def main():
     print(f"compare_masks: masks changed: {', '.join(changed) if changed else 'none'}")
     if failures:
         print(f"compare_masks: FAIL {failures} held layers differ")
+    if missing:
+        print(f"compare_masks: FAIL {missing} layers missing")
+    if failures or missing:
         sys.exit(1)
     print("compare_masks: every held layer is unchanged")
 
