@@ -14,8 +14,9 @@ cells and the metal revision. The specification's spare plan departs from
 that plan (more clusters, clusters outside the band), so a reviewer who had
 no part in it read the requirements and the changed sections, and SC-R rows
 are its findings. DC-1 is the review finding behind release 1.3.1's RTL
-change, and EC rows come from the review of the plan for that metal-only
-change. The last column names the testbench run or the flow
+change, and EC-1 to EC-4 come from the review of the plan for that
+metal-only change. EC-5 was found in a read of release 1.3.1 after it was
+built. The last column names the testbench run or the flow
 report that covers the case. The runs are those of the testbench
 as committed, and every one passes on the RTL.
 
@@ -353,3 +354,8 @@ as committed, and every one passes on the RTL.
      - low
      - The patch takes ``dont_touch`` off the spares it uses, the tie cell and their nets for the edit and sets it again.
      - ``make check-revision``: 0x0000_0101 on the patched netlist, and the rebuilt release 1.3 netlist fails
+   * - EC-5
+     - li1 was named among the layers that sign-off's frozen check holds, but every new pin connection adds an mcon contact whose li1 pad that check counts as a change of li1 (8 contacts added or removed in release 1.3.1), so no metal-only connection to a new pin can pass it. The li1 item stayed open with its reason put on the command, which only compared what it was asked to; the requirement is the li1 mask.
+     - medium
+     - The frozen check holds via3, met4, via4 and met5, and every instance and the fill through ``base_layers``. ``make check-masks`` holds the merged li1 layer (with via3 to met5), fails the build on any difference in a held layer or on a layer missing from either GDS, and stays in ``make signoff``. The pending list is empty.
+     - both grades of ``make signoff`` and ``signoff run --release`` (run signoff-16); ``make check-masks`` fails on a copy with one li1 rectangle added that touches no li1 shape, on one with a met4 rectangle added and on one without met2

@@ -825,11 +825,16 @@ chip:
 - function: ``DROP_COUNT`` holds at 0xFFFF until an acquisition reset
   instead of wrapping, and ``REVISION`` reads 0x0000_0101. Nothing else
   changes at the ports or in the registers;
-- masks: mcon, met1, via, met2, via2 and met3 change. Every base layer, li1,
-  via3, met4, via4 and met5 keep release 1.3's shapes (``make check-masks``
-  on the merged GDS layers, and sign-off's frozen check for every instance
-  and for via3, met4, via4 and met5). A chip that already holds release 1.3
-  remakes those six masks of the block;
+- masks: mcon, met1, via, met2, via2 and met3 change, and a chip that
+  already holds release 1.3 remakes those six masks of the block. Every
+  base layer, li1, via3, met4, via4 and met5 keep release 1.3's shapes.
+  Sign-off's frozen check proves the base layers (every instance and the
+  fill unchanged) and via3, met4, via4 and met5. ``make check-masks``
+  proves li1 and again via3 to met5 on the merged GDS layers, which it
+  compares with the rebuilt release 1.3, and it fails on any difference in
+  those layers or on a layer missing from either GDS. The frozen check does
+  not name li1, because it counts the li1 pad of each new contact at a pin
+  as a change (specification, Metal-only change of release 1.3.1);
 - pins, outline and abstract: unchanged. The LEF holds the same lines in
   another order, and the pins, pin order and outline are checked unchanged
   by sign-off's frozen check;

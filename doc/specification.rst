@@ -1220,26 +1220,41 @@ Layers and masks
 
 No cell is added, removed, moved or resized, and the fill stays. The
 changed wires lie on met1 to met3 with their vias and the contacts at the
-pins. ``make check-masks`` compares the merged layers of the release's GDS
-with the rebuilt release 1.3's:
+pins. Three checks hold the rest:
 
-==========  =====================  =========================================
-layer       release 1.3.1          reason
-==========  =====================  =========================================
-li1         held                   new contacts land inside the pins' li1
-mcon        remade                 contacts at the new and moved pins
-met1        remade                 changed nets
-via, via2   remade                 changed nets
-met2, met3  remade                 changed nets
-via3, met4  held                   the enable's met4 trunk is kept
-via4, met5  held                   supply grid only
-==========  =====================  =========================================
+==========  ======  ========================================  ==================================
+layer       1.3.1   reason                                    held by
+==========  ======  ========================================  ==================================
+base        held    no cell added, removed, moved or resized  sign-off frozen check, base_layers
+li1         held    new contacts land inside the pins' li1    ``make check-masks``
+mcon        remade  contacts at the new and moved pins
+met1        remade  changed nets
+via, via2   remade  changed nets
+met2, met3  remade  changed nets
+via3, met4  held    the enable's met4 trunk is kept           sign-off frozen check, layers
+via4, met5  held    supply grid only                          sign-off frozen check, layers
+==========  ======  ========================================  ==================================
 
-Six masks would be remade (mcon, met1, via, met2, via2, met3), and every
-base layer below them with li1 is kept. The frozen check of sign-off holds
-via3, met4, via4 and met5 and every instance. It counts the li1 pad of each
-new contact as a change of li1, so its li1 item stays open, and the merged
-comparison stands in for it.
+Six masks would be remade (mcon, met1, via, met2, via2, met3). The frozen
+check of sign-off holds every instance and the fill (``base_layers``), the
+clock tree, ports, pins, pin order and outline, and compares the wires and
+vias of via3, met4, via4 and met5 with the rebuilt release 1.3.
+``make check-masks`` compares every layer of the stack on the merged GDS
+and fails the build when a held layer (li1, via3, met4, via4, met5) differs
+or a layer is missing from either GDS. It lists the layers that differ,
+which can only be the six above.
+
+li1 is held as a mask and is not named in the frozen check. That check
+compares the shapes of each net, and an mcon contact at a cell pin has a
+pad on li1. Every new connection to a pin that had no contact in release
+1.3 (the two spares' outputs, the tie cell's high output) adds such a pad,
+so it counts as a change of li1 even though the pad lies inside the pin's
+own li1 shape and the mask is the same. The first configuration of release
+1.3.1 listed li1 there, as the plan then asked, and its li1 item stayed
+open on 8 contacts added or removed, with the reason put down to the
+command. That was wrong:
+the command compared what it was asked to, and the requirement is the li1
+mask, which only the merged comparison judges (design review EC-5).
 
 Timing
 ~~~~~~

@@ -17,6 +17,16 @@ figure that sign-off gives, since the report now reads each corner's
 hand-off SPEF. Release 1.0's record gave 3.15 ns with the router's own
 extraction.
 
+.. image:: clock_tree.png
+   :width: 480
+   :alt: clock nets of acq_clk and pclk over the macro outlines
+
+The picture (``make clock-image``) shows the clock nets of ``acq_clk`` and
+``pclk`` alone over the macro outlines of release 1.3's layout, which
+release 1.3.1 keeps: the root at the port, the trunk along the spine, one
+inverter for each bank column, the drain column and the clock gates, and
+the tree builder's trees below those.
+
 Attempts
 --------
 

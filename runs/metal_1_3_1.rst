@@ -65,6 +65,13 @@ tries clusters nearest first and takes the first within 0.9 ns (cluster 10).
      - 10
      - antenna diode on the enable beside the AND2's input
 
+.. image:: patch.png
+   :width: 480
+   :alt: the nets of the patch over the cells between cluster 10 and the drop counter, with the enable's kept met4 trunk
+
+The picture (``make patch-image``) shows the changed nets over the cells
+between cluster 10 and the drop counter, with the enable's kept met4 trunk.
+
 Route
 -----
 
@@ -197,19 +204,48 @@ release 1.3::
 
 A copy with one met4 rectangle added fails (``met4 differs, 1 shapes``).
 Sign-off's frozen check against the rebuilt base (first run so-c, then
-signoff-14) gives 0 cells added, removed, resized and moved and 8 nets
-rerouted, and passes base layers, clock tree, ports, pins, pin order,
-outline, via3, met4, via4 and met5. Its li1 item fails::
+signoff-14) gives these figures in both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3.1
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 8
+   * - base layers, clock tree, ports, pins, pin order, outline
+     - unchanged
+   * - via3, met4, via4, met5
+     - unchanged
+
+In signoff-14 and signoff-15 the configuration also named li1, and that
+item failed::
 
     fail layer/li1: 8 changes: _09076_ (L1M1_PR new at 736.23 561.51), _09077_ (L1M1_PR gone from 735.31 561.51), ...
 
-It counts the li1 pad of each contact at a pin as li1. The two spares'
-outputs and the tie cell's high output had no contact in release 1.3, so
-no metal-only use of them can keep li1 in that sense, while the merged li1
-layer is unchanged. The item is listed in the pending list with that reason,
-and ``make check-masks`` stands in. A first try took the start from the
-rebuilt base's database, which the sign-off command's reader refused
-(schema revision 0.139 above 0.129); the start is the rebuilt base's DEF.
+The check compares each net's shapes, and an mcon contact at a cell pin has
+a pad on li1. The two spares' outputs and the tie cell's high output had no
+contact in release 1.3, so every metal-only use of them adds such a pad
+inside the pin's own li1, and one contact went with the old low output. The
+merged li1 layer is unchanged. The item was listed as pending with its
+reason put on the command, which was wrong: the command compared what the
+configuration asked for, and the requirement is the li1 mask (design review
+EC-5). The frozen check now names via3, met4, via4 and met5 only, and
+``make check-masks`` holds li1 on the merged layer. It also fails when a
+layer is missing from either GDS, and on two more copies of the release,
+one with a li1 rectangle added at (0.5, 0.5) to (1.5, 1.5) um, where it
+touches no li1 shape, and one with met2 taken out (run signoff-16, run
+record "Release 1.3.1")::
+
+    compare_masks: li1 differs, 1 shapes, 1.0000 um2 of difference
+    compare_masks: FAIL 1 held layers differ
+    compare_masks: FAIL layer met2 (69/20) is missing from build/flow/masks/no_met2.gds
+
+A first try took the start from the rebuilt base's database, which the
+sign-off command's reader refused (schema revision 0.139 above 0.129); the
+start is the rebuilt base's DEF.
 
 Timing
 ------

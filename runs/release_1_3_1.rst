@@ -76,8 +76,86 @@ change").
 
 Against release 1.3 (signoff-12) the setup figures move by at most 5 ps,
 hold not at all, power from 93.06 to 93.07 mW and 110.50 to 110.50 mW, and
-the IR drop not in its third digit. The recorded synthesized cell count is
-the new RTL's, 16,688 (16,732).
+the IR drop not in its third digit. Release 1.3 against release 1.3.1, on
+the figures of signoff-12 and signoff-14 (sign-off, the clock report and the
+spare report at each grade):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 at 75 MHz
+     - release 1.3.1 at 75 MHz
+     - release 1.3 at 100 MHz
+     - release 1.3.1 at 100 MHz
+   * - setup WNS func at ss, tt, ff (ns)
+     - +3.959, +4.835, +5.202
+     - +3.959, +4.834, +5.202
+     - +0.823, +1.867, +2.249
+     - +0.823, +1.867, +2.249
+   * - setup WNS shift at ss, tt, ff (ns)
+     - +7.474, +10.398, +11.497
+     - +7.469, +10.396, +11.497
+     - +4.174, +7.098, +8.197
+     - +4.169, +7.096, +8.197
+   * - hold WNS at ss, tt, ff, both modes (ns)
+     - +0.602, +0.272, +0.149
+     - +0.602, +0.272, +0.149
+     - +0.602, +0.272, +0.149
+     - +0.602, +0.272, +0.149
+   * - worst setup into the drop counter at 10 ns at ss (ns)
+     - +3.530
+     - +0.955
+     - +3.530
+     - +0.955
+   * - ``acq_clk`` mean register insertion at ss, tt, ff (ns); spread at ss
+     - 2.169, 1.239, 0.847; 0.167
+     - the same
+     - the same
+     - the same
+   * - sign-off ``clock_skew_ns``, ``port_skew_ns`` (ns)
+     - 0.133, 0.080
+     - 0.133, 0.080
+     - the same
+     - the same
+   * - power at tt on the workload, clock network (mW, estimate)
+     - 93.06, 6.92
+     - 93.07, 6.92
+     - 110.50, 9.17
+     - 110.50, 9.17
+   * - static IR drop at 5 mW per SRAM, ``VDD`` and ``VSS`` (estimate)
+     - 0.289%, 0.284%
+     - 0.289%, 0.284%
+     - 0.332%, 0.326%
+     - 0.332%, 0.326%
+   * - cells added, removed, resized, moved; nets rerouted (frozen check)
+     - (full-layer release)
+     - 0, 0, 0, 0; 8
+     - (full-layer release)
+     - 0, 0, 0, 0; 8
+   * - spares in use, free
+     - 0, 825
+     - 3, 822
+     - the same
+     - the same
+   * - standard cell area (um2), utilization, die area
+     - 304,727, 46.27%, 4,089,032 um2
+     - the same
+     - the same
+     - the same
+   * - coverage, mutants
+     - 100%, 27 of 30 and 19 of 20
+     - 100% (677 lines, 288 branches), 27 of 30 and 19 of 20
+     - the same
+     - the same
+
+The synthesized netlist that equivalence compares is the new RTL's, 16,688
+cells (16,732 for release 1.3's RTL); the layout's cells are release 1.3's.
+The hold figures are release 1.3's, whose ECO round put in 677 hold buffers:
+they went onto 622 scan data inputs that already met the 0.12 ns margin,
+while the 58 failing sample inputs were mended mostly by resizing their port
+buffers into delay cells (run record "Hold buffers of release 1.3's ECO
+round"). Nothing was changed in the base for it.
 
 Verdict run
 -----------
