@@ -849,15 +849,14 @@ chip:
 Status
 ------
 
-Release 1.3 adds the ``REVISION`` register and the spare cells against
-release 1.2 (commit ad01182), with no other change in function. The flow
-repairs hold on the routed database and balances the FIFO clock gates'
-trees (run record "Spare cells and metal revision"). ``make signoff`` in a
-fresh clone of its design (run signoff-12) gave SIGNOFF PASS for both
-grades, with DRC and LVS clean, the lock compared, the views compared with
-the committed ones and the planted faults caught, and every check of the
-project's own passed, the revision check, the spare report and the
-base-layer digest among them. What rests on estimates or was not checked:
+Release 1.3.1 is the release for integration. Both grades are signed off on
+its one patched layout (run record "Release 1.3.1", signoff-16), with DRC
+and LVS clean, the lock compared, the views compared with the committed
+ones, the frozen check against the rebuilt release 1.3 and every check of
+the project's own, the mask comparison, the digest, the revision check and
+the saturation run on the hand-off netlist among them. Release 1.3 (commit
+5e392db) stays buildable as its base. What rests on estimates or was not
+checked:
 
 - every SRAM path, the SRAM power, the IR drop and the balance of the SRAM
   clock pins rest on the typical-only SRAM view and the 5 mW allowance, and
@@ -867,6 +866,5 @@ base-layer digest among them. What rests on estimates or was not checked:
   patterns for stuck-at faults;
 - the LVS netlist is held to the final DEF by instance counts and supply
   pins, and no LVS run has compared it with the GDS;
-- no metal-only change has been made on the base yet, so the use of the
-  spares, the spare diodes and the rebuild check against the digest in such
-  a release are untried.
+- the patch used spares of one cluster only, so hops between clusters and
+  a spare flip-flop joined to the clock tree are untried.

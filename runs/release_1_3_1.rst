@@ -178,6 +178,57 @@ allow nothing open::
     SIGNOFF FAIL acq_decimator (not signed off): 32 passed; failed: frozen; not applicable: levels
     SIGNOFF FAIL acq_decimator-100 (not signed off): 32 passed; failed: frozen; not applicable: levels
 
-Neither grade is signed off. The one item that stands between both and
-SIGNOFF PASS is the frozen check's li1 item, for which ``make check-masks``
-stands in (run record "Release 1.3.1: metal-only change").
+Neither grade was signed off by that run. The one item that stood between
+both and SIGNOFF PASS was the frozen check's li1 item, which the
+configuration should not have named (design review EC-5).
+
+Signed-off run
+--------------
+
+Commits 3ee2a92 (the testbench takes the expected ``REVISION`` from the bench
+setting ``ACQ_REVISION`` of each design file), 845e4fb (the frozen check holds
+via3, met4, via4 and met5, ``make check-masks`` holds li1 and fails on a
+missing layer, the pending list is empty) and ce61862 (documents) change no
+RTL, flow or layout. Signoff-16 ran ``make signoff THREADS=8`` in a clone of
+ce61862 with an empty build folder, both grades side by side, in 33 min
+32 s::
+
+    base_digest: equal
+    SIGNOFF PASS acq_decimator: 33 passed; not applicable: levels
+    SIGNOFF PASS acq_decimator-100: 33 passed; not applicable: levels
+    check-masks: the held layers equal release 1.3's; copies with a met4 or a li1 rectangle added, or met2 missing, fail
+    check-saturation: the hand-off netlist passes at both periods, and release 1.3's fails
+    make signoff: every check passed
+
+The frozen check passed all ten items in each grade (base layers, clock
+tree, ports, pins, pin order, outline, via3, met4, via4, met5, each with 0
+changes), with 0 cells added, removed, resized and moved and 8 nets
+rerouted, as in signoff-14. The record check compared the 17 recorded
+figures of each grade with signoff-14's and found each equal to the last
+digit (setup 3.959 and 0.82323 ns, hold 0.14862 ns, power 93.065 and
+110.5 mW, 16,688 synthesized cells, areas, wire length, endpoints and bench
+rates), and the seven planted faults were caught. Coverage stayed at 677 of 677 lines and 288 of
+288 branches and mutants at 27 of 30 and 19 of 20 in both grades, with the
+bench, coverage, mutant and gate-level builds taking the bench setting. The
+rebuilt release 1.3 equalled the committed digest for the sixth time, and
+the clock report reads a mean of 2.1691 ns and a spread of 0.1674 ns at ss,
+as in signoff-12 and signoff-13. ``make check-masks`` printed on the release::
+
+    compare_masks: li1 same, 0 shapes, 0.0000 um2 of difference
+    compare_masks: masks changed: mcon, met1, via, met2, via2, met3
+    compare_masks: every held layer is unchanged
+
+and on the copy with a li1 rectangle added that touches no li1 shape::
+
+    compare_masks: li1 differs, 1 shapes, 1.0000 um2 of difference
+    compare_masks: FAIL 1 held layers differ
+
+``signoff run --release`` of both grades on the same build, side by side,
+took 21 min 37 s::
+
+    SIGNOFF PASS acq_decimator: 33 passed; not applicable: levels
+    SIGNOFF PASS acq_decimator-100: 33 passed; not applicable: levels
+
+Release 1.3.1 is signed off in both grades, at ce61862. What stays open is
+listed in the README, each item with its run record.
+

@@ -85,3 +85,5 @@ signoff-14,release_1_3_1,15,gds,func,3.959,0,0.149,0,0,304727,"make signoff --re
 signoff-14,release_1_3_1,15,gds,func-100,0.823,0,0.149,0,0,304727,"the same run, acq_decimator-100: 30 passed, the same open item and fault failure"
 signoff-15,release_1_3_1,15,gds,func,3.959,0,0.149,0,0,304727,"release 1.3.1: make signoff in a fresh clone of 987c02b with no build folder, SIGNOFF OPEN (32 passed; open: frozen li1), every own check passes, base digest equal; --release fails on the open item alone"
 signoff-15,release_1_3_1,15,gds,func-100,0.823,0,0.149,0,0,304727,"release 1.3.1: acq_decimator-100 SIGNOFF OPEN (32 passed; open: frozen li1) in make signoff, SIGNOFF FAIL on that item with --release"
+signoff-16,release_1_3_1,15,gds,func,3.959,0,0.149,0,0,304727,"release 1.3.1: make signoff in a fresh clone of ce61862 with no build folder, SIGNOFF PASS (33 passed, pending list empty; frozen holds via3 to met5, check-masks holds li1), every own check passes, base digest equal; --release SIGNOFF PASS"
+signoff-16,release_1_3_1,15,gds,func-100,0.823,0,0.149,0,0,304727,"release 1.3.1: acq_decimator-100 SIGNOFF PASS (33 passed) in make signoff and with --release"
