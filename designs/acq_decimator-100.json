@@ -54,7 +54,7 @@
       "tb"
     ],
     "defines": {
-      "ACQ_REVISION": "0x0000_0101"
+      "ACQ_REVISION": "0x0000_0200"
     },
     "data": [],
     "seconds": 40,

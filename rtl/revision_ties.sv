@@ -3,8 +3,8 @@ module revision_ties (
   output logic [15:0] value
 );
 
-  localparam logic [7:0] BASE_REVISION  = 8'd1;
-  localparam logic [7:0] METAL_REVISION = 8'd1;
+  localparam logic [7:0] BASE_REVISION  = 8'd2;
+  localparam logic [7:0] METAL_REVISION = 8'd0;
   localparam logic [15:0] REVISION = {BASE_REVISION, METAL_REVISION};
 
   // Each bit takes the high or the low output of its own cell. A metal-only
