@@ -61,9 +61,11 @@ endef
 # (Acquisition decimator: specification, Clock structure).
 export CLOCK_TREE_ARGS = -max_slew 0.18 -sink_clustering_size 30 -max_skew 0.15
 
-# METAL-ONLY PATCH
-# The router steps that use the layout tool's own commands.
-METAL_ROUTE_STEPS := $(TOOLS_DIR)/metal_route.tcl
+# HOLD REPAIR
+# Hold repair pads only ends below the stage's margin (-hold_missed_only).
+# Without it, the repair also pads ends that meet the margin narrowly: 624
+# pins in release 1.3's ECO round.
+export HOLD_REPAIR_ARGS = -hold_missed_only
 
 # VERSIONS
 # The tools that build the base layers, by role, for the base-layer digest.
