@@ -541,13 +541,20 @@ unit-tests:
 	grep -q "^UNIT FAIL" $(UNIT_DIR)/channel_reducer_cut.log
 	@echo "unit-tests: both units pass, and a copy of each with a carry cut fails"
 
-# Utilization, clock latency, skew and tree size in each mode and corner,
-# and each SRAM clock pin against the registers that feed and capture its
-# macro. The tree is judged after it is built (placement estimate), after
+# Utilization, clock latency, skew, tree size and tree slew in each mode and
+# corner, and each SRAM clock pin against the registers that feed and capture
+# its macro. The tree is judged after it is built (placement estimate), after
 # global routing (route estimate) and on the final layout (each corner's
-# hand-off SPEF).
+# hand-off SPEF). A copy of the constraints with the acquisition clock's root
+# cell disabled leaves a tree pin without a slew and must fail.
 BALANCE_LIMIT := 0.15
 CLOCK_RC      := $(KIT)/platform/sky130hd/setRC.tcl
+
+# clock_report_run ODB PARASITICS MODE CORNER SPEF SDC
+clock_report_run = ODB=$(1) REPORT_DEF=$(FINAL)/$(DESIGN).def REPORT_LEFS="$(IMAGE_LEFS)" SPEF=$(5) \
+  REPORT_PARASITICS=$(2) REPORT_RC=$(CLOCK_RC) REPORT_MODE=$(3) REPORT_CORNER=$(4) \
+  REPORT_SDC=$(6) REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__$(4).lib $(SRAM_LIB)" \
+  BALANCE_LIMIT=$(BALANCE_LIMIT) $(PNR_SCRIPT) scripts/clock_report.tcl
 
 # clock_report STAGE ODB PARASITICS
 define clock_report
@@ -555,15 +562,17 @@ define clock_report
 	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
 	  log=$(FLOW)/clock_report_$(1)_$${mode}_$$corner.log; \
 	  if [ "$(3)" = spef ]; then spef=$(FINAL)/$(DESIGN)_$$corner.spef; else spef=; fi; \
-	  ODB=$(2) REPORT_DEF=$(FINAL)/$(DESIGN).def REPORT_LEFS="$(IMAGE_LEFS)" SPEF=$$spef \
-	    REPORT_PARASITICS=$(3) REPORT_RC=$(CLOCK_RC) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
-	    REPORT_SDC=$(SDC) REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
-	    BALANCE_LIMIT=$(BALANCE_LIMIT) $(PNR_SCRIPT) scripts/clock_report.tcl > $$log 2>&1; status=$$?; \
+	  $(call clock_report_run,$(2),$(3),$$mode,$$corner,$$spef,$(SDC)) > $$log 2>&1; status=$$?; \
 	  grep "^clock_report" $$log >> $(FLOW)/clock_report_$(1).txt; \
 	  if [ $$status -ne 0 ] || ! grep -q "^clock_report $$mode $$corner done" $$log; then \
 	    grep "FAIL\|rror" $$log | head; exit 1; fi; \
 	done; done
-	grep "utilization\|registers\|buffers" $(FLOW)/clock_report_$(1).txt | grep -v "column"
+	grep "utilization\|registers\|buffers\|slew" $(FLOW)/clock_report_$(1).txt | grep -v "column"
+	sed '$$a set_disable_timing [get_cells -of_objects [get_pins -of_objects [get_nets acq_clk] -filter "direction == input"]]' \
+	  $(SDC) > $(FLOW)/clock_report_$(1)_broken.sdc
+	! $(call clock_report_run,$(2),$(3),func,ss_100C_1v60,$(if $(filter spef,$(3)),$(FINAL)/$(DESIGN)_ss_100C_1v60.spef),$(FLOW)/clock_report_$(1)_broken.sdc) \
+	  > $(FLOW)/clock_report_$(1)_broken.log 2>&1
+	grep "^clock_report func ss_100C_1v60 FAIL acq_clk slew not read at " $(FLOW)/clock_report_$(1)_broken.log
 endef
 
 clock-report: $(DONE)/gds
@@ -706,22 +715,26 @@ check-revision: $(DONE)/gds $(DONE)/base
 # SPARE CELLS
 # The clusters of the final layout: mix, ties, reach from the registers and
 # the register inputs at 10 ns with less slack than one spare gate of the
-# worst type at their nearest cluster (scripts/spare_reach.py). The list of
-# spares must equal the committed hand-off list, and a copy of the layout
-# with one cluster short of a cell and one spare on a logic net must fail.
+# worst type at their nearest cluster (scripts/spare_reach.py). Every
+# register of both clocks must be in the logic group, and the dout1 capture
+# registers are listed with their reach in capture.txt. The list of spares
+# must equal the committed hand-off list. A copy of the layout with one
+# cluster short of a cell, one spare on a logic net, one capture register
+# moved into the north channel and one register renamed into the spares must
+# fail.
 SPARE_LIMITS = SPARE_REACH_UM=$(shell awk '/SPARE_REACH *=/ { print $$NF }' flow/place.mk) \
   SPARE_DRAIN_READY_UM=$(shell awk '/SPARE_DRAIN_READY *=/ { print $$NF }' flow/place.mk) \
   SPARE_STAGE4_UM=$(shell awk '/SPARE_STAGE4 *=/ { print $$NF }' flow/place.mk)
 SPARE_COST   = SPARE_COST_NS=0.768 SPARE_COST_NS_PER_UM=0.00262
 SPARE_LIST  := views/$(DESIGN)_spares.txt
 SPARE_DIR   := $(FLOW)/spares
-SPARE_REPORT = REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" $(SPARE_LIMITS) \
+SPARE_REPORT = REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" REPORT_SDC=$(SDC) $(SPARE_LIMITS) \
   $(PNR_SCRIPT) scripts/spare_report.tcl
 
 spare-report: $(DONE)/gds
 	rm -rf $(SPARE_DIR) && mkdir -p $(SPARE_DIR)
-	ODB=$(RELEASE_RESULTS)/6_final.odb SPARE_LIST=$(SPARE_DIR)/spares.txt SPARE_TIMING=1 ACQ_PERIOD_NS=10.0 \
-	  REPORT_SPEF=$(FINAL)/$(DESIGN)_ss_100C_1v60.spef REPORT_SDC=$(SDC) $(SPARE_COST) \
+	ODB=$(RELEASE_RESULTS)/6_final.odb SPARE_LIST=$(SPARE_DIR)/spares.txt SPARE_CAPTURE=$(SPARE_DIR)/capture.txt \
+	  SPARE_TIMING=1 ACQ_PERIOD_NS=10.0 REPORT_SPEF=$(FINAL)/$(DESIGN)_ss_100C_1v60.spef $(SPARE_COST) \
 	  $(SPARE_REPORT) > $(SPARE_DIR)/report.log 2>&1; status=$$?; \
 	  grep "^spare_report" $(SPARE_DIR)/report.log | grep -v "^spare_report cluster "; \
 	  [ $$status -eq 0 ] && grep -q "^spare_report pass" $(SPARE_DIR)/report.log
@@ -730,6 +743,8 @@ spare-report: $(DONE)/gds
 	! ODB=$(SPARE_DIR)/broken.odb $(SPARE_REPORT) > $(SPARE_DIR)/broken.log 2>&1
 	grep "^spare_report FAIL cluster 01 has no nand2" $(SPARE_DIR)/broken.log
 	grep "^spare_report FAIL spare_c02_inv_0/A is on " $(SPARE_DIR)/broken.log
+	grep "^spare_report FAIL capture register g_bank\[0\]\.u_bank_port\.read_data\[0\]" $(SPARE_DIR)/broken.log
+	grep "^spare_report FAIL acq_clk register spare_renamed is not in the logic group" $(SPARE_DIR)/broken.log
 	@echo "spare-report: the clusters pass, and a broken copy fails"
 
 # The committed hand-off list, taken from the last build.

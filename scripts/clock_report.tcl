@@ -115,6 +115,71 @@ foreach port_name {acq_clk pclk} {
     puts [format "%s %s tree buffers %d levels %d to %d" $tag $port_name $cells $low $high]
 }
 
+# TREE SLEW
+# Largest slew at any pin of each clock's network, from its source port
+# through buffers, inverters, clock gates and clock muxes to the register and
+# SRAM clock pins. The constraints set no clock-path limit, so this is a
+# figure only.
+foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set nets {}
+    foreach port [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+    }
+    set seen [dict create]
+    set tree_pins {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                lappend tree_pins $iterm
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+                if {$lib_cell eq ""} continue
+                if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]
+                    && ![string match "*dlclkp*" [$master getName]] && ![string match "*mux*" [$master getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+    if {![llength $tree_pins]} {
+        puts "$tag FAIL $name has no tree pins"
+        incr failures
+        continue
+    }
+
+    set worst 0.0
+    set worst_pin ""
+    set unread 0
+    foreach iterm $tree_pins {
+        set pin [sta::db_to_sta_pin $iterm]
+        if {[catch {get_property $pin slew_max} slew] || ![string is double -strict $slew] || $slew <= 0 || $slew > 1e6} {
+            if {!$unread} { puts "$tag FAIL $name slew not read at [get_full_name $pin] ($slew)" }
+            incr unread
+            continue
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    if {$unread} {
+        puts "$tag FAIL $name slew not read at $unread of [llength $tree_pins] tree pins"
+        incr failures
+        continue
+    }
+    puts [format "%s %s tree slew max %.3f ns at %s (%d pins)" $tag $name $worst $worst_pin [llength $tree_pins]]
+}
+
 # COLUMNS
 # Mean register latency per bank column and behind the clock gates, with the
 # columns split at the channel centres as the tree is built.

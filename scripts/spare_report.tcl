@@ -259,6 +259,26 @@ foreach pin [get_fanout -from [get_ports drain_ready] -endpoints_only -flat] {
 }
 set stage4 [lsearch -all -inline -regexp [dict keys $registers] {^u_mean_scaler\.(part_sum|part_carry|product_value)}]
 
+# The dout1 capture registers are the first registers behind each SRAM read
+# port bit. Repair puts a buffer on each dout1 net, and the antenna diodes
+# there are endpoints too, so only registers are kept.
+set capture [dict create]
+set dout_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match dout1* [[$iterm getMTerm] getName]]} continue
+        incr dout_pins
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        foreach pin [get_fanout -from [sta::db_to_sta_pin $iterm] -endpoints_only -flat] {
+            if {![regexp {^(.*)/[^/]+$} [plain [get_full_name $pin]] -> name]} continue
+            if {![dict exists $registers $name] || [dict exists $capture $name]} continue
+            dict set capture $name [list [plain [$inst getName]] [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+        }
+    }
+}
+puts "spare_report capture dout1 pins $dout_pins registers [dict size $capture]"
+
 # REACH
 set reach [dict create]
 if {[llength $centres]} {
@@ -293,6 +313,100 @@ proc report_reach {group names limit_name} {
 report_reach logic [dict keys $registers] SPARE_REACH_UM
 report_reach drain_ready $drain_ready_loads SPARE_DRAIN_READY_UM
 report_reach stage4 $stage4 SPARE_STAGE4_UM
+report_reach capture [dict keys $capture] SPARE_REACH_UM
+
+# DOUT1 CAPTURE REGISTERS
+# Where each bank's capture registers stand against the macro rows, and how
+# far each is from the dout1 pin that feeds it.
+set north {}
+set south {}
+set macro_west ""
+set macro_east ""
+set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2.0 / $dbu}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set edges [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    lassign $edges x_min y_min x_max y_max
+    if {$y_min > $middle} { lappend north $y_min $y_max } else { lappend south $y_min $y_max }
+    set macro_west [expr {$macro_west eq "" ? $x_min : min($macro_west, $x_min)}]
+    set macro_east [expr {$macro_east eq "" ? $x_max : max($macro_east, $x_max)}]
+}
+
+proc region {x y} {
+    if {$x > $::macro_east} { return east_column }
+    if {$x < $::macro_west} { return west_channel }
+    if {$y > [tcl::mathfunc::max {*}$::north]} { return north_channel }
+    if {$y < [tcl::mathfunc::min {*}$::south]} { return south_channel }
+    if {$y >= [tcl::mathfunc::max {*}$::south] && $y <= [tcl::mathfunc::min {*}$::north]} { return spine }
+    return [expr {$y > $::middle ? "north_row" : "south_row"}]
+}
+
+set banks [dict create]
+if {[llength $north] && [llength $south]} {
+    dict for {name source} $capture {
+        lassign $source macro pin_x pin_y
+        lassign [centre [dict get $registers $name]] x y
+        set wire [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set where [region $x $y]
+        dict set capture $name [list $macro $pin_x $pin_y $x $y $where $wire]
+        dict lappend banks $macro [list $x $y $where $wire]
+    }
+}
+foreach macro [lsort -dictionary [dict keys $banks]] {
+    set entries [dict get $banks $macro]
+    set xs [lmap entry $entries {lindex $entry 0}]
+    set ys [lmap entry $entries {lindex $entry 1}]
+    set wires [lmap entry $entries {lindex $entry 3}]
+    set places [dict create]
+    foreach entry $entries { dict incr places [lindex $entry 2] }
+    regexp {g_bank\[(\d+)\]} $macro -> bank
+    puts [format "spare_report capture bank %s registers %d x %.1f to %.1f y %.1f to %.1f um %s dout1 %.1f to %.1f um" \
+        $bank [llength $entries] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+        [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] [join [dict get $places]] \
+        [tcl::mathfunc::min {*}$wires] [tcl::mathfunc::max {*}$wires]]
+}
+
+# For each kind, the largest distance from a capture register to a cluster
+# that still holds a free one.
+foreach kind [dict keys $mix] {
+    set left {}
+    foreach {cluster point} $centres {
+        foreach member [dict get $clusters $cluster] {
+            if {[lindex $member 0] eq $kind && ![dict exists $spares_in_use [[lindex $member 2] getName]]} {
+                lappend left $cluster $point
+                break
+            }
+        }
+    }
+    if {![llength $left] || ![dict size $capture]} continue
+    set worst ""
+    dict for {name source} $capture {
+        lassign [centre [dict get $registers $name]] x y
+        set best ""
+        foreach {cluster point} $left {
+            lassign $point cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $cluster] }
+        }
+        if {$worst eq "" || [lindex $best 0] > [lindex $worst 0]} { set worst [list {*}$best $name] }
+    }
+    lassign $worst distance cluster name
+    puts [format "spare_report reach_capture %s clusters %d largest %.1f um %s cluster %s" \
+        $kind [expr {[llength $left] / 2}] $distance $name $cluster]
+}
+
+if {[info exists ::env(SPARE_CAPTURE)] && [llength $centres]} {
+    set table [open $::env(SPARE_CAPTURE) w]
+    puts $table "# Generated by make spare-report (scripts/spare_report.tcl) from the routed block; do not edit"
+    puts $table "# instance macro centre_x_um centre_y_um region dout1_um cluster reach_um"
+    foreach name [lsort -dictionary [dict keys $capture]] {
+        lassign [dict get $capture $name] macro pin_x pin_y x y where wire
+        lassign [dict get $reach $name] distance cluster
+        puts $table [format "%s %s %.2f %.2f %s %.1f %s %.1f" $name $macro $x $y $where $wire $cluster $distance]
+    }
+    close $table
+}
 
 # For each kind in use, the largest distance from a register to a cluster
 # that still holds a free one, against the lattice's reach. This is for the
@@ -378,6 +492,32 @@ if {[info exists ::env(SPARE_TIMING)] && $::env(SPARE_TIMING) eq "1"} {
     }
 } else {
     puts "spare_report timing not run (SPARE_TIMING is not 1)"
+}
+
+# CLOCK COVERAGE
+# Every register of each clock must be in the logic group. The constraints
+# are read here unless the timing run has read them, because reading them
+# ahead of the SPEF moves its slacks by a few ps.
+if {![llength [all_clocks]] && [info exists ::env(REPORT_SDC)] && $::env(REPORT_SDC) ne ""} {
+    set ::env(SIGNOFF_MODE) func
+    set ::clock_tree_built 1
+    read_sdc $::env(REPORT_SDC)
+}
+foreach clock [all_clocks] {
+    set clocked 0
+    set missing {}
+    foreach cell [all_registers -clock [get_name $clock]] {
+        if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} continue
+        incr clocked
+        if {![dict exists $registers [get_full_name $cell]]} { lappend missing [get_full_name $cell] }
+    }
+    puts "spare_report coverage [get_name $clock] registers $clocked in logic [expr {$clocked - [llength $missing]}]"
+    foreach name $missing {
+        fail "[get_name $clock] register $name is not in the logic group"
+    }
+}
+if {![llength [all_clocks]]} {
+    fail "no clock to check the logic group against (REPORT_SDC)"
 }
 
 if {$failures} {
