@@ -729,6 +729,42 @@ later than the mean arrival needs a minimum input path of that offset plus
 50 ps and its hold time, and hold repair adds delay cells where the tree
 leaves less.
 
+Hold repair
+~~~~~~~~~~~
+
+Three stages of the flow repair hold: the tree stage on the placement
+estimate, the repair after global routing on the global routes, and the ECO
+round on the routed database with extracted wires. Each repairs hold at the
+fast corner and only at ends below its own margin. The flow times with the
+sign-off constraints, the 50 ps hold uncertainty included, so a margin covers
+only the difference between the stage's view of an end and sign-off's.
+
+Release 1.3 counted
+^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 was rebuilt from its own commit (5e392db) with a ledger around
+each of its three repair calls, which reads every end's hold slack before
+the call and follows each new hold cell to the pins it pads (run record
+"Hold repair of release 2.0"). The rebuild equals release 1.3's base digest.
+The tree stage and the repair after global routing repaired setup and hold
+in one call, with a 0.15 ns hold margin. The ECO round repaired to 0.12 ns.
+
+====================  =================  ==========  ===============  ==============================
+stage                 ends below margin  hold cells  area (um2)       padded pins, ends all above it
+====================  =================  ==========  ===============  ==============================
+tree stage            158                161         830.8            148, 11
+after global routing  85                 26          97.6             26, 0
+ECO round             58                 677         2,577.5 + 339.1  635, 624
+total                                    864         3,845.0
+====================  =================  ==========  ===============  ==============================
+
+The tree stage's count of ends is the repair's own count, after the
+setup repair in the same call; the ledger read 148 before the call. The ECO
+round also resized 70 cells for hold (+339.1 um2). Release 1.3 therefore
+added 864 hold cells over all stages. Release 2.0 may add at most half of
+that, 432, over all stages, and no hold cell at a pin whose ends all met the
+stage's margin before the repair.
+
 SRAM pin slew
 ~~~~~~~~~~~~~
 
