@@ -29,8 +29,7 @@ SHELL := /bin/bash
         timing congestion images selftest clean-flow FORCE cts global-route route eco gds \
         scan-shift xcheck unit-tests port-report clock-report clock-report-cts clock-report-grt check-final signoff ci model-check layout-image clock-image \
         check-models check-models-selftest check-netlists-selftest views-refresh \
-        base-versions base-digest check-base check-revision spare-report spare-list base metal check-masks \
-        metal-report check-saturation patch-image
+        build-versions base-digest check-base check-revision spare-report spare-list check-saturation hold-report
 
 all: place check-floorplan
 
@@ -88,7 +87,7 @@ RESULTS   := $(ORFS_WORK)/results/sky130hd/$(DESIGN)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
-  KIT_DIR=$(KIT) SYNTH_NETLIST=$(SYN_NETLIST)
+  KIT_DIR=$(KIT) SYNTH_NETLIST=$(SYN_NETLIST) HOLD_LEDGER_DIR=$(PROJECT)/$(FLOW)/hold
 PNR_SCRIPT = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
 # Every stage reads the whole configuration, and the floorplan's repair takes
@@ -213,15 +212,6 @@ layout-image: $(DONE)/gds
 	  LEFS="$(IMAGE_LEFS)" openroad -no_init -no_splash -exit scripts/save_image.tcl > $(FLOW)/images/layout.log 2>&1
 	ls -l $(FLOW)/images/layout.png
 
-# The nets that the metal-only patch changed, over the cells around them.
-patch-image: $(DONE)/gds
-	@mkdir -p $(FLOW)/images
-	python3 scripts/metal_nets.py only --def $(FINAL)/$(DESIGN).def --nets $(METAL_DIR)/nets.txt --out $(FLOW)/images/patch.def
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW)/images/patch.def IMAGE=$(PROJECT)/$(FLOW)/images/patch.png IMAGE_WIDTH=640 \
-	  IMAGE_AREA="480 500 920 780" LEFS="$(IMAGE_LEFS)" openroad -no_init -no_splash -exit scripts/patch_image.tcl \
-	  > $(FLOW)/images/patch.log 2>&1
-	ls -l $(FLOW)/images/patch.png
-
 # The clock nets alone over the macro outlines.
 clock-image: $(DONE)/gds
 	@mkdir -p $(FLOW)/images
@@ -232,7 +222,7 @@ clock-image: $(DONE)/gds
 
 # CLOCK TREE
 CTS_INPUTS = $(STAMPS)/place.sha $(SDC) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl \
-  flow/clock_balance.tcl flow/global_route_pre.tcl tools/tools.mk
+  flow/clock_balance.tcl flow/global_route_pre.tcl tools/tools.mk scripts/hold_ledger.tcl
 
 $(STAMPS)/cts.sha: FORCE $(DONE)/place
 	@python3 scripts/stamp.py $@ $(CTS_INPUTS)
@@ -251,7 +241,7 @@ cts: $(DONE)/cts
 # global-route parasitics.
 GRT_WNS_LIMIT := -0.2
 GRT_INPUTS = $(STAMPS)/cts.sha flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl \
-  tools/judge_global_route.tcl
+  tools/judge_global_route.tcl scripts/hold_ledger.tcl
 ROUTE_INPUTS = $(STAMPS)/global_route.sha flow/route.mk scripts/odb_to_def.tcl
 
 $(STAMPS)/global_route.sha: FORCE $(DONE)/cts
@@ -284,7 +274,7 @@ route: $(DONE)/route
 # The last repairs on extracted wires, written as the database that the
 # final report and the GDS read. With nothing to repair it passes the routed
 # database on unchanged.
-ECO_INPUTS = $(STAMPS)/route.sha flow/eco.tcl scripts/odb_to_def.tcl
+ECO_INPUTS = $(STAMPS)/route.sha flow/eco.tcl scripts/odb_to_def.tcl scripts/hold_ledger.tcl
 
 $(STAMPS)/eco.sha: FORCE $(DONE)/route
 	@python3 scripts/stamp.py $@ $(ECO_INPUTS)
@@ -300,18 +290,7 @@ $(DONE)/eco: $(STAMPS)/eco.sha
 
 eco: $(DONE)/eco
 
-# BASE OF THE METAL-ONLY RELEASE
-# Release 1.3's routed database, rebuilt from the files of its own commit in
-# a folder of its own with its own make, and compared with the committed
-# base digest (instances and the wires of every layer) before any edit. A
-# difference stops the build.
-BASE_COMMIT  := 5e392db
-BASE_SOURCE  := build/base/source
-BASE_FLOW    := $(BASE_SOURCE)/build/flow
-BASE_RESULTS := $(BASE_FLOW)/orfs/results/sky130hd/$(DESIGN)/base
-BASE_KIT     := $(BASE_SOURCE)/build/kit
-BASE_DIGEST  := views/$(DESIGN)_base.digest
-BASE_DIR     := $(FLOW)/base
+# BUILD VERSIONS
 TECH_LEF     := $(KIT)/platform/sky130hd/lef/sky130_fd_sc_hd.tlef
 KIT_VIEWS     = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
@@ -328,80 +307,6 @@ define write_versions
 	  $(2)/platform/sky130hd/*.mk $(2)/platform/sky130hd/*.tcl | sha256sum | cut -c1-16)" >> $(1)
 	echo "kit views sha256 $$(cat $(call KIT_VIEWS,$(2)) | sha256sum | cut -c1-16)" >> $(1)
 endef
-
-$(STAMPS)/base.sha: FORCE $(DONE)/kit
-	@python3 scripts/stamp.py $@ scripts/base_digest.py scripts/metal_nets.py $(BASE_DIGEST) \
-	  --var commit=$(BASE_COMMIT) --var threads=$(THREADS)
-
-# The release's own make runs without this make's flags and variables.
-$(DONE)/base: $(STAMPS)/base.sha
-	@rm -f $@
-	rm -rf build/base && mkdir -p $(BASE_SOURCE) $(BASE_DIR)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
-	cd $(BASE_SOURCE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
-	  make --no-print-directory gds THREADS=$(THREADS) > $(PROJECT)/$(BASE_DIR)/build.log 2>&1 \
-	  || { tail -20 $(PROJECT)/$(BASE_DIR)/build.log; exit 1; }
-	$(call write_versions,$(BASE_DIR)/versions.txt,$(BASE_KIT))
-	python3 scripts/base_digest.py compare --def $(BASE_FLOW)/final/$(DESIGN).def --versions $(BASE_DIR)/versions.txt \
-	  --digest $(BASE_DIGEST) --lef $(TECH_LEF) | tee $(BASE_DIR)/compare.log
-	@mkdir -p $(DONE) && cp $< $@
-
-base: $(DONE)/base
-
-# METAL-ONLY PATCH
-# The patch of release 1.3.1 on the rebuilt base: it joins spare cells to
-# the drop counter's enable and moves REVISION bit 0 to the high output of
-# its tie cell (flow/metal_patch.tcl). The wire that served only a pin that
-# left its net is cut, and the changed nets are routed with every other net
-# held (flow/metal_route.tcl): once as a trial that finds the nets that need
-# a spare diode, then with those diodes. The routed nets are spliced into
-# the patched DEF, which becomes the release's database, and the stock
-# flow's final report and GDS merge run on it as a variant of their own.
-METAL_VARIANT   := metal1
-RELEASE_RESULTS := $(ORFS_WORK)/results/sky130hd/$(DESIGN)/$(METAL_VARIANT)
-METAL_DIR       := $(FLOW)/metal
-HELD_LAYERS     := li1,via3,met4,via4,met5
-ROUTE_LEFS       = $(TECH_LEF) $(KIT)/platform/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
-METAL_INPUTS     = $(STAMPS)/base.sha $(SDC) flow/metal_patch.tcl flow/metal_route.tcl flow/metal_finish.tcl \
-  scripts/metal_nets.py $(METAL_ROUTE_STEPS)
-
-$(STAMPS)/metal.sha: FORCE $(DONE)/base
-	@python3 scripts/stamp.py $@ $(METAL_INPUTS) --var held=$(HELD_LAYERS)
-
-$(DONE)/metal: $(STAMPS)/metal.sha
-	@rm -f $@ $(DONE)/gds
-	rm -rf $(METAL_DIR) $(RELEASE_RESULTS) && mkdir -p $(METAL_DIR) $(RELEASE_RESULTS)
-	PATCH_BASE_ODB=$(PROJECT)/$(BASE_RESULTS)/6_final.odb PATCH_RC=$(KIT)/platform/sky130hd/setRC.tcl \
-	  PATCH_LIBS="$(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" PATCH_SDC=$(SDC) ACQ_PERIOD_NS=10.0 \
-	  PATCH_TABLE=$(METAL_DIR)/nets.tsv PATCH_NETS=$(METAL_DIR)/nets.txt PATCH_PINS=$(METAL_DIR)/pins.tsv \
-	  PATCH_DONT_TOUCH=$(METAL_DIR)/dont_touch.txt PATCH_ODB=$(METAL_DIR)/patched.odb PATCH_DEF=$(METAL_DIR)/patched.def \
-	  $(PNR_SCRIPT) flow/metal_patch.tcl > $(METAL_DIR)/patch.log 2>&1 || { grep "metal_patch\|rror" $(METAL_DIR)/patch.log; exit 1; }
-	grep "^metal_patch" $(METAL_DIR)/patch.log
-	python3 scripts/metal_nets.py prune --def $(METAL_DIR)/patched.def --lef $(TECH_LEF) --nets $(METAL_DIR)/nets.txt \
-	  --pins $(METAL_DIR)/pins.tsv --held $(HELD_LAYERS) --out $(METAL_DIR)/pruned.def | tee $(METAL_DIR)/prune.log
-	echo -n > $(METAL_DIR)/diodes_none.txt
-	for pass in trial final; do \
-	  diodes=$(METAL_DIR)/diodes_$$( [ $$pass = trial ] && echo none || echo trial ).txt; \
-	  ROUTE_LEFS="$(ROUTE_LEFS)" ROUTE_STEPS=$(METAL_ROUTE_STEPS) ROUTE_DEF=$(METAL_DIR)/pruned.def PATCH_NETS=$(METAL_DIR)/nets.txt \
-	    ROUTE_DIODES=$$diodes ROUTE_DIODES_OUT=$(METAL_DIR)/diodes_$$pass.txt ROUTE_ANTENNAS=$(METAL_DIR)/antennas_$$pass.rpt \
-	    ROUTE_DRC=$(METAL_DIR)/drc_$$pass.rpt ROUTE_OUT=$(METAL_DIR)/routed_$$pass.def \
-	    $(PNR_SCRIPT) flow/metal_route.tcl > $(METAL_DIR)/route_$$pass.log 2>&1 \
-	    || { grep "metal_route\|rror" $(METAL_DIR)/route_$$pass.log; exit 1; }; \
-	  grep "^metal_route" $(METAL_DIR)/route_$$pass.log | sed "s/^/$$pass: /"; \
-	done
-	grep -q "^metal_route: 0 wiring faults, 0 antenna violations, 0 changed nets" $(METAL_DIR)/route_final.log
-	test ! -s $(METAL_DIR)/drc_final.rpt
-	python3 scripts/metal_nets.py splice --def $(METAL_DIR)/pruned.def --routed $(METAL_DIR)/routed_final.def \
-	  --nets $(METAL_DIR)/nets.txt --out $(METAL_DIR)/spliced.def | tee $(METAL_DIR)/splice.log
-	ROUTE_LEFS="$(ROUTE_LEFS)" ROUTE_STEPS=$(METAL_ROUTE_STEPS) FINISH_DEF=$(METAL_DIR)/spliced.def PATCH_DONT_TOUCH=$(METAL_DIR)/dont_touch.txt \
-	  FINISH_ODB=$(RELEASE_RESULTS)/6_1_fill.odb $(PNR_SCRIPT) flow/metal_finish.tcl > $(METAL_DIR)/finish.log 2>&1 \
-	  || { grep "metal_finish\|rror" $(METAL_DIR)/finish.log; exit 1; }
-	grep "^metal_finish" $(METAL_DIR)/finish.log
-	cp $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/5_route.sdc $(RELEASE_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) do-6_final.sdc do-6_report
-	@mkdir -p $(DONE) && cp $< $@
-
-metal: $(DONE)/metal
 
 # GDS AND HAND-OFF VIEWS
 # The block is extracted once for each corner with that corner's RC rules,
@@ -425,38 +330,38 @@ RC_RULES     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 CELL_SPICE   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice $(KIT)/sram/spice/$(SRAM).spice
 VIA_LEF      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 EXTRACT_SCRIPT = openroad -no_init -no_splash -threads $(THREADS) -exit
-GDS_INPUTS = $(STAMPS)/metal.sha scripts/gds_pins.py flow/write_views.tcl scripts/lef_keepout.py scripts/check_withdrawn.py
+GDS_INPUTS = $(STAMPS)/eco.sha scripts/gds_pins.py flow/write_views.tcl scripts/lef_keepout.py scripts/check_withdrawn.py
 
-$(STAMPS)/gds.sha: FORCE $(DONE)/metal
+$(STAMPS)/gds.sha: FORCE $(DONE)/eco
 	@python3 scripts/stamp.py $@ $(GDS_INPUTS) --var rc="$(VIEW_RC)" --var modes="$(VIEW_MODES)" \
 	  --var grades="$(VIEW_GRADES)"
 
 $(DONE)/gds: $(STAMPS)/gds.sha
 	@rm -f $@
 	rm -rf $(FINAL) && mkdir -p $(FINAL)
-	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) do-gds
-	python3 scripts/gds_pins.py --top $(DESIGN) $(RELEASE_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
-	cp $(RELEASE_RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
-	VIEW=netlist VIEW_LIBS= ODB=$(RELEASE_RESULTS)/6_final.odb CELL_SPICE="$(CELL_SPICE)" \
+	$(ORFS) do-gds
+	python3 scripts/gds_pins.py --top $(DESIGN) $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
+	VIEW=netlist VIEW_LIBS= ODB=$(RESULTS)/6_final.odb CELL_SPICE="$(CELL_SPICE)" \
 	  OUT=$(FINAL)/$(DESIGN).v LVS_OUT=$(FINAL)/$(DESIGN)_lvs.v $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_netlist.log 2>&1 \
 	  || { tail -20 $(FLOW)/views_netlist.log; exit 1; }
 	sed -i -e '1i // Generated by make gds (flow/write_views.tcl) from the routed block; do not edit' \
 	  -e '1{/^\/\//d}' $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN)_lvs.v
-	VIEW=lef ODB=$(RELEASE_RESULTS)/6_final.odb VIEW_LIBS=$(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	VIEW=lef ODB=$(RESULTS)/6_final.odb VIEW_LIBS=$(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	  OUT=$(FINAL)/$(DESIGN).lef $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_lef.log 2>&1
 	python3 scripts/lef_keepout.py $(FINAL)/$(DESIGN).lef --size $(KEEPOUT_SIZE)
 	sed -i -e '1i # Generated by make gds (flow/write_views.tcl, scripts/lef_keepout.py) from the routed block; do not edit' \
 	  -e '1{/^#/d}' $(FINAL)/$(DESIGN).lef
 	for pair in $(VIEW_RC); do \
 	  corner=$${pair%:*}; \
-	  VIEW=spef VIEW_LIBS= DEF=$(RELEASE_RESULTS)/6_final.def VIEW_LEFS="$(IMAGE_LEFS)" \
+	  VIEW=spef VIEW_LIBS= DEF=$(RESULTS)/6_final.def VIEW_LEFS="$(IMAGE_LEFS)" \
 	    RC_RULES=$(RC_RULES).$${pair#*:}.calibre VIA_LEF=$(VIA_LEF) OUT=$(FINAL)/$(DESIGN)_$$corner.spef \
 	    $(EXTRACT_SCRIPT) flow/write_views.tcl > $(FLOW)/views_spef_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW)/views_spef_$$corner.log; exit 1; }; \
 	done
 	sed '/set_driving_cell/d' $(SDC) > $(FLOW)/views.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW=lib VIEW_MODE=func VIEW_NAME=$(DESIGN)_$$corner ODB=$(RELEASE_RESULTS)/6_final.odb SPEF=$(FINAL)/$(DESIGN)_$$corner.spef \
+	  VIEW=lib VIEW_MODE=func VIEW_NAME=$(DESIGN)_$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(FINAL)/$(DESIGN)_$$corner.spef \
 	    VIEW_LIBS="$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" VIEW_SDC=$(FLOW)/views.sdc \
 	    DESIGN_NAME=$(DESIGN) OUT=$(FINAL)/$(DESIGN)_$$corner.lib \
 	    $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_$$corner.log 2>&1 \
@@ -466,7 +371,7 @@ $(DONE)/gds: $(STAMPS)/gds.sha
 	done
 	for grade in $(VIEW_GRADES); do for mode in $(VIEW_MODES); do \
 	  name=$${grade%:*}; \
-	  ACQ_PERIOD_NS=$${grade#*:} VIEW=sdc VIEW_MODE=$$mode ODB=$(RELEASE_RESULTS)/6_final.odb \
+	  ACQ_PERIOD_NS=$${grade#*:} VIEW=sdc VIEW_MODE=$$mode ODB=$(RESULTS)/6_final.odb \
 	    SPEF=$(FINAL)/$(DESIGN)_tt_025C_1v80.spef VIEW_SDC=$(SDC) \
 	    VIEW_LIBS="$(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)" \
 	    OUT=$(FINAL)/$${name}_$$mode.sdc $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_sdc_$${name}_$$mode.log 2>&1 \
@@ -607,7 +512,7 @@ CHECK_NETLISTS = python3 scripts/check_netlists.py --def $(FINAL)/$(DESIGN).def 
 
 check-final: $(DONE)/gds
 	python3 scripts/check_floorplan.py --def $(FINAL)/$(DESIGN).def \
-	  --floorplan-def $(BASE_RESULTS)/2_floorplan.def --config flow/config.mk \
+	  --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk \
 	  --lef $(KIT)/platform/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF)
 	python3 scripts/check_withdrawn.py $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds \
 	  $(KIT)/platform/sky130hd/lef $(KIT)/sram/lef
@@ -678,39 +583,36 @@ check-models-selftest: $(DONE)/gds
 # REVISION FIELD
 # The hand-off netlist has exactly one tie cell of the revision wrapper for
 # each bit, reaching only its own read register, and the field reads its
-# release value. A copy with the ties of bits 0 and 1 merged must fail, and
-# so must the unpatched netlist of the rebuilt base. The netlist then reads
-# the value in simulation, and a copy with bit 0 moved to the other output of
-# its tie cell reads the other metal revision and fails against the release
-# value, as does the base's netlist.
-REVISION_VALUE := 00000101
+# release value. A copy with the ties of bits 0 and 1 merged must fail. The
+# netlist then reads the value in simulation, and a copy with bit 0 moved to
+# the other output of its tie cell reads the other metal revision and fails
+# against the release value.
+REVISION_VALUE := 00000200
 REVISION_DIR   := $(FLOW)/revision
 REVISION_CHECK  = python3 scripts/check_revision.py --lib $(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   --lib $(SRAM_LIB) --expect 0x$(shell printf '%04x' $$((0x$(REVISION_VALUE))))
 REVISION_FILES  = tests/revision/revision_tb.sv $(CELL_MODELS) $(SRAM_MODEL)
 
-check-revision: $(DONE)/gds $(DONE)/base
+check-revision: $(DONE)/gds
 	rm -rf $(REVISION_DIR) && mkdir -p $(REVISION_DIR)
 	$(REVISION_CHECK) --netlist $(FINAL)/$(DESIGN).v
 	python3 tests/revision/merge_ties.py $(FINAL)/$(DESIGN).v $(REVISION_DIR)/merged.v
 	! $(REVISION_CHECK) --netlist $(REVISION_DIR)/merged.v > $(REVISION_DIR)/merged.log
 	grep "^check_revision: FAIL bit 1 has no tie cell" $(REVISION_DIR)/merged.log
 	grep "^check_revision: FAIL bit 0 reaches 2 registers" $(REVISION_DIR)/merged.log
-	! $(REVISION_CHECK) --netlist $(BASE_FLOW)/final/$(DESIGN).v > $(REVISION_DIR)/base.log
-	grep "^check_revision: FAIL value 0x0100 differs from the expected 0x0101" $(REVISION_DIR)/base.log
 	$(call run_sim,$(REVISION_DIR)/release.log,revision_tb,$(REVISION_FILES) $(FINAL)/$(DESIGN).v,$(SIM_NETLIST_OPTIONS) +expect=$(REVISION_VALUE)) \
 	  || { grep "REVISION\|rror" $(REVISION_DIR)/release.log | head -20; exit 1; }
 	grep -x "REVISION PASS 0x$(REVISION_VALUE)" $(REVISION_DIR)/release.log
 	python3 tests/revision/move_tie.py $(FINAL)/$(DESIGN).v --bit 0 --out $(REVISION_DIR)/moved.v > $(REVISION_DIR)/moved.txt
 	test "$$(cat $(REVISION_DIR)/moved.txt)" = "$$(printf '%08x' $$((0x$(REVISION_VALUE) ^ 1)))"
+	! $(REVISION_CHECK) --netlist $(REVISION_DIR)/moved.v > $(REVISION_DIR)/moved_ties.log
+	grep "^check_revision: FAIL value 0x0201 differs from the expected 0x0200" $(REVISION_DIR)/moved_ties.log
 	$(call run_sim,$(REVISION_DIR)/moved.log,revision_tb,$(REVISION_FILES) $(REVISION_DIR)/moved.v,$(SIM_NETLIST_OPTIONS) +expect=$$(cat $(REVISION_DIR)/moved.txt)) \
 	  || { grep "REVISION\|rror" $(REVISION_DIR)/moved.log | head -20; exit 1; }
 	grep -x "REVISION PASS 0x$$(cat $(REVISION_DIR)/moved.txt)" $(REVISION_DIR)/moved.log
 	! $(call run_sim,$(REVISION_DIR)/moved_old.log,revision_tb,$(REVISION_FILES) $(REVISION_DIR)/moved.v,$(SIM_NETLIST_OPTIONS) +expect=$(REVISION_VALUE))
 	grep "^REVISION FAIL" $(REVISION_DIR)/moved_old.log
-	! $(call run_sim,$(REVISION_DIR)/base_sim.log,revision_tb,$(REVISION_FILES) $(BASE_FLOW)/final/$(DESIGN).v,$(SIM_NETLIST_OPTIONS) +expect=$(REVISION_VALUE))
-	grep "^REVISION FAIL" $(REVISION_DIR)/base_sim.log
-	@echo "check-revision: 16 ties read 0x$(REVISION_VALUE), merged ties and the base fail, and bit 0 moved reads 0x$$(cat $(REVISION_DIR)/moved.txt)"
+	@echo "check-revision: 16 ties read 0x$(REVISION_VALUE), merged ties fail, and bit 0 moved reads 0x$$(cat $(REVISION_DIR)/moved.txt) and fails"
 
 # SPARE CELLS
 # The clusters of the final layout: mix, ties, reach from the registers and
@@ -733,13 +635,13 @@ SPARE_REPORT = REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_
 
 spare-report: $(DONE)/gds
 	rm -rf $(SPARE_DIR) && mkdir -p $(SPARE_DIR)
-	ODB=$(RELEASE_RESULTS)/6_final.odb SPARE_LIST=$(SPARE_DIR)/spares.txt SPARE_CAPTURE=$(SPARE_DIR)/capture.txt \
+	ODB=$(RESULTS)/6_final.odb SPARE_LIST=$(SPARE_DIR)/spares.txt SPARE_CAPTURE=$(SPARE_DIR)/capture.txt \
 	  SPARE_TIMING=1 ACQ_PERIOD_NS=10.0 REPORT_SPEF=$(FINAL)/$(DESIGN)_ss_100C_1v60.spef $(SPARE_COST) \
 	  $(SPARE_REPORT) > $(SPARE_DIR)/report.log 2>&1; status=$$?; \
 	  grep "^spare_report" $(SPARE_DIR)/report.log | grep -v "^spare_report cluster "; \
 	  [ $$status -eq 0 ] && grep -q "^spare_report pass" $(SPARE_DIR)/report.log
 	cmp $(SPARE_DIR)/spares.txt $(SPARE_LIST)
-	ODB=$(RELEASE_RESULTS)/6_final.odb BAD_ODB=$(SPARE_DIR)/broken.odb $(PNR_SCRIPT) scripts/break_spares.tcl > $(SPARE_DIR)/break.log 2>&1
+	ODB=$(RESULTS)/6_final.odb BAD_ODB=$(SPARE_DIR)/broken.odb $(PNR_SCRIPT) scripts/break_spares.tcl > $(SPARE_DIR)/break.log 2>&1
 	! ODB=$(SPARE_DIR)/broken.odb $(SPARE_REPORT) > $(SPARE_DIR)/broken.log 2>&1
 	grep "^spare_report FAIL cluster 01 has no nand2" $(SPARE_DIR)/broken.log
 	grep "^spare_report FAIL spare_c02_inv_0/A is on " $(SPARE_DIR)/broken.log
@@ -750,47 +652,48 @@ spare-report: $(DONE)/gds
 # The committed hand-off list, taken from the last build.
 spare-list: $(DONE)/gds
 	mkdir -p $(SPARE_DIR)
-	ODB=$(RELEASE_RESULTS)/6_final.odb SPARE_LIST=$(SPARE_LIST) $(SPARE_REPORT) > $(SPARE_DIR)/list.log 2>&1 \
+	ODB=$(RESULTS)/6_final.odb SPARE_LIST=$(SPARE_LIST) $(SPARE_REPORT) > $(SPARE_DIR)/list.log 2>&1 \
 	  || { grep "^spare_report" $(SPARE_DIR)/list.log | tail -5; exit 1; }
 
 # BASE-LAYER DIGEST
-# Every instance of release 1.3's layout and the wires of every layer, with
-# the versions of the tools, flow scripts and kit views that built it.
-# base-digest renews the committed digest from the rebuilt base. check-base
-# compares the rebuilt base with it in full, and the release layout on its
-# instances and on the held layers. A copy of the base DEF with one cell
-# moved by one site, and one with one wire of a net moved by one track, must
-# each fail.
-base-versions: $(DONE)/base
-	$(call write_versions,$(BASE_DIR)/versions.txt,$(BASE_KIT))
-	cat $(BASE_DIR)/versions.txt
+# Every instance of the layout and the wires and vias of every layer, with
+# the versions of the tools, flow scripts and kit views that built it: the
+# base of any later metal-only release. base-digest renews the committed
+# digest from the build, and check-base compares each build with it in full.
+# A copy of the DEF with one cell moved by one site, and one with one wire of
+# a net moved by one track, must each fail.
+BASE_DIGEST := views/$(DESIGN)_base.digest
+DIGEST_DIR  := $(FLOW)/digest
 
-base-digest: base-versions
-	python3 scripts/base_digest.py write --def $(BASE_FLOW)/final/$(DESIGN).def --versions $(BASE_DIR)/versions.txt \
+build-versions: $(DONE)/gds
+	$(call write_versions,$(DIGEST_DIR)/versions.txt,$(KIT))
+	cat $(DIGEST_DIR)/versions.txt
+
+base-digest: build-versions
+	python3 scripts/base_digest.py write --def $(FINAL)/$(DESIGN).def --versions $(DIGEST_DIR)/versions.txt \
 	  --lef $(TECH_LEF) --out $(BASE_DIGEST)
 
-BASE_COMPARE = python3 scripts/base_digest.py compare --versions $(BASE_DIR)/versions.txt --digest $(BASE_DIGEST) \
+BASE_COMPARE = python3 scripts/base_digest.py compare --versions $(DIGEST_DIR)/versions.txt --digest $(BASE_DIGEST) \
   --lef $(TECH_LEF)
 
-check-base: base-versions $(DONE)/gds
-	$(BASE_COMPARE) --def $(BASE_FLOW)/final/$(DESIGN).def
-	$(BASE_COMPARE) --def $(FINAL)/$(DESIGN).def --layers $(HELD_LAYERS)
+check-base: build-versions
+	$(BASE_COMPARE) --def $(FINAL)/$(DESIGN).def
 	awk '/^COMPONENTS/ { inside = 1 } inside && !moved && / PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF - 4) += 460; moved = 1 } \
-	  /^END COMPONENTS/ { inside = 0 } 1' $(BASE_FLOW)/final/$(DESIGN).def > $(BASE_DIR)/moved.def
-	! $(BASE_COMPARE) --def $(BASE_DIR)/moved.def > $(BASE_DIR)/moved.log
-	grep "^base_digest: FAIL" $(BASE_DIR)/moved.log
-	grep "^base_digest: build  *class " $(BASE_DIR)/moved.log
+	  /^END COMPONENTS/ { inside = 0 } 1' $(FINAL)/$(DESIGN).def > $(DIGEST_DIR)/moved.def
+	! $(BASE_COMPARE) --def $(DIGEST_DIR)/moved.def > $(DIGEST_DIR)/moved.log
+	grep "^base_digest: FAIL" $(DIGEST_DIR)/moved.log
+	grep "^base_digest: build  *class " $(DIGEST_DIR)/moved.log
 	awk '/^NETS/ { inside = 1 } inside && !moved && /^ *NEW met2 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)$$/ { $$4 += 460; moved = 1 } \
-	  /^END NETS/ { inside = 0 } 1' $(BASE_FLOW)/final/$(DESIGN).def > $(BASE_DIR)/rerouted.def
-	! $(BASE_COMPARE) --def $(BASE_DIR)/rerouted.def > $(BASE_DIR)/rerouted.log
-	grep "^base_digest: build  *layer met2 " $(BASE_DIR)/rerouted.log
-	@echo "check-base: the rebuilt base equals the digest, the release keeps its instances and held layers, and a moved cell and a moved wire fail"
+	  /^END NETS/ { inside = 0 } 1' $(FINAL)/$(DESIGN).def > $(DIGEST_DIR)/rerouted.def
+	! $(BASE_COMPARE) --def $(DIGEST_DIR)/rerouted.def > $(DIGEST_DIR)/rerouted.log
+	grep "^base_digest: build  *layer met2 " $(DIGEST_DIR)/rerouted.log
+	@echo "check-base: the build equals the committed digest, and a moved cell and a moved wire fail"
 
 # DROP COUNT AT GATE LEVEL
 # The testbench's saturation run and its REVISION reads on the hand-off
-# netlist at both periods. The rebuilt release 1.3 netlist, whose count
-# wraps, must fail. The simulator exits 0 on a failed bench, so the log is
-# read for the verdict. The bench takes the expected REVISION from the bench
+# netlist at both periods. A copy of the netlist with REVISION bit 0 moved to
+# the other output of its tie cell must fail. The simulator exits 0 on a
+# failed bench, so the log is read for the verdict. The bench takes the expected REVISION from the bench
 # defines of each grade's design file (ACQ_REVISION), as sign-off's runs do,
 # so this check has no value of its own.
 SATURATION_DIR   := $(FLOW)/saturation
@@ -804,7 +707,7 @@ define saturation_run
 $(call run_sim,$(SATURATION_DIR)/$(1),acq_decimator_tb,$(SATURATION_FILES) $(2),-I tb $(SIM_NETLIST_OPTIONS) $(call bench_defines,$(4)) +test=saturation +period_ns=$(3))
 endef
 
-check-saturation: $(DONE)/gds $(DONE)/base
+check-saturation: $(DONE)/gds
 	rm -rf $(SATURATION_DIR) && mkdir -p $(SATURATION_DIR)
 	for grade in $(SATURATION_GRADES); do \
 	  file=$${grade%:*}; period=$${grade#*:}; \
@@ -814,74 +717,36 @@ check-saturation: $(DONE)/gds $(DONE)/base
 	    || { grep "^ERROR\|^BENCH" $(SATURATION_DIR)/release_$$period.log | head -20; exit 1; }; \
 	  echo "check-saturation: release netlist at $$period ns: BENCH PASS"; \
 	done
-	$(call saturation_run,base_10.log,$(BASE_FLOW)/final/$(DESIGN).v,10,designs/$(DESIGN)-100.json) || true
-	! grep -qx "BENCH PASS" $(SATURATION_DIR)/base_10.log
-	grep -m1 "DROP_COUNT went from 65535 down to 0" $(SATURATION_DIR)/base_10.log
-	grep -m1 "REVISION reads 0x00000100, expected 0x00000101" $(SATURATION_DIR)/base_10.log
-	@echo "check-saturation: the hand-off netlist passes at both periods, and release 1.3's fails"
+	python3 tests/revision/move_tie.py $(FINAL)/$(DESIGN).v --bit 0 --out $(SATURATION_DIR)/moved.v > /dev/null
+	$(call saturation_run,moved_10.log,$(SATURATION_DIR)/moved.v,10,designs/$(DESIGN)-100.json) || true
+	! grep -qx "BENCH PASS" $(SATURATION_DIR)/moved_10.log
+	grep -m1 "REVISION reads 0x00000201, expected 0x00000200" $(SATURATION_DIR)/moved_10.log
+	@echo "check-saturation: the hand-off netlist passes at both periods, and a copy with one tie moved fails"
 
-# METAL-ONLY REPORT
-# Worst setup slack into the 32 drop registers at 10 ns at the slow corner,
-# and through the enable that the admission decision drives, on the rebuilt
-# base and on the release; then, for each net that the patch changed, its
-# driver, loads, wire by layer, load, worst slew and worst antenna ratio.
-METAL_REPORT = REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" REPORT_SDC=$(SDC) \
-  ACQ_PERIOD_NS=10.0 REPORT_ENABLE=$$(grep -m1 "^metal_patch: load enable:" $(METAL_DIR)/patch.log | cut -d" " -f4 | tr -d ,) \
-  $(PNR_SCRIPT) scripts/metal_report.tcl
+# HOLD REPAIR
+# The ledgers of the three stages that repair hold (the tree stage, the
+# repair after global routing and the ECO round): no hold cell may go to a
+# pin whose ends all met the stage's margin before the repair, and the hold
+# cells of all stages may number at most half of release 1.3's 864
+# (Acquisition decimator: specification, Hold repair). A copy of the tree
+# stage's ledger with one such pin must fail.
+HOLD_DIR          := $(FLOW)/hold
+HOLD_CELL_CEILING := 432
+HOLD_LEDGERS       = $(HOLD_DIR)/tree.txt $(HOLD_DIR)/grt.txt $(HOLD_DIR)/eco.txt
 
-metal-report: $(DONE)/gds $(DONE)/base
-	rm -f $(METAL_DIR)/report_*.log
-	REPORT_LABEL=base REPORT_ODB=$(BASE_RESULTS)/6_final.odb REPORT_SPEF=$(BASE_FLOW)/final/$(DESIGN)_ss_100C_1v60.spef \
-	  REPORT_TABLE=$(METAL_DIR)/report_base.tsv $(METAL_REPORT) > $(METAL_DIR)/report_base.log 2>&1 \
-	  || { tail -5 $(METAL_DIR)/report_base.log; exit 1; }
-	REPORT_LABEL=release REPORT_ODB=$(RELEASE_RESULTS)/6_final.odb REPORT_SPEF=$(FINAL)/$(DESIGN)_ss_100C_1v60.spef \
-	  METAL_NETS=$(METAL_DIR)/nets.txt REPORT_TABLE=$(METAL_DIR)/report_nets.tsv $(METAL_REPORT) > $(METAL_DIR)/report_release.log 2>&1 \
-	  || { tail -5 $(METAL_DIR)/report_release.log; exit 1; }
-	grep -h "^metal_report" $(METAL_DIR)/report_base.log $(METAL_DIR)/report_release.log
-	grep -q "^metal_report release done" $(METAL_DIR)/report_release.log
-
-# MASKS
-# The release's GDS against the rebuilt base's, layer by layer after merging:
-# every held layer (li1, via3, met4, via4, met5) must be equal, every layer
-# of the stack must be in both, and the layers that differ are the masks that
-# a foundry would remake. This is the check that holds li1, which sign-off's
-# frozen comparison leaves out, since it counts each new contact's li1 pad.
-# Copies of the release with one met4 rectangle added, with one li1
-# rectangle added that touches no li1 shape, and with met2 taken out must
-# each fail. The three copies are compared side by side on 4 threads each.
-MASK_DIR     := $(FLOW)/masks
-KLAYOUT_PY   ?= $(or $(PYTHON_EXE),python3)
-MASK_COMPARE  = $(KLAYOUT_PY) scripts/compare_masks.py --base $(BASE_FLOW)/final/$(DESIGN).gds --top $(DESIGN) \
-  --held $(HELD_LAYERS)
-MASK_COPY     = $(KLAYOUT_PY) tests/masks/add_shape.py $(FINAL)/$(DESIGN).gds --top $(DESIGN)
-
-check-masks: $(DONE)/gds $(DONE)/base
-	rm -rf $(MASK_DIR) && mkdir -p $(MASK_DIR)
-	$(MASK_COMPARE) --threads $(THREADS) --release $(FINAL)/$(DESIGN).gds | tee $(MASK_DIR)/release.log
-	grep -q "^compare_masks: every held layer is unchanged" $(MASK_DIR)/release.log
-	$(MASK_COPY) $(MASK_DIR)/extra_met4.gds --layer 71/20 --box 1200,800,1201,830
-	$(MASK_COPY) $(MASK_DIR)/extra_li1.gds --layer 67/20 --box 0.5,0.5,1.5,1.5 --untouched
-	$(MASK_COPY) $(MASK_DIR)/no_met2.gds --layer 69/20 --remove
-	for copy in extra_met4 extra_li1 no_met2; do \
-	  $(MASK_COMPARE) --threads 4 --release $(MASK_DIR)/$$copy.gds > $(MASK_DIR)/$$copy.log 2>&1 & \
-	  echo $$! > $(MASK_DIR)/$$copy.pid; \
-	done; \
-	status=0; \
-	for copy in extra_met4 extra_li1 no_met2; do \
-	  if wait $$(cat $(MASK_DIR)/$$copy.pid); then echo "check-masks: $$copy passed"; status=1; fi; \
-	done; \
-	exit $$status
-	grep "^compare_masks: met4 differs, 1 shapes" $(MASK_DIR)/extra_met4.log
-	grep "^compare_masks: li1 differs, 1 shapes" $(MASK_DIR)/extra_li1.log
-	grep "^compare_masks: FAIL 1 held layers differ" $(MASK_DIR)/extra_li1.log
-	grep "^compare_masks: FAIL layer met2 (69/20) is missing from $(MASK_DIR)/no_met2.gds" $(MASK_DIR)/no_met2.log
-	@echo "check-masks: the held layers equal release 1.3's; copies with a met4 or a li1 rectangle added, or met2 missing, fail"
+hold-report: $(DONE)/gds
+	python3 scripts/hold_report.py --ceiling $(HOLD_CELL_CEILING) $(HOLD_LEDGERS)
+	mkdir -p $(HOLD_DIR)/selftest
+	sed 's/all ends met it [0-9]*/all ends met it 1/' $(HOLD_DIR)/tree.txt > $(HOLD_DIR)/selftest/tree.txt
+	! python3 scripts/hold_report.py --ceiling $(HOLD_CELL_CEILING) $(HOLD_DIR)/selftest/tree.txt \
+	  > $(HOLD_DIR)/selftest/report.log
+	grep "^hold_report: FAIL tree: 1 padded pins reach only ends that met the margin" $(HOLD_DIR)/selftest/report.log
+	@echo "hold-report: every stage padded only pins below its margin, and a ledger with one pin that met it fails"
 
 # SIGN-OFF
-# Rebuilds the release from an empty build folder (release 1.3's base from
-# its own commit, then the metal-only patch) to GDS, synthesizes and places
-# the RTL apart (equivalence and the flow's own self-test), runs the sign-off
-# command on both grades and then our own checks. Each check runs even when an
+# Rebuilds the release from an empty build folder through the full-layer
+# flow to GDS, runs the sign-off command on both grades and then our own
+# checks. Each check runs even when an
 # earlier one failed, and the target fails at the end if any did. The checks
 # take the layout as built (-o), so that a source edited during the run does
 # not rebuild it under them. The two grades are signed off side by side,
@@ -891,7 +756,7 @@ SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)-100.toml
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 OWN_CHECKS  := scan-shift xcheck unit-tests clock-report check-final selftest check-models \
-               check-revision spare-report check-base check-masks check-saturation metal-report
+               check-revision spare-report check-base check-saturation hold-report
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -933,4 +798,4 @@ model-check:
 	BENCH_OUT=build/model tests/check_model.sh
 
 clean-flow:
-	rm -rf $(FLOW)/orfs $(STAMPS) $(DONE) $(FINAL) build/base
+	rm -rf $(FLOW)/orfs $(STAMPS) $(DONE) $(FINAL)

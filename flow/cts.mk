@@ -12,6 +12,16 @@ export BLOCK_SDC              = $(PROJECT_DIR)/constraints/acq_decimator.sdc
 # repair keeps 3.2 ns of setup slack at ss on placement and global route
 # parasitics, so that the scaler's carry chains keep the slack of release
 # 1.0 (3.04 ns at sign-off) whichever way the sizing falls.
-export HOLD_SLACK_MARGIN  = 0.15
 export SETUP_SLACK_MARGIN = 0.05
 export TREE_SETUP_MARGIN  = 3.2
+
+# HOLD REPAIR
+# Each stage repairs hold only at ends below its own margin, which covers the
+# largest difference between that stage's fast-corner hold and sign-off's on
+# the same ends (Acquisition decimator: specification, Hold repair). Hold
+# repair keeps the plain setup margin, since the tree's 3.2 ns held back
+# every hold cell on paths with less setup in hand. The sample inputs take
+# their routed loss at the tree stage as well.
+export TREE_HOLD_MARGIN   = 0.075
+export SAMPLE_HOLD_EXTRA  = 0.02
+export HOLD_SLACK_MARGIN  = $(TREE_HOLD_MARGIN)

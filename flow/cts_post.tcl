@@ -14,9 +14,26 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_balance.tcl
 
-# SETUP AND HOLD REPAIR
+# SETUP REPAIR
+set setup_margin $::env(SETUP_SLACK_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_MARGIN)
-repair_timing_helper
+repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) $setup_margin
+
+# HOLD REPAIR
+# Only ends below the stage's margin are repaired. The sample inputs lose up
+# to SAMPLE_HOLD_EXTRA of hold once routed, and have setup to spare here, so
+# their minimum input delay is lowered by that much for this repair alone.
+source [file dirname $::env(FLOW_DIR)]/scripts/hold_ledger.tcl
+set sample_reference [at_mean_arrival acq_clk]
+set sample_ports [get_ports {adc_data[*] adc_trig[*]}]
+set_input_delay {*}$sample_reference -min [expr {-$::env(SAMPLE_HOLD_EXTRA)}] $sample_ports
+set ::env(HOLD_SLACK_MARGIN) $::env(TREE_HOLD_MARGIN)
+hold_ledger_open tree
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
+hold_ledger_close tree $::env(TREE_HOLD_MARGIN)
+set_input_delay {*}$sample_reference -min 0.0 $sample_ports
+
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 3

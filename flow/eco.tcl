@@ -25,16 +25,15 @@ set clean [expr {[dict get $before limits] == 0 && [dict get $before antennas] =
 foreach corner {slow fast} {
     if {[dict get $before setup_$corner] < 0 || [dict get $before hold_$corner] < 0} { set clean 0 }
 }
-# Hold at the fast corner is repaired on the tree's placement estimate, and
-# routing takes up to 0.12 ns of that margin from the sample input registers.
-# Below ECO_HOLD_MARGIN the round runs and repairs hold to that margin on the
-# extracted wires, not to the tree stage's larger one, which took over 1,200
-# delay buffers.
+# Below ECO_HOLD_MARGIN at the fast corner the round runs, and repairs hold
+# to that margin on the extracted wires.
 if {[dict get $before hold_fast] < $::env(ECO_HOLD_MARGIN)} { set clean 0 }
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 
 if {$clean} {
     puts "eco: nothing to repair"
+    source [file dirname $::env(FLOW_DIR)]/scripts/hold_ledger.tcl
+    hold_ledger_skip eco $::env(ECO_HOLD_MARGIN) "no round, nothing to repair"
 } else {
     # ROUND
     # Fillers come out so that repair has room; every cell's master and place
@@ -47,7 +46,11 @@ if {$clean} {
 
     global_route -start_incremental
     repair_design_helper
-    repair_timing_helper
+    repair_timing_helper -setup
+    source [file dirname $::env(FLOW_DIR)]/scripts/hold_ledger.tcl
+    hold_ledger_open eco
+    repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
+    hold_ledger_close eco $::env(ECO_HOLD_MARGIN)
     detailed_placement
     check_placement -verbose
 

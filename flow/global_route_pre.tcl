@@ -8,7 +8,3 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-
-# REPAIR MARGIN
-# The repair after global routing keeps the tree stage's setup margin.
-set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_MARGIN)

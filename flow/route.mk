@@ -4,13 +4,14 @@
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 
-# The stock antenna repair after global routing has no ratio margin; the post
-# hook repairs with one instead.
-export SKIP_ANTENNA_REPAIR = 1
+# The stock antenna repair after global routing has no ratio margin, and its
+# timing repair pads hold at ends that meet the margin, so the post hook
+# repairs both instead.
+export SKIP_ANTENNA_REPAIR     = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_HOLD_MARGIN         = 0.075
 
 # ECO
 # The routed database gets one more repair round when hold at the fast
-# corner reads below this margin on extracted wires. Sign-off takes its port
-# reference at its own mean arrival, which lay up to 0.02 ns from the flow's
-# in release 1.2, and hold is aimed at 0.085 ns there.
-export ECO_HOLD_MARGIN = 0.12
+# corner reads below this margin on extracted wires.
+export ECO_HOLD_MARGIN = 0.065

@@ -80,7 +80,7 @@ def read_def(path):
 # layer: a wire under its metal and a via under its cut layer.
 def wire_lines(text, path, lef_paths):
     sys.path.insert(0, str(Path(__file__).resolve().parent))
-    from metal_nets import NetError, net_entries, split_entry, statement_shapes, via_layers
+    from def_wires import NetError, net_entries, split_entry, statement_shapes, via_layers
     try:
         vias = via_layers(text, lef_paths)
         by_layer = defaultdict(list)
