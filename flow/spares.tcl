@@ -93,21 +93,36 @@ proc inst_centre {inst dbu} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-proc centroid {insts dbu} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $insts {
-        lassign [inst_centre $inst $dbu] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+# Centre of the smallest Manhattan circle around a set of points: the middle
+# of their bounding box in the rotated axes x + y and x - y.
+proc manhattan_centre {points} {
+    set sums {}
+    set differences {}
+    foreach point $points {
+        lassign $point x y
+        lappend sums [expr {$x + $y}]
+        lappend differences [expr {$x - $y}]
     }
-    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+    set sum [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2.0}]
+    set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2.0}]
+    return [list [expr {($sum + $difference) / 2.0}] [expr {($sum - $difference) / 2.0}]]
+}
+
+proc within {entries cx cy radius} {
+    set inside {}
+    foreach entry $entries {
+        lassign $entry - x y
+        if {abs($x - $cx) + abs($y - $cy) <= $radius} { lappend inside $entry }
+    }
+    return $inside
 }
 
 # Adds clusters until every register of the group lies within the radius of
-# one. Each new cluster stands at the centroid of the uncovered registers
-# within the radius of the one that has the most of them, and the centroid
-# covers that register too.
+# one. Each new cluster takes the most uncovered registers that a circle of
+# the radius around one of them, or around the midpoint of two of them, can
+# hold, and stands at the centre of the smallest circle around those.
+# Centring on the members' mean instead left stragglers that took a cluster
+# of their own.
 proc cover {group radius kind} {
     upvar centres centres
     upvar dbu dbu
@@ -117,17 +132,23 @@ proc cover {group radius kind} {
         if {[nearest_distance $centres $x $y] > $radius} { lappend uncovered [list $inst $x $y] }
     }
     while {[llength $uncovered] > 0} {
-        set members {}
-        foreach seed $uncovered {
-            lassign $seed - seed_x seed_y
-            set near {}
-            foreach entry $uncovered {
-                lassign $entry inst x y
-                if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} { lappend near $inst }
+        set candidates {}
+        foreach first $uncovered {
+            lassign $first - x1 y1
+            lappend candidates [list $x1 $y1]
+            foreach second $uncovered {
+                lassign $second - x2 y2
+                if {abs($x1 - $x2) + abs($y1 - $y2) <= 2 * $radius} {
+                    lappend candidates [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+                }
             }
-            if {[llength $near] > [llength $members]} { set members $near }
         }
-        lassign [centroid $members $dbu] cx cy
+        set members {}
+        foreach candidate $candidates {
+            set inside [within $uncovered {*}$candidate $radius]
+            if {[llength $inside] > [llength $members]} { set members $inside }
+        }
+        lassign [manhattan_centre [lmap entry $members {lrange $entry 1 2}]] cx cy
         lappend centres [list $cx $cy $kind]
         utl::info FLW 943 [format "Spare cluster for %d %s registers at %.1f %.1f." [llength $members] $kind $cx $cy]
         set rest {}
