@@ -245,33 +245,75 @@ proc balance_target {} {
     return [expr {max($target, $gated - 0.05)}]
 }
 
-proc balance_cost {branch target} {
-    return [expr {([branch_mean $branch] - $target) ** 2 + [pin_cost]}]
+proc balance_cost {branch target shift} {
+    return [expr {([branch_mean $branch] - $target) ** 2 + [pin_cost $shift]}]
 }
 
 # SRAM clock pins must also stay within reach of the registers on both sides
 # of the macro: those of its bank port and the drain's read issue registers.
 # An offset beyond 120 ps, which leaves 30 ps of the bar for routing, is
 # charged heavily.
+proc branch_of {pin} {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    while {$iterm ne "NULL"} {
+        set driver ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} break
+        if {[regexp {^clock_branch_(.*)$} [$driver getName] -> branch]} { return $branch }
+        set iterm [$driver findITerm [expr {[string match "*dlclkp*" [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    }
+    return ""
+}
+
+proc branch_shares {pins} {
+    set counts [dict create]
+    foreach pin $pins { dict incr counts [branch_of $pin] }
+    return [dict map {branch count} $counts { expr {double($count) / [llength $pins]} }]
+}
+
 set ::clock_pin_groups {}
 set issue [get_pins -hierarchical u_drain.group_read*/CLK]
+set issue_shares [branch_shares $issue]
 foreach macro [[ord::get_db_block] getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     regexp {^(.*\.u_bank_port)\.} [$macro getName] -> bank_port
     set port [get_pins -hierarchical "[string map {[ \\[ ] \\]} $bank_port].*/CLK"]
+    set port_shares [branch_shares $port]
     foreach pin_name {clk0 clk1} {
-        lappend ::clock_pin_groups [list [get_pins [$macro getName]/$pin_name] $port $issue]
+        set pin [get_pins [$macro getName]/$pin_name]
+        lappend ::clock_pin_groups [list $pin [branch_of $pin] $port $port_shares $issue $issue_shares]
     }
 }
-puts "clock_balance: [llength $::clock_pin_groups] SRAM clock pins, [llength $issue] read issue registers"
+puts "clock_balance: [llength $::clock_pin_groups] SRAM clock pins, [llength $issue] read issue registers on [join [dict keys $issue_shares] {, }]"
 
-proc pin_cost {} {
+# The branches are searched one at a time, and the SRAM pins of one branch
+# can be held to the registers of another (the centre-east pins to the read
+# issue registers of the centre-west branch). Where both branches stood early,
+# either one moving alone drew a charge, so both stayed up to 0.17 ns before
+# the target. A branch is therefore charged with every other branch moved
+# onto the target.
+proc target_shift {branch target} {
+    set shift [dict create]
+    dict for {other mean} [measure_branches] {
+        if {$other ne $branch} { dict set shift $other [expr {$target - $mean}] }
+    }
+    return $shift
+}
+
+proc pin_cost {{shift {}}} {
     set cost 0.0
     foreach group $::clock_pin_groups {
-        lassign $group pin port issue
+        lassign $group pin pin_branch port port_shares issue issue_shares
         set at [get_property $pin arrival_max_rise]
-        foreach registers [list $port $issue] {
-            set excess [expr {abs($at - [mean_arrival $registers]) - 0.12}]
+        if {[dict exists $shift $pin_branch]} { set at [expr {$at + [dict get $shift $pin_branch]}] }
+        foreach registers [list $port $issue] shares [list $port_shares $issue_shares] {
+            set mean [mean_arrival $registers]
+            dict for {branch share} $shares {
+                if {[dict exists $shift $branch]} { set mean [expr {$mean + $share * [dict get $shift $branch]}] }
+            }
+            set excess [expr {abs($at - $mean) - 0.12}]
             if {$excess > 0} {
                 set cost [expr {$cost + 10 * $excess ** 2}]
             }
@@ -289,13 +331,14 @@ proc balance_branches {label} {
     for {set round 1} {$round <= 4} {incr round} {
         set target [balance_target]
         dict for {branch driver} $::clock_branch_drivers {
+            set shift [target_shift $branch $target]
             set best [dict get $::clock_branch_setting $branch]
-            set best_cost [balance_cost $branch $target]
+            set best_cost [balance_cost $branch $target $shift]
             foreach size {16 8 4 2 1} {
                 foreach pad {none buf_16 buf_8 buf_4 buf_2 clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1} {
                     set_branch $branch $driver $size $pad
                     estimate_parasitics -placement
-                    set cost [balance_cost $branch $target]
+                    set cost [balance_cost $branch $target $shift]
                     if {$cost < $best_cost} {
                         set best [list $size $pad]
                         set best_cost $cost
