@@ -56,11 +56,18 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 puts [format "%s utilization %.2f" $tag [expr {100.0 * $used / $core_area}]]
 
 # LATENCY AND SKEW
+# The timer does not mark the SRAMs as macros, so the database's master
+# decides which clock pins are registers.
+proc on_macro {pin} {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
+}
+
 foreach clock [get_clocks *] {
     set name [get_name $clock]
     set values {}
     foreach pin [all_registers -clock $name -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        if {[on_macro $pin]} continue
         lappend values [latency $pin]
     }
     if {![llength $values]} {
@@ -200,7 +207,7 @@ set column_names {west centre_west centre_east east drain}
 set column_values [dict create]
 foreach pin [all_registers -clock acq_clk -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} continue
+    if {[on_macro $pin]} continue
     set inst [$block findInst [get_full_name $cell]]
     set x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
     set index 0
