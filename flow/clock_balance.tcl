@@ -302,6 +302,14 @@ proc target_shift {branch target} {
     return $shift
 }
 
+# Late arrival of each SRAM clock pin and the means of its two register groups
+proc pin_arrivals {} {
+    lmap group $::clock_pin_groups {
+        lassign $group pin - port - issue -
+        list [get_property $pin arrival_max_rise] [mean_arrival $port] [mean_arrival $issue]
+    }
+}
+
 proc pin_cost {{shift {}}} {
     set cost 0.0
     foreach group $::clock_pin_groups {
@@ -365,13 +373,191 @@ source $::env(FLOW_DIR)/global_route_pre.tcl
 global_route
 estimate_parasitics -global_routing
 set routed [measure_branches]
+set routed_pins [pin_arrivals]
 estimate_parasitics -placement
 dict for {branch mean} [measure_branches] {
     dict set ::clock_route_offset $branch [expr {[dict get $routed $branch] - $mean}]
 }
+set ::clock_pin_route_offset [lmap routed_group $routed_pins group [pin_arrivals] {
+    lmap routed_value $routed_group value $group { expr {$routed_value - $value} }
+}]
 puts [format "clock_balance: route offsets %s" [join [lmap {b m} $::clock_route_offset {format "%s %.3f" $b $m}] ", "]]
 balance_branches routed
 set branch_setting $::clock_branch_setting
+
+# SRAM CLOCK PINS
+# A macro's clock pins share a branch with its bank port registers, so no
+# branch setting moves them apart, yet routed wires set them up to 0.19 ns
+# before those registers (banks 6 and 7 in flow-20b) where the placement
+# estimate read 0.09 ns. Each pin is judged with its own offset from the
+# trial global route, and a pin more than 60 ps off its registers gets the
+# delay cell, on a net of its own, that brings it nearest them.
+proc set_trim {pin_name cell} {
+    set block [ord::get_db_block]
+    set iterm [$block findITerm $pin_name]
+    set net [$iterm getNet]
+    set trim_name "clock_trim_[regsub -all {[^A-Za-z0-9]+} $pin_name _]"
+    set old [$block findInst $trim_name]
+    if {$old ne "NULL"} {
+        foreach other [$old getITerms] {
+            if {[$other isInputSignal]} { set net [$other getNet] }
+        }
+        set trim_net [$iterm getNet]
+        $iterm disconnect
+        unset_dont_touch $trim_name
+        odb::dbInst_destroy $old
+        odb::dbNet_destroy $trim_net
+        $iterm connect $net
+    }
+    if {$cell eq "none"} return
+    lassign [$iterm getAvgXY] - x y
+    set trim [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$cell] $trim_name]
+    $trim setLocation $x $y
+    $trim setPlacementStatus PLACED
+    set trim_net [odb::dbNet_create $block "${trim_name}_net"]
+    $trim_net setSigType CLOCK
+    $iterm disconnect
+    foreach other [$trim getITerms] {
+        if {[$other isInputSignal]} { $other connect $net }
+        if {[$other isOutputSignal]} { $other connect $trim_net }
+    }
+    $iterm connect $trim_net
+    set_dont_touch $trim_name
+}
+
+proc pin_offsets {index} {
+    lassign [lindex $::clock_pin_groups $index] pin - port - issue -
+    lassign [lindex $::clock_pin_route_offset $index] pin_offset port_offset issue_offset
+    set at [expr {[get_property $pin arrival_max_rise] + $pin_offset}]
+    return [list [expr {$at - [mean_arrival $port] - $port_offset}] [expr {$at - [mean_arrival $issue] - $issue_offset}]]
+}
+
+proc worst_offset {offsets} {
+    return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+}
+
+proc worst_pin_offset {} {
+    set worst 0.0
+    for {set index 0} {$index < [llength $::clock_pin_groups]} {incr index} {
+        set worst [expr {max($worst, [worst_offset [pin_offsets $index]])}]
+    }
+    return $worst
+}
+
+# The read issue registers feed every SRAM's second port, and stood up to
+# 0.19 ns before the pins on the trial global route, while each pin lay near
+# its bank port registers. They may take one delay cell of their own, from
+# the leaf net that drives most of them, when it brings the pins nearer.
+set ::issue_nets [dict create]
+foreach pin $issue {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    dict set ::issue_nets [get_full_name $pin] [$iterm getNet]
+}
+
+proc set_issue_trim {cell} {
+    set block [ord::get_db_block]
+    set old [$block findInst clock_trim_issue]
+    if {$old ne "NULL"} {
+        set trim_net [$block findNet clock_trim_issue_net]
+        dict for {pin_name net} $::issue_nets {
+            set iterm [$block findITerm $pin_name]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        unset_dont_touch clock_trim_issue
+        odb::dbInst_destroy $old
+        odb::dbNet_destroy $trim_net
+    }
+    if {$cell eq "none"} return
+    set counts [dict create]
+    set sum_x 0
+    set sum_y 0
+    dict for {pin_name net} $::issue_nets {
+        dict incr counts [$net getName]
+        lassign [[$block findITerm $pin_name] getAvgXY] - x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set source [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    set trim [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$cell] clock_trim_issue]
+    $trim setLocation [expr {$sum_x / [dict size $::issue_nets]}] [expr {$sum_y / [dict size $::issue_nets]}]
+    $trim setPlacementStatus PLACED
+    set trim_net [odb::dbNet_create $block clock_trim_issue_net]
+    $trim_net setSigType CLOCK
+    foreach other [$trim getITerms] {
+        if {[$other isInputSignal]} { $other connect [$block findNet $source] }
+        if {[$other isOutputSignal]} { $other connect $trim_net }
+    }
+    dict for {pin_name net} $::issue_nets {
+        set iterm [$block findITerm $pin_name]
+        $iterm disconnect
+        $iterm connect $trim_net
+    }
+    set_dont_touch clock_trim_issue
+}
+
+set best none
+set best_offset [worst_pin_offset]
+set before $best_offset
+foreach cell {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s18_1} {
+    set_issue_trim $cell
+    estimate_parasitics -placement
+    set trial [worst_pin_offset]
+    if {$trial < $best_offset} {
+        set best $cell
+        set best_offset $trial
+    }
+}
+set_issue_trim $best
+estimate_parasitics -placement
+puts [format "clock_balance: read issue registers, worst SRAM pin %.3f ns off, delay cell %s, then %.3f ns" $before $best $best_offset]
+
+# Each pin is tried bare and with each delay cell, and keeps the choice that
+# brings it nearest its registers.
+proc trim_pins {label} {
+    for {set index 0} {$index < [llength $::clock_pin_groups]} {incr index} {
+        set pin_name [get_full_name [lindex $::clock_pin_groups $index 0]]
+        set trim [[ord::get_db_block] findInst "clock_trim_[regsub -all {[^A-Za-z0-9]+} $pin_name _]"]
+        set current [expr {$trim eq "NULL" ? "none" : [regsub {^sky130_fd_sc_hd__} [[$trim getMaster] getName] {}]}]
+        set offsets [pin_offsets $index]
+        set best $current
+        set best_offset [worst_offset $offsets]
+        if {$best_offset <= 0.06} continue
+        foreach cell {none clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1} {
+            if {$cell eq $current} continue
+            set_trim $pin_name $cell
+            estimate_parasitics -placement
+            set trial [worst_offset [pin_offsets $index]]
+            if {$trial < $best_offset} {
+                set best $cell
+                set best_offset $trial
+            }
+        }
+        set_trim $pin_name $best
+        estimate_parasitics -placement
+        puts [format "clock_balance: %s, %s %.3f %.3f ns off its registers, delay cell %s, then %.3f ns" \
+            $label $pin_name {*}$offsets $best $best_offset]
+    }
+}
+
+# The offsets again, from a trial global route of the legalized cells with
+# the delay cells in place
+proc measure_pin_offsets {} {
+    detailed_placement
+    global_route
+    estimate_parasitics -global_routing
+    set routed [pin_arrivals]
+    estimate_parasitics -placement
+    set ::clock_pin_route_offset [lmap routed_group $routed group [pin_arrivals] {
+        lmap routed_value $routed_group value $group { expr {$routed_value - $value} }
+    }]
+}
+
+trim_pins "first trim"
+measure_pin_offsets
+trim_pins "second trim"
+measure_pin_offsets
+puts [format "clock_balance: worst SRAM pin on the trial global route %.3f ns off its registers" [worst_pin_offset]]
 
 dict for {branch driver} $::clock_branch_drivers {
     lassign [dict get $branch_setting $branch] size pad
