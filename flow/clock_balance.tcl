@@ -425,11 +425,17 @@ proc set_trim {pin_name cell} {
     set_dont_touch $trim_name
 }
 
+# Offsets of a pin from its bank port and read issue registers: on the
+# trial global route (the placement estimate with the route's offsets), then
+# on the placement estimate itself
 proc pin_offsets {index} {
     lassign [lindex $::clock_pin_groups $index] pin - port - issue -
     lassign [lindex $::clock_pin_route_offset $index] pin_offset port_offset issue_offset
-    set at [expr {[get_property $pin arrival_max_rise] + $pin_offset}]
-    return [list [expr {$at - [mean_arrival $port] - $port_offset}] [expr {$at - [mean_arrival $issue] - $issue_offset}]]
+    set at [get_property $pin arrival_max_rise]
+    set port_mean [mean_arrival $port]
+    set issue_mean [mean_arrival $issue]
+    return [list [expr {$at + $pin_offset - $port_mean - $port_offset}] [expr {$at + $pin_offset - $issue_mean - $issue_offset}] \
+        [expr {$at - $port_mean}] [expr {$at - $issue_mean}]]
 }
 
 proc worst_offset {offsets} {
@@ -513,7 +519,11 @@ estimate_parasitics -placement
 puts [format "clock_balance: read issue registers, worst SRAM pin %.3f ns off, delay cell %s, then %.3f ns" $before $best $best_offset]
 
 # Each pin is tried bare and with each delay cell, and keeps the choice that
-# brings it nearest its registers.
+# brings it nearest its registers on both the trial route and the placement
+# estimate. Judged on the route alone, the cells overshot by up to 0.07 ns
+# on the routed layout (flow-20d) and stood 0.17 ns off on the estimate
+# (flow-20e), since a cell beside the pin changes the wire that the route's
+# offset was read on.
 proc trim_pins {label} {
     for {set index 0} {$index < [llength $::clock_pin_groups]} {incr index} {
         set pin_name [get_full_name [lindex $::clock_pin_groups $index 0]]
@@ -535,7 +545,7 @@ proc trim_pins {label} {
         }
         set_trim $pin_name $best
         estimate_parasitics -placement
-        puts [format "clock_balance: %s, %s %.3f %.3f ns off its registers, delay cell %s, then %.3f ns" \
+        puts [format "clock_balance: %s, %s %.3f %.3f ns off its registers (%.3f %.3f placed), delay cell %s, then %.3f ns" \
             $label $pin_name {*}$offsets $best $best_offset]
     }
 }
@@ -553,11 +563,10 @@ proc measure_pin_offsets {} {
     }]
 }
 
-trim_pins "first trim"
+trim_pins trim
 measure_pin_offsets
-trim_pins "second trim"
-measure_pin_offsets
-puts [format "clock_balance: worst SRAM pin on the trial global route %.3f ns off its registers" [worst_pin_offset]]
+puts [format "clock_balance: worst SRAM pin after the trim %.3f ns off its registers, trial route or placement estimate" \
+    [worst_pin_offset]]
 
 dict for {branch driver} $::clock_branch_drivers {
     lassign [dict get $branch_setting $branch] size pad
