@@ -87,3 +87,14 @@ signoff-15,release_1_3_1,15,gds,func,3.959,0,0.149,0,0,304727,"release 1.3.1: ma
 signoff-15,release_1_3_1,15,gds,func-100,0.823,0,0.149,0,0,304727,"release 1.3.1: acq_decimator-100 SIGNOFF OPEN (32 passed; open: frozen li1) in make signoff, SIGNOFF FAIL on that item with --release"
 signoff-16,release_1_3_1,15,gds,func,3.959,0,0.149,0,0,304727,"release 1.3.1: make signoff in a fresh clone of ce61862 with no build folder, SIGNOFF PASS (33 passed, pending list empty; frozen holds via3 to met5, check-masks holds li1), every own check passes, base digest equal; --release SIGNOFF PASS"
 signoff-16,release_1_3_1,15,gds,func-100,0.823,0,0.149,0,0,304727,"release 1.3.1: acq_decimator-100 SIGNOFF PASS (33 passed) in make signoff and with --release"
+r13,hold_repair_2_0,15,gds,func-100,0.808,,0.041,,,,"release 1.3 (5e392db) rebuilt in a fresh clone with a ledger around each hold repair call; equal to release 1.3's base digest; hold cells 161 + 26 + 677 = 864; sign-off --only slack hold 0.14873 ns"
+flow-20a,hold_repair_2_0,15,gds,func-100,0.738,0,0.068,14,,298050,"release 2.0 flow, hold below each stage's margin only: 4 hold cells; spares in 56 clusters; make clock-report fails (bank 3 SRAM pins)"
+flow-20b,clock_balance_2_0,15,gds,func-100,0.797,0,0.069,19,,,"spare covering by the smallest circle (55 clusters), branch charge with the other branches on target; routed SRAM pins of banks 6 and 7 0.199 ns off, make clock-report fails"
+flow-20c,clock_balance_2_0,15,cts,,,,,,,,"per-pin route offsets in the branch search moved whole branches off the target; dropped"
+flow-20d,clock_balance_2_0,15,gds,func-100,0.848,0,0.077,,,,"one SRAM pin delay cell chosen on the trial route; bank 3 clk0 0.158 ns off routed, make clock-report fails"
+flow-20e,clock_balance_2_0,15,gds,func-100,0.735,0,0.069,,,,"delay cells chosen twice on new trial routes; routed 0.122 ns, tree stage 0.169 ns (make clock-report-cts fails)"
+flow-20f,clock_balance_2_0,15,gds,func-100,0.875,0,0.067,,,,"delay cells chosen once on the trial route and the placement estimate; SRAM pins 0.142 ns at the tree stage, 0.124 ns routed; hold cells 4 + 0 + 1"
+seed-2-20,clock_balance_2_0,15,cts,func,,,,,,,"release 2.0 flow on placement seed 2 to the tree stage: mean 2.154 ns, spread 0.093 ns, SRAM pins 0.073 ns"
+seed-3-20,clock_balance_2_0,15,cts,func,,,,,,,"release 2.0 flow on placement seed 3 to the tree stage: mean 2.109 ns, spread 0.182 ns, SRAM pins 0.097 ns"
+signoff-17,release_2_0,15,gds,func,4.019,0,0.044,0,0,296163,"release 2.0: make signoff SIGNOFF_FLAGS=--record in a fresh clone of 0d57ae7 with no build folder, 53 min 24 s: SIGNOFF PASS (31 passed; N/A frozen, levels, record), every own check passes, check-base equal (second fresh build)"
+signoff-17,release_2_0,15,gds,func-100,0.886,0,0.044,0,0,296163,"release 2.0: acq_decimator-100 SIGNOFF PASS (31 passed; N/A frozen, levels, record) in make signoff --record"
