@@ -16,7 +16,10 @@ no part in it read the requirements and the changed sections, and SC-R rows
 are its findings. DC-1 is the review finding behind release 1.3.1's RTL
 change, and EC-1 to EC-4 come from the review of the plan for that
 metal-only change. EC-5 was found in a read of release 1.3.1 after it was
-built. The last column names the testbench run or the flow
+built. Their covering checks (the patch, ``make check-masks``, the frozen
+table) ran in release 1.3.1 and stay in its commit (ce61862), since release
+2.0 runs no patch (FL-1). FL rows come from the review of the plan for the
+full-layer release 2.0. The last column names the testbench run or the flow
 report that covers the case. The runs are those of the testbench
 as committed, and every one passes on the RTL.
 
@@ -359,3 +362,28 @@ as committed, and every one passes on the RTL.
      - medium
      - The frozen check holds via3, met4, via4 and met5, and every instance and the fill through ``base_layers``. ``make check-masks`` holds the merged li1 layer (with via3 to met5), fails the build on any difference in a held layer or on a layer missing from either GDS, and stays in ``make signoff``. The pending list is empty.
      - both grades of ``make signoff`` and ``signoff run --release`` (run signoff-16); ``make check-masks`` fails on a copy with one li1 rectangle added that touches no li1 shape, on one with a met4 rectangle added and on one without met2
+   * - FL-1
+     - On 2.0's checkout ``rtl/`` already saturates and reads base 2, so the 1.3.1 patch no longer applies, and ``make signoff`` would either skip a configured change or fail on it, or rebuild an older commit.
+     - medium
+     - The patch, its scripts and make targets, its ``[frozen]`` table, release 1.3's digest and the mask comparison with release 1.3 leave the head and stay in release 1.3.1's commit. ``make signoff`` builds 2.0 from its own checkout through the full-layer flow only. A later metal-only release writes its own scripts against 2.0's digest, with its changes as patches in ``eco/``.
+     - ``make signoff`` of 2.0 in a fresh clone (run record "Release 2.0"); ``signoff lock`` in a fresh clone of release 1.3.1's sign-off commit ce61862
+   * - FL-2
+     - The stock flow repairs setup and hold after global routing, with the tree stage's hold margin, and stock repair pads ends that meet the margin narrowly (622 ``SCD`` pins at 0.123 to 0.204 ns in release 1.3). Any pin padded there breaks "no cell at an end that met the margin".
+     - medium
+     - The stock repair after global routing is skipped and done in the post hook, setup and hold in separate calls. Every stage repairs hold only at ends below its own margin, derived against sign-off, and a ledger counts the ends, cells and area of each repair.
+     - ``make hold-report`` (fails on a ledger with one pin padded whose ends met the margin); the per-stage table of run record "Hold repair of release 2.0"
+   * - FL-3
+     - The ceiling of half of release 1.3's hold cells had no figure that could be checked, since only the ECO round's 677 were known.
+     - low
+     - Release 1.3 was rebuilt with a ledger around each repair call and counted per stage before the flow changed: 161, 26 and 677, 864 in all, written into the specification. ``make hold-report`` fails above 432.
+     - specification, Hold repair; run record "Hold repair of release 2.0"
+   * - FL-4
+     - The plan places the ``dout1`` capture registers in the north and south channels, where no cluster goes, but the spare reach named the band only.
+     - low
+     - The spare report checks that every ``acq_clk`` and ``pclk`` register is in its group, finds the 256 capture registers from the SRAMs' ``dout1`` pins, and gives where they stand and their reach. They stand in the spine below the north macro row, not in the channels.
+     - ``make spare-report`` (fails on a copy with one capture register moved into the north channel)
+   * - FL-5
+     - The tree had bars for insertion and spread but none for the slew at its pins at ss. The constraints set no slew limit on clock paths, so only the 1.0 ns limit on every net binds the tree.
+     - low
+     - The clock report gives the largest slew at any pin of each clock's tree (buffers, inverters, gates, register and SRAM clock pins) at every mode and corner, on the routed layout with each corner's SPEF.
+     - ``make clock-report`` (fails when a tree pin has no slew); run record "Release 2.0"

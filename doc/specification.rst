@@ -765,6 +765,62 @@ added 864 hold cells over all stages. Release 2.0 may add at most half of
 that, 432, over all stages, and no hold cell at a pin whose ends all met the
 stage's margin before the repair.
 
+Margins
+^^^^^^^
+
+Each margin is the largest difference between the stage's hold and
+sign-off's at ff on the same ends of the rebuilt release 1.3 (sign-off's
+slack check of the 100 MHz grade, func and shift read alike). Ends padded by
+a later stage and the sample inputs are left out, and the ends compared are
+those that read below 0.25 ns at the stage, where a margin of this size
+decides.
+
+=======================================  =====  ===============  ===============  ======
+stage (parasitics)                       ends   mean difference  largest          margin
+=======================================  =====  ===============  ===============  ======
+tree stage (placement estimate)          3,352  +0.003 ns        +0.072 ns        0.075
+after global routing (global routes)     3,095  +0.004 ns        +0.072 ns        0.075
+ECO round (the flow's extraction)        3,629  +0.009 ns        +0.061 ns        0.065
+=======================================  =====  ===============  ===============  ======
+
+The 50 ps uncertainty is in both figures and is not added again. Hold
+repair runs with the plain 0.05 ns setup margin. With the tree stage's
+3.2 ns setup margin, which keeps the carry chains' slack, it could add no
+cell on a path with less setup in hand, which is why release 1.3 left the
+sample inputs at 0.010 to 0.05 ns after the tree stage, short of its
+0.15 ns margin, and the ECO round padded them. A trial on release 1.3's tree
+database repaired all 58 to 0.1 ns with 5 buffers and 53 resizes at the
+plain margin, and none at 3.2 ns.
+
+The sample inputs (``vector_data``, ``vector_trig``) gained hold from the
+tree stage to the routed database in release 1.3 on all but a few ends. The
+largest loss was 0.019 ns, so at the tree stage their minimum input delay
+is lowered by 0.02 ns for the repair alone (``SAMPLE_HOLD_EXTRA``). They
+keep more than 2 ns of setup at ss at 10 ns.
+
+Release 2.0 repaired
+^^^^^^^^^^^^^^^^^^^^
+
+Each stage repairs setup and hold in separate calls and writes a ledger of
+its hold call, which ``make hold-report`` reads. It fails when a hold cell
+pads a pin whose ends all met the stage's margin before the repair, or when
+the stages add more than 432 hold cells. In the release layout (signoff-17,
+the same as flow-20f):
+
+====================  =================  ===========  ===================  ====================
+stage                 ends below margin  hold cells   area (um2)           release 1.3 (cells)
+====================  =================  ===========  ===================  ====================
+tree stage            64                 4            15.0 + 370.4 resize  161
+after global routing  0                  0            0                    26
+ECO round             1                  1            3.8                  677
+total                                    5            389.2                864
+====================  =================  ===========  ===================  ====================
+
+The 64 ends at the tree stage are the sample inputs with their lowered
+input delay, mended mostly by resizing their input buffers. No hold cell
+went to a pin whose ends met the margin. Sign-off's hold is +0.044 ns at ff
+and +0.345 ns at ss in both grades and modes.
+
 SRAM pin slew
 ~~~~~~~~~~~~~
 
@@ -881,6 +937,26 @@ west column by 0.09 ns), so the step runs again with each branch corrected
 by a trial global route. The taps stay fixed, because a branch moved to
 another trunk net would change that net's delay for the others.
 
+The step searches one branch at a time. The SRAM pins of banks 2, 3, 6 and
+7 on the centre-east branch are held to the read issue registers on the
+centre-west branch, so where both branches stood early, moving either one
+alone put those pins about 0.15 ns off and drew the charge, and both stayed
+at their fastest setting. This is why release 1.3's netlist on placement
+seed 2 spread 0.269 ns at the tree stage. Since release 2.0 a branch under
+search is charged as if every other branch already stood on the target.
+
+A macro's clock pins share their branch with the bank port registers, so no
+branch setting moves them apart, and routed wires set them up to 0.19 ns
+before those registers where the placement estimate read 0.09 ns (banks 6
+and 7 in the first builds of release 2.0). After the branches the step
+therefore judges each SRAM pin with its own offset from the trial global
+route, and a pin more than 60 ps off its registers takes the delay cell
+(``clkbuf_1`` to ``_8``, ``clkdlybuf4s15_1`` to ``s25_1``), on a net of
+its own beside the pin, that brings it nearest them. The choice is made
+twice, each time on a new trial route of the legalized cells. The read
+issue registers may take one delay cell of their own in the same way, when
+that brings the pins nearer.
+
 Before the branch balance the step sizes the root cells that the builder
 chose. The builder sizes each tree's root on its own and took ``clkinv_16``
 where an ``inv_12`` or ``inv_16`` brought the registers up to 0.2 ns
@@ -993,8 +1069,9 @@ Revision field
 ~~~~~~~~~~~~~~
 
 ``REVISION`` (Acquisition decimator: interface, Register map) reads
-0x0000_0100 in release 1.3, base revision 1 and metal revision 0. A
-full-layer release steps bits 15:8 and a metal-only release bits 7:0.
+0x0000_0200 in release 2.0, base revision 2 and metal revision 0 (0x0000_0100
+in release 1.3 and 0x0000_0101 in release 1.3.1). A full-layer release steps
+bits 15:8 in the RTL and a metal-only release bits 7:0 in metal.
 
 - ``revision_ties`` in ``apb_regs`` holds one ``sky130_fd_sc_hd__conb_1``
   for each bit (``u_apb_regs.u_revision.g_bit[N].u_tie``). The bit takes the
@@ -1010,9 +1087,10 @@ full-layer release steps bits 15:8 and a metal-only release bits 7:0.
 
 ``make check-revision`` checks the hand-off netlist: exactly 16 ``conb_1``
 cells of the wrapper, one per bit, each reaching the ``prdata`` register of
-its own bit and nothing else, and the value 0x0100. A gate-level simulation
+its own bit and nothing else, and the value 0x0200. A gate-level simulation
 of the same netlist then reads the register, and a copy with bit 0 moved to
-the other output of its cell must read 0x0000_0101.
+the other output of its cell must read 0x0000_0201 and fail both checks
+against the release value.
 
 Spare plan
 ~~~~~~~~~~
@@ -1023,7 +1101,11 @@ edge, 2,466 x 596 um (1.47 mm2). The exceptions are the APB registers at
 their pins on the south edge and, depending on placement, a few drain
 registers above the band east of the macros. The outer ``dout1`` channels
 reach the band only through the 58 um gaps between macros, so no cluster
-goes there unless registers stand there.
+goes there unless registers stand there. The 256 capture registers of the
+SRAMs' ``dout1`` ports (``read_data`` of each bank port) are placed in the
+band between the macro rows, 530 to 923 um of wire from their pins in
+release 2.0, not in the outer channels that the block plan shows. The spare
+report gives their reach apart (138.3 um at worst in signoff-17).
 
 We state the reach as 150 um of Manhattan distance from a register to the
 centre of its nearest cluster. With wires in x and y a cluster then covers a
@@ -1040,8 +1122,10 @@ band:
   later stages, which gives 20 columns 129.8 um apart and 50 clusters.
 
 The hook then adds clusters until every register of a group lies within
-the group's radius of one, each at the centroid of the uncovered registers
-near the one that has the most of them:
+the group's radius of one. Each new cluster takes the most uncovered
+registers that a circle of the radius around one register, or around the
+midpoint of two, can hold, and stands at the centre of the smallest
+Manhattan circle around them:
 
 - the ``drain_ready`` control registers (queue count and pointers, credits)
   within 50 um, and scaler stage 4 (``part_sum``, ``part_carry``,
@@ -1051,9 +1135,13 @@ near the one that has the most of them:
 - every other register within the reach, which adds clusters for the APB
   registers at the south edge and for the drain registers above the band.
 
-In the release layout that gives two clusters at the ``drain_ready``
-control registers (one at the queue, one at the credits), one at stage 4
-and two outside the band, 55 clusters in all. Each holds 15 cells, x2 where
+In release 2.0's layout that gives two clusters at the ``drain_ready``
+control registers, two at stage 4 (54 registers and one that stands apart)
+and one outside the band at the APB registers, 55 clusters in all, as in
+release 1.3 (two, one and two). Until release 2.0 each cluster stood at
+the mean of the registers it took, which on 2.0's placement left
+stragglers of the same groups and gave 56 clusters. On release 1.3's
+placement both ways give the same clusters. Each holds 15 cells, x2 where
 the kit has the size: two ``inv_2``, one each of ``nand2_2``, ``nor2_2``,
 ``and2_2``, ``or2_2``, ``xor2_2``, ``xnor2_2``, ``mux2_2``, ``a21oi_2``,
 ``o21ai_2`` and ``dfrtp_2``, two ``diode_2`` and one ``conb_1`` whose LO
@@ -1146,9 +1234,12 @@ at twice the reach.
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A metal-only release starts from release 1.3's database rebuilt from its
-commit. Its build compares that rebuilt start with the committed digest
-before the change, and only wires change:
+A metal-only release starts from release 2.0's database. It follows the
+requirements' form: release 2.0's RTL and scripts stay in the tree, the RTL
+and test changes are patches in ``eco/`` that make applies to a copy, and
+the change has its own sign-off configuration with the same limits, a
+``[frozen]`` table and its own targets. Its build compares the rebuilt start
+with the committed digest before the change, and only wires change:
 
 - a spare's input is cut from the tie net and joined to the new net, and
   its output is routed to the loads. The script takes ``dont_touch`` off
@@ -1164,13 +1255,17 @@ before the change, and only wires change:
 - a change of ``REVISION`` moves one bit's net to the other output of its
   tie cell. The RTL steps ``METAL_REVISION`` with the change of function,
   so that equivalence compares the patched netlist with the new RTL, and
-  release 1.3 is rebuilt from the files of its own commit, whose RTL is
-  unchanged.
+  the base is built from the frozen files, whose RTL is unchanged.
+
+Release 1.3.1 built its base by rebuilding release 1.3 from that commit
+with its own make, and its patch, route and mask comparison were scripts of
+its own. They stay in release 1.3.1's commit, since release 2.0 runs no
+patch, and a later change writes its scripts against 2.0's digest.
 
 Base-layer digest
 ~~~~~~~~~~~~~~~~~
 
-The base of a metal-only release must be exactly release 1.3's. A rebuild
+The base of a metal-only release must be exactly its release's. A rebuild
 with another tool version or default would place cells differently, and a
 frozen-placement check against that rebuild would still pass. So
 ``scripts/base_digest.py`` writes a digest of the final DEF (every
@@ -1178,130 +1273,25 @@ instance's name, master, origin and orientation, macros, taps and fill
 included, by class and by 100 um band) with the versions of the synthesis
 and layout tools and a hash of the flow scripts and of the kit's views
 (LEF, Liberty and GDS of the cells and the SRAM), as
-``views/acq_decimator_base.digest``. From release 1.3.1 the digest also
-holds a hash of the wires and vias of every layer (li1 to met5, a via under
-its cut layer, supply straps included), so that a rebuild that places alike
-but routes one net differently differs too. Two fresh rebuilds of release
-1.3 gave the same hashes. ``make check-base`` builds the same digest from
-the rebuilt base and fails on any difference, and ``make signoff`` runs it.
+``views/acq_decimator_base.digest``. The digest also holds a hash of the
+wires and vias of every layer (li1 to met5, a via under its cut layer,
+supply straps included), so that a rebuild that places alike but routes one
+net differently differs too. The committed digest is release 2.0's, written
+by ``make base-digest`` from a build and equal on a second fresh build.
+``make check-base`` builds the same digest from each build and fails on any
+difference, and ``make signoff`` runs it. Release 1.3's digest stays in
+release 1.3.1's commit.
 
 Metal-only change of release 1.3.1
 ----------------------------------
 
-Release 1.3.1 makes ``DROP_COUNT`` saturate (Acquisition decimator:
-interface, section Overflow) and reads ``REVISION`` 0x0000_0101. It keeps
-release 1.3's base layers, and both grades are signed off on the one
-patched layout. In the RTL the count and its Gray copy load only while the
-count is below 0xFFFF, and ``METAL_REVISION`` is 1. The layout is not
-built from that RTL. It is release 1.3's routed database with metal
-changed, and equivalence proves it equal to the new RTL synthesized apart.
-
-Start
-~~~~~
-
-``make base`` exports commit 5e392db, runs that commit's own ``make gds``
-in a folder of its own and compares the result with the committed digest,
-instances and wires, before any edit. A difference stops the build.
-
-Patch
-~~~~~
-
-``flow/metal_patch.tcl`` works on that database and finds everything by
-query:
-
-- the 16 count and 16 Gray registers, by the nets that their outputs drive;
-- the load enable, as the net of their next-state cone that holds every
-  register while it is 0 and loads a value that follows from the register
-  outputs alone while it is 1, checked on random values of every leaf, and
-  nearest the registers. That is the admission decision's ``and2_4``
-  output. Of its three loads, two buffers reach the 32 registers alone and
-  take the gated enable; the third feeds the marker logic and stays;
-- an all-ones detect. A base net is reused only if its fan-in cone reaches
-  the ``drop_count`` outputs and nothing else and it is the AND of them on
-  every value. The incrementer's carry chain has such a net for bits 0 to
-  14 (19 cells, all 32,768 values checked), so one NAND2 with bit 15 gives
-  "below 0xFFFF". A carry that included the enable would close a loop
-  through the new gate, which the cone query rules out;
-- ``REVISION`` bit 0's tie cell, as the one protected tie cell in the cone
-  of the register that drives ``prdata[0]``.
-
-The gated enable is the AND of the enable and "below 0xFFFF". Two spares do
-it, a ``nand2_2`` and an ``and2_2`` of one cluster, so no wire hops between
-clusters. The clusters are tried nearest first with the NAND2 joined for a
-trial estimate. The detect's driver is a ``nor2_1`` that reaches 1.087 ns
-of slew at ss on the 163 um to cluster 13, over the 1.0 ns limit, so
-cluster 10 (0.864 ns on 117 um) serves. ``dont_touch`` comes off the two
-spares, the tie cell and their nets for the edit and goes back on after it.
-Each changed net's load, slew at ss and a worst-case antenna ratio are
-printed before routing.
-
-Route
-~~~~~
-
-A net that lost a pin keeps the wire that still joins its other pins, and
-the rest is cut (``scripts/metal_nets.py``). The cut wire must lie below
-the held layers. The enable keeps its met4 trunk this way. Every other net
-becomes special wire, which the router keeps and routes round, and the
-changed nets are routed on met1 to met3 with met4 kept as the top layer
-(``flow/metal_route.tcl``). The router's own antenna cure is left out,
-because its bridges climb to met4. A trial route finds the nets that break
-the antenna rule, and each takes a free spare diode of the patch's cluster,
-joined before the route that is kept. In this release the enable's new
-branch needed one (``spare_c10_diode_0``). The routed nets are spliced into
-the patched DEF, which becomes the release's database, and the stock final
-report and GDS merge run on it.
-
-Layers and masks
-~~~~~~~~~~~~~~~~
-
-No cell is added, removed, moved or resized, and the fill stays. The
-changed wires lie on met1 to met3 with their vias and the contacts at the
-pins. Three checks hold the rest:
-
-==========  ======  ========================================  ==================================
-layer       1.3.1   reason                                    held by
-==========  ======  ========================================  ==================================
-base        held    no cell added, removed, moved or resized  sign-off frozen check, base_layers
-li1         held    new contacts land inside the pins' li1    ``make check-masks``
-mcon        remade  contacts at the new and moved pins
-met1        remade  changed nets
-via, via2   remade  changed nets
-met2, met3  remade  changed nets
-via3, met4  held    the enable's met4 trunk is kept           sign-off frozen check, layers
-via4, met5  held    supply grid only                          sign-off frozen check, layers
-==========  ======  ========================================  ==================================
-
-Six masks would be remade (mcon, met1, via, met2, via2, met3). The frozen
-check of sign-off holds every instance and the fill (``base_layers``), the
-clock tree, ports, pins, pin order and outline, and compares the wires and
-vias of via3, met4, via4 and met5 with the rebuilt release 1.3.
-``make check-masks`` compares every layer of the stack on the merged GDS
-and fails the build when a held layer (li1, via3, met4, via4, met5) differs
-or a layer is missing from either GDS. It lists the layers that differ,
-which can only be the six above.
-
-li1 is held as a mask and is not named in the frozen check. That check
-compares the shapes of each net, and an mcon contact at a cell pin has a
-pad on li1. Every new connection to a pin that had no contact in release
-1.3 (the two spares' outputs, the tie cell's high output) adds such a pad,
-so it counts as a change of li1 even though the pad lies inside the pin's
-own li1 shape and the mask is the same. The first configuration of release
-1.3.1 listed li1 there, as the plan then asked, and its li1 item stayed
-open on 8 contacts added or removed, with the reason put down to the
-command. That was wrong:
-the command compared what it was asked to, and the requirement is the li1
-mask, which only the merged comparison judges (design review EC-5).
-
-Timing
-~~~~~~
-
-At 10 ns at ss the enable path into the drop registers reads +3.903 ns on
-release 1.3 and +3.083 ns after the patch. The new worst path into them
-runs from ``drop_count[1]`` along the carry chain through the two spares:
-+0.955 ns, against +3.530 ns for the worst path into them before. The
-block's worst setup path is still ``drain_ready`` (+0.823 ns), and the
-timing models' ``acq_clk`` minimum period moves from 8.053 to 9.045 ns at
-ss (``make metal-report``).
+Release 1.3.1 made ``DROP_COUNT`` saturate and read ``REVISION``
+0x0000_0101 by a metal-only patch of release 1.3's routed database: three
+spare cells joined and one tie output moved, with mcon, met1, via, met2,
+via2 and met3 changed. Its patch, route, frozen table and mask comparison
+are described in that release's commit (987c02b, signed off at ce61862) and
+in the run records "Release 1.3.1: metal-only change" and "Release 1.3.1".
+Release 2.0 has the saturating count in its RTL and builds every layer.
 
 Verification
 ------------
@@ -1338,23 +1328,27 @@ access in simulation. Beside the testbench we run:
 - the SRAM pin slew at ss from the sign-off timing,
 - the revision field of the hand-off netlist, with a gate-level read of
   ``REVISION`` (``make check-revision``), the spare clusters of the final
-  layout (``make spare-report``) and the base-layer digest against the
-  committed one (``make check-base``).
+  layout (``make spare-report``), the base-layer digest against the
+  committed one (``make check-base``), the saturation run on the hand-off
+  netlist (``make check-saturation``) and the ledger of every hold repair
+  (``make hold-report``).
 
 Sign-off is the ``signoff`` command with ``signoff/acq_decimator.toml`` for
 the 75 MHz grade and ``signoff/acq_decimator-100.toml`` for the 100 MHz
 grade, each including its locked limits. CI runs the lock, design and bench
 checks and the early check on the placed design for both grades. ``make
 signoff`` rebuilds the block from a clean checkout and runs the whole command
-on both grades. Each miss stands in ``signoff/pending`` with its figure until
+on both grades. Each miss stands in ``tb/pending`` with its figure until
 it is mended.
 
 RTL freeze
 ----------
 
-The RTL of release 1.3.1 is frozen at commit 1137735 ("RTL: saturating drop
-count and metal revision 1"), whose reason is the review finding that the
-count wraps (design review DC-1). The RTL of release 1.3 was frozen at commit
+The RTL of release 2.0 is frozen at commit d749b5b ("RTL: base revision 2,
+metal revision 0 for release 2.0"), whose reason is the full-layer release
+itself. The RTL of release 1.3.1 was frozen at commit 1137735 ("RTL:
+saturating drop count and metal revision 1"), whose reason is the review
+finding that the count wraps (design review DC-1). The RTL of release 1.3 was frozen at commit
 6108f4d ("RTL: REVISION register from one kit tie cell per bit"), whose
 reason is the new register. Release
 1.2 was frozen at a4b5eaf ("RTL: the reset synchronizers' scan bypass is a
