@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import sys
+from pathlib import Path
 from dataclasses import dataclass, field
 
 # REGISTER MAP
@@ -8,7 +10,6 @@ ID, COMMAND, STATUS, TRIGGER = 0x000, 0x004, 0x008, 0x00C
 SHADOW_L, SHADOW_RS, POST_COUNT, DROP_COUNT = 0x010, 0x014, 0x018, 0x01C
 REVISION = 0x020
 ID_VALUE = 0x4143_5144
-REVISION_VALUE = 0x0000_0101
 SHADOW_L_RESET = 4
 SHADOW_RS_RESET = 0x0C02_0000
 SHADOW_RS_MASK = 0x9F03_FFFF
@@ -117,6 +118,7 @@ class Model:
     markers: int = 0
     captures: int = 0
     register_reads: int = 0
+    revision: int = 0
 
     def __post_init__(self):
         self.acq_in_reset = True
@@ -351,8 +353,8 @@ class Model:
             self.fail(f"ID reads {data:08x}")
         if address == COMMAND and data != 0:
             self.fail(f"COMMAND reads {data:08x}")
-        if address == REVISION and data != REVISION_VALUE:
-            self.fail(f"REVISION reads {data:08x}, expected {REVISION_VALUE:08x}")
+        if address == REVISION and data != self.revision:
+            self.fail(f"REVISION reads {data:08x}, expected {self.revision:08x}")
         if address in self.shadow:
             if data not in self.shadow[address]:
                 self.fail(f"{address:03x} reads {data:08x}, expected one of {sorted(self.shadow[address])}")
@@ -419,8 +421,8 @@ def _ordered(spans):
                 yield [first] + rest
 
 
-def check_log(lines):
-    model = Model()
+def check_log(lines, revision):
+    model = Model(revision=revision)
     ended = False
     for number, line in enumerate(lines, 1):
         if not line.startswith("@"):
@@ -460,12 +462,24 @@ def check_log(lines):
     return model
 
 
+# The expected REVISION is a setting of each release, as for the bench.
+def release_revision(design):
+    try:
+        value = json.loads(Path(design).read_text())["bench"]["defines"]["ACQ_REVISION"]
+        return int(value.replace("_", ""), 16)
+    except (OSError, KeyError, ValueError) as error:
+        sys.exit(f"model: no ACQ_REVISION bench setting in {design}: {error}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks a bench log (+log) against the interface of acq_decimator.")
     parser.add_argument("log", help="the printed output of one bench run, or - for standard input")
+    parser.add_argument("--design", default=str(Path(__file__).resolve().parent.parent / "design.json"),
+                        help="design file whose bench setting ACQ_REVISION gives the expected REVISION")
     arguments = parser.parse_args()
+    revision = release_revision(arguments.design)
     with (sys.stdin if arguments.log == "-" else open(arguments.log)) as stream:
-        model = check_log(stream)
+        model = check_log(stream, revision)
     for error in model.errors[:20]:
         print("MISMATCH", error)
     verdict = "PASS" if not model.errors and model.words else "FAIL"
