@@ -11,10 +11,14 @@ notes give what the chip needs to place, connect, time and power it.
 
 The block comes in two speed grades from one layout: the 75 MHz grade of the
 requirements (``acq_clk`` at 13.333 ns) and a 100 MHz grade (10 ns). Figures
-below come from run signoff-14, ``make signoff`` in a fresh clone of commit
-cad6055 (release 1.3.1, a metal-only change of release 1.3), unless another
-run is named (run records "Release 1.3.1: metal-only change", "Spare cells
-and metal revision" and "Release 1.3"). Where a figure depends on the
+below come from run signoff-17, ``make signoff`` in a fresh clone of commit
+0d57ae7 (release 2.0), and the project's reports of the same layout, unless
+another run is named (run records "Release 2.0", "Hold repair of release
+2.0" and "Clock balance of release 2.0"). The sections on outline and pins,
+the timing model check, clocks and resets, port timing and the chip's clock
+tree, power and scan keep release 1.3.1's figures (signoff-14) where they
+give one, except where a 2.0 figure is named; pins, pin order, outline and
+port budgets are unchanged. Where a figure depends on the
 grade, both are given.
 
 Speed grades
@@ -49,32 +53,32 @@ are the same in both.
      - 2.666 ns
      - 2.0 ns
    * - setup WNS func at ss, tt, ff
-     - +3.959, +4.835, +5.202 ns
-     - +0.823, +1.867, +2.249 ns
+     - +4.019, +4.914, +5.276 ns
+     - +0.886, +1.860, +2.234 ns
    * - setup WNS shift at ss, tt, ff
-     - +7.474, +10.398, +11.497 ns
-     - +4.174, +7.098, +8.197 ns
+     - +6.572, +9.607, +10.856 ns
+     - +3.272, +6.307, +7.556 ns
    * - hold WNS at ss, tt, ff (both modes)
-     - +0.602, +0.272, +0.149 ns
-     - +0.602, +0.272, +0.149 ns
+     - +0.345, +0.156, +0.044 ns
+     - +0.345, +0.156, +0.044 ns
    * - worst input setup at ss
-     - +4.157 ns (``drain_ready``)
-     - +0.824 ns (``drain_ready``)
+     - +4.220 ns (``drain_ready``)
+     - +0.887 ns (``drain_ready``)
    * - worst output setup at ss
-     - +4.637 ns (drain outputs)
-     - +1.304 ns (drain outputs)
+     - +4.548 ns (drain outputs)
+     - +1.215 ns (drain outputs)
    * - worst port hold at ff
-     - +0.172 ns (APB inputs)
-     - +0.172 ns (APB inputs)
+     - +0.068 ns (samples)
+     - +0.068 ns (samples)
    * - power at tt on the workload (estimate)
-     - 93.1 mW
-     - 110.5 mW
+     - 92.6 mW
+     - 109.9 mW
    * - static IR drop, 5 mW per SRAM (estimate)
-     - 0.289% (``VDD``), 0.284% (``VSS``)
-     - 0.332% (``VDD``), 0.326% (``VSS``)
+     - 0.288% (``VDD``), 0.283% (``VSS``)
+     - 0.331% (``VDD``), 0.324% (``VSS``)
    * - ``acq_clk`` mean arrival at ss, tt, ff
-     - 2.169, 1.239, 0.847 ns
-     - 2.169, 1.239, 0.847 ns
+     - 2.146, 1.223, 0.834 ns
+     - 2.146, 1.223, 0.834 ns
    * - ``acq_rst_n`` alone, minimum low time
      - 107 ns (8 ``acq_clk`` cycles)
      - 100 ns (4 ``pclk`` cycles)
@@ -91,14 +95,14 @@ A chip that runs the block at 100 MHz must give it:
   SRAM read has the half cycle (5 ns),
 - the same port budgets as the 75 MHz grade (5.3 ns in for the samples,
   6.7 ns out for the drain and 6.7 ns in for ``drain_ready``), which leave
-  the block 0.82 ns on ``drain_ready`` and 1.3 ns on the drain outputs at ss,
+  the block 0.89 ns on ``drain_ready`` and 1.2 ns on the drain outputs at ss,
   so the controller's registers must be clocked with the block's port
   registers (section Port timing and the chip's clock tree),
 - ``acq_rst_n`` low for at least 100 ns, since eight ``acq_clk`` cycles are
   shorter than the four ``pclk`` cycles that the reset must cover,
 - about 17 mW more supply than the 75 MHz grade. Sign-off's IR drop holds the
   SRAMs at the analysis figure of 5 mW each. At 100 MHz that figure scales to
-  6.7 mW, and the drop is then at most 0.45% (0.332% x 6.7 / 5, an upper
+  6.7 mW, and the drop is then at most 0.44% (0.331% x 6.7 / 5, an upper
   bound because the drop is linear in the currents and no current grows by
   more than that ratio). This is an estimate, not a sign-off figure.
 
@@ -762,6 +766,7 @@ release    ``REVISION``   layers
 =========  =============  ==========================================
 1.3        0x0000_0100    all, base 1
 1.3.1      0x0000_0101    metal only on release 1.3's base, metal 1
+2.0        0x0000_0200    all, base 2, metal 0
 =========  =============  ==========================================
 
 Each bit comes from its own
@@ -772,19 +777,14 @@ of its cell to the other, and a full-layer release steps the base field in
 the RTL. Software can tell a metal revision from the register alone.
 
 The base layers carry 825 spare cells in 55 clusters, all within the logic
-band between the macro rows and the drain column except two clusters beside
-the APB registers on the south edge and the drain registers above the band.
-Each cluster holds two ``inv_2``, one each of ``nand2_2``, ``nor2_2``,
-``and2_2``, ``or2_2``, ``xor2_2``, ``xnor2_2``, ``mux2_2``, ``a21oi_2``,
-``o21ai_2`` and ``dfrtp_2``, two ``diode_2`` and a ``conb_1`` that ties
-every input low. Outputs are open, so the spares draw only leakage.
-``views/acq_decimator_spares.txt`` lists every spare with its cell, cluster,
-place and use (generated by ``make spare-list``). Release 1.3.1 uses three,
-all in cluster 10: ``spare_c10_nand2_0`` (below 0xFFFF), ``spare_c10_and2_0``
-(the gated drop enable) and ``spare_c10_diode_0`` (antenna diode on the
-enable). The other 822 are free. With cluster 10's NAND2 and AND2 gone, the
-largest distance from a register to a free one of those kinds is 237.4 um,
-against 140.7 um for the other kinds.
+band between the macro rows and the drain column except one cluster beside
+the APB registers on the south edge. Each cluster holds two ``inv_2``, one
+each of ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``, ``xor2_2``,
+``xnor2_2``, ``mux2_2``, ``a21oi_2``, ``o21ai_2`` and ``dfrtp_2``, two
+``diode_2`` and a ``conb_1`` that ties every input low. Outputs are open, so
+the spares draw only leakage. ``views/acq_decimator_spares.txt`` lists every
+spare with its cell, cluster, place and use (generated by ``make
+spare-list``). Release 2.0 uses none.
 
 .. list-table::
    :header-rows: 1
@@ -793,78 +793,90 @@ against 140.7 um for the other kinds.
      - 75 MHz grade
      - 100 MHz grade
    * - largest distance from a register to its nearest cluster
-     - 140.7 um (limit 150 um)
-     - 140.7 um
+     - 140.5 um (limit 150 um), over all 5,756 ``acq_clk`` and 168 ``pclk`` registers
+     - the same
    * - ``drain_ready`` control registers, scaler stage 4
-     - 38.0 um (limit 50 um), 100.6 um (limit 120 um)
+     - 35.2 um (limit 50 um), 109.4 um (limit 120 um)
+     - the same
+   * - the 256 ``dout1`` capture registers (``read_data`` of each bank port)
+     - 138.3 um, all in the band between the macro rows
      - the same
    * - one spare gate at 150 um, at ss (specification, Reach as a delay)
      - 0.97 to 1.56 ns, 7.3% to 11.7% of the period
      - 0.97 to 1.56 ns, 9.7% to 15.6% of the period
    * - register inputs with less setup slack than a spare of the worst type at their cluster
      - none
-     - 108: 98 on the ``drain_ready`` paths (``drain_data``, ``drain_valid``, ``queue_count``, ``queue_read_ptr``, ``queue_write_ptr``), 0.82 to 0.92 ns of slack, and 10 of the drop counter behind release 1.3.1's spares (``drop_count`` 6, ``drop_gray`` 4), 0.955 to 1.32 ns
+     - 103: 101 ``u_drain.drain_data`` inputs (0.917 ns of slack at worst, up to 139.7 um from their cluster) and 2 ``u_drain.credits`` inputs (0.893 ns, 35.2 um)
+
+The list of those inputs comes from ``make spare-report`` on release 2.0's
+layout (signoff-17). In release 1.3.1 it held 108 (98 on the
+``drain_ready`` paths and 10 of the drop counter behind that release's
+spares); the drop counter is no longer on it, since release 2.0 carries
+the saturating count in its base layers and uses no spare.
 
 At 100 MHz those inputs can take an inverter or a NAND2 from their nearest
 cluster, but no slower spare, so a metal-only change on the ``drain_ready``
-logic or the drop counter must be timed at 10 ns before it is made.
+logic must be timed at 10 ns before it is made.
 
-``views/acq_decimator_base.digest`` is the digest of release 1.3's
-layout: every instance's name, master, origin and orientation, by class and
-by 100 um band, a hash of the wires and vias of every layer, and the
-versions of the synthesis and layout tools and hashes of the flow scripts
-and kit views that built them. A metal-only release rebuilds release 1.3
+``views/acq_decimator_base.digest`` is the digest of release 2.0's layout:
+every instance's name, master, origin and orientation, by class and by
+100 um band, a hash of the wires and vias of every layer, and the versions
+of the synthesis and layout tools and hashes of the flow scripts and kit
+views that built them. It was written by ``make base-digest`` from the flow-20f build and equals
+the fresh builds of signoff-17 and signoff-18 (``make check-base``). A metal-only release rebuilds release 2.0
 from its commit and must match this digest before any change is made.
 
-Release 1.3.1 for chip integration
-----------------------------------
+A later metal-only release follows the requirements' form: release 2.0's
+RTL and scripts stay in the tree, its RTL and test changes are patches in
+``eco/`` that make applies to a copy, and it has its own sign-off
+configuration with the same limits, a ``[frozen]`` table against release
+2.0's database and its own targets. Release 1.3.1's patch scripts are not
+in release 2.0's tree; they stay in its commit (987c02b, signed off at
+ce61862) as an example to start from.
 
-Release 1.3.1 is a metal-only change of release 1.3. What changes for the
-chip:
+Release 2.0 for chip integration
+--------------------------------
 
-- function: ``DROP_COUNT`` holds at 0xFFFF until an acquisition reset
-  instead of wrapping, and ``REVISION`` reads 0x0000_0101. Nothing else
-  changes at the ports or in the registers;
-- masks: mcon, met1, via, met2, via2 and met3 change, and a chip that
-  already holds release 1.3 remakes those six masks of the block. Every
-  base layer, li1, via3, met4, via4 and met5 keep release 1.3's shapes.
-  Sign-off's frozen check proves the base layers (every instance and the
-  fill unchanged) and via3, met4, via4 and met5. ``make check-masks``
-  proves li1 and again via3 to met5 on the merged GDS layers, which it
-  compares with the rebuilt release 1.3, and it fails on any difference in
-  those layers or on a layer missing from either GDS. The frozen check does
-  not name li1, because it counts the li1 pad of each new contact at a pin
-  as a change (specification, Metal-only change of release 1.3.1);
-- pins, outline and abstract: unchanged. The LEF holds the same lines in
-  another order, and the pins, pin order and outline are checked unchanged
-  by sign-off's frozen check;
-- timing models: the ``acq_clk`` minimum period of the block moves from
-  8.053 to 9.045 ns at ss and from 4.143 to 4.714 ns at tt, from the new
-  path through the spares into the drop counter, and stays at 3.455 ns at
-  ff. Every other arc moves by at most 11 ps (``pwdata[20]`` setup at ss).
-  Port budgets and the clock tree are unchanged;
-- power and IR drop: three spare cells switch, which moves neither figure
-  beyond its last digit (run record "Release 1.3.1: metal-only change").
+Release 2.0 is a full-layer release: every mask of the block is new. What
+changes for the chip against release 1.3.1:
+
+- function: none. ``DROP_COUNT`` saturates as in release 1.3.1, now in the
+  RTL, and ``REVISION`` reads 0x0000_0200;
+- pins, pin order, outline and keep-out: unchanged (the same pin placement
+  script and floorplan; the floorplan check passes). The abstract is new,
+  since every layer is;
+- timing models, SPEFs, the hand-off netlists and the GDS: all new. Port
+  budgets are unchanged, and the port slacks are given above;
+- hold: every stage of the flow repairs hold only at ends below its margin,
+  so release 2.0 has 5 hold cells where release 1.3 had 864, and the block
+  keeps less hold slack at ff (+0.044 ns against 0.149 ns), which sign-off's
+  0 ns bar with 50 ps of uncertainty covers;
+- area and power: standard-cell area 296,163 um2 against 304,727 um2, power at tt on the
+  workload 92.6 and 109.9 mW against 93.1 and 110.5 mW.
 
 Status
 ------
 
-Release 1.3.1 is the release for integration. Both grades are signed off on
-its one patched layout (run record "Release 1.3.1", signoff-16), with DRC
-and LVS clean, the lock compared, the views compared with the committed
-ones, the frozen check against the rebuilt release 1.3 and every check of
-the project's own, the mask comparison, the digest, the revision check and
-the saturation run on the hand-off netlist among them. Release 1.3 (commit
-5e392db) stays buildable as its base. What rests on estimates or was not
-checked:
+Release 2.0 is the release for integration. Both grades are signed off on its layout (run record "Release
+2.0", signoff-18: ``make signoff`` and ``signoff run --release`` in a fresh
+clone of 8f5175a), with DRC and LVS clean, the lock compared, the views
+compared with the committed ones and every check of the project's own, the
+digest, the revision check, the saturation run on the hand-off netlist and
+the hold repair ledger among them. Release 1.3.1
+(commit 987c02b, signed off at ce61862) stays buildable from its own commit.
+What rests on estimates or was not checked:
 
 - every SRAM path, the SRAM power, the IR drop and the balance of the SRAM
   clock pins rest on the typical-only SRAM view and the 5 mW allowance, and
   the IR drop at 6.7 mW per SRAM is an estimate of our own;
+- the SRAM address and mask pins meet their 40 ps slew limit with 1.4 ps of
+  margin at worst (38.6 ps on bank 4's ``addr1[7]``);
+- the stage-4 spare reach is 109.4 um, within its 120 um limit but longer
+  than release 1.3's 100.6 um;
 - metal density, since the block draws no fill;
 - scan is tested by shift simulation through every chain, without test
   patterns for stuck-at faults;
 - the LVS netlist is held to the final DEF by instance counts and supply
   pins, and no LVS run has compared it with the GDS;
-- the patch used spares of one cluster only, so hops between clusters and
-  a spare flip-flop joined to the clock tree are untried.
+- hops between spare clusters and a spare flip-flop joined to the clock
+  tree are untried.

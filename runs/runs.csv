@@ -98,3 +98,7 @@ seed-2-20,clock_balance_2_0,15,cts,func,,,,,,,"release 2.0 flow on placement see
 seed-3-20,clock_balance_2_0,15,cts,func,,,,,,,"release 2.0 flow on placement seed 3 to the tree stage: mean 2.109 ns, spread 0.182 ns, SRAM pins 0.097 ns"
 signoff-17,release_2_0,15,gds,func,4.019,0,0.044,0,0,296163,"release 2.0: make signoff SIGNOFF_FLAGS=--record in a fresh clone of 0d57ae7 with no build folder, 53 min 24 s: SIGNOFF PASS (31 passed; N/A frozen, levels, record), every own check passes, check-base equal (second fresh build)"
 signoff-17,release_2_0,15,gds,func-100,0.886,0,0.044,0,0,296163,"release 2.0: acq_decimator-100 SIGNOFF PASS (31 passed; N/A frozen, levels, record) in make signoff --record"
+signoff-18,release_2_0,15,gds,func,4.019,0,0.044,0,0,296163,"release 2.0: make signoff in a fresh clone of 8f5175a with no build folder, 28 min 50 s: SIGNOFF PASS (32 passed; N/A frozen, levels), record 17 of 17 against signoff-17, every own check passes, check-base equal (third fresh build); --release SIGNOFF PASS (32 passed), 19 min 25 s"
+signoff-18,release_2_0,15,gds,func-100,0.886,0,0.044,0,0,296163,"release 2.0: acq_decimator-100 SIGNOFF PASS (32 passed) in make signoff and with --release"
+ci-20a,release_2_0,15,place,,,,,,,,"CI on cb0a888: 8 passed, 1 failed (model check: the reference model kept REVISION 0x0000_0101)"
+ci-20b,release_2_0,15,place,,,,,,,,"CI on 527c201: 9 passed, 0 failed, 403 s"
