@@ -1031,6 +1031,163 @@ Scan and clock gating
   location after global placement. The scan ports stand in the RTL with
   ``scan_out`` tied low and are placed on the south edge.
 
+SRAM clock gating
+-----------------
+
+From release 3.0 each SRAM port has its own clock gate. The reason is the
+power report of release 2.0: the eight SRAMs drew 63.160 mW of the block's
+92.611 mW at 75 MHz and 70.854 mW of 109.885 mW at 100 MHz, and 23.0 mW and
+30.7 mW of that is the SRAM view's internal energy of 9.59 pJ on every edge of
+``clk0`` and ``clk1``. The view charges that energy whatever the port's
+select, and in release 2.0 all sixteen clock pins toggled in every cycle.
+
+Release 2.0's power at tt on the workload, by group (signoff-18, ``make
+signoff`` in a fresh clone of 8f5175a; signoff-17 recorded the same totals):
+
+============================  ==========  ===========
+group (mW)                    75 MHz      100 MHz
+============================  ==========  ===========
+``macro_power_mw``            63.160      70.854
+``clock_power_mw``            6.808       9.017
+``sequential_power_mw``       14.040      18.612
+``combinational_power_mw``    8.603       11.402
+``leakage_power_mw``          0.076       0.076
+``power_mw`` (total)          92.611      109.885
+============================  ==========  ===========
+
+The macro figure holds the 5 mW per SRAM (40 mW) that the sign-off limits
+add, the clock pins' energy and 0.14 mW (0.17 mW at 100 MHz) for the other
+pins.
+
+Port control logic
+~~~~~~~~~~~~~~~~~~
+
+The macro's SPICE netlist in the PDK gives each port its own control logic
+(subcircuits ``control_logic_rw`` for port 0 and ``control_logic_r`` for port
+1). Both register ``csb`` (and ``web``) at the rising edge of the buffered
+clock and derive every enable from the registered select ``cs`` and the low
+phase of the clock:
+
+- ``wl_en`` is ``clk_bar`` and ``cs``, buffered to the word line drivers,
+- ``w_en`` is ``we``, the delayed replica bit line and ``clk_bar`` and ``cs``,
+- ``s_en`` is the delayed replica bit line, ``clk_bar``, ``cs`` and not ``we``,
+- ``p_en_bar`` comes from the clock's high phase and the replica bit line.
+
+A clock that stops low after a selected edge therefore leaves the port's
+word line, and its write drivers or sense amplifier, on until the next rising
+edge. Only a rising edge with ``csb`` high clears ``cs``. A gate that passed
+only the selected edges would leave the last access of each port open for as
+long as the port stays idle (design review CG-1).
+
+Gating rule
+~~~~~~~~~~~
+
+Each of the sixteen gates is a ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``)
+in the ``sram_256x32`` wrapper, and drives exactly one macro clock pin. Its
+enable, sampled by the gate's latch in the low phase before each edge, is the
+OR of:
+
+- the port's select at that edge (port 0: ``write_q``; port 1:
+  ``read_enable``, the drain's read issue register of the group),
+- the port's select at the edge before (port 0: ``write_closing``, a
+  registered copy of ``write_q``; port 1: ``read_q``), which gives the
+  closing edge that registers the deselect,
+- the acquisition reset (``acq_reset_n`` low),
+- the override tie (``u_sram_clock_tie``), low unless a metal-only release
+  moves it to its high output.
+
+The test enable of every gate is ``scan_en``.
+
+- In reset every gate runs. The reset lasts at least 8 ``acq_clk`` cycles,
+  and ``write_q`` and ``read_enable`` are reset, so each macro registers a
+  deselect whatever its select flops held at power-up.
+- In shift every SRAM clock runs, as every other gated clock does, so the
+  macro pins have a clock to time in the shift mode. The shifted
+  ``write_q`` and ``read_enable`` reach ``csb0`` and ``csb1``, so the macros
+  see random selects during shift, as they did without gates.
+- On the return to functional mode the gates follow the rule with whatever
+  the chain left in ``write_q``, ``write_closing``, ``read_enable`` and
+  ``read_q``. A port that the last shift edge selected stays open until its
+  next passed edge, which the reset after a scan test gives. Scan observes
+  no SRAM data, so this only costs power during capture cycles.
+- The override tie is a kept ``sky130_fd_sc_hd__conb_1``, built like the
+  revision ties. Moved to its high output, it turns every SRAM clock on in
+  every cycle, as in release 2.0, without a change to the base layers.
+
+No other clock is gated in release 3.0.
+
+Select count and expectation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sram-count`` runs the workload (``+test=workload +phase=0``, as
+sign-off's power run) on the RTL of each grade with a probe bound to every
+SRAM macro. At each rising edge of ``acq_clk`` it samples both selects, the
+acquisition reset and ``scan_en``, and counts the edges that the rule passes.
+The phases follow the capture ring: reset, idle (no ring armed), armed, and
+stopped (the ring read-out). The counts below were taken on release 2.0's RTL
+(d749b5b), and the rule's edges are committed per pin in
+``tests/power/sram_edges.txt``.
+
+=================  =====  ====  =====  =======  =====
+phase (cycles)     reset  idle  armed  stopped  total
+=================  =====  ====  =====  =======  =====
+75 MHz             18     129   2,641  1,375    4,163
+100 MHz            23     153   2,644  1,373    4,193
+=================  =====  ====  =====  =======  =====
+
+Selects and the rule's rising edges at 75 MHz (idle, armed, stopped; no
+port is selected in reset):
+
+=====  ================  =====  ================  =====
+bank   port 0 selects    edges  port 1 selects    edges
+=====  ================  =====  ================  =====
+0, 1   7, 988, 176       2,285  8, 329, 684       1,889
+2, 3   7, 988, 176       2,102  8, 329, 684       1,889
+4, 5   7, 987, 174       2,272  6, 331, 684       1,888
+6, 7   7, 986, 174       2,105  6, 331, 684       1,888
+=====  ================  =====  ================  =====
+
+At 100 MHz:
+
+=====  ================  =====  ================  =====
+bank   port 0 selects    edges  port 1 selects    edges
+=====  ================  =====  ================  =====
+0, 1   8, 990, 174       2,155  7, 331, 684       1,895
+2, 3   8, 990, 174       2,247  7, 331, 684       1,895
+4, 5   7, 987, 175       2,281  10, 328, 683      1,896
+6, 7   7, 987, 175       2,110  10, 328, 683      1,896
+=====  ================  =====  ================  =====
+
+Two banks of a ring pair write together, so they share their counts. With the
+ring armed the first ports are selected on 37% of the cycles and the second
+ports on 12%. The closing edges raise that to 65 to 72% and 25%. In the
+read-out the second ports are selected in half the cycles and pass 87% of
+the edges. Over the run the sixteen pins receive 32,636 of 66,608 edges at
+75 MHz and 32,750 of 67,088 at 100 MHz.
+
+Every passed rising edge brings its falling edge, and the view charges
+9.59 pJ for each. Over the run of 55,503.7 ns (41,928.7 ns at 100 MHz) this
+gives:
+
+==============================================  ==========  ===========
+figure at tt on the workload (mW)               75 MHz      100 MHz
+==============================================  ==========  ===========
+SRAM clock pins, every edge (release 2.0)       23.016      30.687
+SRAM clock pins, the rule's edges               11.277      14.980
+expected saving                                 11.739      15.707
+SRAM macro power, expected                      51.421      55.147
+total power, expected                           80.872      94.178
+target: SRAM macro power at most                51.921      55.647
+target: total power at most                     81.872      95.178
+==============================================  ==========  ===========
+
+The expected SRAM figure is 40 mW, the rule's clock-pin energy and the other
+pins as in release 2.0. The expected total is release 2.0's less the saving.
+The sixteen gates add about 0.03 pJ per cycle each on their clock pins and
+eight registers are added, together under 0.1 mW, which the target's 1.0 mW
+allowance covers. Every pin's rising edges on the hand-off netlist must equal
+the committed count.
+
 Power grid
 ----------
 

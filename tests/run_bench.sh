@@ -55,7 +55,7 @@ run_one() {
   # shellcheck disable=SC2086
   prlimit --core=0 "$out/obj/bench" +verilator+seed+1 $args +period_ns="$period" > "$log" 2>&1 || true
   local verdict cpu
-  verdict=$(grep -v '^- \|^FIGURE \|^SIGNOFF \|^$' "$log" | tail -1)
+  verdict=$(grep -v '^- \|^FIGURE \|^SIGNOFF \|^SRAM_PROBE \|^$' "$log" | tail -1)
   cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
   # The SRAM model only prints its warning for a read and a write of one word in one cycle.
   if grep -q 'simultaneously' "$log"; then
