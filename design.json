@@ -16,6 +16,7 @@
     "rtl/bank_port.sv",
     "rtl/drain.sv",
     "rtl/revision_ties.sv",
+    "rtl/sram_clock_tie.sv",
     "rtl/apb_regs.sv",
     "rtl/acq_decimator.sv"
   ],
@@ -54,7 +55,7 @@
       "tb"
     ],
     "defines": {
-      "ACQ_REVISION": "0x0000_0200"
+      "ACQ_REVISION": "0x0000_0300"
     },
     "data": [],
     "seconds": 40,

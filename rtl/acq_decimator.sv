@@ -102,6 +102,7 @@ module acq_decimator #(
   logic         staged_valid;
   logic [7:0]   staged_slot;
   logic         staged_marker;
+  logic         sram_clock_on;
 
   // BANKS
   logic [7:0]       bank_write_enable;
@@ -287,11 +288,17 @@ module acq_decimator #(
     .staged_marker     (staged_marker)
   );
 
+  sram_clock_tie u_sram_clock_tie (
+    .clock_on (sram_clock_on)
+  );
+
   // Banks 0 to 3 form the north row (group 0), banks 4 to 7 the south row.
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     bank_port u_bank_port (
       .clk          (acq_clk),
       .rst_n        (acq_reset_n),
+      .scan_en      (scan_en),
+      .clock_on     (sram_clock_on),
       .write_enable (bank_write_enable[bank]),
       .write_addr   (bank_write_addr[bank]),
       .write_data   (bank_write_data[bank]),

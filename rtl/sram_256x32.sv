@@ -1,6 +1,9 @@
-// One 256x32 dual-port SRAM macro with strong inverters on its slew-limited pins.
+// One 256x32 dual-port SRAM macro with a clock gate on each port and strong inverters on its slew-limited pins.
 module sram_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        clock_enable0,
+  input  logic        clock_enable1,
   input  logic        csb0,
   input  logic        web0,
   input  logic [3:0]  wmask0_n,
@@ -14,6 +17,24 @@ module sram_256x32 (
   logic [3:0] wmask0;
   logic [7:0] addr0;
   logic [7:0] addr1;
+  logic       clk0;
+  logic       clk1;
+
+  // CLOCK GATES
+  // Each stands beside its clock pin and drives only that pin.
+  clock_gate u_clk0_gate (
+    .clk       (clk),
+    .enable    (clock_enable0),
+    .scan_en   (scan_en),
+    .gated_clk (clk0)
+  );
+
+  clock_gate u_clk1_gate (
+    .clk       (clk),
+    .enable    (clock_enable1),
+    .scan_en   (scan_en),
+    .gated_clk (clk1)
+  );
 
   // PIN DRIVERS
   // The macro limits the slew on these pins to 40 ps, which only an x16
@@ -33,7 +54,7 @@ module sram_256x32 (
   // MACRO
   // Port 0 only writes, so its read data is left open.
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
+    .clk0   (clk0),
     .csb0   (csb0),
     .web0   (web0),
     .wmask0 (wmask0),
@@ -42,7 +63,7 @@ module sram_256x32 (
     // verilator lint_off PINCONNECTEMPTY
     .dout0  (),
     // verilator lint_on PINCONNECTEMPTY
-    .clk1   (clk),
+    .clk1   (clk1),
     .csb1   (csb1),
     .addr1  (addr1),
     .dout1  (dout1)
