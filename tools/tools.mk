@@ -55,6 +55,20 @@ define run_sim
 $(SIM_EXE) sim --top $(2) --seed 1 $(4) $(3) > $(1) 2>&1
 endef
 
+# build_bench2 OUT_DIR FILES OPTIONS: the testbench in two states through the
+# simulator's Verilator-compatible front end, as sign-off runs it, so that
+# the clock starts at 0 and the bench's random stream is sign-off's.
+# run_bench2 OUT_DIR LOG PLUSARGS runs it.
+define build_bench2
+$(SIM_EXE) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+  --top-module acq_decimator_tb --Mdir $(1)/obj -o bench -j $(THREADS) $(3) $(2) > $(1)/build.log 2>&1
+endef
+
+define run_bench2
+prlimit --core=0 $(1)/obj/bench +verilator+seed+1 $(3) > $(1)/$(2) 2>&1
+endef
+
 # CLOCK TREE
 # The tree builder's settings below each branch driver: the slew aim at ss
 # at register pins, the largest leaf cluster and the skew bound in a branch
