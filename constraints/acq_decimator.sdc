@@ -45,6 +45,9 @@ create_clock -name acq_clk -period $acq_period [get_ports acq_clk]
 create_clock -name pclk -period $apb_period [get_ports pclk]
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# Clock pins take a sharp edge, well inside the 1.0 ns limit on other nets
+# (Acquisition decimator: specification, Clock slew).
+set_max_transition 0.40 -clock_path [all_clocks]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -125,8 +125,8 @@ foreach port_name {acq_clk pclk} {
 # TREE SLEW
 # Largest slew at any pin of each clock's network, from its source port
 # through buffers, inverters, clock gates and clock muxes to the register and
-# SRAM clock pins. The constraints set no clock-path limit, so this is a
-# figure only.
+# SRAM clock pins, against the constraints' clock-path limit.
+set slew_limit $::env(CLOCK_SLEW_LIMIT)
 foreach clock [get_clocks *] {
     set name [get_name $clock]
     set nets {}
@@ -167,6 +167,7 @@ foreach clock [get_clocks *] {
     set worst 0.0
     set worst_pin ""
     set unread 0
+    set over 0
     foreach iterm $tree_pins {
         set pin [sta::db_to_sta_pin $iterm]
         if {[catch {get_property $pin slew_max} slew] || ![string is double -strict $slew] || $slew <= 0 || $slew > 1e6} {
@@ -174,17 +175,25 @@ foreach clock [get_clocks *] {
             incr unread
             continue
         }
+        if {$slew > $slew_limit} {
+            if {$over < 10} { puts [format "%s FAIL %s slew %.3f ns at %s over the limit of %.3f ns" $tag $name $slew [get_full_name $pin] $slew_limit] }
+            incr over
+        }
         if {$slew > $worst} {
             set worst $slew
             set worst_pin [get_full_name $pin]
         }
+    }
+    if {$over} {
+        puts "$tag FAIL $name slew over the limit at $over of [llength $tree_pins] tree pins"
+        incr failures
     }
     if {$unread} {
         puts "$tag FAIL $name slew not read at $unread of [llength $tree_pins] tree pins"
         incr failures
         continue
     }
-    puts [format "%s %s tree slew max %.3f ns at %s (%d pins)" $tag $name $worst $worst_pin [llength $tree_pins]]
+    puts [format "%s %s tree slew max %.3f ns at %s (%d pins, limit %.3f ns)" $tag $name $worst $worst_pin [llength $tree_pins] $slew_limit]
 }
 
 # COLUMNS
@@ -237,7 +246,10 @@ set issue_mean [lindex [stats $issue] 1]
 foreach macro [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] {
     regexp {g_bank\\?\[(\d+)\\?\]} [get_full_name $macro] -> bank
     set port {}
-    foreach pin [get_pins -hierarchical "g_bank\\\[$bank\\\].u_bank_port.*/CLK"] { lappend port [latency $pin] }
+    foreach pin [get_pins -hierarchical "g_bank\\\[$bank\\\].u_bank_port.*/CLK"] {
+        if {[string match "*dlclkp*" [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend port [latency $pin]
+    }
     set port_mean [lindex [stats $port] 1]
     foreach clock_pin {clk0 clk1} {
         set at [latency [get_pins [get_full_name $macro]/$clock_pin]]
@@ -251,6 +263,36 @@ foreach macro [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1
         }
     }
 }
+# CLOCK GATING CHECKS
+# Setup and hold of every clock gate's enable against its clock, for the
+# SRAM gates and the FIFO's gates apart.
+foreach group {sram fifo} {
+    set setup ""
+    set hold ""
+    set gates 0
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ *sdlclkp*"] {
+        set is_sram [string match "*u_sram.u_clk*_gate*" [get_full_name $cell]]
+        if {($group eq "sram") != $is_sram} continue
+        incr gates
+        set pin [get_pins [get_full_name $cell]/GATE]
+        foreach kind {setup hold} property {slack_max slack_min} {
+            set slack [get_property $pin $property]
+            if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+            if {[set $kind] eq "" || $slack < [set $kind]} { set $kind $slack }
+        }
+    }
+    if {$setup eq "" || $hold eq ""} {
+        puts "$tag FAIL $group clock gates: enable not timed ($gates gates)"
+        incr failures
+        continue
+    }
+    puts [format "%s %s clock gates %d enable setup %.3f hold %.3f" $tag $group $gates $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+        puts "$tag FAIL $group clock gate enable misses its check"
+        incr failures
+    }
+}
+
 if {$failures} {
     exit 1
 }

@@ -5,7 +5,8 @@ Prints, for every bank and port, the selects and the rising edges that the
 gating rule passes in each phase of the run (reset, idle, armed, stopped),
 and the SRAM clock-pin power that follows. With --check, every pin's rising
 edges must equal the rule's count in the same run, and with --expect also
-the committed expectation of the grade.
+the committed expectation of the grade. With --every-cycle every pin must
+have a rising edge in every cycle of the run.
 """
 import argparse
 import re
@@ -71,6 +72,7 @@ def main():
     parser.add_argument("--baseline-macro-mw", type=float)
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--expect")
+    parser.add_argument("--every-cycle", action="store_true")
     parser.add_argument("--write-expect")
     args = parser.parse_args()
 
@@ -96,6 +98,8 @@ def main():
             failures.append(f"bank {bank} port {port} counted other cycles")
         if args.check and row["rises"] != passed:
             failures.append(f"bank {bank} clk{port} has {row['rises']} rising edges, the rule passes {passed}")
+        if args.every_cycle and row["rises"] != total_cycles:
+            failures.append(f"bank {bank} clk{port} has {row['rises']} rising edges in {total_cycles} cycles")
         if expect is not None and row["rises"] != expect[(bank, port)]:
             failures.append(f"bank {bank} clk{port} has {row['rises']} rising edges, expected {expect[(bank, port)]}")
 
@@ -124,10 +128,11 @@ def main():
         print(f"sram_clock_count: FAIL {args.grade} {text}")
     if failures:
         sys.exit(1)
-    if args.check or expect is not None:
+    if args.check or expect is not None or args.every_cycle:
         print(f"sram_clock_count: PASS {args.grade} 16 pins, {measured_total} rising edges"
               + (", each as the rule passes" if args.check else "")
-              + (", each as expected" if expect is not None else ""))
+              + (", each as expected" if expect is not None else "")
+              + (f", one in each of the {total_cycles} cycles" if args.every_cycle else ""))
 
 
 if __name__ == "__main__":
