@@ -890,11 +890,11 @@ check-sram-control:
 # The ledgers of the three stages that repair hold (the tree stage, the
 # repair after global routing and the ECO round): no hold cell may go to a
 # pin whose ends all met the stage's margin before the repair, and the hold
-# cells of all stages may number at most half of release 1.3's 864
-# (Acquisition decimator: specification, Hold repair). A copy of the tree
-# stage's ledger with one such pin must fail.
+# cells of all stages may number at most 50 (Acquisition decimator:
+# specification, Hold repair). A copy of the tree stage's ledger with one
+# such pin must fail.
 HOLD_DIR          := $(FLOW)/hold
-HOLD_CELL_CEILING := 432
+HOLD_CELL_CEILING := 50
 HOLD_LEDGERS       = $(HOLD_DIR)/tree.txt $(HOLD_DIR)/grt.txt $(HOLD_DIR)/eco.txt
 
 hold-report: $(DONE)/gds

@@ -43,6 +43,193 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
+# CLOCK SLEW
+# The constraints limit the slew on every clock path. Routed wires add to the
+# placement estimate, so every size and delay cell chosen below keeps the
+# estimate at ss within CLOCK_SLEW_AIM, and a tree net over it first gets a
+# stronger driver.
+set ::clock_slew_aim $::env(CLOCK_SLEW_AIM)
+
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+# A gate's enable and test inputs are data, so only its clock pins count.
+proc cell_slew {inst} {
+    set worst 0.0
+    set gate [string match "*dlclkp*" [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+        if {!([$iterm isInputSignal] || [$iterm isOutputSignal]) || [$iterm getNet] eq "NULL"} continue
+        if {$gate && [[$iterm getMTerm] getName] ni {CLK GCLK}} continue
+        set worst [expr {max($worst, [net_slew [$iterm getNet]])}]
+    }
+    return $worst
+}
+
+proc cell_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Buffers, inverters and gates of both trees, from the ports down, in the
+# order met.
+proc clock_tree_drivers {} {
+    set block [ord::get_db_block]
+    set drivers {}
+    set seen [dict create]
+    set front {}
+    foreach port {acq_clk pclk} { lappend front [[$block findBTerm $port] getNet] }
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+                if {$lib_cell eq ""} continue
+                if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]
+                    || ([string match "*dlclkp*" [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
+                    set output [cell_output $inst]
+                    if {$output ne "" && [$output getNet] ne "NULL"} {
+                        lappend drivers $inst
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $drivers
+}
+
+proc drive_sizes {inst} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} [[$inst getMaster] getName] -> family size]} { return {} }
+    if {[string match "*dlygate*" $family] || [string match "*dlybuf*" $family]} { return {} }
+    set sizes {}
+    foreach candidate {1 2 3 4 6 8 12 16} {
+        if {$candidate > $size && [[ord::get_db] findMaster ${family}_$candidate] ne "NULL"} {
+            lappend sizes ${family}_$candidate
+        }
+    }
+    return $sizes
+}
+
+proc swap_kept {inst master} {
+    set kept [$inst isDoNotTouch]
+    if {$kept} { unset_dont_touch [$inst getName] }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {$kept} { set_dont_touch [$inst getName] }
+}
+
+# A tree builder's net over the aim at its driver's largest size is
+# wire-bound. Its loads are split along the longer side of their box, and a
+# copy of the driver on the same input takes the half farther from it. A net
+# fed by a gate or by the trunk is left whole, since a second load there
+# slows every register behind it.
+proc split_clock_net {driver net} {
+    set block [ord::get_db_block]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] - x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] < 4 || ![string match "clknet_*" [$net getName]] || [$driver isDoNotTouch]} { return 0 }
+    set feed [[driver_input $driver] getNet]
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal] && ([regexp {^clock_(root|trunk_|feed)} [[$iterm getInst] getName]]
+                                         || [string match "*dlclkp*" [[[$iterm getInst] getMaster] getName]])} {
+            return 0
+        }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    set low [lrange $loads 0 [expr {$half - 1}]]
+    set high [lrange $loads $half end]
+    set low_distance [tcl::mathop::+ {*}[lmap load $low {expr {abs([lindex $load $axis] - ($axis == 1 ? $driver_x : $driver_y))}}]]
+    set high_distance [tcl::mathop::+ {*}[lmap load $high {expr {abs([lindex $load $axis] - ($axis == 1 ? $driver_x : $driver_y))}}]]
+    set far [expr {$low_distance > $high_distance ? $low : $high}]
+    set index 0
+    while {[$block findInst clock_split_$index] ne "NULL"} { incr index }
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$index]
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block clock_net_split_$index]
+    $copy_net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect [[driver_input $driver] getNet] }
+        if {[$iterm isOutputSignal]} { $iterm connect $copy_net }
+    }
+    foreach load $far {
+        set iterm [lindex $load 0]
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $copy_net
+        $inst setDoNotTouch $kept
+    }
+    return 1
+}
+
+# Every tree net over the aim gets the smallest stronger driver that brings
+# it within, from the leaves up, since a stronger driver loads the net above,
+# and is split where none does.
+proc repair_clock_slew {label} {
+    set resized 0
+    set split 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        foreach driver [lreverse [clock_tree_drivers]] {
+            set net [[cell_output $driver] getNet]
+            if {[net_slew $net] <= $::clock_slew_aim} continue
+            foreach master [drive_sizes $driver] {
+                swap_kept $driver $master
+                estimate_parasitics -placement
+                incr resized
+                if {[net_slew $net] <= $::clock_slew_aim} break
+            }
+            if {[net_slew $net] > $::clock_slew_aim && [split_clock_net $driver $net]} {
+                estimate_parasitics -placement
+                incr split
+            }
+        }
+    }
+    set worst 0.0
+    set worst_net ""
+    foreach driver [clock_tree_drivers] {
+        set net [[cell_output $driver] getNet]
+        set slew [net_slew $net]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_net [$net getName]
+        }
+    }
+    puts [format "clock_balance: %s, %d drivers resized and %d nets split for slew, worst tree slew %.3f ns on %s" \
+        $label $resized $split $worst $worst_net]
+}
+
 proc driver_input {driver} {
     foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal]} { return $iterm }
@@ -124,15 +311,22 @@ proc root_sizes {root} {
     return {buf_2 buf_4 buf_8 buf_12 buf_16 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
 }
 
-proc root_means {root pins} {
+proc root_means {root pins {others {}}} {
     set means [dict create]
     set original [[$root getMaster] getName]
     foreach size [root_sizes $root] {
         $root swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
         estimate_parasitics -placement
+        set slew [cell_slew $root]
+        foreach other $others { set slew [expr {max($slew, [cell_slew $other])}] }
+        if {$slew > $::clock_slew_aim} continue
         dict set means $size [mean_arrival $pins]
     }
     $root swapMaster [[ord::get_db] findMaster $original]
+    estimate_parasitics -placement
+    if {![dict size $means]} {
+        dict set means [regsub {^sky130_fd_sc_hd__} $original {}] [mean_arrival $pins]
+    }
     return $means
 }
 
@@ -140,6 +334,8 @@ proc set_root {root size} {
     $root swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
     set_dont_touch [$root getName]
 }
+
+repair_clock_slew "tree as built"
 
 set block [ord::get_db_block]
 dict for {branch driver} $::clock_branch_drivers {
@@ -160,7 +356,7 @@ proc gate_means {gate root pins} {
     set original [[$gate getMaster] getName]
     foreach gate_size {1 2 4} {
         $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_$gate_size]
-        dict for {size mean} [root_means $root $pins] {
+        dict for {size mean} [root_means $root $pins [list $gate]] {
             dict set means "$gate_size $size" $mean
         }
     }
@@ -196,6 +392,208 @@ estimate_parasitics -placement
 if {[llength $chosen_means]} {
     puts [format "clock_balance: %d gate roots, target %.3f, gate means %.3f to %.3f" [llength $gate_trees] $gate_target \
         [tcl::mathfunc::min {*}$chosen_means] [tcl::mathfunc::max {*}$chosen_means]]
+}
+
+# SRAM CLOCK GATES
+# Each SRAM gate was left off the tree while it was built. It now hangs on the
+# tree net of its branch that brings its macro pin nearest the registers of
+# its bank port, which share its branch; the branch balance then brings the
+# read issue registers to them. The builder's nets whose arrival, with the
+# gate's delay and the wire's, or a buffer's as well, comes nearest are
+# tried: a net of the clock's own polarity directly and through a clock
+# buffer, an inverted one through a clock inverter, each placed beside the
+# net's driver, where it drives a long wire to a gate on a macro's outer edge
+# with a sharp edge. The branch net, whose wide rule then covers only the
+# stub to the buffer, and an SRAM feed on the branch's trunk net are tried
+# through a buffer beside the branch driver. The feed gains the branch
+# driver and its delay buffer, which the gates on a macro's far edge need.
+# A pin brought early rather than late is mended by a delay cell below.
+# The gates farthest from their branch driver choose first, since they have
+# the fewest nets to choose from.
+proc port_registers {bank_port} {
+    set pins {}
+    foreach pin [get_pins -hierarchical "[string map {[ \\[ ] \\]} $bank_port].*/CLK"] {
+        if {[string match "*dlclkp*" [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc gate_macro_pin {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { return [sta::db_to_sta_pin $iterm] }
+    }
+    error "[$gate getName] drives no macro pin"
+}
+
+# Nets below a branch driver, with their drivers and whether they carry the
+# inverted clock
+proc branch_nets {driver} {
+    set nets {}
+    set front [list [list [[cell_output $driver] getNet] $driver 0]]
+    while {[llength $front]} {
+        set next {}
+        foreach item $front {
+            lassign $item net net_driver inverted
+            lappend nets [list $net $net_driver $inverted]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+                if {$lib_cell eq "" || [[$inst getMaster] isBlock]} continue
+                set output [cell_output $inst]
+                if {$output eq "" || [$output getNet] eq "NULL"} continue
+                if {[get_property $lib_cell is_buffer]} {
+                    lappend next [list [$output getNet] $inst $inverted]
+                } elseif {[get_property $lib_cell is_inverter]} {
+                    lappend next [list [$output getNet] $inst [expr {!$inverted}]]
+                }
+            }
+        }
+        set front $next
+    }
+    return $nets
+}
+
+# Hangs a gate's clock pin on a net, directly or through a buffer of the
+# given cell beside the net's driver.
+proc hang_gate {gate net cell driver} {
+    set block [ord::get_db_block]
+    set name "clock_tap_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"
+    set clock [$gate findITerm CLK]
+    $gate setDoNotTouch 0
+    if {[$clock getNet] ne "NULL"} { $clock disconnect }
+    set old [$block findInst $name]
+    if {$old ne "NULL"} {
+        odb::dbInst_destroy $old
+        odb::dbNet_destroy [$block findNet ${name}_net]
+    }
+    if {$cell eq "none"} {
+        $clock connect $net
+    } else {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$cell] $name]
+        lassign [$driver getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set buffer_net [odb::dbNet_create $block ${name}_net]
+        $buffer_net setSigType CLOCK
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $net }
+            if {[$iterm isOutputSignal]} { $iterm connect $buffer_net }
+        }
+        $clock connect $buffer_net
+    }
+    $gate setDoNotTouch 1
+    return [expr {$cell eq "none" ? "" : [$block findInst $name]}]
+}
+
+# One inverter on the trunk net of a branch, beside its driver, feeds the
+# buffers of that branch's far SRAM gates, so the trunk takes one load for
+# them all.
+proc sram_feed {branch} {
+    set block [ord::get_db_block]
+    set net [$block findNet clock_net_sram_feed_$branch]
+    if {$net ne "NULL"} { return $net }
+    set driver [dict get $::clock_branch_drivers $branch]
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16] clock_sram_feed_$branch]
+    lassign [$driver getLocation] x y
+    $feed setLocation $x $y
+    $feed setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_net_sram_feed_$branch]
+    $net setSigType CLOCK
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $::clock_branch_trunk($branch) }
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    return $net
+}
+
+# Feeds that no gate took are removed.
+proc remove_idle_feeds {} {
+    set block [ord::get_db_block]
+    dict for {branch driver} $::clock_branch_drivers {
+        set net [$block findNet clock_net_sram_feed_$branch]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 1} continue
+        odb::dbInst_destroy [$block findInst clock_sram_feed_$branch]
+        odb::dbNet_destroy $net
+    }
+}
+
+proc hang_sram_gates {} {
+    set block [ord::get_db_block]
+    set issue_pins [get_pins -hierarchical u_drain.group_read*/CLK]
+    set order {}
+    dict for {gate_name branch} $::clock_sram_gates {
+        lassign [[$block findInst $gate_name] getLocation] gate_x gate_y
+        lassign [[dict get $::clock_branch_drivers $branch] getLocation] x y
+        lappend order [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $gate_name $branch]
+    }
+    foreach item [lsort -integer -decreasing -index 0 $order] {
+        lassign $item - gate_name branch
+        set gate [$block findInst $gate_name]
+        lassign [$gate getLocation] gate_x gate_y
+        regexp {^(.*\.u_bank_port)\.} $gate_name -> bank_port
+        set port [port_registers $bank_port]
+        set port_mean [mean_arrival $port]
+        set candidates {}
+        foreach item [branch_nets [dict get $::clock_branch_drivers $branch]] {
+            lassign $item net driver inverted
+            if {![regexp {^(clknet_|clock_net_split_)} [$net getName]]} continue
+            lassign [$driver getLocation] x y
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            set at [get_property [sta::db_to_sta_pin [cell_output $driver]] [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
+            set wire [expr {$distance * $::env(SRAM_GATE_WIRE_DELAY) / 1e9}]
+            set buffered [expr {abs($at + $::env(SRAM_GATE_BUFFER_DELAY) + $::env(SRAM_GATE_DELAY) + $wire / 2 - $port_mean)}]
+            if {$inverted} {
+                lappend candidates [list $buffered $distance $net $driver {clkinv_4 clkinv_8 clkinv_16}]
+            } else {
+                set direct [expr {abs($at + $::env(SRAM_GATE_DELAY) + $wire - $port_mean)}]
+                lappend candidates [list [expr {min($direct, $buffered)}] $distance $net $driver {none clkbuf_4 clkbuf_8 clkbuf_16}]
+            }
+        }
+        set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$::env(SRAM_GATE_TAPS) - 1}]]
+        set branch_driver [dict get $::clock_branch_drivers $branch]
+        lassign [$branch_driver getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        lappend candidates [list 0 $distance [[cell_output $branch_driver] getNet] $branch_driver {clkbuf_4 clkbuf_8 clkbuf_16}]
+        lappend candidates [list 0 $distance [sram_feed $branch] $branch_driver {clkbuf_8 clkbuf_16}]
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate guess distance net driver cells
+            foreach cell $cells {
+                set buffer [hang_gate $gate $net $cell $driver]
+                estimate_parasitics -placement
+                set slew [cell_slew $gate]
+                if {$buffer ne ""} { set slew [expr {max($slew, [cell_slew $buffer])}] }
+                set lead [expr {[mean_arrival $port] - [get_property [gate_macro_pin $gate] arrival_max_rise]}]
+                set offset [expr {abs($lead)}]
+                # Within the aim the offset decides, down to 60 ps, where the
+                # lighter cell wins and leaves the tap net room for other
+                # gates. A pin early by up to the trim range counts nearly as
+                # well, since a delay cell brings it onto its registers, and a
+                # late pin counts 50 ps worse, since routing set such pins
+                # another 30 to 90 ps late in flow-30r. Above the aim the slew
+                # decides.
+                set rank [lsearch -exact {none clkbuf_4 clkinv_4 clkbuf_8 clkinv_8 clkbuf_16 clkinv_16} $cell]
+                if {$lead > 0.06 && $lead <= $::env(SRAM_GATE_TRIM_RANGE)} {
+                    set fit [expr {0.065 + 0.03 * $lead}]
+                } elseif {$lead < -0.06} {
+                    set fit [expr {$offset + 0.05}]
+                } else {
+                    set fit 0.06
+                }
+                set score [expr {$slew <= $::clock_slew_aim ? $fit + 0.001 * $rank : 100 + $slew}]
+                if {$best eq "" || $score < [lindex $best 0]} {
+                    set best [list $score $offset $slew $distance $net $cell $driver]
+                }
+            }
+        }
+        lassign $best score offset slew distance net cell driver
+        hang_gate $gate $net $cell $driver
+        estimate_parasitics -placement
+        puts [format "clock_balance: %s on %s (%.0f um) through %s, %.3f ns off its bank port, slew %.3f ns" \
+            $gate_name [$net getName] [expr {$distance / double([$block getDbUnitsPerMicron])}] $cell $offset $slew]
+    }
 }
 
 set ::clock_branch_pins [dict create]
@@ -245,14 +643,17 @@ proc balance_target {} {
     return [expr {max($target, $gated - 0.05)}]
 }
 
-proc balance_cost {branch target shift} {
-    return [expr {([branch_mean $branch] - $target) ** 2 + [pin_cost $shift]}]
+proc balance_cost {branch target} {
+    return [expr {([branch_mean $branch] - $target) ** 2}]
 }
 
-# SRAM clock pins must also stay within reach of the registers on both sides
-# of the macro: those of its bank port and the drain's read issue registers.
-# An offset beyond 120 ps, which leaves 30 ps of the bar for routing, is
-# charged heavily.
+# SRAM clock pins must stay within reach of the registers that launch to and
+# capture from their port: those of its bank port for both pins, and the
+# drain's read issue registers for clk1. Each round reports the offsets
+# beyond 120 ps, which leaves 30 ps of the bar for routing, as a cost. The
+# branches are balanced on their means alone, since the gates were hung on
+# balanced branches, and a branch held off its target for the pins of
+# another kept the whole tree apart.
 proc branch_of {pin} {
     set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
     while {$iterm ne "NULL"} {
@@ -275,31 +676,24 @@ proc branch_shares {pins} {
 
 set ::clock_pin_groups {}
 set issue [get_pins -hierarchical u_drain.group_read*/CLK]
-set issue_shares [branch_shares $issue]
-foreach macro [[ord::get_db_block] getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
-    regexp {^(.*\.u_bank_port)\.} [$macro getName] -> bank_port
-    set port [get_pins -hierarchical "[string map {[ \\[ ] \\]} $bank_port].*/CLK"]
-    set port_shares [branch_shares $port]
-    foreach pin_name {clk0 clk1} {
-        set pin [get_pins [$macro getName]/$pin_name]
-        lappend ::clock_pin_groups [list $pin [branch_of $pin] $port $port_shares $issue $issue_shares]
-    }
-}
-puts "clock_balance: [llength $::clock_pin_groups] SRAM clock pins, [llength $issue] read issue registers on [join [dict keys $issue_shares] {, }]"
 
-# The branches are searched one at a time, and the SRAM pins of one branch
-# can be held to the registers of another (the centre-east pins to the read
-# issue registers of the centre-west branch). Where both branches stood early,
-# either one moving alone drew a charge, so both stayed up to 0.17 ns before
-# the target. A branch is therefore charged with every other branch moved
-# onto the target.
-proc target_shift {branch target} {
-    set shift [dict create]
-    dict for {other mean} [measure_branches] {
-        if {$other ne $branch} { dict set shift $other [expr {$target - $mean}] }
+proc collect_pin_groups {issue} {
+    set issue_shares [branch_shares $issue]
+    foreach macro [[ord::get_db_block] getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        regexp {^(.*\.u_bank_port)\.} [$macro getName] -> bank_port
+        set port [port_registers $bank_port]
+        set port_shares [branch_shares $port]
+        foreach pin_name {clk0 clk1} {
+            set pin [get_pins [$macro getName]/$pin_name]
+            if {$pin_name eq "clk0"} {
+                lappend ::clock_pin_groups [list $pin [branch_of $pin] $port $port_shares $port $port_shares]
+            } else {
+                lappend ::clock_pin_groups [list $pin [branch_of $pin] $port $port_shares $issue $issue_shares]
+            }
+        }
     }
-    return $shift
+    puts "clock_balance: [llength $::clock_pin_groups] SRAM clock pins, [llength $issue] read issue registers on [join [dict keys $issue_shares] {, }]"
 }
 
 # Late arrival of each SRAM clock pin and the means of its two register groups
@@ -335,18 +729,25 @@ proc branch_spread {} {
     return [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
 }
 
+proc branch_slew {branch driver} {
+    set slew [cell_slew $driver]
+    set pad [[ord::get_db_block] findInst clock_pad_$branch]
+    if {$pad ne "NULL"} { set slew [expr {max($slew, [cell_slew $pad])}] }
+    return $slew
+}
+
 proc balance_branches {label} {
     for {set round 1} {$round <= 4} {incr round} {
         set target [balance_target]
         dict for {branch driver} $::clock_branch_drivers {
-            set shift [target_shift $branch $target]
             set best [dict get $::clock_branch_setting $branch]
-            set best_cost [balance_cost $branch $target $shift]
+            set best_cost [expr {[branch_slew $branch $driver] > $::clock_slew_aim ? 1e9 : [balance_cost $branch $target]}]
             foreach size {16 8 4 2 1} {
                 foreach pad {none buf_16 buf_8 buf_4 buf_2 clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1} {
                     set_branch $branch $driver $size $pad
                     estimate_parasitics -placement
-                    set cost [balance_cost $branch $target $shift]
+                    if {[branch_slew $branch $driver] > $::clock_slew_aim} continue
+                    set cost [balance_cost $branch $target]
                     if {$cost < $best_cost} {
                         set best [list $size $pad]
                         set best_cost $cost
@@ -369,6 +770,10 @@ proc balance_branches {label} {
 # global route and the placement estimate.
 set ::clock_branch_setting $branch_setting
 balance_branches placement
+hang_sram_gates
+remove_idle_feeds
+estimate_parasitics -placement
+collect_pin_groups $issue
 source $::env(FLOW_DIR)/global_route_pre.tcl
 global_route
 estimate_parasitics -global_routing
@@ -391,10 +796,16 @@ set branch_setting $::clock_branch_setting
 # before those registers (banks 6 and 7 in flow-20b) where the placement
 # estimate read 0.09 ns. Each pin is judged with its own offset from the
 # trial global route, and a pin more than 60 ps off its registers gets the
-# delay cell, on a net of its own, that brings it nearest them.
+# delay cell, on a net of its own ahead of its gate, that brings it nearest
+# them.
 proc set_trim {pin_name cell} {
     set block [ord::get_db_block]
-    set iterm [$block findITerm $pin_name]
+    set gate ""
+    foreach candidate [[[$block findITerm $pin_name] getNet] getITerms] {
+        if {[$candidate isOutputSignal]} { set gate [$candidate getInst] }
+    }
+    set iterm [$gate findITerm CLK]
+    $gate setDoNotTouch 0
     set net [$iterm getNet]
     set trim_name "clock_trim_[regsub -all {[^A-Za-z0-9]+} $pin_name _]"
     set old [$block findInst $trim_name]
@@ -409,7 +820,10 @@ proc set_trim {pin_name cell} {
         odb::dbNet_destroy $trim_net
         $iterm connect $net
     }
-    if {$cell eq "none"} return
+    if {$cell eq "none"} {
+        $gate setDoNotTouch 1
+        return
+    }
     lassign [$iterm getAvgXY] - x y
     set trim [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$cell] $trim_name]
     $trim setLocation $x $y
@@ -422,6 +836,7 @@ proc set_trim {pin_name cell} {
         if {[$other isOutputSignal]} { $other connect $trim_net }
     }
     $iterm connect $trim_net
+    $gate setDoNotTouch 1
     set_dont_touch $trim_name
 }
 
@@ -508,6 +923,7 @@ set before $best_offset
 foreach cell {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s18_1} {
     set_issue_trim $cell
     estimate_parasitics -placement
+    if {[cell_slew [[ord::get_db_block] findInst clock_trim_issue]] > $::clock_slew_aim} continue
     set trial [worst_pin_offset]
     if {$trial < $best_offset} {
         set best $cell
@@ -533,10 +949,12 @@ proc trim_pins {label} {
         set best $current
         set best_offset [worst_offset $offsets]
         if {$best_offset <= 0.06} continue
-        foreach cell {none clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1} {
+        foreach cell {none clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1} {
             if {$cell eq $current} continue
             set_trim $pin_name $cell
             estimate_parasitics -placement
+            set trim [[ord::get_db_block] findInst "clock_trim_[regsub -all {[^A-Za-z0-9]+} $pin_name _]"]
+            if {$trim ne "NULL" && [cell_slew $trim] > $::clock_slew_aim} continue
             set trial [worst_offset [pin_offsets $index]]
             if {$trial < $best_offset} {
                 set best $cell
@@ -572,3 +990,4 @@ dict for {branch driver} $::clock_branch_drivers {
     lassign [dict get $branch_setting $branch] size pad
     puts [format "clock_balance: %-12s %s, delay buffer %s" $branch [[$driver getMaster] getName] $pad]
 }
+repair_clock_slew "after the balance"

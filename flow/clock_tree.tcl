@@ -82,12 +82,20 @@ proc column_of {x} {
 }
 
 # CLOCK GATES
-# The placer leaves the gates together at the FIFO's east end. Each moves to
+# The placer leaves the FIFO's gates together at its east end. Each moves to
 # the centre of the registers it gates, which shortens its tree by about
-# 400 um of wire.
+# 400 um of wire. The SRAM clock gates stay beside their macro pins.
+proc sram_gate {inst} {
+    if {![string match "*dlclkp*" [[$inst getMaster] getName]]} { return 0 }
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+
 foreach iterm [$clock_net getITerms] {
     set gate [$iterm getInst]
-    if {![string match "*dlclkp*" [[$gate getMaster] getName]]} continue
+    if {![string match "*dlclkp*" [[$gate getMaster] getName]] || [sram_gate $gate]} continue
     set sum_x 0
     set sum_y 0
     set count 0
@@ -132,12 +140,18 @@ puts "clock_tree: units on one branch: $unit_branch"
 
 # SINKS
 # Registers go to the branch of their unit or else to the column they stand
-# in, and clock gates to a branch of their own. A macro's clock pins go to
-# the column that holds most of the registers of its bank port, since the
-# tree balances them with those.
+# in, and the FIFO's clock gates to a branch of their own. Each SRAM clock
+# gate joins the branch of the column that holds most of the registers of
+# its bank port, since the balance holds its macro pin to those. The gates of
+# banks 3 and 7 stand in the east column, whose branch hangs on the last
+# trunk net and reaches them too late for the gate's delay.
+# The SRAM gates stay off the tree while it is built. The builder reached them early
+# to make up for the gate's own delay, which set the registers of a branch
+# up to 0.3 ns later, and hung some on the branch net itself, so the balance
+# hangs each on a tree net of its branch afterwards.
 set branch_sinks [dict create]
 set port_columns [dict create]
-set macro_pins {}
+set sram_gates {}
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -147,7 +161,10 @@ foreach iterm [$clock_net getITerms] {
     set sink [list $iterm [micron [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
         [micron [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
     if {[[$inst getMaster] isBlock]} {
-        lappend macro_pins $sink
+        utl::error FLW 930 "[$inst getName]/[[$iterm getMTerm] getName] is on the clock net without its gate."
+    }
+    if {[sram_gate $inst]} {
+        lappend sram_gates $inst
         continue
     }
     set unit [lindex [split [$inst getName] .] 0]
@@ -163,14 +180,17 @@ foreach iterm [$clock_net getITerms] {
         dict lappend port_columns $bank_port $branch
     }
 }
-foreach sink $macro_pins {
-    set macro [[lindex $sink 0] getInst]
-    regexp {^(.*\.u_bank_port)\.} [$macro getName] -> bank_port
+set ::clock_sram_gates [dict create]
+foreach gate $sram_gates {
+    regexp {^(.*\.u_bank_port)\.} [$gate getName] -> bank_port
     set counts [dict create]
     foreach column [dict get $port_columns $bank_port] { dict incr counts $column }
     set branch [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-    dict lappend branch_sinks $branch $sink
-    puts "clock_tree: [$macro getName]/[[[lindex $sink 0] getMTerm] getName] joins the $branch branch"
+    dict set ::clock_sram_gates [$gate getName] $branch
+    $gate setDoNotTouch 0
+    [$gate findITerm CLK] disconnect
+    $gate setDoNotTouch 1
+    puts "clock_tree: [$gate getName] joins the $branch branch"
 }
 
 # ROOT AND TRUNK
@@ -231,8 +251,11 @@ dict for {branch sinks} $branch_sinks {
     [output_of $driver] connect $net
     foreach sink $sinks {
         set iterm [lindex $sink 0]
+        set kept [[$iterm getInst] isDoNotTouch]
+        [$iterm getInst] setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
+        [$iterm getInst] setDoNotTouch $kept
     }
     set_dont_touch [$driver getName]
     dict set branch_drivers $branch $driver
@@ -272,9 +295,11 @@ dict for {branch driver} $branch_drivers {
 
 # TREE BUILDER BELOW THE BRANCHES
 # Only the branch nets, the gated nets and pclk are built, with the settings
-# that the budget gives.
+# that the budget gives. The gates branch driver stands among its 15 gates
+# and drives them without a tree, which takes a level off the deepest trees.
 set build_names {}
 foreach net [lrange $tree_nets [llength $trunk_nets] end] {
+    if {[$net getName] eq "clock_net_branch_gates"} continue
     lappend build_names [$net getName]
 }
 lappend build_names [[[$block findBTerm pclk] getNet] getName]

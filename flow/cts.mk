@@ -7,6 +7,21 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BLOCK_SDC              = $(PROJECT_DIR)/constraints/acq_decimator.sdc
 
+# CLOCK SLEW AND SRAM GATES
+# Every size and delay cell of the balance keeps the tree's slew at ss on the
+# placement estimate within 0.30 ns, which leaves 0.10 ns of the 0.40 ns
+# limit for routed wires. Each SRAM clock gate tries the tree nets of its
+# branch whose arrival, with the gate's delay at ss, a clock buffer's (ns)
+# and the wire's (ps per mm), comes nearest its bank port registers. A pin up
+# to SRAM_GATE_TRIM_RANGE early is taken nearly as well, since a delay cell
+# ahead of the gate (clkdlybuf4s50_1 the longest) brings it onto them.
+export CLOCK_SLEW_AIM         = 0.30
+export SRAM_GATE_TAPS         = 24
+export SRAM_GATE_DELAY        = 0.40
+export SRAM_GATE_BUFFER_DELAY = 0.20
+export SRAM_GATE_WIRE_DELAY   = 250
+export SRAM_GATE_TRIM_RANGE   = 0.90
+
 # REPAIR
 # The floorplan's repair keeps the small setup margin. From the tree on,
 # repair keeps 3.2 ns of setup slack at ss on placement and global route

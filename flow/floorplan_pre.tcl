@@ -44,3 +44,18 @@ if {[lsort -integer $revision_ties] ne $expected} {
     utl::error FLW 907 "Revision tie cells found for bits [lsort -integer $revision_ties], expected 0 to 15."
 }
 utl::info FLW 908 "16 revision tie cells kept as written."
+
+# SRAM CLOCK OVERRIDE TIE
+# Its low output reaches every SRAM clock gate, and a metal-only release
+# moves it to the high output, so tie repair must not copy it to its loads.
+set override [$block findInst u_sram_clock_tie.u_tie]
+if {$override eq "NULL"} {
+    utl::error FLW 909 "The SRAM clock override tie u_sram_clock_tie.u_tie is missing."
+}
+$override setDoNotTouch 1
+foreach iterm [$override getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+    }
+}
+utl::info FLW 910 "SRAM clock override tie kept as written."

@@ -61,6 +61,40 @@ proc place_near {inst point_x point_y reach} {
     utl::error FLW 922 "No free site near [$inst getName]."
 }
 
+# SRAM CLOCK GATES
+# Each macro clock pin is driven by its own clock gate, found as the driver
+# of the pin's net and fixed on the free site nearest the pin, so the gated
+# wire is a few microns long and the gate drives that one pin. The timer
+# scales a cell's edge by 4/3 at the SRAM's pins, so the gate takes its
+# strongest size. The gates are placed first, ahead of the pin drivers.
+set gates 0
+set farthest_gate 0.0
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $::env(SRAM_MACRO)} continue
+    foreach pin_name {clk0 clk1} {
+        set pin [$macro findITerm $pin_name]
+        set net [$pin getNet]
+        set gate ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match "*sdlclkp*" [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "" || [llength [$net getITerms]] != 2} {
+            utl::error FLW 924 "[$macro getName]/$pin_name is not driven by a clock gate of its own."
+        }
+        $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+        set pin_box [$pin getBBox]
+        set distance [place_near $gate [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+            [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] [expr {25 * $dbu}]]
+        set farthest_gate [expr {max($farthest_gate, $distance)}]
+        $gate setDoNotTouch 1
+        $net setDoNotTouch 1
+        incr gates
+    }
+}
+utl::info FLW 925 [format "%d SRAM clock gates placed, the farthest %.1f um from its pin." $gates $farthest_gate]
+
 # DRIVER PLACEMENT
 # Each slew-limited SRAM pin is driven by its own x16 inverter, found as the
 # driver of the pin's net and fixed on the free site nearest the pin. The

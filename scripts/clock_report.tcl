@@ -238,8 +238,8 @@ foreach group [concat $column_names gated] {
 }
 
 # SRAM CLOCK PINS
-# Each macro's clock pins against the bank_port registers beside it and the
-# drain's read issue registers that drive its second port.
+# Each macro's clock pins against the bank_port registers beside it, and clk1
+# also against the drain's read issue registers that drive its second port.
 set issue {}
 foreach pin [get_pins -hierarchical u_drain.group_read*/CLK] { lappend issue [latency $pin] }
 set issue_mean [lindex [stats $issue] 1]
@@ -254,7 +254,8 @@ foreach macro [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1
     foreach clock_pin {clk0 clk1} {
         set at [latency [get_pins [get_full_name $macro]/$clock_pin]]
         set offset_port [expr {$at - $port_mean}]
-        set offset_issue [expr {$at - $issue_mean}]
+        # Port 0 takes its requests from the bank port alone.
+        set offset_issue [expr {$clock_pin eq "clk0" ? $offset_port : $at - $issue_mean}]
         puts [format "%s bank %d %s %.4f bank_port %.4f (%d) drain_issue %.4f (%d) offset %.4f %.4f" \
             $tag $bank $clock_pin $at $port_mean [llength $port] $issue_mean [llength $issue] $offset_port $offset_issue]
         if {abs($offset_port) > $limit || abs($offset_issue) > $limit} {
