@@ -24,19 +24,22 @@ export SRAM_GATE_TRIM_RANGE   = 0.90
 
 # REPAIR
 # The floorplan's repair keeps the small setup margin. From the tree on,
-# repair keeps 3.2 ns of setup slack at ss on placement and global route
-# parasitics, so that the scaler's carry chains keep the slack of release
-# 1.0 (3.04 ns at sign-off) whichever way the sizing falls.
+# repair keeps 2.0 ns of setup slack at ss on placement and global route
+# parasitics, so that the scaler's carry chains keep their slack whichever
+# way the sizing falls. Release 2.0 kept 3.2 ns. On release 3.0's tree that
+# added buffers on paths with slack to spare, 6,700 um2 and 0.6 mW at 100 MHz,
+# for no setup at sign-off (0.69 ns at 10 ns either way; run record "Power of
+# release 3.0").
 export SETUP_SLACK_MARGIN = 0.05
-export TREE_SETUP_MARGIN  = 3.2
+export TREE_SETUP_MARGIN  = 2.0
 
 # HOLD REPAIR
 # Each stage repairs hold only at ends below its own margin, which covers the
 # largest difference between that stage's fast-corner hold and sign-off's on
 # the same ends (Acquisition decimator: specification, Hold repair). Hold
-# repair keeps the plain setup margin, since the tree's 3.2 ns held back
+# repair keeps the plain setup margin, since the tree's margin held back
 # every hold cell on paths with less setup in hand. The sample inputs take
 # their routed loss at the tree stage as well.
-export TREE_HOLD_MARGIN   = 0.075
-export SAMPLE_HOLD_EXTRA  = 0.02
+export TREE_HOLD_MARGIN   = 0.100
+export SAMPLE_HOLD_EXTRA  = 0.06
 export HOLD_SLACK_MARGIN  = $(TREE_HOLD_MARGIN)
