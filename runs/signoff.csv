@@ -1,31 +1,31 @@
 name,figure,value
 acq_decimator,bench_bin_rate_pct,100
 acq_decimator,bench_ring_rate_pct,100
-acq_decimator,cell_area_um2,296163
+acq_decimator,cell_area_um2,293426
 acq_decimator,core_area_um2,4.04398e+06
 acq_decimator,die_area_um2,4.08903e+06
-acq_decimator,excepted_endpoints,1972
+acq_decimator,excepted_endpoints,2022
 acq_decimator,exceptions,10
-acq_decimator,hold_slack_ns,0.043886
+acq_decimator,hold_slack_ns,0.068436
 acq_decimator,max_delays_ns,13.3
 acq_decimator,period_ns,13.333
-acq_decimator,power_mw,92.6109
-acq_decimator,setup_slack_ns,4.01928
-acq_decimator,synth_cells,16779
-acq_decimator,timed_endpoints,25783
-acq_decimator,wire_length_um,1.6222e+06
+acq_decimator,power_mw,81.3104
+acq_decimator,setup_slack_ns,3.68981
+acq_decimator,synth_cells,16777
+acq_decimator,timed_endpoints,25866
+acq_decimator,wire_length_um,1.65663e+06
 acq_decimator-100,bench_bin_rate_pct,100
 acq_decimator-100,bench_ring_rate_pct,100
-acq_decimator-100,cell_area_um2,296163
+acq_decimator-100,cell_area_um2,293426
 acq_decimator-100,core_area_um2,4.04398e+06
 acq_decimator-100,die_area_um2,4.08903e+06
-acq_decimator-100,excepted_endpoints,1972
+acq_decimator-100,excepted_endpoints,2022
 acq_decimator-100,exceptions,10
-acq_decimator-100,hold_slack_ns,0.043886
+acq_decimator-100,hold_slack_ns,0.068436
 acq_decimator-100,max_delays_ns,10
 acq_decimator-100,period_ns,10
-acq_decimator-100,power_mw,109.885
-acq_decimator-100,setup_slack_ns,0.885528
-acq_decimator-100,synth_cells,16779
-acq_decimator-100,timed_endpoints,25783
-acq_decimator-100,wire_length_um,1.6222e+06
+acq_decimator-100,power_mw,94.7565
+acq_decimator-100,setup_slack_ns,0.684538
+acq_decimator-100,synth_cells,16777
+acq_decimator-100,timed_endpoints,25866
+acq_decimator-100,wire_length_um,1.65663e+06
