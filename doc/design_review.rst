@@ -19,8 +19,10 @@ metal-only change. EC-5 was found in a read of release 1.3.1 after it was
 built. Their covering checks (the patch, ``make check-masks``, the frozen
 table) ran in release 1.3.1 and stay in its commit (ce61862), since release
 2.0 runs no patch (FL-1). FL rows come from the review of the plan for the
-full-layer release 2.0. The last column names the testbench run or the flow
-report that covers the case. The runs are those of the testbench
+full-layer release 2.0. CG rows come from a review of the plan for release
+3.0's SRAM clock gating by a reviewer who had no part in it, and CG-4 from
+one of its proposed fixes. The last column names the testbench run or the
+flow report that covers the case. The runs are those of the testbench
 as committed, and every one passes on the RTL.
 
 .. list-table::
@@ -375,7 +377,7 @@ as committed, and every one passes on the RTL.
    * - FL-3
      - The ceiling of half of release 1.3's hold cells had no figure that could be checked, since only the ECO round's 677 were known.
      - low
-     - Release 1.3 was rebuilt with a ledger around each repair call and counted per stage before the flow changed: 161, 26 and 677, 864 in all, written into the specification. ``make hold-report`` fails above 432.
+     - Release 1.3 was rebuilt with a ledger around each repair call and counted per stage before the flow changed: 161, 26 and 677, 864 in all, written into the specification. ``make hold-report`` failed above 432 in release 2.0, and fails above 50 since release 3.0.
      - specification, Hold repair; run record "Hold repair of release 2.0"
    * - FL-4
      - The plan places the ``dout1`` capture registers in the north and south channels, where no cluster goes, but the spare reach named the band only.
@@ -387,3 +389,23 @@ as committed, and every one passes on the RTL.
      - low
      - The clock report gives the largest slew at any pin of each clock's tree (buffers, inverters, gates, register and SRAM clock pins) at every mode and corner, on the routed layout with each corner's SPEF.
      - ``make clock-report`` (fails when a tree pin has no slew); run record "Release 2.0"
+   * - CG-1
+     - A gate that passes only the selected edges leaves each macro's last access open while its clock rests low, because the port's control logic drives the word line from the registered select and the clock's low phase. After the ring read-out port 0 is clocked only by staging writes, so a drain read of a slot meets port 0's still-open write of the same word, and the ``bank_port`` assertion sees only the registered requests. At power-up the closed gates keep whatever the select flops held.
+     - high
+     - Each gate also passes the edge after every selected edge (port 0: ``write_q`` or ``write_closing``; port 1: ``read_enable`` or ``read_q``), and every SRAM gate runs while the acquisition reset is asserted and in shift. The expected saving falls to 11.7 mW at 75 MHz and 15.7 mW at 100 MHz.
+     - ``make check-sram-control`` (the PDK netlist's ``control_logic_r`` and ``control_logic_rw`` hold ``wl_en`` with the clock stopped low and release it at the closing edge; fails with the closing edge selected); ``make check-sram-clocks`` (fails on the RTL without the closing terms); the locked testbench on RTL and gates
+   * - CG-2
+     - The plan's power targets were set before the selects were counted, let a stuck first-port gate pass, and left out the ring read-out, which selects more second ports.
+     - low
+     - The selects of every bank and port in each phase of the workload (reset, idle, armed, stopped) were counted on release 2.0's RTL and committed with the expected edges per pin and the expected power before the RTL changed. The targets follow from that count: every pin's edges exact, the SRAM macro power at most the expectation plus 0.5 mW, the total at most release 2.0's less the saving plus 1.0 mW.
+     - specification, SRAM clock gating (commit e94bc17 before f56c01a); ``make sram-count`` on the RTL and ``make check-sram-clocks`` on the hand-off netlist against ``tests/power/sram_edges.txt``; sign-off's power figures of both grades
+   * - CG-3
+     - With the SRAM clocks held off in shift, the sixteen SRAM pins have no arrival in shift, so neither the balance nor the clock-path slew can be read there, and the macros keep their last functional access through the whole shift.
+     - low
+     - Every SRAM gate takes ``scan_en`` on its test input, as the FIFO's gates do, so the SRAM clocks run in shift.
+     - ``make clock-report`` in shift at ss, tt and ff (SRAM pins against their registers, tree slew, gating checks); sign-off's timing in shift
+   * - CG-4
+     - With the gating in the base layers, a fault in the rule that no view shows could only be mended by a full-layer release.
+     - low
+     - One kept tie cell (``u_sram_clock_tie.u_tie``, built like the revision ties) has its low output ORed into every SRAM gate's enable, so a metal-only change to its high output turns every SRAM clock on.
+     - ``make check-sram-clocks``: on a copy with the tie moved to its high output every SRAM clock pin has a rising edge in every cycle, and the rule's count fails on all 16 pins

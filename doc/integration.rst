@@ -11,15 +11,15 @@ notes give what the chip needs to place, connect, time and power it.
 
 The block comes in two speed grades from one layout: the 75 MHz grade of the
 requirements (``acq_clk`` at 13.333 ns) and a 100 MHz grade (10 ns). Figures
-below come from run signoff-17, ``make signoff`` in a fresh clone of commit
-0d57ae7 (release 2.0), and the project's reports of the same layout, unless
-another run is named (run records "Release 2.0", "Hold repair of release
-2.0" and "Clock balance of release 2.0"). The sections on outline and pins,
-the timing model check, clocks and resets, port timing and the chip's clock
-tree, power and scan keep release 1.3.1's figures (signoff-14) where they
-give one, except where a 2.0 figure is named; pins, pin order, outline and
-port budgets are unchanged. Where a figure depends on the
-grade, both are given.
+below come from run signoff-19, ``make signoff`` in a fresh clone of commit
+8b13943 (release 3.0), and the project's reports of the same layout, unless
+another run is named (run records "Release 3.0", "Power of release 3.0" and
+"Clock trees of release 3.0"). The sections on outline and pins, the timing
+model check, clocks and resets, port timing and the chip's clock tree and
+scan keep release 1.3.1's or 2.0's figures (signoff-14, signoff-17) where
+they give one, except where a 3.0 figure is named; pins, pin order, outline
+and port budgets are unchanged. Where a figure depends on the grade, both
+are given.
 
 Speed grades
 ------------
@@ -53,32 +53,32 @@ are the same in both.
      - 2.666 ns
      - 2.0 ns
    * - setup WNS func at ss, tt, ff
-     - +4.019, +4.914, +5.276 ns
-     - +0.886, +1.860, +2.234 ns
+     - +3.690, +4.743, +5.173 ns
+     - +0.685, +1.795, +2.237 ns
    * - setup WNS shift at ss, tt, ff
-     - +6.572, +9.607, +10.856 ns
-     - +3.272, +6.307, +7.556 ns
-   * - hold WNS at ss, tt, ff (both modes)
-     - +0.345, +0.156, +0.044 ns
-     - +0.345, +0.156, +0.044 ns
+     - +6.163, +9.465, +10.771 ns
+     - +2.863, +6.165, +7.471 ns
+   * - hold WNS at ss, tt, ff, func (shift at ss)
+     - +0.441, +0.196, +0.068 ns (+0.578 ns)
+     - +0.441, +0.196, +0.068 ns (+0.578 ns)
    * - worst input setup at ss
-     - +4.220 ns (``drain_ready``)
-     - +0.887 ns (``drain_ready``)
+     - +4.018 ns (``drain_ready``)
+     - +0.685 ns (``drain_ready``)
    * - worst output setup at ss
-     - +4.548 ns (drain outputs)
-     - +1.215 ns (drain outputs)
+     - +4.293 ns (drain outputs)
+     - +0.960 ns (drain outputs)
    * - worst port hold at ff
-     - +0.068 ns (samples)
-     - +0.068 ns (samples)
+     - +0.124 ns (samples)
+     - +0.124 ns (samples)
    * - power at tt on the workload (estimate)
-     - 92.6 mW
-     - 109.9 mW
+     - 81.3 mW
+     - 94.8 mW
    * - static IR drop, 5 mW per SRAM (estimate)
-     - 0.288% (``VDD``), 0.283% (``VSS``)
-     - 0.331% (``VDD``), 0.324% (``VSS``)
+     - 0.24% (``VDD``), 0.24% (``VSS``)
+     - 0.27% (``VDD``), 0.26% (``VSS``)
    * - ``acq_clk`` mean arrival at ss, tt, ff
-     - 2.146, 1.223, 0.834 ns
-     - 2.146, 1.223, 0.834 ns
+     - 2.148, 1.228, 0.840 ns
+     - 2.148, 1.228, 0.840 ns
    * - ``acq_rst_n`` alone, minimum low time
      - 107 ns (8 ``acq_clk`` cycles)
      - 100 ns (4 ``pclk`` cycles)
@@ -95,14 +95,14 @@ A chip that runs the block at 100 MHz must give it:
   SRAM read has the half cycle (5 ns),
 - the same port budgets as the 75 MHz grade (5.3 ns in for the samples,
   6.7 ns out for the drain and 6.7 ns in for ``drain_ready``), which leave
-  the block 0.89 ns on ``drain_ready`` and 1.2 ns on the drain outputs at ss,
+  the block 0.68 ns on ``drain_ready`` and 0.96 ns on the drain outputs at ss,
   so the controller's registers must be clocked with the block's port
   registers (section Port timing and the chip's clock tree),
 - ``acq_rst_n`` low for at least 100 ns, since eight ``acq_clk`` cycles are
   shorter than the four ``pclk`` cycles that the reset must cover,
-- about 17 mW more supply than the 75 MHz grade. Sign-off's IR drop holds the
+- about 13.5 mW more supply than the 75 MHz grade. Sign-off's IR drop holds the
   SRAMs at the analysis figure of 5 mW each. At 100 MHz that figure scales to
-  6.7 mW, and the drop is then at most 0.44% (0.331% x 6.7 / 5, an upper
+  6.7 mW, and the drop is then at most 0.36% (0.267% x 6.7 / 5, an upper
   bound because the drop is linear in the currents and no current grows by
   more than that ratio). This is an estimate, not a sign-off figure.
 
@@ -656,13 +656,13 @@ whole width of the die and ends on both the west and the east edge. There are
 60 of each net, ``VSS`` centred at y = 19.04 + 27.2k um and ``VDD`` at
 y = 32.64 + 27.2k um (k = 0 to 59). The chip's grid joins them at both ends.
 
-Signoff-10 drew 92.8 mW at tt_025C_1v80 on the testbench's workload run in
-the 75 MHz grade, 63.1 mW of it in the SRAMs, with 5 mW per SRAM as the
-requirements set for the analysis, and 7.0 mW in the clock network. The
-100 MHz grade drew 110.2 mW, 70.8 mW in the SRAMs and 9.3 mW in the clock
-network. The standard cells' dynamic power grew from 29.6 to 39.3 mW, 1.33
-times, as the clock. Static IR drop, with every strap end held at the ideal
-supply:
+Release 3.0 (signoff-19) draws 81.3 mW at tt_025C_1v80 on the testbench's
+workload run in the 75 MHz grade, 51.4 mW of it in the SRAMs, with 5 mW per
+SRAM as the requirements set for the analysis, and 7.4 mW in the clock
+network. The 100 MHz grade draws 94.8 mW, 55.1 mW in the SRAMs and 9.8 mW
+in the clock network. Release 2.0 drew 92.6 and 109.9 mW; the SRAM clock
+gates take 11.7 and 15.7 mW off the SRAMs (section SRAM clock gating).
+Static IR drop, with every strap end held at the ideal supply:
 
 .. list-table::
    :header-rows: 1
@@ -673,15 +673,15 @@ supply:
      - at
      - left for the chip at 100 MHz (3% = 54 mV)
    * - ``VDD``
-     - 0.29% (5.24 mV)
-     - 0.33% (6.01 mV)
+     - 0.24% (4.33 mV)
+     - 0.27% (4.81 mV)
      - bank 2
-     - 2.67% (48.0 mV)
+     - 2.73% (49.2 mV)
    * - ``VSS``
-     - 0.28% (5.10 mV)
-     - 0.32% (5.85 mV)
+     - 0.24% (4.25 mV)
+     - 0.26% (4.72 mV)
      - bank 6
-     - 2.68% (48.2 mV)
+     - 2.74% (49.3 mV)
 
 The 3% limit applies to the whole path from the chip's supply to each cell.
 The chip's and the block's drops add, so the chip's grid may drop at most the
@@ -735,6 +735,35 @@ buffer tree behind it. In functional use both test inputs must be held at 0.
 ``make scan-shift`` shifts a pattern through every chain of the final
 netlist in the simulator.
 
+SRAM clock gating
+-----------------
+
+From release 3.0 each SRAM port's clock passes through its own clock gate
+(``sdlclkp_4`` beside the macro pin), which passes an edge only when the port
+is selected at it or was selected at the edge before (Acquisition decimator:
+specification, SRAM clock gating). What the chip sees of it:
+
+- Function and the port timing are unchanged. The SRAM clocks stop between
+  accesses, and the macros see the same selects, addresses and data on the
+  edges that pass.
+- While the acquisition reset is asserted every SRAM clock runs, so each
+  macro registers a deselect within the reset's 8 ``acq_clk`` cycles,
+  whatever its select flops held at power-up. The reset length of Clocks and
+  resets already covers this.
+- In scan shift ``scan_en`` holds every SRAM gate open, as it does the
+  FIFO's gates, so the SRAM clocks run in shift and the shift mode times
+  them. The macros see random selects during shift. On the return to
+  function a macro that the last shift edge selected holds that access until
+  its port's next passed edge, so the chip's reset after a scan test is
+  needed before the block is used, as before.
+- One tie cell, ``u_sram_clock_tie.u_tie``, holds every SRAM gate to the
+  rule from its low output. A metal-only change that moves its load to the
+  high output turns every SRAM clock on in every cycle, as in release 2.0,
+  with no change to the base layers. ``make check-sram-clocks`` shows that
+  copy toggling every SRAM clock pin in every cycle.
+- The SRAM power at tt on the workload falls from 63.16 to 51.43 mW at
+  75 MHz and from 70.85 to 55.14 mW at 100 MHz (section Power).
+
 SRAM timing view and pin slew
 -----------------------------
 
@@ -767,6 +796,7 @@ release    ``REVISION``   layers
 1.3        0x0000_0100    all, base 1
 1.3.1      0x0000_0101    metal only on release 1.3's base, metal 1
 2.0        0x0000_0200    all, base 2, metal 0
+3.0        0x0000_0300    all, base 3, metal 0
 =========  =============  ==========================================
 
 Each bit comes from its own
@@ -776,15 +806,17 @@ steps the metal field by moving the net of each changed bit from one output
 of its cell to the other, and a full-layer release steps the base field in
 the RTL. Software can tell a metal revision from the register alone.
 
-The base layers carry 825 spare cells in 55 clusters, all within the logic
+The base layers carry 900 spare cells in 60 clusters, all within the logic
 band between the macro rows and the drain column except one cluster beside
-the APB registers on the south edge. Each cluster holds two ``inv_2``, one
+the APB registers on the south edge, one above the band at the drain
+registers and four in the north and south channels beside the SRAM ``clk1``
+gates (825 in 55 clusters until release 2.0). Each cluster holds two ``inv_2``, one
 each of ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``, ``xor2_2``,
 ``xnor2_2``, ``mux2_2``, ``a21oi_2``, ``o21ai_2`` and ``dfrtp_2``, two
 ``diode_2`` and a ``conb_1`` that ties every input low. Outputs are open, so
 the spares draw only leakage. ``views/acq_decimator_spares.txt`` lists every
 spare with its cell, cluster, place and use (generated by ``make
-spare-list``). Release 2.0 uses none.
+spare-list``). Release 3.0 uses none.
 
 .. list-table::
    :header-rows: 1
@@ -793,86 +825,91 @@ spare-list``). Release 2.0 uses none.
      - 75 MHz grade
      - 100 MHz grade
    * - largest distance from a register to its nearest cluster
-     - 140.5 um (limit 150 um), over all 5,756 ``acq_clk`` and 168 ``pclk`` registers
+     - 140.9 um (limit 150 um), over all 5,963 registers and latches of both clocks, the 31 clock gates among them
      - the same
    * - ``drain_ready`` control registers, scaler stage 4
-     - 35.2 um (limit 50 um), 109.4 um (limit 120 um)
+     - 32.7 um (limit 50 um), 102.3 um (limit 120 um)
      - the same
    * - the 256 ``dout1`` capture registers (``read_data`` of each bank port)
-     - 138.3 um, all in the band between the macro rows
+     - 137.5 um, all in the band between the macro rows but 6 of bank 3's in the east column
      - the same
    * - one spare gate at 150 um, at ss (specification, Reach as a delay)
      - 0.97 to 1.56 ns, 7.3% to 11.7% of the period
      - 0.97 to 1.56 ns, 9.7% to 15.6% of the period
    * - register inputs with less setup slack than a spare of the worst type at their cluster
      - none
-     - 103: 101 ``u_drain.drain_data`` inputs (0.917 ns of slack at worst, up to 139.7 um from their cluster) and 2 ``u_drain.credits`` inputs (0.893 ns, 35.2 um)
+     - 141: 128 ``u_drain.drain_data`` inputs (0.761 ns of slack at worst, up to 120.0 um from their cluster), 3 ``credits`` (0.711 ns), 3 ``queue_count`` (0.685 ns), 3 ``queue_write_ptr`` (0.748 ns), 2 ``queue_read_ptr`` (0.710 ns), ``drain_tag`` (0.821 ns) and ``drain_valid`` (0.807 ns), all of ``u_drain``
 
-The list of those inputs comes from ``make spare-report`` on release 2.0's
-layout (signoff-17). In release 1.3.1 it held 108 (98 on the
-``drain_ready`` paths and 10 of the drop counter behind that release's
-spares); the drop counter is no longer on it, since release 2.0 carries
-the saturating count in its base layers and uses no spare.
+The list of those inputs comes from ``make spare-report`` on release 3.0's
+layout (signoff-19). Release 2.0's held 103 (101 ``drain_data``, 2
+``credits``), and release 1.3.1's 108. Release 3.0's 100 MHz setup is
+0.685 ns at ss against 0.886 ns in release 2.0, so more of the drain's
+inputs fall below the cost of a spare.
 
 At 100 MHz those inputs can take an inverter or a NAND2 from their nearest
 cluster, but no slower spare, so a metal-only change on the ``drain_ready``
 logic must be timed at 10 ns before it is made.
 
-``views/acq_decimator_base.digest`` is the digest of release 2.0's layout:
+``views/acq_decimator_base.digest`` is the digest of release 3.0's layout:
 every instance's name, master, origin and orientation, by class and by
 100 um band, a hash of the wires and vias of every layer, and the versions
 of the synthesis and layout tools and hashes of the flow scripts and kit
-views that built them. It was written by ``make base-digest`` from the flow-20f build and equals
-the fresh builds of signoff-17 and signoff-18 (``make check-base``). A metal-only release rebuilds release 2.0
-from its commit and must match this digest before any change is made.
+views that built them. It was written by ``make base-digest`` from the
+flow-30x3 build and equals the fresh builds of signoff-19 and signoff-20
+(``make check-base``). A metal-only release rebuilds release 3.0 from its
+commit and must match this digest before any change is made.
 
-A later metal-only release follows the requirements' form: release 2.0's
+A later metal-only release follows the requirements' form: release 3.0's
 RTL and scripts stay in the tree, its RTL and test changes are patches in
 ``eco/`` that make applies to a copy, and it has its own sign-off
 configuration with the same limits, a ``[frozen]`` table against release
-2.0's database and its own targets. Release 1.3.1's patch scripts are not
-in release 2.0's tree; they stay in its commit (987c02b, signed off at
+3.0's database and its own targets. Release 1.3.1's patch scripts are not
+in the tree since release 2.0; they stay in its commit (987c02b, signed off at
 ce61862) as an example to start from.
 
-Release 2.0 for chip integration
+Release 3.0 for chip integration
 --------------------------------
 
-Release 2.0 is a full-layer release: every mask of the block is new. What
-changes for the chip against release 1.3.1:
+Release 3.0 is a full-layer release: every mask of the block is new. What
+changes for the chip against release 2.0:
 
-- function: none. ``DROP_COUNT`` saturates as in release 1.3.1, now in the
-  RTL, and ``REVISION`` reads 0x0000_0200;
+- function: none at the ports. The SRAM clocks are gated inside (section
+  SRAM clock gating), and ``REVISION`` reads 0x0000_0300;
 - pins, pin order, outline and keep-out: unchanged (the same pin placement
   script and floorplan; the floorplan check passes). The abstract is new,
   since every layer is;
 - timing models, SPEFs, the hand-off netlists and the GDS: all new. Port
-  budgets are unchanged, and the port slacks are given above;
-- hold: every stage of the flow repairs hold only at ends below its margin,
-  so release 2.0 has 5 hold cells where release 1.3 had 864, and the block
-  keeps less hold slack at ff (+0.044 ns against 0.149 ns), which sign-off's
-  0 ns bar with 50 ps of uncertainty covers;
-- area and power: standard-cell area 296,163 um2 against 304,727 um2, power at tt on the
-  workload 92.6 and 109.9 mW against 93.1 and 110.5 mW.
+  budgets are unchanged. At 100 MHz the worst port setup at ss is +0.685 ns
+  at ``drain_ready`` and +0.960 ns at the drain outputs (+0.887 and
+  +1.215 ns in release 2.0), and the worst port hold +0.124 ns at ff at the
+  samples (``make port-report`` on signoff-19's layout);
+- clocks: the constraints limit clock-path slew to 0.40 ns, which the block
+  meets at every pin of both trees (0.355 ns at ss at worst). The clock pins'
+  insertion is 2.148 ns at ss on average, as before;
+- power at tt on the workload: 81.3 and 94.8 mW against 92.6 and 109.9 mW;
+  standard-cell area 293,426 um2 against 296,163 um2; 13 hold cells.
 
 Status
 ------
 
-Release 2.0 is the release for integration. Both grades are signed off on its layout (run record "Release
-2.0", signoff-18: ``make signoff`` and ``signoff run --release`` in a fresh
-clone of 8f5175a), with DRC and LVS clean, the lock compared, the views
-compared with the committed ones and every check of the project's own, the
-digest, the revision check, the saturation run on the hand-off netlist and
-the hold repair ledger among them. Release 1.3.1
-(commit 987c02b, signed off at ce61862) stays buildable from its own commit.
-What rests on estimates or was not checked:
+Release 3.0 is the release for integration. Both grades are signed off on
+its layout (run record "Release 3.0": ``make signoff`` in fresh clones of
+8b13943 (signoff-19, with the record) and of 360fb8b (signoff-20), and
+``signoff run --release`` on signoff-20's build), with DRC and LVS clean,
+the lock compared, the views compared with the committed ones and every
+check of the project's own, the digest, the revision check, the SRAM clock
+edge count, the SRAM port control logic, the saturation run on the
+hand-off netlist and the hold repair ledger among them. Release 2.0
+(commit 8f5175a) stays buildable from its own commit. What rests on
+estimates or was not checked:
 
 - every SRAM path, the SRAM power, the IR drop and the balance of the SRAM
   clock pins rest on the typical-only SRAM view and the 5 mW allowance, and
   the IR drop at 6.7 mW per SRAM is an estimate of our own;
-- the SRAM address and mask pins meet their 40 ps slew limit with 1.4 ps of
-  margin at worst (38.6 ps on bank 4's ``addr1[7]``);
-- the stage-4 spare reach is 109.4 um, within its 120 um limit but longer
-  than release 1.3's 100.6 um;
+- the SRAM address and mask pins meet their 40 ps slew limit with 1.6 ps of
+  margin at worst (38.4 ps on bank 6's ``addr1[7]``);
+- the SRAM clock gating rule rests on the port control logic of the PDK's
+  netlist, simulated at tt only, with ``wl_en`` standing for the word line;
 - metal density, since the block draws no fill;
 - scan is tested by shift simulation through every chain, without test
   patterns for stuck-at faults;

@@ -409,7 +409,7 @@ effect, and such a read returns 0.
    * - 0x020
      - ``REVISION``
      - RO
-     - 0x0000_0101
+     - 0x0000_0300
      - 7:0 metal revision, 15:8 base revision
 
 ``pready`` is a register that rises in the first access-phase cycle, so a
@@ -432,7 +432,9 @@ revision, which every later full-layer release steps, and bits 7:0 the metal
 revision, which a release that changes metal only steps. Bits 31:16 read 0.
 Release 1.3, the first with the register, reads 0x0000_0100 (base 1, metal 0).
 Release 1.3.1, a metal-only change of release 1.3 that makes ``DROP_COUNT``
-saturate, reads 0x0000_0101 (base 1, metal 1). The value is wired, not stored,
+saturate, reads 0x0000_0101 (base 1, metal 1), release 2.0 reads 0x0000_0200
+(base 2, metal 0), and release 3.0, which gates the SRAM clocks, reads
+0x0000_0300 (base 3, metal 0). The value is wired, not stored,
 so no reset touches it. It reads the same during an acquisition reset, after
 each reset ends and in the first transfer after it. During an APB reset no
 transfer completes, and one started in it completes after the release with the

@@ -804,7 +804,7 @@ Release 2.0 repaired
 Each stage repairs setup and hold in separate calls and writes a ledger of
 its hold call, which ``make hold-report`` reads. It fails when a hold cell
 pads a pin whose ends all met the stage's margin before the repair, or when
-the stages add more than 432 hold cells. In the release layout (signoff-17,
+the stages add more than 432 hold cells (50 since release 3.0). In the release layout (signoff-17,
 the same as flow-20f):
 
 ====================  =================  ===========  ===================  ====================
@@ -820,6 +820,49 @@ The 64 ends at the tree stage are the sample inputs with their lowered
 input delay, mended mostly by resizing their input buffers. No hold cell
 went to a pin whose ends met the margin. Sign-off's hold is +0.044 ns at ff
 and +0.345 ns at ss in both grades and modes.
+
+Margins of release 3.0
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0's tree moved the clock arrivals, so the margins were measured
+again on its own build (flow-30w, built with release 2.0's margins) against
+sign-off's slack check of the 100 MHz grade on the same layout, by the same
+rules (``tests/hold/stage_ends.tcl``, ``tests/hold/margins.py``, ends below
+0.25 ns at the stage; func and shift at ff read alike):
+
+=======================================  =====  ===============  ===============  ======
+stage (parasitics)                       ends   mean difference  largest          margin
+=======================================  =====  ===============  ===============  ======
+tree stage (placement estimate)          4,117  +0.000 ns        +0.097 ns        0.100
+after global routing (global routes)     3,806  +0.002 ns        +0.082 ns        0.085
+ECO round (the flow's extraction)        3,686  +0.004 ns        +0.088 ns        0.090
+=======================================  =====  ===============  ===============  ======
+
+The largest differences lie on scan inputs of the packer's index and the
+ring's write index and on the drain's queue pointer, and are 10 to 30 ps
+above release 1.3's. We did not trace them further. The sample inputs lost
+up to 0.055 ns of hold from the tree stage to the routed database
+(``vector_data[16]``), so ``SAMPLE_HOLD_EXTRA`` is 0.06 ns. Release 3.0 may
+add at most 50 hold cells over all stages, none at a pin whose ends all met
+the stage's margin.
+
+Release 3.0 repaired
+^^^^^^^^^^^^^^^^^^^^
+
+With those margins, in the release layout (signoff-19):
+
+====================  =================  ===========  ===================  ====================
+stage                 ends below margin  hold cells   area (um2)           release 2.0 (cells)
+====================  =================  ===========  ===================  ====================
+tree stage            67                 9            40.0 + 279.0 resize  4
+after global routing  0                  0            0                    0
+ECO round             4                  4            15.0                 1
+total                                    13           334.0                5
+====================  =================  ===========  ===================  ====================
+
+No hold cell went to a pin whose ends met the margin (``make
+hold-report``). Sign-off's hold is +0.068 ns at ff and +0.441 ns at ss in
+func (+0.578 ns in shift) in both grades.
 
 SRAM pin slew
 ~~~~~~~~~~~~~
@@ -853,9 +896,9 @@ Clock structure
 ---------------
 
 ``acq_clk`` enters on the west edge at the height of the spine and clocks
-5,772 flip-flops in release 1.2 (5,634 in release 1.1, whose figures the
-sink table below gives), 1,935 of them behind the 15 FIFO clock gates, and
-the 16 SRAM clock pins. Every flip-flop lies in the spine or in the drain column
+5,764 flip-flops in release 3.0 (5,772 in release 1.2), 1,935 of them behind
+the 15 FIFO clock gates, and the 16 SRAM clock pins, each behind a gate of
+its own since release 3.0. Every flip-flop lies in the spine or in the drain column
 east of the macros. ``clk0`` of each macro lies on its spine edge and
 ``clk1`` on its outer edge, reached through the channel beside it. The
 registers of one bank port do not all stand beside their macro. Banks 3 and
@@ -887,9 +930,15 @@ Levels
   column and one for the 15 clock gates, each at the centre of its sinks and
   on an inverted net. The centre columns hang on the first trunk net, the
   east and drain columns on the last.
-- **Clock gates.** Each gate is moved to the centre of the registers it
-  gates and sized to ``sdlclkp_4``, whose drive gives every gated net the
-  same depth.
+- **FIFO clock gates.** Each gate is moved to the centre of the registers
+  it gates and sized to ``sdlclkp_4``, whose drive gives every gated net the
+  same depth. Since release 3.0 the 15 gates hang directly on the gates
+  branch driver, which stands among them, without a tree of the builder's.
+  This took a level off the deepest trees, whose means at ss had spread
+  from 2.25 to 2.65 ns on the placement estimate, to 2.25 to 2.30 ns.
+- **SRAM clock gates.** Each ``sdlclkp_4`` stands on the free site nearest
+  its macro pin and drives only that pin (section SRAM clock gating). They
+  are hung on the tree after it is built (Balance).
 - **Below the branches.** The tree builder builds each branch net and each
   gated net, with a slew aim of 180 ps at ss at the register pins, clusters
   of at most 30 sinks and a skew bound of 150 ps within a net. Sign-off
@@ -900,22 +949,30 @@ A unit whose registers span less than 400 um (the channel reducers, the
 scaler, the packer, the arbiter) is clocked from one branch, the one whose
 column holds most of it. The scaler's carry chains, the longest paths of the
 block, then start and end on one branch. Every other register joins the
-branch of its column. A macro's clock pins join the branch that holds most
-of its bank port registers, so that the builder balances them with those.
+branch of its column. Each SRAM clock gate belongs to the branch of the
+column that holds most of its bank port registers. The gates of banks 3 and
+7 stand in the east column, whose branch hangs on the last trunk net and
+reaches them too late for the gate's own delay.
+
+Branches of release 3.0 (flow-30w), with the registers and FIFO gates that
+the tree builder reaches below each driver:
 
 ==============================  =====  ===========================  ===============
 branch                          sinks  position of the driver (um)  tap
 ==============================  =====  ===========================  ===============
-west (banks 0, 4)               1,204  387, 728                     feed
-centre west (banks 1, 5)        1,131  815, 770                     first trunk net
-centre east (banks 2, 3, 6, 7)  487    1,267, 773                   first trunk net
-east                            531    2,005, 1,042                 last trunk net
-drain                           362    2,251, 1,055                 last trunk net
-clock gates                     15     878, 830                     feed
+west (banks 0, 4)               1,313  375, 717                     feed
+centre west (banks 1, 5)        983    789, 778                     first trunk net
+centre east (banks 2, 3, 6, 7)  636    1,285, 799                   first trunk net
+east                            543    2,020, 1,030                 last trunk net
+drain                           354    2,228, 1,072                 last trunk net
+clock gates                     15     860, 805                     feed
 ==============================  =====  ===========================  ===============
 
-The sinks include the macro clock pins, four on each of the west and
-centre-west branches and eight on the centre-east branch.
+Until release 2.0 the macro clock pins were sinks of their branch. The SRAM
+gates of release 3.0 are not: the builder reached them early, to make up for
+the gate's own delay of about 0.4 ns at ss, which set the registers of the
+centre-east branch up to 0.3 ns later, and it hung some on a branch net
+itself.
 
 Balance
 ~~~~~~~
@@ -926,36 +983,48 @@ balance step chooses for each branch a driver size (``clkinv_16`` down to
 ``clkinv_1``) and at most one delay buffer before it, out of 13. Its target
 is the latest branch at its fastest setting (``clkinv_16``, no delay
 buffer), which no choice can bring earlier, and each branch takes the choice
-whose mean at ss lies nearest the target. The target is measured again in
-every round, because branches on one trunk net move each other through its
-load. Every SRAM clock pin that lies more than 120 ps from its bank port
-registers or from the read issue registers is charged. Until release 1.2 the
-step balanced about the branches' average, which kept a single late branch
+whose mean at ss lies nearest the target. Every setting keeps the slew at
+the driver's input and output nets within the aim (Clock slew). The target
+is measured again in every round, because branches on one trunk net move
+each other through its load. Until release 1.2 the step balanced about the
+branches' average, which kept a single late branch
 late (flow-2, 0.338 ns of spread). The placement estimate
 misjudges the routed wires unevenly (the drain column by 0.22 ns and the
 west column by 0.09 ns), so the step runs again with each branch corrected
 by a trial global route. The taps stay fixed, because a branch moved to
 another trunk net would change that net's delay for the others.
 
-The step searches one branch at a time. The SRAM pins of banks 2, 3, 6 and
-7 on the centre-east branch are held to the read issue registers on the
-centre-west branch, so where both branches stood early, moving either one
-alone put those pins about 0.15 ns off and drew the charge, and both stayed
-at their fastest setting. This is why release 1.3's netlist on placement
-seed 2 spread 0.269 ns at the tree stage. Since release 2.0 a branch under
-search is charged as if every other branch already stood on the target.
+Until release 2.0 the search also charged every SRAM pin more than 120 ps
+from its registers, since the pins hung on the branches. Since release 3.0
+the branches are balanced on their means alone: the gates are hung on
+balanced branches, and in the first builds a branch held off its target for
+the pins of another kept the routed branches up to 0.44 ns apart.
 
-A macro's clock pins share their branch with the bank port registers, so no
-branch setting moves them apart, and routed wires set them up to 0.19 ns
-before those registers where the placement estimate read 0.09 ns (banks 6
-and 7 in the first builds of release 2.0). After the branches the step
-therefore judges each SRAM pin with its own offset from the trial global
-route, and a pin more than 60 ps off its registers takes the delay cell
-(``clkbuf_1`` to ``_8``, ``clkdlybuf4s15_1`` to ``s25_1``), on a net of
-its own beside the pin, that brings it nearest them. The choice is made
-twice, each time on a new trial route of the legalized cells. The read
-issue registers may take one delay cell of their own in the same way, when
-that brings the pins nearer.
+Since release 3.0 the SRAM gates are hung on the tree after the branches
+are balanced on the placement estimate. Each gate tries the builder's nets
+of its branch whose arrival, with the gate's delay and the wire's, comes
+nearest its bank port registers (24 of them), each directly or through a
+clock buffer (or, on a net of inverted clock, a clock inverter) beside the
+net's driver, and the branch net and an SRAM feed through a buffer beside
+the branch driver. The feed is one ``clkinv_16`` on the branch's trunk net,
+so the trunk takes one load for all the far gates of a branch. Every choice
+keeps the slew within the aim. A pin that ends up early by up to 0.9 ns
+counts nearly as on time, since a delay cell brings it back, and a late pin
+counts 50 ps worse than its offset, since routing set such pins another 30
+to 90 ps late (flow-30r). The gates farthest from their branch driver choose
+first. The clk1 gates on the far edges of banks 2, 6 and 7, over 950 um from
+the centre-east driver, take the feed.
+
+Routed wires set pins differently from the placement estimate. After the
+branches the step therefore judges each SRAM pin with its own offset from
+the trial global route, and a pin more than 60 ps off its registers takes
+the delay cell (``clkbuf_1`` to ``_8``, ``clkdlybuf4s15_1`` to ``s50_1``),
+on a net of its own ahead of its gate, that brings it nearest them. The
+choice is made twice, each time on a new trial route of the legalized
+cells. The read issue registers may take one delay cell of their own in the
+same way, when that brings the pins nearer. ``clk0`` is held to its bank
+port registers, which send its requests, and ``clk1`` to those and to the
+read issue registers.
 
 Before the branch balance the step sizes the root cells that the builder
 chose. The builder sizes each tree's root on its own and took ``clkinv_16``
@@ -972,6 +1041,64 @@ insertion 2.213 ns in flow-13f). So the gates branch sets the target less
 
 ``pclk`` keeps the stock tree, since its 168 registers are within 0.01 ns at
 ss and it has no macro.
+
+Clock slew
+~~~~~~~~~~
+
+From release 3.0 the constraints limit the slew on every clock path to
+0.40 ns (``set_max_transition 0.40 -clock_path``), against 1.0 ns on every
+other net. ``make clock-report`` reads the slew at every pin of both trees
+(buffers, inverters, clock gates, register and SRAM clock pins) in both modes
+at ss, tt and ff on the final layout with each corner's SPEF, and fails where
+one is over the limit.
+
+Release 2.0's largest slew was 0.554 ns at ss, at the inputs of the four
+level-two inverters below FIFO entry 0's clock gate (net
+``clknet_0__00514_``), and 0.438 ns on the east branch net. Neither came from
+the tree builder. The balance had sized that gate tree's root down to an
+``inv_8``, to hold an early gate tree back to the latest one, and the east
+branch driver down to ``clkinv_8``, each for its mean arrival alone. The
+``inv_8`` drove four inverters up to 271 um away. The placement estimate
+already read 0.526 and 0.404 ns there, since no choice of the balance was
+bounded by slew. The FIFO trees' level-one nets reached 0.388 ns (estimate
+0.33 ns) as built.
+
+The fix bounds every choice of the tree stage by the slew it leaves:
+
+- Routed wires added 0 to 0.07 ns to the placement estimate at ss in release
+  2.0 (0.05 ns on the first trunk net, 0.04 to 0.07 ns on the FIFO trees'
+  level-one nets), so every choice keeps the estimate within 0.30 ns
+  (``CLOCK_SLEW_AIM``).
+- Before the balance, every tree net over the aim takes the smallest stronger
+  driver that brings it within, from the leaves up. A net of the builder's
+  that its driver's largest size cannot bring within is split along the
+  longer side of its loads' box, with a copy of the driver on the same input
+  for the far half. Nets fed by a clock gate or the trunk are not split.
+- Root, gate and branch driver sizes and the delay buffers of the balance are
+  tried only where the slew at the cell's input and output nets stays within
+  the aim. A clock gate's enable and test inputs are data and do not count.
+- The FIFO's 15 gates hang directly on the gates branch driver, which stands
+  among them, without a tree of the builder's. This takes a level off the
+  deepest trees.
+
+On release 3.0's final layout (signoff-19, ``make clock-report``, func and
+shift alike):
+
+=========================================  ===========  ===========  ===========
+figure                                     ss           tt           ff
+=========================================  ===========  ===========  ===========
+largest tree-pin slew, ``acq_clk`` (ns)    0.355        0.228        0.181
+largest tree-pin slew, ``pclk`` (ns)       0.323        0.201        0.147
+mean register insertion (ns)               2.148        1.228        0.840
+worst SRAM pin off its registers (ns)      0.132        0.119        0.104
+=========================================  ===========  ===========  ===========
+
+The largest ``acq_clk`` slew at ss is at a leaf buffer's input in a FIFO
+entry's tree, and at tt and ff at the centre-east SRAM feed. The register
+spread is 0.168 ns at ss, and sign-off reads ``clock_skew_ns`` 0.167 and
+``port_skew_ns`` 0.071. The SRAM gates' enables keep at least 2.562 ns of
+setup (func, ss, at 10 ns) and 0.341 ns of hold (ff), the FIFO gates' 2.273
+and 0.880 ns.
 
 Budget
 ~~~~~~
@@ -1024,7 +1151,8 @@ Scan and clock gating
   at 25 MHz).
 - Synchronizer and reset synchronizer stages stay out of the chains.
 - Clock gates are ``sky130_fd_sc_hd__sdlclkp`` with ``scan_en`` on their test
-  enable, so gated registers shift.
+  enable, so gated registers shift and, since release 3.0, the SRAM clocks
+  run in shift.
 - The SRAMs are outside the chains and are observed through the
   ``bank_port`` registers.
 - Flops are swapped to scan flops after the floorplan and stitched by
@@ -1078,6 +1206,24 @@ word line, and its write drivers or sense amplifier, on until the next rising
 edge. Only a rising edge with ``csb`` high clears ``cs``. A gate that passed
 only the selected edges would leave the last access of each port open for as
 long as the port stays idle (design review CG-1).
+
+``make check-sram-control`` shows it at transistor level. It reads both
+subcircuits and all they instantiate from the PDK's netlist at run time,
+simulates each at tt with a 40 fF load on ``wl_en`` at the 75 MHz period,
+and stops the clock low for four periods after a selected edge before one
+deselected closing edge:
+
+============================================  ===================  ====================
+``wl_en``                                     ``control_logic_r``  ``control_logic_rw``
+============================================  ===================  ====================
+held low after the selected edge, lowest      1.800 V              1.800 V
+after the closing edge, highest               0.17 uV              0.17 uV
+on after the clock falls                      0.74 ns              0.74 ns
+off after the closing edge rises              0.68 ns              0.68 ns
+============================================  ===================  ====================
+
+The check fails on a run whose closing edge is selected and on one whose
+clock keeps running with the port selected.
 
 Gating rule
 ~~~~~~~~~~~
@@ -1188,6 +1334,30 @@ eight registers are added, together under 0.1 mW, which the target's 1.0 mW
 allowance covers. Every pin's rising edges on the hand-off netlist must equal
 the committed count.
 
+Measured result
+~~~~~~~~~~~~~~~
+
+The hand-off netlist of release 3.0 runs the same workload in two states,
+as sign-off's power run takes it, and every SRAM clock pin shows exactly the
+committed count, 32,636 rising edges in all at 75 MHz and 32,750 at
+100 MHz (``make check-sram-clocks`` in signoff-19). Sign-off's power of the
+same layout (signoff-19, ``make signoff`` in a fresh clone of 8b13943):
+
+==============================  =========  =========  =========  =========
+figure at tt on the workload    75 MHz     target     100 MHz    target
+==============================  =========  =========  =========  =========
+SRAM macro power (mW)           51.412     51.921     55.134     55.647
+total power (mW)                81.310     81.872     94.757     95.178
+clock network (mW)              7.426                 9.836
+==============================  =========  =========  =========  =========
+
+The SRAM figures lie within 0.02 mW of the expectation. The total lies
+0.44 and 0.58 mW above release 2.0's less the saving: the gates, the taps
+that carry the clock to the gates on the macros' far edges and the stronger
+leaf drivers of the slew limit add to the clock network (7.426 against
+6.808 mW at 75 MHz), and the enable logic to the rest (run record "Power of
+release 3.0").
+
 Power grid
 ----------
 
@@ -1226,8 +1396,9 @@ Revision field
 ~~~~~~~~~~~~~~
 
 ``REVISION`` (Acquisition decimator: interface, Register map) reads
-0x0000_0200 in release 2.0, base revision 2 and metal revision 0 (0x0000_0100
-in release 1.3 and 0x0000_0101 in release 1.3.1). A full-layer release steps
+0x0000_0300 in release 3.0, base revision 3 and metal revision 0 (0x0000_0100
+in release 1.3, 0x0000_0101 in release 1.3.1 and 0x0000_0200 in release
+2.0). A full-layer release steps
 bits 15:8 in the RTL and a metal-only release bits 7:0 in metal.
 
 - ``revision_ties`` in ``apb_regs`` holds one ``sky130_fd_sc_hd__conb_1``
@@ -1244,9 +1415,9 @@ bits 15:8 in the RTL and a metal-only release bits 7:0 in metal.
 
 ``make check-revision`` checks the hand-off netlist: exactly 16 ``conb_1``
 cells of the wrapper, one per bit, each reaching the ``prdata`` register of
-its own bit and nothing else, and the value 0x0200. A gate-level simulation
+its own bit and nothing else, and the value 0x0300. A gate-level simulation
 of the same netlist then reads the register, and a copy with bit 0 moved to
-the other output of its cell must read 0x0000_0201 and fail both checks
+the other output of its cell must read 0x0000_0301 and fail both checks
 against the release value.
 
 Spare plan
@@ -1295,7 +1466,12 @@ Manhattan circle around them:
 In release 2.0's layout that gives two clusters at the ``drain_ready``
 control registers, two at stage 4 (54 registers and one that stands apart)
 and one outside the band at the APB registers, 55 clusters in all, as in
-release 1.3 (two, one and two). Until release 2.0 each cluster stood at
+release 1.3 (two, one and two). In release 3.0's layout the same rule gives
+60 clusters and 900 cells: the eight ``clk1`` gates stand on the macros'
+outer edges, in the north and south channels, and as latches they count
+among the registers, so four clusters serve them, and the drain registers
+above the band take one more (six outside the lattice in all). Spares
+beside those gates serve a metal-only change of the gating. Until release 2.0 each cluster stood at
 the mean of the registers it took, which on 2.0's placement left
 stragglers of the same groups and gave 56 clusters. On release 1.3's
 placement both ways give the same clusters. Each holds 15 cells, x2 where
@@ -1488,7 +1664,15 @@ access in simulation. Beside the testbench we run:
   layout (``make spare-report``), the base-layer digest against the
   committed one (``make check-base``), the saturation run on the hand-off
   netlist (``make check-saturation``) and the ledger of every hold repair
-  (``make hold-report``).
+  (``make hold-report``),
+- the SRAM clock edges of the workload at every SRAM clock pin against the
+  gating rule and the committed count, on the RTL (``make sram-count``) and
+  on the hand-off netlist (``make check-sram-clocks``), and the macro's port
+  control logic at transistor level from the PDK netlist (``make
+  check-sram-control``),
+- the slew at every clock tree pin against the constraints' clock-path limit
+  and the clock gating checks, in both modes at ss, tt and ff on the final
+  layout (``make clock-report``).
 
 Sign-off is the ``signoff`` command with ``signoff/acq_decimator.toml`` for
 the 75 MHz grade and ``signoff/acq_decimator-100.toml`` for the 100 MHz
@@ -1501,9 +1685,11 @@ it is mended.
 RTL freeze
 ----------
 
-The RTL of release 2.0 is frozen at commit d749b5b ("RTL: base revision 2,
-metal revision 0 for release 2.0"), whose reason is the full-layer release
-itself. The RTL of release 1.3.1 was frozen at commit 1137735 ("RTL:
+The RTL of release 3.0 is frozen at commit f56c01a ("RTL: a clock gate on
+each SRAM port, override tie, base revision 3"), whose reason is release
+2.0's power report (section SRAM clock gating). The RTL of release 2.0 was
+frozen at commit d749b5b ("RTL: base revision 2, metal revision 0 for
+release 2.0"), whose reason is the full-layer release itself. The RTL of release 1.3.1 was frozen at commit 1137735 ("RTL:
 saturating drop count and metal revision 1"), whose reason is the review
 finding that the count wraps (design review DC-1). The RTL of release 1.3 was frozen at commit
 6108f4d ("RTL: REVISION register from one kit tie cell per bit"), whose

@@ -102,3 +102,11 @@ signoff-18,release_2_0,15,gds,func,4.019,0,0.044,0,0,296163,"release 2.0: make s
 signoff-18,release_2_0,15,gds,func-100,0.886,0,0.044,0,0,296163,"release 2.0: acq_decimator-100 SIGNOFF PASS (32 passed) in make signoff and with --release"
 ci-20a,release_2_0,15,place,,,,,,,,"CI on cb0a888: 8 passed, 1 failed (model check: the reference model kept REVISION 0x0000_0101)"
 ci-20b,release_2_0,15,place,,,,,,,,"CI on 527c201: 9 passed, 0 failed, 403 s"
+flow-30r,clock_tree_3_0,15,gds,func,,,,,,,"first release 3.0 build to GDS: mean insertion 2.132 ns, spread 0.195 ns, tree slew 0.361 ns at ss; make clock-report fails, banks 2, 6 and 7 clk1 up to 0.183 ns off their registers"
+flow-30w,clock_tree_3_0,15,gds,func-100,0.642,0,0.050,,,,"SRAM feed and late-pin charge: every clock report figure passes (mean 2.145, spread 0.162, SRAM pin 0.127, slew 0.350 ns); 28 hold cells; power 81.775 and 95.372 mW, 100 MHz over the target by 0.194 mW"
+flow-30x1,power_3_0,15,gds,func-100,0.724,0,0.053,,,,"sdlclkp_2 SRAM gates and lighter taps: 95.371 mW; sign-off clocks fail (clock_skew 0.553 ns); rejected"
+flow-30x2,power_3_0,15,gds,func-100,0.692,0,0.075,,,300150,"release 3.0's hold margins with the 3.2 ns tree setup margin: 95.393 mW, cell area over 298,000 um2; 16 hold cells"
+flow-30x3,power_3_0,15,gds,func-100,0.685,0,0.068,,,293426,"tree setup margin 2.0 ns: 94.757 and 81.31 mW; 13 hold cells; views and digest written from this build"
+signoff-19,release_3_0,15,gds,func,3.690,0,0.068,0,0,293426,"release 3.0: make signoff --record in a fresh clone of 8b13943, 47 min 33 s: SIGNOFF PASS (31 passed; N/A frozen, levels, record), every own check passes, check-base equal (first fresh build)"
+signoff-19,release_3_0,15,gds,func-100,0.685,0,0.068,0,0,293426,"release 3.0: acq_decimator-100 SIGNOFF PASS (31 passed; N/A frozen, levels, record)"
+ci-30a,release_3_0,15,place,,,,,,,,"CI on 8b13943: 9 passed, 0 failed, 370 s"
