@@ -108,6 +108,39 @@ flow-30w passed ``make clock-report`` in both modes at every corner and
 0.069). Its total power at 100 MHz was over the target, which the run
 record "Power of release 3.0" follows.
 
+The release layout
+------------------
+
+signoff-19 built the release code (8b13943) in a fresh clone. ``make
+clock-report`` on its final layout passed in both modes at every corner:
+
+=============================================  ===========  ===========  ===========
+figure, final layout (func and shift alike)    ss           tt           ff
+=============================================  ===========  ===========  ===========
+mean register insertion (ns)                   2.148        1.228        0.840
+register spread (ns)                           0.168        0.144        0.129
+worst SRAM pin off its registers (ns)          0.132        0.119        0.104
+largest tree-pin slew, ``acq_clk`` (ns)        0.355        0.228        0.181
+largest tree-pin slew, ``pclk`` (ns)           0.323        0.201        0.147
+=============================================  ===========  ===========  ===========
+
+``make clock-report-cts`` on the same build's tree stage (placement
+estimate) fails at ss on one pin::
+
+    clock_report func ss_100C_1v60 acq_clk registers 5764 latency min 1.9885 mean 2.1156 max 2.1867 spread 0.1982
+    clock_report func ss_100C_1v60 acq_clk tree slew max 0.301 ns at clock_trunk_1/A (6716 pins, limit 0.400 ns)
+    clock_report func ss_100C_1v60 FAIL bank 7 clk0 is more than 0.15 ns off its registers
+
+Bank 7's ``clk0`` stands 0.167 ns after its registers on the estimate at
+ss (0.068 ns at tt, 0.070 ns at ff at worst over all pins; read with the
+bar lifted), and 0.096 ns on the routed layout. Its gate hangs on a split
+net of the centre-east tree through a ``clkinv_16``, 0.078 ns late when it
+was hung; 32 of bank 7's 75 port registers are on the drain branch, which
+the routed balance then moved, and a delay cell can only delay. The same
+tap came out in flow-30w, in the release build and in a build that charged
+late pins 100 ps (flow-30x4). The tree stage's mean (2.116 ns), spread
+(0.198 ns) and slew (0.301 ns) meet their bars.
+
 Not checked
 -----------
 
