@@ -116,8 +116,9 @@ release             commit                                          RTL frozen a
 Continuous integration
 ----------------------
 
-``.ci/run`` in a fresh clone of 8b13943 with an empty HOME, 8 threads:
-"9 passed, 0 failed", 370 s (run ci-30a).
+``.ci/run`` in a fresh clone with an empty HOME, 8 threads: "9 passed,
+0 failed" on 8b13943 in 370 s (run ci-30a) and on 672fd8e in 362 s (run
+ci-30b).
 
 Still open
 ----------

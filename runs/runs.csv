@@ -113,3 +113,4 @@ ci-30a,release_3_0,15,place,,,,,,,,"CI on 8b13943: 9 passed, 0 failed, 370 s"
 flow-30x4,clock_tree_3_0,15,cts,,,,,,,,"late SRAM pins charged 100 ps in the tap choice: the same taps as the release build (bank 7 clk0 on a split net, 0.078 ns late when hung); stopped"
 signoff-20,release_3_0,15,gds,func,3.690,0,0.068,0,0,293426,"release 3.0: make signoff in a fresh clone of 360fb8b with no build folder, 27 min 13 s: SIGNOFF PASS (32 passed; N/A frozen, levels), record 17 of 17 against signoff-19, every own check passes, check-base equal (second fresh build); --release SIGNOFF PASS (32 passed), 18 min 35 s"
 signoff-20,release_3_0,15,gds,func-100,0.685,0,0.068,0,0,293426,"release 3.0: acq_decimator-100 SIGNOFF PASS (32 passed) in make signoff and with --release"
+ci-30b,release_3_0,15,place,,,,,,,,"CI on 672fd8e: 9 passed, 0 failed, 362 s"
