@@ -1,0 +1,3 @@
+[[goal]]
+figure = "die_area_um2"
+max = 3080000
