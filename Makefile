@@ -3,14 +3,47 @@ BIN_FIFO_DEPTH ?= 15
 THREADS        ?= 8
 SWEEP_DEPTHS   := 8 12 15
 
+# LAYOUT
+# Each layout of the design has its own outline file and build folder:
+# acq_decimator (release 3.0, both grades) in build/flow and the compact
+# derivative in build/flow-compact. Hand-off views carry the layout's name,
+# and the cell inside stays acq_decimator.
+export LAYOUT ?= $(DESIGN)
+LAYOUT_FILE   := flow/layouts/$(LAYOUT).mk
+ifeq ($(wildcard $(LAYOUT_FILE)),)
+$(error No layout file $(LAYOUT_FILE))
+endif
+
 PROJECT := $(CURDIR)
-FLOW    := build/flow
+FLOW    := build/flow$(patsubst $(DESIGN)%,%,$(LAYOUT))
+
+# GRADES OF THE LAYOUT
+# Configuration and acquisition period of each grade signed off on the
+# layout, with the design file of its bench. The own checks' faults run at
+# the layout's fastest grade (FAULT_*).
+ifeq ($(LAYOUT),$(DESIGN))
+VIEW_GRADES       := $(DESIGN):13.333 $(DESIGN)-100:10.0
+SATURATION_GRADES := design.json:13.333 designs/$(DESIGN)-100.json:10
+SRAM_GATE_GRADES  := 75:13.333:design.json 100:10:designs/$(DESIGN)-100.json
+FAULT_GRADE       := 100
+FAULT_PERIOD      := 10
+FAULT_DESIGN      := designs/$(DESIGN)-100.json
+else
+VIEW_GRADES       := $(LAYOUT):13.333
+SATURATION_GRADES := design.json:13.333
+SRAM_GATE_GRADES  := 75:13.333:design.json
+FAULT_GRADE       := 75
+FAULT_PERIOD      := 13.333
+FAULT_DESIGN      := design.json
+endif
 KIT     := $(PROJECT)/build/kit
 STAMPS  := $(FLOW)/stamps
 DONE    := $(FLOW)/done
 
 SRAM            := sky130_sram_1kbyte_1rw1r_32x256_8
-KEEPOUT_SIZE    := $(shell awk '/KEEPOUT_SIZE *=/ { print $$NF }' flow/floorplan.mk)
+layout_setting   = $(shell awk -v name=$(1) '$$1 == "export" && $$2 == name { sub(/^[^=]*= */, ""); print }' $(LAYOUT_FILE))
+KEEPOUT_SIZE    := $(call layout_setting,KEEPOUT_SIZE)
+CLOCK_COLUMNS   := $(call layout_setting,CLOCK_COLUMNS)
 SRAM_LEF        := $(KIT)/sram/lef/$(SRAM).lef
 SRAM_LIB        := $(KIT)/sram/lib/$(SRAM)_TT_1p8V_25C.lib
 RTL_FILES       := $(sort $(wildcard $(PROJECT)/rtl/*.sv))
@@ -94,7 +127,7 @@ PNR_SCRIPT = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 # Every stage reads the whole configuration, and the floorplan's repair takes
 # its setup margin from the tree stage's settings, so every settings file is
 # an input from the floorplan on.
-FLOORPLAN_INPUTS = $(STAMPS)/synth_d$(BIN_FIFO_DEPTH).sha flow/config.mk flow/floorplan.mk flow/place.mk flow/cts.mk flow/route.mk \
+FLOORPLAN_INPUTS = $(STAMPS)/synth_d$(BIN_FIFO_DEPTH).sha flow/config.mk $(LAYOUT_FILE) flow/floorplan.mk flow/place.mk flow/cts.mk flow/route.mk \
   flow/floorplan_pre.tcl flow/floorplan_post.tcl flow/keepout.tcl flow/scan_swap.tcl flow/macro_place.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/sram_drivers.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl \
@@ -193,9 +226,9 @@ EQUIV_WALL ?= 1800
 equiv: $(DONE)/place
 	$(call run_equiv,$(realpath $(FLOW))/equivalence,$(RESULTS)/3_place.v,$(SYN_DIR),$(BIN_FIFO_DEPTH))
 
-# The 75 MHz grade by default; SIGNOFF_CONFIG=signoff/$(DESIGN)-100.toml
-# for the 100 MHz grade.
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+# The layout's own configuration by default (the 75 MHz grade of release
+# 3.0); SIGNOFF_CONFIG=signoff/$(DESIGN)-100.toml for the 100 MHz grade.
+SIGNOFF_CONFIG ?= signoff/$(LAYOUT).toml
 early: $(DONE)/place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(RESULTS)/3_place.def \
 	  --out $(FLOW)/early/$(basename $(notdir $(SIGNOFF_CONFIG)))
@@ -209,14 +242,14 @@ images: $(DONE)/place
 # The routed layout at a width that keeps the picture under 300 KB.
 layout-image: $(DONE)/gds
 	@mkdir -p $(FLOW)/images
-	QT_QPA_PLATFORM=offscreen DEF=$(FINAL)/$(DESIGN).def IMAGE=$(PROJECT)/$(FLOW)/images/layout.png IMAGE_WIDTH=640 \
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL)/$(LAYOUT).def IMAGE=$(PROJECT)/$(FLOW)/images/layout.png IMAGE_WIDTH=640 \
 	  LEFS="$(IMAGE_LEFS)" openroad -no_init -no_splash -exit scripts/save_image.tcl > $(FLOW)/images/layout.log 2>&1
 	ls -l $(FLOW)/images/layout.png
 
 # The clock nets alone over the macro outlines.
 clock-image: $(DONE)/gds
 	@mkdir -p $(FLOW)/images
-	python3 scripts/clock_def.py $(FINAL)/$(DESIGN).def $(FLOW)/images/clock.def
+	python3 scripts/clock_def.py $(FINAL)/$(LAYOUT).def $(FLOW)/images/clock.def
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW)/images/clock.def IMAGE=$(PROJECT)/$(FLOW)/images/clock.png IMAGE_WIDTH=640 \
 	  LEFS="$(IMAGE_LEFS)" openroad -no_init -no_splash -exit scripts/clock_image.tcl > $(FLOW)/images/clock.log 2>&1
 	ls -l $(FLOW)/images/clock.png
@@ -323,10 +356,9 @@ FINAL        := $(FLOW)/final
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_RC      := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 VIEW_MODES   := func shift
-# The SDC of each mode is written for each grade (configuration name and
-# acquisition period). The timing models do not depend on the period, so
-# one set serves both grades.
-VIEW_GRADES  := $(DESIGN):13.333 $(DESIGN)-100:10.0
+# The SDC of each mode is written for each grade of the layout
+# (configuration name and acquisition period). The timing models do not
+# depend on the period, so one set serves both grades.
 RC_RULES     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 CELL_SPICE   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice $(KIT)/sram/spice/$(SRAM).spice
 VIA_LEF      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
@@ -341,39 +373,39 @@ $(DONE)/gds: $(STAMPS)/gds.sha
 	@rm -f $@
 	rm -rf $(FINAL) && mkdir -p $(FINAL)
 	$(ORFS) do-gds
-	python3 scripts/gds_pins.py --top $(DESIGN) $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
+	python3 scripts/gds_pins.py --top $(DESIGN) $(RESULTS)/6_final.gds $(FINAL)/$(LAYOUT).gds
+	cp $(RESULTS)/6_final.def $(FINAL)/$(LAYOUT).def
 	VIEW=netlist VIEW_LIBS= ODB=$(RESULTS)/6_final.odb CELL_SPICE="$(CELL_SPICE)" \
-	  OUT=$(FINAL)/$(DESIGN).v LVS_OUT=$(FINAL)/$(DESIGN)_lvs.v $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_netlist.log 2>&1 \
+	  OUT=$(FINAL)/$(LAYOUT).v LVS_OUT=$(FINAL)/$(LAYOUT)_lvs.v $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_netlist.log 2>&1 \
 	  || { tail -20 $(FLOW)/views_netlist.log; exit 1; }
 	sed -i -e '1i // Generated by make gds (flow/write_views.tcl) from the routed block; do not edit' \
-	  -e '1{/^\/\//d}' $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN)_lvs.v
+	  -e '1{/^\/\//d}' $(FINAL)/$(LAYOUT).v $(FINAL)/$(LAYOUT)_lvs.v
 	VIEW=lef ODB=$(RESULTS)/6_final.odb VIEW_LIBS=$(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
-	  OUT=$(FINAL)/$(DESIGN).lef $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_lef.log 2>&1
-	python3 scripts/lef_keepout.py $(FINAL)/$(DESIGN).lef --size $(KEEPOUT_SIZE)
+	  OUT=$(FINAL)/$(LAYOUT).lef $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_lef.log 2>&1
+	python3 scripts/lef_keepout.py $(FINAL)/$(LAYOUT).lef --size $(KEEPOUT_SIZE)
 	sed -i -e '1i # Generated by make gds (flow/write_views.tcl, scripts/lef_keepout.py) from the routed block; do not edit' \
-	  -e '1{/^#/d}' $(FINAL)/$(DESIGN).lef
+	  -e '1{/^#/d}' $(FINAL)/$(LAYOUT).lef
 	for pair in $(VIEW_RC); do \
 	  corner=$${pair%:*}; \
 	  VIEW=spef VIEW_LIBS= DEF=$(RESULTS)/6_final.def VIEW_LEFS="$(IMAGE_LEFS)" \
-	    RC_RULES=$(RC_RULES).$${pair#*:}.calibre VIA_LEF=$(VIA_LEF) OUT=$(FINAL)/$(DESIGN)_$$corner.spef \
+	    RC_RULES=$(RC_RULES).$${pair#*:}.calibre VIA_LEF=$(VIA_LEF) OUT=$(FINAL)/$(LAYOUT)_$$corner.spef \
 	    $(EXTRACT_SCRIPT) flow/write_views.tcl > $(FLOW)/views_spef_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW)/views_spef_$$corner.log; exit 1; }; \
 	done
 	sed '/set_driving_cell/d' $(SDC) > $(FLOW)/views.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW=lib VIEW_MODE=func VIEW_NAME=$(DESIGN)_$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(FINAL)/$(DESIGN)_$$corner.spef \
+	  VIEW=lib VIEW_MODE=func VIEW_NAME=$(LAYOUT)_$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(FINAL)/$(LAYOUT)_$$corner.spef \
 	    VIEW_LIBS="$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" VIEW_SDC=$(FLOW)/views.sdc \
-	    DESIGN_NAME=$(DESIGN) OUT=$(FINAL)/$(DESIGN)_$$corner.lib \
+	    DESIGN_NAME=$(DESIGN) OUT=$(FINAL)/$(LAYOUT)_$$corner.lib \
 	    $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW)/views_$$corner.log; exit 1; }; \
 	  sed -i -e '1i /* Generated by make gds (flow/write_views.tcl) from the routed block and its '$$corner' SPEF; do not edit */' \
-	    -e '1{/^\/\*.*\*\/$$/d}' $(FINAL)/$(DESIGN)_$$corner.lib; \
+	    -e '1{/^\/\*.*\*\/$$/d}' $(FINAL)/$(LAYOUT)_$$corner.lib; \
 	done
 	for grade in $(VIEW_GRADES); do for mode in $(VIEW_MODES); do \
 	  name=$${grade%:*}; \
 	  ACQ_PERIOD_NS=$${grade#*:} VIEW=sdc VIEW_MODE=$$mode ODB=$(RESULTS)/6_final.odb \
-	    SPEF=$(FINAL)/$(DESIGN)_tt_025C_1v80.spef VIEW_SDC=$(SDC) \
+	    SPEF=$(FINAL)/$(LAYOUT)_tt_025C_1v80.spef VIEW_SDC=$(SDC) \
 	    VIEW_LIBS="$(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)" \
 	    OUT=$(FINAL)/$${name}_$$mode.sdc $(PNR_SCRIPT) flow/write_views.tcl > $(FLOW)/views_sdc_$${name}_$$mode.log 2>&1 \
 	    || { tail -20 $(FLOW)/views_sdc_$${name}_$$mode.log; exit 1; }; \
@@ -386,7 +418,7 @@ gds: $(DONE)/gds
 # The committed abstract and models, taken from the last build.
 views-refresh: $(DONE)/gds
 	mkdir -p views
-	cp $(FINAL)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN)_$(corner).lib) views/
+	cp $(FINAL)/$(LAYOUT).lef $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(LAYOUT)_$(corner).lib) views/
 
 # CHECKS OF THE FINAL LAYOUT
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
@@ -400,12 +432,12 @@ SCAN_FILES   = tests/scan/scan_shift_tb.sv $(CELL_MODELS) $(SRAM_MODEL)
 # must then fail on chain 1 alone.
 scan-shift: $(DONE)/gds
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
-	python3 tests/scan/scan_chains.py $(FINAL)/$(DESIGN).v > $(SCAN_DIR)/chains.txt
-	$(call run_sim,$(SCAN_DIR)/shift.log,scan_shift_tb,$(SCAN_FILES) $(FINAL)/$(DESIGN).v,$(SIM_NETLIST_OPTIONS) $$(cat $(SCAN_DIR)/chains.txt)) \
+	python3 tests/scan/scan_chains.py $(FINAL)/$(LAYOUT).v > $(SCAN_DIR)/chains.txt
+	$(call run_sim,$(SCAN_DIR)/shift.log,scan_shift_tb,$(SCAN_FILES) $(FINAL)/$(LAYOUT).v,$(SIM_NETLIST_OPTIONS) $$(cat $(SCAN_DIR)/chains.txt)) \
 	  || { grep "SCAN\|rror" $(SCAN_DIR)/shift.log | head -20; exit 1; }
 	grep "^SCAN" $(SCAN_DIR)/shift.log
 	grep -q "^SCAN PASS" $(SCAN_DIR)/shift.log
-	python3 tests/scan/scan_chains.py $(FINAL)/$(DESIGN).v --cut 1 --copy $(SCAN_DIR)/cut.v > /dev/null
+	python3 tests/scan/scan_chains.py $(FINAL)/$(LAYOUT).v --cut 1 --copy $(SCAN_DIR)/cut.v > /dev/null
 	! $(call run_sim,$(SCAN_DIR)/cut.log,scan_shift_tb,$(SCAN_FILES) $(SCAN_DIR)/cut.v,$(SIM_NETLIST_OPTIONS) $$(cat $(SCAN_DIR)/chains.txt))
 	grep -q "^SCAN chain 1: .* [1-9][0-9]* errors" $(SCAN_DIR)/cut.log
 	! grep -q "^SCAN chain [023]: .* [1-9][0-9]* errors" $(SCAN_DIR)/cut.log
@@ -462,17 +494,17 @@ CLOCK_RC      := $(KIT)/platform/sky130hd/setRC.tcl
 CLOCK_SLEW_LIMIT = $(shell awk '/^set_max_transition .*-clock_path/ { print $$2 }' $(SDC))
 
 # clock_report_run ODB PARASITICS MODE CORNER SPEF SDC [SLEW_LIMIT]
-clock_report_run = ODB=$(1) REPORT_DEF=$(FINAL)/$(DESIGN).def REPORT_LEFS="$(IMAGE_LEFS)" SPEF=$(5) \
+clock_report_run = ODB=$(1) REPORT_DEF=$(FINAL)/$(LAYOUT).def REPORT_LEFS="$(IMAGE_LEFS)" SPEF=$(5) \
   REPORT_PARASITICS=$(2) REPORT_RC=$(CLOCK_RC) REPORT_MODE=$(3) REPORT_CORNER=$(4) \
   REPORT_SDC=$(6) REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__$(4).lib $(SRAM_LIB)" \
-  BALANCE_LIMIT=$(BALANCE_LIMIT) CLOCK_SLEW_LIMIT=$(or $(7),$(CLOCK_SLEW_LIMIT)) $(PNR_SCRIPT) scripts/clock_report.tcl
+  BALANCE_LIMIT=$(BALANCE_LIMIT) CLOCK_COLUMNS="$(CLOCK_COLUMNS)" CLOCK_SLEW_LIMIT=$(or $(7),$(CLOCK_SLEW_LIMIT)) $(PNR_SCRIPT) scripts/clock_report.tcl
 
 # clock_report STAGE ODB PARASITICS
 define clock_report
 	rm -f $(FLOW)/clock_report_$(1).txt
 	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
 	  log=$(FLOW)/clock_report_$(1)_$${mode}_$$corner.log; \
-	  if [ "$(3)" = spef ]; then spef=$(FINAL)/$(DESIGN)_$$corner.spef; else spef=; fi; \
+	  if [ "$(3)" = spef ]; then spef=$(FINAL)/$(LAYOUT)_$$corner.spef; else spef=; fi; \
 	  $(call clock_report_run,$(2),$(3),$$mode,$$corner,$$spef,$(SDC)) > $$log 2>&1; status=$$?; \
 	  grep "^clock_report" $$log >> $(FLOW)/clock_report_$(1).txt; \
 	  if [ $$status -ne 0 ] || ! grep -q "^clock_report $$mode $$corner done" $$log; then \
@@ -481,10 +513,10 @@ define clock_report
 	grep "utilization\|registers\|buffers\|slew" $(FLOW)/clock_report_$(1).txt | grep -v "column"
 	sed '$$a set_disable_timing [get_cells -of_objects [get_pins -of_objects [get_nets acq_clk] -filter "direction == input"]]' \
 	  $(SDC) > $(FLOW)/clock_report_$(1)_broken.sdc
-	! $(call clock_report_run,$(2),$(3),func,ss_100C_1v60,$(if $(filter spef,$(3)),$(FINAL)/$(DESIGN)_ss_100C_1v60.spef),$(FLOW)/clock_report_$(1)_broken.sdc) \
+	! $(call clock_report_run,$(2),$(3),func,ss_100C_1v60,$(if $(filter spef,$(3)),$(FINAL)/$(LAYOUT)_ss_100C_1v60.spef),$(FLOW)/clock_report_$(1)_broken.sdc) \
 	  > $(FLOW)/clock_report_$(1)_broken.log 2>&1
 	grep "^clock_report func ss_100C_1v60 FAIL acq_clk slew not read at " $(FLOW)/clock_report_$(1)_broken.log
-	! $(call clock_report_run,$(2),$(3),func,ss_100C_1v60,$(if $(filter spef,$(3)),$(FINAL)/$(DESIGN)_ss_100C_1v60.spef),$(SDC),0.10) \
+	! $(call clock_report_run,$(2),$(3),func,ss_100C_1v60,$(if $(filter spef,$(3)),$(FINAL)/$(LAYOUT)_ss_100C_1v60.spef),$(SDC),0.10) \
 	  > $(FLOW)/clock_report_$(1)_tight.log 2>&1
 	grep "^clock_report func ss_100C_1v60 FAIL acq_clk slew over the limit at " $(FLOW)/clock_report_$(1)_tight.log
 endef
@@ -505,7 +537,7 @@ port-report: $(DONE)/gds
 	for grade in $(VIEW_GRADES); do for corner in $(VIEW_CORNERS); do \
 	  log=$(FLOW)/port_report_$${grade%:*}_$$corner.log; \
 	  ACQ_PERIOD_NS=$${grade#*:} REPORT_GRADE=$${grade%:*} REPORT_CORNER=$$corner REPORT_DESIGN=$(DESIGN) \
-	    REPORT_NETLIST=$(FINAL)/$(DESIGN).v REPORT_SPEF=$(FINAL)/$(DESIGN)_$$corner.spef REPORT_SDC=$(SDC) \
+	    REPORT_NETLIST=$(FINAL)/$(LAYOUT).v REPORT_SPEF=$(FINAL)/$(LAYOUT)_$$corner.spef REPORT_SDC=$(SDC) \
 	    REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
 	    $(PNR_SCRIPT) scripts/port_report.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	  grep -q "^port_report .* done" $$log || { tail -5 $$log; exit 1; }; \
@@ -515,17 +547,17 @@ port-report: $(DONE)/gds
 
 # The floorplan and scan check, the withdrawn macro and the instances of both
 # netlists, on the final views.
-CHECK_NETLISTS = python3 scripts/check_netlists.py --def $(FINAL)/$(DESIGN).def \
+CHECK_NETLISTS = python3 scripts/check_netlists.py --def $(FINAL)/$(LAYOUT).def \
   $(foreach spice,$(CELL_SPICE),--spice $(spice)) \
   --lef $(KIT)/platform/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF)
 
 check-final: $(DONE)/gds
-	python3 scripts/check_floorplan.py --def $(FINAL)/$(DESIGN).def \
+	python3 scripts/check_floorplan.py --def $(FINAL)/$(LAYOUT).def \
 	  --floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk \
 	  --lef $(KIT)/platform/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF)
-	python3 scripts/check_withdrawn.py $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds \
+	python3 scripts/check_withdrawn.py $(FINAL)/$(LAYOUT).v $(FINAL)/$(LAYOUT).def $(FINAL)/$(LAYOUT).gds \
 	  $(KIT)/platform/sky130hd/lef $(KIT)/sram/lef
-	$(CHECK_NETLISTS) --netlist $(FINAL)/$(DESIGN).v --lvs-netlist $(FINAL)/$(DESIGN)_lvs.v
+	$(CHECK_NETLISTS) --netlist $(FINAL)/$(LAYOUT).v --lvs-netlist $(FINAL)/$(LAYOUT)_lvs.v
 	$(MAKE) --no-print-directory -o $(DONE)/gds check-netlists-selftest
 
 # A hand-off netlist short of one antenna diode, and an LVS netlist with one
@@ -533,13 +565,13 @@ check-final: $(DONE)/gds
 NETLIST_CHECK_DIR := $(FLOW)/netlist_check
 check-netlists-selftest: $(DONE)/gds
 	rm -rf $(NETLIST_CHECK_DIR) && mkdir -p $(NETLIST_CHECK_DIR)
-	awk '!cut && /^ *sky130_fd_sc_hd__diode_2 .*;$$/ { cut = 1; next } 1' $(FINAL)/$(DESIGN).v \
+	awk '!cut && /^ *sky130_fd_sc_hd__diode_2 .*;$$/ { cut = 1; next } 1' $(FINAL)/$(LAYOUT).v \
 	  > $(NETLIST_CHECK_DIR)/no_diode.v
-	! $(CHECK_NETLISTS) --netlist $(NETLIST_CHECK_DIR)/no_diode.v --lvs-netlist $(FINAL)/$(DESIGN)_lvs.v \
+	! $(CHECK_NETLISTS) --netlist $(NETLIST_CHECK_DIR)/no_diode.v --lvs-netlist $(FINAL)/$(LAYOUT)_lvs.v \
 	  > $(NETLIST_CHECK_DIR)/no_diode.log
 	grep "^check_netlists: FAIL hand-off sky130_fd_sc_hd__diode_2 " $(NETLIST_CHECK_DIR)/no_diode.log
-	sed '0,/\.vccd1(VDD)/s//.vccd1()/' $(FINAL)/$(DESIGN)_lvs.v > $(NETLIST_CHECK_DIR)/open_vccd1.v
-	! $(CHECK_NETLISTS) --netlist $(FINAL)/$(DESIGN).v --lvs-netlist $(NETLIST_CHECK_DIR)/open_vccd1.v \
+	sed '0,/\.vccd1(VDD)/s//.vccd1()/' $(FINAL)/$(LAYOUT)_lvs.v > $(NETLIST_CHECK_DIR)/open_vccd1.v
+	! $(CHECK_NETLISTS) --netlist $(FINAL)/$(LAYOUT).v --lvs-netlist $(NETLIST_CHECK_DIR)/open_vccd1.v \
 	  > $(NETLIST_CHECK_DIR)/open_vccd1.log
 	grep "^check_netlists: FAIL LVS .*u_macro has no net on vccd1" $(NETLIST_CHECK_DIR)/open_vccd1.log
 	@echo "check-netlists-selftest: a missing diode and an open SRAM supply pin both fail"
@@ -552,19 +584,19 @@ check-netlists-selftest: $(DONE)/gds
 MODEL_CHECK_DIR := $(FLOW)/model_check
 MODEL_BOUND_PS  := 5
 MODEL_BOUND_PCT := 0.5
-MODEL_CHECK = CHECK_DESIGN=$(DESIGN) CHECK_NETLIST=$(FINAL)/$(DESIGN).v CHECK_SDC=$(FLOW)/views.sdc \
+MODEL_CHECK = CHECK_DESIGN=$(DESIGN) CHECK_NETLIST=$(FINAL)/$(LAYOUT).v CHECK_SDC=$(FLOW)/views.sdc \
   CHECK_BOUND_PS=$(MODEL_BOUND_PS) CHECK_BOUND_PCT=$(MODEL_BOUND_PCT) $(PNR_SCRIPT) scripts/check_models.tcl
 
 # model_side WORK CORNER MODEL_CORNER
 define model_side
 CHECK_SIDE=model CHECK_WORK=$(1) CHECK_CORNER=$(2) CHECK_TABLE=$(1)/$(2).tsv \
-  CHECK_LIBS=$(FINAL)/$(DESIGN)_$(3).lib $(MODEL_CHECK) > $(1)/model_$(2).log 2>&1
+  CHECK_LIBS=$(FINAL)/$(LAYOUT)_$(3).lib $(MODEL_CHECK) > $(1)/model_$(2).log 2>&1
 endef
 
 # netlist_side WORK CORNER
 define netlist_side
 CHECK_SIDE=netlist CHECK_WORK=$(1) CHECK_CORNER=$(2) CHECK_TABLE=$(1)/$(2).tsv \
-  CHECK_LIBS="$(KIT)/lib/sky130_fd_sc_hd__$(2).lib $(SRAM_LIB)" CHECK_SPEF=$(FINAL)/$(DESIGN)_$(2).spef \
+  CHECK_LIBS="$(KIT)/lib/sky130_fd_sc_hd__$(2).lib $(SRAM_LIB)" CHECK_SPEF=$(FINAL)/$(LAYOUT)_$(2).spef \
   $(MODEL_CHECK) > $(1)/netlist_$(2).log 2>&1 || { tail -20 $(1)/netlist_$(2).log; exit 1; }
 endef
 
@@ -604,15 +636,15 @@ REVISION_FILES  = tests/revision/revision_tb.sv $(CELL_MODELS) $(SRAM_MODEL)
 
 check-revision: $(DONE)/gds
 	rm -rf $(REVISION_DIR) && mkdir -p $(REVISION_DIR)
-	$(REVISION_CHECK) --netlist $(FINAL)/$(DESIGN).v
-	python3 tests/revision/merge_ties.py $(FINAL)/$(DESIGN).v $(REVISION_DIR)/merged.v
+	$(REVISION_CHECK) --netlist $(FINAL)/$(LAYOUT).v
+	python3 tests/revision/merge_ties.py $(FINAL)/$(LAYOUT).v $(REVISION_DIR)/merged.v
 	! $(REVISION_CHECK) --netlist $(REVISION_DIR)/merged.v > $(REVISION_DIR)/merged.log
 	grep "^check_revision: FAIL bit 1 has no tie cell" $(REVISION_DIR)/merged.log
 	grep "^check_revision: FAIL bit 0 reaches 2 registers" $(REVISION_DIR)/merged.log
-	$(call run_sim,$(REVISION_DIR)/release.log,revision_tb,$(REVISION_FILES) $(FINAL)/$(DESIGN).v,$(SIM_NETLIST_OPTIONS) +expect=$(REVISION_VALUE)) \
+	$(call run_sim,$(REVISION_DIR)/release.log,revision_tb,$(REVISION_FILES) $(FINAL)/$(LAYOUT).v,$(SIM_NETLIST_OPTIONS) +expect=$(REVISION_VALUE)) \
 	  || { grep "REVISION\|rror" $(REVISION_DIR)/release.log | head -20; exit 1; }
 	grep -x "REVISION PASS 0x$(REVISION_VALUE)" $(REVISION_DIR)/release.log
-	python3 tests/revision/move_tie.py $(FINAL)/$(DESIGN).v --bit 0 --out $(REVISION_DIR)/moved.v > $(REVISION_DIR)/moved.txt
+	python3 tests/revision/move_tie.py $(FINAL)/$(LAYOUT).v --bit 0 --out $(REVISION_DIR)/moved.v > $(REVISION_DIR)/moved.txt
 	test "$$(cat $(REVISION_DIR)/moved.txt)" = "$$(printf '%08x' $$((0x$(REVISION_VALUE) ^ 1)))"
 	! $(REVISION_CHECK) --netlist $(REVISION_DIR)/moved.v > $(REVISION_DIR)/moved_ties.log
 	grep "^check_revision: FAIL value 0x0301 differs from the expected 0x0300" $(REVISION_DIR)/moved_ties.log
@@ -637,7 +669,7 @@ SPARE_LIMITS = SPARE_REACH_UM=$(shell awk '/SPARE_REACH *=/ { print $$NF }' flow
   SPARE_DRAIN_READY_UM=$(shell awk '/SPARE_DRAIN_READY *=/ { print $$NF }' flow/place.mk) \
   SPARE_STAGE4_UM=$(shell awk '/SPARE_STAGE4 *=/ { print $$NF }' flow/place.mk)
 SPARE_COST   = SPARE_COST_NS=0.768 SPARE_COST_NS_PER_UM=0.00262
-SPARE_LIST  := views/$(DESIGN)_spares.txt
+SPARE_LIST  := views/$(LAYOUT)_spares.txt
 SPARE_DIR   := $(FLOW)/spares
 SPARE_REPORT = REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" REPORT_SDC=$(SDC) $(SPARE_LIMITS) \
   $(PNR_SCRIPT) scripts/spare_report.tcl
@@ -645,7 +677,7 @@ SPARE_REPORT = REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_
 spare-report: $(DONE)/gds
 	rm -rf $(SPARE_DIR) && mkdir -p $(SPARE_DIR)
 	ODB=$(RESULTS)/6_final.odb SPARE_LIST=$(SPARE_DIR)/spares.txt SPARE_CAPTURE=$(SPARE_DIR)/capture.txt \
-	  SPARE_TIMING=1 ACQ_PERIOD_NS=10.0 REPORT_SPEF=$(FINAL)/$(DESIGN)_ss_100C_1v60.spef $(SPARE_COST) \
+	  SPARE_TIMING=1 ACQ_PERIOD_NS=$(FAULT_PERIOD) REPORT_SPEF=$(FINAL)/$(LAYOUT)_ss_100C_1v60.spef $(SPARE_COST) \
 	  $(SPARE_REPORT) > $(SPARE_DIR)/report.log 2>&1; status=$$?; \
 	  grep "^spare_report" $(SPARE_DIR)/report.log | grep -v "^spare_report cluster "; \
 	  [ $$status -eq 0 ] && grep -q "^spare_report pass" $(SPARE_DIR)/report.log
@@ -671,7 +703,7 @@ spare-list: $(DONE)/gds
 # digest from the build, and check-base compares each build with it in full.
 # A copy of the DEF with one cell moved by one site, and one with one wire of
 # a net moved by one track, must each fail.
-BASE_DIGEST := views/$(DESIGN)_base.digest
+BASE_DIGEST := views/$(LAYOUT)_base.digest
 DIGEST_DIR  := $(FLOW)/digest
 
 build-versions: $(DONE)/gds
@@ -679,21 +711,21 @@ build-versions: $(DONE)/gds
 	cat $(DIGEST_DIR)/versions.txt
 
 base-digest: build-versions
-	python3 scripts/base_digest.py write --def $(FINAL)/$(DESIGN).def --versions $(DIGEST_DIR)/versions.txt \
+	python3 scripts/base_digest.py write --def $(FINAL)/$(LAYOUT).def --versions $(DIGEST_DIR)/versions.txt \
 	  --lef $(TECH_LEF) --out $(BASE_DIGEST)
 
 BASE_COMPARE = python3 scripts/base_digest.py compare --versions $(DIGEST_DIR)/versions.txt --digest $(BASE_DIGEST) \
   --lef $(TECH_LEF)
 
 check-base: build-versions
-	$(BASE_COMPARE) --def $(FINAL)/$(DESIGN).def
+	$(BASE_COMPARE) --def $(FINAL)/$(LAYOUT).def
 	awk '/^COMPONENTS/ { inside = 1 } inside && !moved && / PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF - 4) += 460; moved = 1 } \
-	  /^END COMPONENTS/ { inside = 0 } 1' $(FINAL)/$(DESIGN).def > $(DIGEST_DIR)/moved.def
+	  /^END COMPONENTS/ { inside = 0 } 1' $(FINAL)/$(LAYOUT).def > $(DIGEST_DIR)/moved.def
 	! $(BASE_COMPARE) --def $(DIGEST_DIR)/moved.def > $(DIGEST_DIR)/moved.log
 	grep "^base_digest: FAIL" $(DIGEST_DIR)/moved.log
 	grep "^base_digest: build  *class " $(DIGEST_DIR)/moved.log
 	awk '/^NETS/ { inside = 1 } inside && !moved && /^ *NEW met2 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)$$/ { $$4 += 460; moved = 1 } \
-	  /^END NETS/ { inside = 0 } 1' $(FINAL)/$(DESIGN).def > $(DIGEST_DIR)/rerouted.def
+	  /^END NETS/ { inside = 0 } 1' $(FINAL)/$(LAYOUT).def > $(DIGEST_DIR)/rerouted.def
 	! $(BASE_COMPARE) --def $(DIGEST_DIR)/rerouted.def > $(DIGEST_DIR)/rerouted.log
 	grep "^base_digest: build  *layer met2 " $(DIGEST_DIR)/rerouted.log
 	@echo "check-base: the build equals the committed digest, and a moved cell and a moved wire fail"
@@ -707,7 +739,6 @@ check-base: build-versions
 # so this check has no value of its own.
 SATURATION_DIR   := $(FLOW)/saturation
 SATURATION_FILES  = tb/acq_tb_pkg.sv tb/acq_decimator_tb.sv $(CELL_MODELS) $(SRAM_MODEL)
-SATURATION_GRADES = design.json:13.333 designs/$(DESIGN)-100.json:10
 bench_defines = $$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
   print(" ".join("-D%s=%s" % item for item in d["bench"].get("defines", {}).items()))' $(1))
 
@@ -720,17 +751,17 @@ check-saturation: $(DONE)/gds
 	rm -rf $(SATURATION_DIR) && mkdir -p $(SATURATION_DIR)
 	for grade in $(SATURATION_GRADES); do \
 	  file=$${grade%:*}; period=$${grade#*:}; \
-	  $(call saturation_run,release_$$period.log,$(FINAL)/$(DESIGN).v,$$period,$$file) \
+	  $(call saturation_run,release_$$period.log,$(FINAL)/$(LAYOUT).v,$$period,$$file) \
 	    || { grep "^ERROR\|^BENCH" $(SATURATION_DIR)/release_$$period.log | head -20; exit 1; }; \
 	  grep -qx "BENCH PASS" $(SATURATION_DIR)/release_$$period.log \
 	    || { grep "^ERROR\|^BENCH" $(SATURATION_DIR)/release_$$period.log | head -20; exit 1; }; \
 	  echo "check-saturation: release netlist at $$period ns: BENCH PASS"; \
 	done
-	python3 tests/revision/move_tie.py $(FINAL)/$(DESIGN).v --bit 0 --out $(SATURATION_DIR)/moved.v > /dev/null
-	$(call saturation_run,moved_10.log,$(SATURATION_DIR)/moved.v,10,designs/$(DESIGN)-100.json) || true
-	! grep -qx "BENCH PASS" $(SATURATION_DIR)/moved_10.log
-	grep -m1 "REVISION reads 0x00000301, expected 0x00000300" $(SATURATION_DIR)/moved_10.log
-	@echo "check-saturation: the hand-off netlist passes at both periods, and a copy with one tie moved fails"
+	python3 tests/revision/move_tie.py $(FINAL)/$(LAYOUT).v --bit 0 --out $(SATURATION_DIR)/moved.v > /dev/null
+	$(call saturation_run,moved.log,$(SATURATION_DIR)/moved.v,$(FAULT_PERIOD),$(FAULT_DESIGN)) || true
+	! grep -qx "BENCH PASS" $(SATURATION_DIR)/moved.log
+	grep -m1 "REVISION reads 0x00000301, expected 0x00000300" $(SATURATION_DIR)/moved.log
+	@echo "check-saturation: the hand-off netlist passes at the layout's periods, and a copy with one tie moved fails"
 
 # SRAM CLOCK EDGES
 # The workload of each grade on the RTL with a probe bound to every SRAM
@@ -781,12 +812,11 @@ sram-expect:
 # its high output must clock every pin in every cycle and fail the rule on
 # every pin. SRAM_EDGE_NETLIST can name the synthesized netlist, with
 # -o $(DONE)/gds.
-SRAM_EDGE_NETLIST ?= $(FINAL)/$(DESIGN).v
+SRAM_EDGE_NETLIST ?= $(FINAL)/$(LAYOUT).v
 SRAM_GATE_DIR     := $(SRAM_EDGE_DIR)/gate
 SRAM_GATE_FILES    = $(CELL_MODELS) $(SRAM_EDGE_DIR)/sram_model.v tb/acq_tb_pkg.sv tb/acq_decimator_tb.sv $(SRAM_PROBE)
-SRAM_GATE_GRADES  := 75:13.333:design.json 100:10:designs/$(DESIGN)-100.json
 SRAM_OPEN_RTL      = $(patsubst rtl/bank_port.sv,$(SRAM_GATE_DIR)/bank_port.sv,$(DESIGN_RTL))
-SRAM_RULE_FAIL    := ^sram_clock_count: FAIL 100 bank [0-7] clk[01] has [0-9]* rising edges, the rule passes [0-9]*$$
+SRAM_RULE_FAIL    := ^sram_clock_count: FAIL $(FAULT_GRADE) bank [0-7] clk[01] has [0-9]* rising edges, the rule passes [0-9]*$$
 
 # sram_gate_run NAME NETLIST PERIOD DESIGN_FILE PLUSARGS: builds the bench on
 # the netlist in SRAM_GATE_DIR/NAME and runs the workload into NAME.log
@@ -814,17 +844,17 @@ check-sram-clocks: $(DONE)/gds
 	    > $(SRAM_GATE_DIR)/release_$$1.txt || { grep "FAIL" $(SRAM_GATE_DIR)/release_$$1.txt; exit 1; }; \
 	  tail -n 1 $(SRAM_GATE_DIR)/release_$$1.txt; \
 	done
-	! $(SRAM_COUNT) $(SRAM_GATE_DIR)/release_100.log --grade 100 --every-cycle > $(SRAM_GATE_DIR)/every_cycle.txt
-	test $$(grep -c "FAIL 100 bank [0-7] clk[01] has [0-9]* rising edges in [0-9]* cycles$$" $(SRAM_GATE_DIR)/every_cycle.txt) -eq 16
-	awk '/^SRAM_PROBE / && !cut { cut = 1; next } 1' $(SRAM_GATE_DIR)/release_100.log > $(SRAM_GATE_DIR)/short.log
-	! $(SRAM_COUNT) $(SRAM_GATE_DIR)/short.log --grade 100 --check > $(SRAM_GATE_DIR)/short.txt
+	! $(SRAM_COUNT) $(SRAM_GATE_DIR)/release_$(FAULT_GRADE).log --grade $(FAULT_GRADE) --every-cycle > $(SRAM_GATE_DIR)/every_cycle.txt
+	test $$(grep -c "FAIL $(FAULT_GRADE) bank [0-7] clk[01] has [0-9]* rising edges in [0-9]* cycles$$" $(SRAM_GATE_DIR)/every_cycle.txt) -eq 16
+	awk '/^SRAM_PROBE / && !cut { cut = 1; next } 1' $(SRAM_GATE_DIR)/release_$(FAULT_GRADE).log > $(SRAM_GATE_DIR)/short.log
+	! $(SRAM_COUNT) $(SRAM_GATE_DIR)/short.log --grade $(FAULT_GRADE) --check > $(SRAM_GATE_DIR)/short.txt
 	grep "^sram_clock_count: FAIL 15 of 16 SRAM clock pins reported" $(SRAM_GATE_DIR)/short.txt
 
 	# one gate held on
 	python3 tests/power/clock_edit.py $(SRAM_EDGE_NETLIST) --gate-on 3 1 --out $(SRAM_GATE_DIR)/gate_on.v
-	$(call sram_gate_run,gate_on,$(SRAM_GATE_DIR)/gate_on.v,10,designs/$(DESIGN)-100.json)
+	$(call sram_gate_run,gate_on,$(SRAM_GATE_DIR)/gate_on.v,$(FAULT_PERIOD),$(FAULT_DESIGN))
 	$(call sram_bench_passed,gate_on.log)
-	! $(SRAM_COUNT) $(SRAM_GATE_DIR)/gate_on.log --grade 100 --check > $(SRAM_GATE_DIR)/gate_on.txt
+	! $(SRAM_COUNT) $(SRAM_GATE_DIR)/gate_on.log --grade $(FAULT_GRADE) --check > $(SRAM_GATE_DIR)/gate_on.txt
 	grep "FAIL" $(SRAM_GATE_DIR)/gate_on.txt
 	test "$$(grep -c "FAIL" $(SRAM_GATE_DIR)/gate_on.txt) $$(grep -c " bank 3 clk1 has " $(SRAM_GATE_DIR)/gate_on.txt)" = "1 1"
 	grep -q "$(SRAM_RULE_FAIL)" $(SRAM_GATE_DIR)/gate_on.txt
@@ -832,9 +862,9 @@ check-sram-clocks: $(DONE)/gds
 	# sign-off's mutant 9, the test enable of bank 6's port 1 gate inverted,
 	# which holds that gate on in function and passes the locked testbench
 	python3 tests/power/clock_edit.py $(SRAM_EDGE_NETLIST) --gate-on 6 1 --pin SCE --out $(SRAM_GATE_DIR)/test_on.v
-	$(call sram_gate_run,test_on,$(SRAM_GATE_DIR)/test_on.v,10,designs/$(DESIGN)-100.json)
+	$(call sram_gate_run,test_on,$(SRAM_GATE_DIR)/test_on.v,$(FAULT_PERIOD),$(FAULT_DESIGN))
 	$(call sram_bench_passed,test_on.log)
-	! $(SRAM_COUNT) $(SRAM_GATE_DIR)/test_on.log --grade 100 --check > $(SRAM_GATE_DIR)/test_on.txt
+	! $(SRAM_COUNT) $(SRAM_GATE_DIR)/test_on.log --grade $(FAULT_GRADE) --check > $(SRAM_GATE_DIR)/test_on.txt
 	grep "FAIL" $(SRAM_GATE_DIR)/test_on.txt
 	test "$$(grep -c "FAIL" $(SRAM_GATE_DIR)/test_on.txt) $$(grep -c " bank 6 clk1 has " $(SRAM_GATE_DIR)/test_on.txt)" = "1 1"
 
@@ -844,24 +874,24 @@ check-sram-clocks: $(DONE)/gds
 	grep -qx "  assign clock_enable0 = write_q || !rst_n || clock_on;" $(SRAM_GATE_DIR)/bank_port.sv
 	grep -qx "  assign clock_enable1 = read_enable || !rst_n || clock_on;" $(SRAM_GATE_DIR)/bank_port.sv
 	BENCH_OUT=$(SRAM_GATE_DIR)/open DESIGN_FILES="$(SRAM_OPEN_RTL) $(SRAM_PROBE)" \
-	  BENCH_DEFINES="$(call bench_defines,designs/$(DESIGN)-100.json)" tests/run_bench.sh -j $(THREADS) \
-	  "+test=workload +phase=0 +period_ns=10"
-	! $(SRAM_COUNT) "$(SRAM_GATE_DIR)/open/run.test=workload,phase=0,period_ns=10.log" --grade 100 --check \
+	  BENCH_DEFINES="$(call bench_defines,$(FAULT_DESIGN))" tests/run_bench.sh -j $(THREADS) \
+	  "+test=workload +phase=0 +period_ns=$(FAULT_PERIOD)"
+	! $(SRAM_COUNT) "$(SRAM_GATE_DIR)/open/run.test=workload,phase=0,period_ns=$(FAULT_PERIOD).log" --grade $(FAULT_GRADE) --check \
 	  > $(SRAM_GATE_DIR)/open.txt
 	grep -m 1 "FAIL" $(SRAM_GATE_DIR)/open.txt
 	test $$(grep -c "$(SRAM_RULE_FAIL)" $(SRAM_GATE_DIR)/open.txt) -eq 16
 
 	# override tie moved
 	python3 tests/power/clock_edit.py $(SRAM_EDGE_NETLIST) --move-tie --out $(SRAM_GATE_DIR)/tie_moved.v
-	$(call sram_gate_run,tie_moved_every,$(SRAM_GATE_DIR)/tie_moved.v,10,designs/$(DESIGN)-100.json,+probe_all_edges)
+	$(call sram_gate_run,tie_moved_every,$(SRAM_GATE_DIR)/tie_moved.v,$(FAULT_PERIOD),$(FAULT_DESIGN),+probe_all_edges)
 	$(call sram_bench_passed,tie_moved_every.log)
-	$(SRAM_COUNT) $(SRAM_GATE_DIR)/tie_moved_every.log --grade 100 --check --every-cycle \
+	$(SRAM_COUNT) $(SRAM_GATE_DIR)/tie_moved_every.log --grade $(FAULT_GRADE) --check --every-cycle \
 	  > $(SRAM_GATE_DIR)/tie_moved_every.txt || { grep "FAIL" $(SRAM_GATE_DIR)/tie_moved_every.txt; exit 1; }
 	tail -n 1 $(SRAM_GATE_DIR)/tie_moved_every.txt
-	$(call run_bench2,$(SRAM_GATE_DIR)/tie_moved_every,run_plain.log,+test=workload +phase=0 +period_ns=10)
+	$(call run_bench2,$(SRAM_GATE_DIR)/tie_moved_every,run_plain.log,+test=workload +phase=0 +period_ns=$(FAULT_PERIOD))
 	cp $(SRAM_GATE_DIR)/tie_moved_every/run_plain.log $(SRAM_GATE_DIR)/tie_moved.log
 	$(call sram_bench_passed,tie_moved.log)
-	! $(SRAM_COUNT) $(SRAM_GATE_DIR)/tie_moved.log --grade 100 --check > $(SRAM_GATE_DIR)/tie_moved.txt
+	! $(SRAM_COUNT) $(SRAM_GATE_DIR)/tie_moved.log --grade $(FAULT_GRADE) --check > $(SRAM_GATE_DIR)/tie_moved.txt
 	grep -m 1 "FAIL" $(SRAM_GATE_DIR)/tie_moved.txt
 	test $$(grep -c "$(SRAM_RULE_FAIL)" $(SRAM_GATE_DIR)/tie_moved.txt) -eq 16
 	@echo "check-sram-clocks: every SRAM clock pin has the rule's edges at both grades, and a gate held on by its enable or its test enable, the RTL without the closing edges and the moved override tie each fail"
@@ -907,28 +937,31 @@ hold-report: $(DONE)/gds
 	@echo "hold-report: every stage padded only pins below its margin, and a ledger with one pin that met it fails"
 
 # SIGN-OFF
-# Rebuilds the release from an empty build folder through the full-layer
-# flow to GDS, runs the sign-off command on both grades and then our own
-# checks. Each check runs even when an
+# Rebuilds each layout from an empty build folder through the full-layer
+# flow to GDS, one after the other, runs the sign-off command on the
+# configurations side by side and then our own checks: those of the design
+# once and those of a layout on each layout. Each check runs even when an
 # earlier one failed, and the target fails at the end if any did. The checks
 # take the layout as built (-o), so that a source edited during the run does
-# not rebuild it under them. The two grades are signed off side by side,
-# except with --record, where both write runs/signoff.csv.
+# not rebuild it under them. With --record, where every configuration writes
+# runs/signoff.csv, the configurations run one after the other.
 SIGNOFF_OUT     := build/signoff_make
+SIGNOFF_LAYOUTS := $(DESIGN)
 SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)-100.toml
+SIGNOFF_THREADS ?= $(if $(findstring --record,$(SIGNOFF_FLAGS)),$(THREADS),5)
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
-OWN_CHECKS  := scan-shift xcheck unit-tests clock-report check-final selftest check-models \
-               check-revision spare-report check-base check-saturation hold-report check-sram-clocks \
-               check-sram-control
+DESIGN_CHECKS := xcheck unit-tests check-sram-control
+LAYOUT_CHECKS := scan-shift clock-report check-final selftest check-models check-revision spare-report \
+                 check-base check-saturation hold-report check-sram-clocks port-report
 
 signoff:
-	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory gds synth place
+	for layout in $(SIGNOFF_LAYOUTS); do $(MAKE) --no-print-directory LAYOUT=$$layout clean-flow || exit 1; done
+	for layout in $(SIGNOFF_LAYOUTS); do $(MAKE) --no-print-directory LAYOUT=$$layout gds synth place || exit 1; done
 	failed=""; pids=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
-	  signoff run $$config -j $(THREADS) --out $(SIGNOFF_OUT)/$$name $(SIGNOFF_FLAGS) > $(FLOW)/signoff_$$name.log 2>&1 & \
+	  signoff run $$config -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$name $(SIGNOFF_FLAGS) > $(FLOW)/signoff_$$name.log 2>&1 & \
 	  pid=$$!; \
 	  case "$(SIGNOFF_FLAGS)" in \
 	    *--record*) wait $$pid || failed="$$failed signoff:$$name";; \
@@ -941,10 +974,17 @@ signoff:
 	for config in $(SIGNOFF_CONFIGS); do \
 	  grep "^PASS\|^FAIL\|^N/A\|^OPEN\|^figures\|^SIGNOFF" $(FLOW)/signoff_$$(basename $$config .toml).log; \
 	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory -o $(DONE)/gds -o $(DONE)/place $$check > $(FLOW)/$$check.log 2>&1 \
-	    || failed="$$failed $$check"; \
+	for check in $(DESIGN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(FLOW)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  tail -3 $(FLOW)/$$check.log; \
+	done; \
+	for layout in $(SIGNOFF_LAYOUTS); do \
+	  flow=build/flow$${layout#$(DESIGN)}; \
+	  for check in $(LAYOUT_CHECKS); do \
+	    $(MAKE) --no-print-directory LAYOUT=$$layout -o $$flow/done/gds -o $$flow/done/place $$check \
+	      > $$flow/$$check.log 2>&1 || failed="$$failed $$layout:$$check"; \
+	    echo "$$layout $$check:"; tail -3 $$flow/$$check.log; \
+	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 	@echo "make signoff: every check passed"

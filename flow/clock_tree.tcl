@@ -38,8 +38,9 @@ proc output_of {inst} {
 }
 
 # FLOORPLAN BY QUERY
-# The spine lies between the two macro rows; the columns split at the
-# channel centres and the drain column starts east of the last macro.
+# The spine lies between the two macro rows and the columns split at the
+# channel centres. Where the layout names a drain column of its own, it
+# starts east of the last macro; otherwise the last column holds the drain.
 set port [$block findBTerm acq_clk]
 set clock_net [$port getNet]
 set port_box [[lindex [$port getBPins] 0] getBBox]
@@ -70,7 +71,8 @@ for {set i 1} {$i < [llength $row_spans]} {incr i} {
     lappend ::clock_column_edges [micron [expr {([lindex $row_spans $i-1 1] + [lindex $row_spans $i 0]) / 2}]]
 }
 lappend ::clock_column_edges [micron [lindex $row_spans end 1]]
-set ::clock_column_names {west centre_west centre_east east drain}
+set ::clock_column_names $::env(CLOCK_COLUMNS)
+set ::clock_column_edges [lrange $::clock_column_edges 0 [expr {[llength $::clock_column_names] - 2}]]
 
 proc column_of {x} {
     set index 0
@@ -115,7 +117,7 @@ foreach iterm [$clock_net getITerms] {
 # the branch of the column that holds most of them, because its internal
 # paths are the longest of the block (the scaler's carry chains) and would
 # otherwise start and end on different branches.
-set unit_span 400.0
+set unit_span [expr {double($::env(CLOCK_UNIT_SPAN))}]
 set unit_columns [dict create]
 set unit_low [dict create]
 set unit_high [dict create]

@@ -32,6 +32,12 @@ export MIN_CLK_ROUTING_LAYER = met3
 export IO_PLACER_H           = met3
 export IO_PLACER_V           = met2
 
+# LAYOUT
+# The outline, macro places, pin windows, grid and clock columns of each
+# layout of the design.
+export LAYOUT ?= acq_decimator
+include $(FLOW_DIR)/layouts/$(LAYOUT).mk
+
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
 include $(FLOW_DIR)/cts.mk

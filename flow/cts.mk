@@ -39,7 +39,6 @@ export TREE_SETUP_MARGIN  = 2.0
 # the same ends (Acquisition decimator: specification, Hold repair). Hold
 # repair keeps the plain setup margin, since the tree's margin held back
 # every hold cell on paths with less setup in hand. The sample inputs take
-# their routed loss at the tree stage as well.
-export TREE_HOLD_MARGIN   = 0.100
-export SAMPLE_HOLD_EXTRA  = 0.06
+# their routed loss at the tree stage as well. The margins are measured on
+# each layout and set in its layout file.
 export HOLD_SLACK_MARGIN  = $(TREE_HOLD_MARGIN)

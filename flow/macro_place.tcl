@@ -28,8 +28,8 @@ set height [expr {[$master getHeight] / double($dbu)}]
 # 6.9 um, so each row is moved towards the spine onto such a place.
 set grid 6.9
 set lift 0.8
-set north_top [expr {floor(($core_y2 - $::env(MACRO_OUTER_CHANNEL) - $lift) / $grid) * $grid + $lift}]
-set south_top [expr {ceil(($core_y1 + $::env(MACRO_OUTER_CHANNEL) + $height - $lift) / $grid) * $grid + $lift}]
+set north_top [expr {floor(($core_y2 - $::env(MACRO_NORTH_CHANNEL) - $lift) / $grid) * $grid + $lift}]
+set south_top [expr {ceil(($core_y1 + $::env(MACRO_SOUTH_CHANNEL) + $height - $lift) / $grid) * $grid + $lift}]
 set row_y [list [expr {$north_top - $height}] [expr {$south_top - $height}]]
 
 # Both rows turn the first-port edge (the LEF's south edge) to the spine, and

@@ -34,26 +34,32 @@ foreach bterm [$block getBTerms] {
 }
 
 # SAMPLES ON THE WEST EDGE
+set inset $::env(PIN_INSET)
 set_io_pin_constraint -pin_names [dict get $port_groups west] \
-    -region left:[expr {$spine_bottom + 20}]-[expr {$spine_top - 20}]
+    -region left:[expr {$spine_bottom + $inset}]-[expr {$spine_top - $inset}]
 
 # DRAIN_READY BESIDE THE OUTPUT BUFFER
 # drain_ready acts in its own cycle on the head, queue and credit registers of
-# the output buffer, with 2.14 ns to their D pins at 10 ns. Those registers
-# settle at the top of the spine, where the north read bus meets the drain
-# column, so the pin goes on the east edge at that height.
-set east_low 20.0
-set east_high [expr {$die_height - $::env(KEEPOUT_SIZE) - 20}]
-set ready_height $spine_top
+# the output buffer, with 2.14 ns to their D pins at 10 ns. The pin goes on
+# the east edge at the height where those registers settle: the top of the
+# spine, where the north read bus meets the drain column, or the spine's
+# middle where the drain stands at the spine's east end.
+set east_low [expr {double($inset)}]
+set east_high [expr {$die_height - $::env(KEEPOUT_SIZE) - $inset}]
+switch $::env(DRAIN_READY_AT) {
+    top { set ready_height $spine_top }
+    middle { set ready_height [expr {($spine_bottom + $spine_top) / 2}] }
+    default { utl::error FLW 913 "DRAIN_READY_AT is $::env(DRAIN_READY_AT), not top or middle." }
+}
 place_pin -pin_name drain_ready -layer $::env(IO_PLACER_H) -location [list $die_width $ready_height] \
     -pin_size {0.8 0.3} -force_to_die_boundary
 
 # DRAIN ON THE EAST EDGE BELOW THE KEEP-OUT
 set drain_pins [lsearch -all -inline -not -exact [dict get $port_groups east] drain_ready]
-set window_low [expr {max($east_low, $ready_height - 300)}]
-set window_high [expr {min($east_high, $ready_height + 300)}]
+set window_low [expr {max($east_low, $ready_height - $::env(DRAIN_PIN_WINDOW))}]
+set window_high [expr {min($east_high, $ready_height + $::env(DRAIN_PIN_WINDOW))}]
 set_io_pin_constraint -pin_names $drain_pins -region right:$window_low-$window_high
 
 # APB AND SCAN ON THE SOUTH EDGE, WEST PART
 set_io_pin_constraint -pin_names [dict get $port_groups south] \
-    -region bottom:20-[expr {$::env(MACRO_WEST_OFFSET) + 700}]
+    -region bottom:[join $::env(SOUTH_PIN_WINDOW) -]

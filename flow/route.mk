@@ -9,9 +9,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 # repairs both instead.
 export SKIP_ANTENNA_REPAIR     = 1
 export SKIP_INCREMENTAL_REPAIR = 1
-export GRT_HOLD_MARGIN         = 0.085
 
 # ECO
 # The routed database gets one more repair round when hold at the fast
-# corner reads below this margin on extracted wires.
-export ECO_HOLD_MARGIN = 0.090
+# corner reads below ECO_HOLD_MARGIN (layout file) on extracted wires.

@@ -2,14 +2,13 @@
 """Hold the placed layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
 from pathlib import Path
 
 # TARGETS
-UTILIZATION = 45.0            # percent of the core less the keep-out, at the floorplan
-UTILIZATION_MARGIN = 1.5      # percentage points either way
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 SUPPLY_PIN_LAYER = "met5"
 CHANNEL = (40.0, 60.0)        # um between neighbouring macros
@@ -42,7 +41,10 @@ def read_settings(config):
         for line in path.read_text().splitlines():
             match = re.match(r"\s*include\s+(\S+)", line)
             if match:
-                files.append(Path(match.group(1).replace("$(FLOW_DIR)", str(path.parent))))
+                name = match.group(1).replace("$(FLOW_DIR)", str(path.parent))
+                if "$(LAYOUT)" in name:
+                    name = name.replace("$(LAYOUT)", os.environ["LAYOUT"])
+                files.append(Path(name))
                 continue
             match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
@@ -458,8 +460,9 @@ def main():
     # UTILIZATION
     percent, area = utilization(floorplan, lef, core, keepout)
     print(f"utilization at the floorplan {percent:.2f}% ({area:.0f} um2 of cells, taps and macros)")
-    if abs(percent - UTILIZATION) > UTILIZATION_MARGIN:
-        failures.add(f"floorplan utilization {percent:.2f}%, target {UTILIZATION}%")
+    low, high = (float(value) for value in settings["FLOORPLAN_UTILIZATION"].split())
+    if not low <= percent <= high:
+        failures.add(f"floorplan utilization {percent:.2f}%, target {low}% to {high}%")
     percent, area = utilization(design, lef, core, keepout)
     print(f"utilization of the layout {percent:.2f}%")
     unplaced = [name for name, comp in design["components"].items() if comp[1] is None]

@@ -212,7 +212,8 @@ for {set i 1} {$i < [llength $spans]} {incr i} {
     lappend edges [expr {([lindex $spans $i-1 1] + [lindex $spans $i 0]) / 2}]
 }
 lappend edges [lindex $spans end 1]
-set column_names {west centre_west centre_east east drain}
+set column_names $::env(CLOCK_COLUMNS)
+set edges [lrange $edges 0 [expr {[llength $column_names] - 2}]]
 set column_values [dict create]
 foreach pin [all_registers -clock acq_clk -clock_pins] {
     set cell [get_cells -of_objects $pin]

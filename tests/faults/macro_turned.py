@@ -1,8 +1,9 @@
 import re
 import sys
-from pathlib import Path
+from layout import final_folder
 
-LAYOUT = Path("build/flow/final/acq_decimator.def")
+FINAL, NAME = final_folder()
+LAYOUT = FINAL / f"{NAME}.def"
 BANK = 2
 
 text = LAYOUT.read_text()

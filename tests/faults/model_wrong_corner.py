@@ -1,9 +1,9 @@
 import shutil
-from pathlib import Path
+from layout import final_folder
 
-FINAL = Path("build/flow/final")
-SLOW = FINAL / "acq_decimator_ss_100C_1v60.lib"
-TYPICAL = FINAL / "acq_decimator_tt_025C_1v80.lib"
+FINAL, NAME = final_folder()
+SLOW = FINAL / f"{NAME}_ss_100C_1v60.lib"
+TYPICAL = FINAL / f"{NAME}_tt_025C_1v80.lib"
 
 # The typical model stands in for the slow one, as a model written from the
 # wrong corner's parasitics and libraries would.

@@ -4,8 +4,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "scan"))
 from scan_chains import read, trace
+from layout import final_folder
 
-NETLIST = Path("build/flow/final/acq_decimator.v")
+FINAL, NAME = final_folder()
+NETLIST = FINAL / f"{NAME}.v"
 CHAIN = 2
 
 text, cells, loads = read(NETLIST)

@@ -1,8 +1,9 @@
 import re
 import sys
-from pathlib import Path
+from layout import final_folder
 
-PARASITICS = Path("build/flow/final/acq_decimator_ss_100C_1v60.spef")
+FINAL, NAME = final_folder()
+PARASITICS = FINAL / f"{NAME}_ss_100C_1v60.spef"
 MACRO = r"g_bank\[3\]\.u_bank_port\.u_sram\.u_macro"
 PIN = "clk0"
 OHMS = 100000.0                  # a near-open via, over 0.5 ns late at the slow corner

@@ -1,8 +1,9 @@
 import re
 import sys
-from pathlib import Path
+from layout import final_folder
 
-LAYOUT = Path("build/flow/final/acq_decimator.def")
+FINAL, NAME = final_folder()
+LAYOUT = FINAL / f"{NAME}.def"
 TERM = r"( g_bank\[3\].u_bank_port.u_sram.u_macro clk0 )"
 TRUNK = "clock_net_trunk_1"
 

@@ -1,8 +1,9 @@
 import re
 import sys
-from pathlib import Path
+from layout import final_folder
 
-NETLIST = Path("build/flow/final/acq_decimator.v")
+FINAL, NAME = final_folder()
+NETLIST = FINAL / f"{NAME}.v"
 MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
 WITHDRAWN = "sky130_sram_2kbyte_1rw1r_32x512_8"
 BANK = 5
