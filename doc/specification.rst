@@ -1626,6 +1626,146 @@ are described in that release's commit (987c02b, signed off at ce61862) and
 in the run records "Release 1.3.1: metal-only change" and "Release 1.3.1".
 Release 2.0 has the saturating count in its RTL and builds every layer.
 
+Compact derivative
+------------------
+
+Release 4.0 adds a second layout of release 3.0's design for a cost-reduced
+chip, ``acq_decimator-compact``. The RTL, ``REVISION`` (0x0000_0300), the
+testbench, the constraints and every port, edge, layer, keep-out and IR rule
+are those of release 3.0. The derivative is signed off at 75 MHz only and is
+closed at 13.333 ns. The release 3.0 layout and its two grades stay as they
+are. Each layout has its own outline file (``flow/layouts/NAME.mk``), chosen
+by ``make LAYOUT=NAME``, and its own build folder (``build/flow`` and
+``build/flow-compact``). The scripts find macros, channels, branches and
+regions by query.
+
+Outline
+~~~~~~~
+
+The derivative's core is the smallest on a 3:2 die that the content fills
+to at least 60% less the keep-out. The content is the frozen RTL's
+synthesized netlist with its scan twins, the 160 SRAM pin pre-drivers, the
+taps at release 3.0's density and the macros, spares excluded.
+``scripts/derive_die.py --utilization 0.60 --at-least`` finds 520 rows:
+
+========================  ==========================================
+term                      figure
+========================  ==========================================
+synthesized cells         16,777, 206,463 um2
+scan twins                5,876 flops, 36,783 um2 more
+SRAM pin pre-drivers      160, 2,402 um2
+taps (estimate)           19,226, 24,056 um2
+macros                    8 x 479.78 x 397.5 um = 1,525,700 um2
+content                   1,795,404 um2
+core less keep-out        3,008,485 - 20,886 um2, 60.09% filled
+die                       2,138.08 x 1,425.28 um = 3,047,370 um2
+========================  ==========================================
+
+That gives ``DIE_AREA = 0 0 2138.08 1425.28`` and
+``CORE_AREA = 5.52 5.44 2132.56 1419.84``, under the 3,080,000 um2 goal.
+The plan's estimate of 2,149 x 1,433 um took release 3.0's placed content;
+the synthesized content is smaller, so the die is 11 um narrower and 8 um
+lower. The floorplan check measures the floorplan itself (18,971 taps) and
+must read 60.0% to 61.5%.
+
+Width
+~~~~~
+
+Four macros take 1,919.12 um of the 2,127.04 um core width, which leaves
+207.92 um:
+
+===================  =========  ===================================================================
+band (west to east)  width      holds
+===================  =========  ===================================================================
+west offset          19.78 um   ``addr0[7:1]``, ``csb0``, ``web0`` of banks 0 and 4 and their drivers
+three channels       40.0 um    the facing side-edge pins (8 or 18) and their drivers
+east strip           68.08 um   both read buses, banks 3 and 7's nine side-edge pins and drivers
+===================  =========  ===================================================================
+
+The channels stay at the lower end of release 3.0's rule of 40 to 60 um,
+and the west offset faces one macro side only. The east strip takes the
+rest, 10 um less than the plan's 78 um because the die is narrower.
+
+Height and keep-out band
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The keep-out spans x 1,988.08 to 2,138.08 um and y 1,275.28 to 1,425.28 um.
+Bank 3 (x 1,584.70 to 2,064.48 um) reaches 76 um under its x span, so its
+top must stand below the keep-out's bottom with a band for the north bus.
+The north channel is set to 190 um, which puts the north row's top at
+1,229.0 um (0.8 um above a multiple of 6.9 um) and leaves a band of
+46.3 um. The south channel is set to 100 um.
+
+=============  ========  ==========
+band           height    from y
+=============  ========  ==========
+south channel  101.6 um  5.44
+south row      397.5 um  107.0
+spine          327.0 um  504.5
+north row      397.5 um  831.5
+north channel  190.8 um  1,229.0
+=============  ========  ==========
+
+Read bus paths
+~~~~~~~~~~~~~~
+
+Each row's 128 ``dout1`` bits leave the macros' outer edges. The planned
+path runs east along the outer channel and then along the east strip to
+the drain at the spine's east end. The north bus passes through the band
+below the keep-out into the strip. Track pitches are met1 0.34, met2 0.46,
+met3 0.68 and met4 0.92 um. The global router keeps 55% of met1, 65% of
+met2 and 90% of met3 and met4.
+
+======================  ===============  =================================  ==========================  ===========================  =====
+path                    span             tracks                             router capacity             wires                        load
+======================  ===============  =================================  ==========================  ===========================  =====
+north channel, east     190.8 um tall    561 met1 + 280 met3                309 + 252                   128 bus, capture, clk1 feeds  23%
+band below keep-out     46.3 um tall     136 met1 + 68 met3                 75 + 61 = 136               128 bus                      94%
+east strip, north part  68.08 um wide    148 met2 + 62 met4 (12 to straps)  96 + 56 = 152               128 bus, 9 side pins         90%
+east strip, south part  68.08 um wide    148 met2 + 62 met4                 152                         128 bus, 9 side pins         90%
+south channel, east     101.6 um tall    298 met1 + 149 met3                164 + 134                   128 bus, capture, clk1 feeds  43%
+channel 2 to 3          40.0 um wide     87 met2 + 35 met4                  57 + 32 = 89                8 side pins, spill            9%
+======================  ===============  =================================  ==========================  ===========================  =====
+
+The band and the strip are the tight points. The router may move part of
+a bus into the channels between macros, whose 89 tracks carry only 8 to 18
+side-edge nets. Congestion is judged on the global route of the first
+placement, before detailed routing.
+
+Drain and spine
+~~~~~~~~~~~~~~~
+
+No column of logic stands east of the macros, so the drain sits at the east
+end of the spine. ``drain_ready`` stands on the east edge at the spine's
+middle (y 668.0 um) and the other drain pins within 140 um of it
+(y 528.0 to 808.0 um, met3). The clock tree's last column, from the centre
+of the channel between banks 2 and 3 to the core edge, is its drain
+column, and the trunk ends there.
+
+The spine is 2,127 x 327 um (695,500 um2), 55% of release 3.0's. Release
+3.0 has 293,426 um2 of standard cells, and most of them stand in the spine,
+so its density rises from about 0.22 to about 0.42. The placer's target
+density stays 0.55, and the outer channels (594,000 um2 with the band) hold
+the capture registers that the placer puts there.
+
+Pins, grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+===================================  =====  =====  ===============================================
+pins                                 edge   layer  region (die)
+===================================  =====  =====  ===============================================
+samples, ``acq_clk``, ``acq_rst_n``  west   met3   y 524.5 to 811.5 um, the spine less 20 um
+drain                                east   met3   ``drain_ready`` at y 668.0 um, others 528 to 808
+APB, ``pclk``, ``presetn``, scan     south  met2   x 20 to 760 um
+===================================  =====  =====  ===============================================
+
+The grid is release 3.0's: met4 straps at 27.14 um and met5 straps at
+27.2 um, each met5 strap fed at both die edges. The spare lattice follows
+release 1.3's plan on the spine: with a reach of 150 um and a spine of
+327 um it has two levels 81.75 um apart and 12 columns, 30 clusters,
+before the clusters for registers out of reach (the outer channels, the
+``drain_ready`` loads within 50 um and scaler stage 4 within 120 um).
+
 Verification
 ------------
 

@@ -27,6 +27,8 @@ def main():
                         help="a floorplan of this design, for the taps per um2 of rows")
     parser.add_argument("--exclude", default=r"(^|\.)u_\w*sync\.", help="flops kept plain")
     parser.add_argument("--utilization", type=float, default=0.45)
+    parser.add_argument("--at-least", action="store_true",
+                        help="the largest die whose utilization is at least the figure, not at most")
     parser.add_argument("--keepout", type=float, default=150.0)
     parser.add_argument("--macro-halo", type=float, default=2.0)
     args = parser.parse_args()
@@ -78,6 +80,8 @@ def main():
     rows = 100
     while fill(rows)[0] > args.utilization:
         rows += 1
+    if args.at_least and fill(rows)[0] < args.utilization:
+        rows -= 1
     util, width, height, core, keep, taps, used = fill(rows)
 
     print(f"synthesized cells          {cells:9d}  {cell_area:12.1f} um2")

@@ -1,0 +1,53 @@
+# OUTLINE
+# The largest 3:2 die at which release 3.0's synthesized cells, their scan
+# twins, the SRAM pin drivers, the taps and the macros fill at least 60% of
+# the core less the keep-out (scripts/derive_die.py --utilization 0.60
+# --at-least): 520 rows.
+export DIE_AREA  = 0 0 2138.08 1425.28
+export CORE_AREA = 5.52 5.44 2132.56 1419.84
+export FLOORPLAN_UTILIZATION = 60.0 61.5
+
+export KEEPOUT_SIZE = 150
+
+# MACROS
+# 40 um channels hold only the facing side-edge pins and their drivers. The
+# east strip takes the rest of the width and carries both read buses. The
+# north channel leaves a band for the north bus between the north-east
+# macro's top and the keep-out.
+export MACRO_WEST_OFFSET   = 20
+export MACRO_CHANNEL       = 40
+export MACRO_NORTH_CHANNEL = 190
+export MACRO_SOUTH_CHANNEL = 100
+
+# PINS
+# The drain stands at the east end of the spine, with drain_ready at the
+# spine's middle and the other drain pins within DRAIN_PIN_WINDOW of it.
+export PIN_INSET        = 20
+export DRAIN_READY_AT   = middle
+export DRAIN_PIN_WINDOW = 140
+export SOUTH_PIN_WINDOW = 20 760
+
+# POWER GRID
+export GRID_MET4_PITCH  = 27.14
+export GRID_MET4_OFFSET = 13.57
+export GRID_MET5_PITCH  = 27.2
+export GRID_MET5_OFFSET = 13.6
+
+# PERIOD
+# The derivative is closed at the 75 MHz grade's period, with no 100 MHz
+# margin.
+export ACQ_PERIOD_NS = 13.333
+
+# CLOCK COLUMNS
+# No logic stands east of the last macro, so the last column, from the
+# centre of the east channel to the core edge, holds the drain.
+export CLOCK_COLUMNS   = west centre_west centre_east drain
+export CLOCK_UNIT_SPAN = 400
+
+# HOLD MARGINS
+# Largest difference between each stage's fast-corner hold and sign-off's
+# on the same ends, measured on this layout (specification, Hold repair).
+export TREE_HOLD_MARGIN  = 0.100
+export SAMPLE_HOLD_EXTRA = 0.06
+export GRT_HOLD_MARGIN   = 0.085
+export ECO_HOLD_MARGIN   = 0.090
