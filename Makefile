@@ -937,8 +937,8 @@ hold-report: $(DONE)/gds
 	@echo "hold-report: every stage padded only pins below its margin, and a ledger with one pin that met it fails"
 
 # SIGN-OFF
-# Rebuilds each layout from an empty build folder through the full-layer
-# flow to GDS, one after the other, runs the sign-off command on the
+# Rebuilds both layouts from an empty build folder through the full-layer
+# flow to GDS, one after the other, runs the sign-off command on the three
 # configurations side by side and then our own checks: those of the design
 # once and those of a layout on each layout. Each check runs even when an
 # earlier one failed, and the target fails at the end if any did. The checks
@@ -946,8 +946,8 @@ hold-report: $(DONE)/gds
 # not rebuild it under them. With --record, where every configuration writes
 # runs/signoff.csv, the configurations run one after the other.
 SIGNOFF_OUT     := build/signoff_make
-SIGNOFF_LAYOUTS := $(DESIGN)
-SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)-100.toml
+SIGNOFF_LAYOUTS := $(DESIGN) $(DESIGN)-compact
+SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)-100.toml signoff/$(DESIGN)-compact.toml
 SIGNOFF_THREADS ?= $(if $(findstring --record,$(SIGNOFF_FLAGS)),$(THREADS),5)
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=

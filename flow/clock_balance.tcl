@@ -194,6 +194,47 @@ proc split_clock_net {driver net} {
     return 1
 }
 
+# A branch net over the aim at its driver's largest size gets one clock
+# buffer among its loads that takes them all. The tree
+# builder hangs its first level on the branch net itself where the branch
+# driver stands at the centre of its sinks, and splitting those nets loads
+# the branch net further. The buffer's net is a tree builder's net, so it
+# can be split in turn.
+proc root_branch_net {driver net} {
+    if {![regexp {^clock_branch_(.*)$} [$driver getName] -> branch]} { return 0 }
+    set block [ord::get_db_block]
+    if {[$block findInst clkbuf_root_$branch] ne "NULL"} { return 0 }
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] - x y
+        lappend loads $iterm
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {[llength $loads] < 2} { return 0 }
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clkbuf_root_$branch]
+    $root setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $root setPlacementStatus PLACED
+    set root_net [odb::dbNet_create $block clknet_root_$branch]
+    $root_net setSigType CLOCK
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $root_net
+        $inst setDoNotTouch $kept
+    }
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $net }
+        if {[$iterm isOutputSignal]} { $iterm connect $root_net }
+    }
+    return 1
+}
+
 # Every tree net over the aim gets the smallest stronger driver that brings
 # it within, from the leaves up, since a stronger driver loads the net above,
 # and is split where none does.
@@ -210,7 +251,7 @@ proc repair_clock_slew {label} {
                 incr resized
                 if {[net_slew $net] <= $::clock_slew_aim} break
             }
-            if {[net_slew $net] > $::clock_slew_aim && [split_clock_net $driver $net]} {
+            if {[net_slew $net] > $::clock_slew_aim && ([split_clock_net $driver $net] || [root_branch_net $driver $net])} {
                 estimate_parasitics -placement
                 incr split
             }
@@ -489,13 +530,15 @@ proc hang_gate {gate net cell driver} {
 
 # One inverter on the trunk net of a branch, beside its driver, feeds the
 # buffers of that branch's far SRAM gates, so the trunk takes one load for
-# them all.
+# them all. A branch driven by a buffer hangs on a trunk net that is not
+# inverted, and its feed is a buffer too.
 proc sram_feed {branch} {
     set block [ord::get_db_block]
     set net [$block findNet clock_net_sram_feed_$branch]
     if {$net ne "NULL"} { return $net }
     set driver [dict get $::clock_branch_drivers $branch]
-    set feed [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16] clock_sram_feed_$branch]
+    set master [expr {[string match "*clkbuf*" [[$driver getMaster] getName]] ? "clkbuf_16" : "clkinv_16"}]
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] clock_sram_feed_$branch]
     lassign [$driver getLocation] x y
     $feed setLocation $x $y
     $feed setPlacementStatus PLACED
@@ -743,7 +786,7 @@ proc balance_branches {label} {
             set best [dict get $::clock_branch_setting $branch]
             set best_cost [expr {[branch_slew $branch $driver] > $::clock_slew_aim ? 1e9 : [balance_cost $branch $target]}]
             foreach size {16 8 4 2 1} {
-                foreach pad {none buf_16 buf_8 buf_4 buf_2 clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1} {
+                foreach pad [concat {none buf_16 buf_8 buf_4 buf_2 clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1} $::env(CLOCK_PAD_EXTRA)] {
                     set_branch $branch $driver $size $pad
                     estimate_parasitics -placement
                     if {[branch_slew $branch $driver] > $::clock_slew_aim} continue
@@ -774,8 +817,11 @@ hang_sram_gates
 remove_idle_feeds
 estimate_parasitics -placement
 collect_pin_groups $issue
+# The trial route serves the offsets only, so an edge over its capacity
+# does not stop the tree stage; the stage after global routing judges the
+# routes.
 source $::env(FLOW_DIR)/global_route_pre.tcl
-global_route
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/cts_trial_congestion.rpt
 estimate_parasitics -global_routing
 set routed [measure_branches]
 set routed_pins [pin_arrivals]

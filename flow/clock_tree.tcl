@@ -65,6 +65,10 @@ foreach macro $macros {
     }
 }
 set spine_y [micron [expr {($south_top + $north_bottom) / 2}]]
+set ::clock_rows_bottom [tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] yMin}]]
+set ::clock_rows_top [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] yMax}]]
+set ::clock_rows_west [tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] xMin}]]
+set ::clock_rows_east [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] xMax}]]
 set row_spans [lsort -integer -index 0 $row_spans]
 set ::clock_column_edges {}
 for {set i 1} {$i < [llength $row_spans]} {incr i} {
@@ -81,6 +85,18 @@ proc column_of {x} {
         incr index
     }
     return [lindex $::clock_column_names $index]
+}
+
+# OUTER CHANNELS
+# Registers in the channel below the south row or above the north row, over
+# the macros' span, stand a macro's height from the spine. Where the layout
+# names that channel in CLOCK_CHANNEL_BRANCHES they form a branch of their
+# own (see BRANCHES), so that no branch net of the spine runs out to them.
+proc channel_of {x y} {
+    if {$x < $::clock_rows_west || $x > $::clock_rows_east} { return "" }
+    if {$y < $::clock_rows_bottom} { return south }
+    if {$y > $::clock_rows_top} { return north }
+    return ""
 }
 
 # CLOCK GATES
@@ -170,8 +186,11 @@ foreach iterm [$clock_net getITerms] {
         continue
     }
     set unit [lindex [split [$inst getName] .] 0]
+    set channel [channel_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     if {[string match "*dlclkp*" [[$inst getMaster] getName]]} {
         set branch gates
+    } elseif {$channel ne "" && $channel in $::env(CLOCK_CHANNEL_BRANCHES)} {
+        set branch $channel
     } elseif {[dict exists $unit_branch $unit]} {
         set branch [dict get $unit_branch $unit]
     } else {
@@ -228,14 +247,25 @@ lappend tree_nets {*}$trunk_nets
 # column at its end: the centre columns hang on the first trunk net and the
 # east and drain columns on the last. The gates and the west column share a
 # feed inverter beside the root, which keeps their wires off the root's net
-# and gives the gates, whose trees are the deepest, the earliest tap.
+# and gives the gates, whose trees are the deepest, the earliest tap. The
+# driver of a branch in an outer channel stands in the spine at the mouth of
+# the channel between macros nearest its sinks, and its own net runs down
+# the channel. It hangs on the second trunk net. A layout may move branches
+# to other trunk nets (CLOCK_TAPS, branch:stage), to keep the trunk's slew
+# within the balance's aim or a tap short. The second trunk net is not
+# inverted, so the drivers on it are buffers.
 set feed [add_cell $inverter clock_feed [expr {$root_x + 12.0}] $port_y]
 [input_of $feed] connect [lindex $trunk_nets 0]
 set feed_net [add_net clock_net_feed]
 [output_of $feed] connect $feed_net
 set_dont_touch [$feed getName]
 set taps [dict create west $feed_net gates $feed_net centre_west [lindex $trunk_nets 1] \
-    centre_east [lindex $trunk_nets 1] east [lindex $trunk_nets 3] drain [lindex $trunk_nets 3]]
+    centre_east [lindex $trunk_nets 1] east [lindex $trunk_nets 3] drain [lindex $trunk_nets 3] \
+    south [lindex $trunk_nets 2] north [lindex $trunk_nets 2]]
+foreach item $::env(CLOCK_TAPS) {
+    lassign [split $item :] branch stage
+    dict set taps $branch [lindex $trunk_nets $stage]
+}
 set branch_drivers [dict create]
 dict for {branch sinks} $branch_sinks {
     set sum_x 0.0
@@ -246,8 +276,18 @@ dict for {branch sinks} $branch_sinks {
     }
     set x [expr {$sum_x / [llength $sinks]}]
     set y [expr {$sum_y / [llength $sinks]}]
+    if {$branch in {south north}} {
+        set mouth ""
+        for {set i 1} {$i < [llength $row_spans]} {incr i} {
+            set centre [micron [expr {([lindex $row_spans $i-1 1] + [lindex $row_spans $i 0]) / 2}]]
+            if {$mouth eq "" || abs($centre - $x) < abs($mouth - $x)} { set mouth $centre }
+        }
+        set x $mouth
+        set y [expr {$branch eq "south" ? [micron $south_top] + 10.0 : [micron $north_bottom] - 10.0}]
+    }
     set tap [dict get $taps $branch]
-    set driver [add_cell $inverter clock_branch_$branch $x $y]
+    set even [expr {[dict get $taps $branch] in [list [lindex $trunk_nets 0] [lindex $trunk_nets 2]]}]
+    set driver [add_cell [expr {$even ? $root_master : $inverter}] clock_branch_$branch $x $y]
     [input_of $driver] connect $tap
     set net [add_net clock_net_branch_$branch]
     [output_of $driver] connect $net

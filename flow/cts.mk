@@ -9,13 +9,13 @@ export BLOCK_SDC              = $(PROJECT_DIR)/constraints/acq_decimator.sdc
 
 # CLOCK SLEW AND SRAM GATES
 # Every size and delay cell of the balance keeps the tree's slew at ss on the
-# placement estimate within 0.30 ns, which leaves 0.10 ns of the 0.40 ns
-# limit for routed wires. Each SRAM clock gate tries the tree nets of its
-# branch whose arrival, with the gate's delay at ss, a clock buffer's (ns)
-# and the wire's (ps per mm), comes nearest its bank port registers. A pin up
-# to SRAM_GATE_TRIM_RANGE early is taken nearly as well, since a delay cell
-# ahead of the gate (clkdlybuf4s50_1 the longest) brings it onto them.
-export CLOCK_SLEW_AIM         = 0.30
+# placement estimate within CLOCK_SLEW_AIM (layout file; 0.30 ns in release
+# 3.0), which leaves the rest of the 0.40 ns limit for routed wires. Each
+# SRAM clock gate tries the tree nets of its branch whose arrival, with the
+# gate's delay at ss, a clock buffer's (ns) and the wire's (ps per mm),
+# comes nearest its bank port registers. A pin up to SRAM_GATE_TRIM_RANGE
+# early is taken nearly as well, since a delay cell ahead of the gate
+# (clkdlybuf4s50_1 the longest) brings it onto them.
 export SRAM_GATE_TAPS         = 24
 export SRAM_GATE_DELAY        = 0.40
 export SRAM_GATE_BUFFER_DELAY = 0.20

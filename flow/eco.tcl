@@ -20,6 +20,11 @@ proc measure {label} {
 }
 
 # FAILURES ON THE ROUTED DATABASE
+# A layout may hold the routed database to a tighter slew limit than the
+# constraints' (ECO_MAX_TRANSITION), where sign-off's extraction reads more.
+if {$::env(ECO_MAX_TRANSITION) ne ""} {
+    set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+}
 set before [measure before]
 set clean [expr {[dict get $before limits] == 0 && [dict get $before antennas] == 0}]
 foreach corner {slow fast} {

@@ -19,6 +19,10 @@ export MACRO_CHANNEL       = 40
 export MACRO_NORTH_CHANNEL = 190
 export MACRO_SOUTH_CHANNEL = 100
 
+# PLACEMENT
+# Target density of the global placer.
+export PLACE_DENSITY = 0.55
+
 # PINS
 # The drain stands at the east end of the spine, with drain_ready at the
 # spine's middle and the other drain pins within DRAIN_PIN_WINDOW of it.
@@ -40,14 +44,30 @@ export ACQ_PERIOD_NS = 13.333
 
 # CLOCK COLUMNS
 # No logic stands east of the last macro, so the last column, from the
-# centre of the east channel to the core edge, holds the drain.
+# centre of the east channel to the core edge, holds the drain. The APB
+# block sits in the south channel beside its pins, with the acquisition
+# registers that it reads, which take a branch of their own there.
 export CLOCK_COLUMNS   = west centre_west centre_east drain
 export CLOCK_UNIT_SPAN = 400
+export CLOCK_CHANNEL_BRANCHES = south
+# The centre branches hang on the second trunk net and the gates on
+# the first, which runs past them, instead of the long feed. Branches that
+# start 0.8 ns before the latest need the stronger delay cells as well.
+export CLOCK_TAPS = centre_west:2 centre_east:2 gates:1
+export CLOCK_PAD_EXTRA = clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2
+export CLOCK_SLEW_AIM = 0.30
 
 # HOLD MARGINS
 # Largest difference between each stage's fast-corner hold and sign-off's
-# on the same ends, measured on this layout (specification, Hold repair).
-export TREE_HOLD_MARGIN  = 0.100
-export SAMPLE_HOLD_EXTRA = 0.06
-export GRT_HOLD_MARGIN   = 0.085
-export ECO_HOLD_MARGIN   = 0.090
+# on the same ends, measured on this layout (specification, Hold repair,
+# Compact derivative).
+export TREE_HOLD_MARGIN  = 0.085
+export SAMPLE_HOLD_EXTRA = 0.035
+export GRT_HOLD_MARGIN   = 0.045
+export ECO_HOLD_MARGIN   = 0.040
+
+# ECO
+# The ECO round repairs slew to 0.90 ns on the flow's extraction, since
+# sign-off read three pins at 1.056 to 1.065 ns at ss where the flow read
+# them within the 1.0 ns limit (signoff-40c11).
+export ECO_MAX_TRANSITION = 0.90

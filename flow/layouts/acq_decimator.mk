@@ -14,6 +14,10 @@ export MACRO_CHANNEL       = 58
 export MACRO_NORTH_CHANNEL = 120
 export MACRO_SOUTH_CHANNEL = 120
 
+# PLACEMENT
+# Target density of the global placer.
+export PLACE_DENSITY = 0.55
+
 # PINS
 # drain_ready stands at the top of the spine, where the north read bus meets
 # the drain column, and the other drain pins within DRAIN_PIN_WINDOW of it.
@@ -31,8 +35,13 @@ export GRID_MET5_OFFSET = 13.6
 # CLOCK COLUMNS
 # Branches split at the channel centres, and the drain column lies east of
 # the last macro. A unit narrower than CLOCK_UNIT_SPAN takes one branch.
+# No branch stands in an outer channel.
 export CLOCK_COLUMNS   = west centre_west centre_east east drain
 export CLOCK_UNIT_SPAN = 400
+export CLOCK_CHANNEL_BRANCHES =
+export CLOCK_TAPS =
+export CLOCK_PAD_EXTRA =
+export CLOCK_SLEW_AIM  = 0.30
 
 # HOLD MARGINS
 # Largest difference between each stage's fast-corner hold and sign-off's
@@ -41,3 +50,7 @@ export TREE_HOLD_MARGIN  = 0.100
 export SAMPLE_HOLD_EXTRA = 0.06
 export GRT_HOLD_MARGIN   = 0.085
 export ECO_HOLD_MARGIN   = 0.090
+
+# ECO
+# No tighter slew limit than the constraints' in the ECO round.
+export ECO_MAX_TRANSITION =
