@@ -1766,6 +1766,69 @@ release 1.3's plan on the spine: with a reach of 150 um and a spine of
 before the clusters for registers out of reach (the outer channels, the
 ``drain_ready`` loads within 50 um and scaler stage 4 within 120 um).
 
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree follows release 3.0's structure and balance: a trunk along the
+spine with three inverting stages, one branch driver for each column and
+one for the FIFO's gates, the SRAM gates hung afterwards, and the same
+slew aim (0.30 ns on the placement estimate) and bars. The first tree
+stage of the derivative (cts-40c2) left the branches 0.49 ns apart and
+the SRAM clock pins up to 0.30 ns off their registers, for three reasons
+that the spine's height brings:
+
+- The APB block settles in the south channel beside its pins, and with it
+  127 acquisition registers that it reads (the capture ring's trigger
+  fields and the drop counters). The tree builder reached them from a
+  spine branch net, which drove three buffers 550 um away at 0.37 ns of
+  slew, so the balance could try no setting of that branch.
+- The tree builder hangs its first level directly on a branch net whose
+  driver stands among dense sinks (ten ``inv_16`` on the centre east
+  branch net, 0.53 ns of slew).
+- The first trunk net carried the centre branches, their SRAM feeds and
+  any tap to the south channel, and its slew over 0.30 ns froze every
+  branch on it.
+
+So the derivative's layout file names a south branch
+(``CLOCK_CHANNEL_BRANCHES``): registers below the south row, over the
+macros' span, take a branch whose driver (a ``clkbuf_16``) stands in the
+spine at the mouth of the channel nearest them and hangs on the second
+trunk net, which is not inverted. A branch net over the aim at its
+driver's largest size gets one ``clkbuf_16`` root that takes all its loads,
+so the tree builder's nets below it can be split as usual. The centre
+branches hang on the second trunk net and the gates on the first
+(``CLOCK_TAPS``), and the balance may also take the stronger delay cells
+(``clkdlybuf4s*_2``, ``CLOCK_PAD_EXTRA``). Release 3.0's layout names
+none of these and builds the same tree as before.
+
+Hold margins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The margins were measured as release 2.0's were, on two builds of the
+derivative (flow-40c11 and flow-40c14) against sign-off's hold at ff of the
+same build (the slack check of signoff-40c11 and signoff-40c14, func and
+shift), ends below 0.25 ns at the stage, ends padded by a later stage and
+the sample inputs left out. Each margin is the larger of the two largest
+differences, rounded up to 5 ps:
+
+=======================================  =====  ===============  ==========  ==========  ======
+stage (parasitics)                       ends   mean difference  flow-40c11  flow-40c14  margin
+=======================================  =====  ===============  ==========  ==========  ======
+tree stage (placement estimate)          3,998  +0.003 ns        +0.084      +0.072      0.085
+after global routing (global routes)     3,732  +0.003 ns        +0.043      +0.051      0.055
+ECO round (the flow's extraction)        3,671  +0.008 ns        +0.037      +0.031      0.040
+=======================================  =====  ===============  ==========  ==========  ======
+
+Shift reads the same or less. The sample inputs lost at most 0.031 ns
+(flow-40c11) and 0.039 ns (flow-40c14) from the tree stage to the routed
+database on all ends but one, so ``SAMPLE_HOLD_EXTRA`` is 0.040 ns for the
+derivative. The last end, ``vector_trig[1]``, stands in the south channel
+and lost 0.084 and 0.093 ns. An extra of 0.085 ns for it alone padded 192
+ends at the tree stage (flow-40c12, 202 hold cells against the ceiling of
+50), while every sample input keeps at least 0.104 ns of hold at ff without
+it (flow-40c14, ``make port-report``). Release 3.0's margins (0.100, 0.085
+and 0.090 ns) stay in its own layout file.
+
 Verification
 ------------
 

@@ -59,11 +59,11 @@ export CLOCK_SLEW_AIM = 0.30
 
 # HOLD MARGINS
 # Largest difference between each stage's fast-corner hold and sign-off's
-# on the same ends, measured on this layout (specification, Hold repair,
-# Compact derivative).
+# on the same ends, over two builds of this layout (specification, Hold
+# repair of the derivative).
 export TREE_HOLD_MARGIN  = 0.085
-export SAMPLE_HOLD_EXTRA = 0.035
-export GRT_HOLD_MARGIN   = 0.045
+export SAMPLE_HOLD_EXTRA = 0.040
+export GRT_HOLD_MARGIN   = 0.055
 export ECO_HOLD_MARGIN   = 0.040
 
 # ECO
