@@ -114,3 +114,23 @@ flow-30x4,clock_tree_3_0,15,cts,,,,,,,,"late SRAM pins charged 100 ps in the tap
 signoff-20,release_3_0,15,gds,func,3.690,0,0.068,0,0,293426,"release 3.0: make signoff in a fresh clone of 360fb8b with no build folder, 27 min 13 s: SIGNOFF PASS (32 passed; N/A frozen, levels), record 17 of 17 against signoff-19, every own check passes, check-base equal (second fresh build); --release SIGNOFF PASS (32 passed), 18 min 35 s"
 signoff-20,release_3_0,15,gds,func-100,0.685,0,0.068,0,0,293426,"release 3.0: acq_decimator-100 SIGNOFF PASS (32 passed) in make signoff and with --release"
 ci-30b,release_3_0,15,place,,,,,,,,"CI on 672fd8e: 9 passed, 0 failed, 362 s"
+flow-40a,compact_floorplan_4_0,15,gds,,,,,,,,"release 3.0 rebuilt from the parameterized flow (4de2351), 3 min 51 s: check-base equal"
+pl-40c1,compact_floorplan_4_0,15,place,func,3.446,0,,5,,,"first placement of the derivative: 60.20% at the floorplan, 61.07% placed; trial route 5 edges over the router's capacity, none short of tracks; 127 acq_clk registers in the south channel"
+pl-40c-d65,compact_floorplan_4_0,15,place,,,,,447,,,"placement density 0.65: 137 registers outside the spine, tightest area 106%; dropped"
+pl-40c-sb1,compact_floorplan_4_0,15,place,func,2.891,0,,664,,,"soft blockages over both outer channels: registers back in the spine, APB wires crowd the channel between banks 5 and 6 (122%); dropped"
+cts-40c2,compact_clock_4_0,15,cts,,,,,,,,"trial route stopped (GRT-0116); with it allowed over capacity, centre branches frozen by 0.365 ns on a branch net reaching the south channel"
+cts-40c3,compact_clock_4_0,15,cts,,,,,,,,"south channel registers as a branch on trunk net 1: trunk 1 at 0.45 pF, no branch moved"
+cts-40c4,compact_clock_4_0,15,cts,,,,,,,,"south branch on the feed: feed slew 0.457 ns, SRAM pins 0.75 ns off"
+cts-40c6,compact_clock_4_0,15,cts,,,,,,,,"south driver at the channel mouth, root buffers on branch nets over the aim: trunk 1 slew 0.357 ns froze the centre branches"
+flow-40c7,compact_clock_4_0,15,gds,func,3.670,0,0.085,559,0,288990,"south branch a buffer on trunk net 2: routed mean 2.403 ns, spread 0.504 ns, SRAM clk1 pins up to 0.34 ns off; signoff-40c7 power 81.283 mW (the build was rewritten under its later checks)"
+flow-40c10,compact_clock_4_0,15,gds,,,,,90,,,"centre east on trunk net 2, gates on trunk net 1, stronger delay cells: routed mean 2.423 ns, spread 0.389 ns, banks 1 and 5 clk1 0.18 ns off"
+flow-40c11,compact_clock_4_0,15,gds,func,3.415,0,0.090,953,0,288320,"centre west on trunk net 2 too: routed mean 2.337 ns, spread 0.298 ns, SRAM pins 0.123 ns, slew 0.394 ns; signoff-40c11 29 passed, electrical failed (3 pins 1.056 to 1.065 ns at ss), power 81.07 mW"
+flow-40x1,compact_clock_4_0,15,gds,,,,,568,,288618,"GPL_KEEP_OVERFLOW 0 (no timing-driven buffers kept): 1,951 repair buffers instead, area unchanged; dropped"
+flow-40c12,compact_clock_4_0,15,gds,,,,,479,,,"20% slew margin on every repair, sample hold extra 0.085 ns: 0.423 ns at a FIFO gate root, 202 hold cells; dropped"
+flow-40c13,compact_clock_4_0,15,gds,,,,,145,,,"slew aim 0.27 ns: west branch 0.5 ns early, SRAM pin 0.36 ns off on the trial route; dropped"
+flow-40c14,compact_clock_4_0,15,gds,func,3.428,0,0.065,480,0,288230,"ECO slew limit 0.90 ns, margins of flow-40c11: signoff-40c14 30 passed (rebuilt and record open); global-route hold gap 0.051 ns over its 0.045 ns margin"
+flow-40b2,compact_floorplan_4_0,15,gds,,,,,24,,,"release 3.0 rebuilt from the flow of aeec0f9, 5 min 47 s: check-base equal"
+flow-40c15,compact_clock_4_0,15,gds,func,3.419,0,0.081,84,,,"margins of two builds (0.085, 0.055, 0.040 ns): 17 hold cells, slew 0.398 ns, SRAM pins 0.111 ns routed and 0.145 ns at the tree stage, mean 2.329 ns, spread 0.295 ns; views of f062140"
+signoff-21,release_4_0,15,gds,func,3.690,0,0.068,24,0,293426,"release 4.0: make signoff SIGNOFF_FLAGS=--record in a fresh clone of f062140 with no build folder, 65 min 58 s: acq_decimator SIGNOFF PASS (31 passed; N/A frozen, levels, record), every own check passes on both layouts, check-base equal on both"
+signoff-21,release_4_0,15,gds,func-100,0.685,0,0.068,24,0,293426,"release 4.0: acq_decimator-100 SIGNOFF PASS (31 passed)"
+signoff-21,release_4_0,15,gds,func-compact,3.428,0,0.078,84,0,288274,"release 4.0: acq_decimator-compact SIGNOFF PASS (31 passed); power 81.098 mW, clock_skew 0.294 ns, port_skew 0.135 ns; second fresh build equal to the committed digest"
