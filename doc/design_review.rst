@@ -21,7 +21,9 @@ table) ran in release 1.3.1 and stay in its commit (ce61862), since release
 2.0 runs no patch (FL-1). FL rows come from the review of the plan for the
 full-layer release 2.0. CG rows come from a review of the plan for release
 3.0's SRAM clock gating by a reviewer who had no part in it, and CG-4 from
-one of its proposed fixes. The last column names the testbench run or the
+one of its proposed fixes. CP rows come from a review of the plan for
+release 4.0's compact derivative by a reviewer who had no part in it. The
+last column names the testbench run or the
 flow report that covers the case. The runs are those of the testbench
 as committed, and every one passes on the RTL.
 
@@ -409,3 +411,28 @@ as committed, and every one passes on the RTL.
      - low
      - One kept tie cell (``u_sram_clock_tie.u_tie``, built like the revision ties) has its low output ORed into every SRAM gate's enable, so a metal-only change to its high output turns every SRAM clock on.
      - ``make check-sram-clocks``: on a copy with the tie moved to its high output every SRAM clock pin has a rising edge in every cycle, and the rule's count fails on all 16 pins
+   * - CP-1
+     - With 40 um channels and the 60 um west offset kept, the east strip is 38.5 um. Down the channel between the two east macros the north bus's 128 bits meet the facing side-edge nets and ``addr1[0]``, at least 138 nets on 129 tracks; through a band and the strip it is 137 nets on 124 tracks, and the south bus had no path.
+     - high
+     - West offset 19.78 um, three 40 um channels with the side-edge pins and drivers only, and an east strip of 68.08 um (148 met2 and 62 met4 tracks, 152 for the router) that both buses share at different heights. The specification gives both paths' track counts before the first placement.
+     - specification, Compact derivative (commit before the first placement); global route of the first placement (pl-40c1: 5 gcell edges over the router's capacity, none short of tracks) and of the flow (``make global-route``)
+   * - CP-2
+     - Bank 3 reaches 76 um under the keep-out's x span, so with the plan's spine and outer channels split evenly its top stands 21 um inside the keep-out.
+     - medium
+     - North channel 190 um, bank 3's top at 1,229.0 um and a 46.3 um band below the keep-out for the north bus; south channel 100 um, spine 327 um.
+     - ``make check-floorplan`` and ``make check-final`` (keep-out clear of cells and metal 1 to 4); sign-off's layout checks on ``acq_decimator-compact``
+   * - CP-3
+     - 60% utilization and the 3,080,000 um2 goal did not name the content they are taken on; release 3.0's placed cells would need about 3,094,000 um2.
+     - low
+     - Utilization is the project's measure on the frozen RTL's synthesized netlist with its scan twins, the SRAM pin drivers and the taps of the new core, spares excluded. ``scripts/derive_die.py --at-least`` gives 520 rows, 2,138.08 x 1,425.28 um (3,047,370 um2), and the floorplan check holds the derivative to 60.0% to 61.5%.
+     - ``make LAYOUT=acq_decimator-compact check-floorplan`` (60.20% at the floorplan); sign-off's die_area_um2 goal
+   * - CP-4
+     - Release 3.0's area and power came from a layout closed at 10 ns, so the derivative could lose all of its closing gain and still meet them.
+     - low
+     - Standard-cell area at most 285,000 um2 and power at tt on the workload at most 80.5 mW for the derivative.
+     - sign-off's cell_area_um2 and power_mw on the derivative's record run (README, targets)
+   * - CP-5
+     - The targets read setup at 13.333 ns in func and shift, while shift runs at 40 ns.
+     - low
+     - Setup at each mode's period at ss: 13.333 ns in func, 40 ns in shift.
+     - sign-off's timing check of ``acq_decimator-compact`` in both modes

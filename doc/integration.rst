@@ -10,7 +10,9 @@ interface, and its design in Acquisition decimator: specification. These
 notes give what the chip needs to place, connect, time and power it.
 
 The block comes in two speed grades from one layout: the 75 MHz grade of the
-requirements (``acq_clk`` at 13.333 ns) and a 100 MHz grade (10 ns). Figures
+requirements (``acq_clk`` at 13.333 ns) and a 100 MHz grade (10 ns). A
+second, smaller layout of the same design, ``acq_decimator-compact``, is
+signed off at 75 MHz (section Compact derivative). Figures
 below come from run signoff-19, ``make signoff`` in a fresh clone of commit
 8b13943 (release 3.0), and the project's reports of the same layout, unless
 another run is named (run records "Release 3.0", "Power of release 3.0" and
@@ -20,6 +22,55 @@ scan keep release 1.3.1's or 2.0's figures (signoff-14, signoff-17) where
 they give one, except where a 3.0 figure is named; pins, pin order, outline
 and port budgets are unchanged. Where a figure depends on the grade, both
 are given.
+
+Compact derivative
+------------------
+
+Release 4.0 adds a second layout of the same design for a smaller slot,
+``acq_decimator-compact``, signed off at 75 MHz only. The RTL, the netlist's
+function, the constraints, the port budgets, the edges and layers of the
+pins and the keep-out rule are those of the 75 MHz grade above; only the
+outline, the places and the views differ. The cell inside every view of
+either layout is ``acq_decimator``, and both read ``REVISION``
+0x0000_0300, so the chip tells them apart by its own identification. Use
+the views of one layout only:
+
+================================  ========================================  ===================================================
+view                              release 3.0 layout (both grades)          compact derivative (75 MHz)
+================================  ========================================  ===================================================
+abstract                          ``views/acq_decimator.lef``               ``views/acq_decimator-compact.lef``
+timing models                     ``views/acq_decimator_CORNER.lib``        ``views/acq_decimator-compact_CORNER.lib``
+spare list                        ``views/acq_decimator_spares.txt``        ``views/acq_decimator-compact_spares.txt``
+base digest                       ``views/acq_decimator_base.digest``       ``views/acq_decimator-compact_base.digest``
+GDS, netlists, SPEF, SDC (built)  ``build/flow/final/acq_decimator*``       ``build/flow-compact/final/acq_decimator-compact*``
+sign-off configuration            ``acq_decimator``, ``acq_decimator-100``  ``acq_decimator-compact``
+================================  ========================================  ===================================================
+
+The Liberty libraries of the derivative are named
+``acq_decimator-compact_CORNER``. ``make LAYOUT=acq_decimator-compact gds``
+builds its views; ``make gds`` builds release 3.0's.
+
+Outline and pins of the derivative (flow-40c15):
+
+===================================  ================================================================================
+item                                 derivative
+===================================  ================================================================================
+die                                  2,138.08 x 1,425.28 um (3,047,370 um2), core 5.52, 5.44 to 2,132.56, 1,419.84 um
+keep-out                             x 1,988.08 to 2,138.08 um, y 1,275.28 to 1,425.28 um; no cells, no metal 1 to 4
+samples, ``acq_clk``, ``acq_rst_n``  west edge, met3, y 525.3 to 698.0 um (window y 524.5 to 811.5 um)
+drain                                east edge, met3, ``drain_ready`` at y 668.0 um, the others y 628.7 to 806.8 um
+APB, ``pclk``, ``presetn``, scan     south edge, met2, x 20.5 to 759.2 um
+supply                               the met5 straps' ends at both side edges, as in release 3.0
+===================================  ================================================================================
+
+The drain leaves at the east end of the spine and the samples enter at
+its west end, in the spine's 327 um of height. Spares follow release 1.3's plan on this
+spine: 42 clusters of 15 cells (630 cells, ``make LAYOUT=acq_decimator-compact
+spare-report``), every register within 142.4 um of a cluster, the
+``drain_ready`` loads within 27.4 um, scaler stage 4 within 85.8 um and the
+256 ``dout1`` capture registers within 137.9 um. At 13.333 ns every register
+input has room for a spare of the worst type at its nearest cluster, so the
+derivative's unreachable list is empty.
 
 Speed grades
 ------------

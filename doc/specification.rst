@@ -1648,18 +1648,18 @@ synthesized netlist with its scan twins, the 160 SRAM pin pre-drivers, the
 taps at release 3.0's density and the macros, spares excluded.
 ``scripts/derive_die.py --utilization 0.60 --at-least`` finds 520 rows:
 
-========================  ==========================================
-term                      figure
-========================  ==========================================
-synthesized cells         16,777, 206,463 um2
-scan twins                5,876 flops, 36,783 um2 more
-SRAM pin pre-drivers      160, 2,402 um2
-taps (estimate)           19,226, 24,056 um2
-macros                    8 x 479.78 x 397.5 um = 1,525,700 um2
-content                   1,795,404 um2
-core less keep-out        3,008,485 - 20,886 um2, 60.09% filled
-die                       2,138.08 x 1,425.28 um = 3,047,370 um2
-========================  ==========================================
+====================  ======================================
+term                  figure
+====================  ======================================
+synthesized cells     16,777, 206,463 um2
+scan twins            5,876 flops, 36,783 um2 more
+SRAM pin pre-drivers  160, 2,402 um2
+taps (estimate)       19,226, 24,056 um2
+macros                8 x 479.78 x 397.5 um = 1,525,700 um2
+content               1,795,404 um2
+core less keep-out    3,008,485 - 20,886 um2, 60.09% filled
+die                   2,138.08 x 1,425.28 um = 3,047,370 um2
+====================  ======================================
 
 That gives ``DIE_AREA = 0 0 2138.08 1425.28`` and
 ``CORE_AREA = 5.52 5.44 2132.56 1419.84``, under the 3,080,000 um2 goal.
@@ -1674,13 +1674,13 @@ Width
 Four macros take 1,919.12 um of the 2,127.04 um core width, which leaves
 207.92 um:
 
-===================  =========  ===================================================================
-band (west to east)  width      holds
-===================  =========  ===================================================================
-west offset          19.78 um   ``addr0[7:1]``, ``csb0``, ``web0`` of banks 0 and 4 and their drivers
-three channels       40.0 um    the facing side-edge pins (8 or 18) and their drivers
-east strip           68.08 um   both read buses, banks 3 and 7's nine side-edge pins and drivers
-===================  =========  ===================================================================
+===================  ========  =====================================================================
+band (west to east)  width     holds
+===================  ========  =====================================================================
+west offset          19.78 um  ``addr0[7:1]``, ``csb0``, ``web0`` of banks 0 and 4 and their drivers
+three channels       40.0 um   the facing side-edge pins (8 or 18) and their drivers
+east strip           68.08 um  both read buses, banks 3 and 7's nine side-edge pins and drivers
+===================  ========  =====================================================================
 
 The channels stay at the lower end of release 3.0's rule of 40 to 60 um,
 and the west offset faces one macro side only. The east strip takes the
@@ -1696,15 +1696,15 @@ The north channel is set to 190 um, which puts the north row's top at
 1,229.0 um (0.8 um above a multiple of 6.9 um) and leaves a band of
 46.3 um. The south channel is set to 100 um.
 
-=============  ========  ==========
+=============  ========  =======
 band           height    from y
-=============  ========  ==========
+=============  ========  =======
 south channel  101.6 um  5.44
 south row      397.5 um  107.0
 spine          327.0 um  504.5
 north row      397.5 um  831.5
 north channel  190.8 um  1,229.0
-=============  ========  ==========
+=============  ========  =======
 
 Read bus paths
 ~~~~~~~~~~~~~~
@@ -1716,21 +1716,29 @@ below the keep-out into the strip. Track pitches are met1 0.34, met2 0.46,
 met3 0.68 and met4 0.92 um. The global router keeps 55% of met1, 65% of
 met2 and 90% of met3 and met4.
 
-======================  ===============  =================================  ==========================  ===========================  =====
-path                    span             tracks                             router capacity             wires                        load
-======================  ===============  =================================  ==========================  ===========================  =====
-north channel, east     190.8 um tall    561 met1 + 280 met3                309 + 252                   128 bus, capture, clk1 feeds  23%
-band below keep-out     46.3 um tall     136 met1 + 68 met3                 75 + 61 = 136               128 bus                      94%
-east strip, north part  68.08 um wide    148 met2 + 62 met4 (12 to straps)  96 + 56 = 152               128 bus, 9 side pins         90%
-east strip, south part  68.08 um wide    148 met2 + 62 met4                 152                         128 bus, 9 side pins         90%
-south channel, east     101.6 um tall    298 met1 + 149 met3                164 + 134                   128 bus, capture, clk1 feeds  43%
-channel 2 to 3          40.0 um wide     87 met2 + 35 met4                  57 + 32 = 89                8 side pins, spill            9%
-======================  ===============  =================================  ==========================  ===========================  =====
+======================  =============  =================================  ===============  ============================  ====
+path                    span           tracks                             router capacity  wires                         load
+======================  =============  =================================  ===============  ============================  ====
+north channel, east     190.8 um tall  561 met1 + 280 met3                309 + 252        128 bus, capture, clk1 feeds  23%
+band below keep-out     46.3 um tall   136 met1 + 68 met3                 75 + 61 = 136    128 bus                       94%
+east strip, north part  68.08 um wide  148 met2 + 62 met4 (12 to straps)  96 + 56 = 152    128 bus, 9 side pins          90%
+east strip, south part  68.08 um wide  148 met2 + 62 met4                 152              128 bus, 9 side pins          90%
+south channel, east     101.6 um tall  298 met1 + 149 met3                164 + 134        128 bus, capture, clk1 feeds  43%
+channel 2 to 3          40.0 um wide   87 met2 + 35 met4                  57 + 32 = 89     8 side pins, spill            9%
+======================  =============  =================================  ===============  ============================  ====
 
 The band and the strip are the tight points. The router may move part of
 a bus into the channels between macros, whose 89 tracks carry only 8 to 18
 side-edge nets. Congestion is judged on the global route of the first
 placement, before detailed routing.
+
+In the built layout (flow-40c15) the placer put all 256 capture registers
+in the spine beside their bank ports, as in release 3.0, so the read data
+crosses to the spine from each macro's outer edge rather than running as
+one bus along the outer channel. The trial route of the first placement
+had 5 gcell edges one track over the router's capacity and none short of
+tracks, and the flow's global route none short of tracks (run record
+"Floorplan of the compact derivative").
 
 Drain and spine
 ~~~~~~~~~~~~~~~
@@ -1745,19 +1753,22 @@ column, and the trunk ends there.
 The spine is 2,127 x 327 um (695,500 um2), 55% of release 3.0's. Release
 3.0 has 293,426 um2 of standard cells, and most of them stand in the spine,
 so its density rises from about 0.22 to about 0.42. The placer's target
-density stays 0.55, and the outer channels (594,000 um2 with the band) hold
-the capture registers that the placer puts there.
+density stays 0.55 (``PLACE_DENSITY`` in the layout file). The outer
+channels (594,000 um2 with the band) hold the APB block beside its pins and
+whatever the placer puts there; a denser target and soft blockages over
+them were tried and left the registers where they were or crowded a
+channel (run record "Floorplan of the compact derivative").
 
 Pins, grid and spares
 ~~~~~~~~~~~~~~~~~~~~~
 
-===================================  =====  =====  ===============================================
+===================================  =====  =====  ================================================
 pins                                 edge   layer  region (die)
-===================================  =====  =====  ===============================================
+===================================  =====  =====  ================================================
 samples, ``acq_clk``, ``acq_rst_n``  west   met3   y 524.5 to 811.5 um, the spine less 20 um
 drain                                east   met3   ``drain_ready`` at y 668.0 um, others 528 to 808
 APB, ``pclk``, ``presetn``, scan     south  met2   x 20 to 760 um
-===================================  =====  =====  ===============================================
+===================================  =====  =====  ================================================
 
 The grid is release 3.0's: met4 straps at 27.14 um and met5 straps at
 27.2 um, each met5 strap fed at both die edges. The spare lattice follows
@@ -1811,13 +1822,13 @@ shift), ends below 0.25 ns at the stage, ends padded by a later stage and
 the sample inputs left out. Each margin is the larger of the two largest
 differences, rounded up to 5 ps:
 
-=======================================  =====  ===============  ==========  ==========  ======
-stage (parasitics)                       ends   mean difference  flow-40c11  flow-40c14  margin
-=======================================  =====  ===============  ==========  ==========  ======
-tree stage (placement estimate)          3,998  +0.003 ns        +0.084      +0.072      0.085
-after global routing (global routes)     3,732  +0.003 ns        +0.043      +0.051      0.055
-ECO round (the flow's extraction)        3,671  +0.008 ns        +0.037      +0.031      0.040
-=======================================  =====  ===============  ==========  ==========  ======
+====================================  =====  ===============  ==========  ==========  ======
+stage (parasitics)                    ends   mean difference  flow-40c11  flow-40c14  margin
+====================================  =====  ===============  ==========  ==========  ======
+tree stage (placement estimate)       3,998  +0.003 ns        +0.084      +0.072      0.085
+after global routing (global routes)  3,732  +0.003 ns        +0.043      +0.051      0.055
+ECO round (the flow's extraction)     3,671  +0.008 ns        +0.037      +0.031      0.040
+====================================  =====  ===============  ==========  ==========  ======
 
 Shift reads the same or less. The sample inputs lost at most 0.031 ns
 (flow-40c11) and 0.039 ns (flow-40c14) from the tree stage to the routed
@@ -1825,8 +1836,8 @@ database on all ends but one, so ``SAMPLE_HOLD_EXTRA`` is 0.040 ns for the
 derivative. The last end, ``vector_trig[1]``, stands in the south channel
 and lost 0.084 and 0.093 ns. An extra of 0.085 ns for it alone padded 192
 ends at the tree stage (flow-40c12, 202 hold cells against the ceiling of
-50), while every sample input keeps at least 0.104 ns of hold at ff without
-it (flow-40c14, ``make port-report``). Release 3.0's margins (0.100, 0.085
+50), while every sample input keeps at least 0.109 ns of hold at ff without
+it (flow-40c15, ``make port-report``). Release 3.0's margins (0.100, 0.085
 and 0.090 ns) stay in its own layout file.
 
 Verification
