@@ -134,3 +134,4 @@ flow-40c15,compact_clock_4_0,15,gds,func,3.419,0,0.081,84,,,"margins of two buil
 signoff-21,release_4_0,15,gds,func,3.690,0,0.068,24,0,293426,"release 4.0: make signoff SIGNOFF_FLAGS=--record in a fresh clone of f062140 with no build folder, 65 min 58 s: acq_decimator SIGNOFF PASS (31 passed; N/A frozen, levels, record), every own check passes on both layouts, check-base equal on both"
 signoff-21,release_4_0,15,gds,func-100,0.685,0,0.068,24,0,293426,"release 4.0: acq_decimator-100 SIGNOFF PASS (31 passed)"
 signoff-21,release_4_0,15,gds,func-compact,3.428,0,0.078,84,0,288274,"release 4.0: acq_decimator-compact SIGNOFF PASS (31 passed); power 81.098 mW, clock_skew 0.294 ns, port_skew 0.135 ns; second fresh build equal to the committed digest"
+signoff-22,release_4_0,15,gds,,,,,,,,"release 4.0: signoff run --release of the three configurations on signoff-21's build after 360db07, side by side at 5 threads, 23 min 38 s: SIGNOFF PASS (32 passed each; N/A frozen, levels), record 17 of 17"

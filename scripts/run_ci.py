@@ -17,6 +17,7 @@ STEPS = [
     ("early-100", "make --no-print-directory early SIGNOFF_CONFIG=signoff/acq_decimator-100.toml"),
     ("selftest", "make --no-print-directory selftest"),
     ("placement-compact", "make --no-print-directory LAYOUT=acq_decimator-compact all"),
+    ("equivalence-compact", "make --no-print-directory LAYOUT=acq_decimator-compact equiv"),
     ("early-compact", "make --no-print-directory LAYOUT=acq_decimator-compact early "
                       "SIGNOFF_CONFIG=signoff/acq_decimator-compact.toml"),
     ("selftest-compact", "make --no-print-directory LAYOUT=acq_decimator-compact selftest"),
