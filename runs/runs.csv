@@ -135,3 +135,4 @@ signoff-21,release_4_0,15,gds,func,3.690,0,0.068,24,0,293426,"release 4.0: make 
 signoff-21,release_4_0,15,gds,func-100,0.685,0,0.068,24,0,293426,"release 4.0: acq_decimator-100 SIGNOFF PASS (31 passed)"
 signoff-21,release_4_0,15,gds,func-compact,3.428,0,0.078,84,0,288274,"release 4.0: acq_decimator-compact SIGNOFF PASS (31 passed); power 81.098 mW, clock_skew 0.294 ns, port_skew 0.135 ns; second fresh build equal to the committed digest"
 signoff-22,release_4_0,15,gds,,,,,,,,"release 4.0: signoff run --release of the three configurations on signoff-21's build after 360db07, side by side at 5 threads, 23 min 38 s: SIGNOFF PASS (32 passed each; N/A frozen, levels), record 17 of 17"
+ci-40a,release_4_0,15,place,,,,,,,,"CI on f4fa8aa: 13 passed, 0 failed, 464 s (both layouts through placement, equivalence, early sign-off, self-tests)"
