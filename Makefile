@@ -44,6 +44,7 @@ SRAM            := sky130_sram_1kbyte_1rw1r_32x256_8
 layout_setting   = $(shell awk -v name=$(1) '$$1 == "export" && $$2 == name { sub(/^[^=]*= */, ""); print }' $(LAYOUT_FILE))
 KEEPOUT_SIZE    := $(call layout_setting,KEEPOUT_SIZE)
 CLOCK_COLUMNS   := $(call layout_setting,CLOCK_COLUMNS)
+CLOCK_ROUTE_OFFSETS := $(call layout_setting,CLOCK_ROUTE_OFFSETS)
 SRAM_LEF        := $(KIT)/sram/lef/$(SRAM).lef
 SRAM_LIB        := $(KIT)/sram/lib/$(SRAM)_TT_1p8V_25C.lib
 RTL_FILES       := $(sort $(wildcard $(PROJECT)/rtl/*.sv))
@@ -60,7 +61,7 @@ SHELL := /bin/bash
 .SECONDARY:
 .PHONY: all kit synth synth-sweep floorplan place equiv early check-floorplan \
         timing congestion images selftest clean-flow FORCE cts global-route route eco gds \
-        scan-shift xcheck unit-tests port-report clock-report clock-report-cts clock-report-grt check-final signoff ci model-check layout-image clock-image \
+        scan-shift xcheck unit-tests port-report clock-report clock-report-cts clock-report-grt clock-calibration read-path-report check-final signoff ci model-check layout-image clock-image \
         check-models check-models-selftest check-netlists-selftest views-refresh \
         build-versions base-digest check-base check-revision spare-report spare-list check-saturation hold-report \
         sram-count sram-expect check-sram-control check-sram-clocks
@@ -256,7 +257,7 @@ clock-image: $(DONE)/gds
 
 # CLOCK TREE
 CTS_INPUTS = $(STAMPS)/place.sha $(SDC) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl \
-  flow/clock_balance.tcl flow/global_route_pre.tcl tools/tools.mk scripts/hold_ledger.tcl
+  flow/clock_balance.tcl flow/clock_pins.tcl flow/global_route_pre.tcl tools/tools.mk scripts/hold_ledger.tcl
 
 $(STAMPS)/cts.sha: FORCE $(DONE)/place
 	@python3 scripts/stamp.py $@ $(CTS_INPUTS)
@@ -497,7 +498,7 @@ CLOCK_SLEW_LIMIT = $(shell awk '/^set_max_transition .*-clock_path/ { print $$2 
 clock_report_run = ODB=$(1) REPORT_DEF=$(FINAL)/$(LAYOUT).def REPORT_LEFS="$(IMAGE_LEFS)" SPEF=$(5) \
   REPORT_PARASITICS=$(2) REPORT_RC=$(CLOCK_RC) REPORT_MODE=$(3) REPORT_CORNER=$(4) \
   REPORT_SDC=$(6) REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__$(4).lib $(SRAM_LIB)" \
-  BALANCE_LIMIT=$(BALANCE_LIMIT) CLOCK_COLUMNS="$(CLOCK_COLUMNS)" CLOCK_SLEW_LIMIT=$(or $(7),$(CLOCK_SLEW_LIMIT)) $(PNR_SCRIPT) scripts/clock_report.tcl
+  BALANCE_LIMIT=$(BALANCE_LIMIT) CLOCK_COLUMNS="$(CLOCK_COLUMNS)" CLOCK_ROUTE_OFFSETS="$(CLOCK_ROUTE_OFFSETS)" CLOCK_SLEW_LIMIT=$(or $(7),$(CLOCK_SLEW_LIMIT)) $(PNR_SCRIPT) scripts/clock_report.tcl
 
 # clock_report STAGE ODB PARASITICS
 define clock_report
@@ -530,6 +531,26 @@ clock-report-cts: $(DONE)/cts
 clock-report-grt: $(DONE)/global_route
 	$(call clock_report,grt,$(RESULTS)/5_1_grt.odb,global_routing)
 
+# Route offsets of the clock balance on the routed build: each branch's mean
+# register arrival and each SRAM clock pin's offset from its registers, on
+# the hand-off extraction less the placement estimate of the final database,
+# in the balance's measure (scripts/clock_calibration.tcl). A layout file's
+# CLOCK_ROUTE_OFFSETS are taken from two builds' reports. A database without
+# branch drivers must fail.
+CALIBRATION_RUN = CAL_SDC=$(SDC) CAL_RC=$(CLOCK_RC) \
+  CAL_SPEF_SLOW=$(FINAL)/$(LAYOUT)_ss_100C_1v60.spef CAL_SPEF_FAST=$(FINAL)/$(LAYOUT)_ff_n40C_1v95.spef \
+  CAL_SLOW_LIBS="$(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/sram/lib/$(SRAM)_TT_1p8V_25C_repair.lib" \
+  CAL_FAST_LIBS="$(KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT)/sram/lib/$(SRAM)_TT_1p8V_25C_repair.lib" \
+  $(PNR_SCRIPT) scripts/clock_calibration.tcl
+
+clock-calibration: $(DONE)/gds
+	CAL_ODB=$(RESULTS)/6_final.odb $(CALIBRATION_RUN) > $(FLOW)/clock_calibration.log 2>&1 || { grep "FAIL\|rror" $(FLOW)/clock_calibration.log | head; exit 1; }
+	grep -q "^clock_calibration done" $(FLOW)/clock_calibration.log
+	grep "^clock_calibration" $(FLOW)/clock_calibration.log | grep -v done > $(FLOW)/clock_calibration.txt
+	grep "offset" $(FLOW)/clock_calibration.txt
+	! CAL_ODB=$(RESULTS)/2_floorplan.odb $(CALIBRATION_RUN) > $(FLOW)/clock_calibration_broken.log 2>&1
+	grep "^clock_calibration FAIL no branch driver" $(FLOW)/clock_calibration_broken.log
+
 # Worst setup and hold slack of each port group in func, for each grade and
 # corner, on the final netlist with the corner's SPEF.
 port-report: $(DONE)/gds
@@ -544,6 +565,27 @@ port-report: $(DONE)/gds
 	  grep "^port_report" $$log | grep -v done >> $(FLOW)/port_report.txt; \
 	done; done
 	cat $(FLOW)/port_report.txt
+
+# The half-cycle read from each macro's dout1 pins to the capture registers
+# at ss, for each grade: worst slack per bank, the distance and routed length
+# of that path, and the longest pin-to-register distance. A copy of the
+# constraints that removes the clocks must fail.
+read_path_run = ACQ_PERIOD_NS=$(2) REPORT_GRADE=$(1) REPORT_CORNER=ss_100C_1v60 REPORT_SDC=$(3) \
+  REPORT_DEF=$(FINAL)/$(LAYOUT).def REPORT_LEFS="$(IMAGE_LEFS)" REPORT_SPEF=$(FINAL)/$(LAYOUT)_ss_100C_1v60.spef \
+  REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" $(PNR_SCRIPT) scripts/read_path_report.tcl
+
+read-path-report: $(DONE)/gds
+	rm -f $(FLOW)/read_path_report.txt
+	for grade in $(VIEW_GRADES); do \
+	  log=$(FLOW)/read_path_$${grade%:*}.log; \
+	  $(call read_path_run,$${grade%:*},$${grade#*:},$(SDC)) > $$log 2>&1 || { grep "FAIL\|rror" $$log | head; exit 1; }; \
+	  grep -q "^read_path .* done" $$log || { tail -5 $$log; exit 1; }; \
+	  grep "^read_path" $$log | grep -v done >> $(FLOW)/read_path_report.txt; \
+	done
+	cat $(FLOW)/read_path_report.txt
+	sed '$$a remove_clock [all_clocks]' $(SDC) > $(FLOW)/read_path_broken.sdc
+	! $(call read_path_run,broken,13.333,$(FLOW)/read_path_broken.sdc) > $(FLOW)/read_path_broken.log 2>&1
+	grep "^read_path broken ss_100C_1v60 FAIL" $(FLOW)/read_path_broken.log | head -1
 
 # The floorplan and scan check, the withdrawn macro and the instances of both
 # netlists, on the final views.

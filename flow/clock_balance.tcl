@@ -5,43 +5,7 @@
 # buffer before it. The taps stay, because a branch moved to another trunk
 # net would change that net's load and delay.
 
-proc register_pins_below {net} {
-    set pins {}
-    set front [list $net]
-    while {[llength $front]} {
-        set next {}
-        foreach current $front {
-            foreach iterm [$current getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set master [$inst getMaster]
-                if {[$master isBlock]} continue
-                set output ""
-                foreach candidate [$inst getITerms] {
-                    if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} { set output [$candidate getNet] }
-                }
-                set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
-                if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]
-                    || [string match "*dlclkp*" [$master getName]]} {
-                    lappend next $output
-                } else {
-                    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-                }
-            }
-        }
-        set front $next
-    }
-    return $pins
-}
-
-# Late arrival, which the flow times at the slow corner.
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
+source $::env(FLOW_DIR)/clock_pins.tcl
 
 # CLOCK SLEW
 # The constraints limit the slew on every clock path. Routed wires add to the
@@ -245,12 +209,15 @@ proc repair_clock_slew {label} {
         foreach driver [lreverse [clock_tree_drivers]] {
             set net [[cell_output $driver] getNet]
             if {[net_slew $net] <= $::clock_slew_aim} continue
+            set before [[$driver getMaster] getName]
             foreach master [drive_sizes $driver] {
                 swap_kept $driver $master
                 estimate_parasitics -placement
                 incr resized
                 if {[net_slew $net] <= $::clock_slew_aim} break
             }
+            puts [format "clock_balance: %s, %s %s to %s, slew %.3f ns" $label [$driver getName] \
+                [regsub {^sky130_fd_sc_hd__} $before {}] [regsub {^sky130_fd_sc_hd__} [[$driver getMaster] getName] {}] [net_slew $net]]
             if {[net_slew $net] > $::clock_slew_aim && ([split_clock_net $driver $net] || [root_branch_net $driver $net])} {
                 estimate_parasitics -placement
                 incr split
@@ -428,6 +395,8 @@ foreach tree $gate_trees {
     $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_$gate_size]
     set_root $root $root_size
     lappend chosen_means [dict get $means $best]
+    puts [format "clock_balance: gate %s sdlclkp_%s root %s, %.3f (fastest %.3f, latest %.3f)" [$gate getName] $gate_size $root_size \
+        [dict get $means $best] [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 }
 estimate_parasitics -placement
 if {[llength $chosen_means]} {
@@ -672,9 +641,11 @@ proc branch_mean {branch} {
 proc balance_target {} {
     set target 0.0
     set gated 0.0
+    set ::clock_fastest [dict create]
     dict for {branch driver} $::clock_branch_drivers {
         set_branch $branch $driver 16 none
         estimate_parasitics -placement
+        dict set ::clock_fastest $branch [branch_mean $branch]
         if {$branch eq "gates"} {
             set gated [branch_mean $branch]
         } else {
@@ -803,6 +774,8 @@ proc balance_branches {label} {
         }
         puts [format "clock_balance: %s round %d, target %.3f, pin cost %.4f, %s" $label $round $target [pin_cost] \
             [join [lmap {b m} [measure_branches] {format "%s %.3f" $b $m}] ", "]]
+        puts [format "clock_balance: %s round %d, fastest %s" $label $round \
+            [join [lmap {b m} $::clock_fastest {format "%s %.3f" $b $m}] ", "]]
         if {[branch_spread] < 0.04} break
     }
 }
@@ -1031,6 +1004,15 @@ trim_pins trim
 measure_pin_offsets
 puts [format "clock_balance: worst SRAM pin after the trim %.3f ns off its registers, trial route or placement estimate" \
     [worst_pin_offset]]
+for {set index 0} {$index < [llength $::clock_pin_groups]} {incr index} {
+    lassign [lindex $::clock_pin_route_offset $index] pin_offset port_offset issue_offset
+    puts [format "clock_balance: %s trial route offset %.3f %.3f, placement estimate %.3f %.3f" \
+        [get_full_name [lindex $::clock_pin_groups $index 0]] [expr {$pin_offset - $port_offset}] \
+        [expr {$pin_offset - $issue_offset}] {*}[lrange [pin_offsets $index] 2 3]]
+}
+dict for {branch pins} $::clock_branch_pins {
+    puts [format "clock_balance: %s placement estimate %.3f after the balance" $branch [mean_arrival $pins]]
+}
 
 dict for {branch driver} $::clock_branch_drivers {
     lassign [dict get $branch_setting $branch] size pad

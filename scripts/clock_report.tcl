@@ -238,6 +238,90 @@ foreach group [concat $column_names gated] {
         $tag $group [llength [dict get $column_values $group]] $low $mean $high]
 }
 
+# BRANCHES
+# Registers and SRAM clock pins below each branch driver (clock_branch_NAME),
+# traced up the tree through buffers, inverters, delay cells and clock
+# gates; a pin that meets no branch driver on its way to the port counts to
+# the trunk. The flow balances these branches, so their means at each stage
+# show what the balance set and what routing moved.
+set ::branch_of_net [dict create]
+proc branch_of_net {net} {
+    if {[dict exists $::branch_of_net [$net getName]]} { return [dict get $::branch_of_net [$net getName]] }
+    set branch trunk
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^clock_branch_(.+)$} [$inst getName] -> name]} {
+            set branch $name
+            break
+        }
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            if {[[$input getMTerm] getName] ni {A CLK}} continue
+            set branch [branch_of_net [$input getNet]]
+        }
+    }
+    dict set ::branch_of_net [$net getName] $branch
+    return $branch
+}
+set branch_values [dict create]
+foreach pin [all_registers -clock acq_clk -clock_pins] {
+    if {[on_macro $pin]} continue
+    set iterm [$block findITerm [get_full_name $pin]]
+    dict lappend branch_values [branch_of_net [$iterm getNet]] [latency $pin]
+}
+foreach branch [lsort [dict keys $branch_values]] {
+    lassign [stats [dict get $branch_values $branch]] low mean high
+    puts [format "%s branch %s registers %d latency min %.4f mean %.4f max %.4f" \
+        $tag $branch [llength [dict get $branch_values $branch]] $low $mean $high]
+}
+
+# CALIBRATED FIGURES
+# On a placement estimate, with the layout's calibrated route offsets
+# (CLOCK_ROUTE_OFFSETS, in the balance's measure: late arrival), each
+# register's latency is scaled by its branch's offset over its late arrival,
+# which gives the latency that the routed layout is expected to show. The
+# tree is judged on these before it is routed.
+if {$::env(SPEF) eq "" && $::env(REPORT_PARASITICS) eq "placement"
+    && [info exists ::env(CLOCK_ROUTE_OFFSETS)] && [llength $::env(CLOCK_ROUTE_OFFSETS)]} {
+    set offsets [dict create]
+    foreach item $::env(CLOCK_ROUTE_OFFSETS) {
+        lassign [split $item :] branch offset
+        dict set offsets $branch $offset
+    }
+    set calibrated [dict create]
+    set all {}
+    foreach pin [all_registers -clock acq_clk -clock_pins] {
+        if {[on_macro $pin]} continue
+        set branch [branch_of_net [[$block findITerm [get_full_name $pin]] getNet]]
+        if {![dict exists $offsets $branch]} {
+            puts "$tag FAIL no calibrated offset for branch $branch"
+            incr failures
+            break
+        }
+        set late [get_property $pin arrival_max_rise]
+        set value [expr {[latency $pin] * ($late + [dict get $offsets $branch]) / $late}]
+        dict lappend calibrated $branch $value
+        lappend all $value
+    }
+    if {[llength $all]} {
+        lassign [stats $all] low mean high
+        puts [format "%s calibrated acq_clk registers %d latency min %.4f mean %.4f max %.4f spread %.4f" \
+            $tag [llength $all] $low $mean $high [expr {$high - $low}]]
+        foreach branch [lsort [dict keys $calibrated]] {
+            lassign [stats [dict get $calibrated $branch]] low mean high
+            puts [format "%s calibrated branch %s latency min %.4f mean %.4f max %.4f" $tag $branch $low $mean $high]
+        }
+    }
+}
+foreach macro [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] {
+    regexp {g_bank\\?\[(\d+)\\?\]} [get_full_name $macro] -> bank
+    foreach clock_pin {clk0 clk1} {
+        set iterm [$block findITerm [get_full_name $macro]/$clock_pin]
+        puts [format "%s branch of bank %d %s %s" $tag $bank $clock_pin [branch_of_net [$iterm getNet]]]
+    }
+}
+
 # SRAM CLOCK PINS
 # Each macro's clock pins against the bank_port registers beside it, and clk1
 # also against the drain's read issue registers that drive its second port.
