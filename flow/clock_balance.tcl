@@ -261,7 +261,16 @@ proc set_branch {branch driver size pad} {
         set trunk $old_net
         set ::clock_branch_trunk($branch) $old_net
     }
-    regsub {_\d+$} [[$driver getMaster] getName] _$size master
+    # A size such as plain12 takes the plain cell of the driver's function
+    # (inv_12 for clkinv, buf_12 for clkbuf), for steps between the clock
+    # cells' sizes.
+    if {[regexp {^plain(\d+)$} $size -> plain_size]} {
+        regsub {_\d+$} [regsub {__clk} [[$driver getMaster] getName] {__}] _$plain_size master
+    } elseif {[llength $::env(CLOCK_BRANCH_PLAIN_SIZES)]} {
+        regsub {_\d+$} [regsub {__(inv|buf)_} [[$driver getMaster] getName] {__clk\1_}] _$size master
+    } else {
+        regsub {_\d+$} [[$driver getMaster] getName] _$size master
+    }
     $driver swapMaster [[ord::get_db] findMaster $master]
     set input [driver_input $driver]
     if {$pad ne "none"} {
@@ -319,7 +328,7 @@ proc root_sizes {root} {
     return {buf_2 buf_4 buf_8 buf_12 buf_16 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
 }
 
-proc root_means {root pins {others {}}} {
+proc root_means {root pins {others {}} {within_aim 0}} {
     set means [dict create]
     set original [[$root getMaster] getName]
     foreach size [root_sizes $root] {
@@ -332,7 +341,7 @@ proc root_means {root pins {others {}}} {
     }
     $root swapMaster [[ord::get_db] findMaster $original]
     estimate_parasitics -placement
-    if {![dict size $means]} {
+    if {![dict size $means] && !$within_aim} {
         dict set means [regsub {^sky130_fd_sc_hd__} $original {}] [mean_arrival $pins]
     }
     return $means
@@ -358,15 +367,25 @@ dict for {branch driver} $::clock_branch_drivers {
 estimate_parasitics -placement
 
 # The gate cell's own size counts as well, so every gate tries each
-# sdlclkp size with each root size.
+# sdlclkp size with each root size. A gate size whose every root size
+# leaves the gate or root over the slew aim falls back to the root's present
+# size, and the slew repair after the balance then resizes it. In the
+# derivative's 4.0 tree that took five gates chosen at sdlclkp_1 to
+# sdlclkp_2 and set four FIFO trees 0.1 to 0.15 ns before the rest. With
+# CLOCK_GATE_WITHIN_AIM = 1 (layout file) only settings within the aim are
+# chosen from, as long as there is one.
 proc gate_means {gate root pins} {
+    set within_aim [expr {[info exists ::env(CLOCK_GATE_WITHIN_AIM)] && $::env(CLOCK_GATE_WITHIN_AIM) eq "1"}]
     set means [dict create]
     set original [[$gate getMaster] getName]
-    foreach gate_size {1 2 4} {
-        $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_$gate_size]
-        dict for {size mean} [root_means $root $pins [list $gate]] {
-            dict set means "$gate_size $size" $mean
+    foreach pass [expr {$within_aim ? {1 0} : {0}}] {
+        foreach gate_size {1 2 4} {
+            $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_$gate_size]
+            dict for {size mean} [root_means $root $pins [list $gate] $pass] {
+                dict set means "$gate_size $size" $mean
+            }
         }
+        if {[dict size $means]} break
     }
     $gate swapMaster [[ord::get_db] findMaster $original]
     return $means
@@ -623,7 +642,8 @@ puts [format "clock_balance: before %s" [join [lmap {b m} $means {format "%s %.3
 
 # The branches are brought to a common target: the latest branch at its
 # fastest setting (its largest driver and no delay buffer), since no setting
-# can bring that branch earlier. The gates branch sets it only less 50 ps,
+# can bring that branch earlier. The gates branch sets it only less
+# CLOCK_GATES_LEAD (layout file; 50 ps in release 3.0),
 # because its latest gate tree stands after the others and would hold every
 # branch late (mean insertion 2.213 ns in flow-13f, 2.095 ns with a spread of
 # 0.220 ns without it at the tree stage in flow-13g). It takes its fastest
@@ -654,7 +674,7 @@ proc balance_target {} {
         set_branch $branch $driver {*}[dict get $::clock_branch_setting $branch]
         estimate_parasitics -placement
     }
-    return [expr {max($target, $gated - 0.05)}]
+    return [expr {max($target, $gated - $::env(CLOCK_GATES_LEAD))}]
 }
 
 proc balance_cost {branch target} {
@@ -756,11 +776,16 @@ proc balance_branches {label} {
         dict for {branch driver} $::clock_branch_drivers {
             set best [dict get $::clock_branch_setting $branch]
             set best_cost [expr {[branch_slew $branch $driver] > $::clock_slew_aim ? 1e9 : [balance_cost $branch $target]}]
-            foreach size {16 8 4 2 1} {
+            set below ""
+            set above ""
+            foreach size [concat {16 8 4 2 1} [lmap size $::env(CLOCK_BRANCH_PLAIN_SIZES) { expr {"plain$size"} }]] {
                 foreach pad [concat {none buf_16 buf_8 buf_4 buf_2 clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1} $::env(CLOCK_PAD_EXTRA)] {
                     set_branch $branch $driver $size $pad
                     estimate_parasitics -placement
                     if {[branch_slew $branch $driver] > $::clock_slew_aim} continue
+                    set mean [branch_mean $branch]
+                    if {$mean <= $target && ($below eq "" || $mean > [lindex $below 0])} { set below [list $mean $size $pad] }
+                    if {$mean > $target && ($above eq "" || $mean < [lindex $above 0])} { set above [list $mean $size $pad] }
                     set cost [balance_cost $branch $target]
                     if {$cost < $best_cost} {
                         set best [list $size $pad]
@@ -771,6 +796,9 @@ proc balance_branches {label} {
             set_branch $branch $driver {*}$best
             dict set ::clock_branch_setting $branch $best
             estimate_parasitics -placement
+            puts [format "clock_balance: %s round %d, %s nearest below %s, above %s" $label $round $branch \
+                [expr {$below eq "" ? "none" : [format "%.3f (%s %s)" {*}$below]}] \
+                [expr {$above eq "" ? "none" : [format "%.3f (%s %s)" {*}$above]}]]
         }
         puts [format "clock_balance: %s round %d, target %.3f, pin cost %.4f, %s" $label $round $target [pin_cost] \
             [join [lmap {b m} [measure_branches] {format "%s %.3f" $b $m}] ", "]]
@@ -806,6 +834,64 @@ set ::clock_pin_route_offset [lmap routed_group $routed_pins group [pin_arrivals
     lmap routed_value $routed_group value $group { expr {$routed_value - $value} }
 }]
 puts [format "clock_balance: route offsets %s" [join [lmap {b m} $::clock_route_offset {format "%s %.3f" $b $m}] ", "]]
+# CALIBRATED OFFSETS
+# A layout file may give each branch's offset as measured on routed builds of
+# that layout (CLOCK_ROUTE_OFFSETS, branch:offset in ns, the routed mean less
+# the placement estimate of the branch in this measure; make
+# clock-calibration). They then take the place of the trial route's offsets,
+# which overestimated the derivative's routed branches by 0.13 to 0.33 ns,
+# each by a different amount (specification, Clock balance of the
+# derivative). Every branch must have one.
+if {[info exists ::env(CLOCK_ROUTE_OFFSETS)] && [llength $::env(CLOCK_ROUTE_OFFSETS)]} {
+    set calibrated [dict create]
+    foreach item $::env(CLOCK_ROUTE_OFFSETS) {
+        if {![regexp {^([a-z_]+):(-?[0-9.]+)$} $item -> branch offset]} {
+            puts "clock_balance: ERROR CLOCK_ROUTE_OFFSETS item $item is not branch:offset"
+            exit 1
+        }
+        dict set calibrated $branch $offset
+    }
+    foreach branch [dict keys $::clock_route_offset] {
+        if {![dict exists $calibrated $branch]} {
+            puts "clock_balance: ERROR CLOCK_ROUTE_OFFSETS gives no offset for branch $branch"
+            exit 1
+        }
+    }
+    foreach branch [dict keys $calibrated] {
+        if {![dict exists $::clock_route_offset $branch]} {
+            puts "clock_balance: ERROR CLOCK_ROUTE_OFFSETS names $branch, which is no branch of this tree"
+            exit 1
+        }
+        dict set ::clock_route_offset $branch [dict get $calibrated $branch]
+    }
+    puts [format "clock_balance: calibrated route offsets %s" [join [lmap {b m} $::clock_route_offset {format "%s %.3f" $b $m}] ", "]]
+}
+# The SRAM clock pins' offsets from their registers may be calibrated as
+# well (CLOCK_PIN_ROUTE_OFFSETS, bank:pin:port:issue, the routed offset
+# from the bank port and read issue registers less that of the placement
+# estimate). Every pin must then have one.
+proc calibrated_pin_offsets {} {
+    if {![info exists ::env(CLOCK_PIN_ROUTE_OFFSETS)] || ![llength $::env(CLOCK_PIN_ROUTE_OFFSETS)]} return
+    set calibrated [dict create]
+    foreach item $::env(CLOCK_PIN_ROUTE_OFFSETS) {
+        if {![regexp {^(\d+):(clk[01]):(-?[0-9.]+):(-?[0-9.]+)$} $item -> bank pin port issue]} {
+            puts "clock_balance: ERROR CLOCK_PIN_ROUTE_OFFSETS item $item is not bank:pin:port:issue"
+            exit 1
+        }
+        dict set calibrated "$bank $pin" [list $port $issue]
+    }
+    set ::clock_pin_route_offset [lmap group $::clock_pin_groups {
+        set name [get_full_name [lindex $group 0]]
+        if {![regexp {g_bank\[(\d+)\].*/(clk[01])$} $name -> bank pin] || ![dict exists $calibrated "$bank $pin"]} {
+            puts "clock_balance: ERROR CLOCK_PIN_ROUTE_OFFSETS gives no offset for $name"
+            exit 1
+        }
+        lassign [dict get $calibrated "$bank $pin"] port issue
+        list 0.0 [expr {-$port}] [expr {-$issue}]
+    }]
+    puts "clock_balance: calibrated SRAM pin offsets for [llength $::clock_pin_route_offset] pins"
+}
+calibrated_pin_offsets
 balance_branches routed
 set branch_setting $::clock_branch_setting
 
@@ -959,6 +1045,21 @@ puts [format "clock_balance: read issue registers, worst SRAM pin %.3f ns off, d
 # on the routed layout (flow-20d) and stood 0.17 ns off on the estimate
 # (flow-20e), since a cell beside the pin changes the wire that the route's
 # offset was read on.
+proc gate_of_pin {pin_name} {
+    foreach candidate [[[[ord::get_db_block] findITerm $pin_name] getNet] getITerms] {
+        if {[$candidate isOutputSignal]} { return [$candidate getInst] }
+    }
+}
+
+# The buffer or inverter beside a tree net's driver that feeds an SRAM
+# clock pin's gate, if the pin has one
+proc tap_of_pin {pin_name} {
+    set block [ord::get_db_block]
+    set gate [gate_of_pin $pin_name]
+    set tap [$block findInst "clock_tap_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"]
+    return [expr {$tap eq "NULL" ? "" : $tap}]
+}
+
 proc trim_pins {label} {
     for {set index 0} {$index < [llength $::clock_pin_groups]} {incr index} {
         set pin_name [get_full_name [lindex $::clock_pin_groups $index 0]]
@@ -968,22 +1069,54 @@ proc trim_pins {label} {
         set best $current
         set best_offset [worst_offset $offsets]
         if {$best_offset <= 0.06} continue
-        foreach cell {none clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1} {
-            if {$cell eq $current} continue
-            set_trim $pin_name $cell
-            estimate_parasitics -placement
-            set trim [[ord::get_db_block] findInst "clock_trim_[regsub -all {[^A-Za-z0-9]+} $pin_name _]"]
-            if {$trim ne "NULL" && [cell_slew $trim] > $::clock_slew_aim} continue
-            set trial [worst_offset [pin_offsets $index]]
-            if {$trial < $best_offset} {
-                set best $cell
-                set best_offset $trial
+        # With TRIM_TAP_SIZES (layout file), the buffer that feeds the pin's
+        # gate from its tree net takes each of those sizes with each delay
+        # cell, since one delay cell alone can step past the registers.
+        set tap [tap_of_pin $pin_name]
+        set tap_sizes [list ""]
+        set tap_best ""
+        if {$tap ne "" && [llength $::env(TRIM_TAP_SIZES)]} {
+            set tap_best [regsub {^sky130_fd_sc_hd__} [[$tap getMaster] getName] {}]
+            regexp {^([a-z0-9]+)_\d+$} $tap_best -> family
+            set tap_sizes [lmap size $::env(TRIM_TAP_SIZES) { expr {"${family}_$size"} }]
+        }
+        set gate [gate_of_pin $pin_name]
+        set gate_sizes [list ""]
+        set gate_best ""
+        if {[llength $::env(TRIM_GATE_SIZES)]} {
+            set gate_best [regsub {^sky130_fd_sc_hd__} [[$gate getMaster] getName] {}]
+            set gate_sizes [lmap size $::env(TRIM_GATE_SIZES) { expr {"sdlclkp_$size"} }]
+        }
+        foreach gate_size $gate_sizes {
+            if {$gate_size ne ""} { swap_kept $gate sky130_fd_sc_hd__$gate_size }
+            foreach tap_size $tap_sizes {
+                if {$tap_size ne ""} { swap_kept $tap sky130_fd_sc_hd__$tap_size }
+                foreach cell [concat {none clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1} \
+                    $::env(CLOCK_PAD_EXTRA)] {
+                    if {$cell eq $current && $tap_size eq "" && $gate_size eq ""} continue
+                    set_trim $pin_name $cell
+                    estimate_parasitics -placement
+                    set trim [[ord::get_db_block] findInst "clock_trim_[regsub -all {[^A-Za-z0-9]+} $pin_name _]"]
+                    if {$trim ne "NULL" && [cell_slew $trim] > $::clock_slew_aim} continue
+                    if {$tap_size ne "" && [cell_slew $tap] > $::clock_slew_aim} continue
+                    if {$gate_size ne "" && [cell_slew $gate] > $::clock_slew_aim} continue
+                    set trial [worst_offset [pin_offsets $index]]
+                    if {$trial < $best_offset} {
+                        set best $cell
+                        set best_offset $trial
+                        if {$tap_size ne ""} { set tap_best $tap_size }
+                        if {$gate_size ne ""} { set gate_best $gate_size }
+                    }
+                }
             }
         }
+        if {$gate_best ne ""} { swap_kept $gate sky130_fd_sc_hd__$gate_best }
+        if {$tap_best ne ""} { swap_kept $tap sky130_fd_sc_hd__$tap_best }
         set_trim $pin_name $best
         estimate_parasitics -placement
-        puts [format "clock_balance: %s, %s %.3f %.3f ns off its registers (%.3f %.3f placed), delay cell %s, then %.3f ns" \
-            $label $pin_name {*}$offsets $best $best_offset]
+        puts [format "clock_balance: %s, %s %.3f %.3f ns off its registers (%.3f %.3f placed), delay cell %s%s%s, then %.3f ns" \
+            $label $pin_name {*}$offsets $best [expr {$tap_best eq "" ? "" : ", tap $tap_best"}] \
+            [expr {$gate_best eq "" ? "" : ", gate $gate_best"}] $best_offset]
     }
 }
 
@@ -1002,6 +1135,7 @@ proc measure_pin_offsets {} {
 
 trim_pins trim
 measure_pin_offsets
+calibrated_pin_offsets
 puts [format "clock_balance: worst SRAM pin after the trim %.3f ns off its registers, trial route or placement estimate" \
     [worst_pin_offset]]
 for {set index 0} {$index < [llength $::clock_pin_groups]} {incr index} {
@@ -1019,3 +1153,4 @@ dict for {branch driver} $::clock_branch_drivers {
     puts [format "clock_balance: %-12s %s, delay buffer %s" $branch [[$driver getMaster] getName] $pad]
 }
 repair_clock_slew "after the balance"
+

@@ -18,7 +18,7 @@ proc register_pins_below {net} {
                 set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
                 if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]
                     || [string match "*dlclkp*" [$master getName]]} {
-                    lappend next $output
+                    if {$output ne ""} { lappend next $output }
                 } else {
                     lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
                 }

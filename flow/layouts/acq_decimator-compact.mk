@@ -56,6 +56,31 @@ export CLOCK_CHANNEL_BRANCHES = south
 export CLOCK_TAPS = centre_west:2 centre_east:2 gates:1
 export CLOCK_PAD_EXTRA = clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2
 export CLOCK_SLEW_AIM = 0.30
+# CLOCK BALANCE
+# Route offsets of the balance (branch:ns) and of the SRAM clock pins
+# (bank:pin:port:issue, ns), each the routed figure less the placement
+# estimate's on routed builds of this layout (make clock-calibration;
+# specification, Clock balance of the derivative). They take the place of
+# the trial global route's offsets.
+export CLOCK_ROUTE_OFFSETS = south:0.106 gates:0.088 centre_west:0.103 west:0.027 centre_east:0.097 drain:0.087
+export CLOCK_PIN_ROUTE_OFFSETS = \
+  0:clk0:-0.004:-0.004 0:clk1:0.014:-0.055 1:clk0:0.000:0.000 1:clk1:-0.006:-0.002 \
+  2:clk0:0.003:0.003 2:clk1:0.005:0.008 3:clk0:-0.003:-0.003 3:clk1:0.008:0.003 \
+  4:clk0:-0.001:-0.001 4:clk1:0.025:-0.036 5:clk0:0.024:0.024 5:clk1:0.022:0.031 \
+  6:clk0:-0.003:-0.003 6:clk1:0.034:0.031 7:clk0:-0.023:-0.023 7:clk1:-0.008:-0.017
+# The FIFO gates and their roots are chosen from settings within the slew
+# aim only.
+export CLOCK_GATE_WITHIN_AIM = 1
+# The gates branch, at its fastest, sets the balance target: the other
+# branches can meet it, and the spread, not the mean, binds here.
+export CLOCK_GATES_LEAD = 0.0
+# Branch drivers may take the plain inverter or buffer of these sizes as
+# well, for steps between the clock cells' sizes.
+export CLOCK_BRANCH_PLAIN_SIZES = 12 6
+# An SRAM pin's delay cell is chosen together with the size of its gate
+# and of the buffer that feeds the gate.
+export TRIM_TAP_SIZES  = 2 4 8 16
+export TRIM_GATE_SIZES = 4 2
 
 # HOLD MARGINS
 # Largest difference between each stage's fast-corner hold and sign-off's

@@ -42,6 +42,16 @@ export CLOCK_CHANNEL_BRANCHES =
 export CLOCK_TAPS =
 export CLOCK_PAD_EXTRA =
 export CLOCK_SLEW_AIM  = 0.30
+# The balance corrects each branch and SRAM clock pin by the offset between
+# a trial global route and the placement estimate, and chooses the gates'
+# sizes once.
+export CLOCK_ROUTE_OFFSETS =
+export CLOCK_PIN_ROUTE_OFFSETS =
+export CLOCK_GATE_WITHIN_AIM = 0
+export CLOCK_GATES_LEAD = 0.05
+export CLOCK_BRANCH_PLAIN_SIZES =
+export TRIM_TAP_SIZES  =
+export TRIM_GATE_SIZES =
 
 # HOLD MARGINS
 # Largest difference between each stage's fast-corner hold and sign-off's
