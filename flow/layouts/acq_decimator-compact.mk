@@ -58,16 +58,17 @@ export CLOCK_PAD_EXTRA = clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlyb
 export CLOCK_SLEW_AIM = 0.30
 # CLOCK BALANCE
 # Route offsets of the balance (branch:ns) and of the SRAM clock pins
-# (bank:pin:port:issue, ns), each the routed figure less the placement
-# estimate's on routed builds of this layout (make clock-calibration;
-# specification, Clock balance of the derivative). They take the place of
-# the trial global route's offsets.
-export CLOCK_ROUTE_OFFSETS = south:0.106 gates:0.088 centre_west:0.103 west:0.027 centre_east:0.097 drain:0.087
+# (bank:pin:port:issue, ns): the routed figure less the placement
+# estimate's on the final database (make clock-calibration), the mean of
+# two routed builds, flow-41a (4.0 tree) and flow-41c7 (specification,
+# Clock balance of the derivative). They take the place of the trial
+# global route's offsets.
+export CLOCK_ROUTE_OFFSETS = south:0.138 gates:0.087 centre_west:0.099 west:0.023 centre_east:0.113 drain:0.093
 export CLOCK_PIN_ROUTE_OFFSETS = \
-  0:clk0:-0.004:-0.004 0:clk1:0.014:-0.055 1:clk0:0.000:0.000 1:clk1:-0.006:-0.002 \
-  2:clk0:0.003:0.003 2:clk1:0.005:0.008 3:clk0:-0.003:-0.003 3:clk1:0.008:0.003 \
-  4:clk0:-0.001:-0.001 4:clk1:0.025:-0.036 5:clk0:0.024:0.024 5:clk1:0.022:0.031 \
-  6:clk0:-0.003:-0.003 6:clk1:0.034:0.031 7:clk0:-0.023:-0.023 7:clk1:-0.008:-0.017
+  0:clk0:-0.003:-0.003 0:clk1:0.023:-0.066 1:clk0:0.000:0.000 1:clk1:0.004:-0.011 \
+  2:clk0:0.003:0.003 2:clk1:0.003:0.005 3:clk0:-0.007:-0.007 3:clk1:0.012:0.002 \
+  4:clk0:-0.017:-0.017 4:clk1:0.020:-0.059 5:clk0:0.024:0.024 5:clk1:0.007:-0.003 \
+  6:clk0:-0.003:-0.003 6:clk1:0.020:0.017 7:clk0:-0.027:-0.027 7:clk1:-0.008:-0.019
 # The FIFO gates and their roots are chosen from settings within the slew
 # aim only.
 export CLOCK_GATE_WITHIN_AIM = 1
