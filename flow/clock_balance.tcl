@@ -550,6 +550,11 @@ proc remove_idle_feeds {} {
     }
 }
 
+proc hang_reference {port issue midpoint} {
+    if {$midpoint} { return [expr {([mean_arrival $port] + [mean_arrival $issue]) / 2}] }
+    return [mean_arrival $port]
+}
+
 proc hang_sram_gates {} {
     set block [ord::get_db_block]
     set issue_pins [get_pins -hierarchical u_drain.group_read*/CLK]
@@ -565,7 +570,11 @@ proc hang_sram_gates {} {
         lassign [$gate getLocation] gate_x gate_y
         regexp {^(.*\.u_bank_port)\.} $gate_name -> bank_port
         set port [port_registers $bank_port]
-        set port_mean [mean_arrival $port]
+        # With CLOCK_HANG_MIDPOINT = 1 (layout file) a second-port gate aims
+        # midway between its bank port and the read issue registers, which
+        # calibrated branches can hold 0.1 ns apart on this estimate.
+        set midpoint [expr {$::env(CLOCK_HANG_MIDPOINT) eq "1" && [string match "*u_clk1_gate*" $gate_name]}]
+        set port_mean [hang_reference $port $issue_pins $midpoint]
         set candidates {}
         foreach item [branch_nets [dict get $::clock_branch_drivers $branch]] {
             lassign $item net driver inverted
@@ -596,7 +605,7 @@ proc hang_sram_gates {} {
                 estimate_parasitics -placement
                 set slew [cell_slew $gate]
                 if {$buffer ne ""} { set slew [expr {max($slew, [cell_slew $buffer])}] }
-                set lead [expr {[mean_arrival $port] - [get_property [gate_macro_pin $gate] arrival_max_rise]}]
+                set lead [expr {[hang_reference $port $issue_pins $midpoint] - [get_property [gate_macro_pin $gate] arrival_max_rise]}]
                 set offset [expr {abs($lead)}]
                 # Within the aim the offset decides, down to 60 ps, where the
                 # lighter cell wins and leaves the tap net room for other
@@ -811,29 +820,9 @@ proc balance_branches {label} {
 # The placement estimate misjudges the branches' routed wires unevenly (the
 # drain column by about 0.15 ns, the west column by none). So the search is
 # run again with each branch corrected by the difference between a trial
-# global route and the placement estimate.
-set ::clock_branch_setting $branch_setting
-balance_branches placement
-hang_sram_gates
-remove_idle_feeds
-estimate_parasitics -placement
-collect_pin_groups $issue
-# The trial route serves the offsets only, so an edge over its capacity
-# does not stop the tree stage; the stage after global routing judges the
-# routes.
-source $::env(FLOW_DIR)/global_route_pre.tcl
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/cts_trial_congestion.rpt
-estimate_parasitics -global_routing
-set routed [measure_branches]
-set routed_pins [pin_arrivals]
-estimate_parasitics -placement
-dict for {branch mean} [measure_branches] {
-    dict set ::clock_route_offset $branch [expr {[dict get $routed $branch] - $mean}]
-}
-set ::clock_pin_route_offset [lmap routed_group $routed_pins group [pin_arrivals] {
-    lmap routed_value $routed_group value $group { expr {$routed_value - $value} }
-}]
-puts [format "clock_balance: route offsets %s" [join [lmap {b m} $::clock_route_offset {format "%s %.3f" $b $m}] ", "]]
+# global route and the placement estimate. A layout with calibrated offsets
+# balances on them from the start, so that the SRAM gates are hung on
+# branches where they will stay.
 # CALIBRATED OFFSETS
 # A layout file may give each branch's offset as measured on routed builds of
 # that layout (CLOCK_ROUTE_OFFSETS, branch:offset in ns, the routed mean less
@@ -842,7 +831,8 @@ puts [format "clock_balance: route offsets %s" [join [lmap {b m} $::clock_route_
 # which overestimated the derivative's routed branches by 0.13 to 0.33 ns,
 # each by a different amount (specification, Clock balance of the
 # derivative). Every branch must have one.
-if {[info exists ::env(CLOCK_ROUTE_OFFSETS)] && [llength $::env(CLOCK_ROUTE_OFFSETS)]} {
+proc calibrated_branch_offsets {} {
+    if {![info exists ::env(CLOCK_ROUTE_OFFSETS)] || ![llength $::env(CLOCK_ROUTE_OFFSETS)]} { return 0 }
     set calibrated [dict create]
     foreach item $::env(CLOCK_ROUTE_OFFSETS) {
         if {![regexp {^([a-z_]+):(-?[0-9.]+)$} $item -> branch offset]} {
@@ -865,7 +855,32 @@ if {[info exists ::env(CLOCK_ROUTE_OFFSETS)] && [llength $::env(CLOCK_ROUTE_OFFS
         dict set ::clock_route_offset $branch [dict get $calibrated $branch]
     }
     puts [format "clock_balance: calibrated route offsets %s" [join [lmap {b m} $::clock_route_offset {format "%s %.3f" $b $m}] ", "]]
+    return 1
 }
+
+set ::clock_branch_setting $branch_setting
+balance_branches [expr {[calibrated_branch_offsets] ? "calibrated" : "placement"}]
+hang_sram_gates
+remove_idle_feeds
+estimate_parasitics -placement
+collect_pin_groups $issue
+# The trial route serves the offsets only, so an edge over its capacity
+# does not stop the tree stage; the stage after global routing judges the
+# routes.
+source $::env(FLOW_DIR)/global_route_pre.tcl
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/cts_trial_congestion.rpt
+estimate_parasitics -global_routing
+set routed [measure_branches]
+set routed_pins [pin_arrivals]
+estimate_parasitics -placement
+dict for {branch mean} [measure_branches] {
+    dict set ::clock_route_offset $branch [expr {[dict get $routed $branch] - $mean}]
+}
+set ::clock_pin_route_offset [lmap routed_group $routed_pins group [pin_arrivals] {
+    lmap routed_value $routed_group value $group { expr {$routed_value - $value} }
+}]
+puts [format "clock_balance: route offsets %s" [join [lmap {b m} $::clock_route_offset {format "%s %.3f" $b $m}] ", "]]
+calibrated_branch_offsets
 # The SRAM clock pins' offsets from their registers may be calibrated as
 # well (CLOCK_PIN_ROUTE_OFFSETS, bank:pin:port:issue, the routed offset
 # from the bank port and read issue registers less that of the placement
@@ -903,6 +918,8 @@ set branch_setting $::clock_branch_setting
 # trial global route, and a pin more than 60 ps off its registers gets the
 # delay cell, on a net of its own ahead of its gate, that brings it nearest
 # them.
+# A pair such as clkdlybuf4s25_1+clkdlybuf4s15_1 puts two cells in series
+# (CLOCK_TRIM_PAIRS, layout file), for delays between single cells.
 proc set_trim {pin_name cell} {
     set block [ord::get_db_block]
     set gate ""
@@ -911,16 +928,16 @@ proc set_trim {pin_name cell} {
     }
     set iterm [$gate findITerm CLK]
     $gate setDoNotTouch 0
-    set net [$iterm getNet]
     set trim_name "clock_trim_[regsub -all {[^A-Za-z0-9]+} $pin_name _]"
-    set old [$block findInst $trim_name]
-    if {$old ne "NULL"} {
+    foreach name [list ${trim_name}_2 $trim_name] {
+        set old [$block findInst $name]
+        if {$old eq "NULL"} continue
         foreach other [$old getITerms] {
             if {[$other isInputSignal]} { set net [$other getNet] }
         }
         set trim_net [$iterm getNet]
         $iterm disconnect
-        unset_dont_touch $trim_name
+        unset_dont_touch $name
         odb::dbInst_destroy $old
         odb::dbNet_destroy $trim_net
         $iterm connect $net
@@ -930,19 +947,26 @@ proc set_trim {pin_name cell} {
         return
     }
     lassign [$iterm getAvgXY] - x y
-    set trim [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$cell] $trim_name]
-    $trim setLocation $x $y
-    $trim setPlacementStatus PLACED
-    set trim_net [odb::dbNet_create $block "${trim_name}_net"]
-    $trim_net setSigType CLOCK
+    set cells [split $cell +]
+    set names [expr {[llength $cells] == 1 ? [list $trim_name] : [list $trim_name ${trim_name}_2]}]
+    set nets [expr {[llength $cells] == 1 ? [list ${trim_name}_net] : [list ${trim_name}_mid ${trim_name}_net]}]
+    set net [$iterm getNet]
     $iterm disconnect
-    foreach other [$trim getITerms] {
-        if {[$other isInputSignal]} { $other connect $net }
-        if {[$other isOutputSignal]} { $other connect $trim_net }
+    foreach master $cells name $names net_name $nets {
+        set trim [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+        $trim setLocation $x $y
+        $trim setPlacementStatus PLACED
+        set trim_net [odb::dbNet_create $block $net_name]
+        $trim_net setSigType CLOCK
+        foreach other [$trim getITerms] {
+            if {[$other isInputSignal]} { $other connect $net }
+            if {[$other isOutputSignal]} { $other connect $trim_net }
+        }
+        set net $trim_net
+        set_dont_touch $name
     }
-    $iterm connect $trim_net
+    $iterm connect $net
     $gate setDoNotTouch 1
-    set_dont_touch $trim_name
 }
 
 # Offsets of a pin from its bank port and read issue registers: on the
@@ -1022,22 +1046,28 @@ proc set_issue_trim {cell} {
     set_dont_touch clock_trim_issue
 }
 
-set best none
-set best_offset [worst_pin_offset]
-set before $best_offset
-foreach cell {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s18_1} {
-    set_issue_trim $cell
-    estimate_parasitics -placement
-    if {[cell_slew [[ord::get_db_block] findInst clock_trim_issue]] > $::clock_slew_aim} continue
-    set trial [worst_pin_offset]
-    if {$trial < $best_offset} {
-        set best $cell
-        set best_offset $trial
+proc choose_issue_trim {label} {
+    set trim [[ord::get_db_block] findInst clock_trim_issue]
+    set best [expr {$trim eq "NULL" ? "none" : [regsub {^sky130_fd_sc_hd__} [[$trim getMaster] getName] {}]}]
+    set best_offset [worst_pin_offset]
+    set before $best_offset
+    foreach cell {none clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s18_1} {
+        if {$cell eq $best} continue
+        set_issue_trim $cell
+        estimate_parasitics -placement
+        if {$cell ne "none" && [cell_slew [[ord::get_db_block] findInst clock_trim_issue]] > $::clock_slew_aim} continue
+        set trial [worst_pin_offset]
+        if {$trial < $best_offset} {
+            set best $cell
+            set best_offset $trial
+        }
     }
+    set_issue_trim $best
+    estimate_parasitics -placement
+    puts [format "clock_balance: read issue registers%s, worst SRAM pin %.3f ns off, delay cell %s, then %.3f ns" \
+        $label $before $best $best_offset]
 }
-set_issue_trim $best
-estimate_parasitics -placement
-puts [format "clock_balance: read issue registers, worst SRAM pin %.3f ns off, delay cell %s, then %.3f ns" $before $best $best_offset]
+choose_issue_trim ""
 
 # Each pin is tried bare and with each delay cell, and keeps the choice that
 # brings it nearest its registers on both the trial route and the placement
@@ -1045,6 +1075,28 @@ puts [format "clock_balance: read issue registers, worst SRAM pin %.3f ns off, d
 # on the routed layout (flow-20d) and stood 0.17 ns off on the estimate
 # (flow-20e), since a cell beside the pin changes the wire that the route's
 # offset was read on.
+proc trim_insts {pin_name} {
+    set trim_name "clock_trim_[regsub -all {[^A-Za-z0-9]+} $pin_name _]"
+    set insts {}
+    foreach name [list $trim_name ${trim_name}_2] {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL"} { lappend insts $inst }
+    }
+    return $insts
+}
+
+proc trim_cells {pin_name} {
+    set insts [trim_insts $pin_name]
+    if {![llength $insts]} { return none }
+    return [join [lmap inst $insts { regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {} }] +]
+}
+
+proc trim_slew {pin_name} {
+    set slew 0.0
+    foreach inst [trim_insts $pin_name] { set slew [expr {max($slew, [cell_slew $inst])}] }
+    return $slew
+}
+
 proc gate_of_pin {pin_name} {
     foreach candidate [[[[ord::get_db_block] findITerm $pin_name] getNet] getITerms] {
         if {[$candidate isOutputSignal]} { return [$candidate getInst] }
@@ -1063,8 +1115,7 @@ proc tap_of_pin {pin_name} {
 proc trim_pins {label} {
     for {set index 0} {$index < [llength $::clock_pin_groups]} {incr index} {
         set pin_name [get_full_name [lindex $::clock_pin_groups $index 0]]
-        set trim [[ord::get_db_block] findInst "clock_trim_[regsub -all {[^A-Za-z0-9]+} $pin_name _]"]
-        set current [expr {$trim eq "NULL" ? "none" : [regsub {^sky130_fd_sc_hd__} [[$trim getMaster] getName] {}]}]
+        set current [trim_cells $pin_name]
         set offsets [pin_offsets $index]
         set best $current
         set best_offset [worst_offset $offsets]
@@ -1092,12 +1143,11 @@ proc trim_pins {label} {
             foreach tap_size $tap_sizes {
                 if {$tap_size ne ""} { swap_kept $tap sky130_fd_sc_hd__$tap_size }
                 foreach cell [concat {none clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1} \
-                    $::env(CLOCK_PAD_EXTRA)] {
+                    $::env(CLOCK_PAD_EXTRA) $::env(CLOCK_TRIM_PAIRS)] {
                     if {$cell eq $current && $tap_size eq "" && $gate_size eq ""} continue
                     set_trim $pin_name $cell
                     estimate_parasitics -placement
-                    set trim [[ord::get_db_block] findInst "clock_trim_[regsub -all {[^A-Za-z0-9]+} $pin_name _]"]
-                    if {$trim ne "NULL" && [cell_slew $trim] > $::clock_slew_aim} continue
+                    if {[trim_slew $pin_name] > $::clock_slew_aim} continue
                     if {$tap_size ne "" && [cell_slew $tap] > $::clock_slew_aim} continue
                     if {$gate_size ne "" && [cell_slew $gate] > $::clock_slew_aim} continue
                     set trial [worst_offset [pin_offsets $index]]
@@ -1134,6 +1184,14 @@ proc measure_pin_offsets {} {
 }
 
 trim_pins trim
+# With CLOCK_ISSUE_SECOND_PASS = 1 (layout file) the read issue registers'
+# delay cell is chosen again once the early pins carry their delay cells,
+# since the first choice is held by the pin farthest off, which its own
+# delay cell mends, and the pins are trimmed once more.
+if {$::env(CLOCK_ISSUE_SECOND_PASS) eq "1"} {
+    choose_issue_trim " after the trim"
+    trim_pins retrim
+}
 measure_pin_offsets
 calibrated_pin_offsets
 puts [format "clock_balance: worst SRAM pin after the trim %.3f ns off its registers, trial route or placement estimate" \

@@ -77,11 +77,21 @@ export CLOCK_GATE_WITHIN_AIM = 1
 export CLOCK_GATES_LEAD = 0.0
 # Branch drivers may take the plain inverter or buffer of these sizes as
 # well, for steps between the clock cells' sizes.
-export CLOCK_BRANCH_PLAIN_SIZES = 12 6
+export CLOCK_BRANCH_PLAIN_SIZES = 16 12 8 6
 # An SRAM pin's delay cell is chosen together with the size of its gate
 # and of the buffer that feeds the gate.
 export TRIM_TAP_SIZES  = 2 4 8 16
 export TRIM_GATE_SIZES = 4 2
+# Delay cells in series for an SRAM pin whose single cells step past its
+# registers (bank 0 clk1: clkdlybuf4s25_1 0.23 ns early, clkdlybuf4s50_1
+# 0.12 ns late in cts-41c8).
+export CLOCK_TRIM_PAIRS = clkdlybuf4s25_1+clkdlybuf4s15_1 clkdlybuf4s25_1+clkdlybuf4s18_1 \
+  clkdlybuf4s25_1+clkdlybuf4s25_1 clkdlybuf4s18_1+clkdlybuf4s15_1
+# The read issue registers' delay cell is chosen again after the trims.
+export CLOCK_ISSUE_SECOND_PASS = 1
+# A second-port SRAM gate is hung midway between its bank port and the
+# read issue registers.
+export CLOCK_HANG_MIDPOINT = 1
 
 # HOLD MARGINS
 # Largest difference between each stage's fast-corner hold and sign-off's

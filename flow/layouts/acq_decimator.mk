@@ -52,6 +52,9 @@ export CLOCK_GATES_LEAD = 0.05
 export CLOCK_BRANCH_PLAIN_SIZES =
 export TRIM_TAP_SIZES  =
 export TRIM_GATE_SIZES =
+export CLOCK_TRIM_PAIRS =
+export CLOCK_ISSUE_SECOND_PASS = 0
+export CLOCK_HANG_MIDPOINT = 0
 
 # HOLD MARGINS
 # Largest difference between each stage's fast-corner hold and sign-off's
