@@ -277,12 +277,12 @@ foreach branch [lsort [dict keys $branch_values]] {
 }
 
 # CALIBRATED FIGURES
-# On a placement estimate, with the layout's calibrated route offsets
-# (CLOCK_ROUTE_OFFSETS, in the balance's measure: late arrival), each
+# On a placement estimate at ss, with the layout's calibrated route offsets
+# (CLOCK_ROUTE_OFFSETS, in the balance's measure: late arrival at ss), each
 # register's latency is scaled by its branch's offset over its late arrival,
 # which gives the latency that the routed layout is expected to show. The
 # tree is judged on these before it is routed.
-if {$::env(SPEF) eq "" && $::env(REPORT_PARASITICS) eq "placement"
+if {$::env(SPEF) eq "" && $::env(REPORT_PARASITICS) eq "placement" && [string match "ss_*" $::env(REPORT_CORNER)]
     && [info exists ::env(CLOCK_ROUTE_OFFSETS)] && [llength $::env(CLOCK_ROUTE_OFFSETS)]} {
     set offsets [dict create]
     foreach item $::env(CLOCK_ROUTE_OFFSETS) {
