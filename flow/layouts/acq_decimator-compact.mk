@@ -95,11 +95,11 @@ export CLOCK_HANG_MIDPOINT = 1
 
 # HOLD MARGINS
 # Largest difference between each stage's fast-corner hold and sign-off's
-# on the same ends, over two builds of this layout (specification, Hold
-# repair of the derivative).
+# on the same ends, over two builds of the 4.1 tree, flow-41c7 and
+# flow-41c11 (specification, Hold margins of the derivative).
 export TREE_HOLD_MARGIN  = 0.085
-export SAMPLE_HOLD_EXTRA = 0.040
-export GRT_HOLD_MARGIN   = 0.055
+export SAMPLE_HOLD_EXTRA = 0.045
+export GRT_HOLD_MARGIN   = 0.045
 export ECO_HOLD_MARGIN   = 0.040
 
 # ECO
