@@ -22,7 +22,10 @@ table) ran in release 1.3.1 and stay in its commit (ce61862), since release
 full-layer release 2.0. CG rows come from a review of the plan for release
 3.0's SRAM clock gating by a reviewer who had no part in it, and CG-4 from
 one of its proposed fixes. CP rows come from a review of the plan for
-release 4.0's compact derivative by a reviewer who had no part in it. The
+release 4.0's compact derivative by a reviewer who had no part in it, and
+RC rows from a review of the first plan for release 4.1 (clock and power
+recovery of the derivative) by a reviewer who had no part in it, after
+which the plan was rewritten around the calibration of the balance. The
 last column names the testbench run or the
 flow report that covers the case. The runs are those of the testbench
 as committed, and every one passes on the RTL.
@@ -436,3 +439,28 @@ as committed, and every one passes on the RTL.
      - low
      - Setup at each mode's period at ss: 13.333 ns in func, 40 ns in shift.
      - sign-off's timing check of ``acq_decimator-compact`` in both modes
+   * - RC-1
+     - A cloned FIFO clock gate can drive only about 15 register clock pins (``sdfxtp_1``, about 1.78 fF each, against the 150 ps clock-pin slew at tt that sign-off holds; ``sdlclkp_4`` alone gives 0.167 ns at 30 sinks), so about 129 clones need a buffer level above them, which takes as long as today's gate, root and leaf.
+     - high
+     - Cloning dropped. The gate trees were brought together instead by leaving gate settings over the slew aim out of the gate balance (``CLOCK_GATE_WITHIN_AIM``), which removed the resize that had set four gate trees 0.10 to 0.15 ns early.
+     - none needed for cloning, since nothing is built; the gate trees by ``make clock-report`` (register spread) on the derivative's record run
+   * - RC-2
+     - With the gates branch earlier, the drain branch sets the balance target, a gain of about 0.03 ns against the 0.129 ns that the mean bar needs.
+     - medium
+     - The mean bar stays listed as missed. The run record and the specification give each branch's fastest mean, the target and its routed mean: the gates branch at its fastest sets the target, and four more branches are at or within 0.03 ns of their fastest.
+     - run record "Clock balance of the compact derivative, release 4.1" (branch table) and ``make clock-report`` (mean insertion) on the record run
+   * - RC-3
+     - The 0.15 to 0.44 ns "routed additions" of release 4.0's record are the trial route's per-branch offsets. Routing moved the registers by 0.03 to 0.08 ns (flow-40c15), and the balance's trial-route correction overstated each branch by 0.13 to 0.33 ns, unevenly (flow-41a), which held the routed branches 0.22 ns apart.
+     - high
+     - The derivative's branch and SRAM pin offsets are calibrated on its routed builds (``make clock-calibration``, the mean of flow-41a and flow-41c7), written into its layout file and the specification, and the trees are judged at the tree stage on the calibrated figures; release 3.0's file keeps the trial route.
+     - register spread, ``clock_skew_ns`` and ``port_skew_ns`` on the derivative's record run; ``make check-base`` on the rebuilt release 3.0 layout after every flow change
+   * - RC-4
+     - At tt and 75 MHz each added gate draws about 3.1 uW at its clock pin, while the gated nets below the FIFO gates hardly switch, so 50 to 114 clones would add 0.15 to 0.36 mW and save almost nothing.
+     - high
+     - Cloning dropped; power stays listed as missed with its figure and cause.
+     - sign-off's power_mw on the derivative's record run
+   * - RC-5
+     - Recovery on slack cannot give back 3,274 um2: synthesis at 13.333 ns returned 528 um2, the placer's buffers came back when removed (flow-40x1, +298 um2) and the repair after global routing keeps a 2.0 ns setup margin.
+     - medium
+     - Recovery dropped; area stays listed as missed with its figure and cause.
+     - sign-off's cell_area_um2 on the derivative's record run

@@ -50,6 +50,16 @@ The Liberty libraries of the derivative are named
 ``acq_decimator-compact_CORNER``. ``make LAYOUT=acq_decimator-compact gds``
 builds its views; ``make gds`` builds release 3.0's.
 
+Release 4.1 rebuilt the derivative's clock tree (specification, Clock
+balance of the derivative), so its 4.1 views (abstract, timing models,
+spare list, base digest) replace those of release 4.0, and its base layers
+have a new digest. Die, pins, macro places and port budgets are unchanged:
+the abstract's pins and obstructions are those of 4.0, and only the pins'
+antenna figures differ. The RTL did
+not change, so ``REVISION`` reads 0x0000_0300 on both derivative builds and
+cannot tell them apart: the chip must take the 4.1 views by their commit.
+Release 3.0's views are unchanged.
+
 Outline and pins of the derivative (flow-40c15):
 
 ===================================  ================================================================================

@@ -677,20 +677,41 @@ path                                                   length        content (ss
 =====================================================  ============  ===========================================================================  =======  =================  =================
 FIFO head and ring data to bank request register       up to 2.1 mm  0.70 clock-to-output, 2.0 grant and bank decode, 0.5 data select, 1.85 wire  5.3 ns   6.7 ns             3.4 ns
 read request register to ``addr1``, ``csb1``           up to 2.5 mm  0.70 clock-to-output, 2.2 wire, 0.33 buffer and inverter                     3.4 ns   9.0 ns (estimate)  5.6 ns (estimate)
-``dout1`` to capture register, half cycle              100 um        launch at 6.67, 0.67 duty allowance, 0.53 clock-to-output, 0.05 wire         7.9 ns   4.1 ns (estimate)  2.6 ns (estimate)
+``dout1`` to capture register, half cycle              up to 1.0 mm  launch at 6.67, 0.67 duty allowance, 0.53 clock-to-output, wire and buffers  --       3.69 ns, measured  2.02 ns, measured
 capture register over the read bus to the spare stage  up to 2.5 mm  0.70 clock-to-output, 2.2 wire, 0.5 row select, 0.2 load                     3.8 ns   8.2 ns             4.9 ns
 scaler stage 4, carries between the parts              spine         0.7 clock-to-output, 10 carries of 0.45, 4-bit increment of 2.5              8.1 ns   3.9 ns             0.6 ns
 =====================================================  ============  ===========================================================================  =======  =================  =================
 
 In the 100 MHz grade the half-cycle path launches at 5.0 ns and the duty
-allowance is 0.5 ns, which leaves 2.6 ns, and the margin would hold with a
-slow-corner clock-to-output of about 3.1 ns. The scaler row stands for the
-longest stage of the decimated path (section Scaler and packer).
+allowance is 0.5 ns.
+
+The half-cycle row was first estimated for a capture register within
+100 um of its macro. In both layouts the capture registers
+(``bank_port.read_data``) stand in the spine, so ``dout1`` leaves the
+macro's outer edge and runs round it into the spine. ``make
+read-path-report`` measures each bank's worst path from ``dout1`` at ss on
+the final layout: the distance between the pin and its capture register,
+the routed length of the path's nets and the slack.
+
+==================================  ==============================  ======================================  ===========  ===========
+layout and grade                    longest pin to register         worst path                              worst slack  run
+==================================  ==============================  ======================================  ===========  ===========
+release 3.0, 75 MHz                 996.6 um (bank 7)               bank 5, 927 um apart, 1,468 um routed   3.690 ns     read-41a
+release 3.0, 100 MHz                996.6 um (bank 7)               bank 5, 927 um apart, 1,468 um routed   2.023 ns     read-41a
+derivative, 75 MHz                  723.6 um (bank 6)               bank 5, 546 um apart, 997 um routed     3.921 ns     read-41b
+==================================  ==============================  ======================================  ===========  ===========
+
+read-41a ran on release 3.0's layout rebuilt in flow-41c (base digest
+equal), read-41b on the derivative's release build flow-41c12. At 75 MHz
+the half-cycle read is release 3.0's worst path in func (its setup slack
+is the sign-off's 3.690 ns), and it keeps 2.0 ns at 100 MHz. The scaler
+row stands for the longest stage of the decimated path (section Scaler and
+packer).
 
 ``dout1`` leaves the macro 0.34 to 0.48 ns after the falling edge at typical
-depending on load (0.53 ns derated). The 4.1 ns margin would still hold with
-a slow-corner clock-to-output of 4.6 ns, nine times the typical figure, so the
-typical-only model does not decide this path.
+depending on load (0.53 ns derated). The measured 3.69 ns margin would still
+hold with a slow-corner clock-to-output of about 4.2 ns, nearly nine times the
+typical figure, so the typical-only model does not decide this path.
 
 Port budgets count from the mean clock arrival at the port registers, which
 must lie within 0.3 ns of it.
@@ -1812,33 +1833,123 @@ branches hang on the second trunk net and the gates on the first
 (``clkdlybuf4s*_2``, ``CLOCK_PAD_EXTRA``). Release 3.0's layout names
 none of these and builds the same tree as before.
 
+Clock balance of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0's balance corrected each branch by the offset between a trial
+global route and the placement estimate. On the derivative that route
+overstates the routed branches by 0.13 to 0.33 ns, by a different amount on
+each (run record "Clock balance of the compact derivative, release 4.1"),
+so the balance held the branches up to 0.22 ns apart on the routed layout.
+Release 4.1 calibrates the offsets on the derivative's own routed builds.
+
+- An offset is a branch's mean register arrival on the hand-off extraction
+  less its mean on the placement estimate, both read on the final
+  database in the balance's measure (late arrival at ss with both flow
+  corners loaded and the constraints' derates), by ``make
+  clock-calibration``. The same is read for each SRAM clock pin's offset
+  from its bank port and read issue registers.
+- The layout file takes the mean of two routed builds: flow-41a (release
+  4.0's tree) and flow-41c7 (the first calibrated tree). The trial route is
+  still run and logged, but its offsets are not used.
+- The balance runs on the calibrated offsets from the start, so the SRAM
+  gates are hung on branches at their final settings. A second-port gate
+  aims midway between its bank port and the read issue registers.
+
+===========  =========  =========  =====  ===========  ===========
+branch       flow-41a   flow-41c7  used   flow-41c12   trial route
+===========  =========  =========  =====  ===========  ===========
+south        0.106      0.169      0.138  0.147        0.440
+gates        0.088      0.086      0.087  0.079        0.227
+centre_west  0.103      0.096      0.099  0.097        0.281
+west         0.027      0.019      0.023  0.018        0.152
+centre_east  0.097      0.129      0.113  0.099        0.258
+drain        0.087      0.100      0.093  0.079        0.255
+===========  =========  =========  =====  ===========  ===========
+
+Offsets are in ns; the trial route's column is flow-41a's. The south and
+centre east offsets move with their drivers' size (``clkbuf_16`` in
+flow-41a and ``clkbuf_8`` in flow-41c7), since a weaker driver sees more of
+its net's resistance. The release build (flow-41c12) read every offset
+within 0.014 ns of the values used. The SRAM pins' offsets lie within
+0.083 ns of zero, and the two builds differ by up to 0.069 ns on a pin.
+
+The tree stage's clock report (``make clock-report-cts``) prints the
+calibrated figures: each register's latency scaled by its branch's offset
+over its late arrival. A tree is routed only when every clock check passes
+at the tree stage and the calibrated spread is at most 0.15 ns, which
+leaves the 0.06 ns by which flow-41c7's routed spread exceeded its
+calibrated one (0.203 against 0.146 ns) inside the 0.212 ns skew bar.
+
+Four settings of the derivative's layout file came from the tree-stage
+figures and act on the balance's choices only:
+
+- ``CLOCK_GATE_WITHIN_AIM``: a FIFO gate size for which no root size keeps
+  the slew within the aim is left out of the gate balance. Release 4.0's
+  tree chose five gates at ``sdlclkp_1`` over the aim, the slew repair after
+  the balance took them to ``sdlclkp_2``, and four gate trees came out 0.10
+  to 0.15 ns before the rest.
+- ``CLOCK_GATES_LEAD`` 0: the gates branch at its fastest sets the target
+  (release 3.0 keeps 50 ps below it, which holds the mean down but leaves
+  the gates branch apart from the rest).
+- ``CLOCK_BRANCH_PLAIN_SIZES``: a branch driver may take the plain inverter
+  or buffer of 16, 12, 8 or 6, since the clock cells' sizes step by 0.11 to
+  0.12 ns at a branch driver.
+- ``TRIM_TAP_SIZES``, ``TRIM_GATE_SIZES``, ``CLOCK_TRIM_PAIRS`` and
+  ``CLOCK_ISSUE_SECOND_PASS``: an SRAM pin's delay cell is chosen with its
+  gate's and tap's size, two delay cells may stand in series, and the read
+  issue registers' delay cell is chosen again after the pins' cells.
+
+Branches of the release build (flow-41c12), in the balance's measure
+(late arrival at ss, ns; the clock report reads 5% less):
+
+===========  =========  =======  ==================  ======
+branch       registers  fastest  after the balance   routed
+===========  =========  =======  ==================  ======
+south        127        2.354    2.386               2.398
+gates        1,935      2.419    2.419               2.415
+centre_west  927        2.395    2.427               2.427
+west         1,143      1.751    2.388               2.387
+centre_east  733        2.402    2.402               2.399
+drain        899        2.389    2.389               2.376
+===========  =========  =======  ==================  ======
+
+The target was 2.419 ns, the gates branch at its fastest. The routed
+branch means lie within 0.051 ns (0.220 ns in release 4.0). The gates
+branch sets the mean insertion: its driver is at its largest size with no
+delay cell, and its registers sit below a gate, a root and a leaf level on
+the first trunk net, so no setting of the balance brings them earlier. Four
+other branches are at or within 0.03 ns of their fastest as well. The mean
+insertion at ss is 2.288 ns routed (clock report), over the 2.2 ns bar.
+
 Hold margins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The margins were measured as release 2.0's were, on two builds of the
-derivative (flow-40c11 and flow-40c14) against sign-off's hold at ff of the
-same build (the slack check of signoff-40c11 and signoff-40c14, func and
-shift), ends below 0.25 ns at the stage, ends padded by a later stage and
-the sample inputs left out. Each margin is the larger of the two largest
-differences, rounded up to 5 ps:
+derivative against sign-off's hold at ff of the same build (the slack
+check, func and shift), ends below 0.25 ns at the stage, ends padded by a
+later stage and the sample inputs left out. Each margin is the larger of
+the two largest differences, rounded up to 5 ps. Release 4.1's tree moved
+the branches' routed means by up to 0.14 ns, so the margins were measured again on
+two builds of the 4.1 tree (flow-41c7 and flow-41c11, with their own
+sign-off slack runs):
 
-====================================  =====  ===============  ==========  ==========  ======
-stage (parasitics)                    ends   mean difference  flow-40c11  flow-40c14  margin
-====================================  =====  ===============  ==========  ==========  ======
-tree stage (placement estimate)       3,998  +0.003 ns        +0.084      +0.072      0.085
-after global routing (global routes)  3,732  +0.003 ns        +0.043      +0.051      0.055
-ECO round (the flow's extraction)     3,671  +0.008 ns        +0.037      +0.031      0.040
-====================================  =====  ===============  ==========  ==========  ======
+====================================  =====  ===============  ==========  ==========  ======  =========
+stage (parasitics)                    ends   mean difference  flow-41c7   flow-41c11  margin  4.0
+====================================  =====  ===============  ==========  ==========  ======  =========
+tree stage (placement estimate)       4,028  +0.004 ns        +0.075      +0.084      0.085   0.085
+after global routing (global routes)  3,761  +0.004 ns        +0.041      +0.042      0.045   0.055
+ECO round (the flow's extraction)     3,734  +0.008 ns        +0.038      +0.033      0.040   0.040
+====================================  =====  ===============  ==========  ==========  ======  =========
 
-Shift reads the same or less. The sample inputs lost at most 0.031 ns
-(flow-40c11) and 0.039 ns (flow-40c14) from the tree stage to the routed
-database on all ends but one, so ``SAMPLE_HOLD_EXTRA`` is 0.040 ns for the
-derivative. The last end, ``vector_trig[1]``, stands in the south channel
-and lost 0.084 and 0.093 ns. An extra of 0.085 ns for it alone padded 192
-ends at the tree stage (flow-40c12, 202 hold cells against the ceiling of
-50), while every sample input keeps at least 0.109 ns of hold at ff without
-it (flow-40c15, ``make port-report``). Release 3.0's margins (0.100, 0.085
-and 0.090 ns) stay in its own layout file.
+Shift reads the same or less. From the tree stage to sign-off, the sample
+inputs below 0.25 ns at the tree stage lost at most 0.039 ns (flow-41c7)
+and 0.045 ns (flow-41c11), so ``SAMPLE_HOLD_EXTRA`` is 0.045 ns for the
+derivative (0.040 ns in release 4.0). The trigger inputs ``vector_trig[0]``
+and ``vector_trig[1]`` stand in the south channel and lost up to 0.072 and
+0.126 ns, but keep at least 0.168 ns of hold at ff, so they are left out.
+Release 3.0's margins (0.100, 0.085 and 0.090 ns) stay in its own layout
+file.
 
 Verification
 ------------

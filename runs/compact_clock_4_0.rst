@@ -102,3 +102,9 @@ and 0.22 ns after the three routed attempts. The tree is later than release 3.0'
 branch, the latest at its fastest setting, comes out at 2.35 ns on the
 placement estimate (2.27 ns in release 3.0) and the routed wires add 0.15
 to 0.44 ns to the estimate in this spine (0.11 to 0.18 ns in release 3.0).
+
+Correction (release 4.1): the 0.15 to 0.44 ns above are the trial global
+route's offsets per branch, not what routing added. flow-40c15 reads a
+mean of 2.253 ns at the tree stage and 2.329 ns routed, so routing moved
+the registers by 0.03 to 0.11 ns, and the trial offsets set the branches
+apart (run record "Clock balance of the compact derivative, release 4.1").
