@@ -136,3 +136,25 @@ signoff-21,release_4_0,15,gds,func-100,0.685,0,0.068,24,0,293426,"release 4.0: a
 signoff-21,release_4_0,15,gds,func-compact,3.428,0,0.078,84,0,288274,"release 4.0: acq_decimator-compact SIGNOFF PASS (31 passed); power 81.098 mW, clock_skew 0.294 ns, port_skew 0.135 ns; second fresh build equal to the committed digest"
 signoff-22,release_4_0,15,gds,,,,,,,,"release 4.0: signoff run --release of the three configurations on signoff-21's build after 360db07, side by side at 5 threads, 23 min 38 s: SIGNOFF PASS (32 passed each; N/A frozen, levels), record 17 of 17"
 ci-40a,release_4_0,15,place,,,,,,,,"CI on f4fa8aa: 13 passed, 0 failed, 464 s (both layouts through placement, equivalence, early sign-off, self-tests)"
+flow-41a,compact_clock_4_1,15,gds,func,,,,84,,,"release 4.0's derivative rebuilt from the floorplan with logging only (3fec9d5's balance): check-base equal; branch table of the run record, trial route 0.13 to 0.33 ns over the routed branches"
+flow-41b,compact_clock_4_1,15,gds,,,,,,,,"release 3.0 rebuilt on 3fec9d5's flow: check-base equal, 4 min 17 s"
+cts-41c1,compact_clock_4_1,15,cts,,,,,,,,"flow-41a's offsets: spread 0.201 ns at the tree stage, bank 0 clk1 0.162 ns off; five FIFO gates resized after the balance"
+cts-41c2,compact_clock_4_1,15,cts,,,,,,,,"second gate choice: stopped, ODB-0368 on a kept root"
+cts-41c3,compact_clock_4_1,15,cts,,,,,,,,"second gate choice: the repair took the same gates to sdlclkp_2 again"
+cts-41c4,compact_clock_4_1,15,cts,,,,,,,,"gate settings within the slew aim: gate trees 2.294 to 2.390 ns, spread 0.138 ns; bank 0 clk1 0.162 ns off"
+cts-41c5,compact_clock_4_1,15,cts,,,,,,,,"gate and tap sizes with the pins' delay cells: calibrated spread 0.189 ns, bank 0 clk1 0.158 ns"
+cts-41c6,compact_clock_4_1,15,cts,,,,,,,,"target at the gates branch's fastest: west 2.348 or 2.516 ns against 2.420, calibrated spread 0.204 ns"
+cts-41c7,compact_clock_4_1,15,cts,,,,,,,,"plain sizes 12 and 6 for branch drivers: calibrated spread 0.146 ns, mean 2.309 ns, SRAM pins within 0.105 ns"
+flow-41c7,compact_clock_4_1,15,gds,func,3.466,0,0.076,938,,,"cts-41c7 routed: mean 2.313 ns, spread 0.203 ns; calibration (second build): south 0.169, centre_east 0.129 ns; hold gaps 0.075, 0.041, 0.038 ns"
+flow-41c,compact_clock_4_1,15,gds,,,,,,,,"release 3.0 rebuilt with the new layout settings empty: check-base equal; read-41a on its layout"
+flow-41d,compact_clock_4_1,15,gds,,,,,,,,"release 3.0 rebuilt on 83d5a2e's flow at 4 threads: check-base equal"
+cts-41c8,compact_clock_4_1,15,cts,,,,,,,,"mean offsets of flow-41a and flow-41c7: calibrated spread 0.136 ns; bank 0 clk1 0.184, bank 4 clk1 0.162 ns off"
+cts-41c9,compact_clock_4_1,15,cts,,,,,,,,"paired delay cells, issue cell chosen again: bank 0 clk1 0.048 ns; bank 4 clk1 0.162 ns late"
+flow-41e,compact_clock_4_1,15,gds,,,,,,,,"release 3.0 rebuilt with paired delay cells and the second issue pass in the flow: check-base equal"
+cts-41c10,compact_clock_4_1,15,cts,,,,,,,,"calibrated balance before the gates hang, midpoint hang: SRAM pins within 0.127 ns; south 0.046 ns late"
+cts-41c11,compact_clock_4_1,15,cts,,,,,,,,"plain sizes 16 and 8 as well: branches 2.386 to 2.427 ns, calibrated spread 0.150 ns, SRAM pins within 0.080 ns"
+flow-41f,compact_clock_4_1,15,gds,,,,,,,,"release 3.0 rebuilt on aae5225's flow at 4 threads: check-base equal"
+flow-41c11,compact_clock_4_1,15,gds,func,3.458,0,0.077,89,0,288774,"cts-41c11 routed: mean 2.293, spread 0.163 ns, clock_skew 0.163, port_skew 0.038 ns (signoff run: 30 passed, rebuilt and record open before views); hold gaps 0.084, 0.042, 0.033 ns"
+flow-41c12,compact_clock_4_1,15,gds,func,3.419,0,0.077,476,0,288158,"release build: margins 0.085, 0.045, 0.040 ns, sample extra 0.045; mean 2.288, spread 0.160, clock_skew 0.160, port_skew 0.038 ns; 6 hold cells; signoff run SIGNOFF PASS (32 passed); views of e28752e"
+read-41a,compact_clock_4_1,15,gds,,,,,,,,"make read-path-report on release 3.0's layout (flow-41c): worst half-cycle read 3.690 ns at 75 MHz, 2.023 ns at 100 MHz, bank 5"
+read-41b,compact_clock_4_1,15,gds,,,,,,,,"make read-path-report on flow-41c12: worst half-cycle read 3.921 ns at 75 MHz, bank 5"

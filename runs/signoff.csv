@@ -31,16 +31,16 @@ acq_decimator-100,timed_endpoints,25866
 acq_decimator-100,wire_length_um,1.65663e+06
 acq_decimator-compact,bench_bin_rate_pct,100
 acq_decimator-compact,bench_ring_rate_pct,100
-acq_decimator-compact,cell_area_um2,288274
+acq_decimator-compact,cell_area_um2,288158
 acq_decimator-compact,core_area_um2,3.00849e+06
 acq_decimator-compact,die_area_um2,3.04736e+06
 acq_decimator-compact,excepted_endpoints,2016
 acq_decimator-compact,exceptions,10
-acq_decimator-compact,hold_slack_ns,0.077597
+acq_decimator-compact,hold_slack_ns,0.077008
 acq_decimator-compact,max_delays_ns,13.3
 acq_decimator-compact,period_ns,13.333
-acq_decimator-compact,power_mw,81.0977
-acq_decimator-compact,setup_slack_ns,3.42794
+acq_decimator-compact,power_mw,81.0932
+acq_decimator-compact,setup_slack_ns,3.41942
 acq_decimator-compact,synth_cells,16777
 acq_decimator-compact,timed_endpoints,25863
-acq_decimator-compact,wire_length_um,1.54665e+06
+acq_decimator-compact,wire_length_um,1.54338e+06
