@@ -158,3 +158,7 @@ flow-41c11,compact_clock_4_1,15,gds,func,3.458,0,0.077,89,0,288774,"cts-41c11 ro
 flow-41c12,compact_clock_4_1,15,gds,func,3.419,0,0.077,476,0,288158,"release build: margins 0.085, 0.045, 0.040 ns, sample extra 0.045; mean 2.288, spread 0.160, clock_skew 0.160, port_skew 0.038 ns; 6 hold cells; signoff run SIGNOFF PASS (32 passed); views of e28752e"
 read-41a,compact_clock_4_1,15,gds,,,,,,,,"make read-path-report on release 3.0's layout (flow-41c): worst half-cycle read 3.690 ns at 75 MHz, 2.023 ns at 100 MHz, bank 5"
 read-41b,compact_clock_4_1,15,gds,,,,,,,,"make read-path-report on flow-41c12: worst half-cycle read 3.921 ns at 75 MHz, bank 5"
+signoff-23,release_4_1,15,gds,func,3.690,0,0.068,24,0,293426,"release 4.1: make signoff SIGNOFF_FLAGS=--record in a fresh clone of e28752e with no build folder, 74 min 0 s: acq_decimator SIGNOFF PASS (31 passed; N/A frozen, levels, record), every own check passes on both layouts, check-base equal on both"
+signoff-23,release_4_1,15,gds,func-100,0.685,0,0.068,24,0,293426,"release 4.1: acq_decimator-100 SIGNOFF PASS (31 passed)"
+signoff-23,release_4_1,15,gds,func-compact,3.419,0,0.077,476,0,288158,"release 4.1: acq_decimator-compact SIGNOFF PASS (31 passed); clock_skew 0.160 ns, port_skew 0.038 ns, mean 2.288 ns, power 81.093 mW; second fresh build equal to the committed digest"
+signoff-24,release_4_1,15,gds,,,,,,,,"release 4.1: signoff run --release of the three configurations on signoff-23's build after f61e1de, side by side at 5 threads, 20 min 49 s: SIGNOFF PASS (32 passed each; N/A frozen, levels), record 17 of 17"
