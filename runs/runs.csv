@@ -162,3 +162,4 @@ signoff-23,release_4_1,15,gds,func,3.690,0,0.068,24,0,293426,"release 4.1: make 
 signoff-23,release_4_1,15,gds,func-100,0.685,0,0.068,24,0,293426,"release 4.1: acq_decimator-100 SIGNOFF PASS (31 passed)"
 signoff-23,release_4_1,15,gds,func-compact,3.419,0,0.077,476,0,288158,"release 4.1: acq_decimator-compact SIGNOFF PASS (31 passed); clock_skew 0.160 ns, port_skew 0.038 ns, mean 2.288 ns, power 81.093 mW; second fresh build equal to the committed digest"
 signoff-24,release_4_1,15,gds,,,,,,,,"release 4.1: signoff run --release of the three configurations on signoff-23's build after f61e1de, side by side at 5 threads, 20 min 49 s: SIGNOFF PASS (32 passed each; N/A frozen, levels), record 17 of 17"
+ci-41a,release_4_1,15,place,,,,,,,,"CI on 6ee9276: 13 passed, 0 failed, 494 s (both layouts through placement, equivalence, early sign-off, self-tests)"
