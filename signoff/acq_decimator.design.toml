@@ -9,12 +9,14 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/sram/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # EXTRA BENCH
-# Tests for review findings, beside the locked bench: DROP_COUNT reads 0 in
-# an acquisition reset (RV-2).
+# Tests beside the locked bench: DROP_COUNT reads 0 in an acquisition reset
+# (RV-2), TRIGGER across an APB reset and a pclk stop, reads held through
+# presetn and the wait states after it.
 [[extra_bench]]
 top = "review_tb"
 files = ["tests/review/review_tb.sv"]
-plusargs = ["+test=drop_reset"]
+plusargs = ["+test=drop_reset", "+test=trigger_reset", "+test=trigger_pclk_stop", "+test=held_read",
+            "+test=presetn_waits"]
 
 # SCAN
 [[inserted]]
