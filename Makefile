@@ -670,7 +670,7 @@ check-models-selftest: $(DONE)/gds
 # netlist then reads the value in simulation, and a copy with bit 0 moved to
 # the other output of its tie cell reads the other metal revision and fails
 # against the release value.
-REVISION_VALUE := 00000300
+REVISION_VALUE := 00000400
 REVISION_DIR   := $(FLOW)/revision
 REVISION_CHECK  = python3 scripts/check_revision.py --lib $(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   --lib $(SRAM_LIB) --expect 0x$(shell printf '%04x' $$((0x$(REVISION_VALUE))))
@@ -689,7 +689,7 @@ check-revision: $(DONE)/gds
 	python3 tests/revision/move_tie.py $(FINAL)/$(LAYOUT).v --bit 0 --out $(REVISION_DIR)/moved.v > $(REVISION_DIR)/moved.txt
 	test "$$(cat $(REVISION_DIR)/moved.txt)" = "$$(printf '%08x' $$((0x$(REVISION_VALUE) ^ 1)))"
 	! $(REVISION_CHECK) --netlist $(REVISION_DIR)/moved.v > $(REVISION_DIR)/moved_ties.log
-	grep "^check_revision: FAIL value 0x0301 differs from the expected 0x0300" $(REVISION_DIR)/moved_ties.log
+	grep "^check_revision: FAIL value 0x0401 differs from the expected 0x0400" $(REVISION_DIR)/moved_ties.log
 	$(call run_sim,$(REVISION_DIR)/moved.log,revision_tb,$(REVISION_FILES) $(REVISION_DIR)/moved.v,$(SIM_NETLIST_OPTIONS) +expect=$$(cat $(REVISION_DIR)/moved.txt)) \
 	  || { grep "REVISION\|rror" $(REVISION_DIR)/moved.log | head -20; exit 1; }
 	grep -x "REVISION PASS 0x$$(cat $(REVISION_DIR)/moved.txt)" $(REVISION_DIR)/moved.log
@@ -802,7 +802,7 @@ check-saturation: $(DONE)/gds
 	python3 tests/revision/move_tie.py $(FINAL)/$(LAYOUT).v --bit 0 --out $(SATURATION_DIR)/moved.v > /dev/null
 	$(call saturation_run,moved.log,$(SATURATION_DIR)/moved.v,$(FAULT_PERIOD),$(FAULT_DESIGN)) || true
 	! grep -qx "BENCH PASS" $(SATURATION_DIR)/moved.log
-	grep -m1 "REVISION reads 0x00000301, expected 0x00000300" $(SATURATION_DIR)/moved.log
+	grep -m1 "REVISION reads 0x00000401, expected 0x00000400" $(SATURATION_DIR)/moved.log
 	@echo "check-saturation: the hand-off netlist passes at the layout's periods, and a copy with one tie moved fails"
 
 # SRAM CLOCK EDGES

@@ -55,7 +55,7 @@
       "tb"
     ],
     "defines": {
-      "ACQ_REVISION": "0x0000_0300"
+      "ACQ_REVISION": "0x0000_0400"
     },
     "data": [],
     "seconds": 40,

@@ -61,8 +61,11 @@ module apb_regs (
   logic [15:0] drop_gray_sync;
   logic [15:0] drop_binary;
   logic [15:0] drop_count_read;
-  logic        stopped_seen;
-  logic        reset_held;
+  logic        fields_taken;       // fields_first loaded at the last edge
+  logic        fields_held;        // fields_second holds a load of the edge before
+  logic [18:0] fields_first;
+  logic [18:0] fields_second;
+  logic        trigger_load;
   logic [18:0] trigger_fields;
 
   // ACCESS DECODE
@@ -110,17 +113,30 @@ module apb_regs (
   assign drop_count_read = acq_reset_n ? drop_binary : 16'd0;
 
   // TRIGGER CAPTURE
-  // The fields are held on the acquisition side while STOPPED, so they are
-  // stable when the synchronized STOPPED rises.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stopped_seen <= 1'b0;
+  // The fields are sampled at the edges at which the ring state's synchronizer
+  // samples, and follow its two stages. TRIGGER takes a sample only when the
+  // ring state of the same edge reads STOPPED, because the synchronized level
+  // is stale after an APB reset and when pclk restarts. A capture is ARMED for
+  // at least 511 cycles before it stops, so the first stage has loaded at an
+  // edge that sees STOPPED unless pclk stopped in between.
+  always_ff @(posedge clk) begin
+    fields_taken <= ring_sync != 2'b00;
+    fields_held <= fields_taken;
+    if (ring_sync != 2'b00) begin
+      fields_first <= {stop_index, trigger_slot, trigger_index};
+    end
+    fields_second <= fields_first;
+  end
+
+  assign trigger_load = ring_stopped && fields_held;
+
+  // Cleared at the APB reset's edges, which end before the first transfer
+  // takes its read data.
+  always_ff @(posedge clk) begin
+    if (trigger_load) begin
+      trigger_fields <= fields_second;
+    end else if (!rst_n) begin
       trigger_fields <= '0;
-    end else begin
-      stopped_seen <= ring_stopped;
-      if (ring_stopped && !stopped_seen) begin
-        trigger_fields <= {stop_index, trigger_slot, trigger_index};
-      end
     end
   end
 
@@ -211,19 +227,11 @@ module apb_regs (
   end
 
   // SHADOW SETTING AND POST COUNT
-  // Cleared by the APB reset only while no command that reads them is on its
-  // way. The reset is taken from a flop, so the clear never sees it change
-  // between edges.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_held <= 1'b1;
-    end else begin
-      reset_held <= 1'b0;
-    end
-  end
-
+  // Cleared at the edges of the APB reset while no command that reads them is
+  // on its way. The last such edge comes before the first transfer takes its
+  // read data.
   always_ff @(posedge clk) begin
-    if (reset_held && !commit_req && !commit_ack_sync) begin
+    if (!rst_n && !commit_req && !commit_ack_sync) begin
       shadow_length <= 21'd4;
       shadow_recip <= 18'd131072;
       shadow_shift <= 5'd12;
@@ -238,7 +246,7 @@ module apb_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_held && !arm_req && !arm_ack_sync) begin
+    if (!rst_n && !arm_req && !arm_ack_sync) begin
       post_count <= 16'd0;
     end else if (write_taken && (register_index == REG_POST_COUNT)) begin
       post_count <= pwdata[15:0];

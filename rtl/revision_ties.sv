@@ -3,7 +3,7 @@ module revision_ties (
   output logic [15:0] value
 );
 
-  localparam logic [7:0] BASE_REVISION  = 8'd3;
+  localparam logic [7:0] BASE_REVISION  = 8'd4;
   localparam logic [7:0] METAL_REVISION = 8'd0;
   localparam logic [15:0] REVISION = {BASE_REVISION, METAL_REVISION};
 

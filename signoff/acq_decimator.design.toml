@@ -63,7 +63,7 @@ reason = "post-trigger count P, held while ARM_BUSY; capture_ring copies it when
 [[crossing]]
 scheme = "qualified"
 from = ["u_capture_ring.stop_index", "u_capture_ring.trigger_index", "u_capture_ring.trigger_slot"]
-reason = "trigger fields, held by the acquisition side while STOPPED; apb_regs copies them on the rise of the synchronized STOPPED state (Interface specification, section Ring capture)"
+reason = "trigger fields, held by the acquisition side from one cycle before STOPPED until the next trigger; apb_regs samples them while the synchronized ring state is not IDLE, at the edges at which the ring state synchronizer samples, carries each sample through two stages beside it and copies it into TRIGGER only when the ring state of the same edge reads STOPPED (Specification, section Crossings)"
 
 # STRUCTURE
 [[allow]]
