@@ -584,6 +584,16 @@ The two resets need no order. Either may be released first, and each domain
 leaves reset on its own. After power-on, software must wait until STATUS
 shows ACQ_RUN before it sends a command.
 
+After ``presetn`` rises, ``pready`` can rise first at the third rising edge
+of ``pclk`` (the fourth when the release falls within the synchronizer's
+sampling window). A transfer whose setup phase ends at the first or second
+edge gets two or one wait state, and one started during the reset completes
+at the fourth edge, with the read data of the reset's end. ``TRIGGER`` then
+reads 0 until the next stop, or the stopped capture's fields if the ring is
+still STOPPED at the release. ``pclk`` may stop between transfers. The
+acquisition side runs on, and a capture whose STOPPED period ``pclk`` does
+not see leaves ``TRIGGER`` unchanged.
+
 Port timing and the chip's clock tree
 -------------------------------------
 

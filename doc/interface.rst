@@ -116,6 +116,10 @@ endian: bit 0 is the least significant.
      - see scan
      - scan chain outputs; 0 in the RTL, driven by the chains after stitching
 
+``pclk`` may stop between transfers. The acquisition side runs on, and a
+capture whose STOPPED period ``pclk`` does not see leaves ``TRIGGER``
+unchanged.
+
 Vectors and their count
 -----------------------
 
@@ -303,7 +307,7 @@ Rate and latency, with ``drain_ready`` high:
 - the drain sustains one word per cycle,
 - at L = 4 with the ring armed, every bin is delivered and none is dropped,
 - a bin is shown at most 24 cycles after its last vector is sampled, when no
-  other bin or marker is waiting,
+  other bin or marker (its own marker included) is waiting,
 - the first ring word is shown at most 16 cycles after the stop vector is
   sampled, when no bin or marker is waiting.
 
@@ -327,8 +331,8 @@ bin, so software that needs the exact count takes it from the markers.
   that bin. The second entry is reserved for that bin.
 - A bin that completes while a marker is pending and fewer than two entries
   are free is dropped too, and merges into the pending marker.
-- A load of new settings while a marker is pending sets ``RATE`` in the same
-  marker.
+- ``RATE`` is set in the marker ahead of the first delivered bin that starts
+  after a load, whether or not it carries ``DROP``.
 - The marker's index, ``vstart``, L, R and S are those of the bin that enters
   with it.
 
@@ -348,8 +352,10 @@ From the COMMIT until the acquisition side has loaded the values and the
 handshake has returned to idle (a few ``pclk`` cycles after the load),
 ``COMMIT_BUSY`` is 1 and writes to ``SHADOW_L`` and ``SHADOW_RS`` end with
 ``pslverr`` and leave the registers unchanged. A load with RUN = 0 stops the
-decimator after the current bin: that bin is still delivered, and no later bin
-is started until a commit with RUN = 1.
+decimator after the current bin: that bin is still completed, and delivered or
+dropped under the overflow rules; a pending ``DROP`` marker then waits for the
+first bin after the next start. No later bin is started until a commit with
+RUN = 1.
 
 Register map
 ------------
@@ -409,11 +415,12 @@ effect, and such a read returns 0.
    * - 0x020
      - ``REVISION``
      - RO
-     - 0x0000_0300
+     - 0x0000_0400
      - 7:0 metal revision, 15:8 base revision
 
 ``pready`` is a register that rises in the first access-phase cycle, so a
-transfer takes the two cycles of the APB protocol and has no wait state.
+transfer takes the two cycles of the APB protocol and has no wait state,
+except right after an APB reset (see Resets).
 Read data is taken in the setup phase, and a write takes effect at the end of
 the access phase. Reserved bits read 0 and are ignored on
 write.
@@ -433,8 +440,10 @@ revision, which a release that changes metal only steps. Bits 31:16 read 0.
 Release 1.3, the first with the register, reads 0x0000_0100 (base 1, metal 0).
 Release 1.3.1, a metal-only change of release 1.3 that makes ``DROP_COUNT``
 saturate, reads 0x0000_0101 (base 1, metal 1), release 2.0 reads 0x0000_0200
-(base 2, metal 0), and release 3.0, which gates the SRAM clocks, reads
-0x0000_0300 (base 3, metal 0). The value is wired, not stored,
+(base 2, metal 0), release 3.0, which gates the SRAM clocks, reads
+0x0000_0300 (base 3, metal 0), and release 5.0, which mends the ``TRIGGER``
+copy and the first transfer after an APB reset, reads 0x0000_0400 (base 4,
+metal 0). The value is wired, not stored,
 so no reset touches it. It reads the same during an acquisition reset, after
 each reset ends and in the first transfer after it. During an APB reset no
 transfer completes, and one started in it completes after the release with the
@@ -482,7 +491,8 @@ Writes:
   then neither command bit of that write is taken. A write with both bits set
   otherwise starts both.
 
-``TRIGGER`` is updated when STOPPED rises and holds until the next stop.
+``TRIGGER`` is updated when STOPPED rises and holds until the next stop. It
+shows only captures that have stopped, also after an APB reset (see Resets).
 
 Where requests meet
 -------------------
@@ -545,8 +555,9 @@ outside this specification.
      - the APB side and its registers, including the shadow and P
    * - ``presetn`` alone
      - 4 ``pclk`` cycles
-     - the APB interface, and the shadow and P when no commit or ARM is on
-       its way
+     - the APB interface, the shadow when no commit is on its way, and P when
+       no ARM is on its way. ``TRIGGER`` then reads 0 until the next stop, or
+       the stopped capture's fields if STOPPED is high at the release
      - the acquisition side, which runs on with its active setting; a commit
        or ARM already on its way completes, and its busy bit reads 1 again
        after the reset
@@ -564,9 +575,13 @@ completes without ``pslverr``, and the reset then drops the command.
 ACQ_RUN rises within 3 ``acq_clk`` cycles plus 3 ``pclk`` cycles after
 ``acq_rst_n`` rises; a COMMAND write in the first ``pclk`` cycle after the
 reset ends with ``pslverr``. While ``presetn`` is low, a started transfer
-waits (``pready`` = 0). After the reset the APB side takes the first cycle
-with ``psel`` high as a setup phase, so such a transfer completes one cycle
-later than usual, with fresh read data.
+waits (``pready`` = 0). ``pready`` can rise first at the third rising edge of
+``pclk`` after ``presetn`` rises, or the fourth when ``presetn`` rises within
+the synchronizer's sampling window. A transfer whose setup phase ends at the
+first or second of these edges therefore gets two or one wait state, one
+started during the reset completes at the fourth edge, and from the third
+edge on a transfer has none. Its read data is that of the end of the reset:
+the kept or cleared shadow and P, and ``TRIGGER`` as given above.
 
 The commands cross by a four-phase handshake whose idle level is its reset
 level. After its own reset, the acquisition side takes a request only after it

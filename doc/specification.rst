@@ -400,8 +400,9 @@ Capture ring
 - At the trigger the ring writes the trigger index, the slot and the stop
   index ((t + P) mod 512) | 1, and holds them until the next trigger. The
   post-trigger counter is loaded with P, or P + 1 where t + P is even.
-  STOPPED becomes visible at least one cycle after the fields, so the APB
-  side can copy them when it sees STOPPED rise.
+  The ring state register shows STOPPED at least one cycle after the fields
+  are written and leaves it at least one cycle before the next trigger
+  rewrites them.
 - The ring returns to IDLE at the edge at which the last read-out word is
   captured at ``dout1``, three cycles after its read was accepted.
 
@@ -413,15 +414,18 @@ APB side
 - ``pslverr`` and ``prdata`` are registered in the setup phase. ``pslverr``
   is high only in the access cycle, and ``prdata`` is 0 for writes and for
   errors.
-- The shadow and P are cleared from a flop copy of the synchronized APB
-  reset. The clear therefore lasts one cycle past the reset, when no write
-  can complete.
+- The shadow and P are cleared at every edge while the synchronized APB
+  reset is low and no command that reads them is on its way. The last such
+  edge comes one edge before the first transfer can take its read data, so
+  a read held through the reset returns the value that stays.
 - The COMMIT and ARM request flops have the ``pclk`` copy of ``acq_rst_n``
   as their only reset. ACQ_RUN, COMMIT_BUSY and ARM_BUSY are gated with that
   copy, because the running level and the acknowledges reach ``pclk`` up to
   three edges after the reset.
-- ``TRIGGER`` also reloads when the APB side leaves reset while STOPPED is
-  still high, because its edge detector restarts from 0.
+- ``TRIGGER`` has no asynchronous reset. At the edges of the APB reset it
+  takes 0, or the fields when the ring state of the same sample reads
+  STOPPED, so it reads 0 after the reset or the capture that is still
+  STOPPED, and the first transfer reads that value.
 
 The flops ``checks_on`` and the ``drain_ready`` history flags serve only the
 assertions, and synthesis removes them.
@@ -444,7 +448,7 @@ L, R, S, RUN from the shadow       pclk to acq  qualified by the COMMIT request 
 P from ``POST_COUNT``              pclk to acq  qualified by the ARM request            stable while ARM_BUSY
 ring state                         acq to pclk  2-bit Gray code, synchronizer per bit   IDLE 00, ARMED 01, TRIGGERED 11, STOPPED 10, at most one step per cycle
 ARM_WAIT, RUNNING, acq running     acq to pclk  synchronizer                            ARM_WAIT falls one ``acq_clk`` cycle after the ring state shows ARMED
-trigger index, slot, stop index    acq to pclk  qualified by the synchronized STOPPED   stable from one cycle before STOPPED until the next trigger
+trigger index, slot, stop index    acq to pclk  sampled beside the ring state           taken with a STOPPED ring state of the same edge
 ``DROP_COUNT``                     acq to pclk  Gray code, synchronizer per bit         increments at least four ``acq_clk`` cycles apart, holds at 0xFFFF, 0 in reset
 ``acq_rst_n``                      into pclk    reset synchronizer clocked by ``pclk``  clears ACQ_RUN, COMMIT_BUSY, ARM_BUSY and both request lines at once
 =================================  ===========  ======================================  ==============================================================================
@@ -459,6 +463,17 @@ Status crosses under these rules:
 - ARM_WAIT is set while STOPPED with an ARM pending and is held until the
   ring state register shows ARMED. This holds while the two crossings differ
   by less than one ``acq_clk`` cycle.
+- The trigger fields are sampled at every edge while the synchronized ring
+  state is not IDLE, into two stages that follow the ring state's
+  synchronizer, so each sample travels with the ring state sampled at the
+  same edge. ``TRIGGER`` takes a sample only when that ring state reads
+  STOPPED. The fields are stable from one cycle before the ring state shows
+  STOPPED until one cycle after it leaves STOPPED, so such a sample is
+  whole. The synchronized level alone is stale after an APB reset and when
+  ``pclk`` restarts, so a copy taken on it can hold the next capture's
+  fields. A capture is ARMED for at least 511 cycles before it stops, so the
+  first stage has always loaded at an edge whose ring state reads STOPPED,
+  unless ``pclk`` stopped in between.
 - The pclk decode reads IDLE while the pclk copy of the acquisition reset is
   asserted. That reset can clear both bits in one step, and a sample of 10 on
   the way from 11 would otherwise raise STOPPED and reload ``TRIGGER`` with
@@ -724,7 +739,7 @@ ports                                           budget                          
 ``drain_ready``                                 input 6.7 ns                                 5.5 ns, 2.14 ns      2.0 ns, pin wire, buffer tree, up to three gates of logic         3.5 ns, 0.1 ns
 APB inputs                                      input 11 ns                                  12.8 ns              2.9 ns, address decode and read mux into ``prdata``               9.9 ns
 ``prdata``, ``pready``, ``pslverr``             output 11 ns                                 13.3 ns              1.0 ns                                                            12.3 ns
-``scan_in``, ``scan_out`` (shift)               20 ns in and out, against the chain's clock  18.8 ns              under 1 ns                                                        over 17 ns
+``scan_in``, ``scan_out`` (shift)               8 ns in and out, against the chain's clock   30.8 ns              under 1 ns                                                        over 29 ns
 ==============================================  ===========================================  ===================  ================================================================  ===================
 
 Every output is driven from a register through one buffer, and every input
