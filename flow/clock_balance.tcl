@@ -97,8 +97,9 @@ proc swap_kept {inst master} {
 }
 
 # A tree builder's net over the aim at its driver's largest size is
-# wire-bound. Its loads are split along the longer side of their box, and a
-# copy of the driver on the same input takes the half farther from it. A net
+# wire-bound, and so is a net that a split made. Its loads are split along
+# the longer side of their box, and a copy of the driver on the same input
+# takes the half farther from it. A net
 # fed by a gate or by the trunk is left whole, since a second load there
 # slows every register behind it.
 proc split_clock_net {driver net} {
@@ -110,7 +111,7 @@ proc split_clock_net {driver net} {
             lappend loads [list $iterm $x $y]
         }
     }
-    if {[llength $loads] < 4 || ![string match "clknet_*" [$net getName]] || [$driver isDoNotTouch]} { return 0 }
+    if {[llength $loads] < 2 || !([string match "clknet_*" [$net getName]] || [string match "clock_net_split_*" [$net getName]]) || [$driver isDoNotTouch]} { return 0 }
     set feed [[driver_input $driver] getNet]
     foreach iterm [$feed getITerms] {
         if {[$iterm isOutputSignal] && ([regexp {^clock_(root|trunk_|feed)} [[$iterm getInst] getName]]
@@ -201,11 +202,13 @@ proc root_branch_net {driver net} {
 
 # Every tree net over the aim gets the smallest stronger driver that brings
 # it within, from the leaves up, since a stronger driver loads the net above,
-# and is split where none does.
+# and is split where none does. A split loads the net above as well, so the
+# passes go on until no net is over the aim, eight at most. Three passes
+# left 0.42 to 0.47 ns on the 5.0 trees' top levels (flow-50a, flow-50b).
 proc repair_clock_slew {label} {
     set resized 0
     set split 0
-    for {set pass 1} {$pass <= 3} {incr pass} {
+    for {set pass 1} {$pass <= 8} {incr pass} {
         foreach driver [lreverse [clock_tree_drivers]] {
             set net [[cell_output $driver] getNet]
             if {[net_slew $net] <= $::clock_slew_aim} continue
@@ -423,6 +426,81 @@ if {[llength $chosen_means]} {
         [tcl::mathfunc::min {*}$chosen_means] [tcl::mathfunc::max {*}$chosen_means]]
 }
 
+# FIFO GATE PADS
+# A gate tree that stays early of the target at its latest setting within
+# the aim gets the delay cell ahead of its gate (CLOCK_GATE_PADS, layout
+# file) that brings its mean nearest the target. One gate whose registers
+# lie far apart can set the target 0.15 ns after the others.
+proc pad_gate {gate cell} {
+    set block [ord::get_db_block]
+    set name "clock_gate_pad_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"
+    set clock [$gate findITerm CLK]
+    set kept [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    set old [$block findInst $name]
+    if {$old ne "NULL"} {
+        set feed [[driver_input $old] getNet]
+        $clock disconnect
+        $old setDoNotTouch 0
+        odb::dbInst_destroy $old
+        odb::dbNet_destroy [$block findNet ${name}_net]
+        $clock connect $feed
+    }
+    if {$cell ne "none"} {
+        set feed [$clock getNet]
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$cell] $name]
+        lassign [$gate getLocation] x y
+        $pad setLocation $x [expr {$y + 2720}]
+        $pad setPlacementStatus PLACED
+        set pad_net [odb::dbNet_create $block ${name}_net]
+        $pad_net setSigType CLOCK
+        foreach iterm [$pad getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $feed }
+            if {[$iterm isOutputSignal]} { $iterm connect $pad_net }
+        }
+        $clock disconnect
+        $clock connect $pad_net
+        set_dont_touch $name
+    }
+    $gate setDoNotTouch $kept
+    estimate_parasitics -placement
+    return [expr {$cell eq "none" ? "" : [$block findInst $name]}]
+}
+
+if {[llength $::env(CLOCK_GATE_PADS)] && [llength $chosen_means]} {
+    set padded_means {}
+    foreach tree $gate_trees mean $chosen_means {
+        lassign $tree gate root
+        if {$gate_target - $mean <= 0.03} {
+            lappend padded_means $mean
+            continue
+        }
+        set pins [register_pins_below [[$gate findITerm GCLK] getNet]]
+        set best [list none [[$gate getMaster] getName] [[$root getMaster] getName] $mean]
+        foreach cell $::env(CLOCK_GATE_PADS) {
+            set pad [pad_gate $gate $cell]
+            if {[cell_slew $pad] > $::clock_slew_aim} continue
+            unset_dont_touch [$root getName]
+            dict for {setting pad_mean} [gate_means $gate $root $pins] {
+                if {abs($pad_mean - $gate_target) < abs([lindex $best 3] - $gate_target)} {
+                    lassign $setting gate_size root_size
+                    set best [list $cell sky130_fd_sc_hd__sdlclkp_$gate_size sky130_fd_sc_hd__$root_size $pad_mean]
+                }
+            }
+        }
+        lassign $best cell gate_master root_master best_mean
+        pad_gate $gate $cell
+        $gate swapMaster [[ord::get_db] findMaster $gate_master]
+        set_root $root [regsub {^sky130_fd_sc_hd__} $root_master {}]
+        estimate_parasitics -placement
+        lappend padded_means [mean_arrival $pins]
+        puts [format "clock_balance: gate %s pad %s, %s, root %s, %.3f (%.3f without)" [$gate getName] $cell \
+            [regsub {^sky130_fd_sc_hd__} $gate_master {}] [regsub {^sky130_fd_sc_hd__} $root_master {}] [lindex $padded_means end] $mean]
+    }
+    puts [format "clock_balance: %d gate trees after the pads, gate means %.3f to %.3f" [llength $gate_trees] \
+        [tcl::mathfunc::min {*}$padded_means] [tcl::mathfunc::max {*}$padded_means]]
+}
+
 # SRAM CLOCK GATES
 # Each SRAM gate was left off the tree while it was built. It now hangs on the
 # tree net of its branch that brings its macro pin nearest the registers of
@@ -576,7 +654,19 @@ proc hang_sram_gates {} {
         set midpoint [expr {$::env(CLOCK_HANG_MIDPOINT) eq "1" && [string match "*u_clk1_gate*" $gate_name]}]
         set port_mean [hang_reference $port $issue_pins $midpoint]
         set candidates {}
-        foreach item [branch_nets [dict get $::clock_branch_drivers $branch]] {
+        # With CLOCK_SRAM_ANY_BRANCH = 1 (layout file) a gate may take a net
+        # of any branch but the gates, since the balance brings the branches
+        # together. A bank port whose registers straddle a column edge
+        # otherwise leaves its spine-side gate 1 mm from its branch's nets.
+        set tap_branches [list $branch]
+        if {$::env(CLOCK_SRAM_ANY_BRANCH) eq "1"} {
+            set tap_branches [lsearch -all -inline -not -exact [dict keys $::clock_branch_drivers] gates]
+        }
+        set tap_nets {}
+        foreach tap_branch $tap_branches {
+            lappend tap_nets {*}[branch_nets [dict get $::clock_branch_drivers $tap_branch]]
+        }
+        foreach item $tap_nets {
             lassign $item net driver inverted
             if {![regexp {^(clknet_|clock_net_split_)} [$net getName]]} continue
             lassign [$driver getLocation] x y
@@ -596,7 +686,12 @@ proc hang_sram_gates {} {
         lassign [$branch_driver getLocation] x y
         set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
         lappend candidates [list 0 $distance [[cell_output $branch_driver] getNet] $branch_driver {clkbuf_4 clkbuf_8 clkbuf_16}]
-        lappend candidates [list 0 $distance [sram_feed $branch] $branch_driver {clkbuf_8 clkbuf_16}]
+        foreach tap_branch $tap_branches {
+            set tap_driver [dict get $::clock_branch_drivers $tap_branch]
+            lassign [$tap_driver getLocation] x y
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            lappend candidates [list 0 $distance [sram_feed $tap_branch] $tap_driver {clkbuf_8 clkbuf_16}]
+        }
         set best ""
         foreach candidate $candidates {
             lassign $candidate guess distance net driver cells

@@ -92,6 +92,11 @@ export CLOCK_ISSUE_SECOND_PASS = 1
 # A second-port SRAM gate is hung midway between its bank port and the
 # read issue registers.
 export CLOCK_HANG_MIDPOINT = 1
+# One FIFO gate tree (entry 5, 4,978 um of wire) set the gate target 0.15 ns
+# after the others at their latest settings in flow-50b. A gate tree still
+# early of it takes a clkbuf_2 ahead of its gate.
+export CLOCK_GATE_PADS = clkbuf_2
+export CLOCK_SRAM_ANY_BRANCH = 0
 
 # HOLD MARGINS
 # Largest difference between each stage's fast-corner hold and sign-off's

@@ -40,21 +40,40 @@ export CLOCK_COLUMNS   = west centre_west centre_east east drain
 export CLOCK_UNIT_SPAN = 400
 export CLOCK_CHANNEL_BRANCHES =
 export CLOCK_TAPS =
-export CLOCK_PAD_EXTRA =
+# The west branch stood 0.67 ns before the target at its fastest setting in
+# cts-50a1, and only the stronger delay cells reach that far within the aim.
+export CLOCK_PAD_EXTRA = clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2
 export CLOCK_SLEW_AIM  = 0.30
-# The balance corrects each branch and SRAM clock pin by the offset between
-# a trial global route and the placement estimate, and chooses the gates'
-# sizes once.
-export CLOCK_ROUTE_OFFSETS =
-export CLOCK_PIN_ROUTE_OFFSETS =
-export CLOCK_GATE_WITHIN_AIM = 0
-export CLOCK_GATES_LEAD = 0.05
-export CLOCK_BRANCH_PLAIN_SIZES =
-export TRIM_TAP_SIZES  =
-export TRIM_GATE_SIZES =
-export CLOCK_TRIM_PAIRS =
-export CLOCK_ISSUE_SECOND_PASS = 0
-export CLOCK_HANG_MIDPOINT = 0
+# CLOCK BALANCE
+# Route offsets of the balance (branch:ns) and of the SRAM clock pins
+# (bank:pin:port:issue, ns), the routed figure less the placement
+# estimate's on the final database (make clock-calibration) of flow-50a2,
+# the 5.0 tree before calibration. The trial global route overstated them
+# unevenly there (west 0.080 against -0.041, gates 0.114 against -0.029).
+export CLOCK_ROUTE_OFFSETS = centre_west:0.071 gates:-0.029 west:-0.041 centre_east:0.113 east:0.138 drain:0.129
+export CLOCK_PIN_ROUTE_OFFSETS = \
+  0:clk0:-0.046:-0.046 0:clk1:0.024:-0.110 1:clk0:0.050:0.050 1:clk1:-0.051:-0.093 \
+  2:clk0:0.009:0.009 2:clk1:0.004:0.019 3:clk0:-0.002:-0.002 3:clk1:-0.084:-0.051 \
+  4:clk0:-0.034:-0.034 4:clk1:0.026:-0.109 5:clk0:0.023:0.023 5:clk1:0.023:-0.004 \
+  6:clk0:-0.004:-0.004 6:clk1:0.056:0.056 7:clk0:0.011:0.011 7:clk1:0.087:0.108
+# The derivative's balance settings (its layout file gives the reasons).
+export CLOCK_GATE_WITHIN_AIM = 1
+export CLOCK_GATES_LEAD = 0.0
+export CLOCK_BRANCH_PLAIN_SIZES = 16 12 8 6
+export TRIM_TAP_SIZES  = 2 4 8 16
+export TRIM_GATE_SIZES = 4 2
+export CLOCK_TRIM_PAIRS = clkdlybuf4s25_1+clkdlybuf4s15_1 clkdlybuf4s25_1+clkdlybuf4s18_1 \
+  clkdlybuf4s25_1+clkdlybuf4s25_1 clkdlybuf4s18_1+clkdlybuf4s15_1
+export CLOCK_ISSUE_SECOND_PASS = 1
+export CLOCK_HANG_MIDPOINT = 1
+# A FIFO gate tree still early of the gate target takes a clkbuf_2 ahead of
+# its gate.
+export CLOCK_GATE_PADS = clkbuf_2
+# The bank port registers of banks 3 and 7 straddle the centre-east and east
+# columns, and their clk0 gates stand at x 2,122 um, 0.9 to 1.05 mm from any
+# centre-east net (0.46 and 0.53 ns late in cts-50a1). Their gates may take a
+# net or a feed of any branch.
+export CLOCK_SRAM_ANY_BRANCH = 1
 
 # HOLD MARGINS
 # Largest difference between each stage's fast-corner hold and sign-off's
