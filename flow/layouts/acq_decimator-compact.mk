@@ -107,6 +107,11 @@ export SAMPLE_HOLD_EXTRA = 0.045
 export GRT_HOLD_MARGIN   = 0.045
 export ECO_HOLD_MARGIN   = 0.040
 
+# PORT BUFFERS
+# The buffer behind each input port stays through repair (flow-50b7 lost
+# drain_ready's).
+export KEEP_PORT_BUFFERS = 1
+
 # ECO
 # The ECO round repairs slew to 0.90 ns on the flow's extraction, since
 # sign-off read three pins at 1.056 to 1.065 ns at ss where the flow read

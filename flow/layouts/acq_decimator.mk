@@ -83,6 +83,11 @@ export SAMPLE_HOLD_EXTRA = 0.06
 export GRT_HOLD_MARGIN   = 0.085
 export ECO_HOLD_MARGIN   = 0.090
 
+# PORT BUFFERS
+export KEEP_PORT_BUFFERS = 0
+
 # ECO
-# No tighter slew limit than the constraints' in the ECO round.
-export ECO_MAX_TRANSITION =
+# The ECO round repairs slew to 0.90 ns on the flow's extraction, since
+# sign-off read three pins at 1.109 ns at ss on bank 5's clk1 gate enable
+# where the flow read them within the 1.0 ns limit (signoff-50a5).
+export ECO_MAX_TRANSITION = 0.90
