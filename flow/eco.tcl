@@ -25,8 +25,56 @@ proc measure {label} {
 if {$::env(ECO_MAX_TRANSITION) ne ""} {
     set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 }
+# PORT BUFFERS
+# A port named in PORT_BUFFER_PORTS (layout file) whose net no longer ends
+# on a single buffer gets a buffer of its own beside its pin. The
+# timing-driven placement's repair took drain_ready's port buffer out in the
+# derivative and left an or2_4 on the port (flow-50b7), which sign-off's port
+# check fails. A buffer put back after global placement moved every later
+# stage (flow-50b9), so it goes in here, on the routed database.
+proc missing_port_buffers {} {
+    set missing {}
+    foreach port $::env(PORT_BUFFER_PORTS) {
+        set loads [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
+        if {[llength $loads] == 1} {
+            set lib_cell [lindex [get_lib_cells -quiet */[[[[lindex $loads 0] getInst] getMaster] getName]] 0]
+            if {$lib_cell ne "" && [get_property $lib_cell is_buffer]} continue
+        }
+        lappend missing $port
+    }
+    return $missing
+}
+
+proc add_port_buffer {port} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10 * $dbu)}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] port_buffer_$port]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block ${port}_buffered]
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $buffered
+        $inst setDoNotTouch $kept
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    $buffer setDoNotTouch 1
+    puts "eco: port $port gets a buffer of its own ([llength $loads] loads)"
+}
+
 set before [measure before]
-set clean [expr {[dict get $before limits] == 0 && [dict get $before antennas] == 0}]
+set clean [expr {[dict get $before limits] == 0 && [dict get $before antennas] == 0 && ![llength [missing_port_buffers]]}]
 foreach corner {slow fast} {
     if {[dict get $before setup_$corner] < 0 || [dict get $before hold_$corner] < 0} { set clean 0 }
 }
@@ -50,6 +98,9 @@ if {$clean} {
     }
 
     global_route -start_incremental
+    set missing [missing_port_buffers]
+    foreach port $missing { add_port_buffer $port }
+    if {[llength $missing]} { global_connect }
     repair_design_helper
     repair_timing_helper -setup
     source [file dirname $::env(FLOW_DIR)]/scripts/hold_ledger.tcl

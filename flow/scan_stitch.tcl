@@ -128,19 +128,3 @@ foreach inst [$block getInsts] {
 
 # New cells join the supply nets.
 global_connect
-
-# PORT BUFFERS
-# With KEEP_PORT_BUFFERS = 1 (layout file) the buffer that the placement put
-# behind each input port keeps its place from here on. On the derivative the
-# resize stage's repair took drain_ready's buffer out and left an or2_4 on
-# the port (flow-50b7), which sign-off's port check fails.
-if {$::env(KEEP_PORT_BUFFERS) eq "1"} {
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
-        set loads [[$bterm getNet] getITerms]
-        if {[llength $loads] != 1} continue
-        set inst [[lindex $loads 0] getInst]
-        set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-        if {$lib_cell ne "" && [get_property $lib_cell is_buffer]} { $inst setDoNotTouch 1 }
-    }
-}

@@ -108,9 +108,9 @@ export GRT_HOLD_MARGIN   = 0.045
 export ECO_HOLD_MARGIN   = 0.040
 
 # PORT BUFFERS
-# The buffer behind each input port stays through repair (flow-50b7 lost
-# drain_ready's).
-export KEEP_PORT_BUFFERS = 1
+# Ports whose buffer the timing-driven placement took out get one back in
+# the ECO round (flow-50b7 lost drain_ready's).
+export PORT_BUFFER_PORTS = drain_ready
 
 # ECO
 # The ECO round repairs slew to 0.90 ns on the flow's extraction, since

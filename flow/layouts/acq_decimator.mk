@@ -84,7 +84,7 @@ export GRT_HOLD_MARGIN   = 0.085
 export ECO_HOLD_MARGIN   = 0.090
 
 # PORT BUFFERS
-export KEEP_PORT_BUFFERS = 0
+export PORT_BUFFER_PORTS =
 
 # ECO
 # The ECO round repairs slew to 0.90 ns on the flow's extraction, since
