@@ -711,21 +711,21 @@ the routed length of the path's nets and the slack.
 ==================================  ==============================  ======================================  ===========  ===========
 layout and grade                    longest pin to register         worst path                              worst slack  run
 ==================================  ==============================  ======================================  ===========  ===========
-release 3.0, 75 MHz                 996.6 um (bank 7)               bank 5, 927 um apart, 1,468 um routed   3.690 ns     read-41a
-release 3.0, 100 MHz                996.6 um (bank 7)               bank 5, 927 um apart, 1,468 um routed   2.023 ns     read-41a
-derivative, 75 MHz                  723.6 um (bank 6)               bank 5, 546 um apart, 997 um routed     3.921 ns     read-41b
+release 3.0, 75 MHz                 1,044.4 um (bank 7)             bank 5, 959 um apart, 1,366 um routed   3.928 ns     read-50a
+release 3.0, 100 MHz                1,044.4 um (bank 7)             bank 5, 959 um apart, 1,366 um routed   2.262 ns     read-50a
+derivative, 75 MHz                  847.6 um (bank 6)               bank 1, 446 um apart, 864 um routed     4.159 ns     read-50b
 ==================================  ==============================  ======================================  ===========  ===========
 
-read-41a ran on release 3.0's layout rebuilt in flow-41c (base digest
-equal), read-41b on the derivative's release build flow-41c12. At 75 MHz
-the half-cycle read is release 3.0's worst path in func (its setup slack
-is the sign-off's 3.690 ns), and it keeps 2.0 ns at 100 MHz. The scaler
-row stands for the longest stage of the decimated path (section Scaler and
-packer).
+read-50a ran on release 5.0's layout of release 3.0 (flow-50a7, base digest
+equal to the release build's), read-50b on the derivative's release build
+flow-50b10. At 75 MHz the half-cycle read is release 3.0's worst path in
+func (sign-off's setup slack is 3.927 ns), and it keeps 2.2 ns at 100 MHz.
+The scaler row stands for the longest stage of the decimated path (section
+Scaler and packer).
 
 ``dout1`` leaves the macro 0.34 to 0.48 ns after the falling edge at typical
-depending on load (0.53 ns derated). The measured 3.69 ns margin would still
-hold with a slow-corner clock-to-output of about 4.2 ns, nearly nine times the
+depending on load (0.53 ns derated). The measured 3.93 ns margin would still
+hold with a slow-corner clock-to-output of about 4.4 ns, over eight times the
 typical figure, so the typical-only model does not decide this path.
 
 Port budgets count from the mean clock arrival at the port registers, which
@@ -1109,7 +1109,9 @@ The fix bounds every choice of the tree stage by the slew it leaves:
   driver that brings it within, from the leaves up. A net of the builder's
   that its driver's largest size cannot bring within is split along the
   longer side of its loads' box, with a copy of the driver on the same input
-  for the far half. Nets fed by a clock gate or the trunk are not split.
+  for the far half. Nets fed by a clock gate or the trunk are not split. From
+  release 5.0 a net that a split made is split again, and the repair runs
+  until no net is over the aim (Clock trees of release 5.0).
 - Root, gate and branch driver sizes and the delay buffers of the balance are
   tried only where the slew at the cell's input and output nets stays within
   the aim. A clock gate's enable and test inputs are data and do not count.
@@ -1507,7 +1509,9 @@ release 1.3 (two, one and two). In release 3.0's layout the same rule gives
 outer edges, in the north and south channels, and as latches they count
 among the registers, so four clusters serve them, and the drain registers
 above the band take one more (six outside the lattice in all). Spares
-beside those gates serve a metal-only change of the gating. Until release 2.0 each cluster stood at
+beside those gates serve a metal-only change of the gating. Release 5.0's
+placement of the same layout gives 58 clusters and 870 cells, and the
+derivative's 41 clusters and 615 cells. Until release 2.0 each cluster stood at
 the mean of the registers it took, which on 2.0's placement left
 stragglers of the same groups and gave 56 clusters. On release 1.3's
 placement both ways give the same clusters. Each holds 15 cells, x2 where
@@ -1965,6 +1969,83 @@ and ``vector_trig[1]`` stand in the south channel and lost up to 0.072 and
 0.126 ns, but keep at least 0.168 ns of hold at ff, so they are left out.
 Release 3.0's margins (0.100, 0.085 and 0.090 ns) stay in its own layout
 file.
+
+Clock trees of release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 5.0 changes ``apb_regs`` only, yet its netlist places differently in
+both layouts: in release 3.0's layout the west column went from 1,313 to
+914 registers and the centre-west column from 983 to 1,362, and the drain
+column from 354 to 150 while the east column grew from 543 to 760. The 4.1
+trees failed on these placements (flow-50a,
+flow-50b). The tree builder hung its top level directly on the west and
+drain branch nets, two levels where it had built three, and the slew repair
+stopped after three passes with the top nets at 0.425 ns (derivative) and
+0.468 ns (release 3.0) on the placement estimate. One FIFO gate tree of the
+derivative (entry 5, 4,978 um of wire) set the gate target 0.15 ns after
+the others' latest settings. In release 3.0's layout the bank port
+registers of banks 3 and 7 straddle the centre-east and east columns, and
+their ``clk0`` gates, at x 2,122 um, stood 0.46 and 0.53 ns late on the
+nets of their own branch. The flow changed in four ways:
+
+- The slew repair also splits a net that a split made, and a net of two or
+  three loads, and runs until no net is over the aim (eight passes at most).
+  A split loads the net above it, so one pass leaves work for the next.
+- A FIFO gate tree still more than 30 ps early of the gate target at its
+  latest setting takes a ``clkbuf_2`` ahead of its gate, and its gate and
+  root sizes are chosen again (``CLOCK_GATE_PADS``).
+- In release 3.0's layout an SRAM gate may take a net or a feed of any branch
+  but the gates (``CLOCK_SRAM_ANY_BRANCH``), since the balance brings the
+  branches together.
+- Release 3.0's layout takes the derivative's calibrated balance and its
+  settings (Clock balance of the derivative), with the stronger delay cells,
+  since its west branch stood 0.67 ns before the target at its fastest
+  setting (cts-50a1). On flow-50a the trial route overstated the branches
+  unevenly again (west 0.080 ns against -0.041 routed, gates 0.114 against
+  -0.029).
+
+Release 3.0's offsets come from one build, flow-50a2 (the 5.0 tree on the
+trial route's offsets). The release build read each branch within 0.02 ns
+of them:
+
+===========  =========  ==========  ===========
+branch       flow-50a2  flow-50a6   trial route
+===========  =========  ==========  ===========
+centre_west  0.071      0.070       0.137
+gates        -0.029     -0.010      0.114
+west         -0.041     -0.033      0.080
+centre_east  0.113      0.127       0.155
+east         0.138      0.136       0.217
+drain        0.129      0.141       0.166
+===========  =========  ==========  ===========
+
+The derivative keeps release 4.1's offsets. On the 5.0 tree (flow-50b4)
+``make clock-calibration`` read centre_west 0.084, south 0.075, gates
+0.091, west 0.046, centre_east 0.132 and drain 0.069 ns, and a build on
+those (flow-50b6) came out at a routed spread of 0.312 ns against 0.197 ns
+on 4.1's (flow-50b7). The tree's top levels change with each build's splits,
+so one build's offsets do not carry to the next. The release build
+(flow-50b10) read south 0.067 against 0.138 used, and the other branches
+within 0.03 ns.
+
+Routed trees of release 5.0 (ss, ``make clock-report``):
+
+=============================  ========================  ========================
+figure                         release 3.0 (flow-50a6)   derivative (flow-50b10)
+=============================  ========================  ========================
+mean insertion, spread         2.441, 0.204 ns           2.458, 0.197 ns
+largest tree-pin slew          0.392 ns                  0.345 ns
+worst SRAM pin off its ports   0.119 ns                  0.070 ns
+=============================  ========================  ========================
+
+The mean insertion is over the 2.2 ns bar in both layouts. The gates branch
+at its fastest sets the target, and with the gate pads its trees stand
+later than before.
+
+The hold margins were not measured again on the 5.0 trees. Both layouts
+keep theirs (release 3.0's and the derivative's 4.1 margins), the tree
+stage padded 25 ends in release 3.0's layout and 1 in the derivative, and
+sign-off's hold at ff is +0.041 ns and +0.070 ns (signoff-25).
 
 Verification
 ------------

@@ -163,3 +163,30 @@ signoff-23,release_4_1,15,gds,func-100,0.685,0,0.068,24,0,293426,"release 4.1: a
 signoff-23,release_4_1,15,gds,func-compact,3.419,0,0.077,476,0,288158,"release 4.1: acq_decimator-compact SIGNOFF PASS (31 passed); clock_skew 0.160 ns, port_skew 0.038 ns, mean 2.288 ns, power 81.093 mW; second fresh build equal to the committed digest"
 signoff-24,release_4_1,15,gds,,,,,,,,"release 4.1: signoff run --release of the three configurations on signoff-23's build after f61e1de, side by side at 5 threads, 20 min 49 s: SIGNOFF PASS (32 passed each; N/A frozen, levels), record 17 of 17"
 ci-41a,release_4_1,15,place,,,,,,,,"CI on 6ee9276: 13 passed, 0 failed, 494 s (both layouts through placement, equivalence, early sign-off, self-tests)"
+review-50a,release_5_0,15,rtl,,,,,,,,"review bench on release 3.0's apb_regs.sv at 13.333 and 10 ns: trigger_reset 15 (16) of 64 releases show the running capture, trigger_pclk_stop 8 of 15 placements, held_read 265 errors; presetn_waits passes"
+review-50b,release_5_0,15,rtl,,,,,,,,"review bench on release 5.0's apb_regs.sv at both periods: drop_reset, trigger_reset, trigger_pclk_stop, held_read, presetn_waits pass; locked bench 12 of 12"
+flow-50a,release_5_0,15,gds,func-100,0.692,0,,,0,,"release 3.0's layout on the 5.0 RTL with the 4.1 flow: spread 0.398 ns, tree slew 0.475 ns, bank 3 clk0 off its registers (clock report fails)"
+flow-50b,release_5_0,15,gds,func,3.451,0,,,0,,"derivative on the 5.0 RTL with the 4.1 flow: spread 0.333 ns, tree slew 0.445 ns (clock report fails)"
+cts-50b1,release_5_0,15,cts,,,,,,,,"derivative, tree builder clusters of 24: tree slew 0.652 ns"
+cts-50b2,release_5_0,15,cts,,,,,,,,"derivative, tree builder clusters of 20: tree slew 0.458 ns"
+cts-50b3,release_5_0,15,cts,,,,,,,,"derivative, 250 um between tree buffers: tree slew 0.425 ns"
+flow-50b4,release_5_0,15,gds,,,,,,0,,"derivative, slew repair to convergence: routed spread 0.206 ns, slew 0.355 ns, mean 2.421 ns; clock report passes"
+cts-50b5,release_5_0,15,cts,,,,,,,,"derivative, flow-50b4 with the gate fallback over the aim: calibrated spread 0.274 ns (not routed)"
+cts-50a1,release_5_0,15,cts,,,,,,,,"release 3.0, slew repair to convergence: spread 0.268 ns, slew 0.339 ns, banks 3, 4 and 7 off their registers"
+flow-50a2,release_5_0,15,gds,,,,,,0,,"release 3.0, SRAM taps of any branch: routed spread 0.423 ns, four clk1 pins off; make clock-calibration gives release 3.0's offsets"
+flow-50a3,release_5_0,15,gds,,,,,,0,,"release 3.0, calibrated on flow-50a2, stronger delay cells, gate pads: routed spread 0.295 ns, banks 0 and 7 clk1 off"
+flow-50a4,release_5_0,15,gds,,,,,,0,,"release 3.0, flow-50a3 with the derivative's balance settings: routed spread 0.254 ns, bank 7 clk1 0.261 ns off"
+flow-50a5,release_5_0,15,gds,func-100,0.632,0,0.041,,0,295973,"release 3.0, feeds of any branch: routed spread 0.204 ns, slew 0.392 ns; signoff run acq_decimator-100 fails electrical only (three pins at 1.109 ns on bank 5's clk1 gate enable)"
+flow-50b6,release_5_0,15,gds,,,,,,0,,"derivative, gate pads and flow-50b4's offsets: routed spread 0.312 ns"
+flow-50b7,release_5_0,15,gds,func,3.412,0,0.070,,0,288118,"derivative, gate pads on 4.1's offsets: routed spread 0.197 ns, slew 0.340 ns; signoff run fails port_buffers only (drain_ready)"
+flow-50a6,release_5_0,15,gds,func-100,,,,,0,,"release 3.0, ECO slew repair to 0.90 ns: clock report passes (spread 0.204 ns); views and base digest committed (f151564)"
+flow-50b8,release_5_0,15,gds,,,,,,0,,"derivative, every input port buffer dont_touch: drain_ready still unbuffered, 65 hold cells at the tree stage (over 50)"
+flow-50b9,release_5_0,15,gds,,,,,,0,,"derivative, drain_ready buffer put back after global placement: spread 0.439 ns, 106 hold cells"
+flow-50b10,release_5_0,15,gds,func,3.307,0,0.077,,0,,"derivative, drain_ready buffer put back in the ECO round: equal to flow-50b7 up to the ECO, spread 0.197 ns, 1 hold cell; views committed (2af7e95)"
+flow-50a7,release_5_0,15,gds,,,,,,0,,"release 3.0 on dfb98f7: base digest equal to flow-50a6's"
+read-50a,release_5_0,15,gds,,,,,,,,"make read-path-report on flow-50a7: worst half-cycle read 3.928 ns at 75 MHz, 2.262 ns at 100 MHz (bank 5)"
+read-50b,release_5_0,15,gds,,,,,,,,"make read-path-report on flow-50b10: worst half-cycle read 4.159 ns (bank 1)"
+signoff-25,release_5_0,15,gds,func,3.927,0,0.041,,0,295979,"release 5.0: make signoff SIGNOFF_FLAGS=--record in a fresh clone of 2af7e95 with no build folder, 43 min 29 s: acq_decimator SIGNOFF PASS (31 passed; N/A frozen, levels, record), every own check passes on both layouts, check-base equal on both"
+signoff-25,release_5_0,15,gds,func-100,0.631,0,0.041,,0,295979,"release 5.0: acq_decimator-100 SIGNOFF PASS (31 passed); clock_skew 0.204 ns, port_skew 0.097 ns, mean 2.441 ns, power 81.798 / 95.390 mW"
+signoff-25,release_5_0,15,gds,func-compact,3.340,0,0.070,,0,288133,"release 5.0: acq_decimator-compact SIGNOFF PASS (31 passed); clock_skew 0.197 ns, port_skew 0.083 ns, mean 2.458 ns, power 80.971 mW; second fresh build equal to the committed digest"
+signoff-26,release_5_0,15,gds,,,,,,,,"release 5.0: signoff run --release of the three configurations on signoff-25's build after e0f2cf5, side by side at 5 threads, 13 min 19 s: SIGNOFF PASS (32 passed each; N/A frozen, levels), record 17 of 17"
