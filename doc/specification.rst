@@ -1977,8 +1977,7 @@ Release 5.0 changes ``apb_regs`` only, yet its netlist places differently in
 both layouts: in release 3.0's layout the west column went from 1,313 to
 914 registers and the centre-west column from 983 to 1,362, and the drain
 column from 354 to 150 while the east column grew from 543 to 760. The 4.1
-trees failed on these placements (flow-50a,
-flow-50b). The tree builder hung its top level directly on the west and
+trees failed on these placements (flow-50a, flow-50b). The tree builder hung its top level directly on the west and
 drain branch nets, two levels where it had built three, and the slew repair
 stopped after three passes with the top nets at 0.425 ns (derivative) and
 0.468 ns (release 3.0) on the placement estimate. One FIFO gate tree of the
@@ -2000,16 +1999,16 @@ nets of their own branch. The flow changed in four ways:
 - Release 3.0's layout takes the derivative's calibrated balance and its
   settings (Clock balance of the derivative), with the stronger delay cells,
   since its west branch stood 0.67 ns before the target at its fastest
-  setting (cts-50a1). On flow-50a the trial route overstated the branches
-  unevenly again (west 0.080 ns against -0.041 routed, gates 0.114 against
-  -0.029).
+  setting (cts-50a1). There the trial route overstated the branches
+  unevenly again against the routed offsets of flow-50a2 (west 0.080 ns
+  against -0.041, gates 0.114 against -0.029).
 
 Release 3.0's offsets come from one build, flow-50a2 (the 5.0 tree on the
 trial route's offsets). The release build read each branch within 0.02 ns
-of them:
+of them (offsets in ns; the last column is cts-50a1's trial route):
 
 ===========  =========  ==========  ===========
-branch       flow-50a2  flow-50a6   trial route
+branch       flow-50a2  flow-50a6   cts-50a1
 ===========  =========  ==========  ===========
 centre_west  0.071      0.070       0.137
 gates        -0.029     -0.010      0.114

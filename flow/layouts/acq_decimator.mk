@@ -49,7 +49,7 @@ export CLOCK_SLEW_AIM  = 0.30
 # (bank:pin:port:issue, ns), the routed figure less the placement
 # estimate's on the final database (make clock-calibration) of flow-50a2,
 # the 5.0 tree before calibration. The trial global route overstated them
-# unevenly there (west 0.080 against -0.041, gates 0.114 against -0.029).
+# unevenly there (west 0.078 against -0.041, gates 0.113 against -0.029).
 export CLOCK_ROUTE_OFFSETS = centre_west:0.071 gates:-0.029 west:-0.041 centre_east:0.113 east:0.138 drain:0.129
 export CLOCK_PIN_ROUTE_OFFSETS = \
   0:clk0:-0.046:-0.046 0:clk1:0.024:-0.110 1:clk0:0.050:0.050 1:clk1:-0.051:-0.093 \
