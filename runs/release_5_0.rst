@@ -176,6 +176,15 @@ committed (e0f2cf5), 13 min 19 s::
 
 The record check passed 17 of 17 items in each.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of a5730e8 with an empty HOME, 8 threads
+(ci-50a): "13 passed, 0 failed" in 350 s, with the function checks of the
+75 MHz grade (the review runs among the benches), both layouts through
+placement with their checks, equivalence, the early sign-off of the three
+configurations and the self-tests.
+
 What is still open
 ------------------
 

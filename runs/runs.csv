@@ -190,3 +190,4 @@ signoff-25,release_5_0,15,gds,func,3.927,0,0.041,,0,295979,"release 5.0: make si
 signoff-25,release_5_0,15,gds,func-100,0.631,0,0.041,,0,295979,"release 5.0: acq_decimator-100 SIGNOFF PASS (31 passed); clock_skew 0.204 ns, port_skew 0.097 ns, mean 2.441 ns, power 81.798 / 95.390 mW"
 signoff-25,release_5_0,15,gds,func-compact,3.340,0,0.070,,0,288133,"release 5.0: acq_decimator-compact SIGNOFF PASS (31 passed); clock_skew 0.197 ns, port_skew 0.083 ns, mean 2.458 ns, power 80.971 mW; second fresh build equal to the committed digest"
 signoff-26,release_5_0,15,gds,,,,,,,,"release 5.0: signoff run --release of the three configurations on signoff-25's build after e0f2cf5, side by side at 5 threads, 13 min 19 s: SIGNOFF PASS (32 passed each; N/A frozen, levels), record 17 of 17"
+ci-50a,release_5_0,15,place,,,,,,,,"CI on a5730e8: 13 passed, 0 failed, 350 s (function checks, both layouts through placement, equivalence, early sign-off, self-tests)"
