@@ -556,8 +556,9 @@ outside this specification.
    * - ``presetn`` alone
      - 4 ``pclk`` cycles
      - the APB interface, the shadow when no commit is on its way, and P when
-       no ARM is on its way. ``TRIGGER`` then reads 0 until the next stop, or
-       the stopped capture's fields if STOPPED is high at the release
+       no ARM is on its way. ``TRIGGER`` then reads 0 until the next stop (also
+       when STOPPED ends inside the reset), or the stopped capture's fields
+       if STOPPED is high at the release
      - the acquisition side, which runs on with its active setting; a commit
        or ARM already on its way completes, and its busy bit reads 1 again
        after the reset
