@@ -493,12 +493,23 @@ BALANCE_LIMIT := 0.15
 CLOCK_RC      := $(KIT)/platform/sky130hd/setRC.tcl
 # The constraints' clock-path slew limit
 CLOCK_SLEW_LIMIT = $(shell awk '/^set_max_transition .*-clock_path/ { print $$2 }' $(SDC))
+# The final layout's mean acq_clk insertion at ss is held to 2.2 ns
+# (specification, Budget). A layout whose mean is listed as open below
+# (CLOCK_MEAN_OPEN.LAYOUT, the figure and its reason) is reported open, and
+# the entry must go once the mean meets the bar. The self-test judges the layout
+# against a bar of 1.0 ns, and against a bar of 9.0 ns with an open entry,
+# and both must fail.
+CLOCK_MEAN_BAR := 2.2
+CLOCK_MEAN_OPEN.acq_decimator :=
+CLOCK_MEAN_OPEN.acq_decimator-compact :=
+CLOCK_MEAN_OPEN = $(CLOCK_MEAN_OPEN.$(LAYOUT))
 
-# clock_report_run ODB PARASITICS MODE CORNER SPEF SDC [SLEW_LIMIT]
+# clock_report_run ODB PARASITICS MODE CORNER SPEF SDC [SLEW_LIMIT] [MEAN_BAR] [MEAN_PENDING]
 clock_report_run = ODB=$(1) REPORT_DEF=$(FINAL)/$(LAYOUT).def REPORT_LEFS="$(IMAGE_LEFS)" SPEF=$(5) \
   REPORT_PARASITICS=$(2) REPORT_RC=$(CLOCK_RC) REPORT_MODE=$(3) REPORT_CORNER=$(4) \
   REPORT_SDC=$(6) REPORT_LIBS="$(KIT)/lib/sky130_fd_sc_hd__$(4).lib $(SRAM_LIB)" \
-  BALANCE_LIMIT=$(BALANCE_LIMIT) CLOCK_COLUMNS="$(CLOCK_COLUMNS)" CLOCK_ROUTE_OFFSETS="$(CLOCK_ROUTE_OFFSETS)" CLOCK_SLEW_LIMIT=$(or $(7),$(CLOCK_SLEW_LIMIT)) $(PNR_SCRIPT) scripts/clock_report.tcl
+  BALANCE_LIMIT=$(BALANCE_LIMIT) CLOCK_COLUMNS="$(CLOCK_COLUMNS)" CLOCK_ROUTE_OFFSETS="$(CLOCK_ROUTE_OFFSETS)" CLOCK_SLEW_LIMIT=$(or $(7),$(CLOCK_SLEW_LIMIT)) \
+  CLOCK_MEAN_BAR=$(8) CLOCK_MEAN_OPEN="$(9)" $(PNR_SCRIPT) scripts/clock_report.tcl
 
 # clock_report STAGE ODB PARASITICS
 define clock_report
@@ -506,20 +517,25 @@ define clock_report
 	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
 	  log=$(FLOW)/clock_report_$(1)_$${mode}_$$corner.log; \
 	  if [ "$(3)" = spef ]; then spef=$(FINAL)/$(LAYOUT)_$$corner.spef; else spef=; fi; \
-	  $(call clock_report_run,$(2),$(3),$$mode,$$corner,$$spef,$(SDC)) > $$log 2>&1; status=$$?; \
+	  $(call clock_report_run,$(2),$(3),$$mode,$$corner,$$spef,$(SDC),,$(if $(filter spef,$(3)),$(CLOCK_MEAN_BAR)),$(CLOCK_MEAN_OPEN)) > $$log 2>&1; status=$$?; \
 	  grep "^clock_report" $$log >> $(FLOW)/clock_report_$(1).txt; \
 	  if [ $$status -ne 0 ] || ! grep -q "^clock_report $$mode $$corner done" $$log; then \
 	    grep "FAIL\|rror" $$log | head; exit 1; fi; \
 	done; done
-	grep "utilization\|registers\|buffers\|slew" $(FLOW)/clock_report_$(1).txt | grep -v "column"
+	grep "utilization\|registers\|buffers\|slew\|mean insertion" $(FLOW)/clock_report_$(1).txt | grep -v "column"
 	sed '$$a set_disable_timing [get_cells -of_objects [get_pins -of_objects [get_nets acq_clk] -filter "direction == input"]]' \
 	  $(SDC) > $(FLOW)/clock_report_$(1)_broken.sdc
 	! $(call clock_report_run,$(2),$(3),func,ss_100C_1v60,$(if $(filter spef,$(3)),$(FINAL)/$(LAYOUT)_ss_100C_1v60.spef),$(FLOW)/clock_report_$(1)_broken.sdc) \
 	  > $(FLOW)/clock_report_$(1)_broken.log 2>&1
 	grep "^clock_report func ss_100C_1v60 FAIL acq_clk slew not read at " $(FLOW)/clock_report_$(1)_broken.log
-	! $(call clock_report_run,$(2),$(3),func,ss_100C_1v60,$(if $(filter spef,$(3)),$(FINAL)/$(LAYOUT)_ss_100C_1v60.spef),$(SDC),0.10) \
+	! $(call clock_report_run,$(2),$(3),func,ss_100C_1v60,$(if $(filter spef,$(3)),$(FINAL)/$(LAYOUT)_ss_100C_1v60.spef),$(SDC),0.10,1.0) \
 	  > $(FLOW)/clock_report_$(1)_tight.log 2>&1
 	grep "^clock_report func ss_100C_1v60 FAIL acq_clk slew over the limit at " $(FLOW)/clock_report_$(1)_tight.log
+	grep "^clock_report func ss_100C_1v60 FAIL acq_clk mean insertion .* over the bar of 1.000 ns" $(FLOW)/clock_report_$(1)_tight.log
+	! $(call clock_report_run,$(2),$(3),func,ss_100C_1v60,$(if $(filter spef,$(3)),$(FINAL)/$(LAYOUT)_ss_100C_1v60.spef),$(SDC),,9.0,self-test entry) \
+	  > $(FLOW)/clock_report_$(1)_stale.log 2>&1
+	grep "^clock_report func ss_100C_1v60 FAIL acq_clk mean insertion .* meets the bar of 9.000 ns, yet it is listed as open" \
+	  $(FLOW)/clock_report_$(1)_stale.log
 endef
 
 clock-report: $(DONE)/gds

@@ -80,6 +80,28 @@ foreach clock [get_clocks *] {
     set skew [expr {[regexp {([-\d.]+)\s+setup skew} $report -> value] ? $value : "none"}]
     puts [format "%s %s registers %d latency min %.4f mean %.4f max %.4f spread %.4f setup_skew %s" \
         $tag $name [llength $values] $low $mean $high [expr {$high - $low}] $skew]
+    # MEAN INSERTION BAR
+    # The acquisition clock's mean register insertion at ss on the final
+    # layout is held to CLOCK_MEAN_BAR (specification, Budget). A layout
+    # whose mean is listed as open (CLOCK_MEAN_OPEN, the figure and its
+    # reason, from the Makefile) is reported open rather than failed, and an
+    # entry under which the mean meets the bar fails, since it must go.
+    if {$name eq "acq_clk" && $::env(CLOCK_MEAN_BAR) ne "" && [string match "ss_*" $::env(REPORT_CORNER)]} {
+        set bar $::env(CLOCK_MEAN_BAR)
+        if {$mean > $bar && $::env(CLOCK_MEAN_OPEN) ne ""} {
+            puts [format "%s OPEN %s mean insertion %.3f ns over the bar of %.3f ns, listed as open: %s" \
+                $tag $name $mean $bar $::env(CLOCK_MEAN_OPEN)]
+        } elseif {$mean > $bar} {
+            puts [format "%s FAIL %s mean insertion %.3f ns over the bar of %.3f ns" $tag $name $mean $bar]
+            incr failures
+        } elseif {$::env(CLOCK_MEAN_OPEN) ne ""} {
+            puts [format "%s FAIL %s mean insertion %.3f ns meets the bar of %.3f ns, yet it is listed as open" \
+                $tag $name $mean $bar]
+            incr failures
+        } else {
+            puts [format "%s %s mean insertion %.3f ns within the bar of %.3f ns" $tag $name $mean $bar]
+        }
+    }
 }
 
 # TREE SIZE AND DEPTH
@@ -239,7 +261,8 @@ foreach group [concat $column_names gated] {
 }
 
 # BRANCHES
-# Registers and SRAM clock pins below each branch driver (clock_branch_NAME),
+# Registers and SRAM clock pins below each branch driver (clock_branch_NAME,
+# and its twins clock_twin_NAME_N),
 # traced up the tree through buffers, inverters, delay cells and clock
 # gates; a pin that meets no branch driver on its way to the port counts to
 # the trunk. The flow balances these branches, so their means at each stage
@@ -251,7 +274,7 @@ proc branch_of_net {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^clock_branch_(.+)$} [$inst getName] -> name]} {
+        if {[regexp {^clock_branch_(.+)$} [$inst getName] -> name] || [regexp {^clock_twin_(.+)_\d+$} [$inst getName] -> name]} {
             set branch $name
             break
         }

@@ -120,3 +120,11 @@ input_ns = [0.0, 11.0]
 name = ["prdata*", "pready", "pslverr"]
 modes = ["shift"]
 output_ns = [0.0, 11.0]
+
+# CLOCK TREE TARGETS
+# The port registers' clock arrival is held to 0.084 ns of the mean at every
+# corner (specification, Budget), tighter than the 0.5 ns that the clocks
+# check allows. Sign-off measures port_skew_ns; this goal judges it.
+[[goal]]
+figure = "port_skew_ns"
+max = 0.084
