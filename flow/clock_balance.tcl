@@ -96,6 +96,54 @@ proc swap_kept {inst master} {
     if {$kept} { set_dont_touch [$inst getName] }
 }
 
+# Of a net's loads ({iterm x y} each), split in two along the longer side of
+# their box, the half farther from the driver.
+proc far_half {loads driver} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    set low [lrange $loads 0 [expr {$half - 1}]]
+    set high [lrange $loads $half end]
+    set low_distance [tcl::mathop::+ {*}[lmap load $low {expr {abs([lindex $load $axis] - ($axis == 1 ? $driver_x : $driver_y))}}]]
+    set high_distance [tcl::mathop::+ {*}[lmap load $high {expr {abs([lindex $load $axis] - ($axis == 1 ? $driver_x : $driver_y))}}]]
+    set far [expr {$low_distance > $high_distance ? $low : $high}]
+    return $far
+}
+
+# A copy of a driver on the same input, at the centre of the given loads
+# ({iterm x y} each), which it then drives on a net of its own.
+proc copy_driver {driver far name net_name} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block $net_name]
+    $copy_net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect [[driver_input $driver] getNet] }
+        if {[$iterm isOutputSignal]} { $iterm connect $copy_net }
+    }
+    foreach load $far {
+        set iterm [lindex $load 0]
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $copy_net
+        $inst setDoNotTouch $kept
+    }
+    return $copy
+}
+
 # A tree builder's net over the aim at its driver's largest size is
 # wire-bound, and so is a net that a split made. Its loads are split along
 # the longer side of their box, and a copy of the driver on the same input
@@ -119,54 +167,21 @@ proc split_clock_net {driver net} {
             return 0
         }
     }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-    set loads [lsort -integer -index $axis $loads]
-    set half [expr {[llength $loads] / 2}]
-    lassign [$driver getLocation] driver_x driver_y
-    set low [lrange $loads 0 [expr {$half - 1}]]
-    set high [lrange $loads $half end]
-    set low_distance [tcl::mathop::+ {*}[lmap load $low {expr {abs([lindex $load $axis] - ($axis == 1 ? $driver_x : $driver_y))}}]]
-    set high_distance [tcl::mathop::+ {*}[lmap load $high {expr {abs([lindex $load $axis] - ($axis == 1 ? $driver_x : $driver_y))}}]]
-    set far [expr {$low_distance > $high_distance ? $low : $high}]
+    set far [far_half $loads $driver]
     set index 0
     while {[$block findInst clock_split_$index] ne "NULL"} { incr index }
-    set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$index]
-    set sum_x 0
-    set sum_y 0
-    foreach load $far {
-        incr sum_x [lindex $load 1]
-        incr sum_y [lindex $load 2]
-    }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block clock_net_split_$index]
-    $copy_net setSigType CLOCK
-    foreach iterm [$copy getITerms] {
-        if {[$iterm isInputSignal]} { $iterm connect [[driver_input $driver] getNet] }
-        if {[$iterm isOutputSignal]} { $iterm connect $copy_net }
-    }
-    foreach load $far {
-        set iterm [lindex $load 0]
-        set inst [$iterm getInst]
-        set kept [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $copy_net
-        $inst setDoNotTouch $kept
-    }
+    copy_driver $driver $far clock_split_$index clock_net_split_$index
     return 1
 }
 
 # A branch net over the aim at its driver's largest size gets one clock
-# buffer among its loads that takes them all. The tree
-# builder hangs its first level on the branch net itself where the branch
-# driver stands at the centre of its sinks, and splitting those nets loads
-# the branch net further. The buffer's net is a tree builder's net, so it
-# can be split in turn.
+# buffer among its loads that takes them all. The tree builder hangs its
+# first level directly on the branch net where the branch driver stands at
+# the centre of its sinks, and splitting those nets loads the branch net
+# further. The buffer's net is a tree builder's net, so it can be split in
+# turn.
 proc root_branch_net {driver net} {
-    if {![regexp {^clock_branch_(.*)$} [$driver getName] -> branch]} { return 0 }
+    if {![regexp {^clock_branch_(.*)$} [$driver getName] -> branch] || [has_twins $driver]} { return 0 }
     set block [ord::get_db_block]
     if {[$block findInst clkbuf_root_$branch] ne "NULL"} { return 0 }
     set loads {}
@@ -200,11 +215,52 @@ proc root_branch_net {driver net} {
     return 1
 }
 
+# BRANCH TWINS
+# A clock buffer root costs its branch two stages (0.42 ns at ss). The
+# branch that sets the balance target gives it up for twins of its driver
+# (below), which cost the trunk net one load each instead: the branch net is
+# split in two along the longer side of its loads' box, and the twin, on
+# the driver's input, takes the half farther from the driver. A twin takes
+# its branch driver's size and a delay buffer of its own in the balance, its
+# net takes the branch nets' wide rule, and a branch net or twin net over
+# the aim is split again in the same way. A twin is named
+# clock_twin_BRANCH_N.
+set ::clock_twins [dict create]
+proc branch_twins {branch} {
+    return [expr {[dict exists $::clock_twins $branch] ? [dict get $::clock_twins $branch] : {}}]
+}
+
+# A branch driver whose branch has twins is split again by a further twin.
+proc has_twins {driver} {
+    return [expr {[regexp {^clock_branch_(.*)$} [$driver getName] -> branch] && [llength [branch_twins $branch]]}]
+}
+
+proc twin_branch_net {driver net branch_driver} {
+    if {!($branch_driver && [regexp {^clock_branch_(.*)$} [$driver getName] -> branch]) && ![regexp {^clock_twin_(.*)_\d+$} [$driver getName] -> branch]} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] - x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] < 2} { return 0 }
+    set far [far_half $loads $driver]
+    set index [llength [branch_twins $branch]]
+    set twin [copy_driver $driver $far clock_twin_${branch}_$index clock_net_twin_${branch}_$index]
+    set twin_net [[cell_output $twin] getNet]
+    set_dont_touch [$twin getName]
+    assign_ndr -ndr clock_trunk -net [$twin_net getName]
+    dict lappend ::clock_twins $branch $twin
+    return 1
+}
+
 # Every tree net over the aim gets the smallest stronger driver that brings
 # it within, from the leaves up, since a stronger driver loads the net above,
 # and is split where none does. A split loads the net above as well, so the
-# passes go on until no net is over the aim, eight at most. Three passes
-# left 0.42 to 0.47 ns on the 5.0 trees' top levels (flow-50a, flow-50b).
+# passes go on until no net is over the aim, eight at most.
 proc repair_clock_slew {label} {
     set resized 0
     set split 0
@@ -221,7 +277,7 @@ proc repair_clock_slew {label} {
             }
             puts [format "clock_balance: %s, %s %s to %s, slew %.3f ns" $label [$driver getName] \
                 [regsub {^sky130_fd_sc_hd__} $before {}] [regsub {^sky130_fd_sc_hd__} [[$driver getMaster] getName] {}] [net_slew $net]]
-            if {[net_slew $net] > $::clock_slew_aim && ([split_clock_net $driver $net] || [root_branch_net $driver $net])} {
+            if {[net_slew $net] > $::clock_slew_aim && ([split_clock_net $driver $net] || [twin_branch_net $driver $net [has_twins $driver]] || [root_branch_net $driver $net])} {
                 estimate_parasitics -placement
                 incr split
             }
@@ -247,6 +303,38 @@ proc driver_input {driver} {
     }
 }
 
+# A clock cell of the given kind at (x, y), its input on a net and its
+# output on a new clock net of the given name.
+proc add_clock_cell {cell name net_name x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$cell] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $input }
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    return $inst
+}
+
+# A delay buffer of the given kind beside (x, y) on a trunk net, named
+# clock_pad_SUFFIX on a net clock_net_pad_SUFFIX, whose net it returns.
+proc add_pad {cell suffix trunk x y} {
+    return [[cell_output [add_clock_cell $cell clock_pad_$suffix clock_net_pad_$suffix $x [expr {$y + 2720}] $trunk]] getNet]
+}
+
+# Takes out the delay buffer that drives a pad net, with the net, and tells
+# whether the net was one.
+proc remove_pad {net} {
+    if {$net eq "NULL" || ![string match "clock_net_pad_*" [$net getName]]} { return 0 }
+    set old_pad [[lindex [lmap i [$net getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0] getInst]
+    odb::dbInst_destroy $old_pad
+    odb::dbNet_destroy $net
+    return 1
+}
+
 # Gives a branch driver one size and an optional delay buffer between it
 # and its trunk net.
 proc set_branch {branch driver size pad} {
@@ -255,14 +343,21 @@ proc set_branch {branch driver size pad} {
     set input [driver_input $driver]
     set old_net [$input getNet]
     $input disconnect
-    if {[string match "clock_net_pad_*" [$old_net getName]]} {
+    if {[remove_pad $old_net]} {
         set trunk $::clock_branch_trunk($branch)
-        set old_pad [[lindex [lmap i [$old_net getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0] getInst]
-        odb::dbInst_destroy $old_pad
-        odb::dbNet_destroy $old_net
     } else {
         set trunk $old_net
         set ::clock_branch_trunk($branch) $old_net
+    }
+    # Each twin has a delay buffer of its own beside it, so that a buffer
+    # drives one driver's input over a short net, as the driver's does.
+    set index 0
+    foreach twin [branch_twins $branch] {
+        unset_dont_touch [$twin getName]
+        set twin_input [driver_input $twin]
+        set twin_net [$twin_input getNet]
+        $twin_input disconnect
+        remove_pad $twin_net
     }
     # A size such as plain12 takes the plain cell of the driver's function
     # (inv_12 for clkinv, buf_12 for clkbuf), for steps between the clock
@@ -274,24 +369,20 @@ proc set_branch {branch driver size pad} {
     } else {
         regsub {_\d+$} [[$driver getMaster] getName] _$size master
     }
-    $driver swapMaster [[ord::get_db] findMaster $master]
-    set input [driver_input $driver]
-    if {$pad ne "none"} {
-        lassign [$driver getLocation] x y
-        set pad_cell [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$pad] clock_pad_$branch]
-        $pad_cell setLocation $x [expr {$y + 2720}]
-        $pad_cell setPlacementStatus PLACED
-        set pad_net [odb::dbNet_create $block clock_net_pad_$branch]
-        $pad_net setSigType CLOCK
-        foreach iterm [$pad_cell getITerms] {
-            if {[$iterm isInputSignal]} { $iterm connect $trunk }
-            if {[$iterm isOutputSignal]} { $iterm connect $pad_net }
+    set index 0
+    foreach cell [concat [list $driver] [branch_twins $branch]] {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        set cell_input [driver_input $cell]
+        if {$pad ne "none"} {
+            set suffix [expr {$cell eq $driver ? "" : "_twin$index"}]
+            if {$cell ne $driver} { incr index }
+            lassign [$cell getLocation] x y
+            $cell_input connect [add_pad $pad $branch$suffix $trunk $x $y]
+        } else {
+            $cell_input connect $trunk
         }
-        $input connect $pad_net
-    } else {
-        $input connect $trunk
+        set_dont_touch [$cell getName]
     }
-    set_dont_touch [$driver getName]
 }
 
 # Registers below each branch, and the late mean arrival of each.
@@ -355,6 +446,25 @@ proc set_root {root size} {
     set_dont_touch [$root getName]
 }
 
+# POLARITY
+# Trunk net k is inverted for odd k, and the feed net is inverted. A branch
+# net carries the clock inverted where its driver's kind does not undo its
+# trunk net's.
+proc trunk_inverted {net} {
+    set name [$net getName]
+    return [expr {$name eq "clock_net_feed" || ([regexp {^clock_net_trunk_(\d+)$} $name -> stage] && $stage % 2 == 1)}]
+}
+
+proc branch_trunk {branch driver} {
+    if {[info exists ::clock_branch_trunk($branch)]} { return $::clock_branch_trunk($branch) }
+    return [[driver_input $driver] getNet]
+}
+
+proc branch_inverted {branch driver} {
+    set inverter [get_property [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] is_inverter]
+    return [expr {[trunk_inverted [branch_trunk $branch $driver]] != $inverter}]
+}
+
 repair_clock_slew "tree as built"
 
 set block [ord::get_db_block]
@@ -377,14 +487,14 @@ estimate_parasitics -placement
 # sdlclkp_2 and set four FIFO trees 0.1 to 0.15 ns before the rest. With
 # CLOCK_GATE_WITHIN_AIM = 1 (layout file) only settings within the aim are
 # chosen from, as long as there is one.
-proc gate_means {gate root pins} {
+proc gate_means {gate root pins {level {}}} {
     set within_aim [expr {[info exists ::env(CLOCK_GATE_WITHIN_AIM)] && $::env(CLOCK_GATE_WITHIN_AIM) eq "1"}]
     set means [dict create]
     set original [[$gate getMaster] getName]
     foreach pass [expr {$within_aim ? {1 0} : {0}}] {
         foreach gate_size {1 2 4} {
             $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_$gate_size]
-            dict for {size mean} [root_means $root $pins [list $gate] $pass] {
+            dict for {size mean} [root_means $root $pins [concat [list $gate] $level] $pass] {
                 dict set means "$gate_size $size" $mean
             }
         }
@@ -402,6 +512,79 @@ foreach gate [$block getInsts] {
     if {$root eq ""} continue
     lappend gate_trees [list $gate $root [gate_means $gate $root [register_pins_below $net]]]
 }
+# FIRST LEVEL OF THE LATEST GATE TREE
+# The latest gate tree at its fastest sets the gate target, and every other
+# gate tree is brought to it. A root that drives three or four first-level
+# clkinv_16 across the FIFO's 800 um holds its tree up to 0.25 ns after the
+# rest at their fastest. So the tree that sets the target tries its first-level cells
+# (the buffers or inverters on its root's net) at each size of their family,
+# with the gate's and root's sizes and every cell within the aim, and keeps
+# the size with the earliest fastest setting. The next latest tree is then
+# tried, until the tree that sets the target gains nothing.
+proc first_level {root} {
+    set level {}
+    foreach iterm [[[cell_output $root] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set lib_cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+        if {$lib_cell ne "" && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+            lappend level [$iterm getInst]
+        }
+    }
+    return $level
+}
+
+proc level_sizes {level} {
+    if {![llength $level] || ![regexp {^(sky130_fd_sc_hd__[a-z]+)_\d+$} [[[lindex $level 0] getMaster] getName] -> family]} { return {} }
+    set sizes {}
+    foreach size {4 8 12 16} {
+        if {[[ord::get_db] findMaster ${family}_$size] ne "NULL"} { lappend sizes ${family}_$size }
+    }
+    return $sizes
+}
+
+set tried_gates {}
+while {[llength $tried_gates] < [llength $gate_trees]} {
+    set latest ""
+    set latest_index -1
+    for {set index 0} {$index < [llength $gate_trees]} {incr index} {
+        set fastest [tcl::mathfunc::min {*}[dict values [lindex $gate_trees $index 2]]]
+        if {$latest eq "" || $fastest > $latest} {
+            set latest $fastest
+            set latest_index $index
+        }
+    }
+    lassign [lindex $gate_trees $latest_index] gate root means
+    if {[$gate getName] in $tried_gates} break
+    lappend tried_gates [$gate getName]
+    set level [first_level $root]
+    set pins [register_pins_below [[$gate findITerm GCLK] getNet]]
+    set originals [lmap cell $level {[$cell getMaster] getName}]
+    set best_masters $originals
+    set best_means $means
+    # Only cells of the first cell's function (buffer or inverter) change,
+    # so that every register keeps its polarity.
+    set inverting [lmap cell $level {get_property [lindex [get_lib_cells */[[$cell getMaster] getName]] 0] is_inverter}]
+    foreach master [level_sizes $level] {
+        set trial_masters [lmap cell $level inverter $inverting original $originals {
+            expr {$inverter == [lindex $inverting 0] ? $master : $original}
+        }]
+        foreach cell $level trial_master $trial_masters { swap_kept $cell $trial_master }
+        estimate_parasitics -placement
+        set trial [gate_means $gate $root $pins $level]
+        if {[dict size $trial] && [tcl::mathfunc::min {*}[dict values $trial]] < [tcl::mathfunc::min {*}[dict values $best_means]] - 0.005} {
+            set best_masters $trial_masters
+            set best_means $trial
+        }
+    }
+    foreach cell $level master $best_masters { swap_kept $cell $master }
+    estimate_parasitics -placement
+    lset gate_trees $latest_index 2 $best_means
+    puts [format "clock_balance: gate %s first level %d cells %s, fastest %.3f (%.3f before)" [$gate getName] [llength $level] \
+        [join [lsort -unique [lmap master $best_masters {regsub {^sky130_fd_sc_hd__} $master {}}]] /] \
+        [tcl::mathfunc::min {*}[dict values $best_means]] $latest]
+    if {$best_masters eq $originals} break
+}
+
 set gate_target 0.0
 foreach tree $gate_trees {
     set gate_target [expr {max($gate_target, [tcl::mathfunc::min {*}[dict values [lindex $tree 2]]])}]
@@ -510,10 +693,12 @@ if {[llength $::env(CLOCK_GATE_PADS)] && [llength $chosen_means]} {
 # tried: a net of the clock's own polarity directly and through a clock
 # buffer, an inverted one through a clock inverter, each placed beside the
 # net's driver, where it drives a long wire to a gate on a macro's outer edge
-# with a sharp edge. The branch net, whose wide rule then covers only the
-# stub to the buffer, and an SRAM feed on the branch's trunk net are tried
-# through a buffer beside the branch driver. The feed gains the branch
-# driver and its delay buffer, which the gates on a macro's far edge need.
+# with a sharp edge. An SRAM feed on the branch's trunk net is tried through
+# a buffer beside the branch driver. The feed gains the branch driver and
+# its delay buffer, which the gates on a macro's far edge need. The branch
+# net itself takes no gate, since a gate there loads every register of the
+# branch (four clkbuf_16 there set a branch 0.11 ns later), and an inverter
+# tap on a register net is of size 4 or 8.
 # A pin brought early rather than late is mended by a delay cell below.
 # The gates farthest from their branch driver choose first, since they have
 # the fewest nets to choose from.
@@ -535,9 +720,9 @@ proc gate_macro_pin {gate} {
 
 # Nets below a branch driver, with their drivers and whether they carry the
 # inverted clock
-proc branch_nets {driver} {
+proc branch_nets {branch driver} {
     set nets {}
-    set front [list [list [[cell_output $driver] getNet] $driver 0]]
+    set front [list [list [[cell_output $driver] getNet] $driver [branch_inverted $branch $driver]]]
     while {[llength $front]} {
         set next {}
         foreach item $front {
@@ -578,17 +763,9 @@ proc hang_gate {gate net cell driver} {
     if {$cell eq "none"} {
         $clock connect $net
     } else {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$cell] $name]
         lassign [$driver getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set buffer_net [odb::dbNet_create $block ${name}_net]
-        $buffer_net setSigType CLOCK
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm isInputSignal]} { $iterm connect $net }
-            if {[$iterm isOutputSignal]} { $iterm connect $buffer_net }
-        }
-        $clock connect $buffer_net
+        set buffer [add_clock_cell $cell $name ${name}_net $x $y $net]
+        $clock connect [[cell_output $buffer] getNet]
     }
     $gate setDoNotTouch 1
     return [expr {$cell eq "none" ? "" : [$block findInst $name]}]
@@ -596,14 +773,17 @@ proc hang_gate {gate net cell driver} {
 
 # One inverter on the trunk net of a branch, beside its driver, feeds the
 # buffers of that branch's far SRAM gates, so the trunk takes one load for
-# them all. A branch driven by a buffer hangs on a trunk net that is not
-# inverted, and its feed is a buffer too.
+# them all. On a trunk net that is not inverted the feed is a buffer. The
+# feed drives only the gates' buffers beside it, so it is a size-4 cell
+# (10 fF on the trunk), which the slew repair may size up. A clkinv_16
+# would put 38 fF on the trunk for every feed, and two on one trunk net set
+# the branches beyond it 0.16 ns later.
 proc sram_feed {branch} {
     set block [ord::get_db_block]
     set net [$block findNet clock_net_sram_feed_$branch]
     if {$net ne "NULL"} { return $net }
     set driver [dict get $::clock_branch_drivers $branch]
-    set master [expr {[string match "*clkbuf*" [[$driver getMaster] getName]] ? "clkbuf_16" : "clkinv_16"}]
+    set master [expr {[trunk_inverted $::clock_branch_trunk($branch)] ? "clkinv_4" : "clkbuf_4"}]
     set feed [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] clock_sram_feed_$branch]
     lassign [$driver getLocation] x y
     $feed setLocation $x $y
@@ -633,6 +813,79 @@ proc hang_reference {port issue midpoint} {
     return [mean_arrival $port]
 }
 
+# The nets that a gate may hang on, each with the driver beside which its
+# buffer stands and the buffers to try: the tree builder's nets of its
+# branch (or of any branch) whose arrival comes nearest, the SRAM feeds and
+# the trunk nets.
+proc hang_candidates {gate branch port_mean} {
+    lassign [$gate getLocation] gate_x gate_y
+    set candidates {}
+    # With CLOCK_SRAM_ANY_BRANCH = 1 (layout file) a gate may take a net
+    # of any branch but the gates, since the balance brings the branches
+    # together. A bank port whose registers straddle a column edge
+    # otherwise leaves its spine-side gate 1 mm from its branch's nets.
+    set tap_branches [list $branch]
+    if {$::env(CLOCK_SRAM_ANY_BRANCH) eq "1"} {
+        set tap_branches [lsearch -all -inline -not -exact [dict keys $::clock_branch_drivers] gates]
+    }
+    set tap_nets {}
+    foreach tap_branch $tap_branches {
+        lappend tap_nets {*}[branch_nets $tap_branch [dict get $::clock_branch_drivers $tap_branch]]
+    }
+    foreach item $tap_nets {
+        lassign $item net driver inverted
+        if {![regexp {^(clknet_|clock_net_split_)} [$net getName]]} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        set at [get_property [sta::db_to_sta_pin [cell_output $driver]] [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
+        set wire [expr {$distance * $::env(SRAM_GATE_WIRE_DELAY) / 1e9}]
+        set buffered [expr {abs($at + $::env(SRAM_GATE_BUFFER_DELAY) + $::env(SRAM_GATE_DELAY) + $wire / 2 - $port_mean)}]
+        if {$inverted} {
+            lappend candidates [list $buffered $distance $net $driver {clkinv_4 clkinv_8}]
+        } else {
+            set direct [expr {abs($at + $::env(SRAM_GATE_DELAY) + $wire - $port_mean)}]
+            lappend candidates [list [expr {min($direct, $buffered)}] $distance $net $driver {none clkbuf_4 clkbuf_8 clkbuf_16}]
+        }
+    }
+    set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$::env(SRAM_GATE_TAPS) - 1}]]
+    foreach tap_branch $tap_branches {
+        set tap_driver [dict get $::clock_branch_drivers $tap_branch]
+        lassign [$tap_driver getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        lappend candidates [list 0 $distance [sram_feed $tap_branch] $tap_driver {clkbuf_8 clkbuf_16}]
+    }
+    # Each trunk net is tried through a buffer (or, on an inverted net, a
+    # size-4 inverter) beside the load of that net nearest the gate, so
+    # that a gate on a macro's far edge that no branch net reaches in
+    # time can tap the trunk one stage earlier. The trunk then takes at
+    # most 10 fF more.
+    set own_tap "clock_tap_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"
+    foreach net $::clock_trunk_nets {
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq $own_tap} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance [$iterm getInst]] }
+        }
+        if {$nearest eq ""} continue
+        set inverted [expr {[lsearch -exact $::clock_trunk_nets $net] % 2 == 1}]
+        lappend candidates [list 0 [lindex $nearest 0] $net [lindex $nearest 1] \
+            [expr {$inverted ? {clkinv_4} : {clkbuf_4 clkbuf_8 clkbuf_16}}]]
+    }
+    return $candidates
+}
+
+# Hangs a gate on a net through the given buffer and returns the worst
+# slew at the gate and the buffer.
+proc try_hang {gate net cell driver} {
+    set buffer [hang_gate $gate $net $cell $driver]
+    estimate_parasitics -placement
+    set slew [cell_slew $gate]
+    if {$buffer ne ""} { set slew [expr {max($slew, [cell_slew $buffer])}] }
+    return $slew
+}
+
 proc hang_sram_gates {} {
     set block [ord::get_db_block]
     set issue_pins [get_pins -hierarchical u_drain.group_read*/CLK]
@@ -653,53 +906,12 @@ proc hang_sram_gates {} {
         # calibrated branches can hold 0.1 ns apart on this estimate.
         set midpoint [expr {$::env(CLOCK_HANG_MIDPOINT) eq "1" && [string match "*u_clk1_gate*" $gate_name]}]
         set port_mean [hang_reference $port $issue_pins $midpoint]
-        set candidates {}
-        # With CLOCK_SRAM_ANY_BRANCH = 1 (layout file) a gate may take a net
-        # of any branch but the gates, since the balance brings the branches
-        # together. A bank port whose registers straddle a column edge
-        # otherwise leaves its spine-side gate 1 mm from its branch's nets.
-        set tap_branches [list $branch]
-        if {$::env(CLOCK_SRAM_ANY_BRANCH) eq "1"} {
-            set tap_branches [lsearch -all -inline -not -exact [dict keys $::clock_branch_drivers] gates]
-        }
-        set tap_nets {}
-        foreach tap_branch $tap_branches {
-            lappend tap_nets {*}[branch_nets [dict get $::clock_branch_drivers $tap_branch]]
-        }
-        foreach item $tap_nets {
-            lassign $item net driver inverted
-            if {![regexp {^(clknet_|clock_net_split_)} [$net getName]]} continue
-            lassign [$driver getLocation] x y
-            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-            set at [get_property [sta::db_to_sta_pin [cell_output $driver]] [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
-            set wire [expr {$distance * $::env(SRAM_GATE_WIRE_DELAY) / 1e9}]
-            set buffered [expr {abs($at + $::env(SRAM_GATE_BUFFER_DELAY) + $::env(SRAM_GATE_DELAY) + $wire / 2 - $port_mean)}]
-            if {$inverted} {
-                lappend candidates [list $buffered $distance $net $driver {clkinv_4 clkinv_8 clkinv_16}]
-            } else {
-                set direct [expr {abs($at + $::env(SRAM_GATE_DELAY) + $wire - $port_mean)}]
-                lappend candidates [list [expr {min($direct, $buffered)}] $distance $net $driver {none clkbuf_4 clkbuf_8 clkbuf_16}]
-            }
-        }
-        set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$::env(SRAM_GATE_TAPS) - 1}]]
-        set branch_driver [dict get $::clock_branch_drivers $branch]
-        lassign [$branch_driver getLocation] x y
-        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        lappend candidates [list 0 $distance [[cell_output $branch_driver] getNet] $branch_driver {clkbuf_4 clkbuf_8 clkbuf_16}]
-        foreach tap_branch $tap_branches {
-            set tap_driver [dict get $::clock_branch_drivers $tap_branch]
-            lassign [$tap_driver getLocation] x y
-            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-            lappend candidates [list 0 $distance [sram_feed $tap_branch] $tap_driver {clkbuf_8 clkbuf_16}]
-        }
+        set candidates [hang_candidates $gate $branch $port_mean]
         set best ""
         foreach candidate $candidates {
             lassign $candidate guess distance net driver cells
             foreach cell $cells {
-                set buffer [hang_gate $gate $net $cell $driver]
-                estimate_parasitics -placement
-                set slew [cell_slew $gate]
-                if {$buffer ne ""} { set slew [expr {max($slew, [cell_slew $buffer])}] }
+                set slew [try_hang $gate $net $cell $driver]
                 set lead [expr {[hang_reference $port $issue_pins $midpoint] - [get_property [gate_macro_pin $gate] arrival_max_rise]}]
                 set offset [expr {abs($lead)}]
                 # Within the aim the offset decides, down to 60 ps, where the
@@ -736,7 +948,9 @@ set ::clock_route_offset [dict create]
 set branch_setting [dict create]
 dict for {branch driver} $::clock_branch_drivers {
     set output [lindex [lmap i [$driver getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0]
-    dict set ::clock_branch_pins $branch [register_pins_below [$output getNet]]
+    set pins [register_pins_below [$output getNet]]
+    foreach twin [branch_twins $branch] { lappend pins {*}[register_pins_below [[cell_output $twin] getNet]] }
+    dict set ::clock_branch_pins $branch $pins
     dict set ::clock_route_offset $branch 0.0
     regexp {_(\d+)$} [[$driver getMaster] getName] -> size
     dict set branch_setting $branch [list $size none]
@@ -801,6 +1015,7 @@ proc branch_of {pin} {
         }
         if {$driver eq ""} break
         if {[regexp {^clock_branch_(.*)$} [$driver getName] -> branch]} { return $branch }
+        if {[regexp {^clock_twin_(.*)_\d+$} [$driver getName] -> branch]} { return $branch }
         set iterm [$driver findITerm [expr {[string match "*dlclkp*" [[$driver getMaster] getName]] ? "CLK" : "A"}]]
     }
     return ""
@@ -869,6 +1084,13 @@ proc branch_spread {} {
 
 proc branch_slew {branch driver} {
     set slew [cell_slew $driver]
+    set index 0
+    foreach twin [branch_twins $branch] {
+        set slew [expr {max($slew, [cell_slew $twin])}]
+        set pad [[ord::get_db_block] findInst clock_pad_${branch}_twin$index]
+        if {$pad ne "NULL"} { set slew [expr {max($slew, [cell_slew $pad])}] }
+        incr index
+    }
     set pad [[ord::get_db_block] findInst clock_pad_$branch]
     if {$pad ne "NULL"} { set slew [expr {max($slew, [cell_slew $pad])}] }
     return $slew
@@ -954,7 +1176,109 @@ proc calibrated_branch_offsets {} {
 }
 
 set ::clock_branch_setting $branch_setting
-balance_branches [expr {[calibrated_branch_offsets] ? "calibrated" : "placement"}]
+set calibrated [calibrated_branch_offsets]
+
+# The branch that sets the target at its fastest loses the stages that its
+# own tree adds above the tree builder's first level, and the next latest
+# branch is then tried, until the latest branch has none or is on the feed
+# net. Two forms occur:
+# - A clock buffer root (and the copies that its splits made) on a branch
+#   net over the aim: 0.42 ns at ss for its two stages.
+# - On a trunk net that is not inverted, a clock buffer as the driver and
+#   the tree builder's root inverter (and its copies) below it: the buffer
+#   and root give way to one clock inverter of the buffer's size, which
+#   keeps the registers' polarity (0.55 ns for the buffer and 0.33 ns for
+#   the root at ss on the derivative's centre-east branch). The inverter
+#   puts 38 fF on the trunk net where the buffer put 7.5 fF, so only the
+#   latest branch takes it: three such inverters on one trunk net take it
+#   over the aim (0.50 ns), which freezes every branch on it.
+# The branch net, now over the aim, is split by twins of its driver. A
+# branch on the feed net keeps its tree: the feed also carries the gates
+# branch, and a twin there takes the feed over the aim, which freezes both
+# branches on it.
+proc flatten_branch {branch} {
+    set driver [dict get $::clock_branch_drivers $branch]
+    if {[[[driver_input $driver] getNet] getName] eq "clock_net_feed"} { return "" }
+    set net [[cell_output $driver] getNet]
+    set kinds {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        if {$lib_cell eq ""} { return "" }
+        lappend kinds [expr {[get_property $lib_cell is_inverter] ? "inverter" : ([get_property $lib_cell is_buffer] ? "buffer" : "other")}]
+        lappend cells $inst
+    }
+    set kinds [lsort -unique $kinds]
+    set buffer_driver [string match "*__clkbuf_*" [[$driver getMaster] getName]]
+    if {$kinds eq "buffer" && [[ord::get_db_block] findInst clkbuf_root_$branch] ne "NULL"} {
+        set change "loses its clock buffer root"
+    } elseif {$kinds eq "inverter" && $buffer_driver} {
+        set change "takes one inverter for its buffer and the root below it"
+    } else {
+        return ""
+    }
+    foreach cell $cells {
+        set cell_net [[cell_output $cell] getNet]
+        foreach iterm [$cell_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $inst setDoNotTouch $kept
+        }
+        $cell setDoNotTouch 0
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $cell_net
+    }
+    if {$buffer_driver && $kinds eq "inverter"} {
+        # The inverter's output pin is named apart from the buffer's, so the
+        # driver is made anew under its name rather than swapped.
+        regsub {__clkbuf_} [[$driver getMaster] getName] {__clkinv_} master
+        set name [$driver getName]
+        set input [[driver_input $driver] getNet]
+        lassign [$driver getLocation] x y
+        unset_dont_touch $name
+        odb::dbInst_destroy $driver
+        set driver [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $input }
+            if {[$iterm isOutputSignal]} { $iterm connect $net }
+        }
+        set_dont_touch $name
+        dict set ::clock_branch_drivers $branch $driver
+        regexp {_(\d+)$} $master -> size
+        dict set ::clock_branch_setting $branch [list $size none]
+    }
+    estimate_parasitics -placement
+    if {[net_slew $net] > $::clock_slew_aim} {
+        twin_branch_net $driver $net 1
+        estimate_parasitics -placement
+    }
+    return $change
+}
+
+set tried_branches {}
+while {1} {
+    balance_target
+    set latest [lindex [lsort -stride 2 -index 1 -real -decreasing $::clock_fastest] 0]
+    set before [dict get $::clock_fastest $latest]
+    if {$latest in $tried_branches} break
+    lappend tried_branches $latest
+    set change [flatten_branch $latest]
+    if {$change eq ""} break
+    repair_clock_slew "$latest $change"
+    balance_target
+    puts [format "clock_balance: %s %s, %d twins, fastest %.3f (%.3f before)" $latest $change \
+        [llength [branch_twins $latest]] [dict get $::clock_fastest $latest] $before]
+}
+
+balance_branches [expr {$calibrated ? "calibrated" : "placement"}]
 hang_sram_gates
 remove_idle_feeds
 estimate_parasitics -placement
@@ -1005,6 +1329,65 @@ calibrated_pin_offsets
 balance_branches routed
 set branch_setting $::clock_branch_setting
 
+# TWIN TRIMS
+# The halves of a branch net reach their registers apart (up to 0.15 ns
+# within a branch with two twins on one setting), so the branch driver and
+# each twin then take a delay buffer of their own, the
+# one that brings the mean of the registers below it nearest the branch's
+# mean as balanced. Each buffer stands beside its driver or twin on the
+# branch's trunk net, and only the slew of its own output net counts.
+proc set_member_pad {branch member cell} {
+    set block [ord::get_db_block]
+    set suffix [expr {$member eq [dict get $::clock_branch_drivers $branch] ? "" : "_twin[lsearch -exact [branch_twins $branch] $member]"}]
+    set kept [$member isDoNotTouch]
+    unset_dont_touch [$member getName]
+    set input [driver_input $member]
+    set old_net [$input getNet]
+    $input disconnect
+    remove_pad $old_net
+    if {$cell eq "none"} {
+        $input connect $::clock_branch_trunk($branch)
+    } else {
+        lassign [$member getLocation] x y
+        $input connect [add_pad $cell $branch$suffix $::clock_branch_trunk($branch) $x $y]
+    }
+    set_dont_touch [$member getName]
+}
+
+proc member_pad {member} {
+    set net [[driver_input $member] getNet]
+    if {![string match "clock_net_pad_*" [$net getName]]} { return none }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [regsub {^sky130_fd_sc_hd__} [[[$iterm getInst] getMaster] getName] {}] }
+    }
+}
+
+dict for {branch twins} $::clock_twins {
+    set driver [dict get $::clock_branch_drivers $branch]
+    set reference [mean_arrival [dict get $::clock_branch_pins $branch]]
+    foreach member [concat [list $driver] $twins] {
+        set pins [register_pins_below [[cell_output $member] getNet]]
+        set best [member_pad $member]
+        set before [mean_arrival $pins]
+        set best_offset [expr {abs($before - $reference)}]
+        foreach cell [concat {none buf_2 buf_4 buf_8 buf_16 clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1} $::env(CLOCK_PAD_EXTRA)] {
+            set_member_pad $branch $member $cell
+            estimate_parasitics -placement
+            if {[net_slew [[driver_input $member] getNet]] > $::clock_slew_aim} continue
+            set offset [expr {abs([mean_arrival $pins] - $reference)}]
+            if {$offset < $best_offset} {
+                set best $cell
+                set best_offset $offset
+            }
+        }
+        set_member_pad $branch $member $best
+        estimate_parasitics -placement
+        puts [format "clock_balance: %s %s, delay buffer %s, %.3f ns (%.3f before) against the branch's %.3f ns" $branch [$member getName] \
+            $best [mean_arrival $pins] $before $reference]
+    }
+}
+
+
 # SRAM CLOCK PINS
 # A macro's clock pins share a branch with its bank port registers, so no
 # branch setting moves them apart, yet routed wires set them up to 0.19 ns
@@ -1048,16 +1431,7 @@ proc set_trim {pin_name cell} {
     set net [$iterm getNet]
     $iterm disconnect
     foreach master $cells name $names net_name $nets {
-        set trim [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
-        $trim setLocation $x $y
-        $trim setPlacementStatus PLACED
-        set trim_net [odb::dbNet_create $block $net_name]
-        $trim_net setSigType CLOCK
-        foreach other [$trim getITerms] {
-            if {[$other isInputSignal]} { $other connect $net }
-            if {[$other isOutputSignal]} { $other connect $trim_net }
-        }
-        set net $trim_net
+        set net [[cell_output [add_clock_cell $master $name $net_name $x $y $net]] getNet]
         set_dont_touch $name
     }
     $iterm connect $net
@@ -1287,6 +1661,64 @@ if {$::env(CLOCK_ISSUE_SECOND_PASS) eq "1"} {
     choose_issue_trim " after the trim"
     trim_pins retrim
 }
+# A pin still more than CLOCK_REHANG_LIMIT (layout file) off its registers
+# after the trims hangs again, on the net that its offsets as the trims
+# measure them (calibrated) put nearest, an early pin counting nearly as on
+# time up to the trim range, and is trimmed again. The branches' settings
+# change after the gates are first hung, which can leave a pin late that no
+# delay cell mends. The limit leaves room for the difference between the
+# tree stage's calibrated offsets and the routed ones.
+proc rehang_late_pins {} {
+    set block [ord::get_db_block]
+    set moved 0
+    for {set index 0} {$index < [llength $::clock_pin_groups]} {incr index} {
+        if {[worst_offset [pin_offsets $index]] <= $::env(CLOCK_REHANG_LIMIT)} continue
+        set pin_name [get_full_name [lindex $::clock_pin_groups $index 0]]
+        set before [pin_offsets $index]
+        set_trim $pin_name none
+        set gate [gate_of_pin $pin_name]
+        set gate_name [$gate getName]
+        regexp {^(.*\.u_bank_port)\.} $gate_name -> bank_port
+        set port_mean [mean_arrival [port_registers $bank_port]]
+        set best ""
+        foreach candidate [hang_candidates $gate [dict get $::clock_sram_gates $gate_name] $port_mean] {
+            lassign $candidate guess distance net driver cells
+            foreach cell $cells {
+                set slew [try_hang $gate $net $cell $driver]
+                set offsets [pin_offsets $index]
+                set late [expr {max(0.0, [tcl::mathfunc::max {*}$offsets])}]
+                set early [expr {max(0.0, -[tcl::mathfunc::min {*}$offsets])}]
+                if {$late > 0.06} {
+                    set fit [expr {$late + 0.05 + 0.03 * $early}]
+                } elseif {$early > $::env(SRAM_GATE_TRIM_RANGE)} {
+                    set fit [expr {$early + 0.05}]
+                } elseif {$early > 0.06} {
+                    set fit [expr {0.065 + 0.03 * $early}]
+                } else {
+                    set fit 0.06
+                }
+                set score [expr {$slew <= $::clock_slew_aim ? $fit : 100 + $slew}]
+                if {$best eq "" || $score < [lindex $best 0]} {
+                    set best [list $score $net $cell $driver]
+                }
+            }
+        }
+        lassign $best score net cell driver
+        hang_gate $gate $net $cell $driver
+        estimate_parasitics -placement
+        puts [format "clock_balance: %s %s ns off its registers hangs again on %s through %s, then %s ns" $pin_name \
+            [join [lmap v $before {format %.3f $v}] " "] [$net getName] $cell [join [lmap v [pin_offsets $index] {format %.3f $v}] " "]]
+        incr moved
+    }
+    remove_idle_feeds
+    estimate_parasitics -placement
+    return $moved
+}
+if {[rehang_late_pins]} {
+    choose_issue_trim " after the pins hung again"
+    trim_pins "hung again"
+}
+
 measure_pin_offsets
 calibrated_pin_offsets
 puts [format "clock_balance: worst SRAM pin after the trim %.3f ns off its registers, trial route or placement estimate" \
@@ -1305,5 +1737,109 @@ dict for {branch driver} $::clock_branch_drivers {
     lassign [dict get $branch_setting $branch] size pad
     puts [format "clock_balance: %-12s %s, delay buffer %s" $branch [[$driver getMaster] getName] $pad]
 }
+# PORT REGISTERS
+# Sign-off holds the registers on the acquisition clock's port paths to
+# 0.084 ns of the mean arrival at every corner (port_skew_ns, a goal of the
+# project). The branches are balanced on their means, and a leaf at the near
+# end of a branch can hold its port registers well before the mean (up to
+# 0.117 ns on the leaf nearest a branch's root). Each leaf net whose port registers stand more
+# than 0.04 ns before the mean of all registers, in the balance's measure,
+# gives them a delay cell on a net of their own, the one that brings them
+# nearest the mean within the aim.
+proc port_register_pins {} {
+    set pins {}
+    set inputs [get_ports -quiet {adc_data[*] adc_trig[*] drain_ready}]
+    set outputs [get_ports -quiet {drain_data[*] drain_tag[*] drain_valid}]
+    foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
+        set cell [get_cells -of_objects $pin]
+        set clock [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $clock]} { lappend pins [get_full_name $clock] }
+    }
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+        if {[regexp {/CLK$} [get_full_name $pin]]} { lappend pins [get_full_name $pin] }
+    }
+    return [lsort -unique $pins]
+}
+
+proc all_register_mean {} {
+    set sum 0.0
+    set count 0
+    dict for {branch pins} $::clock_branch_pins {
+        set offset [dict get $::clock_route_offset $branch]
+        foreach pin $pins {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise] + $offset}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+# Puts a delay cell of the given kind at (x, y) between a leaf net and the
+# named register clock pins, and returns it.
+proc insert_port_trim {name cell leaf_net names x y} {
+    set block [ord::get_db_block]
+    set trim [add_clock_cell $cell $name ${name}_net $x $y $leaf_net]
+    set trim_net [[cell_output $trim] getNet]
+    foreach pin_name $names {
+        set iterm [$block findITerm $pin_name]
+        $iterm disconnect
+        $iterm connect $trim_net
+    }
+    return $trim
+}
+
+proc trim_port_registers {} {
+    set block [ord::get_db_block]
+    set branch_offset [dict create]
+    dict for {branch pins} $::clock_branch_pins {
+        foreach pin $pins { dict set branch_offset [get_full_name $pin] [dict get $::clock_route_offset $branch] }
+    }
+    set leaves [dict create]
+    foreach name [port_register_pins] {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![dict exists $branch_offset $name]} continue
+        dict lappend leaves [[$iterm getNet] getName] $name
+    }
+    set mean [all_register_mean]
+    set index 0
+    dict for {leaf names} $leaves {
+        set pins [lmap name $names {get_pins $name}]
+        set offset [dict get $branch_offset [lindex $names 0]]
+        set before [expr {[mean_arrival $pins] + $offset - $mean}]
+        if {$before >= -0.04} continue
+        set name clock_trim_port_$index
+        incr index
+        set leaf_net [$block findNet $leaf]
+        lassign [[$block findITerm [lindex $names 0]] getAvgXY] - x y
+        set best none
+        set best_offset [expr {abs($before)}]
+        foreach cell {clkbuf_1 clkbuf_2 clkbuf_4 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1} {
+            set trim [insert_port_trim $name $cell $leaf_net $names $x $y]
+            set trim_net [[cell_output $trim] getNet]
+            estimate_parasitics -placement
+            set trial [expr {[mean_arrival $pins] + $offset - $mean}]
+            if {[cell_slew $trim] <= $::clock_slew_aim && abs($trial) < $best_offset} {
+                set best $cell
+                set best_offset [expr {abs($trial)}]
+            }
+            foreach pin_name $names {
+                set iterm [$block findITerm $pin_name]
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+            odb::dbInst_destroy $trim
+            odb::dbNet_destroy $trim_net
+        }
+        if {$best ne "none"} {
+            insert_port_trim $name $best $leaf_net $names $x $y
+            set_dont_touch $name
+        }
+        estimate_parasitics -placement
+        puts [format "clock_balance: %d port registers on %s %.3f ns off the mean, delay cell %s, then %.3f ns" \
+            [llength $names] $leaf $before $best [expr {[mean_arrival $pins] + $offset - $mean}]]
+    }
+}
+trim_port_registers
+
 repair_clock_slew "after the balance"
 

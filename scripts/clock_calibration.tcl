@@ -39,9 +39,9 @@ proc checked_mean {pins} {
 
 set branches [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp {^clock_branch_(.+)$} [$inst getName] -> branch]} continue
+    if {![regexp {^clock_branch_(.+)$} [$inst getName] -> branch] && ![regexp {^clock_twin_(.+)_\d+$} [$inst getName] -> branch]} continue
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { dict set branches $branch [register_pins_below [$iterm getNet]] }
+        if {[$iterm isOutputSignal]} { dict lappend branches $branch {*}[register_pins_below [$iterm getNet]] }
     }
 }
 if {![dict size $branches]} {

@@ -60,21 +60,20 @@ export CLOCK_SLEW_AIM = 0.30
 # Route offsets of the balance (branch:ns) and of the SRAM clock pins
 # (bank:pin:port:issue, ns): the routed figure less the placement
 # estimate's on the final database (make clock-calibration), the mean of
-# two routed builds, flow-41a (4.0 tree) and flow-41c7 (specification,
-# Clock balance of the derivative). They take the place of the trial
-# global route's offsets.
-export CLOCK_ROUTE_OFFSETS = south:0.138 gates:0.087 centre_west:0.099 west:0.023 centre_east:0.113 drain:0.093
+# two routed builds of this tree, flow-51b12 and flow-51b14 (specification,
+# Clock balance of the derivative).
+export CLOCK_ROUTE_OFFSETS = south:0.111 gates:0.097 centre_west:0.113 west:0.015 centre_east:0.108 drain:0.108
 export CLOCK_PIN_ROUTE_OFFSETS = \
-  0:clk0:-0.003:-0.003 0:clk1:0.023:-0.066 1:clk0:0.000:0.000 1:clk1:0.004:-0.011 \
-  2:clk0:0.003:0.003 2:clk1:0.003:0.005 3:clk0:-0.007:-0.007 3:clk1:0.012:0.002 \
-  4:clk0:-0.017:-0.017 4:clk1:0.020:-0.059 5:clk0:0.024:0.024 5:clk1:0.007:-0.003 \
-  6:clk0:-0.003:-0.003 6:clk1:0.020:0.017 7:clk0:-0.027:-0.027 7:clk1:-0.008:-0.019
+  0:clk0:-0.033:-0.033 0:clk1:0.066:0.000 1:clk0:-0.014:-0.014 1:clk1:0.001:0.012 \
+  2:clk0:-0.046:-0.046 2:clk1:0.062:0.067 3:clk0:-0.023:-0.023 3:clk1:0.018:0.017 \
+  4:clk0:-0.017:-0.017 4:clk1:0.098:0.017 5:clk0:0.000:0.000 5:clk1:-0.004:0.002 \
+  6:clk0:-0.016:-0.016 6:clk1:0.060:0.065 7:clk0:0.008:0.008 7:clk1:0.005:0.006
 # The FIFO gates and their roots are chosen from settings within the slew
 # aim only.
 export CLOCK_GATE_WITHIN_AIM = 1
-# The gates branch, at its fastest, sets the balance target: the other
-# branches can meet it, and the spread, not the mean, binds here.
-export CLOCK_GATES_LEAD = 0.0
+# The other branches are balanced 50 ps before the gates branch at its
+# fastest (specification, Clock trees of release 5.1).
+export CLOCK_GATES_LEAD = 0.05
 # Branch drivers may take the plain inverter or buffer of these sizes as
 # well, for steps between the clock cells' sizes.
 export CLOCK_BRANCH_PLAIN_SIZES = 16 12 8 6
@@ -92,9 +91,14 @@ export CLOCK_ISSUE_SECOND_PASS = 1
 # A second-port SRAM gate is hung midway between its bank port and the
 # read issue registers.
 export CLOCK_HANG_MIDPOINT = 1
-# One FIFO gate tree (entry 5, 4,978 um of wire) set the gate target 0.15 ns
-# after the others at their latest settings in flow-50b. A gate tree still
-# early of it takes a clkbuf_2 ahead of its gate.
+# An SRAM pin more than this (ns) off its registers after the delay cells
+# hangs again. This layout's routed pins came out up to 0.03 ns over the
+# tree stage's calibrated offsets (flow-51b15: worst pin 0.131 ns at the
+# tree stage, bank 7 clk1 0.163 ns routed, over the 0.15 ns bar, at a limit
+# of 0.12).
+export CLOCK_REHANG_LIMIT = 0.10
+# A FIFO gate tree still early of the gate target takes a clkbuf_2 ahead of
+# its gate.
 export CLOCK_GATE_PADS = clkbuf_2
 export CLOCK_SRAM_ANY_BRANCH = 0
 

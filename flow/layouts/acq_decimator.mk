@@ -40,25 +40,26 @@ export CLOCK_COLUMNS   = west centre_west centre_east east drain
 export CLOCK_UNIT_SPAN = 400
 export CLOCK_CHANNEL_BRANCHES =
 export CLOCK_TAPS =
-# The west branch stood 0.67 ns before the target at its fastest setting in
-# cts-50a1, and only the stronger delay cells reach that far within the aim.
+# The west branch stands 0.4 to 0.7 ns before the target at its fastest
+# setting, and only the stronger delay cells reach that far within the aim.
 export CLOCK_PAD_EXTRA = clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2
 export CLOCK_SLEW_AIM  = 0.30
 # CLOCK BALANCE
 # Route offsets of the balance (branch:ns) and of the SRAM clock pins
-# (bank:pin:port:issue, ns), the routed figure less the placement
-# estimate's on the final database (make clock-calibration) of flow-50a2,
-# the 5.0 tree before calibration. The trial global route overstated them
-# unevenly there (west 0.078 against -0.041, gates 0.113 against -0.029).
-export CLOCK_ROUTE_OFFSETS = centre_west:0.071 gates:-0.029 west:-0.041 centre_east:0.113 east:0.138 drain:0.129
+# (bank:pin:port:issue, ns): the routed figure less the placement
+# estimate's on the final database (make clock-calibration), the mean of
+# two routed builds of this tree, flow-51a14 and flow-51a15.
+export CLOCK_ROUTE_OFFSETS = centre_west:0.073 gates:-0.009 west:-0.041 centre_east:0.129 east:0.150 drain:0.178
 export CLOCK_PIN_ROUTE_OFFSETS = \
-  0:clk0:-0.046:-0.046 0:clk1:0.024:-0.110 1:clk0:0.050:0.050 1:clk1:-0.051:-0.093 \
-  2:clk0:0.009:0.009 2:clk1:0.004:0.019 3:clk0:-0.002:-0.002 3:clk1:-0.084:-0.051 \
-  4:clk0:-0.034:-0.034 4:clk1:0.026:-0.109 5:clk0:0.023:0.023 5:clk1:0.023:-0.004 \
-  6:clk0:-0.004:-0.004 6:clk1:0.056:0.056 7:clk0:0.011:0.011 7:clk1:0.087:0.108
+  0:clk0:-0.064:-0.064 0:clk1:0.116:-0.034 1:clk0:0.060:0.060 1:clk1:-0.015:-0.072 \
+  2:clk0:0.007:0.007 2:clk1:-0.037:-0.029 3:clk0:0.010:0.010 3:clk1:-0.043:-0.013 \
+  4:clk0:0.055:0.055 4:clk1:0.120:-0.032 5:clk0:0.029:0.029 5:clk1:0.054:0.009 \
+  6:clk0:-0.001:-0.001 6:clk1:-0.011:-0.013 7:clk0:-0.081:-0.081 7:clk1:-0.022:-0.001
 # The derivative's balance settings (its layout file gives the reasons).
+# The other branches are balanced 50 ps before the gates branch at its
+# fastest (specification, Clock trees of release 5.1).
 export CLOCK_GATE_WITHIN_AIM = 1
-export CLOCK_GATES_LEAD = 0.0
+export CLOCK_GATES_LEAD = 0.05
 export CLOCK_BRANCH_PLAIN_SIZES = 16 12 8 6
 export TRIM_TAP_SIZES  = 2 4 8 16
 export TRIM_GATE_SIZES = 4 2
@@ -66,12 +67,17 @@ export CLOCK_TRIM_PAIRS = clkdlybuf4s25_1+clkdlybuf4s15_1 clkdlybuf4s25_1+clkdly
   clkdlybuf4s25_1+clkdlybuf4s25_1 clkdlybuf4s18_1+clkdlybuf4s15_1
 export CLOCK_ISSUE_SECOND_PASS = 1
 export CLOCK_HANG_MIDPOINT = 1
+# An SRAM pin more than this (ns) off its registers after the delay cells
+# hangs again. The routed pins of this layout read within the tree stage's
+# calibrated offsets (flow-51a16: worst pin 0.134 ns at the tree stage,
+# 0.089 ns routed).
+export CLOCK_REHANG_LIMIT = 0.12
 # A FIFO gate tree still early of the gate target takes a clkbuf_2 ahead of
 # its gate.
 export CLOCK_GATE_PADS = clkbuf_2
 # The bank port registers of banks 3 and 7 straddle the centre-east and east
 # columns, and their clk0 gates stand at x 2,122 um, 0.9 to 1.05 mm from any
-# centre-east net (0.46 and 0.53 ns late in cts-50a1). Their gates may take a
+# centre-east net (0.46 and 0.53 ns late on their own branch's nets). Their gates may take a
 # net or a feed of any branch.
 export CLOCK_SRAM_ANY_BRANCH = 1
 
