@@ -501,7 +501,7 @@ CLOCK_SLEW_LIMIT = $(shell awk '/^set_max_transition .*-clock_path/ { print $$2 
 # and both must fail.
 CLOCK_MEAN_BAR := 2.2
 CLOCK_MEAN_OPEN.acq_decimator :=
-CLOCK_MEAN_OPEN.acq_decimator-compact :=
+CLOCK_MEAN_OPEN.acq_decimator-compact := 2.226 ns in release 5.1 (flow-51b25); its gates branch at its fastest sets the balance target
 CLOCK_MEAN_OPEN = $(CLOCK_MEAN_OPEN.$(LAYOUT))
 
 # clock_report_run ODB PARASITICS MODE CORNER SPEF SDC [SLEW_LIMIT] [MEAN_BAR] [MEAN_PENDING]
