@@ -1040,10 +1040,13 @@ Since release 3.0 the SRAM gates are hung on the tree after the branches
 are balanced on the placement estimate. Each gate tries the builder's nets
 of its branch whose arrival, with the gate's delay and the wire's, comes
 nearest its bank port registers (24 of them), each directly or through a
-clock buffer (or, on a net of inverted clock, a clock inverter) beside the
-net's driver, and the branch net and an SRAM feed through a buffer beside
-the branch driver. The feed is one ``clkinv_16`` on the branch's trunk net,
-so the trunk takes one load for all the far gates of a branch. Every choice
+clock buffer (or, on a net of inverted clock, a clock inverter of size 4
+or 8) beside the net's driver, an SRAM feed through a buffer beside the
+branch driver, and each trunk net through a buffer (a size-4 inverter on
+an inverted trunk net) beside that net's load nearest the gate. The feed is
+one size-4 cell on the branch's trunk net, so the trunk takes one light
+load for all the far gates of a branch. The branch net itself takes no
+gate, since a gate there loads every register of the branch. Every choice
 keeps the slew within the aim. A pin that ends up early by up to 0.9 ns
 counts nearly as on time, since a delay cell brings it back, and a late pin
 counts 50 ps worse than its offset, since routing set such pins another 30
@@ -1111,7 +1114,7 @@ The fix bounds every choice of the tree stage by the slew it leaves:
   longer side of its loads' box, with a copy of the driver on the same input
   for the far half. Nets fed by a clock gate or the trunk are not split. From
   release 5.0 a net that a split made is split again, and the repair runs
-  until no net is over the aim (Clock trees of release 5.0).
+  until no net is over the aim.
 - Root, gate and branch driver sizes and the delay buffers of the balance are
   tried only where the slew at the cell's input and output nets stays within
   the aim. A clock gate's enable and test inputs are data and do not count.
@@ -1170,8 +1173,14 @@ with 0.22 ns of register spread at ss, release 1.2 (signoff-10) reads
   more than 150 ps after its request registers, to keep hold at ff against
   the SRAM's -56 ps hold and 50 ps uncertainty. ``clk1`` paths have several
   ns of margin, so skew costs them only margin.
-- The port registers (west input registers, drain head and ``drain_ready``
-  loads) within 300 ps of the mean arrival.
+- The mean register insertion of ``acq_clk`` at ss on the final layout at
+  most 2.2 ns, which ``make clock-report`` checks (a layout may list its
+  mean as open, with the figure, in the Makefile's ``CLOCK_MEAN_OPEN``
+  entries, and the check fails once an open mean meets the bar).
+- The port registers (the registers on the paths of the sample inputs,
+  ``drain_ready`` and the drain outputs) within 0.084 ns of the mean
+  arrival at every corner: sign-off's ``port_skew_ns``, held to that bar by
+  a goal of the project (``signoff/acq_decimator.design.toml``).
 - Clock buffers and inverters with matched edges, which keep the duty cycle
   for the half-cycle read.
 
@@ -1846,11 +1855,12 @@ macros' span, take a branch whose driver (a ``clkbuf_16``) stands in the
 spine at the mouth of the channel nearest them and hangs on the second
 trunk net, which is not inverted. A branch net over the aim at its
 driver's largest size gets one ``clkbuf_16`` root that takes all its loads,
-so the tree builder's nets below it can be split as usual. The centre
+so the tree builder's nets below it can be split as usual (unless the
+branch sets the balance target: Clock trees of release 5.1). The centre
 branches hang on the second trunk net and the gates on the first
 (``CLOCK_TAPS``), and the balance may also take the stronger delay cells
-(``clkdlybuf4s*_2``, ``CLOCK_PAD_EXTRA``). Release 3.0's layout names
-none of these and builds the same tree as before.
+(``clkdlybuf4s*_2``, ``CLOCK_PAD_EXTRA``). Release 3.0's layout names no
+channel branch or tap of its own.
 
 Clock balance of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1868,39 +1878,41 @@ Release 4.1 calibrates the offsets on the derivative's own routed builds.
   corners loaded and the constraints' derates), by ``make
   clock-calibration``. The same is read for each SRAM clock pin's offset
   from its bank port and read issue registers.
-- The layout file takes the mean of two routed builds: flow-41a (release
-  4.0's tree) and flow-41c7 (the first calibrated tree). The trial route is
+- The layout file takes the mean of two routed builds of the tree as
+  built: for release 5.1, flow-51b12 and flow-51b14. The trial route is
   still run and logged, but its offsets are not used.
 - The balance runs on the calibrated offsets from the start, so the SRAM
   gates are hung on branches at their final settings. A second-port gate
   aims midway between its bank port and the read issue registers.
 
-===========  =========  =========  =====  ===========  ===========
-branch       flow-41a   flow-41c7  used   flow-41c12   trial route
-===========  =========  =========  =====  ===========  ===========
-south        0.106      0.169      0.138  0.147        0.440
-gates        0.088      0.086      0.087  0.079        0.227
-centre_west  0.103      0.096      0.099  0.097        0.281
-west         0.027      0.019      0.023  0.018        0.152
-centre_east  0.097      0.129      0.113  0.099        0.258
-drain        0.087      0.100      0.093  0.079        0.255
-===========  =========  =========  =====  ===========  ===========
+===========  ==========  ==========  =====  ==========  ==========  ==============
+branch       flow-51b12  flow-51b14  used   flow-51b15  flow-51b17  release build
+===========  ==========  ==========  =====  ==========  ==========  ==============
+south        0.158       0.063       0.111  0.089       0.178       0.082
+gates        0.127       0.068       0.097  0.068       0.141       0.064
+centre_west  0.152       0.074       0.113  0.079       0.171       0.075
+west         0.031       0.000       0.015  -0.002      0.026       -0.002
+centre_east  0.152       0.064       0.108  0.072       0.177       0.068
+drain        0.177       0.040       0.108  0.060       0.197       0.061
+===========  ==========  ==========  =====  ==========  ==========  ==============
 
-Offsets are in ns; the trial route's column is flow-41a's. The south and
-centre east offsets move with their drivers' size (``clkbuf_16`` in
-flow-41a and ``clkbuf_8`` in flow-41c7), since a weaker driver sees more of
-its net's resistance. The release build (flow-41c12) read every offset
-within 0.014 ns of the values used. The SRAM pins' offsets lie within
-0.083 ns of zero, and the two builds differ by up to 0.069 ns on a pin.
+Offsets are in ns. On the 5.1 tree the derivative's offsets fall into two
+groups about 0.08 ns apart from one build to the next (flow-51b14 and
+flow-51b15 low, flow-51b12 and flow-51b17 high), with the same branch
+settings in flow-51b15 and flow-51b17 but for one delay buffer; the
+offsets taken are the mean of one build of each group. The SRAM pins'
+offsets lie within 0.11 ns of zero, and the two builds differ by up to
+0.10 ns on a pin.
 
 The tree stage's clock report (``make clock-report-cts``) prints the
 calibrated figures: each register's latency scaled by its branch's offset
 over its late arrival. A tree is routed only when every clock check passes
-at the tree stage and the calibrated spread is at most 0.15 ns, which
-leaves the 0.06 ns by which flow-41c7's routed spread exceeded its
-calibrated one (0.203 against 0.146 ns) inside the 0.212 ns skew bar.
+at the tree stage. With the gates branch 50 ps after the rest (Clock trees
+of release 5.1), the release builds' calibrated spread at the tree stage
+was 0.206 ns (derivative) and 0.212 ns (release 3.0), and the routed spread
+0.203 and 0.208 ns.
 
-Four settings of the derivative's layout file came from the tree-stage
+Three settings of the derivative's layout file came from the tree-stage
 figures and act on the balance's choices only:
 
 - ``CLOCK_GATE_WITHIN_AIM``: a FIFO gate size for which no root size keeps
@@ -1908,9 +1920,6 @@ figures and act on the balance's choices only:
   tree chose five gates at ``sdlclkp_1`` over the aim, the slew repair after
   the balance took them to ``sdlclkp_2``, and four gate trees came out 0.10
   to 0.15 ns before the rest.
-- ``CLOCK_GATES_LEAD`` 0: the gates branch at its fastest sets the target
-  (release 3.0 keeps 50 ps below it, which holds the mean down but leaves
-  the gates branch apart from the rest).
 - ``CLOCK_BRANCH_PLAIN_SIZES``: a branch driver may take the plain inverter
   or buffer of 16, 12, 8 or 6, since the clock cells' sizes step by 0.11 to
   0.12 ns at a branch driver.
@@ -1919,27 +1928,10 @@ figures and act on the balance's choices only:
   gate's and tap's size, two delay cells may stand in series, and the read
   issue registers' delay cell is chosen again after the pins' cells.
 
-Branches of the release build (flow-41c12), in the balance's measure
-(late arrival at ss, ns; the clock report reads 5% less):
-
-===========  =========  =======  ==================  ======
-branch       registers  fastest  after the balance   routed
-===========  =========  =======  ==================  ======
-south        127        2.354    2.386               2.398
-gates        1,935      2.419    2.419               2.415
-centre_west  927        2.395    2.427               2.427
-west         1,143      1.751    2.388               2.387
-centre_east  733        2.402    2.402               2.399
-drain        899        2.389    2.389               2.376
-===========  =========  =======  ==================  ======
-
-The target was 2.419 ns, the gates branch at its fastest. The routed
-branch means lie within 0.051 ns (0.220 ns in release 4.0). The gates
-branch sets the mean insertion: its driver is at its largest size with no
-delay cell, and its registers sit below a gate, a root and a leaf level on
-the first trunk net, so no setting of the balance brings them earlier. Four
-other branches are at or within 0.03 ns of their fastest as well. The mean
-insertion at ss is 2.288 ns routed (clock report), over the 2.2 ns bar.
+The release build's branches (flow-51b25; routed, clock report's measure,
+ns) read south 2.213, gates 2.240, centre west 2.214, west 2.207, centre
+east 2.208 and drain 2.247; the gates branch is at its fastest and sets
+the target (Clock trees of release 5.1).
 
 Hold margins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1970,81 +1962,82 @@ and ``vector_trig[1]`` stand in the south channel and lost up to 0.072 and
 Release 3.0's margins (0.100, 0.085 and 0.090 ns) stay in its own layout
 file.
 
-Clock trees of release 5.0
+Clock trees of release 5.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 5.0 changes ``apb_regs`` only, yet its netlist places differently in
-both layouts: in release 3.0's layout the west column went from 1,313 to
-914 registers and the centre-west column from 983 to 1,362, and the drain
-column from 354 to 150 while the east column grew from 543 to 760. The 4.1
-trees failed on these placements (flow-50a, flow-50b). The tree builder hung its top level directly on the west and
-drain branch nets, two levels where it had built three, and the slew repair
-stopped after three passes with the top nets at 0.425 ns (derivative) and
-0.468 ns (release 3.0) on the placement estimate. One FIFO gate tree of the
-derivative (entry 5, 4,978 um of wire) set the gate target 0.15 ns after
-the others' latest settings. In release 3.0's layout the bank port
-registers of banks 3 and 7 straddle the centre-east and east columns, and
-their ``clk0`` gates, at x 2,122 um, stood 0.46 and 0.53 ns late on the
-nets of their own branch. The flow changed in four ways:
+Both layouts keep the structure above: a trunk along the spine, one branch
+driver for each column (and, in the derivative, the south channel), one for
+the FIFO's gates, the SRAM gates hung afterwards, the slew aim of 0.30 ns on
+the placement estimate and the calibrated balance. What sets the balance
+target, and how late it lies, follows these rules:
 
-- The slew repair also splits a net that a split made, and a net of two or
-  three loads, and runs until no net is over the aim (eight passes at most).
-  A split loads the net above it, so one pass leaves work for the next.
-- A FIFO gate tree still more than 30 ps early of the gate target at its
-  latest setting takes a ``clkbuf_2`` ahead of its gate, and its gate and
-  root sizes are chosen again (``CLOCK_GATE_PADS``).
-- In release 3.0's layout an SRAM gate may take a net or a feed of any branch
-  but the gates (``CLOCK_SRAM_ANY_BRANCH``), since the balance brings the
-  branches together.
-- Release 3.0's layout takes the derivative's calibrated balance and its
-  settings (Clock balance of the derivative), with the stronger delay cells,
-  since its west branch stood 0.67 ns before the target at its fastest
-  setting (cts-50a1). There the trial route overstated the branches
-  unevenly again against the routed offsets of flow-50a2 (west 0.080 ns
-  against -0.041, gates 0.114 against -0.029).
+- **SRAM feeds.** Each feed is a size-4 cell (``clkinv_4``, or
+  ``clkbuf_4`` on a trunk net that is not inverted), which the slew repair
+  may size up. It drives only the buffers beside it, and puts 10 fF on its
+  trunk net, where a ``clkinv_16`` put 38 fF.
+- **SRAM gates keep off the register paths.** A gate hangs on the tree
+  builder's nets of its branch (or, in release 3.0's layout, of any branch)
+  or on an SRAM feed, never on a branch net itself, and on an inverted net
+  through a clock inverter of size 4 or 8 only. Each trunk net is a
+  candidate too, through a buffer (a size-4 inverter on an inverted trunk
+  net) beside its load nearest the gate, for a gate on a macro's far edge
+  that no branch net reaches in time.
+- **The branch that sets the target loses its extra stages.** The latest
+  branch at its fastest setting sheds the cells that its own tree adds
+  above the tree builder's first level: a clock buffer root (and the copies
+  that its splits made), or, on a trunk net that is not inverted, its
+  buffer driver and the builder's root inverter, which give way to one clock
+  inverter of the buffer's size. The branch net is then split by twins of
+  its driver on the same trunk net (``clock_twin_BRANCH_N``), each taking
+  the half of the loads farther from the driver, and the next latest branch
+  is tried, until the latest has no such cells or hangs on the feed net. A
+  branch on the feed net keeps its clock buffer root: the feed also carries
+  the gates branch.
+- **Twins.** A twin takes its branch driver's size and a delay buffer of
+  its own beside it. After the balance, the driver and each twin take the
+  delay buffer that brings the registers below it nearest the branch's
+  mean.
+- **The latest FIFO gate tree.** The gate tree that sets the gate target
+  tries its first-level cells at each size of their kind, with the gate's
+  and root's sizes, and keeps the earliest setting within the aim; the next
+  latest tree is then tried, until the latest gains nothing.
+- **Gates branch lead.** The gates branch at its fastest sets the target
+  less 50 ps (``CLOCK_GATES_LEAD``), in both layouts, so the other branches
+  are balanced 50 ps before the gated registers.
+- **SRAM pins hung again.** A pin still more than ``CLOCK_REHANG_LIMIT``
+  off its registers after the delay cells (0.12 ns in release 3.0's layout,
+  0.10 ns in the derivative, whose routed pins came out up to 0.03 ns over
+  the tree stage's calibrated offsets) hangs again on the net that its
+  calibrated offsets put nearest, and is trimmed again.
+- **Port registers.** A leaf net whose registers on the block's port paths
+  (the sample inputs, ``drain_ready`` and the drain outputs) stand more than
+  0.04 ns before the mean of all registers gives them a delay cell on a net
+  of their own, the one that brings them nearest the mean.
 
-Release 3.0's offsets come from one build, flow-50a2 (the 5.0 tree on the
-trial route's offsets). The release build read each branch within 0.02 ns
-of them (offsets in ns; the last column is cts-50a1's trial route):
+Each layout's route offsets are the mean of two routed builds of this tree
+(``make clock-calibration``; release 3.0's layout: flow-51a14 and
+flow-51a15; the derivative: Clock balance of the derivative). Routed trees
+of release 5.1 (ss, ``make clock-report`` and sign-off on the release
+builds flow-51a25 and flow-51b25, which signoff-27 rebuilt equal):
 
-===========  =========  ==========  ===========
-branch       flow-50a2  flow-50a6   cts-50a1
-===========  =========  ==========  ===========
-centre_west  0.071      0.070       0.137
-gates        -0.029     -0.010      0.114
-west         -0.041     -0.033      0.080
-centre_east  0.113      0.127       0.155
-east         0.138      0.136       0.217
-drain        0.129      0.141       0.166
-===========  =========  ==========  ===========
+==============================  =================================  =================================
+figure                          release 3.0                        derivative
+==============================  =================================  =================================
+mean insertion, spread          2.191, 0.208 ns                    2.226, 0.203 ns
+``clock_skew_ns``               0.209 ns                           0.203 ns
+``port_skew_ns``                0.073 ns                           0.078 ns
+largest tree-pin slew           0.368 ns                           0.352 ns
+worst SRAM pin off its ports    0.128 tree stage, 0.089 routed     0.080 tree stage, 0.093 routed
+==============================  =================================  =================================
 
-The derivative keeps release 4.1's offsets. On the 5.0 tree (flow-50b4)
-``make clock-calibration`` read centre_west 0.084, south 0.075, gates
-0.091, west 0.046, centre_east 0.132 and drain 0.069 ns, and a build on
-those (flow-50b6) came out at a routed spread of 0.312 ns against 0.197 ns
-on 4.1's (flow-50b7). The tree's top levels change with each build's splits,
-so one build's offsets do not carry to the next. The release build
-(flow-50b10) read south 0.067 against 0.138 used, and the other branches
-within 0.03 ns.
+The derivative's mean insertion stays over the 2.2 ns bar, and stands open
+with its figure (``CLOCK_MEAN_OPEN.acq_decimator-compact`` in the
+Makefile). Its gates branch sets the target at its fastest: the gates hang
+on the first trunk net, and the latest FIFO gate tree (entry 5) keeps a
+root, a first level and a leaf level below its gate across the FIFO.
 
-Routed trees of release 5.0 (ss, ``make clock-report``):
-
-=============================  ========================  ========================
-figure                         release 3.0 (flow-50a6)   derivative (flow-50b10)
-=============================  ========================  ========================
-mean insertion, spread         2.441, 0.204 ns           2.458, 0.197 ns
-largest tree-pin slew          0.392 ns                  0.345 ns
-worst SRAM pin off its ports   0.119 ns                  0.070 ns
-=============================  ========================  ========================
-
-The mean insertion is over the 2.2 ns bar in both layouts. The gates branch
-at its fastest sets the target, and with the gate pads its trees stand
-later than before.
-
-The hold margins were not measured again on the 5.0 trees. Both layouts
-keep theirs (release 3.0's and the derivative's 4.1 margins), the tree
-stage padded 25 ends in release 3.0's layout and 1 in the derivative, and
-sign-off's hold at ff is +0.041 ns and +0.070 ns (signoff-25).
+The hold margins were not measured again on the 5.1 trees; both layouts
+keep theirs (release 3.0's and the derivative's 4.1 margins).
 
 Verification
 ------------
@@ -2091,8 +2084,9 @@ access in simulation. Beside the testbench we run:
   control logic at transistor level from the PDK netlist (``make
   check-sram-control``),
 - the slew at every clock tree pin against the constraints' clock-path limit
-  and the clock gating checks, in both modes at ss, tt and ff on the final
-  layout (``make clock-report``).
+  and the clock gating checks, in both modes at ss, tt and ff, and the mean
+  ``acq_clk`` insertion at ss against 2.2 ns, on the final layout (``make
+  clock-report``).
 
 Sign-off is the ``signoff`` command with ``signoff/acq_decimator.toml`` for
 the 75 MHz grade and ``signoff/acq_decimator-100.toml`` for the 100 MHz

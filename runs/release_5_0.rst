@@ -59,8 +59,9 @@ Layouts
 
 The changed netlist placed differently in both layouts (release 3.0's west
 column from 1,313 to 914 registers, centre-west from 983 to 1,362), and
-the 4.1 clock trees failed on the new placements. The specification
-(Clock trees of release 5.0) gives the causes and the four changes. The
+the 4.1 clock trees failed on the new placements. Release 5.0's
+specification gave the causes and the four changes in its section "Clock
+trees of release 5.0", which release 5.1 replaced. The
 attempts, each read with ``make clock-report-cts`` at the tree stage and,
 where routed, ``make clock-report``:
 
@@ -108,8 +109,7 @@ flow-50a6 (release 3.0's layout) and flow-50b10 (the derivative) are the
 release builds. Their views and base digests were committed in f151564 and
 2af7e95, and flow-50a7 rebuilt release 3.0's layout on the final flow with
 its digest equal. Release 3.0's balance offsets come from flow-50a2, and the
-release build read each branch within 0.02 ns of them (specification, Clock
-trees of release 5.0).
+release build read each branch within 0.02 ns of them.
 
 Record run
 ----------

@@ -191,3 +191,51 @@ signoff-25,release_5_0,15,gds,func-100,0.631,0,0.041,,0,295979,"release 5.0: acq
 signoff-25,release_5_0,15,gds,func-compact,3.340,0,0.070,,0,288133,"release 5.0: acq_decimator-compact SIGNOFF PASS (31 passed); clock_skew 0.197 ns, port_skew 0.083 ns, mean 2.458 ns, power 80.971 mW; second fresh build equal to the committed digest"
 signoff-26,release_5_0,15,gds,,,,,,,,"release 5.0: signoff run --release of the three configurations on signoff-25's build after e0f2cf5, side by side at 5 threads, 13 min 19 s: SIGNOFF PASS (32 passed each; N/A frozen, levels), record 17 of 17"
 ci-50a,release_5_0,15,place,,,,,,,,"CI on a5730e8: 13 passed, 0 failed, 350 s (function checks, both layouts through placement, equivalence, early sign-off, self-tests)"
+check-51a,release_5_1,15,gds,,,,,,,,"make clock-report (new mean bar) on release 5.0's layout of release 3.0 (signoff-25's build): FAIL acq_clk mean insertion 2.441 ns over the bar of 2.200 ns"
+check-51b,release_5_1,15,gds,,,,,,,,"make clock-report on release 5.0's derivative (signoff-25's build): FAIL acq_clk mean insertion 2.458 ns over the bar of 2.200 ns"
+check-51c,release_5_1,15,gds,,,,,,,,"signoff run signoff/acq_decimator.toml --only clocks,goals on release 5.0's layout with the port_skew_ns goal: fail port_skew_ns 0.096658 (at most 0.084)"
+cts-51a1,release_5_1,15,cts,,,,,,,,"release 3.0, size-4 SRAM feeds (4 threads): target after hanging 2.577 -> 2.417 ns (east), SRAM pin 0.249 ns (fail)"
+cts-51b1,release_5_1,15,cts,,,,,,,,"derivative, size-4 SRAM feeds (4 threads): target 2.600 ns (centre-east, four clkbuf_16 on its branch net)"
+cts-51a2,release_5_1,15,cts,,,,,,,,"release 3.0, no gate on a branch net, first level of the latest gate tree (4 threads): gate target 2.459 -> 2.368 ns, calibrated mean 2.319 ns, bank 7 clk1 0.211 ns (fail)"
+cts-51b2,release_5_1,15,cts,,,,,,,,"derivative, the same (4 threads): gate target 2.419 -> 2.293 ns, target 2.575 ns (three clkinv_16 taps on one centre-east net)"
+cts-51b3,release_5_1,15,cts,,,,,,,,"derivative, inverter taps of size 4 or 8, trunk and feed-net taps: target 2.486 ns, SRAM pin 0.107 ns; the 3.0 run stopped on a fault of the first twin code"
+cts-51a4,release_5_1,15,cts,,,,,,,,"release 3.0, twins for every branch net over the aim: east 2.509 -> 2.223 ns, feed 0.388 ns froze west and gates"
+cts-51b4,release_5_1,15,cts,,,,,,,,"derivative, the same: west frozen at 1.96 ns, bank 4 clk1 0.203 ns (fail)"
+flow-51a5,release_5_1,15,gds,,,,,,0,,"release 3.0, no twin on the feed net: routed mean 2.194, spread 0.228 ns, bank 7 clk0 0.181 ns, port_skew_ns 0.142 ns (fail)"
+cts-51b5,release_5_1,15,cts,,,,,,,,"derivative, the same: a twin net at 0.309 ns froze drain 0.3 ns early, bank 3 clk0 0.162 ns (fail)"
+cts-51b6,release_5_1,15,cts,,,,,,,,"derivative, all buffer branches merged into one inverter: second trunk net 0.504 ns (stopped)"
+cts-51a7,release_5_1,15,cts,,,,,,,,"release 3.0, only the latest branch loses its root: east 2.509 -> 2.408 ns"
+cts-51a8,release_5_1,15,cts,,,,,,,,"release 3.0, latest branch sheds root and copies with twins: east 2.509 -> 2.291 ns, calibrated mean 2.200, spread 0.140 ns (pass)"
+cts-51b8,release_5_1,15,cts,,,,,,,,"derivative, the same: centre-east 2.494 -> 2.141, drain 2.454 -> 2.254, centre-west 2.437 -> 2.320 ns; bank 3 clk0 0.162 ns (fail)"
+cts-51a9,release_5_1,15,cts,,,,,,,,"release 3.0, a delay buffer beside each twin: bank 7 clk0 0.196 ns (fail)"
+cts-51b9,release_5_1,15,cts,,,,,,,,"derivative, the same: bank 3 clk0 0.19 ns (fail)"
+cts-51a10,release_5_1,15,cts,,,,,,,,"release 3.0, late pins hang again: pass"
+cts-51b10,release_5_1,15,cts,,,,,,,,"derivative, the same: worst pin 0.088 ns, calibrated spread 0.247 ns (drain 0.146 ns within)"
+cts-51b11,release_5_1,15,cts,,,,,,,,"derivative, twins as branches of their own: second trunk net over the aim, eight clk1 pins off (fail); withdrawn"
+flow-51a12,release_5_1,15,gds,,,,,,0,,"release 3.0, twins and driver trimmed to the branch mean: routed mean 2.205, spread 0.168, port_skew_ns 0.067 ns"
+flow-51b12,release_5_1,15,gds,,,,,,0,,"derivative, the same: routed mean 2.323, spread 0.210, port_skew_ns 0.136 ns"
+cts-51a13,release_5_1,15,cts,,,,,,,,"both, fastest setting over driver sizes 16, 12, 8: no change; withdrawn"
+flow-51a14,release_5_1,15,gds,,,,,,0,,"release 3.0, lead 50 ps, offsets of flow-51a12: routed mean 2.192, spread 0.198, clock_skew_ns 0.199, port_skew_ns 0.073 ns"
+flow-51b14,release_5_1,15,gds,,,,,,0,,"derivative, lead 50 ps, offsets of flow-51b12: routed mean 2.200, spread 0.321 ns (drain 0.12 ns early)"
+flow-51a15,release_5_1,15,gds,,,,,,0,,"release 3.0, offsets the mean of two builds, twin trims on the buffer's own net: routed mean 2.209 ns (over)"
+flow-51b15,release_5_1,15,gds,,,,,,0,,"derivative, the same: routed mean 2.226, spread 0.202 ns, bank 7 clk1 0.163 ns (fail)"
+flow-51a16,release_5_1,15,gds,,,,,,0,,"release 3.0, offsets the mean of flow-51a14 and flow-51a15: routed mean 2.191, spread 0.208, clock_skew_ns 0.209, port_skew_ns 0.073 ns (pass)"
+cts-51b16,release_5_1,15,cts,,,,,,,,"derivative, all levels of the latest gate tree sized: that tree 0.11 ns later; withdrawn"
+flow-51b17,release_5_1,15,gds,,,,,,0,,"derivative, offsets the mean of flow-51b14 and flow-51b15: routed mean 2.320, spread 0.350 ns"
+flow-51a18,release_5_1,15,gds,,,,,,,,"both, first hanging without trunk taps: read issue registers 0.34 ns from the bank ports; withdrawn"
+flow-51a19,release_5_1,15,gds,,,,,,0,,"release 3.0, late-pin limit 0.10 ns: routed mean 2.189, spread 0.215, clock_skew_ns 0.216 ns (over 0.212)"
+flow-51b19,release_5_1,15,gds,,,,,,0,,"derivative, limit 0.10 ns, offsets of flow-51b12 and flow-51b14: routed mean 2.226, spread 0.185, port_skew_ns 0.117 ns (fail)"
+flow-51a20,release_5_1,15,gds,,,,,,0,,"release 3.0, lead 40 ps: routed mean 2.202 ns (over)"
+flow-51b21,release_5_1,15,gds,,,,,,0,,"derivative, port registers trimmed: routed mean 2.226, clock_skew_ns 0.203, port_skew_ns 0.078 ns (pass)"
+cts-51a22,release_5_1,15,cts,,,,,,,,"both, early leaves take a delay cell: no cell fits on release 3.0, overshoot on the derivative; withdrawn"
+flow-51a23,release_5_1,15,gds,,,,,,0,,"both, early leaves take a smaller size: release 3.0 routed mean 2.206 ns, derivative port registers 0.109 ns early; withdrawn"
+flow-51a24,release_5_1,15,gds,,,,,,0,,"release 3.0, late-pin limit per layout (0.12 ns): equal to flow-51a16"
+flow-51a25,release_5_1,15,gds,func,3.932,0,0.097,,0,295418,"release 3.0, release build (9f427d1's flow): mean 2.191, spread 0.208 ns; views, spares and digest committed"
+flow-51b25,release_5_1,15,gds,func,3.225,0,0.097,,0,287781,"derivative, release build: mean 2.226 (open), spread 0.203 ns; views, spares and digest committed"
+flow-51a26,release_5_1,15,gds,,,,,,0,,"release 3.0 on the refactored flow: DEF equal to flow-51a25"
+flow-51b26,release_5_1,15,gds,,,,,,0,,"derivative on the refactored flow: DEF equal to flow-51b25"
+ci-51a,release_5_1,15,place,,,,,,,,"CI on 9f427d1: 13 passed, 0 failed, 435 s (function checks, both layouts through placement, equivalence, early sign-off, self-tests)"
+signoff-27,release_5_1,15,gds,func,3.932,0,0.097,,0,295418,"release 5.1: make signoff SIGNOFF_FLAGS=--record in a fresh clone of 9f427d1 with no build folder, empty HOME, 57 min 19 s: acq_decimator SIGNOFF PASS (31 passed; N/A frozen, levels, record), every own check passed; mean 2.191 ns, clock_skew 0.209 ns, port_skew 0.073 ns, power 81.607 mW"
+signoff-27,release_5_1,15,gds,func-100,0.778,0,0.097,,0,295418,"release 5.1: acq_decimator-100 SIGNOFF PASS (31 passed); power 95.136 mW"
+signoff-27,release_5_1,15,gds,func-compact,3.225,0,0.097,,0,287781,"release 5.1: acq_decimator-compact SIGNOFF PASS (31 passed); mean 2.226 ns (open), clock_skew 0.203 ns, port_skew 0.078 ns, power 80.777 mW; second fresh build equal to the committed digests"
+signoff-28,release_5_1,15,gds,,,,,,,,"release 5.1: signoff run --release of the three configurations on signoff-27's build after 42d34f4, side by side at 5 threads, 13 min 29 s: SIGNOFF PASS (32 passed each; N/A frozen, levels), record 17 of 17"
