@@ -239,3 +239,4 @@ signoff-27,release_5_1,15,gds,func,3.932,0,0.097,,0,295418,"release 5.1: make si
 signoff-27,release_5_1,15,gds,func-100,0.778,0,0.097,,0,295418,"release 5.1: acq_decimator-100 SIGNOFF PASS (31 passed); power 95.136 mW"
 signoff-27,release_5_1,15,gds,func-compact,3.225,0,0.097,,0,287781,"release 5.1: acq_decimator-compact SIGNOFF PASS (31 passed); mean 2.226 ns (open), clock_skew 0.203 ns, port_skew 0.078 ns, power 80.777 mW; second fresh build equal to the committed digests"
 signoff-28,release_5_1,15,gds,,,,,,,,"release 5.1: signoff run --release of the three configurations on signoff-27's build after 42d34f4, side by side at 5 threads, 13 min 29 s: SIGNOFF PASS (32 passed each; N/A frozen, levels), record 17 of 17"
+ci-51b,release_5_1,15,place,,,,,,,,"CI on e2d9601 (release 5.1's documents): 13 passed, 0 failed, 268 s"
